@@ -239,8 +239,10 @@ the control flit itself. Every numbered flit is acknowledged exactly once.
 
 A run fails when its closing control flit fails its CRC, when that flit's
 ``seq`` differs from the expected number (a sequence gap), or when a flit of
-the run finds no room in its buffer (an overrun). On a failed run the receiver
-does the following.
+the run found no room in its buffer (an overrun). The run fails at its closing
+control flit in every case. A run that fails by CRC is counted as a CRC error
+only, one with a gap as a gap only, and an overrun only in the overrun counter.
+On a failed run the receiver does the following.
 
 1. Every command and data slot written since the last good control flit is
    discarded. Nothing of the failed run reaches the scheduler.
@@ -248,8 +250,9 @@ does the following.
    that follows the last good control flit.
 3. Every following word is discarded until a replay flit arrives that passes
    its own CRC and carries that number in ``seq``.
-4. If no such replay flit has arrived after ``REPLAY_TIMEOUT`` core cycles
-   (section 5), the request is strobed again with the same number.
+4. If no such replay flit has arrived ``REPLAY_TIMEOUT`` core cycles after
+   the last strobe (section 5), the request is strobed again with the same
+   number.
 
 While discarding, the receiver checks every pair of consecutive words as a
 possible replay flit, so it finds the flit boundary again after a reset or a
@@ -265,6 +268,10 @@ awaited. Any partly received run is then discarded without a replay request,
 because the host sends it again. A replay flit with any other number is
 discarded, and the flit after it is taken as a control flit.
 
+The replay flit that ends a link restart (section 6.2) should carry run length
+0. Data flits that follow it are dropped without credits, since no control
+flit names them.
+
 A write command names its slots when it is released. Replayed data therefore
 land in the slots that the released commands named.
 
@@ -278,7 +285,10 @@ commands need. A malformed flit is acknowledged like a good one and strobes
 ``frm_proto_err``, and the protocol-error counter counts it. Both of its
 commands are dropped. Its ``runlen`` (or 4, when over 4) still counts the data
 flits that follow, and those data flits are acknowledged by the next good
-control flit but are not written to the write-data buffer.
+control flit but are not written to the write-data buffer. Credits are kept
+whole: a malformed flit that holds a command returns one command credit, and
+each of its dropped data flits returns one write credit when the next good
+control flit acknowledges it.
 
 3 Transfers at the scheduler
 ============================
@@ -288,7 +298,9 @@ control flit but are not written to the write-data buffer.
 
 Each good control flit's commands are released in order. A read enters the
 read queue and a write enters the write queue, each ``CMD_QUEUE_DEPTH`` (16)
-entries deep. The two queues drain independently. Every released command
+entries deep, the output register included. The two queues drain
+independently, but release is in order, so a full queue holds back the
+release of every later command, read or write. Every released command
 carries a 16-bit release order number, which starts at 0 after a core reset
 and increases by one for each command released, read or write, modulo 65536.
 
@@ -437,6 +449,7 @@ credit, acknowledgement or replay request. In particular every valid and
 strobe toward the scheduler and framer is 0 while ``rst_n`` is 0, and
 ``ring_out_valid`` is 0 while ``ring_rst_n`` is 0. The scheduler and framer
 are in the core reset domain and take ``rst_n`` themselves.
+``frm_link_restart`` is a level, not a strobe, and is 1 while ``rst_n`` is 0.
 
 6.2 Core reset alone (``rst_n``)
 --------------------------------
@@ -457,7 +470,10 @@ The PHY FIFO is emptied and nothing is written to it while ``phy_rst_n`` is 0.
 The core side then treats the loss as a sequence gap: it discards the partly
 received run, strobes a replay request from the last good control flit, and
 finds the flit boundary again by the search of section 2.6. Registers,
-counters, queues and committed data are kept.
+counters, queues and committed data are kept. A PHY reset while a replay is
+already awaited strobes the request again, and one during a link restart
+leaves the restart as it is. The sequence-gap counter counts a PHY reset only
+when a run was in progress.
 
 6.4 Ring reset alone (``ring_rst_n``)
 -------------------------------------

@@ -1,0 +1,106 @@
+==========================
+Gianfar-DLRX design review
+==========================
+
+1 Scope
+=======
+
+The architecture plan was reviewed before design work against the owner's
+requirements. Each finding below is a concrete case that failed on the plan,
+with the fix that the plan and this repository took and the test or run that
+covers it. A second review of the plan added the cases of section 5. Later
+changes of the architecture get the same review.
+
+Severity is *serious* where the case loses or corrupts data or hangs the link,
+and *minor* where it breaks a budget or a rule without loss.
+
+2 Ordinary operation
+====================
+
+The findings on normal traffic are listed in the table below.
+
+===== ============================================== ======== ============================================== ==============================
+ID    Failing case                                   Severity Fix                                            Test or run
+===== ============================================== ======== ============================================== ==============================
+OP-1  The kit's macro model ORs each write into the  serious  Own macro models (write replaces the word, read  bench ``workload`` (every slot
+      old word and drives X when idle, so a reused            data valid only in the cycle after a read),     rewritten with the complement
+      slot reads back as old OR new.                          named for sign-off. The wrappers capture in    of its old data), gate-level
+                                                              that cycle.                                    runs, four-state ``xcheck``
+OP-2  The ack count left out control flits, so a     serious  The ack count is the numbered flits that the   bench ``workload`` (read-only
+      read-only stream acked nothing and the sender           closing control flit makes good.               stretch, acks summed), message
+      stalled after 4,095 flits.                                                                             model invariant
+OP-3  A replay could not restart inside a write run. serious  The replay flit carries the rest of the run    bench ``errors``, message
+                                                              length and reloads the flit count. Slots are   model
+                                                              fixed at release and survive a rollback.
+OP-4  Independent queues lose the order of a read    minor    Both command outputs carry a release order     bench ``order``
+      and a write to one address.                             number (interface section 3.4).
+OP-5  Staging write and speculative read collided    minor    Write and read at the same offset after word 0 assertion in the staging buffer,
+      on the single port at the peak rate.                    and word 1; backlog reads yield to writes.     runs ``peak`` and ``workload``;
+                                                                                                             pipeline model
+===== ============================================== ======== ============================================== ==============================
+
+3 Limits, errors and mode changes
+=================================
+
+The findings on resets, errors and test modes are listed in the table below.
+
+===== ============================================== ======== ============================================== ==============================
+ID    Failing case                                   Severity Fix                                            Test or run
+===== ============================================== ======== ============================================== ==============================
+ER-1  A core reset alone reached the PHY side late,  serious  The FIFO is one reset unit for both resets,    bench ``reset_core``; crossing
+      so stale words were read after the reset.               cleared on each side through a synchronizer.   check
+ER-2  Counters in the ring domain undercounted a     serious  Registers and counters are in the core domain  bench ``proto``
+      burst of protocol errors and had no reset.              and reset by ``rst_n``; ring accesses cross by
+                                                              request and acknowledge.
+ER-3  Output valids stayed high at the first edge    minor    Reset synchronizers assert at once and gate    bench ``reset_core``,
+      after a reset was asserted.                             every strobe at the ports.                     ``reset_ring``
+ER-4  A test enable driven from ``scan_mode`` made   minor    ``scan_en`` drives the clock gates' test       scan capture simulation
+      the clock-gate enables untestable.                      enable.
+===== ============================================== ======== ============================================== ==============================
+
+4 Budgets
+=========
+
+The findings on timing, area and electrical budgets are listed in the table
+below.
+
+===== ============================================== ======== ============================================== ==============================
+ID    Failing case                                   Severity Fix                                            Test or run
+===== ============================================== ======== ============================================== ==============================
+BU-1  The SRAMs, with only a typical view, had the   serious  The SRAM masters take 1.166 late and 0.90      sign-off ``sdc`` check
+      cells' derates.                                         early.
+BU-2  The drawn core was at 55.9%, not 53%.          minor    The outline is derived from the measured area  floorplan script and the
+                                                              and the macro sizes by query.                  floorplan check in CI
+BU-3  The pass-through's run over the macros missed  minor    No unbuffered run over a macro above 40 um;    unbuffered-span report
+      80 ps without a strong driver.                          BUFx12f or stronger drives the bus runs.
+BU-4  The unit table gave synthesized counts as      minor    The table gives synthesized cells, and         first synthesis report
+      placed counts.                                          placement adds about 25%.
+BU-5  A 25 fF macro clock pin on a shared leaf       minor    Each macro clock pin has its own BUFx16f or    clock-trunk report
+      buffer broke 45 ps at SS.                               larger leaf buffer.
+===== ============================================== ======== ============================================== ==============================
+
+5 Second review
+===============
+
+The second review of the plan raised the cases below. Each is settled in the
+interface specification and covered as listed.
+
+===== ============================================== ======== ============================================== ==============================
+ID    Failing case                                   Severity Fix                                            Test or run
+===== ============================================== ======== ============================================== ==============================
+SR-1  A reset that ends between word 0 and word 1    serious  While discarding, every pair of consecutive    bench ``reset_phy``
+      left the receiver off the flit boundary, so             words is checked as a replay flit, which gives
+      the replay flit never passed and the link hung.         the word phase back.
+SR-2  Under read backpressure a slot's write data    serious  A slot is presented only after the write       bench ``order``
+      reached the scheduler before the write command          command that names it has been transferred.
+      that names it.
+SR-3  An asynchronous clear of the FIFO's pointers   serious  Each side of the FIFO sees the other side's    bench ``reset_phy``; crossing
+      from the other domain's reset changed signals           reset through a synchronizer, so the clear is  check
+      that running logic was sampling.                        synchronous to its own clock. The scheduler
+                                                              and framer are in the core reset domain.
+SR-4  After a core reset alone the receiver asked    serious  ``frm_link_restart`` is held after a core      bench ``reset_core``
+      for a replay that the host could not serve, and         reset until a replay flit with number 0 is
+      the link hung.                                          accepted, and the host restarts its numbering.
+SR-5  Overlapping ring accesses, or a reply meeting  minor    The ring carries one packet at a time, and the bench ``reset_ring``
+      through traffic, lost a packet.                         outcome of a breach is stated.
+===== ============================================== ======== ============================================== ==============================
