@@ -1,0 +1,137 @@
+// ---------------------------------------------------------------------------
+// dlrx_cmd_queue.sv  valid/ready command queue with registered outputs
+// ---------------------------------------------------------------------------
+
+module dlrx_cmd_queue #(
+  parameter int DEPTH = 16,
+  parameter int WIDTH = 80
+) (
+  input  logic             clk,
+  input  logic             rst_sync_n,
+  input  logic             test_enable,
+
+  input  logic             in_valid,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             burst_room,
+
+  output logic             out_valid,
+  output logic [WIDTH-1:0] out_data,
+  input  logic             out_ready
+);
+
+  // The output register is one of the DEPTH entries.
+  localparam int SLOTS   = DEPTH - 1;
+  localparam int POINTER = $clog2(SLOTS);
+  localparam int COUNT   = $clog2(DEPTH + 1);
+  localparam int BURST   = 5;
+
+  logic [POINTER-1:0] head_q;
+  logic [POINTER-1:0] tail_q;
+  logic [COUNT-1:0]   stored_q;
+  logic [WIDTH-1:0]   entry_q [SLOTS];
+
+  logic               pop;
+  logic               out_free;
+  logic               stored_any;
+  logic               take_head;
+  logic               bypass;
+  logic               push;
+  logic [COUNT-1:0]   stored_next;
+  logic               out_valid_next;
+  logic [COUNT-1:0]   total_next;
+
+  function automatic logic [POINTER-1:0] step(logic [POINTER-1:0] pointer);
+    step = (pointer == POINTER'(SLOTS - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
+  assign pop        = out_valid & out_ready;
+  assign out_free   = !out_valid | pop;
+  assign stored_any = stored_q != '0;
+  assign take_head  = out_free & stored_any;
+  assign bypass     = out_free & !stored_any & in_valid;
+  assign push       = in_valid & !bypass;
+
+  assign stored_next    = stored_q + COUNT'(push) - COUNT'(take_head);
+  assign out_valid_next = !out_free | stored_any | in_valid;
+  assign total_next     = stored_next + COUNT'(out_valid_next);
+
+  // ---------------------------------------------------------------------------
+  // Pointers and output
+  // ---------------------------------------------------------------------------
+  logic             out_load;
+  logic             out_clk;
+  logic [WIDTH-1:0] head_data;
+
+  assign out_load = take_head | bypass;
+
+  // SLOTS need not be a power of two, so the head is selected by compare
+  always_comb begin
+    head_data = '0;
+    for (int e = 0; e < SLOTS; e++) begin
+      if (head_q == POINTER'(e))
+        head_data = entry_q[e];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      head_q     <= '0;
+      tail_q     <= '0;
+      stored_q   <= '0;
+      out_valid  <= 1'b0;
+      burst_room <= 1'b1;
+    end else begin
+      stored_q   <= stored_next;
+      out_valid  <= out_valid_next;
+      burst_room <= total_next <= COUNT'(DEPTH - BURST);
+
+      if (take_head)
+        head_q <= step(head_q);
+
+      if (push)
+        tail_q <= step(tail_q);
+    end
+  end
+
+  dlrx_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (test_enable),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= take_head ? head_data : in_data;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Entries
+  // ---------------------------------------------------------------------------
+  for (genvar e = 0; e < SLOTS; e++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] data_q;
+
+    dlrx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push & (tail_q == POINTER'(e))),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data_q <= in_data;
+    end
+
+    assign entry_q[e] = data_q;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+  property p_no_overflow;
+    @(posedge clk) disable iff (!rst_sync_n) !(push && !take_head && (stored_q == COUNT'(SLOTS)));
+  endproperty
+
+  a_no_overflow : assert property (p_no_overflow);
+
+endmodule
