@@ -399,8 +399,9 @@ it is for another node and dropped if it is for this node. If it needs
 packet is dropped. These cases break the ring rules and are stated only so that
 their outcome is fixed.
 
-A read reply carries the register's value. A write reply carries the written
-data. Status 2 answers an address with no register, and the access does
+A read reply carries the register's value, and a write reply the written
+data. A reply with status 1 or 2 carries the written data for a write and 0
+for a read. Status 2 answers an address with no register, and the access does
 nothing. Status 1 answers every access that meets a core reset, and the access
 does nothing.
 
@@ -480,12 +481,14 @@ when a run was in progress.
 
 A ring reset aborts the access in flight, whose reply is never sent. A write
 that had already reached the core domain may have been done. Registers and
-counters keep their values. Packets are accepted again from the first
-``ring_clk`` edge after the reset has ended.
+counters keep their values. Packets are accepted again from the edge at which
+the release takes effect (section 6.1).
 
 6.5 Reset and the ring
 ----------------------
 
 A ring access that meets a core reset is answered with status 1 and does
 nothing. An access that was crossing to the core domain when the core reset
-began is answered with status 1 too.
+began is answered with status 1 too. The ring side sees the core reset through
+a synchronizer, so an access that arrives within three ``ring_clk`` cycles of
+the end of a core reset may be done normally (status 0).

@@ -10,8 +10,8 @@ module dlrx_phy_fifo #(
   input  logic             phy_rst_sync_n,
   input  logic             clk,
   input  logic             rst_sync_n,
-  // The raw resets are not used. Each side learns of the other's reset
-  // through the write hold below, whatever the pulse width.
+  // The raw resets are not used. The read side drains on a core reset and
+  // follows the write hold on a PHY reset, whatever the pulse width.
   input  logic             rst_n,
   input  logic             phy_rst_n,
   input  logic             scan_en,
@@ -22,6 +22,7 @@ module dlrx_phy_fifo #(
   output logic             flush
 );
 
+  // DEPTH is a power of two, 4 or more
   localparam int INDEX_BITS   = $clog2(DEPTH);
   localparam int POINTER_BITS = INDEX_BITS + 1;
 
@@ -149,10 +150,9 @@ module dlrx_phy_fifo #(
 
   assign pop = !write_hold_clk && (read_gray != write_gray_clk);
 
-  // The core reset does not clear the read pointer. The read side goes on
-  // popping during the reset and drops the words, so that everything the
-  // PHY side wrote before it saw the reset is discarded and no pointer jumps
-  // while the other side is running.
+  // A core reset does not clear the read pointer. The read side goes on
+  // popping during the reset and drops the words, so the FIFO empties without
+  // the PHY side taking part, and no pointer jumps while the PHY side writes.
   always_ff @(posedge clk) begin
     if (write_hold_clk) begin
       read_count <= '0;

@@ -51,6 +51,7 @@ module dlrx_regs (
   logic [COUNTERS-1:0]         counter_clear;
   logic                        register_write;
   logic                        register_found;
+  logic                        access_no_register;
   logic [31:0]                 register_value;
 
   assign register_write = access_valid && access_write;
@@ -103,13 +104,12 @@ module dlrx_regs (
     assign counter_clear[i] = register_write && (access_address == ADDRESS_FIRST_COUNTER + 8'(i));
     assign sum              = {1'b0, counter[i]} + {30'd0, counter_increment[i]};
 
+    // The carry out saturates the count
     always_ff @(posedge clk) begin
       if (!rst_sync_n || counter_clear[i]) begin
         counter[i] <= '0;
-      end else if (sum[32]) begin
-        counter[i] <= '1;
       end else begin
-        counter[i] <= sum[31:0];
+        counter[i] <= sum[31:0] | {32{sum[32]}};
       end
     end
   end
@@ -149,9 +149,11 @@ module dlrx_regs (
   // A write answers with the written data, a read of no register with zero
   always_ff @(posedge clk) begin
     if (access_valid) begin
-      access_status    <= register_found ? STATUS_DONE : STATUS_NO_REGISTER;
-      access_read_data <= access_write ? access_write_data : register_value;
+      access_no_register <= !register_found;
+      access_read_data   <= access_write ? access_write_data : register_value;
     end
   end
+
+  assign access_status = access_no_register ? STATUS_NO_REGISTER : STATUS_DONE;
 
 endmodule
