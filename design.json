@@ -36,8 +36,8 @@
     "files": ["model/dlrx_ref_pkg.sv", "tb/dlrx_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 10,
+    "plusargs": ["+test=workload", "+test=peak", "+test=latency", "+test=errors", "+test=proto", "+test=full", "+test=wrap", "+test=reset_core", "+test=reset_phy", "+test=reset_ring", "+test=order", "+test=xcheck"]
   },
   "spec": "doc/interface.rst",
   "model": "model/dlrx_ref_pkg.sv",

@@ -197,7 +197,7 @@ package dlrx_ref_pkg;
     logic [2:0]                 data_left;
     logic [35:0]                run_crc;
     logic                       run_dropped;
-    logic                       run_overrun;
+    logic [2:0]                 run_overruns;
     logic [2:0]                 run_flits;
     logic [7:0][255:0]          run_words;
     logic [2:0]                 good_runlen;
@@ -247,7 +247,7 @@ package dlrx_ref_pkg;
     release_t  write_q[$];
     beat_t     beat_q[$];
 
-    // Core cycle, kept by the testbench, and the cycle of the last replay flit taken
+    // core cycle, kept by the testbench, and that of the last replay flit taken
     int unsigned now;
     int unsigned accepted_at;
     int unsigned replay_latency;
@@ -313,37 +313,43 @@ package dlrx_ref_pkg;
     endfunction
 
     // -- flits ---------------------------------------------------------------
+    function bit replay_sealed(word_t w0, word_t w1);
+      if (field_type(w1) != TYPE_REPLAY) return 1'b0;
+      return crc_flit(CRC_INIT, w0, without_crc(w1)) == field_crc(w1);
+    endfunction
+
     function bit replay_valid(word_t w0, word_t w1);
       if (field_type(w1) != TYPE_REPLAY)  return 1'b0;
       if (field_seq(w1) != s.resume)      return 1'b0;
       if (field_runlen(w1) > MAX_RUNLEN)  return 1'b0;
-      return crc_flit(CRC_INIT, w0, without_crc(w1)) == field_crc(w1);
+      return replay_sealed(w0, w1);
     endfunction
 
     function void take_replay(word_t w1);
       s.mode        = RX_FLITS;
       s.have_word   = 1'b0;
-      s.restart     = 1'b0;
       s.count       = s.resume;
       s.data_left   = field_runlen(w1);
-      s.run_crc     = CRC_INIT;
-      s.run_overrun = 1'b0;
-      s.run_flits   = '0;
-      s.run_dropped = s.good_dropped;
-      accepted_at   = now;
+      // Data flits after the replay flit that ends a link restart are dropped.
+      s.run_dropped  = s.restart ? 1'b1 : s.good_dropped;
+      s.restart      = 1'b0;
+      s.run_crc      = CRC_INIT;
+      s.run_overruns = '0;
+      s.run_flits    = '0;
+      accepted_at    = now;
       keep();
     endfunction
 
+    // Only a flit that passes its own CRC is taken as a replay flit. At a
+    // control position one with another number, or a run length over 4, is
+    // dropped and the next flit is again taken as a control flit.
     function void flit(word_t w0, word_t w1, bit room);
-      if (field_type(w1) == TYPE_REPLAY) begin
+      if (replay_sealed(w0, w1)) begin
         if (replay_valid(w0, w1)) begin
           take_replay(w1);
           return;
         end
-        // At a control position a replay flit with another number is dropped
-        // and the next flit is again taken as a control flit.
-        if (s.data_left == 0 &&
-            (field_seq(w1) != s.resume || field_runlen(w1) > MAX_RUNLEN)) return;
+        if (s.data_left == 0) return;
       end
       if (s.data_left != 0) data_flit(w0, w1, room);
       else                  control_flit(w0, w1, room);
@@ -354,8 +360,7 @@ package dlrx_ref_pkg;
       s.count     = s.count + 1'b1;
       s.data_left = s.data_left - 1'b1;
       if (!room) begin
-        s.run_overrun = 1'b1;
-        bump(REG_OVERRUNS, 1);
+        s.run_overruns = s.run_overruns + 1'b1;
       end else if (!s.run_dropped && s.run_flits < 3'd4) begin
         s.run_words[2*s.run_flits]     = w0;
         s.run_words[2*s.run_flits + 1] = w1;
@@ -380,15 +385,13 @@ package dlrx_ref_pkg;
         return;
       end
 
-      // A flit with any command takes a staging entry, malformed or not.
+      // A flit with any command takes a staging entry, malformed or not. The
+      // overrun counter counts every flit of the run that found no room.
       malformed = malformed_control(w0, w1);
       has_cmd   = cmd0[1:0] != OP_EMPTY || cmd1[1:0] != OP_EMPTY;
-      if (has_cmd && !room) begin
-        bump(REG_OVERRUNS, 1);
-        fail(-1);
-        return;
-      end
-      if (s.run_overrun) begin
+      if (has_cmd && !room) s.run_overruns = s.run_overruns + 1'b1;
+      if (s.run_overruns != 0) begin
+        bump(REG_OVERRUNS, int'(s.run_overruns));
         fail(-1);
         return;
       end
@@ -423,11 +426,11 @@ package dlrx_ref_pkg;
         s.good_runlen  = runlen;
       end
 
-      s.data_left   = s.good_runlen;
-      s.run_dropped = s.good_dropped;
-      s.run_crc     = CRC_INIT;
-      s.run_overrun = 1'b0;
-      s.run_flits   = '0;
+      s.data_left    = s.good_runlen;
+      s.run_dropped  = s.good_dropped;
+      s.run_crc      = CRC_INIT;
+      s.run_overruns = '0;
+      s.run_flits    = '0;
       keep();
     endfunction
 
@@ -459,13 +462,13 @@ package dlrx_ref_pkg;
 
     function void fail(int counter);
       if (counter >= 0) bump(counter, 1);
-      s.mode        = RX_SEARCH;
-      s.have_word   = 1'b0;
-      s.count       = s.resume;
-      s.data_left   = '0;
-      s.run_crc     = CRC_INIT;
-      s.run_overrun = 1'b0;
-      s.run_flits   = '0;
+      s.mode         = RX_SEARCH;
+      s.have_word    = 1'b0;
+      s.count        = s.resume;
+      s.data_left    = '0;
+      s.run_crc      = CRC_INIT;
+      s.run_overruns = '0;
+      s.run_flits    = '0;
       if (!s.restart) begin
         replay_q.push_back(s.resume);
         s.replays++;
@@ -518,14 +521,16 @@ package dlrx_ref_pkg;
           note = $sformatf("replay request for %0d withdraws events already seen", seq);
           return REQ_BAD;
         end
-        s.mode        = RX_SEARCH;
-        s.have_word   = 1'b0;
-        s.count       = s.resume;
-        s.data_left   = '0;
-        s.run_crc     = CRC_INIT;
-        s.run_overrun = 1'b0;
-        s.run_flits   = '0;
-        bump(REG_SEQ_GAPS, 1);
+        // The gap counter counts the loss only when a run was in progress,
+        // not when a replay was already awaited.
+        if (s.mode == RX_FLITS) bump(REG_SEQ_GAPS, 1);
+        s.mode         = RX_SEARCH;
+        s.have_word    = 1'b0;
+        s.count        = s.resume;
+        s.data_left    = '0;
+        s.run_crc      = CRC_INIT;
+        s.run_overruns = '0;
+        s.run_flits    = '0;
         bump(REG_REPLAY_REQUESTS, 1);
         keep();
         return REQ_PHY_LOSS;

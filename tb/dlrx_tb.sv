@@ -1,0 +1,2328 @@
+// ===========================================================================
+// dlrx_tb.sv    self-checking testbench of the dlrx receiver
+// ===========================================================================
+`timescale 1ns/1ps
+
+module dlrx_tb;
+
+  import dlrx_ref_pkg::*;
+
+  // =========================================================================
+  // Run options and clocks
+  // =========================================================================
+  string  test_name   = "workload";
+  real    clk_period  = 0.909;
+  real    phy_period  = 1.25;
+  real    ring_period = 10.0;
+  real    clk_start   = 0.317;
+  real    phy_start   = 0.583;
+  real    ring_start  = 2.771;
+  real    phy_shift   = 0.0;
+  real    watchdog_ns = 60000.0;
+  bit     clocks_on   = 1'b0;
+  bit     finished    = 1'b0;
+  int     errors      = 0;
+
+  logic   clk      = 1'b0;
+  logic   phy_clk  = 1'b0;
+  logic   ring_clk = 1'b0;
+
+  function automatic real ps(real value);
+    return $floor(value * 1000.0 + 0.5) / 1000.0;
+  endfunction
+
+  initial begin : core_clock
+    real high;
+    wait (clocks_on);
+    #(clk_start);
+    forever begin
+      high = ps(clk_period / 2.0);
+      clk = 1'b1;
+      #(high);
+      clk = 1'b0;
+      #(ps(clk_period - high));
+    end
+  end
+
+  // A phase step is taken by stretching one low phase of phy_clk.
+  initial begin : phy_clock
+    real high;
+    real shift;
+    wait (clocks_on);
+    #(phy_start);
+    forever begin
+      high  = ps(phy_period / 2.0);
+      shift = phy_shift;
+      phy_shift = 0.0;
+      phy_clk = 1'b1;
+      #(high);
+      phy_clk = 1'b0;
+      #(ps(phy_period - high + shift));
+    end
+  end
+
+  initial begin : ring_clock
+    wait (clocks_on);
+    #(ring_start);
+    forever begin
+      ring_clk = 1'b1;
+      #(ring_period / 2.0);
+      ring_clk = 1'b0;
+      #(ring_period / 2.0);
+    end
+  end
+
+  // =========================================================================
+  // Design under test
+  // =========================================================================
+  logic          rst_n        = 1'b1;
+  logic          phy_rst_n    = 1'b1;
+  logic          ring_rst_n   = 1'b1;
+
+  logic          phy_rx_valid = 1'b0;
+  logic [255:0]  phy_rx_data  = '0;
+
+  logic          sch_rd_valid;
+  logic          sch_rd_ready = 1'b0;
+  logic [63:0]   sch_rd_cmd;
+  logic [15:0]   sch_rd_order;
+  logic          sch_wr_valid;
+  logic          sch_wr_ready = 1'b0;
+  logic [63:0]   sch_wr_cmd;
+  logic [7:0]    sch_wr_slot;
+  logic [15:0]   sch_wr_order;
+  logic          sch_wd_valid;
+  logic          sch_wd_ready = 1'b0;
+  logic [255:0]  sch_wd_data;
+  logic          sch_wd_last;
+
+  logic          frm_ack_valid;
+  logic [2:0]    frm_ack_count;
+  logic          frm_replay_req;
+  logic [11:0]   frm_replay_seq;
+  logic          frm_link_restart;
+  logic          frm_wr_credit;
+  logic          frm_cmd_credit;
+  logic          frm_proto_err;
+
+  logic [255:0]  pt_in_data   = '0;
+  logic [15:0]   pt_in_side   = '0;
+  logic [255:0]  pt_out_data;
+  logic [15:0]   pt_out_side;
+
+  logic          ring_in_valid = 1'b0;
+  logic [63:0]   ring_in_data  = '0;
+  logic          ring_out_valid;
+  logic [63:0]   ring_out_data;
+
+  logic          scan_en   = 1'b0;
+  logic          scan_mode = 1'b0;
+  logic [15:0]   scan_in   = '0;
+  logic [15:0]   scan_out;
+
+  dlrx dut (
+    .clk              (clk),
+    .phy_clk          (phy_clk),
+    .ring_clk         (ring_clk),
+    .rst_n            (rst_n),
+    .phy_rst_n        (phy_rst_n),
+    .ring_rst_n       (ring_rst_n),
+    .phy_rx_valid     (phy_rx_valid),
+    .phy_rx_data      (phy_rx_data),
+    .sch_rd_valid     (sch_rd_valid),
+    .sch_rd_ready     (sch_rd_ready),
+    .sch_rd_cmd       (sch_rd_cmd),
+    .sch_rd_order     (sch_rd_order),
+    .sch_wr_valid     (sch_wr_valid),
+    .sch_wr_ready     (sch_wr_ready),
+    .sch_wr_cmd       (sch_wr_cmd),
+    .sch_wr_slot      (sch_wr_slot),
+    .sch_wr_order     (sch_wr_order),
+    .sch_wd_valid     (sch_wd_valid),
+    .sch_wd_ready     (sch_wd_ready),
+    .sch_wd_data      (sch_wd_data),
+    .sch_wd_last      (sch_wd_last),
+    .frm_ack_valid    (frm_ack_valid),
+    .frm_ack_count    (frm_ack_count),
+    .frm_replay_req   (frm_replay_req),
+    .frm_replay_seq   (frm_replay_seq),
+    .frm_link_restart (frm_link_restart),
+    .frm_wr_credit    (frm_wr_credit),
+    .frm_cmd_credit   (frm_cmd_credit),
+    .frm_proto_err    (frm_proto_err),
+    .pt_in_data       (pt_in_data),
+    .pt_in_side       (pt_in_side),
+    .pt_out_data      (pt_out_data),
+    .pt_out_side      (pt_out_side),
+    .ring_in_valid    (ring_in_valid),
+    .ring_in_data     (ring_in_data),
+    .ring_out_valid   (ring_out_valid),
+    .ring_out_data    (ring_out_data),
+    .scan_en          (scan_en),
+    .scan_mode        (scan_mode),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // =========================================================================
+  // Reporting
+  // =========================================================================
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)       $display("ERROR %0.3f ns: %s", $realtime, message);
+    else if (errors == 41)  $display("ERROR further errors are not printed");
+  endfunction
+
+  function automatic void info(string message);
+    $display("INFO %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  // =========================================================================
+  // Reset bookkeeping
+  // =========================================================================
+  dlrx_model   model;
+
+  int unsigned cycle        = 0;
+  int          core_up      = 0;
+  bit          core_ready   = 1'b0;
+  bit          core_acted   = 1'b0;
+  bit          phy_acted    = 1'b0;
+  bit          ring_acted   = 1'b0;
+  bit          restart_due  = 1'b0;
+  realtime     core_rise    = -1000.0;
+  realtime     core_fall    = -1000.0;
+  realtime     ring_fall    = -1000.0;
+  realtime     phy_rise     = -1000.0;
+  int          core_resets  = 0;
+  int          phy_resets   = 0;
+  int          ring_resets  = 0;
+
+  // Words that reach the FIFO this close to a reset release may or may not be
+  // taken, so the model is not fed them. The host never sends a replay flit
+  // in that window.
+  function automatic bit feed_ok();
+    return rst_n === 1'b1 && phy_rst_n === 1'b1
+        && $realtime - core_rise > 5.0 && $realtime - phy_rise > 5.0;
+  endfunction
+
+  // Resets are driven through these so that a check at a clock edge in the
+  // same time step knows the reset has only just fallen.
+  function automatic void drive_rst_n(logic value);
+    if (value === 1'b0) core_fall = $realtime;
+    rst_n = value;
+  endfunction
+
+  function automatic void drive_ring_rst_n(logic value);
+    if (value === 1'b0) ring_fall = $realtime;
+    ring_rst_n = value;
+  endfunction
+
+  function automatic bit replay_allowed();
+    return phy_rst_n === 1'b1 && $realtime - phy_rise > 6.0;
+  endfunction
+
+  // =========================================================================
+  // Host transmitter
+  // =========================================================================
+  typedef enum int {
+    FAULT_FLIP    = 0,
+    FAULT_SEQ     = 1,
+    FAULT_DROP    = 2,
+    FAULT_LOSE_W0 = 3,
+    FAULT_LOSE_W1 = 4,
+    FAULT_EXTRA   = 5
+  } fault_e;
+
+  typedef struct {
+    int     at;
+    fault_e kind;
+    int     arg;
+  } fault_t;
+
+  typedef enum int {
+    REPLAY_BAD_CRC    = 0,
+    REPLAY_LONG_RUN   = 1,
+    REPLAY_WRONG_SEQ  = 2
+  } replay_fault_e;
+
+  typedef struct {
+    replay_fault_e kind;
+    bit            follow;
+  } replay_fault_t;
+
+  // Sent flits are kept by index until acknowledged; the low 12 bits of an
+  // index are the sequence number.
+  flit_t        host_flit        [4096];
+  logic [35:0]  host_seed        [4096];
+  bit           host_control     [4096];
+  bit           host_needs_slot  [4096];
+  bit           host_needs_entry [4096];
+  bit           host_took_slot   [4096];
+  bit           host_took_entry  [4096];
+
+  int           host_built        = 0;
+  int           host_sent         = 0;
+  int           host_sent_max     = 0;
+  int           host_acked        = 0;
+  int           host_last_control = -1;
+  logic [35:0]  host_run_crc      = CRC_INIT;
+  logic [7:0]   host_next_slot    = '0;
+  int           host_wr_credit    = NUM_SLOTS;
+  int           host_cmd_credit   = NUM_ENTRIES;
+  int           host_force        = 0;
+  int           host_gap_pct      = 0;
+  int           host_garbage      = 0;
+  int           host_voluntary_at = -1;
+  int           host_bogus_at     = -1;
+
+  fault_t        host_faults[$];
+  replay_fault_t host_replay_faults[$];
+
+  bit           host_req_pending  = 1'b0;
+  int           host_ignore       = 0;
+
+  bit           host_restart_req  = 1'b0;
+  bit           host_restart_mode = 1'b0;
+  bit           host_link_up      = 1'b0;
+  int           host_restart_wait = 0;
+  int           host_restart_delay = 8;
+  int           host_restart_flits = 0;
+  bit           link_restart_seen = 1'b0;
+
+  // traffic profile
+  int           gen_flits         = 0;
+  int           gen_read_pct      = 50;
+  int           gen_write_pct     = 40;
+  int           gen_big_pct       = 50;
+  int           gen_single_pct    = 0;
+  bit           gen_complement    = 1'b0;
+  logic [39:0]  gen_pool[$];
+
+  flit_t        slot_data   [NUM_SLOTS];
+  bit           slot_filled [NUM_SLOTS];
+  int           slot_writes = 0;
+
+  // transmit state
+  bit           tx_busy      = 1'b0;
+  word_t        tx_w1        = '0;
+  bit           tx_w1_lost   = 1'b0;
+  bit           tx_w1_room   = 1'b1;
+  int           tx_w1_index  = -1;
+
+  bit           phy_rx_room   = 1'b1;
+  int           phy_rx_index  = -1;
+  bit           phy_rx_second = 1'b0;
+
+  int           flits_sent    = 0;
+  int           replay_flits  = 0;
+
+  // latency probe, PHY side
+  int          probe_index = -1;
+  realtime     probe_time  = 0.0;
+  bit          probe_armed = 1'b0;
+
+  // =========================================================================
+  // Scheduler and framer
+  // =========================================================================
+  int          rd_ready_pct = 100;
+  int          wr_ready_pct = 100;
+  int          wd_ready_pct = 100;
+
+  int          reads_done      = 0;
+  int          writes_done     = 0;
+  int          beats_done      = 0;
+  int          wr_slots_done   = 0;
+  int          acks_seen       = 0;
+  int          ack_sum         = 0;
+  int          last_ack_cycle  = 0;
+  int          requests_seen   = 0;
+  int          repeats_seen    = 0;
+  int          protos_seen     = 0;
+  int          wr_credits_seen = 0;
+  int          cmd_credits_seen = 0;
+  int unsigned last_request_cycle = 0;
+  int unsigned timeout_set_cycle  = 0;
+  int          restart_low_count  = 0;
+  bit          restart_flagged    = 1'b0;
+  bit          stale_check        = 1'b0;
+
+  bit          rd_waiting = 1'b0;
+  bit          wr_waiting = 1'b0;
+  bit          wd_waiting = 1'b0;
+  logic [79:0]  rd_held = '0;
+  logic [87:0]  wr_held = '0;
+  logic [256:0] wd_held = '0;
+
+  // latency probe, command side
+  cmd_t        probe_cmd[2];
+  int          probe_cycles[2];
+  bit          probe_want[2];
+  int          probe_edges = 0;
+
+  function automatic bit pick(int percent);
+    if (percent >= 100) return 1'b1;
+    if (percent <= 0)   return 1'b0;
+    return $urandom_range(99) < percent;
+  endfunction
+
+  // =========================================================================
+  // Pass-through bus
+  // =========================================================================
+  int           pt_activity = 50;
+  logic [271:0] pt_history[3];
+  int           pt_filled = 0;
+
+  // =========================================================================
+  // Register ring
+  // =========================================================================
+  int          ring_cycle       = 0;
+  int          ring_up          = 0;
+  bit          ring_tx_pending  = 1'b0;
+  logic [63:0] ring_tx_pkt      = '0;
+  bit          ring_tx_loose    = 1'b0;
+  int          ring_tx_min_up   = 3;
+  bit          ring_await       = 1'b0;
+  logic [63:0] ring_request     = '0;
+  int          ring_deadline    = 0;
+  bit          ring_got         = 1'b0;
+  logic [63:0] ring_reply       = '0;
+  logic [63:0] ring_fwd_pkt[$];
+  int          ring_fwd_due[$];
+  bit          ring_fwd_loose[$];
+  int          ring_replies     = 0;
+  int          ring_forwards    = 0;
+  bit          ring_poll        = 1'b0;
+  bit          ring_polling     = 1'b1;
+
+  // =========================================================================
+  // Test steps
+  // =========================================================================
+  // The steps are class methods so that Verilator keeps each one out of line.
+  class bench_steps;
+
+    // -----------------------------------------------------------------------
+    // Host transmitter
+    // -----------------------------------------------------------------------
+    function word_t random_word();
+      word_t word;
+      for (int part = 0; part < 8; part++) word[32*part +: 32] = $urandom();
+      return word;
+    endfunction
+
+    function logic [39:0] random_address();
+      if (gen_pool.size() != 0) return gen_pool[$urandom_range(gen_pool.size() - 1)];
+      return {8'($urandom()), 32'($urandom())};
+    endfunction
+
+    function cmd_t random_cmd(int read_pct, int write_pct);
+      int   draw = $urandom_range(99);
+      logic size = ($urandom_range(99) < gen_big_pct);
+      if (draw < read_pct)             return make_cmd(OP_READ,  size, 8'($urandom()), random_address());
+      if (draw < read_pct + write_pct) return make_cmd(OP_WRITE, size, 8'($urandom()), random_address());
+      return '0;
+    endfunction
+
+    function flit_t slot_fill(logic [7:0] slot);
+      flit_t data;
+      if (gen_complement && slot_filled[slot]) data = ~slot_data[slot];
+      else                                     data = make_data(random_word(), random_word());
+      slot_data[slot]   = data;
+      slot_filled[slot] = 1'b1;
+      slot_writes++;
+      return data;
+    endfunction
+
+    function void host_store(flit_t flit, bit control, bit needs_slot, bit needs_entry);
+      int k = host_built % 4096;
+      host_flit[k]        = flit;
+      host_seed[k]        = host_run_crc;
+      host_control[k]     = control;
+      host_needs_slot[k]  = needs_slot;
+      host_needs_entry[k] = needs_entry;
+      host_took_slot[k]   = 1'b0;
+      host_took_entry[k]  = 1'b0;
+      host_built++;
+    endfunction
+
+    // Appends a control flit and the data flits that the receiver counts after it.
+    function int build_run(cmd_t cmd0, cmd_t cmd1, int runlen = -1,
+                                     logic [1:0] kind = TYPE_CONTROL);
+      int          slots      = cmd_slots(cmd0) + cmd_slots(cmd1);
+      logic [2:0]  field      = (runlen < 0) ? 3'(slots) : 3'(runlen);
+      int          index      = host_built;
+      logic [7:0]  first_slot = host_next_slot;
+      flit_t       control;
+      flit_t       data;
+      bit          malformed;
+      int          data_flits;
+
+      // Credits follow the flits as sent, malformed or not.
+      control   = make_control(cmd0, cmd1, 12'(index), field, host_run_crc, kind);
+      malformed = malformed_control(control.w0, control.w1);
+      host_store(control, 1'b1, 1'b0, cmd0[1:0] != OP_EMPTY || cmd1[1:0] != OP_EMPTY);
+      host_run_crc = CRC_INIT;
+
+      if (malformed) begin
+        data_flits = (field > 3'(MAX_RUNLEN)) ? MAX_RUNLEN : int'(field);
+      end else begin
+        data_flits     = slots;
+        host_next_slot = host_next_slot + 8'(slots);
+      end
+
+      for (int n = 0; n < data_flits; n++) begin
+        if (malformed) data = make_data(random_word(), random_word());
+        else           data = slot_fill(first_slot + 8'(n));
+        host_store(data, 1'b0, 1'b1, 1'b0);
+        host_run_crc = crc_flit(host_run_crc, data.w0, data.w1);
+      end
+      return index;
+    endfunction
+
+    function int build_random_run();
+      cmd_t cmd0 = random_cmd(gen_read_pct, gen_write_pct);
+      cmd_t cmd1 = ($urandom_range(99) < gen_single_pct) ? '0 : random_cmd(gen_read_pct, gen_write_pct);
+      return build_run(cmd0, cmd1);
+    endfunction
+
+    function void generate_run();
+      int index;
+      if (gen_flits <= 0) return;
+      if (host_built - host_acked > 1024) return;
+      index = build_random_run();
+      gen_flits -= host_built - index;
+      if (gen_flits < 0) gen_flits = 0;
+    endfunction
+
+    // Numbered flits from index up to the next control flit.
+    function int rest_of_run(int index);
+      int count = 0;
+      while (index + count < host_built && !host_control[(index + count) % 4096]) count++;
+      return count;
+    endfunction
+
+    function void host_rewind(int index);
+      for (int i = index; i < host_sent; i++) begin
+        int k = i % 4096;
+        if (host_took_slot[k])  begin host_wr_credit++;  host_took_slot[k]  = 1'b0; end
+        if (host_took_entry[k]) begin host_cmd_credit++; host_took_entry[k] = 1'b0; end
+      end
+      if (index < host_sent) host_sent = index;
+    endfunction
+
+    function void host_restart();
+      host_restart_req   = 1'b0;
+      host_restart_mode  = 1'b1;
+      host_link_up       = 1'b0;
+      host_built         = 0;
+      host_sent          = 0;
+      host_sent_max      = 0;
+      host_acked         = 0;
+      host_last_control  = -1;
+      host_wr_credit     = NUM_SLOTS;
+      host_cmd_credit    = NUM_ENTRIES;
+      host_next_slot     = '0;
+      host_run_crc       = CRC_INIT;
+      host_force         = 0;
+      host_req_pending   = 1'b0;
+      host_ignore        = 0;
+      host_voluntary_at  = -1;
+      host_bogus_at      = -1;
+      host_garbage       = 0;
+      host_faults.delete();
+      host_replay_faults.delete();
+      host_restart_wait  = host_restart_delay;
+      host_restart_flits = 0;
+    endfunction
+
+    function bit credit_ok(int index);
+      int k = index % 4096;
+      if (host_force > 0) return 1'b1;
+      if (host_needs_slot[k]  && !host_took_slot[k]  && host_wr_credit  <= 0) return 1'b0;
+      if (host_needs_entry[k] && !host_took_entry[k] && host_cmd_credit <= 0) return 1'b0;
+      return 1'b1;
+    endfunction
+
+    function void start_flit(flit_t flit, int index, bit lose_w0, bit lose_w1, bit room,
+                                       output bit valid, output word_t data, output int word_index);
+      tx_busy     = 1'b1;
+      tx_w1       = flit.w1;
+      tx_w1_lost  = lose_w1;
+      tx_w1_room  = room;
+      tx_w1_index = index;
+      valid       = !lose_w0;
+      data        = flit.w0;
+      word_index  = index;
+    endfunction
+
+    function void send_replay(seq_t seq, int runlen, output bit valid, output word_t data,
+                                        output int word_index);
+      flit_t         flit = make_replay(seq, 3'(runlen));
+      replay_fault_t fault;
+      if (host_replay_faults.size() != 0) begin
+        fault = host_replay_faults.pop_front();
+        case (fault.kind)
+          REPLAY_BAD_CRC:   flit = flip_bit(flit, 256 + 192 + $urandom_range(35));
+          REPLAY_LONG_RUN:  flit = make_replay(seq, 3'($urandom_range(5, 7)));
+          REPLAY_WRONG_SEQ: flit = make_replay(seq + 12'd3, 3'(runlen));
+          default: ;
+        endcase
+        if (fault.follow) host_req_pending = 1'b1;
+      end
+      replay_flits++;
+      start_flit(flit, -1, 1'b0, 1'b0, 1'b1, valid, data, word_index);
+    endfunction
+
+    function void send_next(output bit valid, output word_t data, output bit room,
+                                      output int word_index);
+      int     index = host_sent;
+      int     k     = index % 4096;
+      bit     faulty = 1'b0;
+      fault_t fault;
+      flit_t  flit;
+
+      valid = 1'b0; data = '0; room = 1'b1; word_index = -1;
+      for (int n = 0; n < host_faults.size(); n++) begin
+        if (host_faults[n].at == index) begin
+          fault  = host_faults[n];
+          faulty = 1'b1;
+          host_faults.delete(n);
+          break;
+        end
+      end
+
+      if (faulty && fault.kind == FAULT_EXTRA) begin
+        valid = 1'b1;
+        data  = random_word();
+        return;
+      end
+
+      if (host_needs_slot[k] && !host_took_slot[k]) begin
+        if (host_wr_credit <= 0) room = 1'b0;
+        host_wr_credit--;
+        host_took_slot[k] = 1'b1;
+      end
+      if (host_needs_entry[k] && !host_took_entry[k]) begin
+        if (host_cmd_credit <= 0) room = 1'b0;
+        host_cmd_credit--;
+        host_took_entry[k] = 1'b1;
+      end
+      if (!room && host_force > 0) host_force--;
+
+      flit = host_flit[k];
+      host_sent++;
+      if (host_sent > host_sent_max) host_sent_max = host_sent;
+      if (host_control[k]) host_last_control = index;
+      flits_sent++;
+
+      if (!faulty) begin
+        start_flit(flit, index, 1'b0, 1'b0, room, valid, data, word_index);
+        return;
+      end
+      case (fault.kind)
+        FAULT_FLIP:    start_flit(flip_bit(flit, fault.arg), index, 1'b0, 1'b0, room, valid, data, word_index);
+        FAULT_SEQ:     start_flit(with_seq(flit, 12'(index + fault.arg), host_seed[k]), index,
+                                  1'b0, 1'b0, room, valid, data, word_index);
+        FAULT_LOSE_W0: start_flit(flit, index, 1'b1, 1'b0, room, valid, data, word_index);
+        FAULT_LOSE_W1: start_flit(flit, index, 1'b0, 1'b1, room, valid, data, word_index);
+        default: ;
+      endcase
+    endfunction
+
+    // One PHY word time of the host; returns the word to drive next.
+    function void host_tick(output bit valid, output word_t data, output bit room,
+                                      output int index, output bit second);
+      valid = 1'b0; data = '0; room = 1'b1; index = -1; second = 1'b0;
+
+      if (host_restart_req && !tx_busy) host_restart();
+
+      if (tx_busy) begin
+        tx_busy = 1'b0;
+        valid   = !tx_w1_lost;
+        data    = tx_w1;
+        room    = tx_w1_room;
+        index   = tx_w1_index;
+        second  = 1'b1;
+        return;
+      end
+
+      if (host_gap_pct > 0 && $urandom_range(99) < host_gap_pct) return;
+
+      if (host_restart_mode) begin
+        if (host_restart_wait > 0) begin
+          host_restart_wait--;
+          return;
+        end
+        if (!link_restart_seen) return;
+        host_restart_wait = 64;
+        host_restart_flits++;
+        replay_flits++;
+        start_flit(make_replay(12'd0, 3'd0), -1, 1'b0, 1'b0, 1'b1, valid, data, index);
+        return;
+      end
+
+      if (host_req_pending) begin
+        if (!replay_allowed()) return;
+        host_req_pending = 1'b0;
+        host_rewind(host_acked);
+        send_replay(12'(host_acked), rest_of_run(host_acked), valid, data, index);
+        return;
+      end
+
+      if (host_garbage > 0) begin
+        host_garbage--;
+        valid = 1'b1;
+        data  = random_word();
+        return;
+      end
+
+      // An open run is closed by an empty control flit once traffic stops.
+      if (host_sent == host_built) generate_run();
+      if (host_sent == host_built && host_built > 0 && !host_control[(host_built - 1) % 4096])
+        void'(build_run('0, '0));
+      if (host_sent >= host_built) return;
+
+      if (host_sent == host_voluntary_at && host_last_control >= 0) begin
+        host_voluntary_at = -1;
+        host_rewind(host_last_control + 1);
+        replay_flits++;
+        start_flit(make_replay(12'(host_last_control + 1), 3'(rest_of_run(host_last_control + 1))),
+                   -1, 1'b0, 1'b0, 1'b1, valid, data, index);
+        return;
+      end
+      if (host_sent == host_bogus_at) begin
+        host_bogus_at = -1;
+        replay_flits++;
+        start_flit(make_replay(12'(host_sent + 5), 3'd0), -1, 1'b0, 1'b0, 1'b1, valid, data, index);
+        return;
+      end
+
+      if (!credit_ok(host_sent)) return;
+      send_next(valid, data, room, index);
+    endfunction
+
+    function void host_on_ack(int count);
+      int last = host_acked + count - 1;
+      if (host_restart_mode || last >= host_sent_max) begin
+        fail($sformatf("ack of %0d flits, but only %0d sent flits are unacknowledged",
+                       count, host_sent_max - host_acked));
+        return;
+      end
+      for (int i = host_acked; i < last; i++) begin
+        if (host_control[i % 4096]) begin
+          fail($sformatf("ack of %0d flits from seq %0d passes control flit %0d",
+                         count, host_acked % 4096, i % 4096));
+          break;
+        end
+      end
+      if (!host_control[last % 4096]) begin
+        fail($sformatf("ack of %0d flits from seq %0d does not end on a control flit",
+                       count, host_acked % 4096));
+      end
+      // A late repeat of a replay request can rewind the host past flits that
+      // the receiver then acknowledges from their first transmission.
+      for (int i = host_sent; i <= last; i++) begin
+        int k = i % 4096;
+        if (host_needs_slot[k]  && !host_took_slot[k])  begin host_wr_credit--;  host_took_slot[k]  = 1'b1; end
+        if (host_needs_entry[k] && !host_took_entry[k]) begin host_cmd_credit--; host_took_entry[k] = 1'b1; end
+      end
+      host_acked = last + 1;
+      if (host_sent < host_acked) host_sent = host_acked;
+    endfunction
+
+    function void host_on_request(seq_t seq);
+      if (host_restart_mode) return;
+      if (seq != 12'(host_acked)) begin
+        fail($sformatf("replay request from %0d, but the oldest unacknowledged flit is %0d",
+                       seq, host_acked % 4096));
+      end
+      if (host_ignore > 0) begin
+        host_ignore--;
+        return;
+      end
+      host_req_pending = 1'b1;
+    endfunction
+
+    // -----------------------------------------------------------------------
+    // Scheduler and framer checks
+    // -----------------------------------------------------------------------
+    function void check_quiet_outputs(string when);
+      if (sch_rd_valid !== 1'b0 || sch_wr_valid !== 1'b0 || sch_wd_valid !== 1'b0)
+        fail($sformatf("scheduler valid high %s (rd %b wr %b wd %b)", when,
+                       sch_rd_valid, sch_wr_valid, sch_wd_valid));
+      if (frm_ack_valid !== 1'b0 || frm_replay_req !== 1'b0 || frm_wr_credit !== 1'b0 ||
+          frm_cmd_credit !== 1'b0 || frm_proto_err !== 1'b0)
+        fail($sformatf("framer strobe high %s (ack %b replay %b wr credit %b cmd credit %b proto %b)",
+                       when, frm_ack_valid, frm_replay_req, frm_wr_credit, frm_cmd_credit,
+                       frm_proto_err));
+    endfunction
+
+    function void check_read();
+      release_t expected;
+      if (model.read_q.size() == 0) begin
+        fail($sformatf("read %h (order %0d) transferred, none expected", sch_rd_cmd, sch_rd_order));
+        return;
+      end
+      expected = model.read_q.pop_front();
+      if (sch_rd_cmd !== expected.cmd || sch_rd_order !== expected.order)
+        fail($sformatf("read %h order %0d transferred, expected %h order %0d",
+                       sch_rd_cmd, sch_rd_order, expected.cmd, expected.order));
+    endfunction
+
+    function void check_write();
+      release_t expected;
+      if (model.write_q.size() == 0) begin
+        fail($sformatf("write %h (slot %0d order %0d) transferred, none expected",
+                       sch_wr_cmd, sch_wr_slot, sch_wr_order));
+        return;
+      end
+      expected = model.write_q.pop_front();
+      if (sch_wr_cmd !== expected.cmd || sch_wr_order !== expected.order || sch_wr_slot !== expected.slot)
+        fail($sformatf("write %h slot %0d order %0d transferred, expected %h slot %0d order %0d",
+                       sch_wr_cmd, sch_wr_slot, sch_wr_order, expected.cmd, expected.slot,
+                       expected.order));
+      wr_slots_done += int'(expected.slots);
+    endfunction
+
+    function void check_beat();
+      beat_t expected;
+      if (model.beat_q.size() == 0) begin
+        fail($sformatf("write-data beat %h transferred, none expected", sch_wd_data[63:0]));
+        return;
+      end
+      expected = model.beat_q.pop_front();
+      if (sch_wd_data !== expected.data || sch_wd_last !== expected.last)
+        fail($sformatf("write-data beat %0d of slot %0d wrong (last %b, expected %b; low bits %h, expected %h)",
+                       beats_done % 2, (beats_done / 2) % NUM_SLOTS, sch_wd_last, expected.last,
+                       sch_wd_data[63:0], expected.data[63:0]));
+    endfunction
+
+    function void check_request();
+      string    note;
+      request_e kind;
+      int       interval;
+      int       timeout;
+
+      requests_seen++;
+      kind = model.dut_replay(frm_replay_seq, note);
+      if (kind == REQ_BAD) fail(note);
+      if (kind == REQ_REPEAT) begin
+        repeats_seen++;
+        interval = int'(cycle - last_request_cycle);
+        timeout  = model.timeout_cycles();
+        if (timeout_set_cycle < last_request_cycle && (interval + 1 < timeout || interval > timeout + 3))
+          fail($sformatf("replay request repeated after %0d cycles, REPLAY_TIMEOUT is %0d",
+                         interval, timeout));
+      end
+      last_request_cycle = cycle;
+      host_on_request(frm_replay_seq);
+    endfunction
+
+    // -----------------------------------------------------------------------
+    // Register ring
+    // -----------------------------------------------------------------------
+    function bit reply_matches(logic [63:0] packet, logic [63:0] request);
+      return packet[49] === 1'b1 && packet[48:32] === request[48:32];
+    endfunction
+
+    function void ring_expect(logic [63:0] packet, int arrival, bit loose);
+      if (packet[49] || packet[47:40] != NODE_ID) begin
+        ring_fwd_pkt.push_back(packet);
+        ring_fwd_due.push_back(arrival + 1);
+        ring_fwd_loose.push_back(loose);
+      end else if (!loose) begin
+        ring_await    = 1'b1;
+        ring_got      = 1'b0;
+        ring_request  = packet;
+        ring_deadline = arrival + 16;
+      end
+    endfunction
+
+    task ring_post(logic [63:0] packet, bit loose = 1'b0, int min_up = 3);
+      wait (!ring_tx_pending);
+      ring_tx_pkt     = packet;
+      ring_tx_loose   = loose;
+      ring_tx_min_up  = min_up;
+      ring_tx_pending = 1'b1;
+      wait (!ring_tx_pending);
+    endtask
+
+    // One access for this node; replied is 0 when no reply came (ring reset).
+    task ring_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                               output logic [1:0] status, output logic [31:0] rdata,
+                               output bit replied, input int min_up = 3);
+      logic [63:0] request = ring_packet(1'b0, write, NODE_ID, address, data);
+      wait (!ring_await);
+      ring_got = 1'b0;
+      ring_post(request, 1'b0, min_up);
+      @(posedge ring_clk);
+      while (ring_await) @(posedge ring_clk);
+      replied = ring_got;
+      status  = ring_reply[51:50];
+      rdata   = ring_reply[31:0];
+      if (replied) begin
+        if (ring_reply[63:52] !== 12'h000)
+          fail($sformatf("reply %h has reserved bits set", ring_reply));
+        if (write && ring_reply[51:50] == RING_DONE && ring_reply[31:0] !== data)
+          fail($sformatf("write reply %h does not carry the written data %h", ring_reply, data));
+      end
+    endtask
+
+    task reg_read(input logic [7:0] address, output logic [31:0] data,
+                            input logic [1:0] status_expected = RING_DONE);
+      logic [1:0] status;
+      bit         replied;
+      ring_access(1'b0, address, '0, status, data, replied);
+      if (!replied) fail($sformatf("read of %s not answered", reg_name(address)));
+      else if (status !== status_expected)
+        fail($sformatf("read of %s answered with status %0d, expected %0d",
+                       reg_name(address), status, status_expected));
+    endtask
+
+    task reg_write(input logic [7:0] address, input logic [31:0] data,
+                             input logic [1:0] status_expected = RING_DONE);
+      logic [1:0]  status;
+      logic [31:0] rdata;
+      bit          replied;
+      ring_access(1'b1, address, data, status, rdata, replied);
+      if (!replied) fail($sformatf("write of %s not answered", reg_name(address)));
+      else if (status !== status_expected)
+        fail($sformatf("write of %s answered with status %0d, expected %0d",
+                       reg_name(address), status, status_expected));
+      if (status_expected == RING_DONE) model.reg_write(address, data);
+      timeout_set_cycle = cycle;
+    endtask
+
+    task reg_expect(logic [7:0] address);
+      logic [31:0] data;
+      reg_read(address, data, model.reg_status(address));
+      if (model.reg_status(address) == RING_DONE && data !== model.reg_read(address))
+        fail($sformatf("%s reads %h, expected %h", reg_name(address), data, model.reg_read(address)));
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Test helpers
+    // -----------------------------------------------------------------------
+    function bit busy();
+      return gen_flits > 0 || host_sent != host_built || host_acked != host_built || tx_busy
+          || host_req_pending || host_restart_mode || host_restart_req || !model.drained()
+          || sch_rd_valid === 1'b1 || sch_wr_valid === 1'b1 || sch_wd_valid === 1'b1;
+    endfunction
+
+    task quiesce(int limit = 20000);
+      int quiet  = 0;
+      int waited = 0;
+      while (quiet < 48) begin
+        @(posedge clk);
+        if (gen_flits == 0) waited++;
+        if (busy()) quiet = 0;
+        else        quiet++;
+        if (waited > limit) begin
+          fail($sformatf("traffic did not drain: %s; host built %0d sent %0d acked %0d, credits %0d/%0d",
+                         model.pending(), host_built, host_sent, host_acked, host_wr_credit,
+                         host_cmd_credit));
+          return;
+        end
+      end
+    endtask
+
+    task wait_cycles(int count);
+      repeat (count) @(posedge clk);
+    endtask
+
+    task wait_link(int limit = 20000);
+      int waited = 0;
+      while (!(host_link_up && !host_restart_mode && !host_restart_req && rst_n === 1'b1)) begin
+        @(posedge clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("link did not come up (frm_link_restart %b, %s)", frm_link_restart,
+                         model.pending()));
+          return;
+        end
+      end
+    endtask
+
+    task wait_requests(int count, int limit = 20000);
+      int waited = 0;
+      while (requests_seen < count) begin
+        @(posedge clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("no replay request came (%0d of %0d)", requests_seen, count));
+          return;
+        end
+      end
+    endtask
+
+    task wait_sent(int limit = 60000);
+      int waited = 0;
+      while (gen_flits > 0 || host_sent < host_built || tx_busy) begin
+        @(posedge clk);
+        waited++;
+        if (waited > limit) begin
+          fail("host could not send its flits");
+          return;
+        end
+      end
+    endtask
+
+    task set_ready(int rd, int wr, int wd);
+      rd_ready_pct = rd;
+      wr_ready_pct = wr;
+      wd_ready_pct = wd;
+    endtask
+
+    task set_profile(int read_pct, int write_pct, int big_pct, int single_pct = 0);
+      gen_read_pct   = read_pct;
+      gen_write_pct  = write_pct;
+      gen_big_pct    = big_pct;
+      gen_single_pct = single_pct;
+    endtask
+
+    task set_timeout(int value);
+      reg_write(REG_REPLAY_TIMEOUT, 32'(value));
+    endtask
+
+    task check_registers();
+      quiesce();
+      for (int address = 0; address < NUM_REGS; address++) reg_expect(8'(address));
+    endtask
+
+    task check_credits();
+      if (host_wr_credit != NUM_SLOTS || host_cmd_credit != NUM_ENTRIES)
+        fail($sformatf("credits %0d/%0d after draining, expected 256/256", host_wr_credit,
+                       host_cmd_credit));
+    endtask
+
+    task power_up(bit from_unknown = 1'b0, bit link = 1'b1);
+      // Resets fall before the first clock edge, or after 5 ns of clocks on an
+      // unknown state for the four-state run.
+      clocks_on = 1'b1;
+      if (from_unknown) #5.0;
+      #0.05 drive_ring_rst_n(1'b0);
+      #0.05 phy_rst_n = 1'b0;
+      #0.05 drive_rst_n(1'b0);
+      #(20.0 + $urandom_range(1000) / 100.0) drive_ring_rst_n(1'b1);
+      #($urandom_range(1000) / 100.0) phy_rst_n = 1'b1;
+      #($urandom_range(1000) / 100.0) drive_rst_n(1'b1);
+      if (link) wait_link();
+    endtask
+
+    task pulse_core_reset(real width);
+      drive_rst_n(1'b0);
+      #(width);
+      drive_rst_n(1'b1);
+    endtask
+
+    task pulse_phy_reset(real width);
+      phy_rst_n = 1'b0;
+      #(width);
+      phy_rst_n = 1'b1;
+    endtask
+
+    task traffic(int flits);
+      gen_flits += flits;
+    endtask
+
+    // A control flit whose writes need exactly the given number of slots.
+    function int build_write_run(int slots);
+      cmd_t cmd0 = '0;
+      cmd_t cmd1 = '0;
+      case (slots)
+        0: begin
+             cmd0 = make_cmd(OP_READ, $urandom_range(1), 8'($urandom()), random_address());
+             cmd1 = make_cmd(OP_READ, $urandom_range(1), 8'($urandom()), random_address());
+           end
+        1: begin
+             cmd0 = make_cmd(OP_WRITE, 1'b0, 8'($urandom()), random_address());
+             cmd1 = make_cmd(OP_READ,  1'b1, 8'($urandom()), random_address());
+           end
+        2: cmd0 = make_cmd(OP_WRITE, 1'b1, 8'($urandom()), random_address());
+        3: begin
+             cmd0 = make_cmd(OP_WRITE, 1'b0, 8'($urandom()), random_address());
+             cmd1 = make_cmd(OP_WRITE, 1'b1, 8'($urandom()), random_address());
+           end
+        default: begin
+             cmd0 = make_cmd(OP_WRITE, 1'b1, 8'($urandom()), random_address());
+             cmd1 = make_cmd(OP_WRITE, 1'b1, 8'($urandom()), random_address());
+           end
+      endcase
+      return build_run(cmd0, cmd1);
+    endfunction
+
+    function void add_fault(int index, fault_e kind, int arg = 0);
+      fault_t fault;
+      fault.at    = index;
+      fault.kind  = kind;
+      fault.arg   = arg;
+      host_faults.push_back(fault);
+    endfunction
+
+    function void add_replay_fault(replay_fault_e kind, bit follow);
+      replay_fault_t fault;
+      fault.kind   = kind;
+      fault.follow = follow;
+      host_replay_faults.push_back(fault);
+    endfunction
+
+    // -----------------------------------------------------------------------
+    // Runs
+    // -----------------------------------------------------------------------
+
+    // -- workload -------------------------------------------------------------
+    task run_workload();
+      logic [31:0] data;
+      logic [1:0]  status;
+      bit          replied;
+      int          stretch_acks;
+      int          stretch_sum;
+      int          stretch_start;
+
+      watchdog_ns = 80000.0;
+      power_up();
+      set_ready(90, 90, 90);
+      pt_activity = 50;
+
+      // status polling over the ring while traffic runs
+      ring_poll = 1'b1;
+      fork
+        begin
+          while (ring_poll) begin
+            reg_expect(REG_ID);
+            ring_access(1'b0, REG_STATUS, '0, status, data, replied);
+            if (!replied || status != RING_DONE) fail("STATUS poll not answered");
+            wait_cycles(1500);
+          end
+          ring_polling = 1'b0;
+        end
+      join_none
+
+      // mixed traffic, each slot written with the complement of its old data
+      set_profile(50, 40, 50);
+      gen_complement = 1'b1;
+      traffic(100000);
+      while (slot_writes < 3 * NUM_SLOTS + 32) @(posedge clk);
+      gen_flits = 0;
+      wait_sent();
+      quiesce();
+      info($sformatf("mixed stretch: %0d slot writes, %0d reads, %0d writes", slot_writes,
+                     reads_done, writes_done));
+
+      // read-only stretch
+      stretch_acks  = acks_seen;
+      stretch_sum   = ack_sum;
+      stretch_start = host_built;
+      set_profile(100, 0, 50, 30);
+      traffic(10000);
+      quiesce();
+      if (host_built - stretch_start != 10000 || ack_sum - stretch_sum != 10000 ||
+          acks_seen - stretch_acks != 10000)
+        fail($sformatf("read-only stretch: %0d flits sent, acks sum to %0d in %0d strobes",
+                       host_built - stretch_start, ack_sum - stretch_sum, acks_seen - stretch_acks));
+      info($sformatf("read-only stretch: %0d flits, acks sum to %0d", host_built - stretch_start,
+                     ack_sum - stretch_sum));
+
+      set_profile(50, 40, 50);
+      traffic(400);
+      ring_poll = 1'b0;
+      wait (!ring_polling);
+      check_registers();
+      check_credits();
+    endtask
+
+    // -- peak -----------------------------------------------------------------
+    task run_peak();
+      int first_sum, first_cycle, last_sum, last_cycle;
+      real interval;
+
+      watchdog_ns = 50000.0;
+      phy_period  = clk_period;
+      power_up();
+      set_ready(100, 100, 100);
+      set_profile(50, 40, 50);
+      traffic(100000);
+
+      while (ack_sum < 600) @(posedge clk);
+      first_sum   = ack_sum;
+      first_cycle = last_ack_cycle;
+      while (ack_sum < first_sum + 10000) @(posedge clk);
+      last_sum   = ack_sum;
+      last_cycle = last_ack_cycle;
+      gen_flits  = 0;
+
+      interval = real'(last_cycle - first_cycle) / real'(last_sum - first_sum);
+      info($sformatf("peak window: %0d flits in %0d core cycles", last_sum - first_sum,
+                     last_cycle - first_cycle));
+      $display("FIGURE peak_flit_interval_cycles %0.3f", interval);
+      if (requests_seen != 0) fail($sformatf("%0d replay requests at peak rate", requests_seen));
+      check_registers();
+      check_credits();
+    endtask
+
+    // -- latency --------------------------------------------------------------
+    task run_latency();
+      int   worst = 0;
+      int   index;
+      cmd_t cmd0, cmd1;
+      int   waited;
+
+      watchdog_ns = 40000.0;
+      power_up();
+      set_ready(100, 100, 100);
+
+      for (int phase = 0; phase < 50; phase++) begin
+        quiesce();
+        phy_shift = ps(clk_period / 50.0 + 0.003);
+        for (int kind = 0; kind < 4; kind++) begin
+          quiesce();
+          case (kind)
+            0: begin
+                 cmd0 = make_cmd(OP_READ,  1'b0, 8'($urandom()), random_address());
+                 cmd1 = '0;
+               end
+            1: begin
+                 cmd0 = make_cmd(OP_WRITE, 1'b0, 8'($urandom()), random_address());
+                 cmd1 = '0;
+               end
+            2: begin
+                 cmd0 = make_cmd(OP_READ,  1'b1, 8'($urandom()), random_address());
+                 cmd1 = make_cmd(OP_READ,  1'b0, 8'($urandom()), random_address());
+               end
+            default: begin
+                 cmd0 = make_cmd(OP_WRITE, 1'b1, 8'($urandom()), random_address());
+                 cmd1 = make_cmd(OP_READ,  1'b0, 8'($urandom()), random_address());
+               end
+          endcase
+          probe_cmd[0]  = cmd0;
+          probe_cmd[1]  = cmd1;
+          probe_want[0] = 1'b1;
+          probe_want[1] = cmd1[1:0] != OP_EMPTY;
+          probe_edges   = 0;
+          probe_armed   = 1'b0;
+          index         = build_run(cmd0, cmd1);
+          probe_index   = index;
+          waited = 0;
+          while ((probe_want[0] || probe_want[1]) && waited < 400) begin
+            @(posedge clk);
+            waited++;
+          end
+          if (probe_want[0] || probe_want[1]) begin
+            fail($sformatf("latency probe %0d/%0d: command never seen", phase, kind));
+          end else begin
+            for (int n = 0; n < 2; n++) begin
+              if (n == 1 && cmd1[1:0] == OP_EMPTY) continue;
+              if (probe_cycles[n] > worst) worst = probe_cycles[n];
+              if (probe_cycles[n] > 12)
+                fail($sformatf("command %0d of probe %0d/%0d released after %0d cycles", n, phase,
+                               kind, probe_cycles[n]));
+            end
+          end
+          probe_armed = 1'b0;
+        end
+      end
+      $display("FIGURE release_latency_cycles %0d", worst);
+      check_registers();
+      check_credits();
+    endtask
+
+    // -- errors ---------------------------------------------------------------
+    // One faulted run: a control flit opening a run of the given length, then
+    // the closing control flit and a trailing run. Position runlen is the
+    // closing flit.
+    task error_case(int runlen, int position, fault_e kind, int repeats = 1,
+                              int closing_slots = -1);
+      int opener;
+      int closer;
+      int target;
+      int prior = requests_seen;
+
+      opener = build_write_run(runlen);
+      closer = (closing_slots < 0) ? build_random_run() : build_write_run(closing_slots);
+      void'(build_random_run());
+      target = (position < runlen) ? opener + 1 + position : closer;
+      for (int n = 0; n < repeats; n++)
+        add_fault(target, kind, (kind == FAULT_SEQ) ? 1 + $urandom_range(40) : $urandom_range(511));
+      quiesce();
+      if (requests_seen == prior)
+        fail($sformatf("fault %s at position %0d of a run of %0d caused no replay request",
+                       kind.name(), position, runlen));
+    endtask
+
+    task run_errors();
+      logic [31:0] status;
+      int          prior;
+
+      watchdog_ns = 60000.0;
+      power_up();
+      set_ready(90, 90, 90);
+      set_profile(50, 40, 50);
+      traffic(40);
+      quiesce();
+
+      // CRC errors and losses at every position of runs of each length
+      for (int runlen = 0; runlen <= MAX_RUNLEN; runlen++) begin
+        for (int position = 0; position <= runlen; position++) begin
+          error_case(runlen, position, FAULT_FLIP);
+          error_case(runlen, position, FAULT_DROP);
+          error_case(runlen, position, FAULT_LOSE_W0);
+          error_case(runlen, position, FAULT_LOSE_W1);
+        end
+        error_case(runlen, runlen, FAULT_SEQ);
+        error_case(runlen, $urandom_range(runlen), FAULT_EXTRA);
+        // closing flit of a write run failing twice in a row
+        error_case(runlen, runlen, FAULT_FLIP, 2, $urandom_range(MAX_RUNLEN));
+      end
+
+      // a lost run-length-0 control flit is a sequence gap
+      prior = model.regs[REG_SEQ_GAPS];
+      error_case(0, 0, FAULT_DROP, 1, 0);
+      if (model.regs[REG_SEQ_GAPS] == prior) fail("lost control flit was not predicted as a gap");
+
+      // replay flit at a control position with the expected number
+      for (int n = 0; n < 5; n++) begin
+        prior = replay_flits;
+        void'(build_write_run(n));
+        host_voluntary_at = build_write_run(4 - n);
+        void'(build_random_run());
+        quiesce();
+        if (replay_flits == prior) fail("replay flit at a control position was not sent");
+      end
+
+      // replay flit at a control position with another number
+      for (int n = 0; n < 3; n++) begin
+        prior = replay_flits;
+        void'(build_write_run(n));
+        host_bogus_at = build_random_run();
+        void'(build_random_run());
+        quiesce();
+        if (replay_flits == prior) fail("replay flit with another number was not sent");
+      end
+
+      // replay flit with a bad CRC, followed at once by a good one
+      add_replay_fault(REPLAY_BAD_CRC, 1'b1);
+      error_case(2, 2, FAULT_FLIP);
+
+      // replay flits that must be dropped; the request repeats after the timeout
+      set_timeout(150);
+      add_replay_fault(REPLAY_LONG_RUN, 1'b0);
+      prior = repeats_seen;
+      error_case(3, 3, FAULT_FLIP);
+      if (repeats_seen == prior) fail("replay flit with runlen over 4 was taken");
+      add_replay_fault(REPLAY_WRONG_SEQ, 1'b0);
+      prior = repeats_seen;
+      error_case(1, 1, FAULT_FLIP);
+      if (repeats_seen == prior) fail("replay flit with a wrong number was taken");
+
+      // replay timeout, with the status read while discarding
+      set_timeout(100);
+      host_ignore = 1000;
+      prior = requests_seen;
+      void'(build_write_run(2));
+      add_fault(build_random_run(), FAULT_FLIP, $urandom_range(511));
+      wait_requests(prior + 1);
+      reg_read(REG_STATUS, status);
+      if (status !== {4'h0, 12'(host_acked), 14'h0000, 2'b01})
+        fail($sformatf("STATUS %h while discarding, expected %h", status,
+                       {4'h0, 12'(host_acked), 14'h0000, 2'b01}));
+      wait_requests(prior + 4);
+
+      // a timeout of 0 acts as 1
+      set_timeout(0);
+      prior = requests_seen;
+      wait_requests(prior + 20);
+      set_timeout(200);
+      prior = requests_seen;
+      wait_requests(prior + 2);
+      host_ignore = 0;
+      quiesce();
+      set_timeout(TIMEOUT_RESET);
+
+      traffic(200);
+      check_registers();
+      check_credits();
+    endtask
+
+    // -- proto ----------------------------------------------------------------
+    task run_proto();
+      cmd_t        read_cmd, write_cmd, bad_cmd;
+      logic [31:0] data;
+      logic [63:0] packet;
+      logic [7:0]  address;
+      logic [7:0]  node;
+      int          prior;
+      logic [1:0]  status;
+      bit          replied;
+
+      watchdog_ns = 40000.0;
+      power_up();
+      set_ready(100, 100, 100);
+      set_profile(50, 40, 50);
+      traffic(40);
+      quiesce();
+
+      // each kind of malformed control flit, each followed by ordinary runs
+      for (int round = 0; round < 3; round++) begin
+        read_cmd  = make_cmd(OP_READ,    1'b0, 8'($urandom()), random_address());
+        write_cmd = make_cmd(OP_WRITE,   1'b0, 8'($urandom()), random_address());
+        bad_cmd   = make_cmd(OP_UNKNOWN, 1'($urandom_range(1)), 8'($urandom()), random_address());
+        void'(build_run(bad_cmd, read_cmd, 0));
+        void'(build_write_run(1));
+        void'(build_run(write_cmd, bad_cmd, 1));
+        void'(build_write_run(2));
+        void'(build_run(write_cmd, '0, 0));
+        void'(build_run(write_cmd, '0, 2));
+        void'(build_write_run(3));
+        void'(build_run(read_cmd, read_cmd, 3));
+        void'(build_run(write_cmd, write_cmd, 1));
+        void'(build_run(make_cmd(OP_WRITE, 1'b1, 8'h11, random_address()),
+                        make_cmd(OP_WRITE, 1'b1, 8'h22, random_address()), 5 + round));
+        void'(build_write_run(4));
+        void'(build_run(read_cmd, '0, 0, 2'b00));
+        void'(build_run(write_cmd, '0, 1, 2'b11));
+        void'(build_random_run());
+        quiesce();
+      end
+
+      // sixteen malformed flits back to back
+      prior = protos_seen;
+      for (int n = 0; n < 16; n++)
+        void'(build_run(make_cmd(OP_UNKNOWN, 1'b0, 8'(n), random_address()), '0, 0));
+      void'(build_random_run());
+      quiesce();
+      if (protos_seen - prior != 16) fail($sformatf("%0d protocol errors seen of 16", protos_seen - prior));
+      reg_expect(REG_PROTOCOL_ERRORS);
+      reg_write(REG_PROTOCOL_ERRORS, $urandom());
+      reg_expect(REG_PROTOCOL_ERRORS);
+
+      // the data flits of a malformed flit are dropped again when replayed
+      for (int n = 1; n <= 4; n++) begin
+        write_cmd = make_cmd(OP_WRITE, 1'b0, 8'($urandom()), random_address());
+        void'(build_run(write_cmd, '0, (n == 1) ? 2 : n));
+        add_fault(build_write_run(1), FAULT_FLIP, $urandom_range(511));
+        void'(build_random_run());
+        quiesce();
+      end
+
+      traffic(100);
+      check_registers();
+      check_credits();
+
+      // register map
+      reg_expect(REG_ID);
+      reg_write(REG_ID, 32'h1234_5678);
+      reg_expect(REG_ID);
+      reg_write(REG_STATUS, 32'hFFFF_FFFF);
+      reg_expect(REG_STATUS);
+      foreach (data[bit_index]) begin
+        reg_write(REG_SCRATCH, 32'h1 << bit_index);
+        reg_expect(REG_SCRATCH);
+      end
+      reg_write(REG_SCRATCH, 32'hFFFF_FFFF);
+      reg_expect(REG_SCRATCH);
+      reg_write(REG_SCRATCH, 32'hA5A5_5A5A);
+      reg_expect(REG_SCRATCH);
+      reg_write(REG_REPLAY_TIMEOUT, 32'hFFFF_1234);
+      reg_expect(REG_REPLAY_TIMEOUT);
+      reg_write(REG_REPLAY_TIMEOUT, 32'h0000_0000);
+      reg_expect(REG_REPLAY_TIMEOUT);
+      reg_write(REG_REPLAY_TIMEOUT, {16'h0, TIMEOUT_RESET});
+      for (int address = REG_CRC_ERRORS; address < NUM_REGS; address++) begin
+        reg_expect(8'(address));
+        reg_write(8'(address), $urandom());
+        reg_expect(8'(address));
+      end
+      for (int n = 0; n < 12; n++) begin
+        case (n)
+          0: address = 8'h0C;
+          1: address = 8'h0F;
+          2: address = 8'h10;
+          3: address = 8'h80;
+          4: address = 8'hFF;
+          default: address = 8'($urandom_range(12, 255));
+        endcase
+        reg_read(address, data, RING_NO_REGISTER);
+        reg_write(address, $urandom(), RING_NO_REGISTER);
+      end
+      for (int address = 0; address < NUM_REGS; address++) reg_expect(8'(address));
+
+      // packets for other nodes and replies pass unchanged
+      for (int n = 0; n < 24; n++) begin
+        node = 8'($urandom());
+        if (node == NODE_ID) node = node + 1'b1;
+        packet = {$urandom(), $urandom()};
+        case (n % 3)
+          0: packet[47:40] = node;
+          1: begin packet[49] = 1'b1; packet[47:40] = NODE_ID; end
+          default: begin packet[49] = 1'b1; packet[47:40] = node; end
+        endcase
+        ring_post(packet);
+        repeat (3) @(posedge ring_clk);
+      end
+
+      // a packet arriving during this node's own access
+      for (int n = 0; n < 4; n++) begin
+        fork
+          begin
+            ring_access(1'b0, REG_ID, '0, status, data, replied);
+            if (!replied || status != RING_DONE || data !== ID_VALUE)
+              fail("ID read with a packet passing during the access failed");
+          end
+          begin
+            repeat (1 + n) @(posedge ring_clk);
+            node = 8'($urandom());
+            if (node == NODE_ID) node = node + 1'b1;
+            packet = {$urandom(), $urandom()};
+            packet[49] = 1'b0;
+            packet[47:40] = (n == 3) ? NODE_ID : node;
+            ring_post(packet, 1'b1);
+          end
+        join
+        repeat (24) @(posedge ring_clk);
+      end
+      for (int address = 0; address < NUM_REGS; address++) reg_expect(8'(address));
+    endtask
+
+    // -- full -----------------------------------------------------------------
+    task run_full();
+      int start;
+      int credits_before;
+      int stalled;
+      int prior;
+
+      watchdog_ns = 60000.0;
+      power_up();
+
+      // staging entries fill behind a read queue of 16, one read a flit
+      set_ready(0, 0, 0);
+      set_profile(100, 0, 50, 100);
+      start          = host_built;
+      credits_before = cmd_credits_seen;
+      traffic(2000);
+      stalled = 0;
+      while (stalled < 300) begin
+        @(posedge clk);
+        if (host_cmd_credit == 0 && !tx_busy && frm_cmd_credit !== 1'b1) stalled++;
+        else stalled = 0;
+      end
+      gen_flits = 0;
+      if (cmd_credits_seen - credits_before != QUEUE_DEPTH)
+        fail($sformatf("%0d staging entries freed with the read queue stalled, expected %0d",
+                       cmd_credits_seen - credits_before, QUEUE_DEPTH));
+      if (host_acked - start != NUM_ENTRIES + QUEUE_DEPTH)
+        fail($sformatf("%0d flits taken with the read queue stalled, expected %0d",
+                       host_acked - start, NUM_ENTRIES + QUEUE_DEPTH));
+      if (sch_rd_valid !== 1'b1 || sch_wr_valid !== 1'b0 || sch_wd_valid !== 1'b0)
+        fail("scheduler valids wrong with the staging buffer full");
+
+      // one more command flit without a credit overruns the staging buffer
+      prior = requests_seen;
+      if (host_sent == host_built) void'(build_random_run());
+      host_force = 1;
+      wait_requests(prior + 1);
+      if (model.regs[REG_OVERRUNS] != 1) fail("staging overrun not predicted");
+      wait_cycles(50);
+      set_ready(100, 100, 100);
+      quiesce();
+      check_credits();
+
+      // write queue of 16 and 256 slots
+      set_ready(100, 0, 0);
+      start          = host_built;
+      credits_before = cmd_credits_seen;
+      for (int n = 0; n <= NUM_SLOTS; n++)
+        void'(build_run(make_cmd(OP_WRITE, 1'b0, 8'(n), random_address()), '0));
+      stalled = 0;
+      while (stalled < 300) begin
+        @(posedge clk);
+        if (host_wr_credit == 0 && !tx_busy && frm_cmd_credit !== 1'b1) stalled++;
+        else stalled = 0;
+      end
+      if (cmd_credits_seen - credits_before != QUEUE_DEPTH)
+        fail($sformatf("%0d staging entries freed with the write queue stalled, expected %0d",
+                       cmd_credits_seen - credits_before, QUEUE_DEPTH));
+      if (host_sent != host_built - 1 || host_wr_credit != 0)
+        fail($sformatf("host stopped at %0d of %0d flits with %0d write credits", host_sent - start,
+                       host_built - start, host_wr_credit));
+
+      // the data flit of write 257 has no slot
+      prior = requests_seen;
+      void'(build_run('0, '0));
+      host_force = 1;
+      wait_requests(prior + 1);
+      if (model.regs[REG_OVERRUNS] != 2) fail("slot overrun not predicted");
+      wait_cycles(50);
+      set_ready(100, 30, 100);
+      quiesce();
+      check_credits();
+
+      // long stalls with the host keeping to its credits
+      set_profile(50, 40, 50);
+      for (int round = 0; round < 6; round++) begin
+        set_ready((round % 3 == 0) ? 0 : 100, (round % 3 == 1) ? 0 : 100, (round % 3 == 2) ? 0 : 100);
+        prior = requests_seen;
+        traffic(500);
+        wait_cycles(1500);
+        set_ready(100, 100, 100);
+        quiesce();
+        if (requests_seen != prior) fail("replay request while the host kept to its credits");
+      end
+      check_registers();
+      check_credits();
+    endtask
+
+    // -- wrap -----------------------------------------------------------------
+    task run_wrap();
+      int prior;
+      bit armed = 1'b0;
+
+      watchdog_ns = 120000.0;
+      phy_period  = clk_period;
+      power_up();
+      set_ready(100, 100, 100);
+
+      // slots and staging entries around several times
+      set_profile(40, 50, 60);
+      traffic(1500);
+      quiesce();
+
+      // sequence numbers around several times, with replays across the wrap
+      set_profile(100, 0, 50);
+      add_fault(4095, FAULT_FLIP, $urandom_range(511));
+      add_fault(8192, FAULT_FLIP, $urandom_range(511));
+      add_fault(12287, FAULT_SEQ, 1);
+      prior = requests_seen;
+      traffic(16000);
+      quiesce(200000);
+      if (requests_seen - prior != 3) fail($sformatf("%0d replay requests across the sequence wrap, expected 3",
+                                                      requests_seen - prior));
+
+      // order numbers around, with a replay close to the wrap
+      while (int'(model.s.reads + model.s.writes) < 65536 + 2000) begin
+        traffic(400);
+        while (gen_flits > 0) @(posedge clk);
+        if (!armed && int'(model.s.reads + model.s.writes) > 65536 - 1600) begin
+          armed = 1'b1;
+          add_fault(host_built + 300, FAULT_FLIP, $urandom_range(511));
+        end
+      end
+      quiesce(200000);
+      check_registers();
+      check_credits();
+    endtask
+
+    // -- reset_core -----------------------------------------------------------
+    task run_reset_core();
+      real         width;
+      real         phase;
+      logic [31:0] data;
+      logic [1:0]  status;
+      bit          replied;
+      int          prior;
+      int          wait_ns;
+
+      watchdog_ns = 80000.0;
+      power_up();
+      set_ready(90, 90, 90);
+      set_profile(50, 40, 50);
+
+      // short and long core resets at many phases against phy_clk
+      for (int n = 0; n < 50; n++) begin
+        traffic(60);
+        #(40.0 + $urandom_range(80));
+        @(posedge phy_clk);
+        phase = ps(phy_period * real'(n) / 50.0 + 0.003);
+        width = ps(0.5 + 19.5 * real'((n * 37) % 50) / 49.0);
+        #(phase);
+        pulse_core_reset(width);
+        wait_link();
+        traffic(30);
+      end
+      gen_flits = 0;
+      quiesce();
+
+      // resets 100 ps after a clock edge during handshakes
+      set_ready(60, 60, 60);
+      for (int n = 0; n < 8; n++) begin
+        traffic(100000);
+        wait_cycles(200);
+        while (!(sch_rd_valid === 1'b1 || sch_wr_valid === 1'b1 || sch_wd_valid === 1'b1)) @(posedge clk);
+        @(posedge clk);
+        #0.1;
+        drive_rst_n(1'b0);
+        wait_cycles(3 + n);
+        #0.3;
+        drive_rst_n(1'b1);
+        wait_link();
+      end
+      gen_flits = 0;
+      set_ready(100, 100, 100);
+      quiesce();
+
+      // ring accesses during a core reset, then one in the first ring cycle
+      // after the reset ends, at several phases of the release
+      reg_write(REG_SCRATCH, 32'hC0DE_0001);
+      host_restart_delay = 4000;
+      for (int n = 0; n < 6; n++) begin
+        drive_rst_n(1'b0);
+        #30.0;
+        if (n == 0) begin
+          reg_read(REG_ID, data, RING_IN_RESET);
+          reg_write(REG_SCRATCH, 32'h5555_AAAA, RING_IN_RESET);
+          reg_read(REG_SCRATCH, data, RING_IN_RESET);
+          reg_write(REG_REPLAY_TIMEOUT, 32'h0000_0010, RING_IN_RESET);
+        end
+        @(posedge ring_clk);
+        ring_post(ring_packet(1'b0, 1'b0, NODE_ID, REG_STATUS, '0));
+        #(2.0 + real'(n)) drive_rst_n(1'b1);
+        @(posedge ring_clk);
+        while (ring_await) @(posedge ring_clk);
+        if (!ring_got || ring_reply[51:50] != RING_DONE || ring_reply[31:0] !== 32'h0000_0003)
+          fail($sformatf("STATUS read arriving %0.1f ns after rst_n rose: reply %h",
+                         8.0 - real'(n), ring_reply));
+      end
+
+      // link restart requested, no replay request meanwhile
+      prior = requests_seen;
+      for (int n = 0; n < 4; n++) begin
+        reg_expect(REG_STATUS);
+        reg_expect(REG_SCRATCH);
+        reg_expect(REG_REPLAY_TIMEOUT);
+        reg_expect(REG_ID);
+        wait_cycles(300);
+      end
+      if (frm_link_restart !== 1'b1) fail("frm_link_restart fell without replay flit 0");
+      host_restart_delay = 8;
+      wait_link();
+      if (requests_seen != prior) fail("replay request while frm_link_restart was high");
+      traffic(100);
+      quiesce();
+
+      // ring access crossing when a core reset begins
+      for (int n = 0; n < 8; n++) begin
+        reg_write(REG_SCRATCH, 32'h0000_1234 + n);
+        // The reset begins after the request has arrived, so the read is
+        // either done before it or answered with status 1.
+        fork
+          begin
+            ring_access(1'b0, REG_SCRATCH, '0, status, data, replied);
+            if (!replied)
+              fail("ring access meeting a core reset was not answered");
+            else if (status == RING_DONE && data !== 32'h0000_1234 + n)
+              fail($sformatf("SCRATCH read %h with status 0, core reset %0.1f ns wide from %0.1f ns after the request arrived",
+                             data, 1.0 + 3.0 * n, 0.5 + 4.0 * n));
+            else if (status != RING_DONE && status != RING_IN_RESET)
+              fail($sformatf("ring access meeting a core reset answered with status %0d", status));
+          end
+          begin
+            wait (ring_await);
+            @(posedge ring_clk);
+            #(0.5 + 4.0 * n);
+            pulse_core_reset(1.0 + 3.0 * n);
+          end
+        join
+        wait_link();
+      end
+
+      // core reset while a replay is awaited
+      host_ignore = 1000;
+      prior = requests_seen;
+      void'(build_write_run(2));
+      add_fault(build_random_run(), FAULT_FLIP, $urandom_range(511));
+      wait_requests(prior + 1);
+      wait_cycles(20);
+      pulse_core_reset(3.0);
+      wait_link();
+
+      // a second core reset during the restart
+      host_restart_delay = 600;
+      pulse_core_reset(2.0);
+      wait_cycles(200);
+      pulse_core_reset(7.0);
+      host_restart_delay = 8;
+      wait_link();
+
+      traffic(200);
+      check_registers();
+      check_credits();
+    endtask
+
+    // -- reset_phy ------------------------------------------------------------
+    task run_reset_phy();
+      int  prior;
+      real width;
+
+      watchdog_ns = 40000.0;
+      power_up();
+      set_ready(90, 90, 90);
+      set_profile(50, 40, 50);
+      reg_write(REG_SCRATCH, $urandom());
+      set_timeout(384);
+
+      // PHY resets in mid-traffic
+      for (int n = 0; n < 16; n++) begin
+        traffic(100000);
+        #(60.0 + $urandom_range(100));
+        @(posedge phy_clk);
+        #(ps(0.1 + phy_period * real'(n) / 16.0));
+        prior = requests_seen;
+        width  = ps(0.5 + 1.3 * real'(n));
+        pulse_phy_reset(width);
+        wait_requests(prior + 1);
+        gen_flits = 0;
+        quiesce();
+      end
+
+      // PHY reset released so that the first word taken is word 1 of a flit.
+      // The host misses the first request and keeps its stream going, so the
+      // receiver must find the boundary itself; the repeated request follows.
+      for (int n = 0; n < 6; n++) begin
+        traffic(100000);
+        wait_cycles(100);
+        prior = requests_seen;
+        host_ignore = 1;
+        phy_rst_n = 1'b0;
+        repeat (3) @(negedge phy_clk);
+        while (!tx_busy) @(negedge phy_clk);
+        repeat (n % 2) @(negedge phy_clk);
+        phy_rst_n = 1'b1;
+        wait_requests(prior + 2);
+        gen_flits = 0;
+        quiesce();
+      end
+      check_registers();
+      check_credits();
+    endtask
+
+    // -- reset_ring -----------------------------------------------------------
+    task run_reset_ring();
+      logic [31:0] data;
+      logic [1:0]  status;
+      bit          replied;
+
+      watchdog_ns = 30000.0;
+      power_up();
+      set_ready(90, 90, 90);
+      set_profile(50, 40, 50);
+      reg_write(REG_SCRATCH, $urandom());
+      set_timeout(384);
+      traffic(200);
+      quiesce();
+
+      // ring reset with no access
+      drive_ring_rst_n(1'b0);
+      #25.0 drive_ring_rst_n(1'b1);
+      ring_access(1'b0, REG_SCRATCH, '0, status, data, replied, 2);
+      if (!replied || status != RING_DONE || data !== model.reg_read(REG_SCRATCH))
+        fail("read in the first ring cycle after a ring reset failed");
+
+      // ring reset aborting an access in flight
+      for (int n = 0; n < 6; n++) begin
+        fork
+          ring_access(1'b1, REG_SCRATCH, 32'hBEEF_0000 + n, status, data, replied);
+          begin
+            wait (ring_await);
+            repeat (1 + n) @(posedge ring_clk);
+            #0.1 drive_ring_rst_n(1'b0);
+            #(15.0 + 3.0 * n) drive_ring_rst_n(1'b1);
+          end
+        join
+        repeat (24) @(posedge ring_clk);
+        reg_read(REG_SCRATCH, data);
+        if (data !== model.scratch && data !== 32'hBEEF_0000 + n)
+          fail($sformatf("SCRATCH %h after an aborted write", data));
+        model.reg_write(REG_SCRATCH, data);
+      end
+
+      // ring reset 100 ps after the edge that starts a reply
+      for (int n = 0; n < 4; n++) begin
+        fork
+          begin
+            ring_access(1'b0, REG_ID, '0, status, data, replied);
+          end
+          begin
+            wait (ring_await);
+            while (ring_await) begin
+              @(posedge ring_clk);
+              #0.1;
+              if (ring_out_valid === 1'b1) begin
+                drive_ring_rst_n(1'b0);
+                #12.0 drive_ring_rst_n(1'b1);
+              end
+            end
+          end
+        join
+        repeat (24) @(posedge ring_clk);
+      end
+
+      // packets in flight at a ring reset
+      ring_post(ring_packet(1'b0, 1'b0, 8'h13, 8'h05, 32'h1234), 1'b1);
+      #0.5 drive_ring_rst_n(1'b0);
+      #30.0 drive_ring_rst_n(1'b1);
+      repeat (4) @(posedge ring_clk);
+
+      // traffic through ring resets keeps flowing
+      traffic(600);
+      for (int n = 0; n < 4; n++) begin
+        #(100.0 + $urandom_range(200));
+        drive_ring_rst_n(1'b0);
+        #(10.0 + $urandom_range(20)) drive_ring_rst_n(1'b1);
+      end
+      check_registers();
+      check_credits();
+    endtask
+
+    // -- order ----------------------------------------------------------------
+    task run_order();
+      logic [39:0] address;
+      cmd_t        read_cmd, write_cmd;
+
+      watchdog_ns = 40000.0;
+      power_up();
+      host_gap_pct = 20;
+
+      // read and write to one address in consecutive flits, reads stalled
+      for (int n = 0; n < 8; n++) begin
+        address   = random_address();
+        read_cmd  = make_cmd(OP_READ,  1'($urandom_range(1)), 8'($urandom()), address);
+        write_cmd = make_cmd(OP_WRITE, 1'($urandom_range(1)), 8'($urandom()), address);
+        set_ready(0, 100, 100);
+        case (n % 4)
+          0: begin void'(build_run(write_cmd, '0)); void'(build_run(read_cmd, '0)); end
+          1: begin void'(build_run(read_cmd, '0));  void'(build_run(write_cmd, '0)); end
+          2: void'(build_run(write_cmd, read_cmd));
+          default: void'(build_run(read_cmd, write_cmd));
+        endcase
+        void'(build_run('0, '0));
+        wait_cycles(150);
+        set_ready(100, 100, 100);
+        quiesce();
+      end
+
+      // write data held back while the write command waits
+      for (int n = 0; n < 6; n++) begin
+        set_ready(100 * (n % 2), 0, 100);
+        void'(build_write_run(1 + n % 4));
+        void'(build_write_run(4 - n % 4));
+        void'(build_run('0, '0));
+        wait_cycles(200);
+        if (sch_wd_valid === 1'b1) fail("write data presented while its write command waits");
+        set_ready(100, 100, 100);
+        quiesce();
+      end
+
+      // random traffic to a few addresses with stalls
+      for (int n = 0; n < 4; n++) gen_pool.push_back(random_address());
+      set_profile(45, 45, 50);
+      traffic(2500);
+      for (int round = 0; round < 20 && gen_flits > 0; round++) begin
+        set_ready($urandom_range(100), $urandom_range(100), $urandom_range(100));
+        wait_cycles(100 + $urandom_range(300));
+      end
+      set_ready(100, 100, 100);
+      gen_pool.delete();
+      host_gap_pct = 0;
+      check_registers();
+      check_credits();
+    endtask
+
+    // -- xcheck ---------------------------------------------------------------
+    task run_xcheck();
+      watchdog_ns = 40000.0;
+
+      // every register read after reset, before the link comes up
+      host_restart_delay = 2400;
+      power_up(1'b1, 1'b0);
+      wait_cycles(40);
+      for (int address = 0; address < NUM_REGS; address++) reg_expect(8'(address));
+      host_restart_delay = 8;
+      wait_link();
+
+      set_ready(80, 80, 80);
+      set_profile(50, 40, 50);
+      traffic(300);
+      void'(build_write_run(3));
+      add_fault(build_random_run(), FAULT_FLIP, $urandom_range(511));
+      void'(build_run(make_cmd(OP_UNKNOWN, 1'b0, 8'h5A, random_address()), '0, 0));
+      check_registers();
+
+      // each reset again
+      traffic(200);
+      wait_cycles(100);
+      pulse_core_reset(3.0);
+      wait_link();
+      traffic(100);
+      wait_cycles(60);
+      pulse_phy_reset(4.0);
+      wait_cycles(300);
+      drive_ring_rst_n(1'b0);
+      #25.0 drive_ring_rst_n(1'b1);
+      check_registers();
+
+      // capture mode, reset synchronizers bypassed
+      scan_mode = 1'b1;
+      pulse_core_reset(3.0);
+      wait_link();
+      traffic(200);
+      check_registers();
+      scan_mode = 1'b0;
+      pulse_core_reset(3.0);
+      wait_link();
+      traffic(100);
+      check_registers();
+      check_credits();
+    endtask
+
+  endclass
+
+  bench_steps steps;
+
+  // =========================================================================
+  // Processes
+  // =========================================================================
+  always @(posedge phy_clk) begin : host_side
+    bit    valid;
+    word_t data;
+    bit    room;
+    int    index;
+    bit    second;
+
+    if (phy_rx_valid === 1'b1 && feed_ok()) begin
+      model.phy_word(phy_rx_data, phy_rx_room);
+      if (phy_rx_second && phy_rx_index == probe_index && probe_index >= 0) begin
+        probe_time  = $realtime;
+        probe_armed = 1'b1;
+        probe_index = -1;
+      end
+    end
+
+    steps.host_tick(valid, data, room, index, second);
+    phy_rx_valid  <= valid;
+    if (valid) phy_rx_data <= data;
+    phy_rx_room   <= room;
+    phy_rx_index  <= index;
+    phy_rx_second <= second;
+  end
+
+  always @(negedge rst_n) begin
+    core_acted   = 1'b1;
+    restart_due  = 1'b1;
+    core_resets++;
+    model.core_reset();
+    rd_waiting    = 1'b0;
+    wr_waiting    = 1'b0;
+    wd_waiting    = 1'b0;
+    beats_done    = 0;
+    wr_slots_done = 0;
+    host_req_pending = 1'b0;
+    host_ignore      = 0;
+    restart_flagged  = 1'b0;
+    stale_check      = 1'b1;
+    #0.005;
+    if (rst_n === 1'b0) steps.check_quiet_outputs("just after rst_n fell");
+  end
+
+  always @(posedge rst_n) core_rise = $realtime;
+
+  always @(negedge phy_rst_n) begin
+    phy_acted = 1'b1;
+    phy_resets++;
+    model.phy_lost();
+  end
+
+  always @(posedge phy_rst_n) phy_rise = $realtime;
+
+  always @(posedge clk) begin : core_side
+    cycle     = cycle + 1;
+    model.now = cycle;
+    if (rst_n !== 1'b1) core_up = 0;
+    else if (core_up < 1000) core_up++;
+    core_ready = core_up >= 3;
+
+    if (probe_armed && $realtime > probe_time) probe_edges++;
+
+    if (core_acted) begin
+      // A reset falling in this very time step races the clock edge.
+      if (rst_n !== 1'b1) begin
+        if ($realtime > core_fall) begin
+          steps.check_quiet_outputs("while rst_n is low");
+          if (frm_link_restart !== 1'b1) fail("frm_link_restart low while rst_n is low");
+        end
+        link_restart_seen = 1'b0;
+      end else begin
+        // payload held while waiting
+        if (rd_waiting && (sch_rd_valid !== 1'b1 || {sch_rd_cmd, sch_rd_order} !== rd_held))
+          fail("sch_rd payload changed or valid fell before the transfer");
+        if (wr_waiting && (sch_wr_valid !== 1'b1 || {sch_wr_cmd, sch_wr_slot, sch_wr_order} !== wr_held))
+          fail("sch_wr payload changed or valid fell before the transfer");
+        if (wd_waiting && (sch_wd_valid !== 1'b1 || {sch_wd_last, sch_wd_data} !== wd_held))
+          fail("sch_wd payload changed or valid fell before the transfer");
+
+        // write data only after the write command that names the slot
+        if (sch_wd_valid === 1'b1 && beats_done / 2 >= wr_slots_done)
+          fail($sformatf("write data of slot %0d presented before its write command was transferred",
+                         (beats_done / 2) % NUM_SLOTS));
+
+        if (sch_wd_valid === 1'b1 && sch_wd_ready === 1'b1) begin
+          steps.check_beat();
+          beats_done++;
+        end
+        if (sch_rd_valid === 1'b1 && sch_rd_ready === 1'b1) begin
+          if (stale_check) begin
+            stale_check = 1'b0;
+            if (model.read_q.size() == 0)
+              fail($sformatf("stale read %h delivered after a core reset", sch_rd_cmd));
+          end
+          steps.check_read();
+          reads_done++;
+        end
+        if (sch_wr_valid === 1'b1 && sch_wr_ready === 1'b1) begin
+          if (stale_check) begin
+            stale_check = 1'b0;
+            if (model.write_q.size() == 0)
+              fail($sformatf("stale write %h delivered after a core reset", sch_wr_cmd));
+          end
+          steps.check_write();
+          writes_done++;
+        end
+
+        rd_waiting = sch_rd_valid === 1'b1 && sch_rd_ready !== 1'b1;
+        wr_waiting = sch_wr_valid === 1'b1 && sch_wr_ready !== 1'b1;
+        wd_waiting = sch_wd_valid === 1'b1 && sch_wd_ready !== 1'b1;
+        rd_held    = {sch_rd_cmd, sch_rd_order};
+        wr_held    = {sch_wr_cmd, sch_wr_slot, sch_wr_order};
+        wd_held    = {sch_wd_last, sch_wd_data};
+
+        // latency probe
+        for (int n = 0; n < 2; n++) begin
+          if (probe_armed && probe_want[n] &&
+              ((sch_rd_valid === 1'b1 && sch_rd_cmd === probe_cmd[n]) ||
+               (sch_wr_valid === 1'b1 && sch_wr_cmd === probe_cmd[n]))) begin
+            probe_want[n]   = 1'b0;
+            probe_cycles[n] = probe_edges;
+          end
+        end
+
+        // framer
+        if (frm_ack_valid === 1'b1) begin
+          acks_seen++;
+          ack_sum       += int'(frm_ack_count);
+          last_ack_cycle = int'(cycle);
+          if (model.ack_q.size() == 0)
+            fail($sformatf("ack of %0d flits not expected", frm_ack_count));
+          else if (int'(frm_ack_count) != model.ack_q[0])
+            fail($sformatf("ack of %0d flits, expected %0d", frm_ack_count, model.ack_q[0]));
+          if (model.ack_q.size() != 0) void'(model.ack_q.pop_front());
+          steps.host_on_ack(int'(frm_ack_count));
+        end else if (frm_ack_count !== 3'd0) begin
+          fail($sformatf("frm_ack_count %0d without frm_ack_valid", frm_ack_count));
+        end
+
+        if (frm_replay_req === 1'b1) steps.check_request();
+        else if (frm_replay_seq !== 12'd0)
+          fail($sformatf("frm_replay_seq %0d without frm_replay_req", frm_replay_seq));
+
+        if (frm_proto_err === 1'b1) begin
+          protos_seen++;
+          if (model.proto_q.size() == 0) fail("protocol error strobe not expected");
+          else void'(model.proto_q.pop_front());
+        end
+
+        if (frm_wr_credit === 1'b1) begin
+          wr_credits_seen++;
+          host_wr_credit++;
+          if (host_wr_credit > NUM_SLOTS) fail("write credits above 256");
+        end
+        if (frm_cmd_credit === 1'b1) begin
+          cmd_credits_seen++;
+          host_cmd_credit++;
+          if (host_cmd_credit > NUM_ENTRIES) fail("command credits above 256");
+        end
+
+        // link restart
+        if (core_ready) begin
+          link_restart_seen = frm_link_restart === 1'b1;
+          if (frm_link_restart === 1'b1 && !host_restart_mode && !host_restart_req) begin
+            if (!restart_due) fail("frm_link_restart raised without a core reset");
+            host_restart_req = 1'b1;
+          end
+          if (host_restart_mode && host_restart_flits > 0 && frm_link_restart === 1'b0) begin
+            restart_low_count++;
+            if (restart_low_count >= 2) begin
+              host_restart_mode = 1'b0;
+              host_link_up      = 1'b1;
+              restart_due       = 1'b0;
+            end
+          end else begin
+            restart_low_count = 0;
+          end
+          if (!restart_flagged && model.s.restart && frm_link_restart !== 1'b1) begin
+            restart_flagged = 1'b1;
+            fail("frm_link_restart low before replay flit 0 was taken");
+          end
+          if (!restart_flagged && !model.s.restart && frm_link_restart === 1'b1 &&
+              cycle - model.accepted_at > 48) begin
+            restart_flagged = 1'b1;
+            fail("frm_link_restart still high 48 cycles after replay flit 0");
+          end
+        end
+      end
+    end
+
+    sch_rd_ready <= pick(rd_ready_pct);
+    sch_wr_ready <= pick(wr_ready_pct);
+    sch_wd_ready <= pick(wd_ready_pct);
+  end
+
+  always @(posedge clk) begin : pass_through
+    logic [271:0] value;
+    if (pt_filled >= 3 && {pt_out_side, pt_out_data} !== pt_history[2])
+      fail($sformatf("pt_out %h/%h, expected %h/%h", pt_out_side, pt_out_data[31:0],
+                     pt_history[2][271:256], pt_history[2][31:0]));
+    value = pt_history[0];
+    if (pt_filled == 0 || pick(pt_activity)) value = {16'($urandom()), steps.random_word()};
+    pt_history[2] = pt_history[1];
+    pt_history[1] = pt_history[0];
+    pt_history[0] = value;
+    if (pt_filled < 3) pt_filled++;
+    {pt_in_side, pt_in_data} <= value;
+  end
+
+  always @(negedge ring_rst_n) begin
+    ring_acted = 1'b1;
+    ring_resets++;
+    ring_await = 1'b0;
+    ring_fwd_pkt.delete();
+    ring_fwd_due.delete();
+    ring_fwd_loose.delete();
+    #0.005;
+    if (ring_rst_n === 1'b0 && ring_out_valid !== 1'b0)
+      fail("ring_out_valid high just after ring_rst_n fell");
+  end
+
+  always @(posedge ring_clk) begin : ring_side
+    ring_cycle++;
+    if (ring_rst_n !== 1'b1) ring_up = 0;
+    else if (ring_up < 1000) ring_up++;
+
+    if (ring_acted) begin
+      if (ring_rst_n !== 1'b1) begin
+        if (ring_out_valid !== 1'b0 && $realtime > ring_fall)
+          fail("ring_out_valid high while ring_rst_n is low");
+      end else if (ring_out_valid === 1'b1) begin
+        if (ring_fwd_pkt.size() != 0 && ring_fwd_due[0] == ring_cycle && ring_out_data === ring_fwd_pkt[0]) begin
+          void'(ring_fwd_pkt.pop_front());
+          void'(ring_fwd_due.pop_front());
+          void'(ring_fwd_loose.pop_front());
+          ring_forwards++;
+        end else if (ring_await && steps.reply_matches(ring_out_data, ring_request)) begin
+          ring_got   = 1'b1;
+          ring_reply = ring_out_data;
+          ring_await = 1'b0;
+          ring_replies++;
+        end else begin
+          fail($sformatf("unexpected packet %h on ring_out", ring_out_data));
+        end
+      end
+      while (ring_fwd_pkt.size() != 0 && ring_fwd_due[0] <= ring_cycle) begin
+        if (!ring_fwd_loose[0]) fail($sformatf("packet %h not forwarded", ring_fwd_pkt[0]));
+        void'(ring_fwd_pkt.pop_front());
+        void'(ring_fwd_due.pop_front());
+        void'(ring_fwd_loose.pop_front());
+      end
+      if (ring_await && ring_cycle >= ring_deadline) begin
+        fail($sformatf("no reply to %h within 16 ring cycles", ring_request));
+        ring_await = 1'b0;
+      end
+    end
+
+    if (ring_tx_pending && ring_up >= ring_tx_min_up) begin
+      ring_tx_pending = 1'b0;
+      ring_in_valid  <= 1'b1;
+      ring_in_data   <= ring_tx_pkt;
+      steps.ring_expect(ring_tx_pkt, ring_cycle + 1, ring_tx_loose);
+    end else begin
+      ring_in_valid  <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin : core_unknowns
+    if (core_acted && rst_n === 1'b1) begin
+      if ($isunknown({sch_rd_valid, sch_wr_valid, sch_wd_valid, frm_ack_valid, frm_ack_count,
+                      frm_replay_req, frm_replay_seq, frm_link_restart, frm_wr_credit,
+                      frm_cmd_credit, frm_proto_err}))
+        fail("unknown value on a scheduler valid or framer output");
+      if (sch_rd_valid === 1'b1 && $isunknown({sch_rd_cmd, sch_rd_order}))
+        fail("unknown read command payload");
+      if (sch_wr_valid === 1'b1 && $isunknown({sch_wr_cmd, sch_wr_slot, sch_wr_order}))
+        fail("unknown write command payload");
+      if (sch_wd_valid === 1'b1 && $isunknown({sch_wd_last, sch_wd_data}))
+        fail("unknown write-data payload");
+    end
+    if (core_acted && phy_acted && ring_acted && $isunknown(scan_out))
+      fail("unknown value on scan_out");
+  end
+
+  always @(posedge ring_clk) begin : ring_unknowns
+    if (ring_acted && $isunknown(ring_out_valid)) fail("unknown value on ring_out_valid");
+    if (ring_acted && ring_out_valid === 1'b1 && $isunknown(ring_out_data))
+      fail("unknown ring_out_data with ring_out_valid");
+  end
+
+  // =========================================================================
+  // Main
+  // =========================================================================
+  task automatic finish_run();
+    if (finished) return;
+    finished = 1'b1;
+    info($sformatf("%s: %0d flits sent, %0d acknowledged; %0d reads, %0d writes, %0d beats; %0d replay requests (%0d repeats), %0d protocol errors; %0d/%0d credits returned; %0d ring replies, %0d forwards; resets %0d/%0d/%0d; %0d core cycles",
+                   test_name, flits_sent, ack_sum, reads_done, writes_done, beats_done,
+                   requests_seen, repeats_seen, protos_seen, wr_credits_seen, cmd_credits_seen,
+                   ring_replies, ring_forwards, core_resets, phy_resets, ring_resets, cycle));
+    if (errors == 0) $display("BENCH PASS");
+    else             $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin : main
+    int seed;
+    model = new();
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      slot_filled[slot] = 1'b0;
+      slot_data[slot]   = '0;
+    end
+    for (int n = 0; n < 3; n++) pt_history[n] = '0;
+    probe_want[0] = 1'b0;
+    probe_want[1] = 1'b0;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", clk_period));
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+
+    steps = new();
+    case (test_name)
+      "workload":       steps.run_workload();
+      "peak":           steps.run_peak();
+      "latency":        steps.run_latency();
+      "errors":         steps.run_errors();
+      "proto":          steps.run_proto();
+      "full":           steps.run_full();
+      "wrap":           steps.run_wrap();
+      "reset_core":     steps.run_reset_core();
+      "reset_phy":      steps.run_reset_phy();
+      "reset_ring":     steps.run_reset_ring();
+      "order":          steps.run_order();
+      "xcheck":         steps.run_xcheck();
+      default:          fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  initial begin : watchdog
+    wait (clocks_on);
+    #(watchdog_ns);
+    fail($sformatf("watchdog: %s did not finish; %s; host built %0d sent %0d acked %0d", test_name,
+                   model.pending(), host_built, host_sent, host_acked));
+    finish_run();
+  end
+
+endmodule
