@@ -297,7 +297,7 @@ control flit acknowledges it.
 ------------
 
 Each good control flit's commands are released in order. A read enters the
-read queue and a write enters the write queue, each ``CMD_QUEUE_DEPTH`` (16)
+read queue and a write enters the write queue, each ``CMD_QUEUE_DEPTH`` (32)
 entries deep, the output register included. The two queues drain
 independently, but release is in order, so a full queue holds back the
 release of every later command, read or write. Every released command

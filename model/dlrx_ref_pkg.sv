@@ -30,7 +30,7 @@ package dlrx_ref_pkg;
 
   localparam int          NUM_SLOTS    = 256;
   localparam int          NUM_ENTRIES  = 256;
-  localparam int          QUEUE_DEPTH  = 16;
+  localparam int          QUEUE_DEPTH  = 32;
   localparam int          MAX_RUNLEN   = 4;
 
   // -------------------------------------------------------------------------

@@ -1492,7 +1492,7 @@ module dlrx_tb;
       watchdog_ns = 60000.0;
       power_up();
 
-      // staging entries fill behind a read queue of 16, one read a flit
+      // staging entries fill behind a full read queue, one read a flit
       set_ready(0, 0, 0);
       set_profile(100, 0, 50, 100);
       start          = host_built;
@@ -1525,7 +1525,7 @@ module dlrx_tb;
       quiesce();
       check_credits();
 
-      // write queue of 16 and 256 slots
+      // full write queue and 256 slots
       set_ready(100, 0, 0);
       start          = host_built;
       credits_before = cmd_credits_seen;
