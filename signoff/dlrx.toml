@@ -6,8 +6,8 @@ design  = "design.json"
 
 [files]
 synth = "build/dlrx/synth/dlrx_synth.v"
-def   = "build/dlrx/layout/final.def"
-gds   = "build/dlrx/layout/final.gds"
+def   = "build/dlrx/final/final.def"
+gds   = "build/dlrx/final/final.gds"
 
 [[mode]]
 name = "func"
@@ -16,6 +16,12 @@ sdc  = ["constraints/dlrx_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/dlrx_shift.sdc"]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout swaps flops for scan flops after the floorplan and stitches the chains by location; the RTL ties the scan outputs low"
 
 [[macro]]
 name  = "fakeram_256x64"

@@ -1,0 +1,105 @@
+# ---------------------------------------------------------------------------
+# config.mk  flow settings of the dlrx block
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Design and machine
+# ---------------------------------------------------------------------------
+export DESIGN       = dlrx
+export PLATFORM     = asap7
+export FLOW_HOME   ?= /opt/orfs/flow
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+export NUM_THREADS  = 8
+
+# ---------------------------------------------------------------------------
+# Kit views
+# ---------------------------------------------------------------------------
+# RVT comes first and sets the units; LVT and SLVT follow for speed.
+VT_TAGS = R L SL
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR = $(PLATFORM_DIR)/lef
+
+slow_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)VT_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)VT_SS_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_$(1)VT_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)VT_SS_nldm_220123.lib \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)VT_SS_nldm_211120.lib.gz
+
+export TECH_LEF        = $(LEF_DIR)/asap7_tech_1x_201209.lef
+export SC_LEFS         = $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export SLOW_LIB_FILES  = $(foreach vt,$(VT_TAGS),$(call slow_libs,$(vt)))
+export MACRO_NAMES     = fakeram_256x64 fakeram_256x128
+export MACRO_LEFS      = $(foreach m,$(MACRO_NAMES),$(LEF_DIR)/$(m).lef)
+export MACRO_LIB_FILES = $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
+export SET_RC_TCL      = $(PLATFORM_DIR)/setRC.tcl
+export MAKE_TRACKS     = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Thin cells crowd the pins, and scan twins and clock gates are placed by
+# the flow alone.
+export DONT_USE_CELLS  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+# DFFHQx4 and DFFLQx4 have no scan twin.
+export SYNTH_DONT_USE_CELLS = DFFHQx4_* DFFLQx4_*
+export SYNTH_EFFORT         = medium
+export SDC_FILE             = constraints/dlrx_func.sdc
+export SHIFT_SDC_FILE       = constraints/dlrx_shift.sdc
+
+SYNTH_VARS = VT_TAGS SYNTH_DONT_USE_CELLS SYNTH_EFFORT DONT_USE_CELLS NUM_THREADS
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# Scan-inserted cells plus macros over the core, and core height over width
+# with the long side west to east.
+export CORE_UTILIZATION = 53
+export CORE_ASPECT      = 0.5
+export CORE_MARGIN      = 1.08
+export PLACE_SITE       = asap7sc7p5t
+
+# Macro column: it starts at this share of the core width, the write-data
+# pairs face 14 um channels, W1 and W2 stand 2 um apart, and the staging
+# macros follow 5 um east of W3.
+export MACRO_COLUMN_START = 0.26
+export WDATA_CHANNEL      = 14
+export WDATA_BACK_GAP     = 2
+export STAGE_GAP          = 5
+export MACRO_HALO         = 1.08
+export ROW_MIN_WIDTH      = 6
+
+# Pins on M4 at the west and east edges, on M5 at the north and south edges.
+export PIN_LAYER_HOR = M4
+export PIN_LAYER_VER = M5
+
+export TAP_CELL       = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE   = 25
+
+# Signals on M2 to M7 (M1 carries pin access only), supplies on M1, M2, M5, M8
+# and M9.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN PLACE_SITE MACRO_COLUMN_START \
+                 WDATA_CHANNEL WDATA_BACK_GAP STAGE_GAP MACRO_HALO ROW_MIN_WIDTH PIN_LAYER_HOR PIN_LAYER_VER \
+                 TAP_CELL TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS NUM_THREADS
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+export PLACE_DENSITY   = 0.62
+export PLACE_SEED      = 1
+
+# Repair keeps a tenth of the slew and load limits for the wires that
+# routing adds.
+export SLEW_MARGIN     = 10
+export CAP_MARGIN      = 10
+export SCAN_CORE_CHAINS = 12
+export SCAN_PHY_CHAINS  = 3
+export SCAN_RING_CHAINS = 1
+export SCAN_ENABLE_FANOUT = 24
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
+
+PLACE_VARS = PLACE_DENSITY PLACE_SEED SLEW_MARGIN CAP_MARGIN SCAN_CORE_CHAINS SCAN_PHY_CHAINS SCAN_RING_CHAINS \
+             SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFER DONT_USE_CELLS NUM_THREADS

@@ -1,0 +1,124 @@
+# ---------------------------------------------------------------------------
+# place.tcl  global placement, scan chains, repair, detailed placement
+# ---------------------------------------------------------------------------
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/scan.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+# ---------------------------------------------------------------------------
+# Pass-through stages
+# ---------------------------------------------------------------------------
+# The first stage stands in the strip below the write-data column and the
+# second in the strip above it, both under the bus pins over W1 and W2, so
+# that each stage drives one run over the macros on M5.
+set wdata {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    lappend wdata [list [$inst getName] $inst]
+  }
+}
+set wdata [lmap entry [lsort -dictionary -index 0 $wdata] { lindex $entry 1 }]
+set bus_box_west [[[lindex $wdata 1] getBBox] xMin]
+set bus_box_east [[[lindex $wdata 2] getBBox] xMax]
+set column_south [[[lindex $wdata 1] getBBox] yMin]
+set column_north [[[lindex $wdata 1] getBBox] yMax]
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+
+# A strip is widened about the bus where it is too low to hold its stage at
+# half density.
+foreach {stage y0 y1} [list \
+    stage_south [$core yMin] [expr {$column_south - $halo}] \
+    stage_north [expr {$column_north + $halo}] [$core yMax]] {
+  set flops {}
+  set flop_area 0.0
+  foreach inst [$block getInsts] {
+    if {[string match "u_passthru.$stage*" [$inst getName]]} {
+      lappend flops $inst
+      set master [$inst getMaster]
+      set flop_area [expr {$flop_area + [$master getWidth] * double([$master getHeight])}]
+    }
+  }
+  if {![llength $flops]} {
+    utl::error FLW 30 "no pass-through flops match u_passthru.$stage"
+  }
+  set x0 $bus_box_west
+  set x1 $bus_box_east
+  set spare [expr {2.0 * $flop_area / ($y1 - $y0) - ($x1 - $x0)}]
+  if {$spare > 0} {
+    set x0 [expr {max([$core xMin], $x0 - round($spare / 2))}]
+    set x1 [expr {min([$core xMax], $x1 + round($spare / 2))}]
+  }
+  set region [odb::dbRegion_create $block pt_$stage]
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region pt_$stage]
+  foreach inst $flops {
+    $group addInst $inst
+  }
+  utl::info FLW 31 [format "pass-through %s: %d flops in %.2f x %.2f um" $stage [llength $flops] \
+    [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]]
+}
+
+# ---------------------------------------------------------------------------
+# Global placement and scan chains
+# ---------------------------------------------------------------------------
+# The scan enable gets a tree of its own once the flops have places, so the
+# placer must not buffer it first.
+set_dont_touch [get_nets -of_objects [get_ports scan_en]]
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+unset_dont_touch [get_nets -of_objects [get_ports scan_en]]
+
+scan_stitch
+scan_enable_tree
+global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+estimate_parasitics -placement
+
+# The functional constraints hold scan_en and scan_mode by case analysis,
+# which would leave their nets, the largest in the block, without buffers.
+# They are freed for the electrical repair only.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+buffer_ports
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+repair_timing -setup
+
+# ---------------------------------------------------------------------------
+# Detailed placement and checks
+# ---------------------------------------------------------------------------
+# Legalizing moves some cells far from their drivers, so the electrical
+# repair runs once more on the legal places.
+detailed_placement
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+estimate_parasitics -placement
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops
+set unconstrained [utl::teeStringEnd]
+if {[string trim $unconstrained] ne ""} {
+  utl::error FLW 32 "the constraints leave endpoints or clocks open:\n$unconstrained"
+}
+
+# ---------------------------------------------------------------------------
+# Results
+# ---------------------------------------------------------------------------
+write_db      $::env(STAGE_DIR)/placed.odb
+write_def     $::env(STAGE_DIR)/placed.def
+write_verilog -remove_cells $::env(TAP_CELL) $::env(STAGE_DIR)/placed.v
+
+source $::env(FLOW_DIR)/report.tcl
