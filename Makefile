@@ -20,7 +20,7 @@ FLOORPLAN_DEF  := $(FLOORPLAN_DIR)/floorplan.def
 PLACED_DB      := $(PLACE_DIR)/placed.odb
 PLACED_DEF     := $(PLACE_DIR)/placed.def
 
-.PHONY: all synth floorplan place ci-flow equiv early check-floorplan check-floorplan-selftest clean FORCE
+.PHONY: all synth floorplan place ci-flow equiv early check-floorplan check-floorplan-selftest clean FORCE ci ci-function ci-units ci-early
 .DELETE_ON_ERROR:
 
 all: place
@@ -91,9 +91,38 @@ equiv: $(PLACED_DB)
 	$(call run_equivalence,$(abspath $(PLACED_DB)),$(abspath $(SYNTH_DIR)))
 
 early: $(PLACED_DEF)
-	signoff run signoff/dlrx.toml --early $(PLACED_DEF)
+	signoff run signoff/dlrx.toml --early $(PLACED_DEF) --out $(BUILD_ROOT)/signoff/early
 
 clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+# Each step runs even when an earlier one failed, and the last line counts
+# them. Sign-off's function checks and its early run each get their own
+# output folder, because a run empties its folder first.
+CI_FUNCTION_CHECKS = lock,design,bench
+CI_STEPS = ci-function ci-units ci-flow check-floorplan-selftest equiv ci-early
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); \
+	  else failed=$$((failed+1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-function:
+	signoff run signoff/dlrx.toml --only $(CI_FUNCTION_CHECKS) -j $(NUM_THREADS) --out $(BUILD_ROOT)/signoff/ci-function
+
+ci-units:
+	UNITS_BUILD=$(BUILD_ROOT)/units tests/units/run_units.sh
+
+ci-early: $(PLACED_DEF)
+	signoff run signoff/dlrx.toml --early $(PLACED_DEF) --out $(BUILD_ROOT)/signoff/ci-early
