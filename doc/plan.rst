@@ -1,0 +1,286 @@
+=================================
+Gianfar-DLRX implementation plan
+=================================
+
+1 Design
+========
+
+Gianfar-DLRX (level and top module ``dlrx``) is the downstream frame receiver
+of the buffer chip's single host link. It takes 256-bit words from the PHY on
+``phy_clk``, crosses them into the core clock ``clk``, assembles 64-byte
+flits, checks each run of flits against its 36-bit CRC, tracks sequence
+numbers and replay, and releases commands and write data in order to the DRAM
+scheduler. It also carries the upstream transmit block's read-return bus from
+the south edge to the north edge through two register stages, and holds one
+node of the 100 MHz register ring.
+
+The block is implemented flat on ASAP7 with six SRAM macros. The port-level
+behaviour is given in the Gianfar-DLRX interface specification, which this
+plan follows and does not repeat.
+
+1.1 Units
+---------
+
+Data flow west to east through the units below. Each is one module in its own
+file. The synthesized cells are from the first synthesis at
+``CMD_QUEUE_DEPTH`` = 16 (flow commit 2b64ea9), against the plan's estimates.
+
+================== ============================ ================================================= ========= =========
+Instance           Module                       Function                                          Estimate  First
+                                                                                                            synthesis
+================== ============================ ================================================= ========= =========
+u_phy_fifo         dlrx_phy_fifo                eight-entry flop FIFO, Gray pointers              6,000     3,521
+u_flit_asm         dlrx_flit_asm                word phase, flit register, flit kind              2,500     592
+u_crc              dlrx_crc                     CRC terms, run accumulation, pair self-check      5,000     3,908
+u_replay           dlrx_replay                  sequence, discard, replay, acks, restart          2,000     356
+u_stage            dlrx_stage_buf               staging entries, speculative read, credits        1,500     391
+u_wdata            dlrx_wdata_buf               write-data slots, rollback, beats, credits        5,500     3,316
+u_unpack           dlrx_unpack                  splits entries into read and write commands       1,500     118
+u_rd_queue         dlrx_cmd_queue               read command queue                                4,500     2,122
+u_wr_queue         dlrx_cmd_queue               write command queue                               4,500     2,323
+u_passthru         dlrx_passthru                two register stages of 272 bits                   1,500     816
+u_regs             dlrx_regs                    configuration registers and counters              2,000     1,723
+u_ring             dlrx_ring_node               ring packets, request and acknowledge crossing    1,000     313
+(top and wrappers) dlrx, wrappers               port gating, reset synchronizers, SRAM capture    500       1,558
+Total                                                                                             38,000    21,063
+================== ============================ ================================================= ========= =========
+
+The first synthesis came to 21,063 cells, about half the estimate, and the
+first placement to 36,100 placed cells. The CRC matrices and the FIFO storage
+were smaller than estimated. ``CMD_QUEUE_DEPTH`` was therefore set to 32, the
+largest accepted depth, which brings the placed count nearest 48,000 without a
+change to the flit rate.
+
+2 Clocks, resets and modes
+==========================
+
+The three clocks below are asynchronous to each other.
+
+========== ============== =============== ===================================
+Clock      Period (func)  Period (shift)  Domain contents
+========== ============== =============== ===================================
+clk        909 ps         10 ns           everything not listed below
+phy_clk    1,250 ps       10 ns           FIFO write side and storage
+ring_clk   10 ns          10 ns           ring side of the ring node
+========== ============== =============== ===================================
+
+There are two modes, ``func`` and ``shift``. In ``shift`` the scan enable is
+1 and each clock runs at 100 MHz from its own port. Capture uses the ``func``
+constraints at the scan clock rate.
+
+Each domain has an active-low reset that enters a reset synchronizer
+(``dlrx_reset_sync``) of two flops with an asynchronous clear. It asserts at
+once and releases at the second edge, and the domain's logic then resets
+synchronously. ``scan_mode`` bypasses the synchronizers, whose flops stay off
+the scan chains. The core reset synchronizer's output gates every valid,
+credit, acknowledgement and replay strobe toward the scheduler and framer.
+
+The PHY FIFO does not clear a pointer from the other domain's raw reset. A
+pulse shorter than the other clock's period can be missed by a synchronizer,
+and a pointer cleared in one domain while the other runs makes a multi-bit
+jump of its Gray code. Instead, a PHY reset holds the write side for at least
+three ``phy_clk`` edges, during which the write pointer returns to zero, and
+the read side resets its own pointer while it sees the synchronized hold. A
+core reset leaves the pointers running, and the read side drops every word it
+pops while the core is in reset and for two cycles after. No word sampled
+during either reset is delivered, which is what the interface specification
+requires at the ports.
+
+3 Link format and protocol decisions
+====================================
+
+The link format, CRC, sequence numbers, replay and restart rules are fixed in
+the interface specification. The decisions below were taken while the
+protocol models and the RTL were written, and are now part of that
+specification.
+
+- A flit at a control position is taken as a replay flit only when it passes
+  its own CRC. Otherwise it is checked as a control flit.
+- A run that fails is counted once, by its first failing check in the order
+  CRC, sequence gap, overrun, and it fails at its closing control flit.
+- A malformed control flit returns its command credit, and each data flit that
+  it drops returns a write credit when the next good control flit
+  acknowledges it.
+- The replay request repeats exactly ``REPLAY_TIMEOUT`` cycles after the
+  previous strobe.
+- Release is in order, so a full queue holds back every later command.
+
+4 Pipeline and release latency
+==============================
+
+The core takes one word per cycle, so a flit takes at least two cycles. The
+table below follows the closing control flit's word 1 from the PHY edge that
+samples it to the command's valid, in core cycles. Cycle *t* is the cycle in
+which word 1 stands in the FIFO's word register.
+
+=========== ====================================================================
+Cycle       Step
+=========== ====================================================================
+before *t*  FIFO write, Gray pointer through two synchronizer stages, read into
+            the word register (2.5 to 3 cycles with the phase)
+*t*         flit kind from the word phase and the run count; CRC word terms
+*t* + 1     CRC terms registered; run check and pair check; speculative staging
+            read request registered
+*t* + 2     check results registered, tracker decision; the staging macro reads
+            the closing entry whatever the result
+*t* + 3     macro output; decision registered as the release qualifier
+*t* + 4     wrapper read data valid; the unpacker sends cmd0 to its queue
+*t* + 5     command valid at ``sch_*``; cmd1 follows at *t* + 6
+=========== ====================================================================
+
+No path runs from the CRC compare to the macro pins. The staging write of a
+flit's word 0 and the speculative read after its word 1 are issued at the same
+offset of two cycles, so a flit's read never meets a write on the single port,
+and reads of a backlog wait for free cycles. The smoke bench measured 7.2 to
+8.0 cycles for the first command and 9.0 for the second. The testbench's
+latency run measures the worst over 50 phases (figure
+``release_latency_cycles``), against the bound of 12.
+
+5 Memories
+==========
+
+The six macros are single-port, with one-cycle reads, pins on their left edge
+on M4, and a typical-only Liberty view, so every figure that rests on them is
+an estimate.
+
+============================== ================= ============================= ===========================
+Instances                      Macro             Organization                  Use
+============================== ================= ============================= ===========================
+u_stage.u_sram_0, u_sram_1     fakeram_256x64    256 entries of 128 bits       one entry per control flit
+                                                                               with commands
+u_wdata.u_sram_0 to u_sram_3   fakeram_256x128   256 slots of 512 bits         one slot per data flit
+============================== ================= ============================= ===========================
+
+The kit's simulation model ORs each write into the old word and drives X on
+idle cycles. The project's own models (model/macros) replace the word on a
+write and give read data only in the cycle after a read, and sign-off names
+them as the macros' models. Each wrapper captures the macro output in that
+cycle through a clock-gated register.
+
+A data flit is written to all four write-data macros in one cycle. A slot is
+read from all four into a 512-bit register and leaves as two 256-bit beats,
+beat 0 from macros 0 and 1 and beat 1 from macros 2 and 3. Writes take
+priority, and because they come at most every other cycle, reads get at least
+every other cycle. Both buffers keep allocate, commit and free pointers. A
+rollback restores the allocate pointer to the commit pointer in the same cycle
+as the next allocation.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The core is a 2:1 rectangle, long side west to east, sized for 53% starting
+utilization. Utilization counts the scan-inserted standard cells and the
+macros over the core area. With the first synthesis, 4,506 um2 of cells and
+7,022 um2 of macros need 21,750 um2 at 53%, which gives a core of
+208.44 x 104.22 um (53.1%) and a die of 210.60 x 106.38 um. The outline is
+fixed at RTL freeze from the measured area of that netlist.
+
+6.2 Macro column
+----------------
+
+The write-data macros form a column that starts at 26% of the core width, as
+two mirrored pairs. W0 (MY) and W1 (R0) face channel A and W2 (MY) and W3 (R0)
+face channel B, each channel 14 um wide, so every macro's pins face a channel
+that holds its write drivers and read registers. W1 and W2 stand back to back
+2 um apart. The staging macros are stacked 5 um east of W3, both MY, so their
+pins face east into the release, unpacker, register and queue region beside
+the scheduler pins. The floorplan script derives every x position from the
+macros' LEF sizes by query.
+
+The first placement put the macros as follows (flow commit 2b64ea9).
+
+============================= ====== ========== ==========
+Macro                         Orient x (um)     y (um)
+============================= ====== ========== ==========
+u_wdata.u_sram_0.u_macro (W0) MY     55.24      12.96
+u_wdata.u_sram_1.u_macro (W1) R0     85.95      12.96
+u_wdata.u_sram_2.u_macro (W2) MY     104.67     12.96
+u_wdata.u_sram_3.u_macro (W3) R0     135.37     12.96
+u_stage.u_sram_1.u_macro (S1) MY     157.06     12.96
+u_stage.u_sram_0.u_macro (S0) MY     157.06     54.96
+============================= ====== ========== ==========
+
+6.3 Pins and strips
+-------------------
+
+Pins stand on M4 on the west and east edges and on M5 on the north and south
+edges. The PHY inputs and ``phy_clk`` are on the west, the scheduler on the
+east, the framer, pass-through outputs and ring on the north, and the
+pass-through inputs, scan, ``clk`` and the resets on the south. The
+pass-through pins stand above W1 and W2. Its first register stage is placed
+in the strip below the macros and its second in the strip above, with the
+wires between them over the macros on M5.
+
+7 Clock plan
+============
+
+Clock trunks, from the root to the last buffer level before gates and flops,
+are routed on M6 and M7 apart from pin access. The core clock enters on the
+south edge. Its trunk is common to as many sinks as possible, so that the
+aging derate on the divergent part stays small. Each macro clock pin (25 fF)
+has its own leaf buffer of BUFx16f or larger next to the pin, and the SRAM
+clock pins hang on the register tree rather than a separate macro tree. The
+``phy_clk`` and ``ring_clk`` trees follow the same layer rule.
+
+8 Power grid
+============
+
+The grid uses M1 and M2 rails, M5 straps, and an M8 and M9 mesh. M6 and M7
+carry only via stacks, and the pass-through bus keeps its M5 tracks over the
+macros. IR drop is judged with feed points on the M9 straps on a 40 um grid,
+standing for the chip's supply mesh, against 2.5% per rail. The macros count
+4 mW (256x128) and 2.5 mW (256x64). This block is not partitioned, so the
+whole 2.5% belongs to it.
+
+9 Constraints and closure
+=========================
+
+The constraints are in ps and fF, one file for each mode, arranged by clock
+and interface. The derates below multiply 5% OCV by the aging factors.
+
+======================== ======= ======= =========================================
+Object                   Late    Early   Derivation
+======================== ======= ======= =========================================
+cells                    1.113           1.05 x 1.06
+clock-path cells                 0.912   0.95 x 0.96
+data-path cells                  0.950   OCV only
+nets                     1.050   0.950   OCV only
+SRAM masters             1.166   0.900   typical view (10%) with aging, by master
+======================== ======= ======= =========================================
+
+Setup uncertainty is 3% of each period (27.3, 37.5 and 300 ps), and hold
+uncertainty is 10 ps. Maximum transition is 80 ps on data and 45 ps on clocks.
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loads 10 fF.
+Port budgets count from the mean clock arrival at the registers.
+
+Crossings between the three clocks are bounded with
+``set_max_delay -ignore_clock_latency`` of one core period and have their hold
+check removed, each with its reason in the constraints. The reset inputs are
+bounded to one period of their own domain's clock, because a reset reaches the
+port strobes through the synchronizer's clear arc, and one core period less
+the ring's 4 ns output budget is negative.
+
+10 Test
+=======
+
+There is full scan in 16 chains separated by clock domain: chains 0 to 11 on
+``clk``, 12 to 14 on ``phy_clk`` and 15 on ``ring_clk``. The flops are
+swapped to SDFH cells after the floorplan and stitched by location after the
+first global placement. The chains invert, because SDFH has only QN. No chain
+ends on a synchronizer's first stage, and the reset-synchronizer flops are off
+the chains. ``scan_en`` drives the clock gates' test enable, so that the
+functional enables stay testable in capture, and ``scan_mode`` only bypasses
+the reset synchronizers.
+
+11 Verification
+===============
+
+Two Murphi models were checked before the replay tracker and the buffers were
+written, one of the link messages and one of the buffer pipeline. They are
+described in the protocol model report. The self-checking testbench is
+written from the interface specification, independently of the RTL, and its
+scoreboard follows the reference model. Its runs are listed in the design
+review table against the findings they cover.
