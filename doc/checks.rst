@@ -1,0 +1,234 @@
+==============================
+Gianfar-DLRX layout checks
+==============================
+
+1 Design
+========
+
+Gianfar-DLRX (``dlrx``) is laid out flat on ASAP7 for a 909 ps core clock,
+with six SRAM macros in one column and full scan in 16 chains (0 to 11 on
+``clk``, 12 to 14 on ``phy_clk``, 15 on ``ring_clk``). The scan flops are
+SDFH cells, which have only QN, so every stage of a chain inverts.
+
+Sign-off judges timing, transitions, routing, power and the decks. The
+checks in this document cover the rules of the implementation plan and the
+design review that sign-off does not measure: the layers of the clock trunks,
+the drivers of the SRAM clock pins, the cell mix, the skew of each tree, the
+wire runs over the macros, and scan shift and capture in simulation. Each
+check reads one database or netlist, prints a short report with its main
+figure on a ``FIGURE`` line, and exits non-zero on a miss. A check that cannot measure
+its figure, because the database has no wires or no clock tree, fails too.
+
+2 Checks
+========
+
+The table below lists each check, by the name of its script, with its bar,
+its inputs, and the bad input on which it was seen to fail.
+
+==================== ================================ ============================ ====================================
+Check                Bar                              Reads                        Seen to fail on
+==================== ================================ ============================ ====================================
+``clock_trunks``     no trunk wire off M6 and M7      routed database              the placed database, which has no
+                     outside pin access, and each                                  wires, and a trial route without a
+                     SRAM clock pin alone on a                                     layer rule for trunks, with 2,805
+                     BUFx16f or larger                                             um off M6 and M7 and the SRAM pins
+                                                                                   on BUFx12f
+``cell_mix``         SLVT at most 35% of the cells,   database and floorplan       a copy of the placed database with
+                     hold buffers under 8% of the     database                     every RVT cell made SLVT and every
+                     cell area, and starting                                       buffer named as a hold buffer,
+                     utilization 53% +- 1                                          against the placed database as
+                                                                                   floorplan (87.7%, 24.0%, 58.6%)
+``clock_skew``       spread of the flops' clock       database with a tree, SS or  the placed database, which has no
+                     arrivals at most 5% of the       FF Liberty, parasitics       tree, and a trial tree with 88.8 ps
+                     period, at SS and at FF                                       on ``clk`` at SS after routing
+``macro_spans``      no run over 40 um across an      database, SS Liberty,        the placed database (6 runs)
+                     SRAM without a buffer or         parasitics
+                     inverter of drive 12 or more
+``scan_shift``       every chain returns its stream   netlist, the kit's cell      ``make scan-selftest``, with one
+                     after its length, and no flop    models, the SRAM models      link tied low, and with the gates'
+                     behind a gate held low changes                                test enable moved to ``scan_mode``
+                     in capture
+==================== ================================ ============================ ====================================
+
+3 Running
+=========
+
+``make own-checks`` runs every check on the final database and on the
+netlist written beside it, each even when an earlier one failed, and ends
+with the list of checks that failed. ``DB=`` names another database (an
+``.odb``, or a ``.def`` that is read with the build's LEF files), and
+``NETLIST=`` another netlist. The floorplan database of the build gives the
+starting utilization. The layout tool and the simulator run on three threads.
+
+Each check leaves its files in ``build/checks/NAME``, where NAME is the
+database's file name without its extension, as listed below.
+
+=================================== ==================================================
+File                                Contents
+=================================== ==================================================
+``clock_trunks.log``, ``.rpt``      the tool's log, and every trunk net, worst first
+``cell_mix.log``                    the tool's log
+``clock_skewSS.log``, ``FF.log``    the tool's log at each corner
+``macro_spansSS.log``, ``.rpt``     the tool's log, and every run over the SRAMs
+``scan/chains.txt``                 chain lengths, polarities and clocks
+``scan/scan.log``                   the simulator's log
+``scan_cases/``                     the broken netlists of ``make scan-selftest``
+=================================== ==================================================
+
+A timing check reads the Liberty views of its corner (SS, TT or FF, where
+the SRAMs have one view for all three) and the functional constraints, with
+propagated clocks once the tree is built. Parasitics come from the SPEF named
+by ``CHECK_SPEF``, from extraction when the database is routed, or from the
+placement estimate.
+
+4 Clock trunks
+==============
+
+A clock net is any net reached from a clock port through buffers, inverters
+and clock gates. As the implementation plan defines it (section 7), a trunk
+net feeds only buffers and inverters, also behind a gate, and a net that
+reaches a register, a clock gate or an SRAM is a leaf net.
+
+For each trunk net, the wire segments are summed by layer. A segment below M6
+that lies wholly within 2 um of a pin of its net is pin access and is counted
+apart. The distance takes in the via stacks and jogs at a pin, and the short
+nets between a buffer and its neighbour. Every other segment must lie on M6
+or M7, and the figure ``clock_trunk_off_layer_um`` is the length that does
+not. The per-net table gives the M6 and M7 share of each trunk.
+
+For review finding BU-5, each SRAM clock pin must be the only load of its
+net, and a buffer of drive 16 or more (BUFx16f, BUFx24) must drive it.
+
+Transitions are left to sign-off's electrical check, which holds every pin to
+the 45 ps and 80 ps of the constraints at each corner.
+
+5 Cell mix
+==========
+
+The shares below are counted over the standard cells other than taps, fill
+and decap cells.
+
+======================== ============================================== ==========
+Figure                   Counted as                                     Bar
+======================== ============================================== ==========
+SLVT share               cells named ``*_ASAP7_75t_SL``, by count       at most 35%
+Hold-buffer share        cell area of hold buffers                      under 8%
+Starting utilization     floorplan database                             53% +- 1
+Final utilization        checked database                               reported
+======================== ============================================== ==========
+
+Hold buffers are the instances named ``hold`` and a number, which is how hold
+repair names the buffers it inserts, and every delay cell (``HB*``), wherever
+it came from. Utilization counts the standard cells (without taps, fill and
+decap) and the macros over the core area, as the floorplan is sized
+(implementation plan, section 6.1). The figure is
+``hold_buffer_area_pct``.
+
+6 Clock skew
+============
+
+The check takes the arrival of the clock at every flop's clock pin at one
+corner, midway between the early and the late arrival with the derates of
+the constraints, as the port budgets take it. Insertion delay is the least,
+mean and greatest of these arrivals, and skew is their spread. The SRAM
+clock pins are listed with their offset from the mean, because they hang on
+the register tree.
+
+The port budgets count from the mean clock arrival at the registers, and
+sign-off holds the registers on port paths within 5% of the period of that
+mean. When the arrivals of all flops of a clock lie within 5% of the period
+of each other, every flop, on a port path or not, lies within that distance
+of the mean, and the tree leaves 92% of the period to logic beside the 3%
+setup uncertainty. The bounds are therefore as follows.
+
+========== ========== ============
+Clock      Period     Skew bound
+========== ========== ============
+clk        909 ps     45.5 ps
+phy_clk    1,250 ps   62.5 ps
+ring_clk   10 ns      500 ps
+========== ========== ============
+
+The check runs once at SS and once at FF, and its figure is ``clk_skew_SS_ps``
+or ``clk_skew_FF_ps``.
+
+7 Macro spans
+=============
+
+A net is one unbuffered run, and its length is that of its wire over the
+outline of one SRAM, the longest over the six. On a routed net, the wire
+segments over each outline are summed. Without wires, the straight line from
+the driver to each load is clipped to each outline and the longest counts,
+and the report says so. Since every SRAM is 16.72 um wide, only runs along
+the column can pass 40 um. Before the tree is built, the nets of the clock
+ports and clock gates are left out.
+
+Review finding BU-3 allows no run over 40 um unless a strong cell drives it.
+A buffer or inverter of drive 12 or more is strong: at SS these drive at
+least as hard as BUFx12f (about 0.55 ps/fF at the largest loads), and
+INVx11 and smaller do not. The figure ``weak_macro_runs`` counts the long
+runs with a weaker driver. The transition at each long run's slowest load is
+shown at SS and marked above 80 ps, but it fails nothing here, since
+sign-off's electrical check judges it.
+
+8 Scan shift and capture
+========================
+
+``tests/scan/scan_chains.py`` traces every chain of the netlist backward
+from its ``scan_out`` through SI and QN, across buffers and inverters, and
+writes an include for the testbench with each chain's length and polarity
+(the flop count plus the inverters, modulo 2), the clock gates, and the
+flops behind each gate. A trace that does not end at the chain's own
+``scan_in`` is noted, and the chain then fails in simulation.
+
+The testbench ``tests/scan/scan_shift_tb.sv`` holds ``scan_en`` and
+``scan_mode`` at 1 and the resets inactive, and runs each domain's clock at
+100 MHz. Each chain gets a stream of 128 bits, one at each rising edge. The
+first 64 bits are 0 except bit 8 + 3i for chain i, a walking 1 that pins down
+the length and the order of the chains, and the last 64 alternate. After
+rising edge k, the output of a chain of length n must show stream bit
+k - n + 1, inverted when the chain inverts.
+
+For review finding ER-4, the testbench then forces every clock gate's
+functional enable low, sets ``scan_en`` to 0 and gives each domain one
+capture edge. No flop behind a gate may change, and some flop on a free clock
+must, which shows that the edge was there. The figures are
+``scan_failed_chains`` and ``capture_gated_flops_changed``.
+
+The netlist runs on the simulator without specify blocks, so every cell has
+zero delay. The kit ships RVT cell models only, and the LVT and SLVT cells
+get renamed copies of them in the build folder. The SRAMs use the project's
+own models, and taps, fill and decap cells the kit's empty ones.
+
+``make scan-selftest`` writes two broken copies of the netlist, by
+``tests/cases/broken_chain.py`` (the first chained flop's SI tied to 0) and
+``tests/cases/gates_on_scan_mode.py`` (every gate's test enable on
+``scan_mode``, the failing case of ER-4), and passes only when the first
+fails in shift and the second in capture.
+
+9 First results
+===============
+
+The checks were run on the placed database, before the clock tree and
+routing, and on the first final database, with the results below.
+
+==================== =============================================== ===============================================
+Check                Placed database                                 Final database
+==================== =============================================== ===============================================
+Clock trunks         fail, no wires yet, and the SRAM clock pins     fail, 296 um of trunk wire off M6 and M7 (95%
+                     still on the ``clk`` port net                   of the ``clk`` trunks on M6 and M7), SRAM pins
+                                                                     each on a BUFx16f
+Cell mix             pass, SLVT 8.2%, hold buffers 0%, starting      fail, hold buffers 9.2% of the cell area, SLVT
+                     utilization 53.1%, final 58.6%                  8.4%, starting 53.1%, final 62.7%
+Clock skew           fail, no clock tree yet                         pass, ``clk`` 41.5 ps at SS and 30.8 ps at FF
+Macro spans          fail, 6 weak runs, the scan-enable tree         fail, 21 weak runs of 40.0 to 61.4 um, 20 on
+                     (51.1 um on BUFx4) and five data nets of 40.6   BUFx2 to BUFx10 and one from an input port
+                     to 44.0 um on BUFx3 to BUFx10
+Scan shift, capture  pass, 16 chains of 528 to 690 flops (114 on     pass, the same chains, and 527 free flops
+                     ``ring_clk``), 54 gates over 6,985 flops held   changed in capture
+                     in capture while 528 free flops changed
+==================== =============================================== ===============================================
+
+On the final database, the hold buffers are mostly delay cells (HB1 to HB4)
+that hold repair inserted. The trunk wire off M6 and M7 lies mainly on M5
+(255 um of the ``clk`` trunks), in 24 nets.
