@@ -5,7 +5,7 @@
 module dlrx
   import dlrx_pkg::*;
 #(
-  parameter int          CMD_QUEUE_DEPTH = 16,
+  parameter int          CMD_QUEUE_DEPTH = 32,
   parameter logic [7:0]  RING_NODE_ID    = 8'h2A
 ) (
   // clocks and resets
@@ -251,9 +251,12 @@ module dlrx
   logic         queue_room;
   logic         rd_burst_room;
   logic         wr_burst_room;
+  logic         rd_room;
+  logic         wr_room;
   logic         entry_valid;
   logic [127:0] entry_data;
   logic         entry_done;
+  logic         unpack_busy;
   logic         cmd_credit;
   logic         wr_credit;
   logic         wd_valid;
@@ -271,6 +274,7 @@ module dlrx
     .commit        (stage_commit),
     .credit_return (cmd_credit_return),
     .queue_room    (queue_room),
+    .unpack_busy   (unpack_busy),
     .entry_done    (entry_done),
     .entry_valid   (entry_valid),
     .entry_data    (entry_data),
@@ -319,6 +323,9 @@ module dlrx
     .entry_valid (entry_valid),
     .entry_data  (entry_data),
     .entry_done  (entry_done),
+    .busy        (unpack_busy),
+    .rd_room     (rd_room),
+    .wr_room     (wr_room),
     .rd_valid    (unpack_rd_valid),
     .rd_data     (unpack_rd_data),
     .wr_valid    (unpack_wr_valid),
@@ -336,6 +343,7 @@ module dlrx
     .test_enable (scan_en),
     .in_valid    (unpack_rd_valid),
     .in_data     (unpack_rd_data),
+    .room        (rd_room),
     .burst_room  (rd_burst_room),
     .out_valid   (rd_valid_q),
     .out_data    (rd_out),
@@ -351,6 +359,7 @@ module dlrx
     .test_enable (scan_en),
     .in_valid    (unpack_wr_valid),
     .in_data     (unpack_wr_data),
+    .room        (wr_room),
     .burst_room  (wr_burst_room),
     .out_valid   (wr_valid_q),
     .out_data    (wr_out),

@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module dlrx_cmd_queue #(
-  parameter int DEPTH = 16,
+  parameter int DEPTH = 32,
   parameter int WIDTH = 80
 ) (
   input  logic             clk,
@@ -12,6 +12,7 @@ module dlrx_cmd_queue #(
 
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
+  output logic             room,
   output logic             burst_room,
 
   output logic             out_valid,
@@ -27,7 +28,7 @@ module dlrx_cmd_queue #(
 
   logic [POINTER-1:0] head_q;
   logic [POINTER-1:0] tail_q;
-  logic [COUNT-1:0]   stored_q;
+  logic [COUNT-1:0]   total_q;
   logic [WIDTH-1:0]   entry_q [SLOTS];
 
   logic               pop;
@@ -36,24 +37,49 @@ module dlrx_cmd_queue #(
   logic               take_head;
   logic               bypass;
   logic               push;
-  logic [COUNT-1:0]   stored_next;
   logic               out_valid_next;
-  logic [COUNT-1:0]   total_next;
 
   function automatic logic [POINTER-1:0] step(logic [POINTER-1:0] pointer);
     step = (pointer == POINTER'(SLOTS - 1)) ? '0 : pointer + 1'b1;
   endfunction
 
+  // The output register is filled first, so entries are stored behind it
+  // only when total_q is above one.
   assign pop        = out_valid & out_ready;
   assign out_free   = !out_valid | pop;
-  assign stored_any = stored_q != '0;
+  assign stored_any = total_q > COUNT'(1);
   assign take_head  = out_free & stored_any;
   assign bypass     = out_free & !stored_any & in_valid;
   assign push       = in_valid & !bypass;
 
-  assign stored_next    = stored_q + COUNT'(push) - COUNT'(take_head);
   assign out_valid_next = !out_free | stored_any | in_valid;
-  assign total_next     = stored_next + COUNT'(out_valid_next);
+
+  // ---------------------------------------------------------------------------
+  // Occupancy and room
+  // ---------------------------------------------------------------------------
+  // Both outcomes of the pop are prepared from registers and in_valid, and
+  // out_ready only selects between them.
+  logic [COUNT-1:0] total_stay;
+  logic [COUNT-1:0] total_less;
+
+  assign total_stay = total_q + COUNT'(in_valid);
+  assign total_less = total_q - COUNT'(!in_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      total_q    <= '0;
+      room       <= 1'b1;
+      burst_room <= 1'b1;
+    end else if (pop) begin
+      total_q    <= total_less;
+      room       <= total_less < COUNT'(DEPTH);
+      burst_room <= total_less <= COUNT'(DEPTH - BURST);
+    end else begin
+      total_q    <= total_stay;
+      room       <= total_stay < COUNT'(DEPTH);
+      burst_room <= total_stay <= COUNT'(DEPTH - BURST);
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Pointers and output
@@ -75,15 +101,11 @@ module dlrx_cmd_queue #(
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      head_q     <= '0;
-      tail_q     <= '0;
-      stored_q   <= '0;
-      out_valid  <= 1'b0;
-      burst_room <= 1'b1;
+      head_q    <= '0;
+      tail_q    <= '0;
+      out_valid <= 1'b0;
     end else begin
-      stored_q   <= stored_next;
-      out_valid  <= out_valid_next;
-      burst_room <= total_next <= COUNT'(DEPTH - BURST);
+      out_valid <= out_valid_next;
 
       if (take_head)
         head_q <= step(head_q);
@@ -101,19 +123,22 @@ module dlrx_cmd_queue #(
   );
 
   always_ff @(posedge out_clk) begin
-    out_data <= take_head ? head_data : in_data;
+    out_data <= stored_any ? head_data : in_data;
   end
 
   // ---------------------------------------------------------------------------
   // Entries
   // ---------------------------------------------------------------------------
+  // The tail entry is written for every incoming command, also one that
+  // bypasses into the output register, so that the write enables do not
+  // wait for out_ready. The tail entry is free whenever there is room.
   for (genvar e = 0; e < SLOTS; e++) begin : g_entry
     logic             entry_clk;
     logic [WIDTH-1:0] data_q;
 
     dlrx_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push & (tail_q == POINTER'(e))),
+      .enable      (in_valid & (tail_q == POINTER'(e))),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
@@ -128,8 +153,11 @@ module dlrx_cmd_queue #(
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+  // Unknown operands are skipped, because the reset synchronizer can release
+  // before the first reset when a four-state run starts from X.
   property p_no_overflow;
-    @(posedge clk) disable iff (!rst_sync_n) !(push && !take_head && (stored_q == COUNT'(SLOTS)));
+    @(posedge clk) disable iff (rst_sync_n !== 1'b1 || $isunknown({in_valid, pop, total_q}))
+      !(in_valid && !pop && (total_q == COUNT'(DEPTH)));
   endproperty
 
   a_no_overflow : assert property (p_no_overflow);

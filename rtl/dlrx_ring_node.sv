@@ -57,6 +57,8 @@ module dlrx_ring_node #(
   logic        out_valid;
 
   logic        request_clk;
+  logic        busy_clk;
+  logic        reset_met;
   logic        armed;
   logic        waiting;
   logic        acknowledge;
@@ -189,8 +191,26 @@ module dlrx_ring_node #(
     .q          (request_clk)
   );
 
+  // Access taken on the ring side, also not cleared by the core reset
+  dlrx_sync u_busy_sync (
+    .clk        (clk),
+    .rst_sync_n (1'b1),
+    .d          (busy),
+    .q          (busy_clk)
+  );
+
+  // An access taken before the end of a core reset is marked during the
+  // reset, and the mark lasts until the access is over. The request is
+  // raised a ring cycle after the take, so a reset shorter than a ring_clk
+  // period can be over before the request crosses, and only the mark
+  // refuses it then.
+  always_ff @(posedge clk) begin
+    reset_met <= busy_clk && (reset_met || !rst_sync_n);
+  end
+
   // A request that is up when the core side leaves reset crossed before or
-  // during the reset. It is answered with status 1 and not executed.
+  // during the reset, and a marked one met the reset before it crossed. Both
+  // are answered with status 1 and not executed.
   assign access_valid = armed && request_clk;
   assign stale        = !armed && !waiting && !acknowledge && request_clk;
 
@@ -210,7 +230,7 @@ module dlrx_ring_node #(
     end else if (request_clk) begin
       acknowledge <= 1'b1;
     end else begin
-      armed       <= 1'b1;
+      armed       <= !reset_met;
       acknowledge <= 1'b0;
     end
   end

@@ -19,6 +19,7 @@ module dlrx_stage_buf (
 
   // release
   input  logic         queue_room,
+  input  logic         unpack_busy,
   input  logic         entry_done,
   output logic         entry_valid,
   output logic [127:0] entry_data,
@@ -50,14 +51,23 @@ module dlrx_stage_buf (
   logic       spec_q;
   logic [7:0] address_q;
   logic       written_q;
+  logic       tag_valid_q;
+  logic       release_idle;
+  logic       release_ok;
 
   assign commit_plus = commit_ptr + 9'd1;
   assign room        = commit ? (used_q < 9'd255) : !used_q[8];
   assign backlog     = read_ptr != commit_ptr;
 
+  // queue_room covers every command that can be on its way to the queues.
+  // Past that margin, one entry at a time is read, and the unpacker holds
+  // it until its queue has room.
+  assign release_idle = !read_q & !tag_valid_q & !entry_valid & !unpack_busy;
+  assign release_ok   = queue_room | release_idle;
+
   assign write_next   = open & has_commands & room;
-  assign spec_next    = close & has_commands & written_q & !backlog & !read_q & queue_room;
-  assign backlog_next = backlog & !write_next & !read_q & queue_room;
+  assign spec_next    = close & has_commands & written_q & !backlog & !read_q & release_ok;
+  assign backlog_next = backlog & !write_next & !read_q & release_ok;
   assign read_next    = spec_next | backlog_next;
 
   always_ff @(posedge clk) begin
@@ -135,7 +145,6 @@ module dlrx_stage_buf (
   // ---------------------------------------------------------------------------
   // A speculative read is released only if its flit is decided good in the
   // cycle of the read. Backlog entries are committed already.
-  logic tag_valid_q;
   logic tag_spec_q;
   logic tag_good_q;
 
@@ -171,8 +180,11 @@ module dlrx_stage_buf (
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+  // Unknown operands are skipped, because the reset synchronizer can release
+  // before the first reset when a four-state run starts from X.
   property p_single_port;
-    @(posedge clk) disable iff (!rst_sync_n) !(read_q && write_q);
+    @(posedge clk) disable iff (rst_sync_n !== 1'b1 || $isunknown({read_q, write_q}))
+      !(read_q && write_q);
   endproperty
 
   a_single_port : assert property (p_single_port);

@@ -229,20 +229,24 @@ module dlrx_wdata_buf (
   assign beat_0 = {read_data_1, read_data_0};
   assign beat_1 = {read_data_3, read_data_2};
 
+  // What an entry left empty takes does not matter, so the data sources
+  // follow count_q alone. Only entry 1, with one beat queued, depends on the
+  // pop, and then only at its last multiplexer.
+  logic [255:0] entry_1_base;
+
+  assign entry_1_base  = (count_q == 2'd3) ? entry_q[2] : ((count_q == 2'd0) ? beat_1 : beat_0);
+  assign entry_next[0] = (count_q <= 2'd1) ? beat_0 : entry_q[1];
+  assign entry_next[1] = (pop & (count_q == 2'd1)) ? beat_1 : entry_1_base;
+  assign entry_next[2] = beat_1;
+
   always_comb begin
-    entry_next[0] = entry_q[1];
-    entry_next[1] = entry_q[2];
-    entry_next[2] = beat_1;
-    last_next     = {1'b1, last_q[2:1]};
-    load          = {1'b0, pop, pop};
+    last_next = {1'b1, last_q[2:1]};
+    load      = {1'b0, pop, pop};
 
     if (move & (count_after_pop == 2'd0)) begin
-      entry_next[0]  = beat_0;
-      entry_next[1]  = beat_1;
       last_next[1:0] = 2'b10;
       load[1:0]      = 2'b11;
     end else if (move) begin
-      entry_next[1]  = beat_0;
       last_next[2:1] = 2'b10;
       load[2:1]      = 2'b11;
     end
@@ -280,29 +284,36 @@ module dlrx_wdata_buf (
   // ---------------------------------------------------------------------------
   logic [8:0] owed_q;
 
-  assign slot_freed = pop & wd_last;
-
+  // A slot is counted free one cycle after its last beat, which keeps
+  // sch_wd_ready out of the slot counters. Its credit follows later still,
+  // so no flit can arrive for it before the count.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      owed_q    <= '0;
-      wr_credit <= 1'b0;
+      slot_freed <= 1'b0;
+      owed_q     <= '0;
+      wr_credit  <= 1'b0;
     end else begin
-      owed_q    <= owed_q + {8'd0, slot_freed} + {6'd0, credit_return} - {8'd0, owed_q != '0};
-      wr_credit <= owed_q != '0;
+      slot_freed <= pop & wd_last;
+      owed_q     <= owed_q + {8'd0, slot_freed} + {6'd0, credit_return} - {8'd0, owed_q != '0};
+      wr_credit  <= owed_q != '0;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+  // Unknown operands are skipped, because the reset synchronizer can release
+  // before the first reset when a four-state run starts from X.
   property p_single_port;
-    @(posedge clk) disable iff (!rst_sync_n) !(read_q && write_q);
+    @(posedge clk) disable iff (rst_sync_n !== 1'b1 || $isunknown({read_q, write_q}))
+      !(read_q && write_q);
   endproperty
 
   a_single_port : assert property (p_single_port);
 
   property p_capture_free;
-    @(posedge clk) disable iff (!rst_sync_n) !(capture_q && held_q && !move);
+    @(posedge clk) disable iff (rst_sync_n !== 1'b1 || $isunknown({capture_q, held_q, move}))
+      !(capture_q && held_q && !move);
   endproperty
 
   a_capture_free : assert property (p_capture_free);
