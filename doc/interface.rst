@@ -252,7 +252,8 @@ On a failed run the receiver does the following.
    its own CRC and carries that number in ``seq``.
 4. If no such replay flit has arrived ``REPLAY_TIMEOUT`` core cycles after
    the last strobe (section 5), the request is strobed again with the same
-   number.
+   number. With ``REPLAY_TIMEOUT`` at 1 the request is strobed in every
+   cycle while the replay is awaited.
 
 While discarding, the receiver checks every pair of consecutive words as a
 possible replay flit, so it finds the flit boundary again after a reset or a
@@ -468,6 +469,9 @@ is strobed while ``frm_link_restart`` is 1.
 -----------------------------------
 
 The PHY FIFO is emptied and nothing is written to it while ``phy_rst_n`` is 0.
+Words sampled at the first two ``phy_clk`` edges after ``phy_rst_n`` rises
+are not written either, and a reset that spans fewer than three edges still
+drops the words of the first three edges from its assertion.
 The core side then treats the loss as a sequence gap: it discards the partly
 received run, strobes a replay request from the last good control flit, and
 finds the flit boundary again by the search of section 2.6. Registers,

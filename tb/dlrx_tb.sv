@@ -313,6 +313,10 @@ module dlrx_tb;
   int           phy_rx_index  = -1;
   bit           phy_rx_second = 1'b0;
 
+  // scripted PHY words, one a word time, sent ahead of the host's own
+  bit           script_valid[$];
+  word_t        script_data[$];
+
   int           flits_sent    = 0;
   int           replay_flits  = 0;
 
@@ -633,6 +637,12 @@ module dlrx_tb;
                                       output int index, output bit second);
       valid = 1'b0; data = '0; room = 1'b1; index = -1; second = 1'b0;
 
+      if (script_valid.size() != 0) begin
+        valid = script_valid.pop_front();
+        data  = script_data.pop_front();
+        return;
+      end
+
       if (host_restart_req && !tx_busy) host_restart();
 
       if (tx_busy) begin
@@ -809,7 +819,7 @@ module dlrx_tb;
         repeats_seen++;
         interval = int'(cycle - last_request_cycle);
         timeout  = model.timeout_cycles();
-        if (timeout_set_cycle < last_request_cycle && (interval + 1 < timeout || interval > timeout + 3))
+        if (timeout_set_cycle < last_request_cycle && interval != timeout)
           fail($sformatf("replay request repeated after %0d cycles, REPLAY_TIMEOUT is %0d",
                          interval, timeout));
       end
@@ -883,6 +893,9 @@ module dlrx_tb;
       logic [1:0]  status;
       logic [31:0] rdata;
       bit          replied;
+      // REPLAY_TIMEOUT can change in any cycle before the reply, so no repeat
+      // interval is checked until then.
+      if (address == REG_REPLAY_TIMEOUT) timeout_set_cycle = '1;
       ring_access(1'b1, address, data, status, rdata, replied);
       if (!replied) fail($sformatf("write of %s not answered", reg_name(address)));
       else if (status !== status_expected)
@@ -1326,10 +1339,12 @@ module dlrx_tb;
                        {4'h0, 12'(host_acked), 14'h0000, 2'b01}));
       wait_requests(prior + 4);
 
-      // a timeout of 0 acts as 1
-      set_timeout(0);
-      prior = requests_seen;
-      wait_requests(prior + 20);
+      // timeouts of 1 and 2, then 0, which acts as 1
+      for (int n = 0; n < 3; n++) begin
+        set_timeout((n + 1) % 3);
+        prior = requests_seen;
+        wait_requests(prior + 20);
+      end
       set_timeout(200);
       prior = requests_seen;
       wait_requests(prior + 2);
@@ -1555,6 +1570,23 @@ module dlrx_tb;
       quiesce();
       check_credits();
 
+      // write queue near full and popped once every few cycles, two writes a
+      // flit, so the second write of an entry waits while later entries queue
+      set_ready(100, 0, 100);
+      for (int n = 0; n < 48; n++)
+        void'(build_run(make_cmd(OP_WRITE, 1'b0, 8'(2 * n), random_address()),
+                        make_cmd(OP_WRITE, 1'b0, 8'(2 * n + 1), random_address())));
+      wait_sent();
+      wait_cycles(200);
+      for (int n = 0; n < 120; n++) begin
+        @(negedge clk) wr_ready_pct = 100;
+        @(negedge clk) wr_ready_pct = 0;
+        repeat (n % 7) @(negedge clk);
+      end
+      set_ready(100, 100, 100);
+      quiesce();
+      check_credits();
+
       // long stalls with the host keeping to its credits
       set_profile(50, 40, 50);
       for (int round = 0; round < 6; round++) begin
@@ -1741,12 +1773,94 @@ module dlrx_tb;
       host_restart_delay = 8;
       wait_link();
 
+      // Core resets between two clk edges while staging entries drain behind
+      // a stalled read queue and malformed flits return their command credits.
+      // Each reset falls in a cycle that strobes frm_proto_err, to meet a
+      // returned credit. No credit owed before it may be strobed after it.
+      for (int n = 0; n < 32; n++) begin
+        set_ready(0, 100, 100);
+        for (int k = 0; k < 64; k++)
+          void'(build_run(make_cmd(OP_READ, 1'b0, 8'(k), random_address()), '0));
+        wait_sent();
+        wait_cycles(40);
+        for (int k = 0; k < 30; k++)
+          void'(build_run(make_cmd(OP_UNKNOWN, 1'b0, 8'(k), random_address()), '0, 0));
+        wait_cycles(12);
+        set_ready(100, 100, 100);
+        wait_cycles(24 + n % 16);
+        @(negedge clk);
+        while (frm_proto_err !== 1'b1) @(negedge clk);
+        pulse_core_reset(0.2);
+        wait (!host_link_up);
+        wait_link();
+      end
+
       traffic(200);
       check_registers();
       check_credits();
     endtask
 
     // -- reset_phy ------------------------------------------------------------
+    // A PHY reset on an idle link, low at exactly low_edges rising edges of
+    // phy_clk (edges 1 to low_edges), with a replay flit for the next number
+    // scripted around it. Late: its words at edges low_edges + 3 and + 4, the
+    // first two after the release has taken effect, so it must be taken and
+    // the request not repeated. Early: word 0 at the last edge with phy_rst_n
+    // low and word 1 at edge low_edges + 3, with none between, so it must not
+    // be taken and the request repeats.
+    task phy_reset_replay(int low_edges, bit early);
+      flit_t       replay;
+      logic [31:0] status;
+      int          prior;
+      int          waited;
+
+      quiesce();
+      replay      = make_replay(12'(host_acked), 3'd0);
+      prior       = requests_seen;
+      host_ignore = 1;
+
+      @(negedge phy_clk);
+      for (int edge_index = 1; edge_index <= low_edges + 2; edge_index++) begin
+        script_valid.push_back(early ? edge_index == low_edges : 1'b1);
+        script_data.push_back(early ? replay.w0 : random_word());
+      end
+      if (!early) begin
+        script_valid.push_back(1'b1);
+        script_data.push_back(replay.w0);
+      end
+      script_valid.push_back(1'b1);
+      script_data.push_back(replay.w1);
+
+      @(negedge phy_clk);
+      phy_rst_n = 1'b0;
+      repeat (low_edges) @(negedge phy_clk);
+      phy_rst_n = 1'b1;
+
+      wait_requests(prior + 1);
+      waited = 0;
+      while (requests_seen == prior + 1 && waited < model.timeout_cycles() + 100) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (early) begin
+        if (requests_seen == prior + 1)
+          fail($sformatf("replay flit with word 0 sampled during a PHY reset of %0d edges was taken",
+                         low_edges));
+      end else begin
+        if (requests_seen != prior + 1)
+          fail($sformatf("replay flit sent right after a PHY reset of %0d edges was not taken",
+                         low_edges));
+        reg_read(REG_STATUS, status);
+        if (status[0] !== 1'b0 || status[27:16] !== 12'(host_acked))
+          fail($sformatf("STATUS %h after the replay flit that followed a PHY reset of %0d edges",
+                         status, low_edges));
+        // The model saw neither word, so the host sends the flit again.
+        host_req_pending = 1'b1;
+      end
+      host_ignore = 0;
+      quiesce();
+    endtask
+
     task run_reset_phy();
       int  prior;
       real width;
@@ -1788,6 +1902,13 @@ module dlrx_tb;
         wait_requests(prior + 2);
         gen_flits = 0;
         quiesce();
+      end
+
+      // words on either side of PHY resets 1 to 3 edges long
+      set_timeout(200);
+      for (int n = 0; n < 12; n++) begin
+        traffic(20 + n);
+        phy_reset_replay(1 + n % 3, n % 4 >= 2);
       end
       check_registers();
       check_credits();
@@ -2126,6 +2247,12 @@ module dlrx_tb;
           if (model.proto_q.size() == 0) fail("protocol error strobe not expected");
           else void'(model.proto_q.pop_front());
         end
+
+        // A core reset clears every credit, and none is due until the host
+        // sends again after the link restart.
+        if (restart_due && (frm_wr_credit === 1'b1 || frm_cmd_credit === 1'b1))
+          fail($sformatf("credit strobed after a core reset, before the link restart ended (wr %b cmd %b)",
+                         frm_wr_credit, frm_cmd_credit));
 
         if (frm_wr_credit === 1'b1) begin
           wr_credits_seen++;
