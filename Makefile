@@ -3,12 +3,14 @@
 # ---------------------------------------------------------------------------
 include flow/config.mk
 include tools/tools.mk
+include tools/checks.mk
 
 BUILD_ROOT     := build
 BUILD_DIR      := $(BUILD_ROOT)/$(DESIGN)
 RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 export FLOW_DIR := $(CURDIR)/flow
+PYTHON_EXE     ?= python3
 
 SYNTH_DIR      := $(BUILD_DIR)/synth
 FLOORPLAN_DIR  := $(BUILD_DIR)/floorplan
@@ -19,8 +21,20 @@ FLOORPLAN_DB   := $(FLOORPLAN_DIR)/floorplan.odb
 FLOORPLAN_DEF  := $(FLOORPLAN_DIR)/floorplan.def
 PLACED_DB      := $(PLACE_DIR)/placed.odb
 PLACED_DEF     := $(PLACE_DIR)/placed.def
+CTS_DIR        := $(BUILD_DIR)/cts
+ROUTE_DIR      := $(BUILD_DIR)/route
+FINAL_DIR      := $(BUILD_DIR)/final
+CTS_DB         := $(CTS_DIR)/cts.odb
+CTS_DEF        := $(CTS_DIR)/cts.def
+ROUTED_DB      := $(ROUTE_DIR)/routed.odb
+ROUTED_DEF     := $(ROUTE_DIR)/routed.def
+FINAL_DB       := $(FINAL_DIR)/final.odb
+FINAL_DEF      := $(FINAL_DIR)/final.def
+FINAL_NETLIST  := $(FINAL_DIR)/final.v
+FINAL_GDS      := $(FINAL_DIR)/final.gds
+LAYOUT_PICTURE := runs/layout.png
 
-.PHONY: all synth floorplan place ci-flow equiv early check-floorplan check-floorplan-selftest clean FORCE ci ci-function ci-units ci-early
+.PHONY: all synth floorplan place cts route eco gds picture ci-flow equiv early check-floorplan check-floorplan-selftest clean FORCE ci ci-function ci-units ci-early
 .DELETE_ON_ERROR:
 
 all: place
@@ -72,6 +86,61 @@ $(PLACED_DB) $(PLACED_DEF) $(PLACE_DIR)/placed.v &: $(PLACE_DIR)/inputs.sha
 	@cat $(PLACE_DIR)/timing_summary.rpt
 
 # ---------------------------------------------------------------------------
+# Clock trees and repair at SS and FF
+# ---------------------------------------------------------------------------
+cts: $(CTS_DB)
+
+$(CTS_DIR)/inputs.sha: $(PLACED_DB) FORCE
+	$(call stamp,$(PLACED_DB) $(SDC_FILE) flow/setup.tcl flow/clock.tcl flow/cts.tcl flow/report.tcl,$(CTS_VARS) TOOL_VERSIONS)
+
+$(CTS_DB) $(CTS_DEF) &: private export CORNERS = $(TIMING_CORNERS)
+$(CTS_DB) $(CTS_DEF) &: $(CTS_DIR)/inputs.sha
+	$(call run_layout,flow/cts.tcl,$(CTS_DIR),$(abspath $(PLACED_DB)))
+	@cat $(CTS_DIR)/timing_summary.rpt
+
+# ---------------------------------------------------------------------------
+# Routing: global route and its judgement, detailed route, fill
+# ---------------------------------------------------------------------------
+route: $(ROUTED_DB)
+
+$(ROUTE_DIR)/inputs.sha: $(CTS_DB) FORCE
+	$(call stamp,$(CTS_DB) $(SDC_FILE) flow/setup.tcl flow/clock.tcl flow/route.tcl flow/report.tcl,$(ROUTE_VARS) TOOL_VERSIONS)
+
+$(ROUTED_DB) $(ROUTED_DEF) &: private export CORNERS = $(TIMING_CORNERS)
+$(ROUTED_DB) $(ROUTED_DEF) &: $(ROUTE_DIR)/inputs.sha
+	$(call run_layout,flow/route.tcl,$(ROUTE_DIR),$(abspath $(CTS_DB)))
+	@cat $(ROUTE_DIR)/timing_summary.rpt
+
+# ---------------------------------------------------------------------------
+# ECO on the routed design and the final views
+# ---------------------------------------------------------------------------
+eco: $(FINAL_DB)
+
+$(FINAL_DIR)/inputs.sha: $(ROUTED_DB) FORCE
+	$(call stamp,$(ROUTED_DB) $(SDC_FILE) flow/setup.tcl flow/clock.tcl flow/eco.tcl flow/report.tcl,$(ROUTE_VARS) TOOL_VERSIONS)
+
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: private export CORNERS = $(TIMING_CORNERS)
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(FINAL_DIR)/inputs.sha
+	$(call run_layout,flow/eco.tcl,$(FINAL_DIR),$(abspath $(ROUTED_DB)))
+	@cat $(FINAL_DIR)/timing_summary.rpt
+
+# ---------------------------------------------------------------------------
+# GDS and picture
+# ---------------------------------------------------------------------------
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(FINAL_DEF) --top $(DESIGN) --tech $(LAYER_TECH) \
+	  --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --gds $(GDS_FILES) --black-box $(MACRO_NAMES) --out $@
+
+picture: $(LAYOUT_PICTURE)
+
+$(LAYOUT_PICTURE): $(FINAL_DEF) flow/picture.tcl
+	STAGE_INPUT=$(abspath $(FINAL_DEF)) PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+
+# ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
 ci-flow: place check-floorplan
@@ -86,6 +155,50 @@ check-floorplan-selftest: $(PLACED_DEF) $(FLOORPLAN_DEF)
 	@if python3 flow/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(BUILD_DIR)/selftest/turned_macro.def; \
 	  then echo "selftest: the turned macro passed"; exit 1; \
 	  else echo "selftest: the turned macro was caught"; fi
+
+# ---------------------------------------------------------------------------
+# Own layout checks, on the final database unless DB= names another
+# ---------------------------------------------------------------------------
+# Each check runs even when an earlier one failed. An item names a script
+# under checks/ with its corner, or the scan simulation of the netlist that
+# was written with the database.
+DB         ?= $(BUILD_DIR)/final/final.odb
+NETLIST    ?= $(basename $(DB)).v
+CHECKS_OUT  = $(BUILD_ROOT)/checks/$(notdir $(basename $(DB)))
+OWN_CHECKS  = clock_trunks cell_mix clock_skew:SS clock_skew:FF macro_spans:SS scan_shift
+
+.PHONY: own-checks scan-selftest
+
+own-checks:
+	@mkdir -p $(CHECKS_OUT)
+	@export CHECK_FLOORPLAN=$(FLOORPLAN_DB); failed=""; \
+	for item in $(OWN_CHECKS); do \
+	  name=$${item%%:*}; corner=$$(echo $$item | sed -n 's/.*://p'); \
+	  echo "=== $$item"; \
+	  if [ $$name = scan_shift ]; then \
+	    ( $(call run_scan,$(NETLIST),$(CHECKS_OUT)/scan) ) || failed="$$failed $$item"; \
+	  else \
+	    ( $(call run_check,checks/$$name.tcl,$(DB),$$corner,$(CHECKS_OUT)/$$name$$corner.log) ) || failed="$$failed $$item"; \
+	  fi; \
+	done; \
+	[ -z "$$failed" ] && echo "own checks: all passed" || { echo "own checks failed:$$failed"; exit 1; }
+
+# The scan simulation must fail on a chain with one link tied low, and its
+# capture part on clock gates whose test enable comes from scan_mode.
+SCAN_CASES = $(CHECKS_OUT)/scan_cases
+
+scan-selftest:
+	@mkdir -p $(SCAN_CASES)
+	@python3 tests/cases/broken_chain.py $(NETLIST) $(SCAN_CASES)/broken_chain.v
+	@( $(call run_scan,$(SCAN_CASES)/broken_chain.v,$(SCAN_CASES)/broken_chain) ); \
+	if grep -q '^FIGURE scan_failed_chains [1-9]' $(SCAN_CASES)/broken_chain/scan.log; \
+	  then echo "selftest: the broken chain was caught"; \
+	  else echo "selftest: the broken chain was not caught"; exit 1; fi
+	@python3 tests/cases/gates_on_scan_mode.py $(NETLIST) $(SCAN_CASES)/gates_on_scan_mode.v
+	@( $(call run_scan,$(SCAN_CASES)/gates_on_scan_mode.v,$(SCAN_CASES)/gates_on_scan_mode) ); \
+	if grep -q '^FIGURE capture_gated_flops_changed [1-9]' $(SCAN_CASES)/gates_on_scan_mode/scan.log; \
+	  then echo "selftest: the gates on scan_mode were caught"; \
+	  else echo "selftest: the gates on scan_mode were not caught"; exit 1; fi
 
 equiv: $(PLACED_DB)
 	$(call run_equivalence,$(abspath $(PLACED_DB)),$(abspath $(SYNTH_DIR)))
@@ -104,8 +217,8 @@ FORCE:
 # Each step runs even when an earlier one failed, and the last line counts
 # them. Sign-off's function checks and its early run each get their own
 # output folder, because a run empties its folder first.
-CI_FUNCTION_CHECKS = lock,design,bench
-CI_STEPS = ci-function ci-units ci-flow check-floorplan-selftest equiv ci-early
+CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+CI_STEPS = ci-function ci-units sim-xcheck ci-flow check-floorplan-selftest equiv ci-early
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -126,3 +239,13 @@ ci-units:
 
 ci-early: $(PLACED_DEF)
 	signoff run signoff/dlrx.toml --early $(PLACED_DEF) --out $(BUILD_ROOT)/signoff/ci-early
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+include flow/handoff.mk
+
+# ---------------------------------------------------------------------------
+# Four-state bench runs
+# ---------------------------------------------------------------------------
+include tools/sim.mk

@@ -25,14 +25,24 @@ slow_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)VT_SS_nldm_211120.lib.gz \
             $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)VT_SS_nldm_220123.lib \
             $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)VT_SS_nldm_211120.lib.gz
 
+fast_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)VT_FF_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)VT_FF_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_$(1)VT_FF_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)VT_FF_nldm_220123.lib \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)VT_FF_nldm_211120.lib.gz
+
 export TECH_LEF        = $(LEF_DIR)/asap7_tech_1x_201209.lef
 export SC_LEFS         = $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export SLOW_LIB_FILES  = $(foreach vt,$(VT_TAGS),$(call slow_libs,$(vt)))
+export FAST_LIB_FILES  = $(foreach vt,$(VT_TAGS),$(call fast_libs,$(vt)))
 export MACRO_NAMES     = fakeram_256x64 fakeram_256x128
 export MACRO_LEFS      = $(foreach m,$(MACRO_NAMES),$(LEF_DIR)/$(m).lef)
 export MACRO_LIB_FILES = $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
 export SET_RC_TCL      = $(PLATFORM_DIR)/setRC.tcl
 export MAKE_TRACKS     = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export RCX_RULES       = $(PLATFORM_DIR)/rcx_patterns.rules
+export GDS_FILES       = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export LAYER_TECH      = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # Thin cells crowd the pins, and scan twins and clock gates are placed by
 # the flow alone.
@@ -103,3 +113,47 @@ export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
 
 PLACE_VARS = PLACE_DENSITY PLACE_SEED SLEW_MARGIN CAP_MARGIN SCAN_CORE_CHAINS SCAN_PHY_CHAINS SCAN_RING_CHAINS \
              SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFER DONT_USE_CELLS NUM_THREADS
+
+# ---------------------------------------------------------------------------
+# Clock tree and repair after it
+# ---------------------------------------------------------------------------
+# The stages from the tree on time SS and FF together; the SRAMs have one
+# view, which serves both.
+TIMING_CORNERS = slow fast
+
+# Trunks use the strong LVT buffers, and each SRAM clock pin gets a BUFx16f
+# of its own. Clock wires are estimated as M5, between the M6 and M7 trunks
+# and the leaves on the lower layers.
+export CTS_BUFFERS      = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_ROOT_BUFFER  = BUFx16f_ASAP7_75t_SL
+export CTS_MACRO_BUFFER = BUFx16f_ASAP7_75t_SL
+export CTS_WIRE_LAYER   = M5
+export CTS_MAX_SKEW     = 30
+export CTS_MAX_SLEW     = 33
+export CLOCK_TRUNK_LAYERS = M6-M7
+
+# Hold is repaired to a few ps past zero at both corners, within a share of
+# the cell area.
+export HOLD_MARGIN      = 3
+export HOLD_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export HOLD_BUFFER_PCT  = 8
+export SLVT_MAX_PCT     = 35
+
+CTS_VARS = TIMING_CORNERS CTS_BUFFERS CTS_ROOT_BUFFER CTS_MACRO_BUFFER CTS_WIRE_LAYER CTS_MAX_SKEW CTS_MAX_SLEW \
+           CLOCK_TRUNK_LAYERS HOLD_MARGIN HOLD_CELLS HOLD_BUFFER_PCT SLVT_MAX_PCT SLEW_MARGIN CAP_MARGIN DONT_USE_CELLS NUM_THREADS
+
+# ---------------------------------------------------------------------------
+# Routing and final views
+# ---------------------------------------------------------------------------
+# The routing layers are the floorplan's. Fill goes in after routing, and
+# takes fillers alone, since decaps put in then can break spacing to wires.
+# Each threshold flavour has its own fillers, which must meet their implant.
+export FILL_CELLS       = $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+export ROUTE_LAYER_ADJUSTMENT = 0.05
+
+# A run over an SRAM longer than this (um) needs a driver of strength 12.
+export MACRO_RUN_LIMIT  = 36
+
+ROUTE_VARS = TIMING_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_TRUNK_LAYERS ROUTE_LAYER_ADJUSTMENT MACRO_RUN_LIMIT FILL_CELLS HOLD_MARGIN HOLD_CELLS \
+             SLEW_MARGIN CAP_MARGIN DONT_USE_CELLS NUM_THREADS

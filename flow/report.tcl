@@ -1,7 +1,9 @@
 # ---------------------------------------------------------------------------
 # report.tcl  timing, area and cell figures of a placed stage
 # ---------------------------------------------------------------------------
-set report_dir $::env(STAGE_DIR)
+if {![info exists report_dir]} {
+  set report_dir $::env(STAGE_DIR)
+}
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -33,6 +35,13 @@ dict for {group slack} $worst {
   puts $summary [format "%-14s %10.1f %12.1f" $group $slack [dict get $total $group]]
 }
 
+puts $summary "\nCorner    setup WNS   hold WNS"
+foreach scene [sta::scenes] {
+  set name [$scene name]
+  set worst [lmap side {max min} { expr {[sta::worst_slack_scene $scene $side] * 1e12} }]
+  puts $summary [format "%-8s %10.1f %10.1f" $name {*}$worst]
+}
+
 puts $summary "\nWorst paths"
 puts $summary [format "%-9s %8s %6s %6s  %s" group "slack" cells logic "start -> end"]
 foreach end [find_timing_paths -path_delay max -group_path_count 10 -sort_by_slack] {
@@ -56,9 +65,11 @@ foreach end [find_timing_paths -path_delay max -group_path_count 10 -sort_by_sla
 # ---------------------------------------------------------------------------
 # Cells, threshold flavours and utilization
 # ---------------------------------------------------------------------------
-set counts [dict create R 0 L 0 SL 0 tap 0]
+# Hold buffers carry the repair's name prefix.
+set counts [dict create R 0 L 0 SL 0 tap 0 hold 0]
 set cell_area 0.0
 set macro_area 0.0
+set hold_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
@@ -66,7 +77,14 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
+  if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match DECAP* [$master getName]]} {
+    continue
+  }
   set cell_area [expr {$cell_area + $area}]
+  if {[string match hold* [$inst getName]]} {
+    dict incr counts hold
+    set hold_area [expr {$hold_area + $area}]
+  }
   if {[$master getType] eq "CORE_WELLTAP"} {
     dict incr counts tap
   } elseif {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavour]} {
@@ -84,6 +102,7 @@ foreach flavour {R L SL} name {RVT LVT SLVT} {
   puts $summary [format "%-26s %10d %6.1f%%" $name $count [expr {100.0 * $count / $placed}]]
 }
 puts $summary [format "%-26s %10d" "taps" [dict get $counts tap]]
+puts $summary [format "%-26s %10d %6.1f%% of cell area" "hold buffers" [dict get $counts hold] [expr {100.0 * $hold_area / $cell_area}]]
 puts $summary [format "%-26s %10.1f um2" "cell area" $cell_area]
 puts $summary [format "%-26s %10.1f um2" "macro area" $macro_area]
 puts $summary [format "%-26s %10.1f um2 (%.2f x %.2f um)" "core" $core_area [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]

@@ -3,9 +3,19 @@
 # ---------------------------------------------------------------------------
 set_thread_count $::env(NUM_THREADS)
 
-# Cell libraries first: the first sets the units (ps, fF).
-foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIB_FILES)] {
-  read_liberty $lib
+# Cell libraries first: the first sets the units (ps, fF). Stages that name
+# corners read SS and FF, each with the SRAMs' only view.
+if {[info exists ::env(CORNERS)]} {
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) libs [list $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
+    foreach lib [concat $libs $::env(MACRO_LIB_FILES)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    read_liberty $lib
+  }
 }
 
 if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {

@@ -30,3 +30,69 @@ model = ["model/macros/fakeram_256x64.sv"]
 [[macro]]
 name  = "fakeram_256x128"
 model = ["model/macros/fakeram_256x128.sv"]
+
+# Feed points on the M9 straps on a 40 um grid, standing for the chip's
+# supply bumps; each rail's points sit on its own straps.
+[power]
+sources.VDD = [["M9", 16.08, 13.19], ["M9", 56.08, 13.19], ["M9", 96.08, 13.19], ["M9", 136.08, 13.19], ["M9", 176.08, 13.19],
+               ["M9", 16.08, 53.19], ["M9", 56.08, 53.19], ["M9", 96.08, 53.19], ["M9", 136.08, 53.19], ["M9", 176.08, 53.19],
+               ["M9", 16.08, 93.19], ["M9", 56.08, 93.19], ["M9", 96.08, 93.19], ["M9", 136.08, 93.19], ["M9", 176.08, 93.19]]
+sources.VSS = [["M9", 26.08, 13.19], ["M9", 66.08, 13.19], ["M9", 106.08, 13.19], ["M9", 146.08, 13.19], ["M9", 186.08, 13.19],
+               ["M9", 26.08, 53.19], ["M9", 66.08, 53.19], ["M9", 106.08, 53.19], ["M9", 146.08, 53.19], ["M9", 186.08, 53.19],
+               ["M9", 26.08, 93.19], ["M9", 66.08, 93.19], ["M9", 106.08, 93.19], ["M9", 146.08, 93.19], ["M9", 186.08, 93.19]]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_phy_fifo.write_gray", "u_phy_fifo.read_gray"]
+reason = "Gray pointers of the PHY FIFO; one bit changes per word, and each pointer passes a two-stage synchronizer into the other side's clock (u_write_gray_sync, u_read_gray_sync)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_phy_fifo.write_hold"]
+reason = "level that holds the read side while the PHY side is in reset; two stages into clk (u_write_hold_sync)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.request", "u_ring.acknowledge", "u_ring.busy"]
+reason = "levels of the ring access handshake; each changes only after the other side has seen the last change, and passes two stages (u_request_sync, u_busy_sync into clk, u_acknowledge_sync into ring_clk)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_rst_sync_core.reset_stage[1]"]
+reason = "synchronized core reset, read as a level by the ring node through two stages (u_core_ready_sync)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_rst_sync_core.reset_stage"]
+reason = "core reset port into its reset synchronizer, asserted at once and released at the second clk edge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["phy_rst_n"]
+to     = ["u_rst_sync_phy.reset_stage"]
+reason = "PHY reset port into its reset synchronizer, asserted at once and released at the second phy_clk edge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_rst_sync_ring.reset_stage"]
+reason = "ring reset port into its reset synchronizer, asserted at once and released at the second ring_clk edge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_phy_fifo.g_entry[*].entry"]
+to     = ["u_phy_fifo.word_data"]
+reason = "FIFO words, written on phy_clk and read only once the synchronized Gray write pointer shows them; the word register's clock gate is enabled by pop, which follows from u_write_gray_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.held_data", "u_ring.held_write", "u_ring.held_address"]
+reason = "request fields, held on ring_clk while the request is up; the core side takes them only on access_valid, which follows from u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.reply_data", "u_ring.reply_status"]
+to     = ["u_ring.ring_out_data"]
+reason = "reply, held on clk while the acknowledge is up; the ring side takes it only on complete, which follows from u_acknowledge_sync"

@@ -1,0 +1,84 @@
+# ---------------------------------------------------------------------------
+# eco.tcl  last repairs on the routed design and final views
+# ---------------------------------------------------------------------------
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/clock.tcl
+set_extraction_rules_file $::env(RCX_RULES)
+set_propagated_clock [all_clocks]
+
+set stage_dir $::env(STAGE_DIR)
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# What is left
+# ---------------------------------------------------------------------------
+# The routing stage's extraction stands in for a new one here, because
+# extraction would drop the router's patches from the database written
+# below.
+read_spef [file rootname $::env(STAGE_INPUT)].spef
+
+set setup_worst [expr {min(0.0, [sta::worst_slack_scene [lindex [sta::scenes] 0] max] * 1e12)}]
+set hold_worst 0.0
+foreach scene [sta::scenes] {
+  set hold_worst [expr {min($hold_worst, [sta::worst_slack_scene $scene min] * 1e12)}]
+}
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses  [sta::max_capacitance_violation_count]
+with_output_to_variable drc_text {detailed_route -check_only -output_drc $stage_dir/drc_before.rpt}
+set drc_markers [llength [regexp -all -inline {violation type:} [read [set file [open $stage_dir/drc_before.rpt]]][close $file]]]
+utl::info FLW 60 [format "left on the routed design: setup %.1f ps, hold %.1f ps, %d slew and %d load misses, %d DRC markers" \
+  $setup_worst $hold_worst $slew_misses $cap_misses $drc_markers]
+
+# ---------------------------------------------------------------------------
+# Repair round
+# ---------------------------------------------------------------------------
+# Cells are changed on the routed design, their nets are routed again, and
+# the rest of the wiring stays. Fill leaves and returns around the edits.
+# Hold is mended only where it fails, since padding here moves wires that
+# were timed.
+if {$setup_worst < 0 || $hold_worst < 0 || $slew_misses || $cap_misses} {
+  remove_fillers
+  global_route -start_incremental
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  if {$setup_worst < 0} {
+    repair_timing -setup -skip_pin_swap
+  }
+  if {$hold_worst < 0} {
+    unset_case_analysis [get_ports scan_en]
+    unset_dont_use $::env(HOLD_CELLS)
+    repair_timing -hold -hold_margin 0 -hold_missed_only
+    set_dont_use $::env(HOLD_CELLS)
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+} elseif {$drc_markers} {
+  detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+}
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Final views
+# ---------------------------------------------------------------------------
+# Verilog keeps nets and instances in one name space, so a net that shares
+# its name with an instance (the scan enable tree has such pairs) is renamed.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
+write_db      $stage_dir/final.odb
+write_def     $stage_dir/final.def
+write_verilog -remove_cells [concat $::env(TAP_CELL) $::env(FILL_CELLS)] $stage_dir/final.v
+
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+set report_dir $stage_dir
+source $::env(FLOW_DIR)/report.tcl
+clock_report $report_dir/clock_tree.rpt
