@@ -234,6 +234,10 @@ with ``frm_ack_count`` equal to the numbered flits that this control flit makes
 good, which are the data flits received since the last good control flit and
 the control flit itself. Every numbered flit is acknowledged exactly once.
 
+The host must hold at most 4095 numbered flits unacknowledged. Otherwise a
+replay flit sent again after a repeated request could arrive exactly 4096
+flits later and be taken as a current one.
+
 2.6 Errors and replay
 ---------------------
 
@@ -263,9 +267,11 @@ flit count restarts from it. A replay flit is exempt from the run-length rule
 of section 2.4, and its command slots are ignored. A replay flit with
 ``runlen`` over 4 is discarded.
 
-A replay flit that passes its own CRC and carries the number that follows the
-last good control flit is accepted at any flit boundary, also when no replay is
-awaited. Any partly received run is then discarded without a replay request,
+A flit of type 2'b10 that passes its own CRC is always handled as a replay
+flit, never as a control or data flit, even where the CRC of a run over it
+would also pass. It takes no buffer place and is never an overrun. A replay
+flit that carries the number that follows the last good control flit is
+accepted at any flit boundary, also when no replay is awaited. Any partly received run is then discarded without a replay request,
 because the host sends it again. A replay flit with any other number is
 discarded, and the flit after it is taken as a control flit.
 
@@ -280,7 +286,7 @@ land in the slots that the released commands named.
 -------------------
 
 A control flit that passes its CRC and carries the expected number is
-malformed when ``type`` is not 2'b01, when a command has opcode 2'b11, when
+malformed when ``type`` is 2'b00 or 2'b11, when a command has opcode 2'b11, when
 ``runlen`` is over 4, or when ``runlen`` differs from the slots its write
 commands need. A malformed flit is acknowledged like a good one and strobes
 ``frm_proto_err``, and the protocol-error counter counts it. Both of its
@@ -464,6 +470,14 @@ expects sequence number 0, discards words as in section 2.6, and holds
 The host then restarts its numbering at 0 and its credits at 256 and 256,
 reports its unfinished commands, and sends that replay flit. No replay request
 is strobed while ``frm_link_restart`` is 1.
+
+A replay flit sent before the reset may still be on the link. The receiver
+therefore accepts the restart replay flit only after ``REPLAY_TIMEOUT`` core
+cycles have passed since the reset's release took effect, and discards every
+word before then. The reset value of ``REPLAY_TIMEOUT`` (512 cycles, 465 ns)
+must exceed the link's round trip. The host sends the restart replay flit when
+it sees ``frm_link_restart`` at 1, and again at each of its own timeouts while
+``frm_link_restart`` stays at 1.
 
 6.3 PHY reset alone (``phy_rst_n``)
 -----------------------------------
