@@ -5,16 +5,17 @@
 -- Left out of this model
 --
 --   Sequence numbers, acknowledgements and timeouts, which the message
---   model covers. Every replay flit names the right number, and every run
---   whose flits arrive unharmed passes. A corrupted replay flit is sent
---   only while the receiver discards.
+--   model covers. Every replay flit names the right number, and a run
+--   passes when none of its flits was corrupted.
 --   The host answers a failed run at once (at most one more flit, then the
---   replay flit), and credits return in the cycle in which they are
+--   replay flit), and credits come back in the cycle in which they are
 --   strobed. Both are the hardest case for the buffers.
---   Malformed flits, overruns and the PHY side. Data flits carry a tag
---   instead of 512 bits, and the CRC is a flag per run.
---   The workload is four control flit shapes: no command, one read, one
---   128-byte write, and a read with a 64-byte write.
+--   Malformed flits, overruns other than the one noted at the write-data
+--   write, the PHY FIFO and the CRC itself. A data flit carries its number
+--   in the host's data order instead of 512 bits.
+--   The workload is made of four control flit shapes: no command, one
+--   read, one 128-byte write, and a read followed by a 64-byte write.
+--   The read and write queues are one entry deep and share one ready.
 
 -- --------------------------------------------------------------------------
 -- Sizes
@@ -22,18 +23,20 @@
 
 const
   ENTRIES:  4;      -- staging entries, the host's command credits
-  SLOTS:    4;      -- write-data slots, the host's write credits
+  SLOTS:    3;      -- write-data slots, the host's write credits
   QUEUE:    1;      -- read and write queue depth
   MAXRUN:   2;
-  TAGS:     8;      -- command numbers are counted modulo TAGS
-  NAMED:    6;      -- slots named and not yet read
+  TAGS:     8;      -- command numbers, modulo
+  NUMS:     8;      -- data flit numbers, modulo
+  NAMED:    SLOTS + MAXRUN;   -- slots named and not yet read
 
 type
   entry_t:  0..ENTRIES-1;
   slot_t:   0..SLOTS-1;
   tag_t:    0..TAGS-1;
+  num_t:    0..NUMS-1;
   run_t:    0..MAXRUN;
-  part_t:   0..1;
+  bit_t:    0..1;
 
   shape_t:  enum { EMPTY, READ, WRITE, PAIR };
   kind_t:   enum { CONTROL, DATA, REPLAY, JUNK };
@@ -45,8 +48,8 @@ type
   flit_t: record
     kind:     kind_t;
     shape:    shape_t;        -- control flit
-    tag:      tag_t;          -- control: first command; data: its command
-    part:     part_t;         -- data flit
+    tag:      tag_t;          -- control flit, number of its first command
+    num:      num_t;          -- data flit
     runlen:   run_t;          -- replay flit
     corrupt:  boolean;
   end;
@@ -57,8 +60,7 @@ type
   end;
 
   slot_data_t: record
-    tag:      tag_t;
-    part:     part_t;
+    num:      num_t;
     bad:      boolean;
   end;
 
@@ -71,8 +73,7 @@ type
 
   name_t: record
     slot:     slot_t;
-    tag:      tag_t;
-    part:     part_t;
+    num:      num_t;
   end;
 
 -- --------------------------------------------------------------------------
@@ -82,32 +83,33 @@ type
 var
   -- host
   h: record
-    half:       part_t;
-    flit:       flit_t;       -- flit whose word 1 is due
-    shape:      shape_t;      -- last good control flit
-    tag:        tag_t;
-    pos:        run_t;        -- next data flit of its run
-    paid:       run_t;        -- data flits of the run that took a credit
-    nxt_valid:  boolean;      -- closing flit chosen
-    nxt_shape:  shape_t;
-    nxt_tag:    tag_t;
-    nxt_paid:   boolean;
-    disc:       boolean;      -- receiver discards until a replay flit
-    bad:        boolean;      -- run holds a corrupted flit
-    junk:       boolean;      -- a flit was sent after the failed one
-    next_tag:   tag_t;
-    wr_credits: 0..SLOTS;
+    half:        bit_t;
+    flit:        flit_t;      -- flit whose word 1 is due
+    shape:       shape_t;     -- last good control flit
+    num:         num_t;       -- its first data flit
+    pos:         run_t;       -- next data flit of its run
+    paid:        run_t;       -- data flits of the run that took a credit
+    nxt_valid:   boolean;     -- closing flit chosen
+    nxt_shape:   shape_t;
+    nxt_tag:     tag_t;
+    nxt_num:     num_t;
+    nxt_paid:    boolean;
+    disc:        boolean;     -- receiver discards until a replay flit
+    bad:         boolean;     -- run holds a corrupted flit
+    junk:        boolean;     -- a flit went out after the failed one
+    next_tag:    tag_t;
+    next_num:    num_t;
+    wr_credits:  0..SLOTS;
     cmd_credits: 0..ENTRIES;
   end;
 
   -- flit assembly and check
   fr: record
-    valid:      boolean;      -- word 0 taken, word 1 due
-    typed:      boolean;
-    pos:        pos_t;
-    flit:       flit_t;
-    has_entry:  boolean;
-    entry:      entry_t;
+    valid:       boolean;     -- word 0 taken, word 1 due
+    typed:       boolean;
+    pos:         pos_t;
+    flit:        flit_t;
+    staged:      boolean;     -- takes a staging entry
   end;
   left:       run_t;
   disc:       boolean;
@@ -122,22 +124,25 @@ var
   s_comm:     0..ENTRIES;     -- committed, counted from s_free
   s_spec:     array [entry_t] of boolean;
   s_held:     array [entry_t] of boolean;
-  spec_rd: record
-    valid:      boolean;
-    entry:      entry_t;
+  stage_due: record            -- staging write of the next cycle
+    valid:       boolean;
+    data:        entry_data_t;
   end;
+  last_entry: entry_t;        -- written last, read speculatively
+  spec_a:     boolean;        -- speculative read in two cycles
+  spec_b:     boolean;        -- speculative read in the next cycle
   rr: record
-    valid:      boolean;
-    entry:      entry_t;
-    data:       entry_data_t;
+    valid:       boolean;
+    entry:       entry_t;
+    data:        entry_data_t;
   end;
 
   -- unpacker and queues
   unp: record
-    valid:      boolean;
-    entry:      entry_t;
-    data:       entry_data_t;
-    next:       part_t;
+    valid:       boolean;
+    entry:       entry_t;
+    data:        entry_data_t;
+    next:        bit_t;
   end;
   rdq_len:    0..QUEUE;
   wrq_len:    0..QUEUE;
@@ -153,17 +158,16 @@ var
   d_spec:     array [slot_t] of boolean;
   d_held:     array [slot_t] of boolean;
   name_ptr:   slot_t;
+  name_num:   num_t;
   ready:      0..NAMED;       -- named by transferred write commands
   named:      array [0..NAMED-1] of name_t;
   named_len:  0..NAMED;
+  next_num:   num_t;          -- data flit due at the next slot read
   wdr: record
-    valid:      boolean;
-    slot:       slot_t;
-    beat:       part_t;
+    valid:       boolean;
+    slot:        slot_t;
+    beat:        bit_t;
   end;
-
-  released:   boolean;
-  presented:  boolean;
 
 -- --------------------------------------------------------------------------
 -- Shapes
@@ -185,22 +189,6 @@ begin
   case PAIR:  return 2;
   else        return 1;
   end;
-end;
-
-function data_flit(s: shape_t; t: tag_t; p: run_t): flit_t;
-var f: flit_t;
-begin
-  undefine f;
-  f.kind := DATA;
-  f.corrupt := false;
-  if s = WRITE then
-    f.tag := t;
-    f.part := p;
-  else
-    f.tag := (t + 1) % TAGS;
-    f.part := 0;
-  end;
-  return f;
 end;
 
 -- --------------------------------------------------------------------------
@@ -227,9 +215,7 @@ begin
   end;
 
   switch i
-  case IDLE:
-    return true;
-  case SEND_REPLAY:
+  case IDLE, SEND_REPLAY:
     return true;
   case SEND_JUNK:
     return h.disc & !h.junk;
@@ -252,8 +238,8 @@ begin
   end;
 end;
 
--- Word 0 of a new flit. The host's view of the receiver is brought up to
--- date when word 1 goes out.
+-- Word 0 of a new flit. The host's view of the receiver moves on when
+-- word 1 goes out.
 procedure host_word0(i: input_t; var w: flit_t);
 var s: shape_t;
 begin
@@ -264,6 +250,8 @@ begin
     w.runlen := runlen_of(h.shape);
   case SEND_JUNK:
     w.kind := JUNK;
+    w.shape := READ;
+    w.tag := h.next_tag;
     h.junk := true;
   case NEXT:
     if !at_control() then
@@ -271,7 +259,8 @@ begin
         h.wr_credits := h.wr_credits - 1;
         h.paid := h.paid + 1;
       end;
-      w := data_flit(h.shape, h.tag, h.pos);
+      w.kind := DATA;
+      w.num := (h.num + h.pos) % NUMS;
     else
       if !h.nxt_paid & cmds_of(h.nxt_shape) > 0 then
         h.cmd_credits := h.cmd_credits - 1;
@@ -291,7 +280,9 @@ begin
     h.nxt_valid := true;
     h.nxt_shape := s;
     h.nxt_tag := h.next_tag;
+    h.nxt_num := h.next_num;
     h.next_tag := (h.next_tag + cmds_of(s)) % TAGS;
+    h.next_num := (h.next_num + runlen_of(s)) % NUMS;
     h.nxt_paid := cmds_of(s) > 0;
     if h.nxt_paid then
       h.cmd_credits := h.cmd_credits - 1;
@@ -320,12 +311,13 @@ begin
       h.junk := false;
     else
       h.shape := h.nxt_shape;
-      h.tag := h.nxt_tag;
+      h.num := h.nxt_num;
       h.pos := 0;
       h.paid := 0;
       h.nxt_valid := false;
       undefine h.nxt_shape;
       undefine h.nxt_tag;
+      undefine h.nxt_num;
       h.nxt_paid := false;
     end;
   case REPLAY:
@@ -364,7 +356,7 @@ end;
 
 -- CRC result of the flit whose word 1 came two cycles ago. It acts before
 -- the writes of this cycle, so a write in the cycle of a rollback lands on
--- the commit pointer.
+-- the commit pointer, and a write in the cycle of a failure is dropped.
 procedure check_result();
 begin
   if !chk2.valid then
@@ -396,10 +388,10 @@ begin
   end;
 end;
 
--- Flit type by count, one cycle after word 0.
-procedure type_flit(var stage_write: boolean);
+-- Flit type by count, one cycle after word 0. A control flit with a
+-- command is written to the staging buffer one cycle later.
+procedure type_flit();
 begin
-  stage_write := false;
   if !fr.valid | fr.typed then
     return;
   end;
@@ -411,22 +403,26 @@ begin
     left := left - 1;
   else
     fr.pos := P_CONTROL;
-    stage_write := fr.flit.kind = CONTROL & cmds_of(fr.flit.shape) > 0;
+    if (fr.flit.kind = CONTROL | fr.flit.kind = JUNK) &
+       cmds_of(fr.flit.shape) > 0 then
+      fr.staged := true;
+      stage_due.valid := true;
+      stage_due.data.tag := fr.flit.tag;
+      stage_due.data.shape := fr.flit.shape;
+    end;
   end;
 end;
 
-procedure stage_write_now();
+procedure stage_write_now(d: entry_data_t);
 var e: entry_t;
 begin
   assert s_used < ENTRIES "staging overrun although the host kept its credits";
   e := (s_free + s_used) % ENTRIES;
   assert !s_held[e] & !s_spec[e] "staging entry written while owned";
-  stage[e].tag := fr.flit.tag;
-  stage[e].shape := fr.flit.shape;
+  stage[e] := d;
   s_spec[e] := true;
   s_used := s_used + 1;
-  fr.has_entry := true;
-  fr.entry := e;
+  last_entry := e;
 end;
 
 procedure data_write_now(f: flit_t; freed: boolean);
@@ -437,12 +433,10 @@ begin
   s := (d_free + d_used) % SLOTS;
   assert !d_held[s] & !d_spec[s] "write-data slot written while owned";
   if f.kind = DATA then
-    wdata[s].tag := f.tag;
-    wdata[s].part := f.part;
+    wdata[s].num := f.num;
     wdata[s].bad := f.corrupt;
   else
-    wdata[s].tag := 0;
-    wdata[s].part := 0;
+    wdata[s].num := 0;
     wdata[s].bad := true;
   end;
   d_spec[s] := true;
@@ -473,16 +467,12 @@ begin
       c.valid := true;
       c.replay := false;
       c.ok := !run_bad & f.kind = CONTROL & !f.corrupt;
-      undefine c.runlen;
     end;
     if f.kind = CONTROL then
       left := runlen_of(f.shape);
     end;
     run_bad := false;
-    if fr.has_entry then
-      spec_rd.valid := true;
-      spec_rd.entry := fr.entry;
-    end;
+    spec_a := fr.staged;
   case P_DISCARD:
   end;
   chk1 := c;
@@ -492,8 +482,7 @@ end;
 procedure unpack(rd_full: boolean; wr_full: boolean);
 var
   read:  boolean;
-  num:   tag_t;
-  last:  boolean;
+  tag:   tag_t;
 begin
   if !unp.valid then
     return;
@@ -503,30 +492,28 @@ begin
     return;
   end;
 
-  num := (unp.data.tag + unp.next) % TAGS;
-  assert num = next_rel "command released out of order";
+  tag := (unp.data.tag + unp.next) % TAGS;
+  assert tag = next_rel "command released out of order";
   next_rel := (next_rel + 1) % TAGS;
-  released := true;
 
   if read then
     rdq_len := rdq_len + 1;
   else
     wrq_size[wrq_len] := runlen_of(unp.data.shape);
     wrq_len := wrq_len + 1;
-    for p: part_t do
+    for p: bit_t do
       if p < runlen_of(unp.data.shape) then
         assert named_len < NAMED "named slots overflow";
         named[named_len].slot := name_ptr;
-        named[named_len].tag := num;
-        named[named_len].part := p;
+        named[named_len].num := name_num;
         named_len := named_len + 1;
         name_ptr := (name_ptr + 1) % SLOTS;
+        name_num := (name_num + 1) % NUMS;
       end;
     end;
   end;
 
-  last := unp.next + 1 = cmds_of(unp.data.shape);
-  if last then
+  if unp.next + 1 = cmds_of(unp.data.shape) then
     s_held[unp.entry] := false;
     undefine stage[unp.entry];
     s_free := (s_free + 1) % ENTRIES;
@@ -544,9 +531,29 @@ end;
 -- Canonical form
 -- --------------------------------------------------------------------------
 
--- Both buffers are turned so that their free pointer is 0, and command
--- numbers so that the next one due is 0. This keeps one state for each
--- rotation, and changes no outcome.
+-- Both buffers are turned so that their free pointer is 0, and command and
+-- data numbers so that the next ones due are 0. Each rotation of a state
+-- is then stored once, and no outcome changes.
+
+function prev_entry(e: entry_t): entry_t;
+begin
+  return (e + ENTRIES - 1) % ENTRIES;
+end;
+
+function prev_slot(s: slot_t): slot_t;
+begin
+  return (s + SLOTS - 1) % SLOTS;
+end;
+
+function prev_tag(t: tag_t): tag_t;
+begin
+  return (t + TAGS - 1) % TAGS;
+end;
+
+function prev_num(n: num_t): num_t;
+begin
+  return (n + NUMS - 1) % NUMS;
+end;
 
 procedure turn_entries();
 var
@@ -565,17 +572,14 @@ begin
   stage[ENTRIES - 1] := first;
   s_spec[ENTRIES - 1] := spec;
   s_held[ENTRIES - 1] := held;
-  if fr.valid & fr.has_entry then
-    fr.entry := (fr.entry + ENTRIES - 1) % ENTRIES;
-  end;
-  if spec_rd.valid then
-    spec_rd.entry := (spec_rd.entry + ENTRIES - 1) % ENTRIES;
+  if !isundefined(last_entry) then
+    last_entry := prev_entry(last_entry);
   end;
   if rr.valid then
-    rr.entry := (rr.entry + ENTRIES - 1) % ENTRIES;
+    rr.entry := prev_entry(rr.entry);
   end;
   if unp.valid then
-    unp.entry := (unp.entry + ENTRIES - 1) % ENTRIES;
+    unp.entry := prev_entry(unp.entry);
   end;
   s_free := 0;
 end;
@@ -598,68 +602,73 @@ begin
   d_spec[SLOTS - 1] := spec;
   d_held[SLOTS - 1] := held;
   if wdr.valid then
-    wdr.slot := (wdr.slot + SLOTS - 1) % SLOTS;
+    wdr.slot := prev_slot(wdr.slot);
   end;
   for n := 0 to NAMED - 1 do
     if n < named_len then
-      named[n].slot := (named[n].slot + SLOTS - 1) % SLOTS;
+      named[n].slot := prev_slot(named[n].slot);
     end;
   end;
-  name_ptr := (name_ptr + SLOTS - 1) % SLOTS;
+  name_ptr := prev_slot(name_ptr);
   d_free := 0;
-end;
-
-function back(t: tag_t): tag_t;
-begin
-  return (t + TAGS - 1) % TAGS;
-end;
-
-function has_tag(f: flit_t): boolean;
-begin
-  return f.kind = CONTROL | f.kind = DATA;
 end;
 
 procedure turn_tags();
 begin
-  h.tag := back(h.tag);
-  h.next_tag := back(h.next_tag);
+  h.next_tag := prev_tag(h.next_tag);
   if h.nxt_valid then
-    h.nxt_tag := back(h.nxt_tag);
+    h.nxt_tag := prev_tag(h.nxt_tag);
   end;
-  if h.half = 1 then
-    if has_tag(h.flit) then
-      h.flit.tag := back(h.flit.tag);
-    end;
+  if h.half = 1 & (h.flit.kind = CONTROL | h.flit.kind = JUNK) then
+    h.flit.tag := prev_tag(h.flit.tag);
   end;
-  if fr.valid then
-    if has_tag(fr.flit) then
-      fr.flit.tag := back(fr.flit.tag);
-    end;
+  if fr.valid & (fr.flit.kind = CONTROL | fr.flit.kind = JUNK) then
+    fr.flit.tag := prev_tag(fr.flit.tag);
+  end;
+  if stage_due.valid then
+    stage_due.data.tag := prev_tag(stage_due.data.tag);
   end;
   for e := 0 to ENTRIES - 1 do
     if e < s_used then
-      stage[e].tag := back(stage[e].tag);
+      stage[e].tag := prev_tag(stage[e].tag);
     end;
   end;
   if rr.valid then
-    rr.data.tag := back(rr.data.tag);
+    rr.data.tag := prev_tag(rr.data.tag);
   end;
   if unp.valid then
-    unp.data.tag := back(unp.data.tag);
+    unp.data.tag := prev_tag(unp.data.tag);
+  end;
+  next_rel := 0;
+end;
+
+procedure turn_nums();
+begin
+  h.num := prev_num(h.num);
+  h.next_num := prev_num(h.next_num);
+  if h.nxt_valid then
+    h.nxt_num := prev_num(h.nxt_num);
+  end;
+  if h.half = 1 & h.flit.kind = DATA then
+    h.flit.num := prev_num(h.flit.num);
+  end;
+  if fr.valid & fr.flit.kind = DATA then
+    fr.flit.num := prev_num(fr.flit.num);
   end;
   for s := 0 to SLOTS - 1 do
     if s < d_used then
       if !wdata[s].bad then
-        wdata[s].tag := back(wdata[s].tag);
+        wdata[s].num := prev_num(wdata[s].num);
       end;
     end;
   end;
   for n := 0 to NAMED - 1 do
     if n < named_len then
-      named[n].tag := back(named[n].tag);
+      named[n].num := prev_num(named[n].num);
     end;
   end;
-  next_rel := 0;
+  name_num := prev_num(name_num);
+  next_num := 0;
 end;
 
 procedure normalize();
@@ -673,6 +682,9 @@ begin
   if next_rel != 0 then
     turn_tags();
   end;
+  if next_num != 0 then
+    turn_nums();
+  end;
 end;
 
 -- --------------------------------------------------------------------------
@@ -683,8 +695,10 @@ procedure cycle(i: input_t; cmd_ready: boolean; wd_ready: boolean);
 var
   word:         flit_t;
   have_word:    boolean;
-  word_half:    part_t;
+  word_half:    bit_t;
   stage_write:  boolean;
+  write_data:   entry_data_t;
+  read_data:    entry_data_t;
   stage_read:   boolean;
   backlog:      boolean;
   data_write:   boolean;
@@ -696,19 +710,15 @@ var
   old_unp:      boolean;
   old_comm:     0..ENTRIES;
   old_s_free:   entry_t;
-  old_dcomm:    0..SLOTS;
+  old_d_comm:   0..SLOTS;
   old_ready:    0..NAMED;
   old_wdr:      boolean;
-  target:       entry_t;
-  offset:       0..1;
+  slot_freed:   boolean;
+  accepted:     boolean;
+  offset:       bit_t;
   s:            slot_t;
   q:            0..QUEUE;
-  slot_freed:   boolean;
 begin
-  released := false;
-  slot_freed := false;
-  presented := false;
-
   -- registered values that this cycle's decisions read
   old_rr := rr.valid;
   old_unp := unp.valid;
@@ -718,12 +728,46 @@ begin
   old_wdr := wdr.valid;
   rd_full := rdq_len = QUEUE;
   wr_full := wrq_len = QUEUE;
+  slot_freed := false;
+  data_write := false;
+
+  -- staging port: the write two cycles after word 0, the speculative read
+  -- two cycles after word 1, and backlog reads when the port is free. The
+  -- read takes the macro's content before anything else in the cycle.
+  stage_write := stage_due.valid;
+  write_data := stage_due.data;
+  undefine stage_due;
+  stage_due.valid := false;
+
+  stage_read := spec_b;
+  spec_b := spec_a;
+  spec_a := false;
+  if stage_read then
+    read_entry := last_entry;
+    undefine last_entry;
+  end;
+
+  if old_unp then
+    offset := 1;
+  else
+    offset := 0;
+  end;
+  backlog := !stage_write & !stage_read & !old_rr & old_comm > offset;
+  cover "backlog read waits for a write"
+    stage_write & !stage_read & !old_rr & old_comm > offset;
+  if backlog then
+    read_entry := (old_s_free + offset) % ENTRIES;
+  end;
+  assert !(stage_write & (stage_read | backlog))
+    "staging port read and written in one cycle";
+  if stage_read | backlog then
+    read_data := stage[read_entry];
+  end;
 
   -- host word
-  have_word := false;
+  have_word := i != IDLE;
   word_half := h.half;
-  if i != IDLE then
-    have_word := true;
+  if have_word then
     if h.half = 0 then
       host_word0(i, word);
     else
@@ -757,7 +801,6 @@ begin
       d_comm := d_comm - 1;
       d_read := d_read - 1;
       h.wr_credits := h.wr_credits + 1;
-      presented := true;
       slot_freed := true;
       undefine wdr;
       wdr.valid := false;
@@ -765,62 +808,42 @@ begin
   end;
 
   -- CRC result, then the flit typed one cycle after its word 0
-  old_dcomm := d_comm;
+  old_d_comm := d_comm;
+  accepted := chk2.valid & chk2.replay;
+  assert !(stage_write & chk2.valid & (chk2.replay | !chk2.ok))
+    "staging write in the cycle of a rollback";
   check_result();
   chk2 := chk1;
   undefine chk1;
   chk1.valid := false;
-  type_flit(stage_write);
+  type_flit();
 
-  -- incoming word
-  data_write := false;
-  if have_word then
-    if word_half = 0 then
-      assert !fr.valid "word 0 while a flit is open";
-      undefine fr;
-      fr.valid := true;
-      fr.typed := false;
-      fr.flit := word;
-      fr.has_entry := false;
-    else
-      assert fr.valid & fr.typed "word 1 before its flit is typed";
-    end;
-  end;
-
-  -- staging port: the write of a control flit, its speculative read one
-  -- cycle after word 1, and backlog reads when the port is free
-  stage_read := spec_rd.valid;
-  if stage_read then
-    read_entry := spec_rd.entry;
-    spec_rd.valid := false;
-    undefine spec_rd.entry;
+  if have_word & word_half = 0 then
+    assert !fr.valid "word 0 while a flit is open";
+    undefine fr;
+    fr.valid := true;
+    fr.typed := false;
+    fr.flit := word;
+    fr.staged := false;
   end;
   if stage_write then
-    stage_write_now();
+    stage_write_now(write_data);
   end;
 
-  if old_unp then
-    offset := 1;
-  else
-    offset := 0;
-  end;
-  target := (old_s_free + offset) % ENTRIES;
-  backlog := !stage_write & !stage_read & !old_rr & old_comm > offset;
-  if backlog then
-    read_entry := target;
-  end;
-  assert !(stage_write & (stage_read | backlog)) "staging port read and written in one cycle";
-
-  -- word 1 after the staging port, so its speculative read is next cycle
+  -- word 1, the data write and the start of the CRC check
   if have_word & word_half = 1 then
+    assert fr.valid & fr.typed "word 1 before its flit is typed";
     take_word1(word, data_write);
-    if data_write & (d_used = SLOTS | (slot_freed & d_used + 1 = SLOTS)) & chk1.valid then
-      -- A replay flit in place of a data flit finds no slot when the host
-      -- has spent its credits. Its overrun is decided by its own CRC
-      -- result, which accepts it.
+    if data_write & chk1.valid &
+       (d_used = SLOTS | (slot_freed & d_used + 1 = SLOTS)) then
+      -- A replay flit sent in place of a data flit finds no slot once the
+      -- host has spent its credits. Its own CRC result accepts it two
+      -- cycles later, so it does not count as an overrun.
+      cover "replay flit finds no slot" true;
       data_write := false;
     end;
     if data_write then
+      cover "data write on the commit pointer of a replay" accepted;
       data_write_now(word, slot_freed);
     end;
     undefine fr;
@@ -829,33 +852,32 @@ begin
 
   -- unpacker: release, then load from the read register
   unpack(rd_full, wr_full);
-  if rr.valid & !unp.valid then
-    if rr.entry = s_free & s_comm > 0 then
-      assert s_held[rr.entry] "unpacker loads an entry that is not committed";
-      unp.valid := true;
-      unp.entry := rr.entry;
-      unp.data := rr.data;
-      unp.next := 0;
-    end;
+  if rr.valid & !unp.valid & rr.entry = s_free & s_comm > 0 then
+    assert s_held[rr.entry] "unpacker loads an entry that is not committed";
+    cover "unpacker loads as its last command leaves" old_unp;
+    unp.valid := true;
+    unp.entry := rr.entry;
+    unp.data := rr.data;
+    unp.next := 0;
   end;
   undefine rr;
   rr.valid := false;
   if stage_read | backlog then
     rr.valid := true;
     rr.entry := read_entry;
-    rr.data := stage[read_entry];
+    rr.data := read_data;
   end;
 
-  -- write-data port: a slot is read when the port is free, committed and
-  -- named by a transferred write command
-  data_read := !data_write & !old_wdr & d_read < old_dcomm & old_ready > 0;
-  assert !(data_write & data_read) "write-data port read and written in one cycle";
+  -- write-data port: a slot is read when the port is free, after its run
+  -- passed and its write command was transferred
+  data_read := !data_write & !old_wdr & d_read < old_d_comm & old_ready > 0;
+  assert !(data_write & data_read)
+    "write-data port read and written in one cycle";
   if data_read then
     s := (d_free + d_read) % SLOTS;
-    assert named_len > 0 "slot read before its write command";
+    assert old_ready > 0 & named_len > 0 "slot read before its write command";
     assert d_held[s] "slot read before its run passed";
-    assert named[0].slot = s & !wdata[s].bad & wdata[s].tag = named[0].tag &
-           wdata[s].part = named[0].part
+    assert named[0].slot = s & !wdata[s].bad & wdata[s].num = next_num
       "slot data differ from what its write command names";
     for n := 0 to NAMED - 2 do
       if n + 1 < named_len then
@@ -864,6 +886,7 @@ begin
     end;
     named_len := named_len - 1;
     undefine named[named_len];
+    next_num := (next_num + 1) % NUMS;
     ready := ready - 1;
     d_read := d_read + 1;
     wdr.valid := true;
@@ -874,9 +897,11 @@ begin
   normalize();
 end;
 
+-- A ready with nothing to take changes nothing, so it is tried only as 1.
 ruleset i: input_t; cmd_ready: boolean; wd_ready: boolean do
   rule "cycle"
-    allowed(i)
+    allowed(i) & (cmd_ready | rdq_len > 0 | wrq_len > 0) &
+    (wd_ready | wdr.valid)
   ==>
   begin
     cycle(i, cmd_ready, wd_ready);
@@ -892,7 +917,7 @@ begin
   undefine h;
   h.half := 0;
   h.shape := EMPTY;
-  h.tag := 0;
+  h.num := 0;
   h.pos := 0;
   h.paid := 0;
   h.nxt_valid := false;
@@ -901,6 +926,7 @@ begin
   h.bad := false;
   h.junk := false;
   h.next_tag := 0;
+  h.next_num := 0;
   h.wr_credits := SLOTS;
   h.cmd_credits := ENTRIES;
 
@@ -922,8 +948,11 @@ begin
     s_spec[e] := false;
     s_held[e] := false;
   end;
-  undefine spec_rd;
-  spec_rd.valid := false;
+  undefine stage_due;
+  stage_due.valid := false;
+  undefine last_entry;
+  spec_a := false;
+  spec_b := false;
   undefine rr;
   rr.valid := false;
 
@@ -944,21 +973,24 @@ begin
     d_held[s] := false;
   end;
   name_ptr := 0;
+  name_num := 0;
   ready := 0;
   undefine named;
   named_len := 0;
+  next_num := 0;
   undefine wdr;
   wdr.valid := false;
-
-  released := false;
-  presented := false;
 end;
 
 invariant "host credits never exceed free places"
   h.cmd_credits + s_comm <= ENTRIES & h.wr_credits + d_comm <= SLOTS;
 
-liveness "commands keep being released"
-  released;
+function drained(): boolean;
+begin
+  return s_used = 0 & d_used = 0 & !unp.valid & rdq_len = 0 & wrq_len = 0 &
+         !wdr.valid & named_len = 0 & !fr.valid & !h.disc &
+         h.cmd_credits = ENTRIES & h.wr_credits = SLOTS;
+end;
 
-liveness "write data keep being presented"
-  presented;
+liveness "buffers drain"
+  drained();

@@ -8,9 +8,10 @@
 --   the flit boundary by word pairs are not modelled. A lost flit stands for
 --   both. The CRC is taken as perfect: a run passes exactly when the flits
 --   received are the flits its closing flit covers, bit for bit.
---   Timing. The replay timeout and the host's acknowledgement timeout are
---   free to fire once the returning path is idle. The guard time after a
---   core reset (see the restart rule) is modelled by its effect.
+--   Timing. The replay timeout may fire at any time while the receiver
+--   discards, and the host's acknowledgement timeout once both directions
+--   of the link are empty. The guard time after a core reset (see the
+--   reset rule) is modelled by its effect.
 --   Staging buffer. Commands are released when their run passes, in the
 --   same step, so the staging entry never outlives the step. The buffer
 --   pipeline model covers entries cycle by cycle.
@@ -34,8 +35,8 @@ const
   ENTRIES:  1;      -- staging entries, the host's command credits
   FAULTS:   2;      -- corrupted or lost flits
   RESETS:   1;      -- core resets
-  LINK:     4;      -- flits in flight to the receiver
-  BACK:     4;      -- messages in flight to the host
+  LINK:     3;      -- flits in flight to the receiver
+  BACK:     3;      -- messages in flight to the host
 
 type
   cmd_t:    0..CMDS-1;
@@ -84,9 +85,9 @@ type
     bad:      boolean;
   end;
 
-  write_t: record
-    cmd:      cmd_t;
+  name_t: record
     slot:     slot_t;
+    index:    index_t;        -- data flit the slot must hold
   end;
 
 -- --------------------------------------------------------------------------
@@ -149,9 +150,9 @@ var
   -- queues and scheduler
   rdq:        array [0..CMDS-1] of cmd_t;
   rdq_len:    0..CMDS;
-  wrq:        array [0..CMDS-1] of write_t;
+  wrq:        array [0..CMDS-1] of cmd_t;
   wrq_len:    0..CMDS;
-  named:      array [0..MAXDATA-1] of index_t;
+  named:      array [0..MAXDATA-1] of name_t;
   named_len:  0..MAXDATA;
   next_cmd:   cmd_ref;
 
@@ -422,12 +423,14 @@ begin
   pop_msg();
   switch m.kind
   case ACK:
-    if m.epoch != tx.epoch | tx.acked + m.count > tx.sent then
+    if m.epoch != tx.epoch | m.count = 0 | tx.acked + m.count > tx.sent then
       error "acknowledgement not expected";
     end;
     tx.acked := tx.acked + m.count;
-    assert script[tx.acked - 1].kind = CONTROL "acknowledgement ends inside a run";
-    assert m.upto = tx.acked "acknowledgement does not match the flits made good";
+    assert script[tx.acked - 1].kind = CONTROL
+      "acknowledgement ends inside a run";
+    assert m.upto = tx.acked
+      "acknowledgement does not match the flits made good";
     if tx.resend < tx.acked then
       tx.resend := tx.acked;
     end;
@@ -511,7 +514,6 @@ begin
 end;
 
 procedure release(c: cmd_ref);
-var w: write_t;
 begin
   if c = CMDS then
     return;
@@ -522,13 +524,12 @@ begin
     rdq[rdq_len] := c;
     rdq_len := rdq_len + 1;
   else
-    w.cmd := c;
-    w.slot := wd.name_ptr;
-    wrq[wrq_len] := w;
+    wrq[wrq_len] := c;
     wrq_len := wrq_len + 1;
     for part := 0 to 1 do
       if part < slots_of(op[c]) then
-        named[named_len] := first_data[c] + part;
+        named[named_len].slot := wd.name_ptr;
+        named[named_len].index := first_data[c] + part;
         named_len := named_len + 1;
         wd.name_ptr := (wd.name_ptr + 1) % SLOTS;
       end;
@@ -538,11 +539,13 @@ end;
 
 procedure pass_run(f: flit_t);
 var
-  m:      msg_t;
-  credit: msg_t;
+  m:         msg_t;
+  credit:    msg_t;
+  malformed: boolean;
 begin
   assert f.epoch = rx.epoch "flit of an earlier session made good";
-  assert f.index = rx.made_good + rx.run_count "acknowledgement skips or repeats a flit";
+  assert f.index = rx.made_good + rx.run_count
+    "acknowledgement skips or repeats a flit";
   rx.made_good := f.index + 1;
 
   undefine m;
@@ -553,8 +556,9 @@ begin
   push_msg(m);
 
   -- The data flits of a malformed flit's run took no slot, so their
-  -- credits are returned as the run passes. The malformed flit's own
-  -- staging entry is freed at once for the same reason.
+  -- credits are returned as the run passes. A staging entry is freed as
+  -- its flit passes, also when the flit is malformed and its commands
+  -- are dropped.
   undefine credit;
   credit.kind := CREDIT;
   credit.wr := 0;
@@ -565,7 +569,11 @@ begin
   end;
   wd.committed := wd.used;
 
-  if script[f.index].runlen != cmd_slots(script[f.index].cmd0) + cmd_slots(script[f.index].cmd1) then
+  alias c: script[f.index] do
+    malformed := c.runlen != cmd_slots(c.cmd0) + cmd_slots(c.cmd1);
+  end;
+  if malformed then
+    cover "malformed flit acknowledged" true;
     rx.proto_errs := rx.proto_errs + 1;
     rx.drop_data := true;
   else
@@ -585,18 +593,21 @@ begin
   start_run(script[f.index].runlen);
 end;
 
+-- A data flit that finds no slot is not written, and its run fails at the
+-- closing control flit.
 procedure take_data(f: flit_t);
 begin
   if !rx.drop_data then
     if wd.used = SLOTS then
-      fail_run();
-      return;
+      cover "overrun" true;
+      rx.run_ok := false;
+    else
+      undefine wd.slot[(wd.head + wd.used) % SLOTS];
+      wd.slot[(wd.head + wd.used) % SLOTS].index := f.index;
+      wd.slot[(wd.head + wd.used) % SLOTS].epoch := f.epoch;
+      wd.slot[(wd.head + wd.used) % SLOTS].bad := f.kind != DATA | f.corrupt;
+      wd.used := wd.used + 1;
     end;
-    undefine wd.slot[(wd.head + wd.used) % SLOTS];
-    wd.slot[(wd.head + wd.used) % SLOTS].index := f.index;
-    wd.slot[(wd.head + wd.used) % SLOTS].epoch := f.epoch;
-    wd.slot[(wd.head + wd.used) % SLOTS].bad := f.kind != DATA | f.corrupt;
-    wd.used := wd.used + 1;
   end;
 
   if f.kind != DATA | f.corrupt then
@@ -639,6 +650,7 @@ begin
       rx.expect := rx.replay_seq;
       start_run(f.runlen);
     elsif !rx.discarding then
+      cover "replay flit with another number" true;
       rx.left := 0;
     end;
     return;
@@ -695,7 +707,7 @@ rule "scheduler takes write"
   wrq_len > 0
 ==>
 begin
-  wd.ready := wd.ready + slots_of(op[wrq[0].cmd]);
+  wd.ready := wd.ready + slots_of(op[wrq[0]]);
   for i := 0 to CMDS - 2 do
     if i + 1 < wrq_len then
       wrq[i] := wrq[i + 1];
@@ -711,7 +723,8 @@ rule "scheduler takes write data"
 var credit: msg_t;
 begin
   alias s: wd.slot[wd.head] do
-    assert !s.bad & s.epoch = rx.epoch & s.index = named[0]
+    assert named[0].slot = wd.head & !s.bad & s.epoch = rx.epoch &
+           s.index = named[0].index
       "write data delivered to a slot that its command does not name";
   end;
   for i := 0 to MAXDATA - 2 do
