@@ -128,7 +128,7 @@ package dlrx_ref_pkg;
   function automatic bit malformed_control(word_t w0, word_t w1);
     cmd_t cmd0 = w0[63:0];
     cmd_t cmd1 = w0[127:64];
-    return field_type(w1) != TYPE_CONTROL
+    return field_type(w1) == 2'b00 || field_type(w1) == 2'b11
         || cmd0[1:0] == OP_UNKNOWN || cmd1[1:0] == OP_UNKNOWN
         || field_runlen(w1) > MAX_RUNLEN
         || int'(field_runlen(w1)) != cmd_slots(cmd0) + cmd_slots(cmd1);
@@ -252,9 +252,14 @@ package dlrx_ref_pkg;
     int unsigned accepted_at;
     int unsigned replay_latency;
 
+    // guard time end and stray replay flits
+    int unsigned guard_end;
+    int unsigned stray_replays;
+
     function new();
       now            = 0;
       replay_latency = 64;
+      stray_replays  = 0;
       core_reset();
     endfunction
 
@@ -268,6 +273,7 @@ package dlrx_ref_pkg;
       timeout     = TIMEOUT_RESET;
       scratch     = '0;
       accepted_at = 0;
+      guard_end   = '1;
       history.delete();
       ack_q.delete();
       replay_q.delete();
@@ -277,12 +283,29 @@ package dlrx_ref_pkg;
       beat_q.delete();
     endfunction
 
+    // The testbench calls this at the clock edge where the release of a core
+    // reset takes effect.
+    function void core_released();
+      guard_end = now + timeout_cycles();
+    endfunction
+
+    // The receiver sees the guard end only to within the PHY FIFO crossing,
+    // so the host sends no restart replay flit in this window around it.
+    function bit guard_near(int unsigned cycle);
+      if (!s.restart || guard_end == '1) return 1'b0;
+      return cycle + 24 >= guard_end && cycle <= guard_end + 6;
+    endfunction
+
     // Words that reach the core side are fed here in order, with room = 0 when
     // the flit that ends on this word was sent without a credit.
     function void phy_word(word_t word, bit room = 1'b1);
       if (s.mode == RX_LOST) return;
 
       if (s.mode == RX_SEARCH) begin
+        if (s.restart && now < guard_end) begin
+          s.have_word = 1'b0;
+          return;
+        end
         if (s.have_word && replay_valid(s.held, word)) begin
           take_replay(word);
         end else begin
@@ -340,16 +363,19 @@ package dlrx_ref_pkg;
       keep();
     endfunction
 
-    // Only a flit that passes its own CRC is taken as a replay flit. At a
-    // control position one with another number, or a run length over 4, is
-    // dropped and the next flit is again taken as a control flit.
+    // A flit of type 2'b10 that passes its own CRC is a replay flit wherever
+    // it falls. One with another number, or a run length over 4, is dropped
+    // and the next flit is taken as a control flit. In a data position the
+    // data flits before it stay in the run's CRC, so that control flit fails.
     function void flit(word_t w0, word_t w1, bit room);
       if (replay_sealed(w0, w1)) begin
         if (replay_valid(w0, w1)) begin
           take_replay(w1);
           return;
         end
-        if (s.data_left == 0) return;
+        stray_replays++;
+        s.data_left = '0;
+        return;
       end
       if (s.data_left != 0) data_flit(w0, w1, room);
       else                  control_flit(w0, w1, room);

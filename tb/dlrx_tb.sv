@@ -251,14 +251,18 @@ module dlrx_tb;
   } replay_fault_t;
 
   // Sent flits are kept by index until acknowledged; the low 12 bits of an
-  // index are the sequence number.
-  flit_t        host_flit        [4096];
-  logic [35:0]  host_seed        [4096];
-  bit           host_control     [4096];
-  bit           host_needs_slot  [4096];
-  bit           host_needs_entry [4096];
-  bit           host_took_slot   [4096];
-  bit           host_took_entry  [4096];
+  // index are the sequence number. A full window and the run built behind it
+  // exceed 4096 flits, so the store is larger than the sequence space.
+  localparam int HOST_WINDOW = 4095;
+  localparam int HOST_STORE  = 8192;
+
+  flit_t        host_flit        [HOST_STORE];
+  logic [35:0]  host_seed        [HOST_STORE];
+  bit           host_control     [HOST_STORE];
+  bit           host_needs_slot  [HOST_STORE];
+  bit           host_needs_entry [HOST_STORE];
+  bit           host_took_slot   [HOST_STORE];
+  bit           host_took_entry  [HOST_STORE];
 
   int           host_built        = 0;
   int           host_sent         = 0;
@@ -272,7 +276,11 @@ module dlrx_tb;
   int           host_force        = 0;
   int           host_gap_pct      = 0;
   int           host_garbage      = 0;
+  int           host_backlog      = 1024;
   int           host_voluntary_at = -1;
+  int           host_voluntary_copies = 1;
+  int           host_voluntary_left   = 0;
+  flit_t        host_voluntary_flit;
   int           host_bogus_at     = -1;
 
   fault_t        host_faults[$];
@@ -280,12 +288,16 @@ module dlrx_tb;
 
   bit           host_req_pending  = 1'b0;
   int           host_ignore       = 0;
+  int           host_reply_delay  = 0;
+  int           host_slow_replies = 0;
+  int unsigned  host_reply_due[$];
 
   bit           host_restart_req  = 1'b0;
   bit           host_restart_mode = 1'b0;
   bit           host_link_up      = 1'b0;
   int           host_restart_wait = 0;
   int           host_restart_delay = 8;
+  int           host_restart_retry = 64;
   int           host_restart_flits = 0;
   bit           link_restart_seen = 1'b0;
 
@@ -348,6 +360,8 @@ module dlrx_tb;
   int unsigned timeout_set_cycle  = 0;
   int          restart_low_count  = 0;
   bit          restart_flagged    = 1'b0;
+  bit          restart_high       = 1'b1;
+  int unsigned release_cycle      = 0;
   bit          stale_check        = 1'b0;
 
   bit          rd_waiting = 1'b0;
@@ -437,7 +451,9 @@ module dlrx_tb;
     endfunction
 
     function void host_store(flit_t flit, bit control, bit needs_slot, bit needs_entry);
-      int k = host_built % 4096;
+      int k = host_built % HOST_STORE;
+      if (host_built - host_acked >= HOST_STORE)
+        fail($sformatf("host store overrun: %0d flits built and not acknowledged", host_built - host_acked));
       host_flit[k]        = flit;
       host_seed[k]        = host_run_crc;
       host_control[k]     = control;
@@ -491,7 +507,7 @@ module dlrx_tb;
     function void generate_run();
       int index;
       if (gen_flits <= 0) return;
-      if (host_built - host_acked > 1024) return;
+      if (host_built - host_acked > host_backlog) return;
       index = build_random_run();
       gen_flits -= host_built - index;
       if (gen_flits < 0) gen_flits = 0;
@@ -500,13 +516,13 @@ module dlrx_tb;
     // Numbered flits from index up to the next control flit.
     function int rest_of_run(int index);
       int count = 0;
-      while (index + count < host_built && !host_control[(index + count) % 4096]) count++;
+      while (index + count < host_built && !host_control[(index + count) % HOST_STORE]) count++;
       return count;
     endfunction
 
     function void host_rewind(int index);
       for (int i = index; i < host_sent; i++) begin
-        int k = i % 4096;
+        int k = i % HOST_STORE;
         if (host_took_slot[k])  begin host_wr_credit++;  host_took_slot[k]  = 1'b0; end
         if (host_took_entry[k]) begin host_cmd_credit++; host_took_entry[k] = 1'b0; end
       end
@@ -529,7 +545,9 @@ module dlrx_tb;
       host_force         = 0;
       host_req_pending   = 1'b0;
       host_ignore        = 0;
+      host_reply_due.delete();
       host_voluntary_at  = -1;
+      host_voluntary_left = 0;
       host_bogus_at      = -1;
       host_garbage       = 0;
       host_faults.delete();
@@ -539,7 +557,7 @@ module dlrx_tb;
     endfunction
 
     function bit credit_ok(int index);
-      int k = index % 4096;
+      int k = index % HOST_STORE;
       if (host_force > 0) return 1'b1;
       if (host_needs_slot[k]  && !host_took_slot[k]  && host_wr_credit  <= 0) return 1'b0;
       if (host_needs_entry[k] && !host_took_entry[k] && host_cmd_credit <= 0) return 1'b0;
@@ -579,12 +597,15 @@ module dlrx_tb;
     function void send_next(output bit valid, output word_t data, output bit room,
                                       output int word_index);
       int     index = host_sent;
-      int     k     = index % 4096;
+      int     k     = index % HOST_STORE;
       bit     faulty = 1'b0;
       fault_t fault;
       flit_t  flit;
 
       valid = 1'b0; data = '0; room = 1'b1; word_index = -1;
+      if (index - host_acked >= HOST_WINDOW)
+        fail($sformatf("host sends flit %0d with %0d flits unacknowledged", index % 4096,
+                       index - host_acked));
       for (int n = 0; n < host_faults.size(); n++) begin
         if (host_faults[n].at == index) begin
           fault  = host_faults[n];
@@ -662,12 +683,17 @@ module dlrx_tb;
           host_restart_wait--;
           return;
         end
-        if (!link_restart_seen) return;
-        host_restart_wait = 64;
+        if (!link_restart_seen || model.guard_near(cycle)) return;
+        host_restart_wait = host_restart_retry;
         host_restart_flits++;
         replay_flits++;
         start_flit(make_replay(12'd0, 3'd0), -1, 1'b0, 1'b0, 1'b1, valid, data, index);
         return;
+      end
+
+      if (host_reply_due.size() != 0 && cycle >= host_reply_due[0]) begin
+        void'(host_reply_due.pop_front());
+        host_req_pending = 1'b1;
       end
 
       if (host_req_pending) begin
@@ -687,16 +713,24 @@ module dlrx_tb;
 
       // An open run is closed by an empty control flit once traffic stops.
       if (host_sent == host_built) generate_run();
-      if (host_sent == host_built && host_built > 0 && !host_control[(host_built - 1) % 4096])
+      if (host_sent == host_built && host_built > 0 && !host_control[(host_built - 1) % HOST_STORE])
         void'(build_run('0, '0));
       if (host_sent >= host_built) return;
 
+      if (host_voluntary_left > 0) begin
+        host_voluntary_left--;
+        replay_flits++;
+        start_flit(host_voluntary_flit, -1, 1'b0, 1'b0, 1'b1, valid, data, index);
+        return;
+      end
       if (host_sent == host_voluntary_at && host_last_control >= 0) begin
-        host_voluntary_at = -1;
+        host_voluntary_at   = -1;
+        host_voluntary_left = host_voluntary_copies - 1;
+        host_voluntary_flit = make_replay(12'(host_last_control + 1),
+                                          3'(rest_of_run(host_last_control + 1)));
         host_rewind(host_last_control + 1);
         replay_flits++;
-        start_flit(make_replay(12'(host_last_control + 1), 3'(rest_of_run(host_last_control + 1))),
-                   -1, 1'b0, 1'b0, 1'b1, valid, data, index);
+        start_flit(host_voluntary_flit, -1, 1'b0, 1'b0, 1'b1, valid, data, index);
         return;
       end
       if (host_sent == host_bogus_at) begin
@@ -706,6 +740,7 @@ module dlrx_tb;
         return;
       end
 
+      if (host_sent - host_acked >= HOST_WINDOW) return;
       if (!credit_ok(host_sent)) return;
       send_next(valid, data, room, index);
     endfunction
@@ -718,20 +753,20 @@ module dlrx_tb;
         return;
       end
       for (int i = host_acked; i < last; i++) begin
-        if (host_control[i % 4096]) begin
+        if (host_control[i % HOST_STORE]) begin
           fail($sformatf("ack of %0d flits from seq %0d passes control flit %0d",
                          count, host_acked % 4096, i % 4096));
           break;
         end
       end
-      if (!host_control[last % 4096]) begin
+      if (!host_control[last % HOST_STORE]) begin
         fail($sformatf("ack of %0d flits from seq %0d does not end on a control flit",
                        count, host_acked % 4096));
       end
       // A late repeat of a replay request can rewind the host past flits that
       // the receiver then acknowledges from their first transmission.
       for (int i = host_sent; i <= last; i++) begin
-        int k = i % 4096;
+        int k = i % HOST_STORE;
         if (host_needs_slot[k]  && !host_took_slot[k])  begin host_wr_credit--;  host_took_slot[k]  = 1'b1; end
         if (host_needs_entry[k] && !host_took_entry[k]) begin host_cmd_credit--; host_took_entry[k] = 1'b1; end
       end
@@ -747,6 +782,11 @@ module dlrx_tb;
       end
       if (host_ignore > 0) begin
         host_ignore--;
+        return;
+      end
+      if (host_slow_replies > 0) begin
+        host_slow_replies--;
+        host_reply_due.push_back(cycle + host_reply_delay);
         return;
       end
       host_req_pending = 1'b1;
@@ -1264,6 +1304,10 @@ module dlrx_tb;
     task run_errors();
       logic [31:0] status;
       int          prior;
+      int          prior_protos;
+      int          prior_stray;
+      int          prior_requests;
+      int          waited;
 
       watchdog_ns = 60000.0;
       power_up();
@@ -1299,6 +1343,37 @@ module dlrx_tb;
         void'(build_random_run());
         quiesce();
         if (replay_flits == prior) fail("replay flit at a control position was not sent");
+      end
+
+      // replay flit in place of a data flit, slots free
+      for (int position = 0; position < MAX_RUNLEN; position++) begin
+        prior          = replay_flits;
+        prior_requests = requests_seen;
+        host_voluntary_at = build_write_run(4) + 1 + position;
+        void'(build_random_run());
+        quiesce();
+        if (replay_flits == prior) fail("replay flit in place of a data flit was not sent");
+        if (requests_seen != prior_requests)
+          fail($sformatf("replay flit at data position %0d failed the run", position));
+      end
+
+      // The same replay flit again right after it. After an empty run the
+      // repeat also passes as a run with the expected number, and must still
+      // be taken as a replay flit, with no ack and no protocol error.
+      for (int n = 0; n < 5; n++) begin
+        prior        = replay_flits;
+        prior_protos = protos_seen;
+        host_voluntary_copies = (n == 0) ? 3 : 2;
+        void'(build_write_run(n));
+        host_voluntary_at = build_write_run(4 - n);
+        void'(build_random_run());
+        quiesce();
+        if (replay_flits - prior != host_voluntary_copies)
+          fail($sformatf("%0d replay flits sent in a row, expected %0d", replay_flits - prior,
+                         host_voluntary_copies));
+        if (protos_seen != prior_protos)
+          fail($sformatf("replay flit repeated after a run of %0d data flits strobed frm_proto_err", n));
+        host_voluntary_copies = 1;
       end
 
       // replay flit at a control position with another number
@@ -1350,7 +1425,43 @@ module dlrx_tb;
       wait_requests(prior + 2);
       host_ignore = 0;
       quiesce();
+
+      // Host window full while the receiver discards after a corrupted flit.
+      // Few flits carry a read, since commands would run out of credits
+      // first. The host answers the request and its repeat late, so the
+      // second replay flit arrives after the receiver has moved on and must
+      // be dropped, and the flit after it is a sequence gap.
+      set_profile(4, 0, 50, 100);
+      set_timeout(100);
+      prior_stray  = model.stray_replays;
+      host_backlog = HOST_WINDOW + 8;
+      host_ignore  = 1000000;
+      add_fault(build_random_run(), FAULT_FLIP, $urandom_range(511));
+      traffic(HOST_WINDOW + 200);
+      waited = 0;
+      while (host_sent_max - host_acked < HOST_WINDOW && waited < 40000) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(300);
+      if (host_sent_max - host_acked != HOST_WINDOW || host_sent != host_sent_max || model.s.mode != RX_SEARCH)
+        fail($sformatf("host window not held full: %0d flits unacknowledged, receiver in %s",
+                       host_sent_max - host_acked, model.s.mode.name()));
+      prior             = requests_seen;
+      host_reply_delay  = 150;
+      host_slow_replies = 2;
+      host_ignore       = 0;
+      quiesce(60000);
+      host_backlog = 1024;
+      if (model.stray_replays == prior_stray)
+        fail("no replay flit arrived after the receiver had moved on");
+      if (requests_seen - prior < 3)
+        fail($sformatf("%0d replay requests around the late replay flits, expected at least 3",
+                       requests_seen - prior));
+      info($sformatf("full window: %0d stray replay flits dropped, %0d requests", model.stray_replays - prior_stray,
+                     requests_seen - prior));
       set_timeout(TIMEOUT_RESET);
+      set_profile(50, 40, 50);
 
       traffic(200);
       check_registers();
@@ -1396,6 +1507,7 @@ module dlrx_tb;
         void'(build_run(write_cmd, '0, 1, 2'b11));
         void'(build_random_run());
         quiesce();
+        check_credits();
       end
 
       // sixteen malformed flits back to back
@@ -1503,6 +1615,11 @@ module dlrx_tb;
       int credits_before;
       int stalled;
       int prior;
+      int prior_flits;
+      int filled;
+      int slots;
+      int last;
+      int waited;
 
       watchdog_ns = 60000.0;
       power_up();
@@ -1587,6 +1704,38 @@ module dlrx_tb;
       quiesce();
       check_credits();
 
+      // Every slot in use behind a stalled sch_wd, then a replay flit in place
+      // of each data flit of a four-slot run in turn. It takes no slot, so it
+      // is no overrun and fails no run.
+      for (int position = 0; position < MAX_RUNLEN; position++) begin
+        set_ready(100, 100, 0);
+        prior  = requests_seen;
+        filled = 0;
+        while (filled < NUM_SLOTS - position) begin
+          slots = (NUM_SLOTS - position - filled < 4) ? NUM_SLOTS - position - filled : 4;
+          void'(build_write_run(slots));
+          filled += slots;
+        end
+        last   = build_write_run(4);
+        waited = 0;
+        while (!(host_sent == last + 1 + position && host_wr_credit == 0 && !tx_busy) && waited < 5000) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (waited >= 5000) fail($sformatf("host did not stop at data flit %0d without a credit", position));
+        wait_cycles(100);
+        prior_flits       = replay_flits;
+        host_voluntary_at = host_sent;
+        wait_cycles(200);
+        if (replay_flits == prior_flits) fail("replay flit in place of a data flit was not sent");
+        reg_expect(REG_OVERRUNS);
+        set_ready(100, 100, 100);
+        quiesce();
+        if (requests_seen != prior)
+          fail($sformatf("replay flit at data position %0d with every slot in use failed the run", position));
+        check_credits();
+      end
+
       // long stalls with the host keeping to its credits
       set_profile(50, 40, 50);
       for (int round = 0; round < 6; round++) begin
@@ -1650,9 +1799,14 @@ module dlrx_tb;
       logic [1:0]  status;
       bit          replied;
       int          prior;
+      int          prior_reads;
+      int          prior_protos;
       int          wait_ns;
+      flit_t       stale_replay;
+      flit_t       stale_control;
+      int          stale_delay[5];
 
-      watchdog_ns = 80000.0;
+      watchdog_ns = 120000.0;
       power_up();
       set_ready(90, 90, 90);
       set_profile(50, 40, 50);
@@ -1727,6 +1881,60 @@ module dlrx_tb;
       wait_link();
       if (requests_seen != prior) fail("replay request while frm_link_restart was high");
       traffic(100);
+      quiesce();
+
+      // Replay flit 0 and a control flit with a read, sent before a core reset
+      // and arriving after it, across the reset and then up to 60 cycles
+      // before the guard time ends. Neither may be taken, and the restart
+      // ends on one of the host's repeated replay flits after the guard time.
+      stale_delay = '{0, 10, 150, 350, int'(TIMEOUT_RESET) - 60};
+      for (int n = 0; n < 5; n++) begin
+        stale_replay  = make_replay(12'd0, 3'd0);
+        stale_control = make_control(make_cmd(OP_READ, 1'b0, 8'(n), random_address()), '0,
+                                     12'd0, 3'd0, CRC_INIT);
+        traffic(40);
+        quiesce();
+        prior       = acks_seen;
+        prior_reads = reads_done;
+        if (n != 0) begin
+          pulse_core_reset(3.0);
+          while (core_up < 2) @(posedge clk);
+          wait_cycles(stale_delay[n]);
+        end
+        @(negedge phy_clk);
+        while (tx_busy) @(negedge phy_clk);
+        script_valid = '{1'b1, 1'b1, 1'b1, 1'b1};
+        script_data  = '{stale_replay.w0, stale_replay.w1, stale_control.w0, stale_control.w1};
+        if (n == 0) begin
+          @(negedge phy_clk);
+          pulse_core_reset(3.0);
+        end
+        while (script_valid.size() != 0) @(posedge phy_clk);
+        wait_cycles(30);
+        if (frm_link_restart !== 1'b1 || acks_seen != prior || reads_done != prior_reads)
+          fail($sformatf("replay flit 0 and control flit from before a core reset taken %0d cycles after its release (frm_link_restart %b, %0d acks, %0d reads)",
+                         cycle - release_cycle, frm_link_restart, acks_seen - prior, reads_done - prior_reads));
+        wait_link();
+        if (cycle - release_cycle > model.timeout_cycles() + 250)
+          fail($sformatf("link restart ended %0d cycles after the core reset's release", cycle - release_cycle));
+        if (host_restart_flits < 2)
+          fail($sformatf("host sent %0d restart replay flits, expected repeats during the guard time",
+                         host_restart_flits));
+
+        // the restart replay flit twice more, before any control flit
+        prior        = acks_seen;
+        prior_protos = protos_seen;
+        wait_cycles(20);
+        @(negedge phy_clk);
+        while (tx_busy) @(negedge phy_clk);
+        script_valid = '{1'b1, 1'b1, 1'b1, 1'b1};
+        script_data  = '{stale_replay.w0, stale_replay.w1, stale_replay.w0, stale_replay.w1};
+        while (script_valid.size() != 0) @(posedge phy_clk);
+        wait_cycles(30);
+        if (acks_seen != prior || protos_seen != prior_protos)
+          fail("replay flit 0 repeated after the link restart was taken as a control flit");
+        traffic(20);
+      end
       quiesce();
 
       // ring access crossing when a core reset begins
@@ -2124,8 +2332,11 @@ module dlrx_tb;
     phy_rx_second <= second;
   end
 
+  // A reset between two clk edges still has its release take effect at the
+  // second edge after it, so the count starts again here.
   always @(negedge rst_n) begin
     core_acted   = 1'b1;
+    core_up      = 0;
     restart_due  = 1'b1;
     core_resets++;
     model.core_reset();
@@ -2136,7 +2347,9 @@ module dlrx_tb;
     wr_slots_done = 0;
     host_req_pending = 1'b0;
     host_ignore      = 0;
+    host_reply_due.delete();
     restart_flagged  = 1'b0;
+    restart_high     = 1'b1;
     stale_check      = 1'b1;
     #0.005;
     if (rst_n === 1'b0) steps.check_quiet_outputs("just after rst_n fell");
@@ -2158,6 +2371,10 @@ module dlrx_tb;
     if (rst_n !== 1'b1) core_up = 0;
     else if (core_up < 1000) core_up++;
     core_ready = core_up >= 3;
+    if (core_up == 2) begin
+      release_cycle = cycle;
+      model.core_released();
+    end
 
     if (probe_armed && $realtime > probe_time) probe_edges++;
 
@@ -2282,6 +2499,11 @@ module dlrx_tb;
           end else begin
             restart_low_count = 0;
           end
+          if (restart_high && frm_link_restart === 1'b0 &&
+              cycle - release_cycle < model.timeout_cycles())
+            fail($sformatf("frm_link_restart fell %0d cycles after the core reset's release took effect, REPLAY_TIMEOUT is %0d",
+                           cycle - release_cycle, model.timeout_cycles()));
+          restart_high = frm_link_restart === 1'b1;
           if (!restart_flagged && model.s.restart && frm_link_restart !== 1'b1) begin
             restart_flagged = 1'b1;
             fail("frm_link_restart low before replay flit 0 was taken");
