@@ -127,8 +127,10 @@ module dlrx
   logic         data_keep;
   logic         acc_clear;
   logic         acc_restore;
+  logic         acc_start;
   logic         pair_cut;
   logic         data_rollback;
+  logic         data_withdraw;
   logic         data_commit;
   logic         stage_commit;
   logic         cmd_credit_return;
@@ -148,7 +150,6 @@ module dlrx
   logic         run_ok;
   logic         pair_ok;
   logic         stage_overrun;
-  logic         stage_overrun_event;
   logic         data_overrun_event;
 
   logic         ack_valid;
@@ -161,6 +162,7 @@ module dlrx
   logic         event_seq_gap;
   logic         event_replay_request;
   logic         event_protocol_error;
+  logic         event_overrun;
   logic [2:0]   event_good_flits;
   logic [11:0]  expected_seq;
   logic [15:0]  replay_timeout;
@@ -194,7 +196,8 @@ module dlrx
     .word_data   (word_data),
     .acc_clear   (acc_clear),
     .acc_restore (acc_restore),
-    .acc_save    (s1_kind == KIND_CTRL0),
+    .acc_start   (acc_start),
+    .acc_save    ((s1_kind == KIND_CTRL0) | (s1_kind == KIND_DATA0)),
     .acc_close   (s1_kind == KIND_CTRL1),
     .pair_cut    (pair_cut),
     .run_ok      (run_ok),
@@ -225,8 +228,10 @@ module dlrx
     .data_keep            (data_keep),
     .acc_clear            (acc_clear),
     .acc_restore          (acc_restore),
+    .acc_start            (acc_start),
     .pair_cut             (pair_cut),
     .data_rollback        (data_rollback),
+    .data_withdraw        (data_withdraw),
     .data_commit          (data_commit),
     .stage_commit         (stage_commit),
     .cmd_credit_return    (cmd_credit_return),
@@ -241,6 +246,7 @@ module dlrx
     .event_seq_gap        (event_seq_gap),
     .event_replay_request (event_replay_request),
     .event_protocol_error (event_protocol_error),
+    .event_overrun        (event_overrun),
     .event_good_flits     (event_good_flits),
     .expected_seq         (expected_seq)
   );
@@ -279,7 +285,6 @@ module dlrx
     .entry_valid   (entry_valid),
     .entry_data    (entry_data),
     .overrun       (stage_overrun),
-    .overrun_event (stage_overrun_event),
     .cmd_credit    (cmd_credit)
   );
 
@@ -291,6 +296,7 @@ module dlrx
     .flit_data     (flit_data),
     .data_keep     (data_keep),
     .rollback      (data_rollback),
+    .withdraw      (data_withdraw),
     .commit        (data_commit),
     .credit_return (wr_credit_return),
     .command_taken (sch_wr_valid & sch_wr_ready),
@@ -427,7 +433,7 @@ module dlrx
     .event_seq_gap        (event_seq_gap),
     .event_replay_request (event_replay_request),
     .event_protocol_error (event_protocol_error),
-    .event_overrun        (stage_overrun_event | data_overrun_event),
+    .event_overrun        (event_overrun),
     .event_good_flits     (event_good_flits),
     .event_read_command   (event_read_command),
     .event_write_command  (event_write_command),

@@ -15,6 +15,7 @@ module dlrx_crc
   // run control for the stage 1 word
   input  logic         acc_clear,
   input  logic         acc_restore,
+  input  logic         acc_start,
   input  logic         acc_save,
   input  logic         acc_close,
   input  logic         pair_cut,
@@ -126,9 +127,11 @@ module dlrx_crc
     assign saved_advanced[i] = ^(saved_q & ADVANCE_ROW);
   end
 
-  // restore is a late select, so both products are built
-  assign base          = acc_restore ? saved_q : run_q;
-  assign base_advanced = acc_restore ? saved_advanced : run_advanced;
+  // Restore and start are late selects, so every product is built. A run
+  // started at an accepted replay flit begins from RUN_START, which one word
+  // advances to PAIR_START.
+  assign base          = acc_restore ? saved_q        : (acc_start ? RUN_START  : run_q);
+  assign base_advanced = acc_restore ? saved_advanced : (acc_start ? PAIR_START : run_advanced);
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin

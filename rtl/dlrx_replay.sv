@@ -34,8 +34,10 @@ module dlrx_replay
   output logic        data_keep,
   output logic        acc_clear,
   output logic        acc_restore,
+  output logic        acc_start,
   output logic        pair_cut,
   output logic        data_rollback,
+  output logic        data_withdraw,
   output logic        data_commit,
   output logic        stage_commit,
 
@@ -56,6 +58,7 @@ module dlrx_replay
   output logic        event_seq_gap,
   output logic        event_replay_request,
   output logic        event_protocol_error,
+  output logic        event_overrun,
   output logic [2:0]  event_good_flits,
   output logic [11:0] expected_seq
 );
@@ -74,6 +77,8 @@ module dlrx_replay
   logic        flush_q;
   logic [15:0] timer_q;
   logic        timer_one_q;
+  logic        guard_q;
+  logic        pair_fresh_q;
 
   // ---------------------------------------------------------------------------
   // Stage 2 word summary
@@ -89,6 +94,8 @@ module dlrx_replay
   logic        s2_malformed;
   logic        s2_has_commands;
   logic        s2_stage_overrun;
+  logic        s2_data_overrun;
+  logic        s2_fresh;
 
   logic        runlen_ok;
 
@@ -107,6 +114,8 @@ module dlrx_replay
       s2_malformed     <= 1'b0;
       s2_has_commands  <= 1'b0;
       s2_stage_overrun <= 1'b0;
+      s2_data_overrun  <= 1'b0;
+      s2_fresh         <= 1'b0;
     end else begin
       s2_position      <= s1_valid & (s1_kind == KIND_CTRL1);
       s2_candidate     <= s1_valid & (s1_kind == KIND_DISCARD);
@@ -116,10 +125,12 @@ module dlrx_replay
       s2_replay_type   <= s1_type == TYPE_REPLAY;
       s2_runlen_ok     <= runlen_ok;
       s2_runlen        <= s1_runlen;
-      s2_malformed     <= (s1_type != TYPE_CONTROL) | w0_bad_opcode | !runlen_ok |
-                          (s1_runlen != w0_write_slots);
+      s2_malformed     <= ((s1_type != TYPE_CONTROL) & (s1_type != TYPE_REPLAY)) | w0_bad_opcode |
+                          !runlen_ok | (s1_runlen != w0_write_slots);
       s2_has_commands  <= w0_has_commands;
       s2_stage_overrun <= stage_overrun;
+      s2_data_overrun  <= data_overrun;
+      s2_fresh         <= !guard_q;
     end
   end
 
@@ -128,6 +139,7 @@ module dlrx_replay
   // ---------------------------------------------------------------------------
   logic candidate;
   logic position;
+  logic boundary;
   logic replay_flit;
   logic replay_match;
   logic accept;
@@ -148,11 +160,14 @@ module dlrx_replay
 
   assign candidate    = s2_candidate & discarding_q;
   assign position     = s2_position;
+  assign boundary     = s2_position | s2_data;
   assign replay_flit  = s2_replay_type & pair_ok;
   assign replay_match = s2_seq_good & s2_runlen_ok;
 
-  assign accept  = !flush & (candidate | position) & replay_flit & replay_match;
-  assign stray   = !flush & position & replay_flit & !replay_match;
+  // A replay flit is taken wherever a counted flit ends, data flits included.
+  // After a core reset both of its words must have arrived after the guard.
+  assign accept  = !flush & (candidate | boundary) & replay_flit & replay_match & pair_fresh_q;
+  assign stray   = !flush & boundary & replay_flit & !replay_match;
   assign control = !flush & position & !replay_flit;
 
   assign crc_fail     = control & !run_ok;
@@ -163,7 +178,7 @@ module dlrx_replay
   assign malformed    = passed & s2_malformed;
   assign good         = passed & !s2_malformed;
 
-  assign data_flit  = s2_data & !flush;
+  assign data_flit  = s2_data & !flush & !replay_flit;
   assign flush_rise = flush & !flush_q;
 
   assign awaiting      = discarding_q & !restart_q;
@@ -178,8 +193,10 @@ module dlrx_replay
     realign       = accept | stray | passed;
     acc_clear     = (discarding_q & !accept) | drop_now;
     acc_restore   = stray;
+    acc_start     = accept;
     pair_cut      = drop_now;
     data_rollback = drop_now | accept;
+    data_withdraw = stray & s2_data;
     data_commit   = passed;
     stage_commit  = good & s2_has_commands;
 
@@ -240,7 +257,7 @@ module dlrx_replay
 
       if (drop_now | accept | passed)
         run_overrun_q <= 1'b0;
-      else if (data_overrun)
+      else if (data_flit & s2_data_overrun)
         run_overrun_q <= 1'b1;
 
       if (passed) begin
@@ -251,19 +268,38 @@ module dlrx_replay
   end
 
   // ---------------------------------------------------------------------------
-  // Replay request timer
+  // Replay request timer and restart guard
   // ---------------------------------------------------------------------------
   // The expiry flag is kept one cycle ahead, out of the request path.
+  // The timer also runs the guard after a core reset, when no request can be
+  // strobed. It loads replay_timeout while the reset is held, which is the
+  // register's reset value by the last reset edge.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      timer_q     <= '0;
+      timer_q     <= replay_timeout;
       timer_one_q <= 1'b0;
     end else if (request) begin
       timer_q     <= replay_timeout;
       timer_one_q <= replay_timeout == 16'd1;
-    end else if (awaiting & (timer_q != '0)) begin
+    end else if (discarding_q & (timer_q != '0)) begin
       timer_q     <= timer_q - 16'd1;
       timer_one_q <= timer_q == 16'd2;
+    end
+  end
+
+  // guard_q falls one cycle after the timer runs out, so a word is fresh when
+  // it entered the word register REPLAY_TIMEOUT cycles or more after the
+  // release. Both words of the restart replay flit must be fresh.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      guard_q      <= 1'b1;
+      pair_fresh_q <= 1'b0;
+    end else begin
+      if (timer_q == '0)
+        guard_q <= 1'b0;
+
+      if (s2_candidate)
+        pair_fresh_q <= s2_fresh;
     end
   end
 
@@ -283,6 +319,7 @@ module dlrx_replay
       event_seq_gap        <= 1'b0;
       event_replay_request <= 1'b0;
       event_protocol_error <= 1'b0;
+      event_overrun        <= 1'b0;
       event_good_flits     <= '0;
     end else begin
       ack_valid            <= passed;
@@ -296,6 +333,7 @@ module dlrx_replay
       event_seq_gap        <= gap | (flush_rise & !discarding_q);
       event_replay_request <= request;
       event_protocol_error <= malformed;
+      event_overrun        <= (data_flit & s2_data_overrun) | (control & s2_stage_overrun);
       event_good_flits     <= passed ? run_data_q + 3'd1 : 3'd0;
     end
   end

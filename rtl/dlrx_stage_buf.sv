@@ -25,7 +25,6 @@ module dlrx_stage_buf (
   output logic [127:0] entry_data,
 
   output logic         overrun,
-  output logic         overrun_event,
   output logic         cmd_credit
 );
 
@@ -81,12 +80,10 @@ module dlrx_stage_buf (
       address_q     <= '0;
       written_q     <= 1'b0;
       overrun       <= 1'b0;
-      overrun_event <= 1'b0;
     end else begin
       write_q       <= write_next;
       read_q        <= read_next;
       spec_q        <= spec_next;
-      overrun_event <= open & has_commands & !room;
 
       if (write_next)
         address_q <= commit ? commit_plus[7:0] : commit_ptr[7:0];

@@ -14,6 +14,7 @@ module dlrx_wdata_buf (
   // tracker decision
   input  logic         data_keep,
   input  logic         rollback,
+  input  logic         withdraw,
   input  logic         commit,
   input  logic [2:0]   credit_return,
 
@@ -47,7 +48,11 @@ module dlrx_wdata_buf (
   logic       write_next;
   logic       full_now;
   logic [8:0] alloc_plus;
+  logic [8:0] alloc_minus;
   logic [8:0] commit_plus;
+  logic [8:0] used_back;
+  logic       write_prior_q;
+  logic       take_back;
 
   // Decisions arrive late in the cycle, so they only select among values
   // built from registers.
@@ -67,6 +72,13 @@ module dlrx_wdata_buf (
   assign alloc_plus  = alloc_ptr + 9'd1;
   assign commit_plus = commit_ptr + 9'd1;
 
+  // A replay flit where a data flit was due is known two cycles after its
+  // write. No other data write comes between, so its slot is the last one
+  // allocated, and it is handed back when the flit had one.
+  assign alloc_minus = alloc_ptr - 9'd1;
+  assign used_back   = count_step(used_alloc, 1'b0, slot_freed) - 9'd1;
+  assign take_back   = withdraw & write_prior_q;
+
   logic       write_q;
   logic       read_q;
   logic [7:0] address_q;
@@ -80,10 +92,12 @@ module dlrx_wdata_buf (
       used_alloc    <= '0;
       used_commit   <= '0;
       write_q       <= 1'b0;
+      write_prior_q <= 1'b0;
       address_q     <= '0;
       overrun_event <= 1'b0;
     end else begin
       write_q       <= write_next;
+      write_prior_q <= write_q;
       overrun_event <= data_flit & data_keep & full_now;
 
       if (write_next)
@@ -93,11 +107,15 @@ module dlrx_wdata_buf (
 
       if (rollback)
         alloc_ptr <= write_commit ? commit_plus : commit_ptr;
+      else if (take_back)
+        alloc_ptr <= alloc_minus;
       else
         alloc_ptr <= write_alloc ? alloc_plus : alloc_ptr;
 
       if (rollback)
         used_alloc <= count_step(used_commit, write_commit, slot_freed);
+      else if (take_back)
+        used_alloc <= used_back;
       else
         used_alloc <= count_step(used_alloc, write_alloc, slot_freed);
 
@@ -317,5 +335,12 @@ module dlrx_wdata_buf (
   endproperty
 
   a_capture_free : assert property (p_capture_free);
+
+  property p_withdraw_alone;
+    @(posedge clk) disable iff (rst_sync_n !== 1'b1 || $isunknown({withdraw, rollback, data_flit}))
+      withdraw |-> !rollback && !data_flit;
+  endproperty
+
+  a_withdraw_alone : assert property (p_withdraw_alone);
 
 endmodule
