@@ -244,8 +244,10 @@ flits later and be taken as a current one.
 A run fails when its closing control flit fails its CRC, when that flit's
 ``seq`` differs from the expected number (a sequence gap), or when a flit of
 the run found no room in its buffer (an overrun). The run fails at its closing
-control flit in every case. A run that fails by CRC is counted as a CRC error
-only, one with a gap as a gap only, and an overrun only in the overrun counter.
+control flit in every case. A failed run is counted once, as a CRC error or
+else as a sequence gap, by the first check that fails in that order. The
+overrun counter counts each flit that found no room, whatever becomes of its
+run, and never counts a replay flit.
 On a failed run the receiver does the following.
 
 1. Every command and data slot written since the last good control flit is

@@ -94,10 +94,13 @@ the interface specification. The decisions below were taken while the
 protocol models and the RTL were written, and are now part of that
 specification.
 
-- A flit at a control position is taken as a replay flit only when it passes
-  its own CRC. Otherwise it is checked as a control flit.
-- A run that fails is counted once, by its first failing check in the order
-  CRC, sequence gap, overrun, and it fails at its closing control flit.
+- Every flit, at a control or a data position, is checked as a replay flit
+  at its end. A type 2'b10 flit that passes its own CRC is a replay flit, takes
+  no buffer place and is never an overrun.
+- After a core reset the restart replay flit is taken only 512 cycles after
+  the release, so a replay flit from before the reset is not taken.
+- A run that fails is counted once, as a CRC error or else as a sequence gap,
+  and it fails at its closing control flit. The overrun counter counts flits.
 - A malformed control flit returns its command credit, and each data flit that
   it drops returns a write credit when the next good control flit
   acknowledges it.
