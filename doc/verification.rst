@@ -29,15 +29,21 @@ latency      worst release latency over 50 PHY-to-core phases and four command m
              prints ``FIGURE release_latency_cycles``
 errors       CRC errors and sequence gaps at every position of a run, the closing flit
              of a write run (OP-3), back-to-back replays, lost flits, replay timeouts
-             of 0, 1 and 2 cycles with the interval checked to the cycle
+             of 0, 1 and 2 cycles with the interval checked to the cycle, a host
+             window of 4095 with a late repeated replay flit (F-3), repeated replay
+             flits after an empty run (F-4), a replay flit where a data flit is due
 proto        unknown opcodes, run-length faults and bad types, back-to-back malformed
-             flits with the counter read over the ring (ER-2)
+             flits with the counter read over the ring (ER-2), credits of malformed
+             flits (F-2)
 full         both queues and the staging buffer full behind a stalled scheduler, queues
-             released one pop at a time, overruns when the host ignores credits
+             released one pop at a time, overruns when the host ignores credits, replay
+             flits at data positions with every slot in use (F-5)
 wrap         wrap-around of slots, entries, sequence and order numbers
 reset_core   core resets 0.5 to 20 ns wide at many phases in traffic (ER-1), resets
              100 ps after an edge in active handshakes (ER-3), short resets between
-             two edges, ring accesses during a core reset, and the link restart (SR-4)
+             two edges, ring accesses during a core reset, the link restart (SR-4),
+             and a replay flit and a command from before the reset still on the
+             link during the restart guard (F-1)
 reset_phy    PHY resets in traffic, resets of exactly 1 to 3 edges, and releases that
              make word 1 of a flit the first word taken (SR-1, SR-3)
 reset_ring   ring resets idle and during an access, and an access in the first
@@ -47,6 +53,7 @@ xcheck       no control output unknown after each reset; meaningful in the four-
              simulator
 ============ ===========================================================================
 
+The cases F-1 to F-5 are the counterexamples of the protocol models.
 The RTL holds assertions of its own, among them that a staging macro never
 sees a read and a write in one cycle (OP-5). They are active in every run.
 
