@@ -387,6 +387,7 @@ package dlrx_ref_pkg;
       s.data_left = s.data_left - 1'b1;
       if (!room) begin
         s.run_overruns = s.run_overruns + 1'b1;
+        bump(REG_OVERRUNS, 1);
       end else if (!s.run_dropped && s.run_flits < 3'd4) begin
         s.run_words[2*s.run_flits]     = w0;
         s.run_words[2*s.run_flits + 1] = w1;
@@ -402,6 +403,15 @@ package dlrx_ref_pkg;
       bit         has_cmd;
       int         ack;
 
+      // A flit with any command takes a staging entry, malformed or not. An
+      // overrun is counted ahead of the CRC and sequence checks, since it
+      // counts whatever becomes of the run.
+      has_cmd = cmd0[1:0] != OP_EMPTY || cmd1[1:0] != OP_EMPTY;
+      if (has_cmd && !room) begin
+        s.run_overruns = s.run_overruns + 1'b1;
+        bump(REG_OVERRUNS, 1);
+      end
+
       if (crc_flit(s.run_crc, w0, without_crc(w1)) != field_crc(w1)) begin
         fail(REG_CRC_ERRORS);
         return;
@@ -410,17 +420,12 @@ package dlrx_ref_pkg;
         fail(REG_SEQ_GAPS);
         return;
       end
-
-      // A flit with any command takes a staging entry, malformed or not. The
-      // overrun counter counts every flit of the run that found no room.
-      malformed = malformed_control(w0, w1);
-      has_cmd   = cmd0[1:0] != OP_EMPTY || cmd1[1:0] != OP_EMPTY;
-      if (has_cmd && !room) s.run_overruns = s.run_overruns + 1'b1;
       if (s.run_overruns != 0) begin
-        bump(REG_OVERRUNS, int'(s.run_overruns));
         fail(-1);
         return;
       end
+
+      malformed = malformed_control(w0, w1);
 
       // good run
       ack = int'(seq_t'(s.count - s.resume)) + 1;

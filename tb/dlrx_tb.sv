@@ -250,6 +250,12 @@ module dlrx_tb;
     bit            follow;
   } replay_fault_t;
 
+  typedef enum int {
+    END_CRC    = 0,
+    END_GAP    = 1,
+    END_REPLAY = 2
+  } run_end_e;
+
   // Sent flits are kept by index until acknowledged; the low 12 bits of an
   // index are the sequence number. A full window and the run built behind it
   // exceed 4096 flits, so the store is larger than the sequence space.
@@ -1610,6 +1616,70 @@ module dlrx_tb;
     endtask
 
     // -- full -----------------------------------------------------------------
+    task expect_count(logic [7:0] address, int count, string when);
+      logic [31:0] data;
+      reg_read(address, data);
+      if (data !== 32'(count) || model.reg_read(address) !== 32'(count))
+        fail($sformatf("%s reads %0d %s, expected %0d (model %0d)", reg_name(address), data, when,
+                       count, model.reg_read(address)));
+    endtask
+
+    // Every slot in use behind a stalled sch_wd, then the first data flit of
+    // a write run sent without a slot. The run then fails at its closing flit
+    // by CRC or by a gap, or is cut by a replay flit in place of its second
+    // data flit. That replay flit finds no slot either and is no overrun.
+    task overrun_run(run_end_e ending);
+      int    filled = 0;
+      int    opener;
+      int    closer;
+      int    waited = 0;
+      int    prior;
+      int    prior_flits;
+      string when = $sformatf("after a run with an overrun ended by %s", ending.name());
+
+      reg_write(REG_OVERRUNS,   $urandom());
+      reg_write(REG_CRC_ERRORS, $urandom());
+      reg_write(REG_SEQ_GAPS,   $urandom());
+
+      set_ready(100, 100, 0);
+      while (filled < NUM_SLOTS) begin
+        void'(build_write_run(4));
+        filled += 4;
+      end
+      opener = build_write_run((ending == END_REPLAY) ? 2 : 1);
+      closer = build_run('0, '0);
+      if (ending == END_CRC) add_fault(closer, FAULT_FLIP, $urandom_range(511));
+      if (ending == END_GAP) add_fault(closer, FAULT_SEQ, 1 + $urandom_range(40));
+
+      while (!(host_sent == opener + 1 && host_wr_credit == 0 && !tx_busy) && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 5000) fail($sformatf("host did not stop at data flit %0d without a credit", (opener + 1) % 4096));
+      wait_cycles(100);
+
+      prior       = requests_seen;
+      prior_flits = replay_flits;
+      if (ending == END_REPLAY) host_voluntary_at = opener + 2;
+      host_force = 1;
+      if (ending == END_REPLAY) begin
+        wait_cycles(200);
+        if (replay_flits == prior_flits) fail("replay flit after a data flit without a slot was not sent");
+      end else begin
+        wait_requests(prior + 1);
+        wait_cycles(50);
+      end
+      set_ready(100, 100, 100);
+      quiesce();
+      check_credits();
+
+      if (ending == END_REPLAY && requests_seen != prior)
+        fail($sformatf("%0d replay requests after a run cut by a replay flit", requests_seen - prior));
+      expect_count(REG_OVERRUNS,   1, when);
+      expect_count(REG_CRC_ERRORS, (ending == END_CRC) ? 1 : 0, when);
+      expect_count(REG_SEQ_GAPS,   (ending == END_GAP) ? 1 : 0, when);
+    endtask
+
     task run_full();
       int start;
       int credits_before;
@@ -1735,6 +1805,11 @@ module dlrx_tb;
           fail($sformatf("replay flit at data position %0d with every slot in use failed the run", position));
         check_credits();
       end
+
+      // an overrun in runs that fail by CRC, by a gap, or are cut by a replay flit
+      overrun_run(END_CRC);
+      overrun_run(END_GAP);
+      overrun_run(END_REPLAY);
 
       // long stalls with the host keeping to its credits
       set_profile(50, 40, 50);
