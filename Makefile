@@ -254,3 +254,16 @@ include tools/sim.mk
 # Protocol models, outside CI
 # ---------------------------------------------------------------------------
 include model/model.mk
+
+# ---------------------------------------------------------------------------
+# Whole sign-off, outside CI
+# ---------------------------------------------------------------------------
+# Rebuilds what changed up to the GDS and the hand-off views, then runs the
+# sign-off command and the own checks. Both run even when the other fails.
+.PHONY: signoff
+signoff: $(FINAL_GDS) $(LAYOUT_PICTURE) handoff
+	@status=0; \
+	signoff run signoff/dlrx.toml -j $(NUM_THREADS) --out $(BUILD_ROOT)/signoff/dlrx || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory scan-selftest || status=1; \
+	exit $$status

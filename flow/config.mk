@@ -121,26 +121,24 @@ PLACE_VARS = PLACE_DENSITY PLACE_SEED SLEW_MARGIN CAP_MARGIN SCAN_CORE_CHAINS SC
 # view, which serves both.
 TIMING_CORNERS = slow fast
 
-# Trunks use the strong LVT buffers, and each SRAM clock pin gets a BUFx16f
-# of its own. Clock wires are estimated as M5, between the M6 and M7 trunks
-# and the leaves on the lower layers.
-export CTS_BUFFERS      = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-export CTS_ROOT_BUFFER  = BUFx16f_ASAP7_75t_SL
-export CTS_MACRO_BUFFER = BUFx16f_ASAP7_75t_SL
-export CTS_WIRE_LAYER   = M5
-export CTS_MAX_SKEW     = 30
-export CTS_MAX_SLEW     = 33
+# The tree is built from SLVT buffers, whose shorter latency leaves less for
+# the aging derates to spread, and each SRAM clock pin gets a BUFx16f of its
+# own. Clock wires are estimated as M5, between the M6 and M7 trunks and the
+# leaves on the lower layers.
+export CTS_BUFFERS        = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_ROOT_BUFFER    = BUFx16f_ASAP7_75t_SL
+export CTS_MACRO_BUFFER   = BUFx16f_ASAP7_75t_SL
+export CTS_WIRE_LAYER     = M5
+export CTS_MAX_SKEW       = 30
+export CTS_MAX_SLEW       = 33
 export CLOCK_TRUNK_LAYERS = M6-M7
 
-# Hold is repaired to a few ps past zero at both corners, within a share of
-# the cell area.
-export HOLD_MARGIN      = 3
-export HOLD_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
-export HOLD_BUFFER_PCT  = 8
-export SLVT_MAX_PCT     = 35
+# Hold is repaired to a few ps past zero at both corners.
+export HOLD_MARGIN        = 3
+export HOLD_CELLS         = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 CTS_VARS = TIMING_CORNERS CTS_BUFFERS CTS_ROOT_BUFFER CTS_MACRO_BUFFER CTS_WIRE_LAYER CTS_MAX_SKEW CTS_MAX_SLEW \
-           CLOCK_TRUNK_LAYERS HOLD_MARGIN HOLD_CELLS HOLD_BUFFER_PCT SLVT_MAX_PCT SLEW_MARGIN CAP_MARGIN DONT_USE_CELLS NUM_THREADS
+           CLOCK_TRUNK_LAYERS HOLD_MARGIN HOLD_CELLS SLEW_MARGIN CAP_MARGIN DONT_USE_CELLS NUM_THREADS
 
 # ---------------------------------------------------------------------------
 # Routing and final views
@@ -148,12 +146,14 @@ CTS_VARS = TIMING_CORNERS CTS_BUFFERS CTS_ROOT_BUFFER CTS_MACRO_BUFFER CTS_WIRE_
 # The routing layers are the floorplan's. Fill goes in after routing, and
 # takes fillers alone, since decaps put in then can break spacing to wires.
 # Each threshold flavour has its own fillers, which must meet their implant.
-export FILL_CELLS       = $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export FILL_CELLS         = $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
+# The global router holds back this share of each layer, so that the
+# detailed router finds room at the mouths of the SRAM channels. With the
+# 32-entry queues the route closes only up to 0.05. A run over an SRAM
+# longer than MACRO_RUN_LIMIT (um) needs a driver of strength 12.
 export ROUTE_LAYER_ADJUSTMENT = 0.05
-
-# A run over an SRAM longer than this (um) needs a driver of strength 12.
-export MACRO_RUN_LIMIT  = 36
+export MACRO_RUN_LIMIT        = 36
 
 ROUTE_VARS = TIMING_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_TRUNK_LAYERS ROUTE_LAYER_ADJUSTMENT MACRO_RUN_LIMIT FILL_CELLS HOLD_MARGIN HOLD_CELLS \
              SLEW_MARGIN CAP_MARGIN DONT_USE_CELLS NUM_THREADS

@@ -45,9 +45,9 @@ set_case_analysis 0 [get_ports scan_en]
 # ---------------------------------------------------------------------------
 # Strong drivers on runs over the SRAMs
 # ---------------------------------------------------------------------------
-# A net whose global route runs further over one SRAM than the review
-# allows gets a driver of strength 12 or more: a weaker buffer or inverter
-# is swapped for one, and any other driver gets a BUFx12f behind it.
+# A net whose global route runs over one SRAM for longer than
+# MACRO_RUN_LIMIT gets a driver of strength 12 or more: a weaker buffer or
+# inverter is swapped for one, and any other driver gets a BUFx12f behind it.
 proc macro_run {net boxes} {
   set longest 0
   foreach box $boxes {

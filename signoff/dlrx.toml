@@ -36,7 +36,8 @@ model = ["model/macros/fakeram_256x128.sv"]
 [power]
 sources.VDD = [["M9", 16.08, 13.19], ["M9", 56.08, 13.19], ["M9", 96.08, 13.19], ["M9", 136.08, 13.19], ["M9", 176.08, 13.19],
                ["M9", 16.08, 53.19], ["M9", 56.08, 53.19], ["M9", 96.08, 53.19], ["M9", 136.08, 53.19], ["M9", 176.08, 53.19],
-               ["M9", 16.08, 93.19], ["M9", 56.08, 93.19], ["M9", 96.08, 93.19], ["M9", 136.08, 93.19], ["M9", 176.08, 93.19]]
+               ["M9", 16.08, 93.19], ["M9", 56.08, 93.19], ["M9", 96.08, 93.19], ["M9", 136.08, 93.19], ["M9", 176.08, 93.19],
+               ["M9", 216.08, 13.19], ["M9", 216.08, 53.19], ["M9", 216.08, 93.19]]
 sources.VSS = [["M9", 26.08, 13.19], ["M9", 66.08, 13.19], ["M9", 106.08, 13.19], ["M9", 146.08, 13.19], ["M9", 186.08, 13.19],
                ["M9", 26.08, 53.19], ["M9", 66.08, 53.19], ["M9", 106.08, 53.19], ["M9", 146.08, 53.19], ["M9", 186.08, 53.19],
                ["M9", 26.08, 93.19], ["M9", 66.08, 93.19], ["M9", 106.08, 93.19], ["M9", 146.08, 93.19], ["M9", 186.08, 93.19]]
@@ -96,3 +97,9 @@ scheme = "qualified"
 from   = ["u_ring.reply_data", "u_ring.reply_status"]
 to     = ["u_ring.ring_out_data"]
 reason = "reply, held on clk while the acknowledge is up; the ring side takes it only on complete, which follows from u_acknowledge_sync"
+
+# Reset assertion into the logic of each domain
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+reason = "each reset synchronizer asserts at once through its flops' clear, and its domain takes the output as a synchronous reset; a capture that the assertion upsets is overwritten at the next edge, which is still in reset, release is synchronous, and the constraints bound the assertion path by set_max_delay"

@@ -5,7 +5,7 @@
 `timescale 1ns/100fs
 
 module core_smoke_tb #(
-  parameter int QUEUE_DEPTH = 16
+  parameter int QUEUE_DEPTH = 32
 );
 
   // ---------------------------------------------------------------------------
@@ -333,9 +333,9 @@ module core_smoke_tb #(
     end
 
     if (frm_ack_valid) begin
-      acks_total += frm_ack_count;
+      acks_total += int'(frm_ack_count);
       ack_strobes++;
-      last_ack = frm_ack_count;
+      last_ack = int'(frm_ack_count);
     end
     if (frm_replay_req) begin
       replay_reqs++;
@@ -390,6 +390,86 @@ module core_smoke_tb #(
   endtask
 
   // ---------------------------------------------------------------------------
+  // Restart guard
+  // ---------------------------------------------------------------------------
+  // Words are dated by the clk edge that opens their cycle in the word
+  // register, counted from the edge at which the core reset's release takes
+  // effect. The restart replay flit may be taken only when its word 0 is
+  // dated GUARD_CYCLES or later.
+  localparam int GUARD_CYCLES = 512;
+
+  int edges = 0;
+  int release_edge = 0;
+  bit released = 1'b0;
+  int arrivals [$];
+  int restart_accepts = 0;
+  int restart_word0 = -1;
+
+  always @(posedge clk)
+    edges++;
+
+  always @(negedge clk) begin
+    if (dut.rst_sync_n !== 1'b1) begin
+      released = 1'b0;
+      arrivals.delete();
+    end else begin
+      if (!released) begin
+        released     = 1'b1;
+        release_edge = edges;
+      end
+      if (dut.word_valid === 1'b1)
+        arrivals.push_back(edges - release_edge);
+      if (dut.u_replay.accept === 1'b1 && dut.u_replay.restart_q === 1'b1) begin
+        restart_accepts++;
+        restart_word0 = -1;
+        for (int i = 1; i < arrivals.size(); i++)
+          if (arrivals[i] == edges - release_edge - 2)
+            restart_word0 = arrivals[i - 1];
+        if (restart_word0 < GUARD_CYCLES) begin
+          $display("ERROR %0t: restart replay flit taken with word 0 dated %0d", $realtime, restart_word0);
+          errors++;
+        end
+      end
+      if (arrivals.size() > 64)
+        void'(arrivals.pop_front());
+    end
+  end
+
+  // The host sends the restart replay flit on frm_link_restart and again
+  // every 100 cycles while it stays high.
+  task automatic restart_link();
+    int sent;
+    int accepts_before;
+    accepts_before = restart_accepts;
+    sent = 0;
+    while (frm_link_restart === 1'b1 && sent < 20) begin
+      send_replay(12'd0, 3'd0);
+      sent++;
+      wait (tx_words.size() == 0);
+      repeat (100) @(posedge clk);
+    end
+    check(frm_link_restart === 1'b0, "link restart not ended by the restart replay flit");
+    check(restart_accepts == accepts_before + 1, "restart replay flit not seen by the guard monitor");
+    $display("INFO link restart ended after %0d restart replay flits, word 0 dated %0d", sent, restart_word0);
+  endtask
+
+  task automatic pulse_core_reset();
+    @(negedge clk);
+    rst_n    = 1'b0;
+    in_reset = 1'b1;
+    repeat (10) @(posedge clk);
+    tx_words.delete();
+    tx_marks.delete();
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(posedge clk);
+    in_reset = 1'b0;
+    wait (released);
+    run_crc  = '1;
+    host_seq = '0;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Stimulus
   // ---------------------------------------------------------------------------
   logic [255:0] d [8];
@@ -418,9 +498,7 @@ module core_smoke_tb #(
     // Link restart: boundary search over garbage, replay flit with number 0
     // -------------------------------------------------------------------------
     send_garbage(3);
-    send_replay(12'd0, 3'd0);
-    wait_idle();
-    check(frm_link_restart === 1'b0, "link restart not cleared by the replay flit");
+    restart_link();
     check(replay_reqs == 0, "replay request during link restart");
 
     // -------------------------------------------------------------------------
@@ -786,6 +864,136 @@ module core_smoke_tb #(
     end
 
     // -------------------------------------------------------------------------
+    // Replay flit in place of a data flit, every slot full
+    // -------------------------------------------------------------------------
+    $display("INFO %0t: %s", $realtime, "Replay flit in place of a data flit, every slot full");
+    begin
+      logic [11:0]  good_next;
+      logic [255:0] a;
+      logic [255:0] b;
+      int           beats_before;
+      int           requests_before;
+      int           overruns_before;
+      wait_idle();
+      beats_before    = beats_seen;
+      requests_before = replay_reqs;
+      overruns_before = int'(dut.u_regs.counter[4]);
+      @(negedge clk);
+      sch_wd_ready = 1'b0;
+      for (int f = 0; f < 64; f++) begin
+        logic [63:0] w0;
+        logic [63:0] w1;
+        w0 = command(2'b10, 1'b1, 8'(f), 40'(f * 4 + 1));
+        w1 = command(2'b10, 1'b1, 8'(f), 40'(f * 4 + 3));
+        send_control(w0, w1, 3'd4);
+        expect_commands(w0, w1);
+        for (int i = 0; i < 4; i++) begin
+          a = random_word();
+          b = random_word();
+          send_data(a, b);
+          expect_beats(a, b);
+        end
+      end
+      send_control(wr_64, '0, 3'd1);
+      expect_commands(wr_64, '0);
+      good_next = host_seq;
+      send_replay(good_next, 3'd1);
+      wait_idle(40);
+      check(int'(dut.u_regs.counter[4]) == overruns_before, "replay flit counted as an overrun");
+      check(dut.u_replay.discarding_q === 1'b0 && dut.u_replay.expected_q == good_next,
+            "replay flit in a data position not taken");
+      @(negedge clk);
+      sch_wd_ready = 1'b1;
+      wait (beats_seen >= beats_before + 8);
+      a = random_word();
+      b = random_word();
+      send_data(a, b);
+      expect_beats(a, b);
+      send_control(rd_b, '0, 3'd0);
+      expect_commands(rd_b, '0);
+      wait_idle(700);
+      check(replay_reqs == requests_before, "replay request around a replay flit in a data position");
+      check(last_ack == 2, "ack after the replayed data flit");
+      check(int'(dut.u_regs.counter[4]) == overruns_before, "overrun counted after a replay flit");
+      check(exp_rd_cmd.size() == 0 && exp_wr_cmd.size() == 0 && exp_beat.size() == 0,
+            "traffic around a replay flit with every slot full");
+    end
+
+    // -------------------------------------------------------------------------
+    // Replay flit in place of the second data flit of a run
+    // -------------------------------------------------------------------------
+    $display("INFO %0t: %s", $realtime, "Replay flit in place of the second data flit of a run");
+    begin
+      logic [11:0] good_next;
+      int          requests_before;
+      requests_before = replay_reqs;
+      send_control(wr_128, '0, 3'd2);
+      expect_commands(wr_128, '0);
+      good_next = host_seq;
+      send_data(d[0], d[1]);
+      send_replay(good_next, 3'd2);
+      send_data(d[0], d[1]);
+      send_data(d[2], d[3]);
+      expect_beats(d[0], d[1]);
+      expect_beats(d[2], d[3]);
+      send_control(rd_a, '0, 3'd0);
+      expect_commands(rd_a, '0);
+      wait_idle();
+      check(replay_reqs == requests_before, "replay request around a replay flit in a data position");
+      check(last_ack == 3, "ack of the run restarted by the replay flit");
+      check(exp_rd_cmd.size() == 0 && exp_wr_cmd.size() == 0 && exp_beat.size() == 0,
+            "traffic around a replay flit in a data position");
+    end
+
+    // -------------------------------------------------------------------------
+    // Replay flit twice where a control flit is due, after an empty run
+    // -------------------------------------------------------------------------
+    $display("INFO %0t: %s", $realtime, "Replay flit twice where a control flit is due");
+    begin
+      int acks_before;
+      int protos_before;
+      int requests_before;
+      send_control(rd_a, '0, 3'd0);
+      expect_commands(rd_a, '0);
+      wait_idle();
+      acks_before     = ack_strobes;
+      protos_before   = proto_errs;
+      requests_before = replay_reqs;
+      send_replay(host_seq, 3'd0);
+      send_replay(host_seq, 3'd0);
+      wait_idle();
+      check(ack_strobes == acks_before, "replay flit acknowledged");
+      send_control(rd_b, '0, 3'd0);
+      expect_commands(rd_b, '0);
+      wait_idle();
+      check(ack_strobes == acks_before + 1 && last_ack == 1, "control flit after two replay flits");
+      check(proto_errs == protos_before, "replay flit taken as a malformed control flit");
+      check(replay_reqs == requests_before, "replay request around two replay flits");
+      check(exp_rd_cmd.size() == 0, "traffic around two replay flits");
+    end
+
+    // -------------------------------------------------------------------------
+    // Type 2'b10 closing a run, failing its own CRC: a control flit
+    // -------------------------------------------------------------------------
+    $display("INFO %0t: %s", $realtime, "Type 2'b10 closing a run, failing its own CRC");
+    begin
+      int protos_before;
+      protos_before = proto_errs;
+      send_control(wr_64, '0, 3'd1);
+      expect_commands(wr_64, '0);
+      send_data(d[4], d[5]);
+      expect_beats(d[4], d[5]);
+      send_control(rd_b, '0, 3'd0, 1'b0, 1'b0, TYPE_RPLY);
+      expect_commands(rd_b, '0);
+      send_control(rd_a, '0, 3'd0);
+      expect_commands(rd_a, '0);
+      wait_idle();
+      check(proto_errs == protos_before, "type 2'b10 control flit taken as malformed");
+      check(exp_rd_cmd.size() == 0 && exp_wr_cmd.size() == 0 && exp_beat.size() == 0,
+            "traffic around a type 2'b10 control flit");
+    end
+
+    // -------------------------------------------------------------------------
     // Accounting before the core reset
     // -------------------------------------------------------------------------
     check(exp_rd_cmd.size() == 0, "reads left over");
@@ -798,6 +1006,33 @@ module core_smoke_tb #(
              rd_seen, wr_seen, beats_seen, acks_total, host_seq, replay_reqs);
     $display("SUMMARY credits write %0d command %0d, worst latency %0.2f cycles",
              wr_credits, cmd_credits, latency_worst);
+
+    // -------------------------------------------------------------------------
+    // Replay flit with another number where a data flit is due
+    // -------------------------------------------------------------------------
+    // The flit after it closes the run with one data flit, so the write names
+    // a slot that stays empty. This case therefore comes after the accounting.
+    $display("INFO %0t: %s", $realtime, "Replay flit with another number where a data flit is due");
+    begin
+      int requests_before;
+      requests_before = replay_reqs;
+      send_control(wr_128, '0, 3'd2);
+      expect_commands(wr_128, '0);
+      send_data(d[0], d[1]);
+      expect_beats(d[0], d[1]);
+      send_stray_replay(host_seq + 12'd5, 3'd0);
+      send_control('0, '0, 3'd0);
+      send_control(wr_64, '0, 3'd1);
+      expect_commands(wr_64, '0);
+      send_data(d[2], d[3]);
+      expect_beats(d[2], d[3]);
+      send_control(rd_a, '0, 3'd0);
+      expect_commands(rd_a, '0);
+      wait_idle();
+      check(replay_reqs == requests_before, "replay request around a stray replay flit in a data position");
+      check(exp_rd_cmd.size() == 0 && exp_wr_cmd.size() == 0 && exp_beat.size() == 0,
+            "traffic around a stray replay flit in a data position");
+    end
 
     // -------------------------------------------------------------------------
     // Core reset in the middle of traffic
@@ -839,10 +1074,22 @@ module core_smoke_tb #(
     sch_wr_ready   = 1'b1;
     repeat (5) @(posedge clk);
     check(frm_link_restart === 1'b1, "link restart after a core reset");
-    run_crc  = '1;
-    host_seq = '0;
+
+    // replay flit 0 and a read of the old session still on the link
+    begin
+      int acks_before;
+      acks_before = ack_strobes;
+      run_crc  = '1;
+      host_seq = '0;
+      send_replay(12'd0, 3'd0);
+      send_control(rd_a, '0, 3'd0);
+      wait_idle(200);
+      check(frm_link_restart === 1'b1, "old replay flit ended the link restart");
+      check(ack_strobes == acks_before, "old control flit acknowledged after a core reset");
+    end
+
     send_garbage(2);
-    send_replay(12'd0, 3'd0);
+    restart_link();
     send_control(rd_b, wr_128, 3'd2);
     expect_commands(rd_b, wr_128);
     send_data(d[0], d[1]);
@@ -855,6 +1102,37 @@ module core_smoke_tb #(
     check(frm_link_restart === 1'b0, "link restart not cleared after the core reset");
     check(exp_rd_cmd.size() == 0 && exp_wr_cmd.size() == 0 && exp_beat.size() == 0,
           "traffic after a core reset");
+
+    // -------------------------------------------------------------------------
+    // Restart replay flit around the end of the guard
+    // -------------------------------------------------------------------------
+    // Each step resets the core and sends one restart replay flit a quarter
+    // nanosecond later than the step before.
+    $display("INFO %0t: %s", $realtime, "Restart replay flit around the end of the guard");
+    begin
+      int early_seen;
+      int late_seen;
+      int word0;
+      bit taken;
+      early_seen = 0;
+      late_seen  = 0;
+      for (int step = 0; step < 48; step++) begin
+        pulse_core_reset();
+        repeat (GUARD_CYCLES - 10) @(posedge clk);
+        repeat (step) #0.25;
+        send_replay(12'd0, 3'd0);
+        wait (tx_words.size() == 0);
+        repeat (30) @(posedge clk);
+        word0 = (arrivals.size() != 0) ? arrivals[0] : -1;
+        taken = frm_link_restart === 1'b0;
+        if (word0 < GUARD_CYCLES) early_seen++;
+        else late_seen++;
+        check(taken == (word0 >= GUARD_CYCLES),
+              $sformatf("restart replay flit with word 0 dated %0d, taken %0b", word0, taken));
+      end
+      $display("INFO guard sweep: %0d flits before the end of the guard, %0d after", early_seen, late_seen);
+      check(early_seen > 0 && late_seen > 0, "guard sweep did not straddle the end of the guard");
+    end
 
     if (errors == 0)
       $display("PASS core_smoke_tb");
