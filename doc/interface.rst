@@ -275,7 +275,12 @@ would also pass. It takes no buffer place and is never an overrun. A replay
 flit that carries the number that follows the last good control flit is
 accepted at any flit boundary, also when no replay is awaited. Any partly received run is then discarded without a replay request,
 because the host sends it again. A replay flit with any other number is
-discarded, and the flit after it is taken as a control flit.
+discarded, and the flit after it is taken as a control flit. Where such a flit
+stands in place of a data flit, the data flits received before it stay in the
+run, which the next flit then closes.
+
+A type 2'b10 flit that fails its own CRC is not a replay flit. Where it closes
+a run whose CRC passes, it is handled as a control flit and is not malformed.
 
 The replay flit that ends a link restart (section 6.2) should carry run length
 0. Data flits that follow it are dropped without credits, since no control
@@ -476,7 +481,9 @@ is strobed while ``frm_link_restart`` is 1.
 A replay flit sent before the reset may still be on the link. The receiver
 therefore accepts the restart replay flit only after ``REPLAY_TIMEOUT`` core
 cycles have passed since the reset's release took effect, and discards every
-word before then. The reset value of ``REPLAY_TIMEOUT`` (512 cycles, 465 ns)
+word before then. The guard counts words as they reach the core side of the
+PHY FIFO, about three core cycles after the PHY port, and always uses the
+register's reset value. The reset value of ``REPLAY_TIMEOUT`` (512 cycles, 465 ns)
 must exceed the link's round trip. The host sends the restart replay flit when
 it sees ``frm_link_restart`` at 1, and again at each of its own timeouts while
 ``frm_link_restart`` stays at 1.
