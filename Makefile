@@ -165,7 +165,7 @@ check-floorplan-selftest: $(PLACED_DEF) $(FLOORPLAN_DEF)
 DB         ?= $(BUILD_DIR)/final/final.odb
 NETLIST    ?= $(basename $(DB)).v
 CHECKS_OUT  = $(BUILD_ROOT)/checks/$(notdir $(basename $(DB)))
-OWN_CHECKS  = clock_trunks cell_mix clock_skew:SS clock_skew:FF macro_spans:SS scan_shift
+OWN_CHECKS  = clock_trunks:SS clock_trunks:TT clock_trunks:FF cell_mix clock_skew:SS clock_skew:FF macro_spans:SS scan_shift
 
 .PHONY: own-checks scan-selftest
 

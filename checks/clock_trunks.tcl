@@ -1,12 +1,34 @@
 # ---------------------------------------------------------------------------
-# clock_trunks.tcl  clock trunk layers and macro clock drivers
+# clock_trunks.tcl  clock trunk layers, SRAM clock drivers and transitions
 # ---------------------------------------------------------------------------
+# The trunk layers are still measured when extraction stops on the layout.
+set extraction_fault ""
 source [file join [file dirname [info script]] load.tcl]
+
+if {$check_corner eq ""} {
+  puts "FAIL CHECK_CORNER must name SS, TT or FF"
+  exit 2
+}
 
 # Wire below M6 within this distance of a pin of its net is pin access.
 set pin_access_um  2.0
 set trunk_layers   {M6 M7}
 set macro_clock_drive 16
+
+# Transition bars of the constraints, in ps. The environment may lower a bar
+# to see the check fail, but never raise it.
+set bars [dict create clock 45.0 data 80.0]
+foreach {group variable} {clock CHECK_CLOCK_TRANSITION_PS data CHECK_DATA_TRANSITION_PS} {
+  if {![info exists ::env($variable)]} {
+    continue
+  }
+  set bar $::env($variable)
+  if {![string is double -strict $bar] || $bar <= 0 || $bar > [dict get $bars $group]} {
+    puts "FAIL $variable=$bar must be a transition of at most [dict get $bars $group] ps"
+    exit 2
+  }
+  dict set bars $group $bar
+}
 
 set misses 0
 proc miss {text} {
@@ -102,7 +124,7 @@ if {[llength $shared]} {
 # ---------------------------------------------------------------------------
 if {!$routed} {
   miss "$check_db has no routed wires, so the trunk layers cannot be measured"
-  puts "clock_trunks: FAIL"
+  puts "clock_trunks $check_corner: FAIL"
   exit 1
 }
 
@@ -217,7 +239,130 @@ foreach port $clock_ports {
     [upper_share $lengths]]
 }
 
-# Every trunk net, worst first
+if {$off_total > 0} {
+  miss [format "%.1f um of trunk wire off M6 and M7 outside pin access, most on %s (%.1f um)" \
+    [um $off_total] $worst_net [um $worst_off]]
+} else {
+  puts "ok   every trunk wire outside pin access is on M6 or M7"
+}
+
+# ---------------------------------------------------------------------------
+# Transitions
+# ---------------------------------------------------------------------------
+# Clock pins are the inputs on the clock nets (sink pins and buffer inputs),
+# grouped by clock and kind of net. Data pins are all other pins, and the
+# ports other than the clock ports. An item is {slew name object net}.
+proc add_slew {group object name net} {
+  set slew [get_property $object slew_max]
+  if {$slew ne ""} {
+    dict lappend ::slews $group [list [expr {double($slew)}] $name $object $net]
+  }
+}
+
+proc net_of {item} {
+  lassign $item slew name object net
+  expr {$net ne "" ? $net : [get_full_name [get_nets -of_objects $object]]}
+}
+
+proc group_bar {group} {
+  dict get $::bars [expr {$group eq "data" ? "data" : "clock"}]
+}
+
+set groups {}
+foreach port $clock_ports {
+  lappend groups "$port trunk" "$port leaf"
+}
+lappend groups data
+set slews [dict create]
+foreach group $groups {
+  dict set slews $group {}
+}
+
+set measured 0
+if {$extraction_fault ne ""} {
+  miss "no transitions at $check_corner, since extraction stopped ($extraction_fault)"
+} elseif {!$tree_built} {
+  miss "no transitions, since $check_db has no clock tree"
+} else {
+  set measured 1
+  set on_clock_nets [dict create]
+  dict for {name kind} $kind_of {
+    set pins  [get_pins -of_objects [get_nets $name]]
+    set count [llength [[$block findNet $name] getITerms]]
+    if {[llength $pins] != $count} {
+      miss "the timer finds [llength $pins] of the $count pins of clock net $name"
+    }
+    foreach pin $pins {
+      set pin_name [get_full_name $pin]
+      dict set on_clock_nets $pin_name 1
+      if {[get_property $pin direction] eq "input"} {
+        add_slew "[dict get $clock_of $name] $kind" $pin $pin_name $name
+      }
+    }
+  }
+
+  foreach pin [get_pins -hierarchical *] {
+    set pin_name [get_full_name $pin]
+    if {![dict exists $on_clock_nets $pin_name]} {
+      add_slew data $pin $pin_name ""
+    }
+  }
+  foreach port [get_ports *] {
+    set port_name [get_full_name $port]
+    if {$port_name ni $clock_ports} {
+      add_slew data $port "$port_name (port)" [[[$block findBTerm $port_name] getNet] getName]
+    }
+  }
+
+  # Slowest first
+  foreach group $groups {
+    dict set slews $group [lsort -real -decreasing -index 0 [dict get $slews $group]]
+    if {![llength [dict get $slews $group]]} {
+      miss "no transition found on the $group pins"
+    }
+  }
+}
+
+# Worst pin of the clock nets, and of the data
+set clock_worst {}
+set data_worst  [lindex [dict get $slews data] 0]
+foreach group [lrange $groups 0 end-1] {
+  set item [lindex [dict get $slews $group] 0]
+  if {[llength $item] && (![llength $clock_worst] || [lindex $item 0] > [lindex $clock_worst 0])} {
+    set clock_worst $item
+  }
+}
+
+if {$measured} {
+  puts ""
+  puts "transitions at $check_corner, parasitics: $parasitics"
+  puts [format "%-15s %7s %9s  %-48s %s" pins "bar ps" "worst ps" pin net]
+  foreach group $groups {
+    set item [lindex [dict get $slews $group] 0]
+    if {[llength $item]} {
+      puts [format "%-15s %7.1f %9.1f  %-48s %s" $group [group_bar $group] [lindex $item 0] [lindex $item 1] [net_of $item]]
+    }
+  }
+}
+
+foreach {kind item} [list clock $clock_worst data $data_worst] {
+  if {![llength $item]} {
+    continue
+  }
+  set bar [dict get $bars $kind]
+  lassign $item slew name
+  if {$slew > $bar} {
+    miss [format "%s transition of %.1f ps over %.1f ps at %s, net %s" $kind $slew $bar $name [net_of $item]]
+  } else {
+    puts [format "ok   every %s transition at or below %.1f ps" $kind $bar]
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Report
+# ---------------------------------------------------------------------------
+# Every trunk net worst first, then the slowest pins of each group
+set shown 20
 if {[info exists ::env(CHECK_REPORT)]} {
   set out [open $::env(CHECK_REPORT) w]
   puts $out [format "%-44s %-9s %8s %8s %10s  %s" net clock "M6/M7 %" "off um" "access um" "um by layer"]
@@ -226,15 +371,26 @@ if {[info exists ::env(CHECK_REPORT)]} {
     puts $out [format "%-44s %-9s %8.1f %8.2f %10.2f  %s" $name $port [upper_share $lengths] [um $off] [um $near_pins] \
       [by_layer $lengths]]
   }
+
+  if {$measured} {
+    foreach group $groups {
+      puts $out ""
+      puts $out [format "%-20s %9s  %-50s %s" "$group pins" "slew ps" pin net]
+      foreach item [lrange [dict get $slews $group] 0 [expr {$shown - 1}]] {
+        lassign $item slew name
+        puts $out [format "%-20s %9.1f%s %-50s %s" "" $slew [expr {$slew > [group_bar $group] ? "*" : " "}] $name [net_of $item]]
+      }
+    }
+  }
   close $out
 }
 
-if {$off_total > 0} {
-  miss [format "%.1f um of trunk wire off M6 and M7 outside pin access, most on %s (%.1f um)" \
-    [um $off_total] $worst_net [um $worst_off]]
-} else {
-  puts "ok   every trunk wire outside pin access is on M6 or M7"
-}
 puts [format "FIGURE clock_trunk_off_layer_um %.2f" [um $off_total]]
-puts "clock_trunks: [expr {$misses ? "FAIL" : "pass"}]"
+if {[llength $clock_worst]} {
+  puts [format "FIGURE clock_transition_ps_%s %.1f" $check_corner [lindex $clock_worst 0]]
+}
+if {[llength $data_worst]} {
+  puts [format "FIGURE data_transition_ps_%s %.1f" $check_corner [lindex $data_worst 0]]
+}
+puts "clock_trunks $check_corner: [expr {$misses ? "FAIL" : "pass"}]"
 exit [expr {$misses ? 1 : 0}]

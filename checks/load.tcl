@@ -93,11 +93,23 @@ if {$check_corner ne ""} {
     if {[info exists ::env(CHECK_REPORT)]} {
       set spef [file join [file dirname $::env(CHECK_REPORT)] extracted_$check_corner.spef]
     }
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
-    file delete $spef
-    set parasitics "extracted"
+
+    # Extraction stops on a layout with opens or shorts. A script that sets
+    # extraction_fault before loading takes this as a miss and goes on
+    # without parasitics, and every other script fails here.
+    if {[catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules} fault]} {
+      if {![info exists extraction_fault]} {
+        puts "FAIL no parasitics, since extraction of $check_db stopped ($fault)"
+        exit 2
+      }
+      set extraction_fault $fault
+      set parasitics "none, extraction stopped ($fault)"
+    } else {
+      write_spef $spef
+      read_spef $spef
+      file delete $spef
+      set parasitics "extracted"
+    }
   } else {
     estimate_parasitics -placement
     set parasitics "placement estimate"

@@ -14,10 +14,13 @@ Sign-off judges timing, transitions, routing, power and the decks. The
 checks in this document cover the rules of the implementation plan and the
 design review that sign-off does not measure: the layers of the clock trunks,
 the drivers of the SRAM clock pins, the cell mix, the skew of each tree, the
-wire runs over the macros, and scan shift and capture in simulation. Each
-check reads one database or netlist, prints a short report with its main
-figure on a ``FIGURE`` line, and exits non-zero on a miss. A check that cannot measure
-its figure, because the database has no wires or no clock tree, fails too.
+wire runs over the macros, and scan shift and capture in simulation. The
+clock-trunk report also repeats sign-off's electrical figures (the worst
+clock and data transitions at each corner), because the trunk report must
+show them. Each check reads one database or netlist, prints a short report
+with its main figure on a ``FIGURE`` line, and exits non-zero on a miss. A
+check that cannot measure its figure, because the database has no wires, no
+clock tree or no parasitics, fails too.
 
 2 Checks
 ========
@@ -28,11 +31,17 @@ its inputs, and the bad input on which it was seen to fail.
 ==================== ================================ ============================ ====================================
 Check                Bar                              Reads                        Seen to fail on
 ==================== ================================ ============================ ====================================
-``clock_trunks``     no trunk wire off M6 and M7      routed database              the placed database, which has no
-                     outside pin access, and each                                  wires, and a trial route without a
-                     SRAM clock pin alone on a                                     layer rule for trunks, with 2,805
-                     BUFx16f or larger                                             um off M6 and M7 and the SRAM pins
-                                                                                   on BUFx12f
+``clock_trunks``     no trunk wire off M6 and M7      routed database, Liberty of  the placed database, which has no
+                     outside pin access, each SRAM    the corner, parasitics, at   wires, a trial route without a
+                     clock pin alone on a BUFx16f     SS, TT and FF                layer rule for trunks, with 2,805
+                     or larger, clock transitions                                  um off M6 and M7 and the SRAM pins
+                     at most 45 ps and data                                        on BUFx12f, the final database of
+                     transitions at most 80 ps                                     run 7 (200.0 ps of data transition
+                                                                                   at SS, and 43.6 ps on a ``clk``
+                                                                                   trunk with the clock bar lowered
+                                                                                   to 40 ps), and a trial route with
+                                                                                   every trunk on M6 and M7 (49.3 ps
+                                                                                   on a ``clk`` trunk at SS)
 ``cell_mix``         SLVT at most 35% of the cells,   database and floorplan       a copy of the placed database with
                      hold buffers under 8% of the     database                     every RVT cell made SLVT and every
                      cell area, and starting                                       buffer named as a hold buffer,
@@ -66,7 +75,9 @@ database's file name without its extension, as listed below.
 =================================== ==================================================
 File                                Contents
 =================================== ==================================================
-``clock_trunks.log``, ``.rpt``      the tool's log, and every trunk net, worst first
+``clock_trunksSS.log``, ``.rpt``    the tool's log at each corner (also TT and FF),
+                                    and every trunk net, worst first, with the 20
+                                    slowest pins of each group of transitions
 ``cell_mix.log``                    the tool's log
 ``clock_skewSS.log``, ``FF.log``    the tool's log at each corner
 ``macro_spansSS.log``, ``.rpt``     the tool's log, and every run over the SRAMs
@@ -80,6 +91,11 @@ the SRAMs have one view for all three) and the functional constraints, with
 propagated clocks once the tree is built. Parasitics come from the SPEF named
 by ``CHECK_SPEF``, from extraction when the database is routed, or from the
 placement estimate.
+
+Extraction stops on a layout with opens or shorts. Every timing check then
+fails at once, except ``clock_trunks``, which still reports the trunk layers
+and fails for want of transitions. A SPEF extracted with the faults kept can
+be given by ``CHECK_SPEF`` to see the transitions of such a layout.
 
 4 Clock trunks
 ==============
@@ -99,8 +115,24 @@ not. The per-net table gives the M6 and M7 share of each trunk.
 For review finding BU-5, each SRAM clock pin must be the only load of its
 net, and a buffer of drive 16 or more (BUFx16f, BUFx24) must drive it.
 
-Transitions are left to sign-off's electrical check, which holds every pin to
-the 45 ps and 80 ps of the constraints at each corner.
+The report also gives the transitions at one corner, and ``make own-checks``
+runs it at SS, TT and FF. These figures repeat those of sign-off's electrical
+check for the trunk report, and sign-off still judges every pin. A clock pin
+is an input on a clock net, that is a sink pin or a buffer or inverter input,
+and the clock pins are grouped by clock and by trunk or leaf net. Every other
+pin and every port apart from the clock ports is a data pin. The worst
+transition of each group is listed with its pin and net, against the bars of
+the constraints below.
+
+========== ======== =============================== ==============================
+Pins       Bar      Figure                          Lowered by
+========== ======== =============================== ==============================
+Clock      45 ps    ``clock_transition_ps_CORNER``  ``CHECK_CLOCK_TRANSITION_PS``
+Data       80 ps    ``data_transition_ps_CORNER``   ``CHECK_DATA_TRANSITION_PS``
+========== ======== =============================== ==============================
+
+A bar can be lowered from the environment, to see the check fail on a good
+database. A value above the bar is refused, and the check fails.
 
 5 Cell mix
 ==========
@@ -232,3 +264,21 @@ Scan shift, capture  pass, 16 chains of 528 to 690 flops (114 on     pass, the s
 On the final database, the hold buffers are mostly delay cells (HB1 to HB4)
 that hold repair inserted. The trunk wire off M6 and M7 lies mainly on M5
 (255 um of the ``clk`` trunks), in 24 nets.
+
+The clock-trunk report on the final database of run 7 gives the figures
+below. Extraction stops on the 150 connection faults of that layout, so the
+transitions come from a SPEF extracted with the faults kept and given by
+``CHECK_SPEF``. At SS the data pins match the layout flow's own electrical
+report pin for pin. The trunks carry 836.0 um of wire off M6 and M7 (92.4% of
+the ``clk`` trunks on M6 and M7, 100.0% of ``phy_clk``, 95.9% of
+``ring_clk``), at most 52.1 um on one net. The report therefore fails at every
+corner, on the trunk layers and on the data transitions.
+
+======= ========== =========================================== ========= ==========================
+Corner  Clock ps   Worst clock pin                             Data ps   Worst data pin
+======= ========== =========================================== ========= ==========================
+SS      43.6       ``clkbuf_0_u_rd_queue__2498_/A`` (trunk)    200.0     ``load_slew41919/A``
+TT      31.1       ``u_passthru.stage_south[247]$_DFF_P_/CLK`` 158.6     ``load_slew41919/A``
+                   (leaf)
+FF      29.4       ``clkbuf_2_0_0_u_wdata__1106_/A`` (trunk)   153.9     ``pt_out_data[238]`` (port)
+======= ========== =========================================== ========= ==========================
