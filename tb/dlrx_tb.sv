@@ -115,10 +115,16 @@ module dlrx_tb;
   logic          ring_out_valid;
   logic [63:0]   ring_out_data;
 
-  logic          scan_en   = 1'b0;
-  logic          scan_mode = 1'b0;
-  logic [15:0]   scan_in   = '0;
+  logic          scan_en        = 1'b0;
+  logic          scan_mode      = 1'b0;
+  logic          scan_mode_next = 1'b0;
+  logic [15:0]   scan_in        = '0;
   logic [15:0]   scan_out;
+
+  // scan_mode is driven from a clocked process. Written straight from the
+  // test sequence, Verilator leaves a netlist gate fed only by scan_mode and
+  // phy_rst_n at its start-up value.
+  always @(posedge clk) scan_mode <= scan_mode_next;
 
   dlrx dut (
     .clk              (clk),
@@ -2363,12 +2369,12 @@ module dlrx_tb;
       check_registers();
 
       // capture mode, reset synchronizers bypassed
-      scan_mode = 1'b1;
+      scan_mode_next = 1'b1;
       pulse_core_reset(3.0);
       wait_link();
       traffic(200);
       check_registers();
-      scan_mode = 1'b0;
+      scan_mode_next = 1'b0;
       pulse_core_reset(3.0);
       wait_link();
       traffic(100);
