@@ -9,6 +9,14 @@ EQUIV_TOOL  = eqcheck
 TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>/dev/null; $(LAYOUT_TOOL) --version 2>/dev/null | head -1; $(EQUIV_TOOL) --version 2>/dev/null)
 
 # ---------------------------------------------------------------------------
+# Layout hooks
+# ---------------------------------------------------------------------------
+# Scripts of laypnr's own commands that the layout stages source where they
+# name them. They join the stamps of those stages.
+export CLOCK_LAYERS_HOOK = $(CURDIR)/tools/hooks/clock_layers.tcl
+LAYOUT_HOOKS = $(CLOCK_LAYERS_HOOK)
+
+# ---------------------------------------------------------------------------
 # Synthesis: $(call run_synthesis,FOLDER)
 # ---------------------------------------------------------------------------
 # The RTL is copied first, and the copy is what synthesis reads and what the
