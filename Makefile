@@ -104,7 +104,7 @@ $(CTS_DB) $(CTS_DEF) &: $(CTS_DIR)/inputs.sha
 route: $(ROUTED_DB)
 
 $(ROUTE_DIR)/inputs.sha: $(CTS_DB) FORCE
-	$(call stamp,$(CTS_DB) $(SDC_FILE) flow/setup.tcl flow/clock.tcl flow/route.tcl flow/report.tcl,$(ROUTE_VARS) TOOL_VERSIONS)
+	$(call stamp,$(CTS_DB) $(SDC_FILE) flow/setup.tcl flow/clock.tcl flow/route.tcl flow/report.tcl $(LAYOUT_HOOKS),$(ROUTE_VARS) TOOL_VERSIONS)
 
 $(ROUTED_DB) $(ROUTED_DEF) &: private export CORNERS = $(TIMING_CORNERS)
 $(ROUTED_DB) $(ROUTED_DEF) &: $(ROUTE_DIR)/inputs.sha
@@ -117,7 +117,7 @@ $(ROUTED_DB) $(ROUTED_DEF) &: $(ROUTE_DIR)/inputs.sha
 eco: $(FINAL_DB)
 
 $(FINAL_DIR)/inputs.sha: $(ROUTED_DB) FORCE
-	$(call stamp,$(ROUTED_DB) $(SDC_FILE) flow/setup.tcl flow/clock.tcl flow/eco.tcl flow/report.tcl,$(ROUTE_VARS) TOOL_VERSIONS)
+	$(call stamp,$(ROUTED_DB) $(SDC_FILE) flow/setup.tcl flow/clock.tcl flow/eco.tcl flow/report.tcl $(LAYOUT_HOOKS),$(ROUTE_VARS) TOOL_VERSIONS)
 
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: private export CORNERS = $(TIMING_CORNERS)
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(FINAL_DIR)/inputs.sha

@@ -17,10 +17,11 @@ UTILIZATION_PCT = 53.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 2.0                       # width over height, long side west to east
 ASPECT_TOLERANCE = 0.01
-CHANNEL_UM = 14.0                  # W0-W1 and W2-W3
+CHANNEL_UM = 20.0                  # W0-W1 and W2-W3, an M3 track for each facing pin
 BACK_TO_BACK_UM = 2.0              # W1-W2
-STAGE_GAP_UM = 5.0                 # W3-staging column
+STAGE_GAP_UM = 2.0                 # W3-staging column, back to back
 GAP_TOLERANCE_UM = 0.11
+STACK_GAP_MIN_UM = 0.54            # S1-S0, two rows
 MACRO_CLEARANCE_UM = 1.0
 WDATA_ORIENTS = ["FN", "N", "FN", "N"]   # MY, R0, MY, R0
 STAGE_ORIENT = "FN"
@@ -210,8 +211,9 @@ def check_macros(report, design, masters):
         report.check(abs(gap - target) <= GAP_TOLERANCE_UM, "%s %.2f um" % (label, gap), "target %.1f" % target)
     report.check(len({round(b[1], 3) for b in w}) == 1 and abs(s[1][1] - w[0][1]) < 0.01,
                  "write-data macros and S1 on one row")
-    report.check(abs(s[0][1] - s[1][3]) < 0.01 and abs(s[0][3] - w[0][3]) < 0.01,
-                 "S0 stacked on S1 over the column height")
+    stack_gap = s[0][1] - s[1][3]
+    report.check(stack_gap >= STACK_GAP_MIN_UM - 0.001 and abs(s[0][0] - s[1][0]) < 0.01,
+                 "S0 stacked on S1 %.2f um apart" % stack_gap, "at least %.2f" % STACK_GAP_MIN_UM)
     core = core_box(design)
     inside = all(core[0] <= b[0] and core[1] <= b[1] and b[2] <= core[2] and b[3] <= core[3] for b in w + s)
     report.check(inside, "macros inside the core")

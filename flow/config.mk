@@ -69,15 +69,40 @@ export CORE_ASPECT      = 0.5
 export CORE_MARGIN      = 1.08
 export PLACE_SITE       = asap7sc7p5t
 
-# Macro column: it starts at this share of the core width, the write-data
-# pairs face 14 um channels, W1 and W2 stand 2 um apart, and the staging
-# macros follow 5 um east of W3.
-export MACRO_COLUMN_START = 0.26
-export WDATA_CHANNEL      = 14
+# Macro column. Each channel faces the signal pins of two macros (2 x 266
+# on M4), and every pin needs a vertical M3 track to leave its edge, so a
+# channel is at least 532 x 0.036 = 19.2 um wide. W1 and W2 stand back to
+# back 2 um apart, and W3 and the staging macros likewise, since neither
+# pair has pins on the facing edges. The staging macros stand at least two
+# rows apart, at the first place that lies on both the row and the M4 grid
+# (1.2 um). The column starts further west by what the channels gained,
+# because the logic west of it was the least dense (37%).
+export MACRO_COLUMN_START = 0.22
+export WDATA_CHANNEL      = 20
 export WDATA_BACK_GAP     = 2
-export STAGE_GAP          = 5
+export STAGE_GAP          = 2
+export STAGE_STACK_GAP    = 0.54
 export MACRO_HALO         = 1.08
 export ROW_MIN_WIDTH      = 6
+
+# Density limits keep room for the nets that cross the column: in the
+# strips at the north and south mouths of each channel, where the crossing
+# nets turn, and in a band along the pin edge of W1 and W3, where the nets
+# of the channel climb to M6 to pass over the macro.
+export MOUTH_DENSITY = 40
+export MOUTH_LENGTH  = 6
+export EDGE_DENSITY  = 40
+export EDGE_WIDTH    = 3
+
+# M5 straps every 5.4 um over the whole core, 0.12 um wide. M8 pairs every
+# 10 um, one of them across the sign-off's feed points (y 13.19 um): VDD
+# 1.3 um below them and VSS 1.3 um above, 10.81 um above the core.
+export STRAP_PITCH       = 5.4
+export STRAP_WIDTH       = 0.12
+export FEED_STRAP_OFFSET = 10.81
+
+# The pass-through pins and stages start this far east of W1's west edge.
+export PASSTHRU_INSET = 4
 
 # Pins on M4 at the west and east edges, on M5 at the north and south edges.
 export PIN_LAYER_HOR = M4
@@ -92,7 +117,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN PLACE_SITE MACRO_COLUMN_START \
-                 WDATA_CHANNEL WDATA_BACK_GAP STAGE_GAP MACRO_HALO ROW_MIN_WIDTH PIN_LAYER_HOR PIN_LAYER_VER \
+                 WDATA_CHANNEL WDATA_BACK_GAP STAGE_GAP STAGE_STACK_GAP MACRO_HALO MOUTH_DENSITY MOUTH_LENGTH \
+                 EDGE_DENSITY EDGE_WIDTH STRAP_PITCH STRAP_WIDTH FEED_STRAP_OFFSET PASSTHRU_INSET ROW_MIN_WIDTH PIN_LAYER_HOR PIN_LAYER_VER \
                  TAP_CELL TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS NUM_THREADS
 
 # ---------------------------------------------------------------------------
@@ -100,6 +126,9 @@ FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN PLACE_SITE MACRO_COLUM
 # ---------------------------------------------------------------------------
 export PLACE_DENSITY   = 0.62
 export PLACE_SEED      = 1
+
+# Each pass-through run over the macros gets a driver of strength 13.
+export PASSTHRU_DRIVER = INVx13
 
 # Repair keeps a tenth of the slew and load limits for the wires that
 # routing adds.
@@ -111,7 +140,7 @@ export SCAN_RING_CHAINS = 1
 export SCAN_ENABLE_FANOUT = 24
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
 
-PLACE_VARS = PLACE_DENSITY PLACE_SEED SLEW_MARGIN CAP_MARGIN SCAN_CORE_CHAINS SCAN_PHY_CHAINS SCAN_RING_CHAINS \
+PLACE_VARS = PLACE_DENSITY PLACE_SEED PASSTHRU_DRIVER PASSTHRU_INSET SLEW_MARGIN CAP_MARGIN SCAN_CORE_CHAINS SCAN_PHY_CHAINS SCAN_RING_CHAINS \
              SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFER DONT_USE_CELLS NUM_THREADS
 
 # ---------------------------------------------------------------------------
@@ -154,6 +183,7 @@ export FILL_CELLS         = $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLE
 # longer than MACRO_RUN_LIMIT (um) needs a driver of strength 12.
 export ROUTE_LAYER_ADJUSTMENT = 0.05
 export MACRO_RUN_LIMIT        = 36
+export ROUTE_END_ITERATION    = 10
 
-ROUTE_VARS = TIMING_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_TRUNK_LAYERS ROUTE_LAYER_ADJUSTMENT MACRO_RUN_LIMIT FILL_CELLS HOLD_MARGIN HOLD_CELLS \
+ROUTE_VARS = TIMING_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_TRUNK_LAYERS ROUTE_LAYER_ADJUSTMENT MACRO_RUN_LIMIT ROUTE_END_ITERATION FILL_CELLS HOLD_MARGIN HOLD_CELLS \
              SLEW_MARGIN CAP_MARGIN DONT_USE_CELLS NUM_THREADS

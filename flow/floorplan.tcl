@@ -101,24 +101,47 @@ proc on_macro_grid {y} {
   return $y
 }
 
+# The lowest place at or above y that is on a row and on the M4 grid.
+proc on_macro_grid_above {y} {
+  set rows [expr {int(ceil(($y - $::core_y0) / double($::row_height)))}]
+  return [on_macro_grid [expr {$::core_y0 + $rows * $::row_height}]]
+}
+
+# A channel needs a vertical M3 track for every signal pin of the two macros
+# that face it.
+set m3_pitch [[[$db getTech] findLayer M3] getPitch]
+set facing_pins 0
+foreach mterm [$wdata_master getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    incr facing_pins 2
+  }
+}
+set channel [snap [dbu $::env(WDATA_CHANNEL)] $site_width]
+if {$channel < $facing_pins * $m3_pitch} {
+  utl::error FLW 26 [format "channels of %.2f um hold fewer M3 tracks than the %d pins that face them" \
+    [um $channel] $facing_pins]
+}
+utl::info FLW 27 [format "channels %.2f um for %d facing pins (%.2f um of M3 tracks)" \
+  [um $channel] $facing_pins [um [expr {$facing_pins * $m3_pitch}]]]
+
 set column_y [on_macro_grid [expr {$core_y0 + ($core_height - $column_height) / 2}]]
-set channel  [dbu $::env(WDATA_CHANNEL)]
 set back_gap [snap [dbu $::env(WDATA_BACK_GAP)] $site_width]
 set stage_gap [snap [dbu $::env(STAGE_GAP)] $site_width]
 set column_x [expr {$core_x0 + [snap [expr {$::env(MACRO_COLUMN_START) * $core_width}] $site_width]}]
 
 set w0_x $column_x
-set w1_x [expr {$w0_x + $wdata_width + [snap $channel $site_width]}]
+set w1_x [expr {$w0_x + $wdata_width + $channel}]
 set w2_x [expr {$w1_x + $wdata_width + $back_gap}]
-set w3_x [expr {$w2_x + $wdata_width + [snap $channel $site_width]}]
+set w3_x [expr {$w2_x + $wdata_width + $channel}]
 set s_x  [expr {$w3_x + $wdata_width + $stage_gap}]
+set s0_y [on_macro_grid_above [expr {$column_y + [$stage_master getHeight] + [dbu $::env(STAGE_STACK_GAP)]}]]
 
 set placements [list \
   [lindex $wdata 0] $w0_x $column_y MY \
   [lindex $wdata 1] $w1_x $column_y R0 \
   [lindex $wdata 2] $w2_x $column_y MY \
   [lindex $wdata 3] $w3_x $column_y R0 \
-  [lindex $stage 0] $s_x  [expr {$column_y + [$stage_master getHeight]}] MY \
+  [lindex $stage 0] $s_x  $s0_y MY \
   [lindex $stage 1] $s_x  $column_y MY]
 foreach {name x y orientation} $placements {
   place_macro -macro_name $name -location [list [um $x] [um $y]] -orientation $orientation -exact
@@ -146,13 +169,14 @@ foreach {name x y orientation} $placements {
 # ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
-# The pass-through bus enters and leaves above W1 and W2. The framer pins
+# The pass-through bus enters and leaves above W1 and W2, inset from the
+# mouth of channel A, where the crossing nets turn. The framer pins
 # take the north edge west of it, the ring the north edge east of it, and
 # scan and resets the south edge west of it, with the core clock just east.
 proc port_names {pattern} {
   lmap port [get_ports $pattern] { get_full_name $port }
 }
-set bus_west [format %.3f [um $w1_x]]
+set bus_west [format %.3f [expr {[um $w1_x] + $::env(PASSTHRU_INSET)}]]
 set bus_east [format %.3f [um [expr {$w2_x + $wdata_width}]]]
 set die_east [format %.3f [um [[$block getDieArea] xMax]]]
 
@@ -203,6 +227,25 @@ foreach row [$block getRows] {
   if {!$found} {
     utl::error FLW 25 "row [$row getName] at [um [$box xMin]] [um [$box yMin]] has no tap"
   }
+}
+
+# ---------------------------------------------------------------------------
+# Density limits
+# ---------------------------------------------------------------------------
+# Each channel gets a limit in the strips at its two mouths and in a band
+# along the pin edge of the macro east of it (W1, W3). The mouths reach on
+# over that macro as far as the pass-through stages start.
+set halo [dbu $::env(MACRO_HALO)]
+set mouth [dbu $::env(MOUTH_LENGTH)]
+set edge [dbu $::env(EDGE_WIDTH)]
+set column_top [expr {$column_y + $column_height}]
+foreach {west_x east_x} [list [expr {$w0_x + $wdata_width}] $w1_x [expr {$w2_x + $wdata_width}] $w3_x] {
+  foreach {y0 y1} [list [expr {$column_y - $mouth}] $column_y $column_top [expr {$column_top + $mouth}]] {
+    create_blockage -region [list [um $west_x] [um $y0] [expr {[um $east_x] + $::env(PASSTHRU_INSET)}] [um $y1]] \
+      -max_density $::env(MOUTH_DENSITY)
+  }
+  create_blockage -region [list [um [expr {$east_x - $halo - $edge}]] [um $column_y] [um [expr {$east_x - $halo}]] [um $column_top]] \
+    -max_density $::env(EDGE_DENSITY)
 }
 
 # ---------------------------------------------------------------------------

@@ -13,7 +13,8 @@ set core  [$block getCoreArea]
 # ---------------------------------------------------------------------------
 # The first stage stands in the strip below the write-data column and the
 # second in the strip above it, both under the bus pins over W1 and W2, so
-# that each stage drives one run over the macros on M5.
+# that each stage drives one run over the macros on M5. Like the pins, they
+# keep clear of the mouth of channel A.
 set wdata {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
@@ -21,7 +22,7 @@ foreach inst [$block getInsts] {
   }
 }
 set wdata [lmap entry [lsort -dictionary -index 0 $wdata] { lindex $entry 1 }]
-set bus_box_west [[[lindex $wdata 1] getBBox] xMin]
+set bus_box_west [expr {[[[lindex $wdata 1] getBBox] xMin] + round($::env(PASSTHRU_INSET) * $dbu)}]
 set bus_box_east [[[lindex $wdata 2] getBBox] xMax]
 set column_south [[[lindex $wdata 1] getBBox] yMin]
 set column_north [[[lindex $wdata 1] getBBox] yMax]
@@ -62,6 +63,33 @@ foreach {stage y0 y1} [list \
 }
 
 # ---------------------------------------------------------------------------
+# Pass-through runs
+# ---------------------------------------------------------------------------
+# The inverter between the two stages drives the run over the macros. It is
+# made strong and kept from repair for the rest of the flow, because repair
+# otherwise hangs the run on buffers in channel A beside W1, where the
+# crossing nets need the tracks, or shrinks the inverter and moves it to the
+# north strip, which leaves the run to the flop. It joins the south stage's
+# group, and after global placement it is put at the top of the south strip
+# below its north flop.
+set runs {}
+foreach inst [$block getInsts] {
+  if {![string match "u_passthru.stage_north*" [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm D] getNet]
+  set driver [[$net getFirstOutput] getInst]
+  if {![regexp {^INVx\d+[a-z]*_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> flavour]} {
+    utl::error FLW 33 "pass-through run [$net getName] is driven by [[$driver getMaster] getName], not an inverter"
+  }
+  replace_cell [$driver getName] $::env(PASSTHRU_DRIVER)_ASAP7_75t_$flavour
+  set_dont_touch [list [$driver getName] [$net getName]]
+  [$block findGroup pt_stage_south] addInst $driver
+  lappend runs [$driver getName] [$net getName] [$inst getName]
+}
+utl::info FLW 34 "[expr {[llength $runs] / 3}] pass-through runs driven by $::env(PASSTHRU_DRIVER)"
+
+# ---------------------------------------------------------------------------
 # Global placement and scan chains
 # ---------------------------------------------------------------------------
 # The scan enable gets a tree of its own once the flops have places, so the
@@ -73,6 +101,26 @@ unset_dont_touch [get_nets -of_objects [get_ports scan_en]]
 scan_stitch
 scan_enable_tree
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
+# The density limits of the floorplan guide global placement only. The
+# legalizer takes them for hard blockages over the taps and end caps, so
+# they are removed here.
+set limits 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+    incr limits
+  }
+}
+utl::info FLW 35 "$limits density limits removed after global placement"
+
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set run_y [expr {$column_south - $halo - $row_height}]
+foreach {driver net flop} $runs {
+  set x [lindex [[$block findInst $flop] getLocation] 0]
+  set x [expr {max($bus_box_west, min($bus_box_east - $halo, $x))}]
+  [$block findInst $driver] setLocation $x $run_y
+}
 
 # ---------------------------------------------------------------------------
 # Repair

@@ -14,11 +14,15 @@ file mkdir $stage_dir/groute
 # ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------
-# Trunks keep their rule from the tree and get their layers again here. A
+# Trunks keep their rule from the tree and get their layers again here, as
+# a rule of each net where the hook of the layout tool can set one. A
 # share of each layer is held back, because the detailed router otherwise
 # takes long detours at the mouths of the SRAM channels. A route with
 # overflow stops the stage.
 clock_trunk_rules
+if {[info exists ::env(CLOCK_LAYERS_HOOK)]} {
+  source $::env(CLOCK_LAYERS_HOOK)
+}
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_LAYER_ADJUSTMENT)
 global_route -congestion_report_file $stage_dir/groute/congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -108,10 +112,13 @@ estimate_parasitics -global_routing
 set antennas [check_antennas]
 utl::info FLW 50 "$antennas nets break antenna rules after global routing"
 
+# The router is stopped after a set number of rounds: the last handful of
+# markers outlasts every later round, and the ECO stage mends them.
 detailed_route \
   -output_drc $stage_dir/drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter $::env(ROUTE_END_ITERATION) \
   -verbose 1
 
 check_antennas

@@ -31,6 +31,12 @@ Run  RTL     Stage      WNS ps  TNS ps  Hold SS/FF   Overflow   DRC   Area um2  
 5    ca8edcd route      stopped                      2,975      none  7993.9     52,315   grid at 5.4 um, no route
 6    ca8edcd route      -14.7   -14.7   +26.7/+2.0   0          1,684 8034.0     53,069   channel mouths full
 7    ca8edcd eco        +1.8    0       +13.1/+1.2   0          165   8045.6     52,450   sign-off 2: -4.2 ps
+8    71c4172 route      stopped                      831        none  not kept   not kept W1's edge 2,715 > 2,545
+9    71c4172 route      +6.3    0       +26.5/+0.3   0          34    8074.9     53,057   129 slew misses
+10   71c4172 route      +30.7   0       +24.9/+1.9   0          0     8007.8     52,190   runs held strong
+10   71c4172 eco        +30.7   0       +24.9/+2.2   0          0     8007.9     52,190   sign-off 3: drop 5.52%
+11   71c4172 eco        +20.5   0       +22.6/+3.3   0          0     7961.3     51,623   M8 on the feeds: 3.16%
+12   71c4172 eco        +8.7    0       +23.6/+1.4   0          0     7987.0     51,706   sign-off 4: 26 passed
 ==== ======= ========== ======= ======= ============ ========== ===== ========== ======== ==========================
 
 3 Records
@@ -38,15 +44,17 @@ Run  RTL     Stage      WNS ps  TNS ps  Hold SS/FF   Overflow   DRC   Area um2  
 
 Each run that decided something has a record of its own, listed below.
 
-=========================== ========================================
-File                        Record
-=========================== ========================================
-``run_cts_tree.rst``        Clock tree and hold (runs 1 and 2)
-``run_route_first.rst``     Routing (runs 3 and 4)
-``run_signoff_1.rst``       First sign-off (run 4)
-``run_grid_congestion.rst`` Power grid and congestion (runs 5 to 7)
-``run_signoff_2.rst``       Second sign-off (run 7)
-=========================== ========================================
+============================== ==============================================
+File                           Record
+============================== ==============================================
+``run_cts_tree.rst``           Clock tree and hold (runs 1 and 2)
+``run_route_first.rst``        Routing (runs 3 and 4)
+``run_signoff_1.rst``          First sign-off (run 4)
+``run_grid_congestion.rst``    Power grid and congestion (runs 5 to 7)
+``run_signoff_2.rst``          Second sign-off (run 7)
+``run_floorplan_crossing.rst`` Floorplan for the crossing nets (runs 8 to 10)
+``run_signoff_3.rst``          Third and fourth sign-off (runs 10 to 12)
+============================== ==============================================
 
 4 Open
 ======
@@ -54,16 +62,14 @@ File                        Record
 The hand-off of each open item is in ``signoff/pending``. The items that
 need a change outside the layout stages are these:
 
-- the staging SRAMs abut, and the pin ``rd_out[0]`` of ``u_stage.u_sram_0``
-  lies 48 nm from the obstruction of ``u_stage.u_sram_1`` (a gap of two rows
-  in the floorplan cures it);
-- the RTL that followed ``ca8edcd`` (the replay and overrun changes) did
-  not route in this floorplan: 2,715 nets must cross the line x = 88.9 um
-  at the west edge of W1, where the global router counts 2,545 tracks, so
-  the layout of run 7 keeps the RTL of ``ca8edcd``;
-- channel A and the strips at its mouths hold more logic than the tracks at
-  the west edge of W1 can serve, which blocks the denser M5 grid that the
-  drop needs;
-- 1,348 um of the 12,757 um of trunk wire (10.6%) lies below M6, most of
-  it on M4 and M5 in the subtrees behind the queue clock gates, because the
-  router keeps the clock layer range only as far as it can.
+- ``test=xcheck`` fails on the synthesized netlist as on the final one
+  (``frm_link_restart`` still high 48 cycles after replay flit 0), which
+  points to the RTL or to synthesis;
+- the record of a passing layout in ``runs/signoff.csv`` is made by
+  ``--record``.
+
+Within the layout stages, two own checks miss on run 12. 67.5 um of the
+trunk wire (0.6%) lies below M6 in the gated subtrees of ``u_rd_queue``,
+and two read-data nets of ``u_wdata.u_sram_2`` run 43.2 um and 46.4 um over
+the macro from the SRAM's pins without a strong driver. Setup at SS is
++15.1 ps and hold +1.5 ps at the sign-off's extraction.
