@@ -14,7 +14,8 @@ TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>/dev/null; $(LAYOUT_TOOL) --v
 # Scripts of laypnr's own commands that the layout stages source where they
 # name them. They join the stamps of those stages.
 export CLOCK_LAYERS_HOOK = $(CURDIR)/tools/hooks/clock_layers.tcl
-LAYOUT_HOOKS = $(CLOCK_LAYERS_HOOK)
+export EXTRACT_HOOK      = $(CURDIR)/tools/hooks/extract.tcl
+LAYOUT_HOOKS = $(CLOCK_LAYERS_HOOK) $(EXTRACT_HOOK)
 
 # ---------------------------------------------------------------------------
 # Synthesis: $(call run_synthesis,FOLDER)
