@@ -150,7 +150,11 @@ write_db      $stage_dir/final.odb
 write_def     $stage_dir/final.def
 write_verilog -remove_cells [concat $::env(TAP_CELL) $::env(FILL_CELLS)] $stage_dir/final.v
 
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+if {[info exists ::env(EXTRACT_HOOK)]} {
+  source $::env(EXTRACT_HOOK)
+} else {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
 set report_dir $stage_dir
 source $::env(FLOW_DIR)/report.tcl
 clock_report $report_dir/clock_tree.rpt

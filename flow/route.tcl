@@ -138,7 +138,11 @@ check_placement -verbose
 write_db  $stage_dir/routed.odb
 write_def $stage_dir/routed.def
 
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+if {[info exists ::env(EXTRACT_HOOK)]} {
+  source $::env(EXTRACT_HOOK)
+} else {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
 write_spef $stage_dir/routed.spef
 
 set report_dir $stage_dir
