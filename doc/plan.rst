@@ -176,34 +176,42 @@ as the next allocation.
 
 The core is a 2:1 rectangle, long side west to east, sized for 53% starting
 utilization. Utilization counts the scan-inserted standard cells and the
-macros over the core area. With the first synthesis, 4,506 um2 of cells and
-7,022 um2 of macros need 21,750 um2 at 53%, which gives a core of
-208.44 x 104.22 um (53.1%) and a die of 210.60 x 106.38 um. The outline is
-fixed at RTL freeze from the measured area of that netlist.
+macros over the core area. The outline was fixed at RTL freeze (commit
+71c4172) from the measured area of that netlist. Its 5,709 um2 of
+scan-inserted cells and 7,022 um2 of macros need 24,021 um2 at 53%, which
+gives a core of 219.24 x 109.62 um (53.0%) and a die of 221.40 x 111.78 um.
+The first synthesis, at 16 queue entries, had needed 208.44 x 104.22 um.
 
 6.2 Macro column
 ----------------
 
-The write-data macros form a column that starts at 26% of the core width, as
+The write-data macros form a column that starts at 22% of the core width, as
 two mirrored pairs. W0 (MY) and W1 (R0) face channel A and W2 (MY) and W3 (R0)
-face channel B, each channel 14 um wide, so every macro's pins face a channel
-that holds its write drivers and read registers. W1 and W2 stand back to back
-2 um apart. The staging macros are stacked 5 um east of W3, both MY, so their
-pins face east into the release, unpacker, register and queue region beside
-the scheduler pins. The floorplan script derives every x position from the
-macros' LEF sizes by query.
+face channel B, so every macro's pins face a channel that holds its write
+drivers and read registers. Each channel is 20 um wide. It faces 2 x 266
+signal pins on M4, and each pin needs one vertical M3 track, which gives at
+least 19.15 um. W1 and W2 stand back to back 2 um apart, and so do W3 and the
+staging macros, since none of those edges has pins. The staging macros are
+stacked 1.2 um apart, both MY, so their pins face east into the release,
+unpacker, register and queue region beside the scheduler pins. The floorplan
+script derives every position from the macros' LEF sizes by query.
 
-The first placement put the macros as follows (flow commit 2b64ea9).
+The first channels were 14 um wide, with the column at 26%. With the frozen
+RTL, 2,716 nets then had to cross W1's west edge against 2,545 tracks, and
+routing overflowed at the channel mouths. Placement density is now limited to
+40% at the channel mouths and along the pin edges of W1 and W3 during global
+placement, so that logic leaves those tracks to the crossing nets. The macros
+stand as follows in the final layout (run 12).
 
 ============================= ====== ========== ==========
 Macro                         Orient x (um)     y (um)
 ============================= ====== ========== ==========
-u_wdata.u_sram_0.u_macro (W0) MY     55.24      12.96
-u_wdata.u_sram_1.u_macro (W1) R0     85.95      12.96
-u_wdata.u_sram_2.u_macro (W2) MY     104.67     12.96
-u_wdata.u_sram_3.u_macro (W3) R0     135.37     12.96
-u_stage.u_sram_1.u_macro (S1) MY     157.06     12.96
-u_stage.u_sram_0.u_macro (S0) MY     157.06     54.96
+u_wdata.u_sram_0.u_macro (W0) MY     49.30      15.12
+u_wdata.u_sram_1.u_macro (W1) R0     86.00      15.12
+u_wdata.u_sram_2.u_macro (W2) MY     104.72     15.12
+u_wdata.u_sram_3.u_macro (W3) R0     141.42     15.12
+u_stage.u_sram_1.u_macro (S1) MY     160.14     15.12
+u_stage.u_sram_0.u_macro (S0) MY     160.14     58.32
 ============================= ====== ========== ==========
 
 6.3 Pins and strips
@@ -231,9 +239,12 @@ clock pins hang on the register tree rather than a separate macro tree. The
 8 Power grid
 ============
 
-The grid uses M1 and M2 rails, M5 straps, and an M8 and M9 mesh. M6 and M7
-carry only via stacks, and the pass-through bus keeps its M5 tracks over the
-macros. IR drop is judged with feed points on the M9 straps on a 40 um grid,
+The grid uses M1 and M2 rails, M5 straps 0.12 um wide every 5.4 um, and an
+M8 and M9 mesh with M8 pairs every 10 um. M6 and M7 carry only via stacks,
+and the pass-through bus keeps its M5 tracks over the macros. With M5 straps
+every 10.8 um the drop read 3.17% on VDD and 5.52% on VSS, most of it in the
+M9 stretch between a feed point and its nearest M8 strap. The final grid
+reads 1.72% and 2.03% (run 12). IR drop is judged with feed points on the M9 straps on a 40 um grid,
 standing for the chip's supply mesh, against 2.5% per rail. The macros count
 4 mW (256x128) and 2.5 mW (256x64). This block is not partitioned, so the
 whole 2.5% belongs to it.
