@@ -2,7 +2,7 @@
 Second sign-off (run 7)
 =======================
 
-Run 7 was signed off whole; ``runs/signoff_full.txt`` holds the report's
+Run 7 was signed off whole, and the table below holds the report's
 main lines. Timing, the tree and the constraints come out as below, at the
 sign-off's own extraction.
 

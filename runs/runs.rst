@@ -37,6 +37,7 @@ Run  RTL     Stage      WNS ps  TNS ps  Hold SS/FF   Overflow   DRC   Area um2  
 10   71c4172 eco        +30.7   0       +24.9/+2.2   0          0     8007.9     52,190   sign-off 3: drop 5.52%
 11   71c4172 eco        +20.5   0       +22.6/+3.3   0          0     7961.3     51,623   M8 on the feeds: 3.16%
 12   71c4172 eco        +8.7    0       +23.6/+1.4   0          0     7987.0     51,706   sign-off 4: 26 passed
+12   71c4172 sign-off   +15.1   0       +22.4/+1.5   0          0     7887.3     51,706   sign-off 5: SIGNOFF PASS
 ==== ======= ========== ======= ======= ============ ========== ===== ========== ======== ==========================
 
 3 Records
