@@ -35,45 +35,115 @@ set cap_misses  [sta::max_capacitance_violation_count]
 # is routed again under the trunk rule.
 set trunk_level [[[ord::get_db_tech] findLayer [lindex [split $::env(CLOCK_TRUNK_LAYERS) -] 0]] getRoutingLevel]
 set pin_access [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
-set stray_trunks {}
-foreach name [clock_trunk_nets] {
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend pins [list [expr {[$box xMin] - $pin_access}] [expr {[$box yMin] - $pin_access}] \
-                       [expr {[$box xMax] + $pin_access}] [expr {[$box yMax] + $pin_access}]]
-  }
-  set shape [odb::dbShape]
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] >= $trunk_level} {
+
+proc stray_trunk_nets {} {
+  set block [ord::get_db_block]
+  set stray {}
+  foreach name [clock_trunk_nets] {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
       continue
     }
-    set near_pin 0
-    foreach box $pins {
-      lassign $box x0 y0 x1 y1
-      if {[$shape xMin] >= $x0 && [$shape yMin] >= $y0 && [$shape xMax] <= $x1 && [$shape yMax] <= $y1} {
-        set near_pin 1
+    set pins {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      lappend pins [list [expr {[$box xMin] - $::pin_access}] [expr {[$box yMin] - $::pin_access}] \
+                         [expr {[$box xMax] + $::pin_access}] [expr {[$box yMax] + $::pin_access}]]
+    }
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] >= $::trunk_level} {
+        continue
+      }
+      set near_pin 0
+      foreach box $pins {
+        lassign $box x0 y0 x1 y1
+        if {[$shape xMin] >= $x0 && [$shape yMin] >= $y0 && [$shape xMax] <= $x1 && [$shape yMax] <= $y1} {
+          set near_pin 1
+          break
+        }
+      }
+      if {!$near_pin} {
+        lappend stray $net
         break
       }
     }
-    if {!$near_pin} {
-      lappend stray_trunks $net
-      break
+  }
+  return $stray
+}
+set stray_trunks [stray_trunk_nets]
+
+# Routed runs over the SRAMs
+# A net whose routed wire runs over one SRAM for longer than MACRO_RUN_LIMIT
+# needs a driver of strength 12 or more, as in the routing stage, which
+# judged global routes only.
+proc sram_run {net boxes} {
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  set longest 0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set run 0
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        continue
+      }
+      set dx [expr {[$shape xMax] - [$shape xMin]}]
+      set dy [expr {[$shape yMax] - [$shape yMin]}]
+      set half [expr {min($dx, $dy) / 2}]
+      if {$dx >= $dy} {
+        set across [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        set low  [expr {max($x0, [$shape xMin] + $half)}]
+        set high [expr {min($x1, [$shape xMax] - $half)}]
+        set inside [expr {$across >= $y0 && $across <= $y1}]
+      } else {
+        set across [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set low  [expr {max($y0, [$shape yMin] + $half)}]
+        set high [expr {min($y1, [$shape yMax] - $half)}]
+        set inside [expr {$across >= $x0 && $across <= $x1}]
+      }
+      if {$inside && $high > $low} {
+        incr run [expr {$high - $low}]
+      }
     }
+    set longest [expr {max($longest, $run)}]
+  }
+  return $longest
+}
+
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend sram_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set run_limit [expr {round($::env(MACRO_RUN_LIMIT) * [$block getDbUnitsPerMicron])}]
+set weak_runs {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set master [[[$net getFirstOutput] getInst] getMaster]
+  if {[regexp {^(BUF|INV)x(\d+)} [$master getName] -> kind strength] && $strength >= 12} {
+    continue
+  }
+  set run [sram_run $net $sram_boxes]
+  if {$run > $run_limit} {
+    lappend weak_runs $net
+    utl::info FLW 62 [format "%s runs %.1f um over an SRAM from %s" \
+      [$net getName] [expr {double($run) / [$block getDbUnitsPerMicron]}] [$master getName]]
   }
 }
 
 with_output_to_variable drc_text {detailed_route -check_only -output_drc $stage_dir/drc_before.rpt}
 set drc_markers [llength [regexp -all -inline {violation type:} [read [set file [open $stage_dir/drc_before.rpt]]][close $file]]]
-utl::info FLW 60 [format "left on the routed design: setup %.1f ps, hold %.1f ps, %d slew and %d load misses, %d DRC markers, %d trunk nets off their layers" \
-  $setup_worst $hold_worst $slew_misses $cap_misses $drc_markers [llength $stray_trunks]]
+utl::info FLW 60 [format "left on the routed design: setup %.1f ps, hold %.1f ps, %d slew and %d load misses, %d DRC markers, %d trunk nets off their layers, %d weak runs over the SRAMs" \
+  $setup_worst $hold_worst $slew_misses $cap_misses $drc_markers [llength $stray_trunks] [llength $weak_runs]]
 
 # ---------------------------------------------------------------------------
 # Repair round
@@ -82,7 +152,7 @@ utl::info FLW 60 [format "left on the routed design: setup %.1f ps, hold %.1f ps
 # the rest of the wiring stays. Fill leaves and returns around the edits.
 # Hold is mended only where it fails, since padding here moves wires that
 # were timed.
-if {$setup_worst < 0 || $hold_worst < 0 || $slew_misses || $cap_misses || [llength $stray_trunks]} {
+if {$setup_worst < 0 || $hold_worst < 0 || $slew_misses || $cap_misses || [llength $stray_trunks] || [llength $weak_runs]} {
   remove_fillers
   global_route -start_incremental
 
@@ -94,6 +164,37 @@ if {$setup_worst < 0 || $hold_worst < 0 || $slew_misses || $cap_misses || [lleng
     $iterm disconnect
     $iterm connect $net
   }
+
+  # A weak buffer or inverter on a long run is swapped for a strong one. Any
+  # other driver, such as an SRAM read-data pin, gets a BUFx12f just outside
+  # the SRAM edge nearest the pin, so that the run is driven from there.
+  set strengthened 0
+  foreach net $weak_runs {
+    set driver [$net getFirstOutput]
+    set inst [$driver getInst]
+    if {[regexp {^(BUF|INV)x\d+[a-z]*_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> kind flavour]} {
+      replace_cell [$inst getName] [expr {$kind eq "BUF" ? "BUFx12f" : "INVx13"}]_ASAP7_75t_$flavour
+      incr strengthened
+      continue
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set pin [$driver getBBox]
+    set x [expr {double([$pin xCenter]) / $dbu}]
+    set y [expr {double([$pin yCenter]) / $dbu}]
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set edges [list \
+        [list [expr {$x - double([$box xMin]) / $dbu}] [expr {double([$box xMin]) / $dbu - 1.5}] $y] \
+        [list [expr {double([$box xMax]) / $dbu - $x}] [expr {double([$box xMax]) / $dbu + 1.5}] $y] \
+        [list [expr {$y - double([$box yMin]) / $dbu}] $x [expr {double([$box yMin]) / $dbu - 1.5}]] \
+        [list [expr {double([$box yMax]) / $dbu - $y}] $x [expr {double([$box yMax]) / $dbu + 1.5}]]]
+      lassign [lindex [lsort -real -index 0 $edges] 0] -> x y
+    }
+    insert_buffer -net [$net getName] -buffer_cell BUFx12f_ASAP7_75t_R -location [list $x $y] \
+      -buffer_name sram_run_buf_$strengthened -net_name sram_run_net_$strengthened
+    incr strengthened
+  }
+  utl::info FLW 63 "$strengthened runs over the SRAMs given a strong driver"
 
   # Repair leaves clock nets alone, so a clock gate whose output misses the
   # clock transition is given the next size.
@@ -128,6 +229,31 @@ if {$setup_worst < 0 || $hold_worst < 0 || $slew_misses || $cap_misses || [lleng
     }
   }
   detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+
+  # Trunk nets still below M6 in the crowded corner give up the doubled
+  # spacing of CLOCK_TRUNK and are routed again on their layers alone,
+  # because the wider rule finds no free M6 and M7 tracks there.
+  for {set round 1} {1} {incr round} {
+    set stray_trunks [stray_trunk_nets]
+    utl::info FLW 64 "trunk round $round: [llength $stray_trunks] trunk nets off their layers"
+    if {![llength $stray_trunks] || $round > 4} {
+      break
+    }
+    global_route -start_incremental
+    foreach net $stray_trunks {
+      $net setNonDefaultRule NULL
+      set iterm [lindex [$net getITerms] end]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    global_route -end_incremental
+    foreach net $stray_trunks {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+  }
   filler_placement $::env(FILL_CELLS)
   global_connect
 } elseif {$drc_markers} {
