@@ -104,3 +104,24 @@ SR-4  After a core reset alone the receiver asked    serious  ``frm_link_restart
 SR-5  Overlapping ring accesses, or a reply meeting  minor    The ring carries one packet at a time, and the bench ``reset_ring``
       through traffic, lost a packet.                         outcome of a breach is stated.
 ===== ============================================== ======== ============================================== ==============================
+
+6 Changes after the plan
+========================
+
+The work since the review changed the architecture in the ways below. Each
+was forced by a run or a test, which the table names. None has yet had a
+review of its own by reviewers outside the work, which the rule for
+architecture changes asks for.
+
+============================================ ================================ ==============================
+Change                                       Cause                            Test or run
+============================================ ================================ ==============================
+PHY FIFO without raw clears from the other   a short pulse can be missed and  unit FIFO bench, bench
+domain's reset                               a cleared pointer jumps in Gray  ``reset_phy`` and
+                                                                              ``reset_core``
+Channels of 20 um, column at 22%, W3 and the 2,716 nets over 2,545 tracks at  layout runs 8 to 10
+staging macros back to back                  W1's west edge
+M5 straps every 5.4 um, M8 pairs every 10 um IR drop of 3.17% and 5.52%       layout runs 10 to 12
+Restart guard of ``REPLAY_TIMEOUT`` cycles   a replay flit from before a core protocol model F-1, bench
+after a core reset                           reset was taken                  ``reset_core``
+============================================ ================================ ==============================
