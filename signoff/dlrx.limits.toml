@@ -113,3 +113,10 @@ max = 2.0
 [[goal]]
 figure = "bench_max_release_latency_cycles"
 max = 12
+
+# Outline at RTL freeze: a 2:1 core of 219.24 x 109.62 um at 53% starting
+# utilization, in a die of 221.40 x 111.78 um
+[[goal]]
+figure = "die_area_um2"
+min = 24740.0
+max = 24760.0

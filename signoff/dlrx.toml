@@ -103,10 +103,3 @@ reason = "reply, held on clk while the acknowledge is up; the ring side takes it
 scheme = "other"
 from   = ["rst_n", "ring_rst_n"]
 reason = "each reset synchronizer asserts at once through its flops' clear, and its domain takes the output as a synchronous reset; a capture that the assertion upsets is overwritten at the next edge, which is still in reset, release is synchronous, and the constraints bound the assertion path by set_max_delay"
-
-# Outline frozen with the RTL at commit 71c4172: die 221.40 x 111.78 um,
-# core 219.24 x 109.62 um, 53% starting utilization
-[[goal]]
-figure = "die_area_um2"
-min    = 24748.0
-max    = 24748.2
