@@ -488,6 +488,24 @@ must exceed the link's round trip. The host sends the restart replay flit when
 it sees ``frm_link_restart`` at 1, and again at each of its own timeouts while
 ``frm_link_restart`` stays at 1.
 
+Because the guard exceeds the round trip, the host's first restart replay flit
+always arrives inside the guard and is discarded, and the restart ends on one
+of its repeats. Every core reset therefore costs the host at least one of its
+timeouts. The flit is accepted when its word 0 reaches the core side at least
+G cycles after the edge at which the release took effect, where G is the
+reset value of ``REPLAY_TIMEOUT`` (512). Word 1 reaches the core side one or
+two cycles after word 0 when the two words are sent on consecutive
+``phy_clk`` edges, and ``frm_link_restart`` falls at the third ``clk`` edge
+after the one at which word 1 arrives. For a host that repeats the flit every
+T_rep core cycles, rounded up, ``frm_link_restart`` therefore falls R cycles after the
+edge at which the release took effect, with
+
+    G + 4 <= R <= G + T_rep + 4, that is 516 <= R <= 516 + T_rep.
+
+The lower bound is met by a flit whose word 0 arrives as the guard ends. A
+synchronizer of the PHY FIFO that resolves late can add one cycle to the
+upper bound.
+
 6.3 PHY reset alone (``phy_rst_n``)
 -----------------------------------
 

@@ -84,6 +84,23 @@ package dlrx_ref_pkg;
   endfunction
 
   // -------------------------------------------------------------------------
+  // Link restart after a core reset
+  // -------------------------------------------------------------------------
+  // Cycles from the edge at which the release takes effect to the edge at
+  // which frm_link_restart falls, for a host that repeats its restart replay
+  // flit every repeat_cycles cycles from before the guard ends. The guard is
+  // always the reset value of REPLAY_TIMEOUT. Word 1 of the flit reaches the
+  // core side one or two cycles after word 0, and frm_link_restart falls
+  // three cycles after word 1, so a flit whose word 0 arrives just as the
+  // guard ends gives the earliest fall.
+  localparam int RESTART_FALL_CYCLES = 4;
+
+  function automatic void restart_window(int repeat_cycles, output int earliest, output int latest);
+    earliest = int'(TIMEOUT_RESET) + RESTART_FALL_CYCLES;
+    latest   = earliest + repeat_cycles;
+  endfunction
+
+  // -------------------------------------------------------------------------
   // CRC, bit-serial
   // -------------------------------------------------------------------------
   function automatic logic [35:0] crc_word(logic [35:0] crc, word_t word);

@@ -376,6 +376,20 @@ module dlrx_tb;
   int unsigned release_cycle      = 0;
   bit          stale_check        = 1'b0;
 
+  // link restart recovery, in cycles from the release edge
+  int          restart_repeat     = 0;
+  bit          restart_timed      = 1'b0;
+  bit          restart_plain      = 1'b0;
+  bit          restart_early      = 1'b0;
+  bit          restart_acked      = 1'b1;
+  int          restart_checked    = 0;
+  int          restart_skipped    = 0;
+  int          restart_fell_min   = 0;
+  int          restart_fell_max   = 0;
+  int          restart_acks       = 0;
+  int          restart_ack_min    = 0;
+  int          restart_ack_max    = 0;
+
   bit          rd_waiting = 1'b0;
   bit          wr_waiting = 1'b0;
   bit          wd_waiting = 1'b0;
@@ -671,6 +685,7 @@ module dlrx_tb;
       valid = 1'b0; data = '0; room = 1'b1; index = -1; second = 1'b0;
 
       if (script_valid.size() != 0) begin
+        if (restart_due) restart_plain = 1'b0;
         valid = script_valid.pop_front();
         data  = script_data.pop_front();
         return;
@@ -698,6 +713,7 @@ module dlrx_tb;
         if (!link_restart_seen || model.guard_near(cycle)) return;
         host_restart_wait = host_restart_retry;
         host_restart_flits++;
+        if (cycle < model.guard_end) restart_early = 1'b1;
         replay_flits++;
         start_flit(make_replay(12'd0, 3'd0), -1, 1'b0, 1'b0, 1'b1, valid, data, index);
         return;
@@ -877,6 +893,58 @@ module dlrx_tb;
       end
       last_request_cycle = cycle;
       host_on_request(frm_replay_seq);
+    endfunction
+
+    // -----------------------------------------------------------------------
+    // Link restart recovery
+    // -----------------------------------------------------------------------
+    // The host repeats its restart replay flit after two word times and its
+    // wait, both in phy_clk cycles.
+    function int restart_repeat_cycles();
+      if (restart_repeat > 0) return restart_repeat;
+      return int'($ceil(real'(host_restart_retry + 2) * phy_period / clk_period));
+    endfunction
+
+    // Called in the cycle after the edge at which frm_link_restart fell. The
+    // bound holds only for a host that sent before the guard ended and lost
+    // no word time to scripted words, gaps or a PHY reset.
+    function void restart_fell();
+      int cycles = int'(cycle - 1 - release_cycle);
+      int earliest;
+      int latest;
+
+      if (!restart_timed) return;
+      restart_timed = 1'b0;
+      if (!(restart_plain && restart_early && scan_mode === 1'b0)) begin
+        restart_skipped++;
+        return;
+      end
+      restart_acked = 1'b0;
+      restart_window(restart_repeat_cycles(), earliest, latest);
+      if (cycles < earliest || cycles > latest)
+        fail($sformatf("frm_link_restart fell %0d cycles after the core reset's release, expected %0d to %0d with the host repeating every %0d cycles",
+                       cycles, earliest, latest, restart_repeat_cycles()));
+      if (restart_checked == 0 || cycles < restart_fell_min) restart_fell_min = cycles;
+      if (restart_checked == 0 || cycles > restart_fell_max) restart_fell_max = cycles;
+      restart_checked++;
+    endfunction
+
+    function void restart_first_ack();
+      int cycles = int'(cycle - 1 - release_cycle);
+      restart_acked = 1'b1;
+      if (restart_acks == 0 || cycles < restart_ack_min) restart_ack_min = cycles;
+      if (restart_acks == 0 || cycles > restart_ack_max) restart_ack_max = cycles;
+      restart_acks++;
+    endfunction
+
+    function void restart_report();
+      int earliest;
+      int latest;
+      restart_window(restart_repeat_cycles(), earliest, latest);
+      $display("restart recovery: %0d core resets checked, %0d not (host late or disturbed); frm_link_restart fell %0d to %0d cycles after the release, first acknowledgement %0d to %0d; bound %0d to %0d (guard %0d, host repeat %0d)",
+               restart_checked, restart_skipped, restart_fell_min, restart_fell_max,
+               restart_ack_min, restart_ack_max, earliest, latest, int'(TIMEOUT_RESET),
+               restart_repeat_cycles());
     endfunction
 
     // -----------------------------------------------------------------------
@@ -2087,6 +2155,8 @@ module dlrx_tb;
       traffic(200);
       check_registers();
       check_credits();
+      if (restart_checked == 0) fail("no link restart was timed against its bound");
+      restart_report();
     endtask
 
     // -- reset_phy ------------------------------------------------------------
@@ -2432,6 +2502,10 @@ module dlrx_tb;
     restart_flagged  = 1'b0;
     restart_high     = 1'b1;
     stale_check      = 1'b1;
+    restart_timed    = 1'b0;
+    restart_plain    = host_gap_pct == 0;
+    restart_early    = 1'b0;
+    restart_acked    = 1'b1;
     #0.005;
     if (rst_n === 1'b0) steps.check_quiet_outputs("just after rst_n fell");
   end
@@ -2439,6 +2513,7 @@ module dlrx_tb;
   always @(posedge rst_n) core_rise = $realtime;
 
   always @(negedge phy_rst_n) begin
+    if (restart_due) restart_plain = 1'b0;
     phy_acted = 1'b1;
     phy_resets++;
     model.phy_lost();
@@ -2454,6 +2529,7 @@ module dlrx_tb;
     core_ready = core_up >= 3;
     if (core_up == 2) begin
       release_cycle = cycle;
+      restart_timed = 1'b1;
       model.core_released();
     end
 
@@ -2526,6 +2602,7 @@ module dlrx_tb;
           acks_seen++;
           ack_sum       += int'(frm_ack_count);
           last_ack_cycle = int'(cycle);
+          if (!restart_acked) steps.restart_first_ack();
           if (model.ack_q.size() == 0)
             fail($sformatf("ack of %0d flits not expected", frm_ack_count));
           else if (int'(frm_ack_count) != model.ack_q[0])
@@ -2584,6 +2661,7 @@ module dlrx_tb;
               cycle - release_cycle < model.timeout_cycles())
             fail($sformatf("frm_link_restart fell %0d cycles after the core reset's release took effect, REPLAY_TIMEOUT is %0d",
                            cycle - release_cycle, model.timeout_cycles()));
+          if (restart_high && frm_link_restart === 1'b0) steps.restart_fell();
           restart_high = frm_link_restart === 1'b1;
           if (!restart_flagged && model.s.restart && frm_link_restart !== 1'b1) begin
             restart_flagged = 1'b1;
@@ -2726,6 +2804,7 @@ module dlrx_tb;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", clk_period));
+    void'($value$plusargs("restart_repeat=%d", restart_repeat));
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
 
     steps = new();
