@@ -135,10 +135,51 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 
 picture: $(LAYOUT_PICTURE)
 
+# Display controls and labels work only with -gui. The cell outlines take
+# about 900 kB in full colour, and a palette of 32 colours brings the
+# picture to about 200 kB.
 $(LAYOUT_PICTURE): $(FINAL_DEF) flow/picture.tcl
-	STAGE_INPUT=$(abspath $(FINAL_DEF)) PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init -no_splash flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+	STAGE_INPUT=$(abspath $(FINAL_DEF)) PICTURE=$(abspath $(FINAL_DIR)/layout.png) QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_settings -exit -no_init -no_splash flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+	magick $(FINAL_DIR)/layout.png +dither -colors 32 PNG8:$@
+
+# ---------------------------------------------------------------------------
+# Placed instances by class, of the final DEF unless CLASS_DEF= names another
+# ---------------------------------------------------------------------------
+# The count reads the layout as it stands and rebuilds nothing.
+CLASS_DEF ?= $(FINAL_DEF)
+
+.PHONY: instance-classes
+instance-classes:
+	python3 flow/instance_classes.py --def $(CLASS_DEF) --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
+	  --lib $(SLOW_LIB_FILES) --hold-cells $(HOLD_CELLS)
+
+# ---------------------------------------------------------------------------
+# Supply grid trials
+# ---------------------------------------------------------------------------
+# The grid of the current settings, rebuilt on the routed layout, and the
+# sign-off's drop check with the chip's feed points moved by FEED_DX and
+# FEED_DY um. Each trial takes its own folder, GRID_TRIAL.
+GRID_TRIAL    ?= trial
+FEED_DX       ?= 0
+FEED_DY       ?= 0
+GRID_TRIAL_DIR = $(BUILD_DIR)/grid_trial/$(GRID_TRIAL)
+FEED_CASE      = dx$(FEED_DX)_dy$(FEED_DY)
+
+.PHONY: grid-trial feed-offset
+
+grid-trial:
+	$(call run_layout,flow/grid_trial.tcl,$(GRID_TRIAL_DIR),$(abspath $(FINAL_DEF)))
+
+# Without GRID_TRIAL the final layout itself is judged.
+feed-offset:
+	@layout=$(if $(filter trial,$(GRID_TRIAL)),$(FINAL_DEF),$(GRID_TRIAL_DIR)/grid.def); \
+	  mkdir -p $(BUILD_ROOT)/feed/$(GRID_TRIAL); \
+	  python3 flow/feed_offsets.py $$layout $(FEED_DX) $(FEED_DY) $(BUILD_ROOT)/feed/$(GRID_TRIAL)/$(FEED_CASE).toml && \
+	  signoff run $(BUILD_ROOT)/feed/$(GRID_TRIAL)/$(FEED_CASE).toml --only ir -j $(NUM_THREADS) \
+	    --out $(BUILD_ROOT)/signoff/feed-$(GRID_TRIAL)-$(FEED_CASE) > $(BUILD_ROOT)/feed/$(GRID_TRIAL)/$(FEED_CASE).log 2>&1; \
+	  status=$$?; grep -E "ir_drop|SIGNOFF" $(BUILD_ROOT)/feed/$(GRID_TRIAL)/$(FEED_CASE).log; exit $$status
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -148,13 +189,30 @@ ci-flow: place check-floorplan
 check-floorplan: $(PLACED_DEF) $(FLOORPLAN_DEF)
 	python3 flow/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF)
 
-# The check must fail on a placed design with one macro turned.
+# The check must fail on a placed design with one macro turned, and on
+# channels one M3 track short of their facing pins, by one pitch of width or
+# one more supply via column, while passing both channels at the limit. A
+# floorplan without its via definitions must stop it.
 check-floorplan-selftest: $(PLACED_DEF) $(FLOORPLAN_DEF)
 	@mkdir -p $(BUILD_DIR)/selftest
 	python3 tests/cases/turned_macro.py $(PLACED_DEF) $(BUILD_DIR)/selftest/turned_macro.def
-	@if python3 flow/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(BUILD_DIR)/selftest/turned_macro.def; \
-	  then echo "selftest: the turned macro passed"; exit 1; \
-	  else echo "selftest: the turned macro was caught"; fi
+	@python3 flow/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(BUILD_DIR)/selftest/turned_macro.def \
+	  > $(BUILD_DIR)/selftest/turned_macro.log; \
+	if grep "^MISS W0 orientation" $(BUILD_DIR)/selftest/turned_macro.log; \
+	  then echo "selftest: the turned macro was caught"; \
+	  else echo "selftest: the turned macro passed"; exit 1; fi
+	python3 tests/cases/channel_cases.py $(FLOORPLAN_DEF) $(BUILD_DIR)/selftest
+	@for case in at_limit:ok one_short:MISS extra_stack:MISS; do \
+	  name=channels_$${case%:*}; \
+	  python3 flow/check_floorplan.py --floorplan $(BUILD_DIR)/selftest/$$name.def --placed $(PLACED_DEF) \
+	    | grep "channel [AB] " | tee $(BUILD_DIR)/selftest/$$name.log; \
+	  test $$(grep -c "^$${case#*:} " $(BUILD_DIR)/selftest/$$name.log) -eq 2 \
+	    || { echo "selftest: $$name is not $${case#*:} in both channels"; exit 1; }; \
+	done
+	@python3 flow/check_floorplan.py --floorplan $(BUILD_DIR)/selftest/channels_without_vias.def --placed $(PLACED_DEF) \
+	  > $(BUILD_DIR)/selftest/channels_without_vias.log \
+	  && { echo "selftest: the floorplan without vias passed"; exit 1; }; \
+	grep "^MISS cannot read" $(BUILD_DIR)/selftest/channels_without_vias.log
 
 # ---------------------------------------------------------------------------
 # Own layout checks, on the final database unless DB= names another

@@ -17,7 +17,9 @@ UTILIZATION_PCT = 53.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 2.0                       # width over height, long side west to east
 ASPECT_TOLERANCE = 0.01
-CHANNEL_UM = 20.0                  # W0-W1 and W2-W3, an M3 track for each facing pin
+CHANNEL_UM = 20.47                 # W0-W1 and W2-W3, facing pins and supply vias (plan 6.3)
+CHANNEL_LAYER = "M3"
+CHANNEL_BLOCKING_LAYERS = ("V2", "M3", "V3")
 BACK_TO_BACK_UM = 2.0              # W1-W2
 STAGE_GAP_UM = 2.0                 # W3-staging column, back to back
 GAP_TOLERANCE_UM = 0.11
@@ -48,6 +50,9 @@ def read_lef(paths):
     for path in paths:
         name = None
         pin = None
+        use = None
+        obstruction = False
+        layer = None
         with open(path) as lef:
             for line in lef:
                 words = line.split()
@@ -55,18 +60,66 @@ def read_lef(paths):
                     continue
                 if words[0] == "MACRO":
                     name = words[1]
-                    masters[name] = {"size": (0.0, 0.0), "pins": {}, "class": ""}
+                    masters[name] = {"size": (0.0, 0.0), "pins": {}, "class": "", "signal_shapes": {},
+                                     "obstruction_layers": set()}
                 elif name and words[0] == "CLASS" and pin is None:
                     masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
                 elif name and words[0] == "SIZE":
                     masters[name]["size"] = (float(words[1]), float(words[3]))
                 elif name and words[0] == "PIN":
-                    pin = words[1]
+                    pin, use = words[1], "SIGNAL"
                 elif name and pin and words[0] == "DIRECTION":
                     masters[name]["pins"][pin] = words[1]
+                elif name and pin and words[0] == "USE":
+                    use = words[1]
+                elif name and words[0] == "LAYER":
+                    layer = words[1]
+                    if obstruction:
+                        masters[name]["obstruction_layers"].add(layer)
+                elif name and pin and use == "SIGNAL" and words[0] == "RECT":
+                    box = tuple(float(v) for v in (words[3:7] if words[1] == "MASK" else words[1:5]))
+                    masters[name]["signal_shapes"].setdefault(pin, []).append((layer, box))
                 elif name and pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
                     pin = None
+                elif name and words[0] == "OBS":
+                    obstruction = True
+                elif obstruction and words[0] == "END":
+                    obstruction = False
     return masters
+
+
+def read_tech(path):
+    """Routing layer widths and spacings, and the fixed vias, in microns."""
+    layers, vias = {}, {}
+    layer = via = None
+    quoted = False
+    with open(path) as lef:
+        for line in lef:
+            words = line.split("#")[0].split()
+            # LEF58 property strings run over several lines and repeat keywords.
+            if quoted or '"' in line:
+                quoted = (quoted + line.count('"')) % 2 == 1
+                continue
+            if not words:
+                continue
+            if words[0] == "LAYER" and words[-1] != ";" and via is None:
+                layer = words[1]
+                layers[layer] = {}
+            elif layer and words[0] in ("TYPE", "WIDTH", "SPACING") and words[0] not in layers[layer]:
+                layers[layer][words[0]] = words[1]
+            elif layer and words[:2] == ["END", layer]:
+                layer = None
+            elif words[0] == "VIA" and words[-1] != ";" and layer is None:
+                via, via_layer = words[1], None
+                vias[via] = []
+            elif via and words[0] == "LAYER":
+                via_layer = words[1]
+            elif via and words[0] == "RECT":
+                box = words[3:7] if words[1] == "MASK" else words[1:5]
+                vias[via].append((via_layer, tuple(float(v) for v in box)))
+            elif via and words[:2] == ["END", via]:
+                via = None
+    return {"layers": layers, "vias": vias}
 
 
 def def_section(text, name):
@@ -133,8 +186,215 @@ def read_def(path):
         length = abs(float(x1 if x2 == "*" else x2) - float(x1)) + abs(float(y1 if y2 == "*" else y2) - float(y1))
         if length / units > STRAP_MIN_UM:
             supply_layers.add(layer)
+
+    tracks = defaultdict(list)
+    for match in re.finditer(r"^TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)\s+LAYER\s+([^;]+);", text, re.M):
+        axis, start, count, step, names = match.groups()
+        for layer in names.split():
+            tracks[(axis, layer)].extend(range(int(start), int(start) + int(count) * int(step), int(step)))
     return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets,
-            "supply_layers": supply_layers}
+            "supply_layers": supply_layers, "units": units, "tracks": tracks,
+            "vias": def_section(text, "VIAS"), "specialnets": def_section(text, "SPECIALNETS")}
+
+
+# ---------------------------------------------------------------------------
+# Supply shapes
+# ---------------------------------------------------------------------------
+ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+
+
+def via_shapes(design, tech):
+    """Shapes of every via that the DEF can name, in DEF units about the via origin."""
+    units = design["units"]
+    vias = {name: [(layer, tuple(round(v * units) for v in box)) for layer, box in shapes]
+            for name, shapes in tech["vias"].items()}
+    for entry in design["vias"].split(";"):
+        words = entry.replace("(", " ").replace(")", " ").split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        name, shapes, rule = words[1], [], {}
+        index = 2
+        while index < len(words):
+            if words[index] == "+" and words[index + 1] == "RECT":
+                layer = words[index + 2]
+                index += 3
+                if words[index:index + 2] == ["+", "MASK"]:
+                    index += 3
+                box = [int(v) for v in words[index:index + 4]]
+                shapes.append((layer, (min(box[0], box[2]), min(box[1], box[3]), max(box[0], box[2]), max(box[1], box[3]))))
+                index += 4
+            elif words[index] == "+" and words[index + 1] == "POLYGON":
+                end = next((i for i in range(index + 3, len(words)) if words[i] == "+"), len(words))
+                values = [int(v) for v in words[index + 3:end]]
+                shapes.append((words[index + 2], (min(values[0::2]), min(values[1::2]), max(values[0::2]), max(values[1::2]))))
+                index = end
+            elif words[index] == "+":
+                end = next((i for i in range(index + 2, len(words)) if words[i] == "+"), len(words))
+                rule[words[index + 1]] = words[index + 2:end]
+                index = end
+            else:
+                raise ValueError("via %s: unexpected %s" % (name, words[index]))
+        if "VIARULE" in rule:
+            shapes = generated_via(name, rule)
+        vias[name] = shapes
+    return vias
+
+
+def generated_via(name, rule):
+    try:
+        bottom, cut, top = rule["LAYERS"]
+        cut_x, cut_y = (int(v) for v in rule["CUTSIZE"])
+        space_x, space_y = (int(v) for v in rule["CUTSPACING"])
+        enclosure = [int(v) for v in rule["ENCLOSURE"]]
+    except (KeyError, ValueError):
+        raise ValueError("via %s: incomplete rule %s" % (name, sorted(rule)))
+    rows, columns = (int(v) for v in rule.get("ROWCOL", ["1", "1"]))
+    origin_x, origin_y = (int(v) for v in rule.get("ORIGIN", ["0", "0"]))
+    offset = [int(v) for v in rule.get("OFFSET", ["0", "0", "0", "0"])]
+    half_x = (columns * cut_x + (columns - 1) * space_x) / 2
+    half_y = (rows * cut_y + (rows - 1) * space_y) / 2
+
+    # A PATTERN only leaves cuts out, so the full array stands for it.
+    shapes = []
+    for row in range(rows):
+        for column in range(columns):
+            x = -half_x + column * (cut_x + space_x) + origin_x
+            y = -half_y + row * (cut_y + space_y) + origin_y
+            shapes.append((cut, (x, y, x + cut_x, y + cut_y)))
+    for layer, (enclose_x, enclose_y), (shift_x, shift_y) in (
+            (bottom, enclosure[0:2], offset[0:2]), (top, enclosure[2:4], offset[2:4])):
+        x, y = origin_x + shift_x, origin_y + shift_y
+        shapes.append((layer, (x - half_x - enclose_x, y - half_y - enclose_y, x + half_x + enclose_x, y + half_y + enclose_y)))
+    return shapes
+
+
+def turn(box, orient):
+    x0, y0, x1, y1 = box
+    if orient == "N":
+        return box
+    if orient == "S":
+        return (-x1, -y1, -x0, -y0)
+    if orient == "FN":
+        return (-x1, y0, -x0, y1)
+    if orient == "FS":
+        return (x0, -y1, x1, -y0)
+    raise ValueError("via turned %s" % orient)
+
+
+def supply_shapes(design, tech, layers):
+    """Wires and via shapes of the special nets on the given layers, in DEF units."""
+    vias = via_shapes(design, tech)
+    shapes = []
+
+    def add_via(name, x, y, orient="N", columns=1, rows=1, step_x=0, step_y=0):
+        if name not in vias:
+            raise ValueError("special net via %s is not defined" % name)
+        for layer, box in vias[name]:
+            if layer not in layers:
+                continue
+            x0, y0, x1, y1 = turn(box, orient)
+            for column in range(columns):
+                for row in range(rows):
+                    dx, dy = x + column * step_x, y + row * step_y
+                    shapes.append((layer, (x0 + dx, y0 + dy, x1 + dx, y1 + dy)))
+
+    def add_wire(layer, width, start, end):
+        if layer not in layers or width == 0:
+            return
+        (x0, y0, start_ext), (x1, y1, end_ext) = start, end
+        if x0 != x1 and y0 != y1:
+            raise ValueError("diagonal %s wire at %d %d" % (layer, x0, y0))
+        if (x0, y0) > (x1, y1):
+            (x0, y0, start_ext), (x1, y1, end_ext) = end, start
+        half = width / 2
+        if x0 == x1:
+            shapes.append((layer, (x0 - half, y0 - start_ext, x0 + half, y1 + end_ext)))
+        else:
+            shapes.append((layer, (x0 - start_ext, y0 - half, x1 + end_ext, y0 + half)))
+
+    for entry in design["specialnets"].split(";"):
+        words = entry.split()
+        index, wiring, layer, width, last = 0, False, None, 0, None
+        while index < len(words):
+            word = words[index]
+            if word == "+":
+                key = words[index + 1]
+                index += 2
+                if key in ("ROUTED", "FIXED", "COVER", "SHIELD"):
+                    if key == "SHIELD":
+                        index += 1
+                    layer, width, last, wiring = words[index], int(words[index + 1]), None, True
+                    index += 2
+                elif key in ("SHAPE", "MASK") and wiring:
+                    index += 1
+                elif key == "STYLE" and wiring:
+                    if layer in layers:
+                        raise ValueError("%s wire with a style" % layer)
+                    index += 1
+                elif key in ("RECT", "POLYGON", "VIA"):
+                    wiring = False
+                    name, orient, points = words[index], "N", []
+                    index += 1
+                    while index < len(words) and (words[index] != "+" or words[index + 1] == "MASK"):
+                        if words[index] == "(":
+                            points.append((int(words[index + 1]), int(words[index + 2])))
+                            index += 4
+                        elif words[index] == "+":
+                            index += 3
+                        elif words[index] in ORIENTS:
+                            orient = words[index]
+                            index += 1
+                        else:
+                            raise ValueError("%s %s: unexpected %s" % (key, name, words[index]))
+                    if key == "VIA":
+                        for x, y in points:
+                            add_via(name, x, y, orient)
+                    elif name in layers:
+                        xs, ys = [p[0] for p in points], [p[1] for p in points]
+                        shapes.append((name, (min(xs), min(ys), max(xs), max(ys))))
+                else:
+                    wiring = False
+                continue
+            if not wiring:
+                index += 1
+                continue
+            if word == "NEW":
+                layer, width, last = words[index + 1], int(words[index + 2]), None
+                index += 3
+            elif word == "(":
+                close = words.index(")", index)
+                values = words[index + 1:close]
+                x = last[0] if values[0] == "*" else int(values[0])
+                y = last[1] if values[1] == "*" else int(values[1])
+                point = (x, y, int(values[2]) if len(values) > 2 else 0)
+                if last is not None:
+                    add_wire(layer, width, last, point)
+                last = point
+                index = close + 1
+            elif word == "MASK":
+                index += 2
+            elif word == "VIRTUAL":
+                last = None
+                index += 1
+            elif word == "RECT":
+                close = words.index(")", index)
+                dx0, dy0, dx1, dy1 = (int(v) for v in words[index + 2:close])
+                if layer in layers:
+                    shapes.append((layer, (last[0] + dx0, last[1] + dy0, last[0] + dx1, last[1] + dy1)))
+                index = close + 1
+            else:
+                orient, columns, rows, step_x, step_y = "N", 1, 1, 0, 0
+                index += 1
+                if index < len(words) and words[index] in ORIENTS:
+                    orient = words[index]
+                    index += 1
+                if index < len(words) and words[index] == "DO":
+                    columns, rows, step_x, step_y = (int(words[index + i]) for i in (1, 3, 5, 6))
+                    index += 7
+                if last is None:
+                    raise ValueError("via %s without a point" % word)
+                add_via(word, last[0], last[1], orient, columns, rows, step_x, step_y)
+    return shapes
 
 
 # ---------------------------------------------------------------------------
@@ -218,6 +478,79 @@ def check_macros(report, design, masters):
     inside = all(core[0] <= b[0] and core[1] <= b[1] and b[2] <= core[2] and b[3] <= core[3] for b in w + s)
     report.check(inside, "macros inside the core")
     return {"wdata": w, "stage": s}
+
+
+def facing_pins(masters, master, location, edge):
+    """Signal pins of a placed macro with a shape on its east or west edge."""
+    orient = location[2]
+    width = masters[master]["size"][0]
+    if orient not in ("N", "FN", "S", "FS"):
+        raise ValueError("macro turned %s" % orient)
+    count = 0
+    for shapes in masters[master]["signal_shapes"].values():
+        for _, (x0, _, x1, _) in shapes:
+            if orient in ("FN", "S"):
+                x0, x1 = width - x1, width - x0
+            if (edge == "east" and abs(x1 - width) < 0.001) or (edge == "west" and abs(x0) < 0.001):
+                count += 1
+                break
+    return count
+
+
+def channel_tracks(design, masters, tech, shapes):
+    """Vertical track count of channels A and B against their facing pins."""
+    wdata = macros_by_master(design, "fakeram_256x128")
+    if len(wdata) != 4:
+        raise ValueError("%d write-data macros in the floorplan" % len(wdata))
+    units = design["units"]
+    tracks = sorted(set(design["tracks"].get(("X", CHANNEL_LAYER), [])))
+    layer = tech["layers"].get(CHANNEL_LAYER, {})
+    if not tracks or "WIDTH" not in layer or "SPACING" not in layer:
+        raise ValueError("no vertical %s tracks, width or spacing read" % CHANNEL_LAYER)
+    half_width = float(layer["WIDTH"]) * units / 2
+    spacing = float(layer["SPACING"]) * units
+
+    channels = []
+    for label, west, east in (("A", 0, 1), ("B", 2, 3)):
+        west_master, west_place = design["components"][wdata[west]]
+        east_master, east_place = design["components"][wdata[east]]
+        west_box = box_of(design, masters, wdata[west])
+        east_box = box_of(design, masters, wdata[east])
+        x0, x1 = round(west_box[2] * units), round(east_box[0] * units)
+        y0, y1 = round(max(west_box[1], east_box[1]) * units), round(min(west_box[3], east_box[3]) * units)
+        pins = (facing_pins(masters, west_master, west_place, "east") +
+                facing_pins(masters, east_master, east_place, "west"))
+
+        # A wire on a track keeps the layer's spacing to the macros' own obstructions.
+        west_clear = spacing if CHANNEL_LAYER in masters[west_master]["obstruction_layers"] else 0
+        east_clear = spacing if CHANNEL_LAYER in masters[east_master]["obstruction_layers"] else 0
+        inside = [t for t in tracks if x0 + west_clear <= t - half_width and t + half_width <= x1 - east_clear]
+
+        # A track is lost where a wire on it would touch a cut or come closer
+        # than the spacing to a supply shape on its own layer.
+        blocked = set()
+        for shape_layer, (sx0, sy0, sx1, sy1) in shapes:
+            if sy1 <= y0 or sy0 >= y1 or sx1 <= x0 or sx0 >= x1:
+                continue
+            reach = half_width + (spacing if shape_layer == CHANNEL_LAYER else 0)
+            blocked.update(t for t in inside if sx0 - reach < t < sx1 + reach)
+        channels.append({"label": label, "width": (x1 - x0) / units, "tracks": len(inside),
+                         "blocked": len(blocked), "free": len(inside) - len(blocked), "pins": pins})
+    return channels
+
+
+def check_channel_tracks(report, design, masters, tech, shapes):
+    try:
+        channels = channel_tracks(design, masters, tech, shapes)
+    except ValueError as error:
+        report.check(False, "channel tracks", str(error))
+        return
+    for channel in channels:
+        short = channel["pins"] - channel["free"]
+        report.check(short <= 0 and channel["pins"] > 0,
+                     "channel %(label)s %(width).2f um: %(tracks)d %(layer)s tracks, %(blocked)d under supply vias, "
+                     "%(free)d free for %(pins)d facing pins" % dict(channel, layer=CHANNEL_LAYER),
+                     "%d short" % short if short > 0 else "")
 
 
 def check_keepouts(report, design, masters, column):
@@ -441,13 +774,18 @@ def main():
     lefs = os.environ.get("SC_LEFS", "").split() + os.environ.get("MACRO_LEFS", "").split()
     try:
         masters = read_lef(lefs)
+        tech = read_tech(os.environ.get("TECH_LEF", ""))
         floorplan = read_def(args.floorplan)
         placed = read_def(args.placed)
-    except (OSError, AttributeError, ValueError) as error:
+        shapes = supply_shapes(floorplan, tech, CHANNEL_BLOCKING_LAYERS)
+    except (OSError, AttributeError, ValueError, IndexError) as error:
         print("MISS cannot read the inputs: %s" % error)
         return 2
     if not masters or not placed["components"]:
         print("MISS no cells read; SC_LEFS and MACRO_LEFS must name the LEF files")
+        return 2
+    if not shapes:
+        print("MISS no %s supply shapes read from the floorplan" % ", ".join(CHANNEL_BLOCKING_LAYERS))
         return 2
 
     report = Report()
@@ -459,6 +797,7 @@ def main():
         check_keepouts(report, placed, masters, column)
         check_pins(report, placed, column)
         check_passthru(report, placed, masters, column)
+    check_channel_tracks(report, floorplan, masters, tech, shapes)
     check_layers(report, placed)
     check_chains(report, placed, masters)
     print("%d misses" % report.misses)

@@ -69,16 +69,17 @@ export CORE_ASPECT      = 0.5
 export CORE_MARGIN      = 1.08
 export PLACE_SITE       = asap7sc7p5t
 
-# Macro column. Each channel faces the signal pins of two macros (2 x 266
-# on M4), and every pin needs a vertical M3 track to leave its edge, so a
-# channel is at least 532 x 0.036 = 19.2 um wide. W1 and W2 stand back to
+# Macro column. Each channel faces the signal and clock pins of two macros
+# (2 x 267 on M4), and every pin needs a vertical M3 track to leave its
+# edge, so a channel is at least 534 x 0.036 = 19.2 um wide, plus the
+# tracks that the supply vias inside it take. W1 and W2 stand back to
 # back 2 um apart, and W3 and the staging macros likewise, since neither
 # pair has pins on the facing edges. The staging macros stand at least two
 # rows apart, at the first place that lies on both the row and the M4 grid
 # (1.2 um). The column starts further west by what the channels gained,
 # because the logic west of it was the least dense (37%).
-export MACRO_COLUMN_START = 0.22
-export WDATA_CHANNEL      = 20
+export MACRO_COLUMN_START = 0.2156
+export WDATA_CHANNEL      = 20.47
 export WDATA_BACK_GAP     = 2
 export STAGE_GAP          = 2
 export STAGE_STACK_GAP    = 0.54
@@ -94,12 +95,19 @@ export MOUTH_LENGTH  = 6
 export EDGE_DENSITY  = 40
 export EDGE_WIDTH    = 3
 
-# M5 straps every 5.4 um over the whole core, 0.12 um wide. M8 pairs every
-# 10 um, one of them across the sign-off's feed points (y 13.19 um): VDD
-# 1.3 um below them and VSS 1.3 um above, 10.81 um above the core.
-export STRAP_PITCH       = 5.4
-export STRAP_WIDTH       = 0.12
-export FEED_STRAP_OFFSET = 10.81
+# M5 straps every 5.4 um over the whole core, 0.12 um wide. M8 and M9
+# straps 2 um wide and 1 um apart, VDD and VSS in turn, so that a feed point
+# anywhere on the block is at most 3 um from an M8 strap of its net.
+export STRAP_PITCH = 5.4
+export STRAP_WIDTH = 0.12
+export M8_WIDTH    = 2.0
+export M8_SPACING  = 1.0
+export M8_PITCH    = 6.0
+export M8_OFFSET   = 1.0
+export M9_WIDTH    = 2.0
+export M9_SPACING  = 1.0
+export M9_PITCH    = 6.0
+export M9_OFFSET   = 1.0
 
 # The pass-through pins and stages start this far east of W1's west edge.
 export PASSTHRU_INSET = 4
@@ -118,7 +126,7 @@ export MAX_ROUTING_LAYER = M7
 
 FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN PLACE_SITE MACRO_COLUMN_START \
                  WDATA_CHANNEL WDATA_BACK_GAP STAGE_GAP STAGE_STACK_GAP MACRO_HALO MOUTH_DENSITY MOUTH_LENGTH \
-                 EDGE_DENSITY EDGE_WIDTH STRAP_PITCH STRAP_WIDTH FEED_STRAP_OFFSET PASSTHRU_INSET ROW_MIN_WIDTH PIN_LAYER_HOR PIN_LAYER_VER \
+                 EDGE_DENSITY EDGE_WIDTH STRAP_PITCH STRAP_WIDTH M8_WIDTH M8_SPACING M8_PITCH M8_OFFSET M9_WIDTH M9_SPACING M9_PITCH M9_OFFSET PASSTHRU_INSET ROW_MIN_WIDTH PIN_LAYER_HOR PIN_LAYER_VER \
                  TAP_CELL TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS NUM_THREADS
 
 # ---------------------------------------------------------------------------

@@ -107,12 +107,13 @@ proc on_macro_grid_above {y} {
   return [on_macro_grid [expr {$::core_y0 + $rows * $::row_height}]]
 }
 
-# A channel needs a vertical M3 track for every signal pin of the two macros
-# that face it.
+# A channel needs a vertical M3 track for every signal and clock pin of the
+# two macros that face it. The supply vias take more, which the floorplan
+# check counts.
 set m3_pitch [[[$db getTech] findLayer M3] getPitch]
 set facing_pins 0
 foreach mterm [$wdata_master getMTerms] {
-  if {[$mterm getSigType] eq "SIGNAL"} {
+  if {[$mterm getSigType] in {SIGNAL CLOCK}} {
     incr facing_pins 2
   }
 }

@@ -15,23 +15,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---------------------------------------------------------------------------
 # M1 and M2 rails, M5 straps, and an M8 and M9 mesh. M6 and M7 carry only
 # the via stacks between M5 and M8, which leaves them to the clock trunks.
+# Neither M8 nor M9 carries signals, so their straps alternate VDD and VSS
+# at the deck's widest width and least spacing for long wires.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $::env(STRAP_WIDTH) -spacing 0.072 -pitch $::env(STRAP_PITCH) -offset 2.7
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 8.400 -pitch 20.0 -offset 5.0
-
-# The feed points of the chip's mesh sit on the M9 straps at y 13.19 um and
-# every 40 um above, VDD and VSS at the same heights. An M8 pair is laid
-# across them, 1 um apart (the spacing of long M8 wires), so that each strap
-# overlaps the feed points of its net by 0.3 um and the feed current leaves
-# M9 at once. With M8 straps up to 7 um from the feed points, that M9 run
-# set most of the drop. A second set of pairs halfway between keeps the M5
-# runs to M8 within 5 um, since the SRAM current reaches M8 through the
-# 0.12 um M5 straps alone.
-foreach offset [list $::env(FEED_STRAP_OFFSET) [expr {$::env(FEED_STRAP_OFFSET) - 10.0}]] {
-  add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 20.0 -offset $offset -starts_with POWER
-}
+add_pdn_stripe -grid core -layer M9 -width $::env(M9_WIDTH) -spacing $::env(M9_SPACING) -pitch $::env(M9_PITCH) -offset $::env(M9_OFFSET)
+add_pdn_stripe -grid core -layer M8 -width $::env(M8_WIDTH) -spacing $::env(M8_SPACING) -pitch $::env(M8_PITCH) -offset $::env(M8_OFFSET) -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

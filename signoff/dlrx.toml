@@ -31,16 +31,18 @@ model = ["model/macros/fakeram_256x64.sv"]
 name  = "fakeram_256x128"
 model = ["model/macros/fakeram_256x128.sv"]
 
-# Feed points on the M9 straps on a 40 um grid, standing for the chip's
-# supply bumps; each rail's points sit on its own straps.
+# Feed points of the chip's 40 um grid, standing for its supply bumps, each
+# on the M9 strap of its rail nearest to the bump. The drop at other
+# alignments of that grid is judged with copies of this file whose points
+# are moved (make feed-offset).
 [power]
-sources.VDD = [["M9", 16.08, 13.19], ["M9", 56.08, 13.19], ["M9", 96.08, 13.19], ["M9", 136.08, 13.19], ["M9", 176.08, 13.19],
-               ["M9", 16.08, 53.19], ["M9", 56.08, 53.19], ["M9", 96.08, 53.19], ["M9", 136.08, 53.19], ["M9", 176.08, 53.19],
-               ["M9", 16.08, 93.19], ["M9", 56.08, 93.19], ["M9", 96.08, 93.19], ["M9", 136.08, 93.19], ["M9", 176.08, 93.19],
-               ["M9", 216.08, 13.19], ["M9", 216.08, 53.19], ["M9", 216.08, 93.19]]
-sources.VSS = [["M9", 26.08, 13.19], ["M9", 66.08, 13.19], ["M9", 106.08, 13.19], ["M9", 146.08, 13.19], ["M9", 186.08, 13.19],
-               ["M9", 26.08, 53.19], ["M9", 66.08, 53.19], ["M9", 106.08, 53.19], ["M9", 146.08, 53.19], ["M9", 186.08, 53.19],
-               ["M9", 26.08, 93.19], ["M9", 66.08, 93.19], ["M9", 106.08, 93.19], ["M9", 146.08, 93.19], ["M9", 186.08, 93.19]]
+sources.VDD = [["M9", 17.080, 13.190], ["M9", 59.080, 13.190], ["M9", 95.080, 13.190], ["M9", 137.080, 13.190], ["M9", 173.080, 13.190],
+               ["M9", 215.080, 13.190], ["M9", 17.080, 53.190], ["M9", 59.080, 53.190], ["M9", 95.080, 53.190], ["M9", 137.080, 53.190],
+               ["M9", 173.080, 53.190], ["M9", 215.080, 53.190], ["M9", 17.080, 93.190], ["M9", 59.080, 93.190], ["M9", 95.080, 93.190],
+               ["M9", 137.080, 93.190], ["M9", 173.080, 93.190], ["M9", 215.080, 93.190]]
+sources.VSS = [["M9", 26.080, 13.190], ["M9", 68.080, 13.190], ["M9", 104.080, 13.190], ["M9", 146.080, 13.190], ["M9", 188.080, 13.190],
+               ["M9", 26.080, 53.190], ["M9", 68.080, 53.190], ["M9", 104.080, 53.190], ["M9", 146.080, 53.190], ["M9", 188.080, 53.190],
+               ["M9", 26.080, 93.190], ["M9", 68.080, 93.190], ["M9", 104.080, 93.190], ["M9", 146.080, 93.190], ["M9", 188.080, 93.190]]
 
 # Clock-domain crossings
 [[crossing]]
