@@ -45,10 +45,12 @@ proc miss {text} {
 # an SRAM is a leaf net.
 set kind_of  [dict create]
 set clock_of [dict create]
+set level_of [dict create]
 foreach port $clock_ports {
-  set queue [list [[$block findBTerm $port] getNet]]
+  set queue [list [list [[$block findBTerm $port] getNet] 0]]
   while {[llength $queue]} {
-    set queue [lassign $queue net]
+    set queue [lassign $queue item]
+    lassign $item net level
     if {$net eq "NULL" || [dict exists $kind_of [$net getName]]} {
       continue
     }
@@ -60,16 +62,17 @@ foreach port $clock_ports {
       set inst [$iterm getInst]
       set master [$inst getMaster]
       if {[is_buffer $master]} {
-        lappend queue [[$inst getFirstOutput] getNet]
+        lappend queue [list [[$inst getFirstOutput] getNet] [expr {$level + 1}]]
         continue
       }
       set kind leaf
       if {[is_clock_gate $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend queue [[$inst findITerm GCLK] getNet]
+        lappend queue [list [[$inst findITerm GCLK] getNet] [expr {$level + 1}]]
       }
     }
     dict set kind_of  [$net getName] $kind
     dict set clock_of [$net getName] $port
+    dict set level_of [$net getName] $level
   }
 }
 
@@ -381,6 +384,88 @@ if {[info exists ::env(CHECK_REPORT)]} {
         puts $out [format "%-20s %9.1f%s %-50s %s" "" $slew [expr {$slew > [group_bar $group] ? "*" : " "}] $name [net_of $item]]
       }
     }
+  }
+  close $out
+}
+
+# ---------------------------------------------------------------------------
+# Hand-off tables
+# ---------------------------------------------------------------------------
+# With CHECK_TRUNK_TABLE set, the trunk wire goes to its .layers file, this
+# corner's clock transitions to its .transitions file, and the judgement of
+# the trunk layers to its .verdict file. The hand-off's clock trunk report is
+# put together from the files of SS, TT and FF.
+proc layer_columns {lengths format} {
+  join [lmap layer $::layers { format $format [um [expr {[dict exists $lengths $layer] ? [dict get $lengths $layer] : 0}]] }] ""
+}
+
+if {[info exists ::env(CHECK_TRUNK_TABLE)]} {
+  set prefix $::env(CHECK_TRUNK_TABLE)
+  set heads [join [lmap layer $layers { format %8s $layer }] ""]
+
+  set out [open $prefix.layers w]
+  puts $out "Trunk wire by clock, um (wire below M6 within $pin_access_um um of a pin of its net is pin access)"
+  puts $out [format "%-10s %5s %s %9s %8s" clock nets $heads access "M6/M7 %"]
+  foreach port $clock_ports {
+    set lengths [dict create]
+    set access 0
+    set nets 0
+    foreach row $rows {
+      lassign $row name owner net_lengths near_pins
+      if {$owner eq $port} {
+        incr nets
+        incr access $near_pins
+        dict for {layer length} $net_lengths {
+          dict incr lengths $layer $length
+        }
+      }
+    }
+    puts $out [format "%-10s %5d %s %9.1f %8.1f" $port $nets [layer_columns $lengths %8.1f] [um $access] \
+      [upper_share $lengths]]
+  }
+
+  # Root first, by level of buffering, each clock in turn
+  set ordered [lsort -dictionary -index 0 $rows]
+  set ordered [lsort -command {apply {{a b} {
+    expr {[dict get $::level_of [lindex $a 0]] - [dict get $::level_of [lindex $b 0]]}
+  }}} $ordered]
+  set ordered [lsort -command {apply {{a b} {
+    expr {[lsearch $::clock_ports [lindex $a 1]] - [lsearch $::clock_ports [lindex $b 1]]}
+  }}} $ordered]
+  puts $out ""
+  puts $out "Trunk nets, root first by level of buffering (behind clock gates too), um"
+  puts $out [format "%-40s %-9s %5s %s %9s %8s" net clock level $heads access "M6/M7 %"]
+  foreach row $ordered {
+    lassign $row name port lengths near_pins
+    puts $out [format "%-40s %-9s %5d %s %9.2f %8.1f" $name $port [dict get $level_of $name] \
+      [layer_columns $lengths %8.2f] [um $near_pins] [upper_share $lengths]]
+  }
+  close $out
+
+  set out [open $prefix.transitions w]
+  puts $out [format "%-6s %-10s %8s %8s %6s  %-5s %s" corner clock "trunk ps" "leaf ps" "bar ps" "" "slowest clock pin"]
+  foreach port $clock_ports {
+    set trunk [lindex [dict get $slews "$port trunk"] 0]
+    set leaf  [lindex [dict get $slews "$port leaf"] 0]
+    set bar   [dict get $bars clock]
+    if {!$measured || ![llength $trunk] || ![llength $leaf]} {
+      puts $out [format "%-6s %-10s %8s %8s %6.1f  %-5s %s" $check_corner $port - - $bar "" "not measured"]
+      continue
+    }
+    set slowest [expr {[lindex $trunk 0] >= [lindex $leaf 0] ? $trunk : $leaf}]
+    puts $out [format "%-6s %-10s %8.1f %8.1f %6.1f  %-5s %s" $check_corner $port [lindex $trunk 0] [lindex $leaf 0] \
+      $bar [expr {[lindex $slowest 0] > $bar ? "over" : "ok"}] [lindex $slowest 1]]
+  }
+  close $out
+
+  set out [open $prefix.verdict w]
+  if {![llength $rows]} {
+    puts $out "No clock trunk was measured, so the trunk layers are not known."
+  } elseif {$off_total > 0} {
+    puts $out [format "Not every clock trunk is on M6 and M7: %.1f um of trunk wire lies below M6 outside pin access, most on %s." \
+      [um $off_total] $worst_net]
+  } else {
+    puts $out "Every clock trunk is on M6 and M7 apart from pin access."
   }
   close $out
 }

@@ -13,9 +13,13 @@ HANDOFF_FF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),_FF.lib _FF.spef)
 HANDOFF_COPIES   = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds _func.sdc _shift.sdc)
 HANDOFF_VARS     = SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES RCX_RULES TAP_CELL FILL_CELLS
 
+# Setup at SS, hold at SS and FF, in both modes
+HANDOFF_TIMING_DIR = $(HANDOFF_DIR)/timing
+HANDOFF_TIMING     = $(foreach mode,func shift,$(addprefix $(HANDOFF_TIMING_DIR)/$(mode)_,SS/setup.rpt SS/hold.rpt FF/hold.rpt))
+
 .PHONY: handoff
 
-handoff: $(HANDOFF_SS_VIEWS) $(HANDOFF_FF_VIEWS) $(HANDOFF_COPIES)
+handoff: $(HANDOFF_SS_VIEWS) $(HANDOFF_FF_VIEWS) $(HANDOFF_COPIES) $(HANDOFF_TIMING) $(HANDOFF_DIR)/clock_trunks.rpt
 
 $(HANDOFF_DIR)/inputs.sha: $(FINAL_DB) FORCE
 	$(call stamp,$(FINAL_DB) $(SDC_FILE) flow/handoff.tcl,$(HANDOFF_VARS) TOOL_VERSIONS)
@@ -48,3 +52,81 @@ $(HANDOFF_DIR)/$(DESIGN)_shift.sdc: $(SHIFT_SDC_FILE)
 $(HANDOFF_COPIES):
 	@mkdir -p $(@D)
 	cp $< $@
+
+# ---------------------------------------------------------------------------
+# Derated timing on the extracted parasitics
+# ---------------------------------------------------------------------------
+# One layout session for each mode and corner, with the corner's SPEF and
+# the mode's constraints as handed off.
+$(HANDOFF_TIMING_DIR)/inputs.sha: $(FINAL_DB) FORCE
+	$(call stamp,$(FINAL_DB) flow/handoff_timing.tcl,SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES TOOL_VERSIONS)
+
+$(HANDOFF_TIMING_DIR)/%_SS/setup.rpt $(HANDOFF_TIMING_DIR)/%_SS/hold.rpt: export HANDOFF_CORNER = SS
+$(HANDOFF_TIMING_DIR)/%_FF/hold.rpt: export HANDOFF_CORNER = FF
+$(HANDOFF_TIMING_DIR)/%/hold.rpt $(HANDOFF_TIMING_DIR)/%_SS/setup.rpt: export HANDOFF_MODE = $(firstword $(subst _, ,$*))
+$(HANDOFF_TIMING_DIR)/%/hold.rpt $(HANDOFF_TIMING_DIR)/%_SS/setup.rpt: export HANDOFF_SDC = $(HANDOFF_DIR)/$(DESIGN)_$(HANDOFF_MODE).sdc
+$(HANDOFF_TIMING_DIR)/%/hold.rpt $(HANDOFF_TIMING_DIR)/%_SS/setup.rpt: export HANDOFF_SPEF = $(HANDOFF_DIR)/$(DESIGN)_$(HANDOFF_CORNER).spef
+
+$(HANDOFF_TIMING_DIR)/%_SS/setup.rpt $(HANDOFF_TIMING_DIR)/%_SS/hold.rpt: $(HANDOFF_TIMING_DIR)/inputs.sha \
+    $(HANDOFF_DIR)/$(DESIGN)_%.sdc $(HANDOFF_DIR)/$(DESIGN)_SS.spef
+	$(call run_layout,flow/handoff_timing.tcl,$(@D),$(abspath $(FINAL_DB)))
+	@sed -n '/^Slack by clock/,/^$$/p' $(@D)/setup.rpt $(@D)/hold.rpt
+
+$(HANDOFF_TIMING_DIR)/%_FF/hold.rpt: $(HANDOFF_TIMING_DIR)/inputs.sha $(HANDOFF_DIR)/$(DESIGN)_%.sdc $(HANDOFF_DIR)/$(DESIGN)_FF.spef
+	$(call run_layout,flow/handoff_timing.tcl,$(@D),$(abspath $(FINAL_DB)))
+	@sed -n '/^Slack by clock/,/^$$/p' $@
+
+# ---------------------------------------------------------------------------
+# Clock trunk report
+# ---------------------------------------------------------------------------
+# The trunk check runs at SS, TT and FF and leaves its tables beside its
+# logs. The wire by layer is the same at every corner and is taken from SS.
+# A miss of the check still gives a report, whose last line judges the trunk
+# layers; a check that stops before its tables gives none.
+TRUNK_DIR = $(HANDOFF_DIR)/clock_trunks
+
+.PHONY: clock-report
+
+clock-report: $(HANDOFF_DIR)/clock_trunks.rpt
+
+$(HANDOFF_DIR)/clock_trunks.rpt: $(FINAL_DB) $(SDC_FILE) checks/clock_trunks.tcl checks/load.tcl
+	@mkdir -p $(TRUNK_DIR)
+	@for corner in SS TT FF; do \
+	  rm -f $(TRUNK_DIR)/$$corner.layers $(TRUNK_DIR)/$$corner.transitions $(TRUNK_DIR)/$$corner.verdict; \
+	  echo "clock trunks at $$corner -> $(TRUNK_DIR)"; \
+	  ( CHECK_TRUNK_TABLE=$(TRUNK_DIR)/$$corner \
+	    $(call run_check,checks/clock_trunks.tcl,$(FINAL_DB),$$corner,$(TRUNK_DIR)/clock_trunks$$corner.log) ) > /dev/null; \
+	  [ -s $(TRUNK_DIR)/$$corner.transitions ] \
+	    || { echo "clock trunks at $$corner wrote no tables:"; grep -E '^(FAIL|MISS)' $(TRUNK_DIR)/clock_trunks$$corner.log; exit 1; }; \
+	done
+	@{ echo "Clock trunks of $(DESIGN) in $(FINAL_DB)"; echo; \
+	   cat $(TRUNK_DIR)/SS.layers; echo; \
+	   echo "Worst clock transitions at SS, TT and FF"; \
+	   cat $(TRUNK_DIR)/SS.transitions; tail -q -n +2 $(TRUNK_DIR)/TT.transitions $(TRUNK_DIR)/FF.transitions; echo; \
+	   cat $(TRUNK_DIR)/SS.verdict; } > $@
+	@sed -n '/^Worst clock transitions/,$$p' $@
+
+# ---------------------------------------------------------------------------
+# Checks of the views
+# ---------------------------------------------------------------------------
+# Port arcs are compared with the timing folder of the last sign-off run.
+SIGNOFF_TIMING ?= $(BUILD_ROOT)/signoff/dlrx/timing
+HANDOFF_CHECK = $(PYTHON_EXE) checks/handoff_views.py --design $(DESIGN) --interface doc/interface.rst \
+  --lef $(HANDOFF_DIR)/$(DESIGN).lef --netlist $(HANDOFF_DIR)/$(DESIGN).v \
+  --lib-ss $(HANDOFF_DIR)/$(DESIGN)_SS.lib --lib-ff $(HANDOFF_DIR)/$(DESIGN)_FF.lib \
+  --spef-ss $(HANDOFF_DIR)/$(DESIGN)_SS.spef --spef-ff $(HANDOFF_DIR)/$(DESIGN)_FF.spef \
+  --gds $(HANDOFF_DIR)/$(DESIGN).gds --def $(FINAL_DEF) \
+  --sdc-func $(HANDOFF_DIR)/$(DESIGN)_func.sdc --sdc-shift $(HANDOFF_DIR)/$(DESIGN)_shift.sdc \
+  --source-func $(SDC_FILE) --source-shift $(SHIFT_SDC_FILE) --signoff $(SIGNOFF_TIMING) \
+  --kit-ss $(firstword $(SLOW_LIB_FILES)) --kit-ff $(firstword $(FAST_LIB_FILES)) \
+  --cell-lefs $(SC_LEFS) $(MACRO_LEFS) --macro-lefs $(MACRO_LEFS) --macros $(MACRO_NAMES) \
+  --layer-tech $(LAYER_TECH) --pin-layer-hor $(PIN_LAYER_HOR) --pin-layer-ver $(PIN_LAYER_VER)
+
+.PHONY: handoff-check handoff-check-selftest
+
+handoff-check: handoff
+	@$(HANDOFF_CHECK)
+
+# Each check must fail on a view with one fault planted.
+handoff-check-selftest: handoff
+	@$(HANDOFF_CHECK) --selftest $(HANDOFF_DIR)/selftest
