@@ -276,7 +276,7 @@ FORCE:
 # them. Sign-off's function checks and its early run each get their own
 # output folder, because a run empties its folder first.
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS = ci-function ci-units sim-xcheck ci-flow check-floorplan-selftest equiv ci-early
+CI_STEPS = ci-function ci-units sim-xcheck proofs ci-flow check-floorplan-selftest equiv ci-early
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -309,9 +309,10 @@ include flow/handoff.mk
 include tools/sim.mk
 
 # ---------------------------------------------------------------------------
-# Protocol models, outside CI
+# Protocol models (outside CI) and mutant proofs (in CI)
 # ---------------------------------------------------------------------------
 include model/model.mk
+include proofs/proofs.mk
 
 # ---------------------------------------------------------------------------
 # Whole sign-off, outside CI

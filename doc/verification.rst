@@ -77,28 +77,55 @@ mutants caught, control logic       19 of 20   14 of 20
 3 Surviving mutants
 ===================
 
-Three mutants survive. Each was examined, and none can change a port under
-inputs that the interface specification allows.
+The mutants check (``signoff run --only mutants``) was run on the commit after
+5829c29. The table below gives its survivors, with the reason each survives.
 
 ====== ========================================== ==========================================================
-Mutant Change                                     Reason it cannot be seen at a port
+Mutant Change                                     Reason
 ====== ========================================== ==========================================================
-2      ``u_regs.access_done`` loses its reset     It differs only at the second edge of a core reset, and
-                                                  only by a capture of reply status and data that every
-                                                  later acknowledge overwrites before the ring side reads it.
-3      ``u_phy_fifo.hold_age`` ignores the write  The hold follows the same sequence, except in a cycle where
-       hold                                       a new PHY reset has begun and the synchronized reset
-                                                  already blocks writes. A k-induction proof holds, and fails
-                                                  once a one-edge reset is allowed (possible only with
-                                                  ``scan_mode`` at 1).
-97     the replay timer counts on from 0          The timer is loaded when a wait begins, never with 0,
-                                                  because a written 0 reads as 1, and reloads at 1. A
-                                                  k-induction proof holds, and fails once a timeout of 0 is
-                                                  allowed.
+2      ``u_regs.access_done`` loses its reset     Open. No bench run catches it, and no proof covers it.
+3      ``u_phy_fifo.hold_age`` ignores the write  It cannot change a port. The mutant's ``hold_age[1]``
+       hold                                       differs only in the edge after the hold falls, and matters
+                                                  only when a new PHY reset is sampled at that edge. The
+                                                  synchronized reset is then low for a second edge and
+                                                  blocks writes. A reset that is low at one edge alone,
+                                                  possible only with ``scan_mode`` at 1, shows the mutant.
+99     ``u_wdata.alloc_minus[6]`` stuck at 0      It can change ``sch_wd_data``. A replay flit with another
+                                                  number that stands in place of a data flit hands its slot
+                                                  back, and when the slot number modulo 128 is 64 or more
+                                                  the allocation pointer drops 64 slots too far. The next
+                                                  good control flit commits that pointer, so later writes
+                                                  read stale slots. In the bench runs such a replay flit
+                                                  either finds no free slot or is followed by a failing
+                                                  flit, whose rollback restores the pointer.
 ====== ========================================== ==========================================================
 
-The proofs for mutants 3 and 97 were run outside the repository and are not
-repeated in CI.
+The replay timer that counts on from 0 (mutant 97 of an earlier draw) is not
+in the current draw, because the draw follows each expression's text and the
+timer's line has changed. It cannot change a port either. The timer reaches 0
+only during the restart guard, because every wait for a replay begins with a
+request that loads ``REPLAY_TIMEOUT``, which is never 0 at the timer (a written
+0 acts as 1). With a timeout of 0 the mutant's timer wraps round to 65535 and
+repeats the request 65,536 cycles into the wait.
+
+The proofs are in proofs/, and ``make proofs`` runs them. ``make
+proof-phy_fifo_hold`` proves mutant 3 and ``make proof-replay_timer`` proves
+the timer mutant. Each compares the unit with a copy that carries the mutant,
+fed from the same inputs, and proves by k-induction that no output differs,
+from any start state common to both copies after a power-up reset. Every unit
+output reaches the ports only through logic that both copies share. The FIFO
+proof takes the block's reset synchronizers, with ``scan_en`` and
+``scan_mode`` at 0, and the tracker proof leaves every tracker input free
+except that the timeout is never 0. Each proof has a twin without that
+assumption, which must find outputs that differ, and the target passes only
+when the proof holds and the twin fails. The FIFO twin finds outputs that
+differ after a PHY reset that is low at one edge. The timer twin reaches a wait
+with the timer at 0, and a simulation from there sees the repeated request at
+cycle 65,542.
+
+On the commit after 5829c29 ``make proofs`` passes in 48 s. The FIFO proof
+and its twin take about 30 s, the timer proof and its twin about 15 s, and
+neither is part of CI.
 
 4 Other simulations
 ===================

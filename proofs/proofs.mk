@@ -1,0 +1,66 @@
+# ---------------------------------------------------------------------------
+# proofs.mk  proofs that surviving mutants change no port
+# ---------------------------------------------------------------------------
+PROOF_BUILD := build/proofs
+PROOFS      := phy_fifo_hold replay_timer
+
+.PHONY: proofs $(PROOFS:%=proof-%)
+
+# Each proof runs on its own, since one already takes two solver processes
+proofs:
+	@failed=""; \
+	for proof in $(PROOFS); do \
+	  $(MAKE) --no-print-directory proof-$$proof || failed="$$failed $$proof"; \
+	done; \
+	[ -z "$$failed" ] && echo "proofs: all passed" || { echo "proofs failed:$$failed"; exit 1; }
+
+# One task of a .sby file, which passes when sby ends with the status given.
+# A proof that ends undecided (UNKNOWN, TIMEOUT, ERROR) therefore fails.
+define sby_task
+	@mkdir -p $(PROOF_BUILD)
+	@start=$$(date +%s); \
+	sby -f proofs/$(1).sby $(2) --prefix $(PROOF_BUILD)/$(1) > $(PROOF_BUILD)/$(1)_$(2).log 2>&1; \
+	status=$$(cut -d' ' -f1 $(PROOF_BUILD)/$(1)_$(2)/status 2>/dev/null); \
+	grep -E 'summary: +(failed assertion|reached cover)' $(PROOF_BUILD)/$(1)_$(2).log | sed 's/.*summary: */  /' | head -3; \
+	echo "$(1) $(2): $${status:-ERROR} in $$(( $$(date +%s) - start )) s, must be $(3)"; \
+	[ "$$status" = "$(3)" ]
+endef
+
+# ---------------------------------------------------------------------------
+# Mutated copies
+# ---------------------------------------------------------------------------
+$(PROOF_BUILD)/dlrx_phy_fifo_mutant.sv: rtl/dlrx_phy_fifo.sv proofs/mutate.py proofs/proofs.mk
+	@mkdir -p $(@D)
+	python3 proofs/mutate.py $< $@ --module dlrx_phy_fifo_mutant \
+	  --find 'hold_age[0] && write_hold' --replace "hold_age[0] && 1'b1"
+
+$(PROOF_BUILD)/dlrx_replay_mutant.sv: rtl/dlrx_replay.sv proofs/mutate.py proofs/proofs.mk
+	@mkdir -p $(@D)
+	python3 proofs/mutate.py $< $@ --module dlrx_replay_mutant \
+	  --find "discarding_q & (timer_q != '0)" --replace "discarding_q & 1'b1"
+
+# ---------------------------------------------------------------------------
+# Mutant 3, u_phy_fifo.hold_age
+# ---------------------------------------------------------------------------
+proof-phy_fifo_hold: $(PROOF_BUILD)/dlrx_phy_fifo_mutant.sv
+	$(call sby_task,phy_fifo_hold,proof,PASS)
+	$(call sby_task,phy_fifo_hold,twin,FAIL)
+
+# ---------------------------------------------------------------------------
+# Replay timer counting on from 0
+# ---------------------------------------------------------------------------
+# The twin's trace ends in a wait with the timer at 0. Holding its last
+# inputs, the simulation must see the mutant's repeated request once its
+# timer has wrapped round from 65535.
+TIMER_TWIN := $(PROOF_BUILD)/replay_timer_twin
+TIMER_SIM  := read_rtlil $(TIMER_TWIN)/model/design.il; chformal -assume -remove; chformal -lower; \
+              sim -r $(TIMER_TWIN)/engine_0/trace0.yw -append 65600 -assert
+
+proof-replay_timer: $(PROOF_BUILD)/dlrx_replay_mutant.sv
+	$(call sby_task,replay_timer,proof,PASS)
+	$(call sby_task,replay_timer,twin,PASS)
+	@start=$$(date +%s); \
+	yosys -q -l $(TIMER_TWIN)/wrap.log -p "$(TIMER_SIM)" > /dev/null 2>&1; \
+	cycle=$$(grep -B1 '^Failed assertion same_outputs' $(TIMER_TWIN)/wrap.log | sed -n 's/^Simulating cycle \([0-9]*\)\./\1/p'); \
+	echo "replay_timer twin simulation: $${cycle:+ports apart at cycle $$cycle, }$$(( $$(date +%s) - start )) s, must part"; \
+	[ -n "$$cycle" ]
