@@ -188,13 +188,13 @@ The first synthesis, at 16 queue entries, had needed 208.44 x 104.22 um.
 The write-data macros form a column that starts at 22% of the core width, as
 two mirrored pairs. W0 (MY) and W1 (R0) face channel A and W2 (MY) and W3 (R0)
 face channel B, so every macro's pins face a channel that holds its write
-drivers and read registers. Each channel is 20 um wide. It faces 2 x 266
-signal pins on M4, and each pin needs one vertical M3 track, which gives at
-least 19.15 um. W1 and W2 stand back to back 2 um apart, and so do W3 and the
-staging macros, since none of those edges has pins. The staging macros are
-stacked 1.2 um apart, both MY, so their pins face east into the release,
-unpacker, register and queue region beside the scheduler pins. The floorplan
-script derives every position from the macros' LEF sizes by query.
+drivers and read registers. Each channel is 20 um wide (19.98 um on the site
+grid), a width derived in section 6.3. W1 and W2 stand back to back 2 um
+apart, and so do W3 and the staging macros, since none of those edges has
+pins. The staging macros are stacked 1.2 um apart, both MY, so their pins face
+east into the release, unpacker, register and queue region beside the
+scheduler pins. The floorplan script derives every position from the macros'
+LEF sizes by query.
 
 The first channels were 14 um wide, with the column at 26%. With the frozen
 RTL, 2,716 nets then had to cross W1's west edge against 2,545 tracks, and
@@ -214,7 +214,55 @@ u_stage.u_sram_1.u_macro (S1) MY     160.14     15.12
 u_stage.u_sram_0.u_macro (S0) MY     160.14     58.32
 ============================= ====== ========== ==========
 
-6.3 Pins and strips
+6.3 Channel tracks
+------------------
+
+Every pin on the facing edges leaves its macro on a vertical M3 track. Each
+write-data macro has 267 signal pins on that edge on M4 (266 data and control
+pins and ``clk``), so a channel needs 534 free M3 tracks. Tracks are those of
+the floorplan DEF (0.036 um pitch). A track counts when a minimum-width M3
+wire on it (0.018 um) keeps the M3 spacing (0.018 um) to the M3 obstructions
+of both macros. It is lost when that wire would touch a supply V2 or V3 cut,
+or come closer than the M3 spacing to a supply M3 shape, between the lower and
+upper macro edges.
+
+The M5 to M8 stacks start above M3 and take no tracks. The M2 to M5
+connections do. Each M5 strap that lies wholly over the channel rows gets a
+via stack at every M2 rail, with a 0.09 um M3 pad, and that column takes four
+tracks. With VDD and VSS straps every 5.4 um, a 20 um channel holds seven or
+eight such columns, and the strap nearest each macro edge gets none when it
+reaches into the halo. The floorplan check counts the tracks in the floorplan
+DEF and fails a channel with fewer free tracks than facing pins.
+
+The channels of the present floorplan (run 13) and of three trial floorplans
+count as follows.
+
+=================================== ======= ====== ====== =========== ==== ======
+Floorplan                           Channel Width  M3     Under       Free Margin
+                                            (um)   tracks supply vias
+=================================== ======= ====== ====== =========== ==== ======
+Run 13, straps every 5.4 um         A       19.98  553    28          525  -9
+Run 13, straps every 5.4 um         B       19.98  554    28          526  -8
+Straps every 10.8 um                A       19.98  553    16          537  +3
+Straps every 10.8 um                B       19.98  554    12          542  +8
+20.47 um channels, column at 22%    A       20.47  567    32          535  +1
+20.47 um channels, column at 22%    B       20.47  567    24          543  +9
+20.47 um channels, column at 21.56% A       20.47  567    24          543  +9
+20.47 um channels, column at 21.56% B       20.47  567    32          535  +1
+=================================== ======= ====== ====== =========== ==== ======
+
+The present channels are 9 and 8 tracks short. Channels of 20.47 um (379
+sites, 20.466 um) pass whether the column starts at 22% or at 21.56%, one of
+them with a single track to spare, because the via columns fall differently as
+the macros move. One site narrower (20.41 um), channel A is a track short with
+the column at 22%. The wider channels take 0.97 um more of the frozen core
+width. Starting the column at 21.56% instead of 22% takes it from the logic
+west of the column, the least dense region, and leaves W3, the staging macros
+and the east region in place. Straps every 10.8 um would let the present
+channels pass, but the drop of that grid with the present M8 pairs has not
+been read (section 8).
+
+6.4 Pins and strips
 -------------------
 
 Pins stand on M4 on the west and east edges and on M5 on the north and south

@@ -2,15 +2,19 @@
 # ---------------------------------------------------------------------------
 # feed_offsets.py  sign-off configuration with the feed grid moved
 # ---------------------------------------------------------------------------
-"""Write a copy of the sign-off configuration whose feed points are those of
-signoff/dlrx.toml moved by (dx, dy), each on the nearest M9 strap of its
-net, for the drop analysis of the layout in the given DEF.
+"""Write a copy of the sign-off configuration whose feed points are the
+chip's feed grid moved by (dx, dy), each on the nearest M9 strap of its
+net, for the drop analysis of the layout in the given DEF. At (0, 0) the
+points are those of signoff/dlrx.toml.
 
 usage: feed_offsets.py DEF DX DY OUT.toml"""
 import re
 import sys
 
+# The chip's feed grid: a VDD bump every 40 um each way, and a VSS bump
+# 10 um east of each.
 FEED_PITCH = 40.0
+FEED_ORIGIN = {"VDD": (16.08, 13.19), "VSS": (26.08, 13.19)}
 
 
 def m9_straps(def_path):
@@ -43,22 +47,9 @@ def m9_straps(def_path):
     return straps
 
 
-def base_feeds(config_text):
-    """The feed points of the configuration, per net."""
-    feeds = {}
-    for name in ("VDD", "VSS"):
-        block = re.search(r"^sources\.%s\s*=\s*\[(.*?)\]\s*$" % name, config_text, re.S | re.M)
-        if not block:
-            raise SystemExit(f"signoff/dlrx.toml: no sources.{name}")
-        points = re.findall(r'\["M9",\s*([\d.]+),\s*([\d.]+)\]', block.group(1))
-        feeds[name] = sorted({(float(x), float(y)) for x, y in points})
-    return feeds
-
-
-def lattice(points, dx, dy, width, height):
+def lattice(origin, dx, dy, width, height):
     """Every point of the feed lattice, moved by (dx, dy), inside the die."""
-    x0 = min(x for x, _ in points) % FEED_PITCH
-    y0 = min(y for _, y in points) % FEED_PITCH
+    x0, y0 = origin
     x0 = (x0 + dx) % FEED_PITCH
     y0 = (y0 + dy) % FEED_PITCH
     columns = [x0 + FEED_PITCH * i for i in range(int(width / FEED_PITCH) + 2) if x0 + FEED_PITCH * i <= width]
@@ -80,12 +71,12 @@ def main():
     if die is None:
         raise SystemExit(f"{def_path}: no DIEAREA")
     straps = m9_straps(def_path)
-    feeds = base_feeds(config)
     lines = []
     for name in ("VDD", "VSS"):
         placed = []
-        for x, y in lattice(feeds[name], dx, dy, *die):
-            centre, low, high = min(straps[name], key=lambda strap: abs(strap[0] - x))
+        for x, y in lattice(FEED_ORIGIN[name], dx, dy, *die):
+            # Of two straps equally near, the western one
+            centre, low, high = min(straps[name], key=lambda strap: (round(abs(strap[0] - x), 3), strap[0]))
             # A feed point is a 1.6 um square, so it keeps 0.8 um inside the strap.
             if low + 0.8 <= y <= high - 0.8:
                 placed.append(f'["M9", {centre:.3f}, {y:.3f}]')

@@ -36,14 +36,13 @@ model = ["model/macros/fakeram_256x128.sv"]
 # alignments of that grid is judged with copies of this file whose points
 # are moved (make feed-offset).
 [power]
-sources.VDD = [["M9", 17.080, 13.190], ["M9", 59.080, 13.190], ["M9", 95.080, 13.190], ["M9", 137.080, 13.190], ["M9", 173.080, 13.190],
-               ["M9", 215.080, 13.190], ["M9", 17.080, 53.190], ["M9", 59.080, 53.190], ["M9", 95.080, 53.190], ["M9", 137.080, 53.190],
-               ["M9", 173.080, 53.190], ["M9", 215.080, 53.190], ["M9", 17.080, 93.190], ["M9", 59.080, 93.190], ["M9", 95.080, 93.190],
+sources.VDD = [["M9", 17.080, 13.190], ["M9", 53.080, 13.190], ["M9", 95.080, 13.190], ["M9", 137.080, 13.190], ["M9", 173.080, 13.190],
+               ["M9", 215.080, 13.190], ["M9", 17.080, 53.190], ["M9", 53.080, 53.190], ["M9", 95.080, 53.190], ["M9", 137.080, 53.190],
+               ["M9", 173.080, 53.190], ["M9", 215.080, 53.190], ["M9", 17.080, 93.190], ["M9", 53.080, 93.190], ["M9", 95.080, 93.190],
                ["M9", 137.080, 93.190], ["M9", 173.080, 93.190], ["M9", 215.080, 93.190]]
 sources.VSS = [["M9", 26.080, 13.190], ["M9", 68.080, 13.190], ["M9", 104.080, 13.190], ["M9", 146.080, 13.190], ["M9", 188.080, 13.190],
                ["M9", 26.080, 53.190], ["M9", 68.080, 53.190], ["M9", 104.080, 53.190], ["M9", 146.080, 53.190], ["M9", 188.080, 53.190],
                ["M9", 26.080, 93.190], ["M9", 68.080, 93.190], ["M9", 104.080, 93.190], ["M9", 146.080, 93.190], ["M9", 188.080, 93.190]]
-
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
