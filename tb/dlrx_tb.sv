@@ -490,9 +490,11 @@ module dlrx_tb;
       host_built++;
     endfunction
 
-    // Appends a control flit and the data flits that the receiver counts after it.
+    // Appends a control flit and the data flits that the receiver counts after
+    // it. With kept at 0 or more, only that many data flits are built, for a
+    // run that the host cuts short with a replay flit.
     function int build_run(cmd_t cmd0, cmd_t cmd1, int runlen = -1,
-                                     logic [1:0] kind = TYPE_CONTROL);
+                                     logic [1:0] kind = TYPE_CONTROL, int kept = -1);
       int          slots      = cmd_slots(cmd0) + cmd_slots(cmd1);
       logic [2:0]  field      = (runlen < 0) ? 3'(slots) : 3'(runlen);
       int          index      = host_built;
@@ -514,6 +516,7 @@ module dlrx_tb;
         data_flits     = slots;
         host_next_slot = host_next_slot + 8'(slots);
       end
+      if (kept >= 0 && kept < data_flits) data_flits = kept;
 
       for (int n = 0; n < data_flits; n++) begin
         if (malformed) data = make_data(random_word(), random_word());
@@ -1388,6 +1391,7 @@ module dlrx_tb;
       int          prior_stray;
       int          prior_requests;
       int          waited;
+      int          opener;
 
       watchdog_ns = 60000.0;
       power_up();
@@ -1465,6 +1469,31 @@ module dlrx_tb;
         quiesce();
         if (replay_flits == prior) fail("replay flit with another number was not sent");
       end
+
+      // Replay flit with another number in place of the second data flit of
+      // a two-write run, then a control flit for one write that closes the
+      // run over the first. Each case moves on by 32 slots, so the eight
+      // cases meet every eighth of the buffer. The cut run's writes still
+      // name two slots, so from here on each write names slots ahead of the
+      // data that fill them.
+      set_ready(100, 100, 100);
+      for (int n = 0; n < 8; n++) begin
+        prior          = model.stray_replays;
+        prior_requests = requests_seen;
+        opener = build_run(make_cmd(OP_WRITE, 1'b0, 8'($urandom()), random_address()),
+                           make_cmd(OP_WRITE, 1'b0, 8'($urandom()), random_address()),
+                           -1, TYPE_CONTROL, 1);
+        host_bogus_at = opener + 2;
+        void'(build_run(make_cmd(OP_WRITE, 1'b0, 8'($urandom()), random_address()), '0));
+        for (int run = 0; run < 10; run++) void'(build_write_run(3));
+        quiesce();
+        if (model.stray_replays != prior + 1)
+          fail($sformatf("%0d replay flits with another number dropped in a cut run, expected 1",
+                         model.stray_replays - prior));
+        if (requests_seen != prior_requests)
+          fail("run cut by a replay flit with another number failed at its closing flit");
+      end
+      set_ready(90, 90, 90);
 
       // replay flit with a bad CRC, followed at once by a good one
       add_replay_fault(REPLAY_BAD_CRC, 1'b1);
