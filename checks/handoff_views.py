@@ -633,7 +633,7 @@ def check_signoff_arcs(path, design, timing_dir, corner, directions, tolerance):
     source = os.path.join(timing_dir, "func", corner, "sta.tsv")
     facts = signoff_ports(source)
 
-    rows, failures, differences = [], [], []
+    rows, failures, differences, ratios = [], [], [], []
     for clock in sorted(facts["period"]):
         period = facts["period"][clock]
         latency = facts["reference"].get(clock, 0.0)
@@ -665,19 +665,28 @@ def check_signoff_arcs(path, design, timing_dir, corner, directions, tolerance):
             rows.append("%-9s %-16s %-16s %9.1f %9.1f %+9.1f %+6.1f%%" % (
                 clock, arc, port, measured, expected, difference, share))
             differences.append(difference)
-            if abs(difference) > max(tolerance[0], tolerance[1] / 100.0 * abs(expected)):
-                failures.append("%s %s of %s differs by %.1f ps (%.1f%%)" % (port, arc, clock, difference, share))
+            if expected > 0:
+                ratios.append(measured / expected)
+            # The view is written without the derates, which only lengthen
+            # sign-off's arcs, so a view arc may not exceed sign-off's.
+            if difference > tolerance[0]:
+                failures.append("%s %s of %s exceeds sign-off's by %.1f ps (%.1f%%)" % (
+                    port, arc, clock, difference, share))
+    ratios.sort()
+    median = ratios[len(ratios) // 2] if ratios else 0.0
+    if ratios and median < tolerance[1] / 100.0:
+        failures.append("the median arc is %.0f%% of sign-off's, under %.0f%%" % (100.0 * median, tolerance[1]))
     details = ["against %s; view at 0 ps transition and the port's load" % source,
                "sign-off setup = period - reference latency - input delay - slack - setup uncertainty",
                "sign-off clock to output = period + reference latency - output delay - slack - setup uncertainty",
+               "the view carries no derates, so its arcs lie below sign-off's derated ones",
                "%-9s %-16s %-16s %9s %9s %9s %7s" % ("clock", "arc", "port", "view ps", "sign-off", "view-s/o", "share")]
     details += rows + failures
     passed = not failures
-    bound = "%.0f ps or %.0f%%" % tolerance
-    summary = "%d port arcs within %s of sign-off's port timing at %s (%+.1f to %+.1f ps)" % (
-        len(rows), bound, corner, min(differences, default=0.0), max(differences, default=0.0)) if passed else \
-        "%d of %d port arcs missing or off sign-off's port timing at %s by more than %s" % (
-            len(failures), len(rows), corner, bound)
+    bound = "at most %.0f ps above sign-off's, median at least %.0f%% of it" % tolerance
+    summary = "%d port arcs %s at %s (%+.1f to %+.1f ps, median %.0f%%)" % (
+        len(rows), bound, corner, min(differences, default=0.0), max(differences, default=0.0), 100.0 * median) \
+        if passed else "%d failures against sign-off's port timing at %s: %s" % (len(failures), corner, bound)
     return passed, summary, details
 
 
@@ -1043,8 +1052,8 @@ def main():
     parser.add_argument("--layer-tech", required=True)
     parser.add_argument("--pin-layer-hor", required=True)
     parser.add_argument("--pin-layer-ver", required=True)
-    parser.add_argument("--tolerance", type=float, nargs=2, default=(25.0, 25.0), metavar=("PS", "PERCENT"),
-                        help="difference of a port arc from sign-off that still passes, the larger of the two")
+    parser.add_argument("--tolerance", type=float, nargs=2, default=(5.0, 80.0), metavar=("PS", "PERCENT"),
+                        help="how far a port arc may exceed sign-off's, and the least median share of sign-off's")
     parser.add_argument("--only", nargs="+", help="names of the checks to run (patterns)")
     parser.add_argument("--selftest", metavar="FOLDER", help="plant faults in FOLDER and see each check fail")
     args = parser.parse_args()
