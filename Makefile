@@ -326,3 +326,10 @@ signoff: $(FINAL_GDS) $(LAYOUT_PICTURE) handoff
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory scan-selftest || status=1; \
 	exit $$status
+
+# The release bars of the sign-off command, with nothing open, and the checks
+# of the hand-off views, after the whole sign-off
+.PHONY: release
+release: signoff
+	signoff run signoff/dlrx.toml --release -j $(NUM_THREADS) --out $(BUILD_ROOT)/signoff/release
+	$(MAKE) --no-print-directory handoff-check handoff-check-selftest clock-report
