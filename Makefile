@@ -142,7 +142,7 @@ $(LAYOUT_PICTURE): $(FINAL_DEF) flow/picture.tcl
 	STAGE_INPUT=$(abspath $(FINAL_DEF)) PICTURE=$(abspath $(FINAL_DIR)/layout.png) QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_settings -exit -no_init -no_splash flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
-	magick $(FINAL_DIR)/layout.png +dither -colors 32 PNG8:$@
+	magick $(FINAL_DIR)/layout.png +dither -colors 32 -define png:exclude-chunks=date,time PNG8:$@
 
 # ---------------------------------------------------------------------------
 # Placed instances by class, of the final DEF unless CLASS_DEF= names another
