@@ -282,3 +282,34 @@ TT      31.1       ``u_passthru.stage_south[247]$_DFF_P_/CLK`` 158.6     ``load_
                    (leaf)
 FF      29.4       ``clkbuf_2_0_0_u_wdata__1106_/A`` (trunk)   153.9     ``pt_out_data[238]`` (port)
 ======= ========== =========================================== ========= ==========================
+
+10 Hand-off and floorplan checks
+================================
+
+Three checks judge the hand-off views and the floorplan beside the layout
+checks above. Each is seen to fail on planted faults by its self-test.
+
+==================== ==================================== ====================================
+Check                Judges                               Seen to fail on
+==================== ==================================== ====================================
+``handoff_views``    ports, pin edges and layers, corner  13 planted faults, one a view, in
+                     and clocks of each Liberty view, its ``make handoff-check-selftest``
+                     port arcs against the sign-off's,
+                     SPEF nets, scan chains, SRAM black
+                     boxes and derates (integration
+                     notes, section 2.2)
+``clock-report``     the clock-trunk check at SS, TT and  a trial route with 2,805 um of trunk
+                     FF, written as the hand-off report   wire off M6 and M7, and the placed
+                     ``clock_trunks.rpt``, whose last     database, which writes no tables
+                     line says whether every trunk is on
+                     M6 and M7
+``check_floorplan``  channel tracks: the free M3 tracks   channels one M3 pitch narrower, one
+                     of each channel, after those that    more via column, and a floorplan
+                     the supply vias take, against its    without its via definitions, in
+                     534 facing pins (plan, section 6.3)  ``make check-floorplan-selftest``
+==================== ==================================== ====================================
+
+The Liberty views carry no derates, so their port arcs may lie below the
+sign-off's, by the derates alone. The arc check therefore fails a view arc
+that exceeds the sign-off's by more than 5 ps, or a median arc under 80% of
+the sign-off's, which a view of the other corner (40% or more apart) breaks.

@@ -109,9 +109,8 @@ SR-5  Overlapping ring accesses, or a reply meeting  minor    The ring carries o
 ========================
 
 The work since the review changed the architecture in the ways below. Each
-was forced by a run or a test, which the table names. None has yet had a
-review of its own by reviewers outside the work, which the rule for
-architecture changes asks for.
+was forced by a run or a test, which the table names. Section 7 gives the
+review of these changes.
 
 ============================================ ================================ ==============================
 Change                                       Cause                            Test or run
@@ -125,3 +124,35 @@ M5 straps every 5.4 um, M8 pairs every 10 um IR drop of 3.17% and 5.52%       la
 Restart guard of ``REPLAY_TIMEOUT`` cycles   a replay flit from before a core protocol model F-1, bench
 after a core reset                           reset was taken                  ``reset_core``
 ============================================ ================================ ==============================
+
+7 Review of the changes after the plan
+======================================
+
+The four changes of section 6 were reviewed against the requirements, the
+implementation plan, the interface specification and the run records. The
+review raised the cases below. Each was run as listed, and the design was
+changed at its cause where a case failed.
+
+===== ============================================== ======== ============================================== ==============================
+ID    Failing case                                   Severity Fix                                            Test or run
+===== ============================================== ======== ============================================== ==============================
+CR-1  The drop passed only where the chip's feed     serious  M8 and M9 straps of 2 um, VDD and VSS in       feed grid moved in x and y
+      points fell on the M8 pairs, which had been             turn every 3 um, so that no feed point is      (``make feed-offset``), run 15
+      laid across the feed points of the analysis.            more than 3 um from an M8 strap of its rail.
+      With the feed grid moved 5 um north, VSS read           The drop of run 15 is at most 1.33% at the 13
+      3.02% against 2.5%.                                     alignments judged (integration notes,
+                                                              section 5).
+CR-2  The guard exceeds the link's round trip, so    minor    The specification states the recovery time,    bench ``reset_core``
+      the host's first restart replay flit after a            516 <= R <= 516 + T_rep cycles from the
+      core reset is always discarded, and the                 release, and the model and the bench check
+      recovery time was not stated.                           it (516 to 607 cycles for the bench's host).
+CR-3  The channel width allowed one M3 track for     minor    The floorplan check counts the tracks that the floorplan check and its
+      each facing pin, but the M2 to M5 via columns           supply vias take (four a via column), and the  self-test, run 15
+      of the M5 straps take tracks too, which left            channels are 20.47 um wide: 543 and 535 free
+      525 and 526 free tracks for 534 pins.                   tracks for 534 pins.
+CR-4  The plan gave the cause of the M5 change with  minor    The plan is corrected (section 8). The grid    grid trials on run 13, routed
+      figures measured at 5.4 um, and the grid with           with M5 every 10.8 um read 2.92% and 2.93%     variant, run 15
+      M5 every 10.8 um and M8 pairs every 10 um was           routed, and up to 2.47% even with the new
+      never run.                                              mesh, so M5 stays at 5.4 um.
+===== ============================================== ======== ============================================== ==============================
+

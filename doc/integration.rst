@@ -6,13 +6,17 @@ Gianfar-DLRX integration notes
 =======
 
 ``dlrx`` is a hard block for the buffer chip's top level. It is closed flat
-on ASAP7 with six SRAM macros inside, and is handed over as the views of
-section 2. Its ports and their behaviour are given in the Gianfar-DLRX
-interface specification. This note states what the chip level must provide
-and what it can rely on.
+on ASAP7 with six SRAM macros inside, in a die of 221.40 x 111.78 um, and is
+handed over as the views of section 2. Its ports and their behaviour are
+given in the Gianfar-DLRX interface specification. This note states what the
+chip level must provide and what it can rely on. Every figure below is from
+release 1.0 (run 16), unless another run is named.
 
 2 Views
 =======
+
+2.1 Files
+---------
 
 The build writes the views below under ``build/dlrx/handoff`` with
 ``make handoff``. None of them is committed, because each is rebuilt from the
@@ -21,23 +25,88 @@ repository.
 ============== ========================== ====================================
 View           File                       Content
 ============== ========================== ====================================
-GDS            dlrx.gds                   routed layout, cells and macros
-                                          merged
+GDS            dlrx.gds                   routed layout, cells merged, SRAMs
+                                          as empty cells
 LEF            dlrx.lef                   abstract with pins and obstructions
 Liberty        dlrx_SS.lib, dlrx_FF.lib   timing views, one session a corner
 Netlist        dlrx.v                     final netlist with scan
 SPEF           dlrx_SS.spef, dlrx_FF.spef extracted parasitics
 SDC            dlrx_func.sdc,             constraints of the two modes
                dlrx_shift.sdc
+Timing         timing/MODE_CORNER/        derated setup at SS and hold at SS
+                                          and FF, section 4.2
+Clock trunks   clock_trunks.rpt           trunk wire by layer and clock
+                                          transitions, section 3.2
 ============== ========================== ====================================
 
-The Liberty views are written without the input driving-cell lines, so that
-the chip level applies its own drivers. Each corner's view is written in a
-session with that corner alone, since a session with several corners gives
-the fast view the slow clock-to-output delays.
+2.2 Checks of the views
+-----------------------
+
+``make handoff-check`` checks every view of the final database, and
+``make handoff-check-selftest`` plants one fault in a copy of each view and
+must see every check fail. The checks and their results are listed below.
+
+======================= =========================================================
+Check                   Result
+======================= =========================================================
+ports                   the LEF, the netlist and both Liberty views have exactly
+                        the 1,423 port bits of the interface specification
+pin edges               every LEF pin is on the edge and layer of section 7
+Liberty corners         SS is 0.63 V and 100 C, FF 0.77 V and 0 C, and none of
+                        the 1,604 clock-to-output tables is alike in the two
+Liberty clocks          arcs related to every clock (``clk`` 2,043,
+                        ``phy_clk`` 529, ``ring_clk`` 268)
+arcs against sign-off   the worst input and output of each clock against the
+                        sign-off's port timing: SS -48.7 to -6.0 ps, FF -23.3
+                        to -3.5 ps (section 2.3)
+SPEF                    all 53,652 nets with a driver and a load, in both files
+scan                    11,226 scan flops, all on the 16 chains of section 6
+GDS                     the six SRAM cells are empty, and each instance stands
+                        where the DEF places it
+SDC                     both modes, with the seven derate lines of the
+                        constraints and the uncertainties
+======================= =========================================================
+
+2.3 Limits of the views
+-----------------------
+
+The Liberty views are written from the extracted layout without the derates
+of the constraints, because the timing-model writer does not apply them. Their
+port arcs are therefore faster than the sign-off's derated port timing, by up
+to 48.7 ps at SS (most of it the early derate on the clock insertion of an
+input's setup arc) and 23.3 ps at FF. The chip level must derate the block's
+arcs as it derates its own cells, or time the block's ports against the
+budgets of section 4, which the sign-off meets with the derates.
+
+ASAP7 has one set of extraction rules, so the SS and FF SPEF files are the
+same extraction, as in the sign-off.
+
+The kit gives the SRAMs no layout, so the GDS holds each as an empty cell of
+its name. Their layout comes from the memory provider and is merged at the
+chip level. The instances stand as below, lower-left corners in the block's
+coordinates.
+
+============================= =============== ====== ========== ==========
+Instance                      Macro           Orient x (um)     y (um)
+============================= =============== ====== ========== ==========
+u_wdata.u_sram_0.u_macro      fakeram_256x128 MY     48.33      15.12
+u_wdata.u_sram_1.u_macro      fakeram_256x128 R0     85.52      15.12
+u_wdata.u_sram_2.u_macro      fakeram_256x128 MY     104.23     15.12
+u_wdata.u_sram_3.u_macro      fakeram_256x128 R0     141.42     15.12
+u_stage.u_sram_1.u_macro      fakeram_256x64  MY     160.14     15.12
+u_stage.u_sram_0.u_macro      fakeram_256x64  MY     160.14     58.32
+============================= =============== ====== ========== ==========
+
+The SRAMs have a typical view only. Their timing at SS and FF is that view
+with the derates of the constraints (1.166 late, 0.900 early), and their
+power is that view plus the figures of the specification, so every timing
+and power figure that rests on them is an estimate.
 
 3 Clocks and resets
 ===================
+
+3.1 Ports
+---------
 
 The chip must drive the three clocks and three resets below. The clocks are
 asynchronous to each other, and the block synchronizes every crossing
@@ -57,10 +126,31 @@ ring_rst_n   south          ring reset
 The scheduler and the framer must be reset by the same ``rst_n``, because the
 block gates its strobes toward them with its own reset synchronizer, which
 asserts at once. A transfer at the edge where ``rst_n`` falls is therefore
-lost on both sides alike.
+lost on both sides alike. After a core reset the link recovers with the
+host's first restart replay flit that arrives after the 512-cycle guard, so
+every core reset costs the host at least one of its timeouts (interface
+specification, section 6.2).
 
-4 Timing budgets
-================
+3.2 Clock trunks
+----------------
+
+Every clock trunk, from the root to the last buffer level before the gates
+and flops, is on M6 and M7 apart from pin access. ``make clock-report``
+writes the report. Its summary is below.
+
+========= ===== ========== ========== ========= ===============================
+Clock     Nets  M6 (um)    M7 (um)    On M6/M7  Worst transition SS, TT, FF (ps)
+========= ===== ========== ========== ========= ===============================
+clk       374   6,864.3    5,857.3    100%      44.9, 31.1, 30.3
+phy_clk   60    418.6      722.6      100%      43.1, 28.7, 21.5
+ring_clk  8     119.1      80.1       100%      39.9, 26.5, 20.3
+========= ===== ========== ========== ========= ===============================
+
+4 Timing
+========
+
+4.1 Budgets
+-----------
 
 The port budgets below count from the mean clock arrival at the block's
 registers, so the chip level must balance its clock to that arrival.
@@ -81,27 +171,127 @@ scan_*             own chain 30% of the   input, output
 Every input is assumed driven by ``BUFx4_ASAP7_75t_R`` and every output to
 load 10 fF. The pass-through bus adds exactly two ``clk`` cycles of latency.
 
-5 Power
-=======
+4.2 Derated timing at both corners
+----------------------------------
 
-The block has one supply pair, VDD and VSS, on the M8 and M9 mesh. The chip's
-supply mesh must reach the M9 straps of the block at a pitch of 40 um or
-finer, which is what the block's own IR analysis assumes. The block's static
-IR drop budget is the whole 2.5% per rail, because it is not split into
-partitions. A chip level that adds its own drop must share the budget with
-the block.
+``make handoff`` times each mode at each corner in a session of its own, on
+the hand-off SPEF with the derates and uncertainties of the constraints. The
+worst slack of each clock is below, in ps. TNS is 0 throughout. The
+sign-off's own extraction gives ``clk`` +37.4 ps of setup at SS and +1.9 ps
+of hold at FF.
+
+========= ================ ================ ============ ============
+Clock     Setup SS, func   Setup SS, shift  Hold SS      Hold FF
+========= ================ ================ ============ ============
+clk       +25.9            +6,292.0         +23.4        +2.7
+phy_clk   +327.0           +6,374.5         +26.9        +3.9
+ring_clk  +5,237.6         +6,237.6         +30.1        +5.2
+========= ================ ================ ============ ============
+
+The worst port of each interface at SS, in func mode, has the slack below
+against its budget.
+
+=========== ======== =========== ===================
+Ports       Clock    Slack (ps)  Worst port
+=========== ======== =========== ===================
+phy_rx_*    phy_clk  +327.0      phy_rx_valid
+sch_* in    clk      +42.9       sch_wd_ready
+sch_* out   clk      +67.5       sch_wd_data[32]
+frm_*       clk      +136.9      frm_replay_seq[1]
+pt_in_*     clk      +240.7      pt_in_data[28]
+pt_out_*    clk      +158.1      pt_out_data[207]
+ring_in_*   ring_clk +5,237.6    ring_in_data[40]
+ring_out_*  ring_clk +5,296.9    ring_out_valid
+=========== ======== =========== ===================
+
+5 Power and supply
+==================
+
+5.1 Supply
+----------
+
+The block has one supply pair, VDD and VSS. Its M9 straps are 2 um wide and
+run the full core height, VDD and VSS in turn every 3 um, and they are the
+block's supply pins. Below them, M8 straps of the same width and pitch run
+west to east, M5 straps 0.12 um wide every 5.4 um, and the M1 and M2 rails of
+the cell rows. M6 and M7 hold only the via stacks from M5 to M8.
+
+The power of the workload run is 52.6 mW, 39.6 mW of it in the SRAMs.
+
+5.2 Feed points and static drop
+-------------------------------
+
+The chip must feed the block through bumps on the M9 straps, each bump on a
+strap of its own rail, at a pitch of 40 um or finer in both directions. Any
+alignment of such a bump grid to the block is allowed, because every place on
+the block is within 3 um of an M9 strap of each rail, and every M9 strap is
+within 3 um of an M8 strap of its rail.
+
+The drop is judged with a VDD bump every 40 um each way and a VSS bump 10 um
+east of each, each bump on the nearest M9 strap of its rail. With the grid as
+in the sign-off configuration the drop is 1.06% on VDD and 1.17% on VSS. The
+table below gives it with the bump grid moved, from the sign-off command's
+``ir`` check on copies of the configuration (``make feed-offset``). The
+shifts in y put the bumps of one rail or the other halfway between its M8
+straps, with three rows of bumps on the block or two. The static drop budget
+is 2.5% per rail, all of it the block's, because the block is not split into
+partitions. A chip level that adds its own drop must share the budget.
+
+======== ======== ======== ======== ======================================
+Shift x  Shift y  VDD      VSS      Worst place
+(um)     (um)
+======== ======== ======== ======== ======================================
+0        0        1.06%    1.17%    ``u_stage.u_sram_1``
+0        0.89     1.09%    1.09%    ``u_stage.u_sram_1``
+0        3.89     1.04%    1.29%    ``u_stage.u_sram_0``
+0        21.89    1.19%    1.22%    ``u_stage.u_sram_0``
+0        24.89    1.14%    1.33%    ``u_stage.u_sram_1``
+10       3.89     1.17%    1.20%    ``u_stage.u_sram_0``
+10       24.89    1.22%    1.22%    ``u_stage.u_sram_1``
+20       0.89     1.16%    0.95%    SRAM clock buffer, channel B
+20       3.89     1.13%    1.19%    SRAM clock buffer, channel B
+20       21.89    1.27%    1.24%    SRAM clock buffer, channel B
+20       24.89    1.18%    1.19%    SRAM clock buffer, channel B
+30       3.89     1.04%    1.20%    SRAM clock buffer, channel B
+30       21.89    1.19%    1.21%    SRAM clock buffer, channel B
+======== ======== ======== ======== ======================================
+
+The figures are of run 15, whose layout release 1.0 rebuilt unchanged.
 
 6 Test
 ======
 
-The block has 16 scan chains, ``scan_in[15:0]`` to ``scan_out[15:0]``.
-Chains 0 to 11 are clocked by ``clk``, 12 to 14 by ``phy_clk`` and 15 by
-``ring_clk``. Each chain inverts, because the scan flops have only an
-inverting output. During shift ``scan_en`` and ``scan_mode`` are 1 and each
-clock runs at 100 MHz. ``scan_mode`` bypasses the reset synchronizers, so the
-reset ports control the domains directly in test.
+The block has 16 scan chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, with
+``scan_en`` and ``scan_mode`` as their controls. During shift ``scan_en`` and
+``scan_mode`` are 1 and each clock runs at 100 MHz. Each chain inverts,
+because the scan flops have only an inverting output. ``scan_mode`` bypasses
+the reset synchronizers, so the reset ports control the domains directly in
+test. The chains are listed below.
 
-7 Parameters
+========= ========== ===============
+Chains    Clock      Flops a chain
+========= ========== ===============
+0 to 11   clk        753 or 754
+12 to 14  phy_clk    689 or 690
+15        ring_clk   114
+========= ========== ===============
+
+7 Pins
+======
+
+Pins stand on M4 on the west and east edges and on M5 on the north and south
+edges, as below.
+
+====== ===== ====== ====================================================
+Edge   Layer Pins   Ports
+====== ===== ====== ====================================================
+west   M4    258    ``phy_rx_*``, ``phy_clk``
+east   M4    431    ``sch_*``
+north  M5    424    ``frm_*``, ``pt_out_*``, ``ring_*``, ``ring_clk``
+south  M5    310    ``pt_in_*``, ``scan_*``, ``clk``, the resets
+====== ===== ====== ====================================================
+
+8 Parameters
 ============
 
 The ring node number is the parameter ``RING_NODE_ID`` (8'h2A by default),

@@ -51,6 +51,28 @@ were smaller than estimated. ``CMD_QUEUE_DEPTH`` was therefore set to 32, the
 largest accepted depth, which brings the placed count nearest 48,000 without a
 change to the flit rate.
 
+The final layout (run 16, release 1.0) holds 52,360 placed instances without
+taps, fill and the macros, against the estimate of about 48,000. The table
+below splits them by class, as ``make instance-classes`` counts them. Repair
+and slew buffers are the largest class. Most of them are the buffers of
+timing repair (14,937 instances named ``rebuffer``), because setup at SS is
+repaired with the aging derates of the constraints.
+
+============================= ========= ====== ==========
+Class                         Instances Share  Area (um2)
+============================= ========= ====== ==========
+Logic                         13,109    23.5%  1,612.2
+Flops, scan flops among them  11,232    20.1%  4,094.2
+Clock tree, buffers and gates 1,092     2.0%   217.5
+Hold buffers                  8,912     16.0%  581.9
+Repair and slew buffers       16,483    29.5%  1,277.0
+Port buffers                  1,150     2.1%   106.6
+Scan-enable tree              382       0.7%   43.5
+Taps and edge cells           3,421     6.1%   99.8
+Macros                        6         0.0%   7,022.4
+Total without fill            55,787    100%   15,055.1
+============================= ========= ====== ==========
+
 2 Clocks, resets and modes
 ==========================
 
@@ -185,11 +207,11 @@ The first synthesis, at 16 queue entries, had needed 208.44 x 104.22 um.
 6.2 Macro column
 ----------------
 
-The write-data macros form a column that starts at 22% of the core width, as
-two mirrored pairs. W0 (MY) and W1 (R0) face channel A and W2 (MY) and W3 (R0)
+The write-data macros form a column that starts at 21.56% of the core width,
+as two mirrored pairs. W0 (MY) and W1 (R0) face channel A and W2 (MY) and W3 (R0)
 face channel B, so every macro's pins face a channel that holds its write
-drivers and read registers. Each channel is 20 um wide (19.98 um on the site
-grid), a width derived in section 6.3. W1 and W2 stand back to back 2 um
+drivers and read registers. Each channel is 20.47 um wide (20.466 um on the
+site grid), a width derived in section 6.3. W1 and W2 stand back to back 2 um
 apart, and so do W3 and the staging macros, since none of those edges has
 pins. The staging macros are stacked 1.2 um apart, both MY, so their pins face
 east into the release, unpacker, register and queue region beside the
@@ -201,14 +223,14 @@ RTL, 2,716 nets then had to cross W1's west edge against 2,545 tracks, and
 routing overflowed at the channel mouths. Placement density is now limited to
 40% at the channel mouths and along the pin edges of W1 and W3 during global
 placement, so that logic leaves those tracks to the crossing nets. The macros
-stand as follows in the final layout (run 12).
+stand as follows in the final layout (run 15).
 
 ============================= ====== ========== ==========
 Macro                         Orient x (um)     y (um)
 ============================= ====== ========== ==========
-u_wdata.u_sram_0.u_macro (W0) MY     49.30      15.12
-u_wdata.u_sram_1.u_macro (W1) R0     86.00      15.12
-u_wdata.u_sram_2.u_macro (W2) MY     104.72     15.12
+u_wdata.u_sram_0.u_macro (W0) MY     48.33      15.12
+u_wdata.u_sram_1.u_macro (W1) R0     85.52      15.12
+u_wdata.u_sram_2.u_macro (W2) MY     104.23     15.12
 u_wdata.u_sram_3.u_macro (W3) R0     141.42     15.12
 u_stage.u_sram_1.u_macro (S1) MY     160.14     15.12
 u_stage.u_sram_0.u_macro (S0) MY     160.14     58.32
@@ -251,16 +273,16 @@ Straps every 10.8 um                B       19.98  554    12          542  +8
 20.47 um channels, column at 21.56% B       20.47  567    32          535  +1
 =================================== ======= ====== ====== =========== ==== ======
 
-The present channels are 9 and 8 tracks short. Channels of 20.47 um (379
+The channels of run 13 were 9 and 8 tracks short. Channels of 20.47 um (379
 sites, 20.466 um) pass whether the column starts at 22% or at 21.56%, one of
 them with a single track to spare, because the via columns fall differently as
 the macros move. One site narrower (20.41 um), channel A is a track short with
 the column at 22%. The wider channels take 0.97 um more of the frozen core
 width. Starting the column at 21.56% instead of 22% takes it from the logic
 west of the column, the least dense region, and leaves W3, the staging macros
-and the east region in place. Straps every 10.8 um would let the present
-channels pass, but the drop of that grid with the present M8 pairs has not
-been read (section 8).
+and the east region in place. That is the floorplan from run 15 on. Straps
+every 10.8 um would let the 20 um channels pass, but that grid misses the drop
+limit (section 8).
 
 6.4 Pins and strips
 -------------------
@@ -287,15 +309,66 @@ clock pins hang on the register tree rather than a separate macro tree. The
 8 Power grid
 ============
 
+8.1 Grid
+--------
+
 The grid uses M1 and M2 rails, M5 straps 0.12 um wide every 5.4 um, and an
-M8 and M9 mesh with M8 pairs every 10 um. M6 and M7 carry only via stacks,
-and the pass-through bus keeps its M5 tracks over the macros. With M5 straps
-every 10.8 um the drop read 3.17% on VDD and 5.52% on VSS, most of it in the
-M9 stretch between a feed point and its nearest M8 strap. The final grid
-reads 1.72% and 2.03% (run 12). IR drop is judged with feed points on the M9 straps on a 40 um grid,
-standing for the chip's supply mesh, against 2.5% per rail. The macros count
-4 mW (256x128) and 2.5 mW (256x64). This block is not partitioned, so the
-whole 2.5% belongs to it.
+M8 and M9 mesh of straps 2 um wide, VDD and VSS in turn, 1 um apart. Each
+rail therefore has an M8 strap every 6 um and an M9 strap every 6 um. M6
+and M7 carry only the via stacks from M5 to M8, and the pass-through bus
+keeps its M5 tracks over the macros. Neither M8 nor M9 carries signals, so
+the mesh costs no routing tracks. 2 um is the widest strap and 1 um the
+least spacing of long wires that the kit's rules allow on both layers.
+
+The drop is judged against 2.5% per rail at the workload's power (52.6 mW,
+39.6 mW of it in the macros, including 4 mW for each 256x128 and 2.5 mW for
+each 256x64 macro that the specification adds to the memories' own view), with feed points on the M9 straps, standing
+for the chip's supply bumps. The chip's feed grid has a VDD bump every 40 um
+each way and a VSS bump 10 um east of each, and each bump lands on the M9
+strap of its rail nearest to it, at most 3 um away. This block is not
+partitioned, so the whole 2.5% belongs to it.
+
+8.2 Derivation
+--------------
+
+A feed point on M9 passes its current to M8 through the nearest crossing
+with an M8 strap of its rail, so the M9 run between the two adds to the drop
+(about 2.3 mV per um of run at 1.6 um width and about 5 mA a feed point).
+The earlier grid had M8 pairs every 10 um, one of them laid across the feed
+points of the analysis. It read 1.72% and 2.03% there (runs 12 to 14), but
+with the feed grid moved 5 um north VSS read 3.02%, so the drop held only
+where the chip's bumps fall on the pairs. With an M8 strap of each rail
+every 6 um, no feed point is more than 3 um from its rail's M8, and the
+drop no longer depends on the alignment.
+
+The M5 pitch sets how far the rail current runs along the 0.018 um M1 and M2
+rails, and how far the SRAM current runs along the 0.12 um M5 straps before
+it reaches M8. With M5 every 10.8 um the drop read 2.92% and 2.93% with the
+M8 pairs of run 13, and up to 2.47% with the mesh above, against 1.30% with
+M5 every 5.4 um. The 5.4 um pitch therefore stays, and the channels are
+widened for its vias (section 6.3).
+
+The table below gives each grid that was tried, at the feed grid of the
+sign-off configuration unless a shift is given. The trials rebuilt the grid
+on the routed layout of run 13 (``make grid-trial``), and one was routed in
+full.
+
+=========================================== ============ ============ ======================
+Grid, feed grid shift (um)                  VDD          VSS          Run
+=========================================== ============ ============ ======================
+M5 10.8, M8 pair every 20                   3.56%        6.56%        7
+M5 5.4, M8 pair every 20                    3.17%        5.52%        10
+M5 5.4, M8 pairs every 10                   1.72%        2.03%        12, 13, 14
+M5 5.4, M8 pairs every 10, shift y 5        2.22%        3.02%        trial
+M5 10.8, M8 pairs every 10                  2.92%        2.93%        trial and routed
+M5 10.8, mesh every 6, shift y 3.9          1.77%        2.43%        trial
+M5 10.8, mesh every 6, shift x 20, y 23.9   2.24%        2.47%        trial
+M5 5.4, mesh every 6, shift y 3.9           1.05%        1.30%        trial
+M5 5.4, mesh every 6                        1.06%        1.17%        15
+=========================================== ============ ============ ======================
+
+Section 5 of the integration notes gives the drop of the final layout at
+every alignment that was judged.
 
 9 Constraints and closure
 =========================

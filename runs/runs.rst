@@ -39,6 +39,9 @@ Run  RTL     Stage      WNS ps  TNS ps  Hold SS/FF   Overflow   DRC   Area um2  
 12   71c4172 eco        +8.7    0       +23.6/+1.4   0          0     7987.0     51,706   sign-off 4: 26 passed
 12   71c4172 sign-off   +15.1   0       +22.4/+1.5   0          0     7887.3     51,706   sign-off 5: SIGNOFF PASS
 13   71c4172 eco        +15.1   0       +22.4/+1.5   0          0     7887.6     51,708   own checks pass; SIGNOFF PASS
+14   71c4172 sign-off   +15.1   0       +22.4/+1.5   0          0     7887.9     51,708   clean clone, same DEF; PASS
+15   71c4172 sign-off   +37.4   0       +24.2/+1.9   0          0     7932.9     52,360   mesh every 3 um, 1.33% moved
+16   71c4172 release    +37.4   0       +24.2/+1.9   0          0     7932.9     52,360   release 1.0, clean clone
 ==== ======= ========== ======= ======= ============ ========== ===== ========== ======== ==========================
 
 3 Records
@@ -56,14 +59,15 @@ File                           Record
 ``run_signoff_2.rst``          Second sign-off (run 7)
 ``run_floorplan_crossing.rst`` Floorplan for the crossing nets (runs 8 to 10)
 ``run_signoff_3.rst``          Third and fourth sign-off (runs 10 to 12)
+``run_signoff_final.rst``      Recorded sign-off of run 12
+``run_eco_own_checks.rst``     ECO for the own checks (run 13)
+``run_clean_grid.rst``         Clean rebuild and the supply mesh (runs 14, 15)
+``run_release.rst``            Release 1.0 from a clean checkout (run 16)
 ============================== ==============================================
 
 4 Open
 ======
 
-Run 13 left no open item of the sign-off command or of the own checks, so
-``signoff/pending`` is removed. The gate-level failure of ``test=xcheck`` in
-the first whole run of run 12 was a zero-delay simulation artifact, answered
-in the testbench (runs/run_signoff_final.rst), and the ECO of run 13 closed
-the two own checks (runs/run_eco_own_checks.rst). A rebuild by
-``make signoff`` from a clean checkout has not been run yet.
+Run 16 left no open item of the sign-off command, of its release bars or of
+the own checks, so ``signoff/pending`` stays removed. The known limits of
+release 1.0 are listed in doc/release.rst, section 4.
