@@ -80,8 +80,9 @@ The limits below are known at release.
 - Three figures sit close to their bars and pass: the SS clock transition
   (44.9 ps against 45 ps), hold at FF (+1.9 ps) and the free M3 tracks
   of channel B (535 for 534 facing pins).
-- Mutant 2 survives the testbench, since it changes no port. Its proof is
-  listed in the verification record.
+- Mutants 2 and 3 survive the testbench, since neither changes a port. Each
+  has a k-induction proof in ``make proofs`` (verification record, section
+  3), and the proof of mutant 2 models the synchronizers as ideal.
 - The ECO gave up the doubled-spacing rule on some clock trunk nets in the
   ``u_rd_queue`` corner to keep them on M6 and M7. No target asks for that
   rule.

@@ -31,7 +31,9 @@ errors       CRC errors and sequence gaps at every position of a run, the closin
              of a write run (OP-3), back-to-back replays, lost flits, replay timeouts
              of 0, 1 and 2 cycles with the interval checked to the cycle, a host
              window of 4095 with a late repeated replay flit (F-3), repeated replay
-             flits after an empty run (F-4), a replay flit where a data flit is due
+             flits after an empty run (F-4), a replay flit where a data flit is due,
+             and a replay flit with another number in a data flit's place at every
+             eighth of the write-data buffer, its run closed on the data before it
 proto        unknown opcodes, run-length faults and bad types, back-to-back malformed
              flits with the counter read over the ring (ER-2), credits of malformed
              flits (F-2)
@@ -43,7 +45,9 @@ reset_core   core resets 0.5 to 20 ns wide at many phases in traffic (ER-1), res
              100 ps after an edge in active handshakes (ER-3), short resets between
              two edges, ring accesses during a core reset, the link restart (SR-4),
              and a replay flit and a command from before the reset still on the
-             link during the restart guard (F-1)
+             link during the restart guard (F-1); the time from each release to
+             the fall of ``frm_link_restart`` is checked against 516 to 516 + T_rep
+             cycles (CR-2)
 reset_phy    PHY resets in traffic, resets of exactly 1 to 3 edges, and releases that
              make word 1 of a flit the first word taken (SR-1, SR-3)
 reset_ring   ring resets idle and during an access, and an access in the first
@@ -60,8 +64,8 @@ sees a read and a write in one cycle (OP-5). They are active in every run.
 2 Results
 =========
 
-The figures below are from ``signoff run --only bench,coverage,mutants`` on
-commit 319d8c3.
+The figures below are from the whole sign-off of release 1.0 (run 16, commit
+b3f27a4).
 
 =================================== ========== ==========
 Figure                              Result     Bar
@@ -69,35 +73,39 @@ Figure                              Result     Bar
 peak flit interval (cycles)         2.000      2.0
 release latency (cycles)            10         12
 line coverage                       100%       90%
-branch coverage                     99.6%      90%
+branch coverage                     99.65%     90%
 mutants caught, all modules         28 of 30   26 of 30
-mutants caught, control logic       19 of 20   14 of 20
+mutants caught, control logic       20 of 20   14 of 20
 =================================== ========== ==========
 
 3 Surviving mutants
 ===================
 
-The mutants check (``signoff run --only mutants``) was run on the commit after
-5829c29. The table below gives its survivors, with the reason each survives.
+The mutants check of release 1.0 (run 16, commit b3f27a4) leaves the two
+survivors below. Mutant 99 survived the bench before commit b3f27a4. It can
+change ``sch_wd_data``: a replay flit with another number in a data flit's
+place hands its slot back, and when the slot number modulo 128 is 64 or more
+the mutant drops the allocation pointer 64 slots too far, so that later
+writes read stale slots. The bench runs had met that case only where a
+failing flit's rollback restored the pointer. Run ``errors`` now sends it at
+every eighth of the buffer and catches the mutant.
 
 ====== ========================================== ==========================================================
 Mutant Change                                     Reason
 ====== ========================================== ==========================================================
-2      ``u_regs.access_done`` loses its reset     Open. No bench run catches it, and no proof covers it.
+2      ``u_regs.access_done`` loses its reset     It cannot change a port. The stray ``access_done`` lasts
+                                                  the one cycle between the first two edges of a core reset,
+                                                  and the reply it marks leaves with status 1 while only its
+                                                  data differs, which a status-1 reply does not carry. A
+                                                  k-induction proof holds for any ring input, reset length
+                                                  and scan setting, with at least two ``clk`` edges between
+                                                  ``ring_clk`` edges.
 3      ``u_phy_fifo.hold_age`` ignores the write  It cannot change a port. The mutant's ``hold_age[1]``
        hold                                       differs only in the edge after the hold falls, and matters
                                                   only when a new PHY reset is sampled at that edge. The
                                                   synchronized reset is then low for a second edge and
                                                   blocks writes. A reset that is low at one edge alone,
                                                   possible only with ``scan_mode`` at 1, shows the mutant.
-99     ``u_wdata.alloc_minus[6]`` stuck at 0      It can change ``sch_wd_data``. A replay flit with another
-                                                  number that stands in place of a data flit hands its slot
-                                                  back, and when the slot number modulo 128 is 64 or more
-                                                  the allocation pointer drops 64 slots too far. The next
-                                                  good control flit commits that pointer, so later writes
-                                                  read stale slots. In the bench runs such a replay flit
-                                                  either finds no free slot or is followed by a failing
-                                                  flit, whose rollback restores the pointer.
 ====== ========================================== ==========================================================
 
 The replay timer that counts on from 0 (mutant 97 of an earlier draw) is not
@@ -109,8 +117,8 @@ request that loads ``REPLAY_TIMEOUT``, which is never 0 at the timer (a written
 repeats the request 65,536 cycles into the wait.
 
 The proofs are in proofs/, and ``make proofs`` runs them. ``make
-proof-phy_fifo_hold`` proves mutant 3 and ``make proof-replay_timer`` proves
-the timer mutant. Each compares the unit with a copy that carries the mutant,
+proof-phy_fifo_hold`` proves mutant 3, ``make proof-access-done`` mutant 2
+and ``make proof-replay_timer`` the timer mutant. Each compares the unit with a copy that carries the mutant,
 fed from the same inputs, and proves by k-induction that no output differs,
 from any start state common to both copies after a power-up reset. Every unit
 output reaches the ports only through logic that both copies share. The FIFO
@@ -123,9 +131,22 @@ differ after a PHY reset that is low at one edge. The timer twin reaches a wait
 with the timer at 0, and a simulation from there sees the repeated request at
 cycle 65,542.
 
-On the commit after 5829c29 ``make proofs`` passes in 48 s. The FIFO proof
-and its twin take about 30 s, the timer proof and its twin about 15 s, and
-neither is part of CI.
+The proof of mutant 2 takes the register block and the ring node, wired as
+in ``dlrx``, with both reset synchronizers. The rest of the block reads only
+``ring_out_valid``, ``ring_out_data`` and the replay timeout from them, and
+those are proved equal at every step. Both clocks are free inputs, limited
+only to at least two ``clk`` edges between ``ring_clk`` edges (the real ratio
+is 11). Its twin allows ring edges one ``clk`` edge apart and finds the reply
+status parting inside the unit, and a cover shows a status-1 reply leaving
+while the two copies' reply data differ, so the proof is not vacuous. The
+synchronizers are modelled as ideal two-flop stages. A first stage that
+resolves a cycle late would need three ``clk`` edges between ring edges,
+which the real ratio gives but the proof does not cover.
+
+On the commit after 5f6a2d1 ``make proofs`` passes in 1 min 40 s. The FIFO
+proof and its twin take about 35 s, the timer proof and its twin about 15 s,
+and the mutant 2 proof, twin and cover about 40 s. ``make proofs`` is a step
+of ``make ci``.
 
 4 Other simulations
 ===================

@@ -2,7 +2,7 @@
 # proofs.mk  proofs that surviving mutants change no port
 # ---------------------------------------------------------------------------
 PROOF_BUILD := build/proofs
-PROOFS      := phy_fifo_hold replay_timer
+PROOFS      := phy_fifo_hold replay_timer access-done
 
 .PHONY: proofs $(PROOFS:%=proof-%)
 
@@ -64,3 +64,8 @@ proof-replay_timer: $(PROOF_BUILD)/dlrx_replay_mutant.sv
 	cycle=$$(grep -B1 '^Failed assertion same_outputs' $(TIMER_TWIN)/wrap.log | sed -n 's/^Simulating cycle \([0-9]*\)\./\1/p'); \
 	echo "replay_timer twin simulation: $${cycle:+ports apart at cycle $$cycle, }$$(( $$(date +%s) - start )) s, must part"; \
 	[ -n "$$cycle" ]
+
+# ---------------------------------------------------------------------------
+# Mutant 2, u_regs.access_done
+# ---------------------------------------------------------------------------
+include proofs/access_done.mk
