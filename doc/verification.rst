@@ -143,7 +143,7 @@ synchronizers are modelled as ideal two-flop stages. A first stage that
 resolves a cycle late would need three ``clk`` edges between ring edges,
 which the real ratio gives but the proof does not cover.
 
-On the commit after 5f6a2d1 ``make proofs`` passes in 1 min 40 s. The FIFO
+On commit 8a7aed6 ``make proofs`` passes in 90 s. The FIFO
 proof and its twin take about 35 s, the timer proof and its twin about 15 s,
 and the mutant 2 proof, twin and cover about 40 s. ``make proofs`` is a step
 of ``make ci``.
