@@ -256,8 +256,8 @@ eight such columns, and the strap nearest each macro edge gets none when it
 reaches into the halo. The floorplan check counts the tracks in the floorplan
 DEF and fails a channel with fewer free tracks than facing pins.
 
-The channels of the present floorplan (run 13) and of three trial floorplans
-count as follows.
+The channels of run 13 and of three trial floorplans count as follows. The
+last of them, with the column at 21.56%, is the floorplan from run 15 on.
 
 =================================== ======= ====== ====== =========== ==== ======
 Floorplan                           Channel Width  M3     Under       Free Margin
