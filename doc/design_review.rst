@@ -22,10 +22,10 @@ The findings on normal traffic are listed in the table below.
 ===== ============================================== ======== ============================================== ==============================
 ID    Failing case                                   Severity Fix                                            Test or run
 ===== ============================================== ======== ============================================== ==============================
-OP-1  The kit's macro model ORs each write into the  serious  Own macro models (write replaces the word, read  bench ``workload`` (every slot
-      old word and drives X when idle, so a reused            data valid only in the cycle after a read),     rewritten with the complement
-      slot reads back as old OR new.                          named for sign-off. The wrappers capture in    of its old data), gate-level
-                                                              that cycle.                                    runs, four-state ``xcheck``
+OP-1  The kit's macro model ORs each write into the  serious  Own macro models (write replaces the word,     bench ``workload`` (every slot
+      old word and drives X when idle, so a reused            read data valid only in the cycle after a      rewritten with the complement
+      slot reads back as old OR new.                          read), named for sign-off. The wrappers        of its old data), gate-level
+                                                              capture in that cycle.                         runs, four-state ``xcheck``
 OP-2  The ack count left out control flits, so a     serious  The ack count is the numbered flits that the   bench ``workload`` (read-only
       read-only stream acked nothing and the sender           closing control flit makes good.               stretch, acks summed), message
       stalled after 4,095 flits.                                                                             model invariant
@@ -90,7 +90,8 @@ ID    Failing case                                   Severity Fix               
 ===== ============================================== ======== ============================================== ==============================
 SR-1  A reset that ends between word 0 and word 1    serious  While discarding, every pair of consecutive    bench ``reset_phy``
       left the receiver off the flit boundary, so             words is checked as a replay flit, which gives
-      the replay flit never passed and the link hung.         the word phase back.
+      the replay flit never passed and the link               the word phase back.
+      hung.
 SR-2  Under read backpressure a slot's write data    serious  A slot is presented only after the write       bench ``order``
       reached the scheduler before the write command          command that names it has been transferred.
       that names it.
@@ -99,8 +100,8 @@ SR-3  An asynchronous clear of the FIFO's pointers   serious  Each side of the F
       that running logic was sampling.                        synchronous to its own clock. The scheduler
                                                               and framer are in the core reset domain.
 SR-4  After a core reset alone the receiver asked    serious  ``frm_link_restart`` is held after a core      bench ``reset_core``
-      for a replay that the host could not serve, and         reset until a replay flit with number 0 is
-      the link hung.                                          accepted, and the host restarts its numbering.
+      for a replay that the host could not serve,             reset until a replay flit with number 0 is
+      and the link hung.                                      accepted, and the host restarts its numbering.
 SR-5  Overlapping ring accesses, or a reply meeting  minor    The ring carries one packet at a time, and the bench ``reset_ring``
       through traffic, lost a packet.                         outcome of a breach is stated.
 ===== ============================================== ======== ============================================== ==============================
@@ -120,9 +121,9 @@ domain's reset                               a cleared pointer jumps in Gray  ``
                                                                               ``reset_core``
 Channels of 20 um, column at 22%, W3 and the 2,716 nets over 2,545 tracks at  layout runs 8 to 10
 staging macros back to back                  W1's west edge
-M5 straps every 5.4 um, M8 pairs every 10 um drop of 3.56% and 6.56% with M5 layout runs 7 to 12
-                                             every 10.8 um and M8 pairs every
-                                             20 um (run 7)
+M5 straps every 5.4 um, M8 pairs every 10 um drop of 3.56% and 6.56% with    layout runs 7 to 12
+                                             M5 every 10.8 um and M8 pairs
+                                             every 20 um (run 7)
 Restart guard of ``REPLAY_TIMEOUT`` cycles   a replay flit from before a core protocol model F-1, bench
 after a core reset                           reset was taken                  ``reset_core``
 ============================================ ================================ ==============================
