@@ -121,7 +121,7 @@ domain's reset                               a cleared pointer jumps in Gray  ``
                                                                               ``reset_core``
 Channels of 20 um, column at 22%, W3 and the 2,716 nets over 2,545 tracks at  layout runs 8 to 10
 staging macros back to back                  W1's west edge
-M5 straps every 5.4 um, M8 pairs every 10 um drop of 3.56% and 6.56% with    layout runs 7 to 12
+M5 straps every 5.4 um, M8 pairs every 10 um drop of 3.56% and 6.56% with     layout runs 7 to 12
                                              M5 every 10.8 um and M8 pairs
                                              every 20 um (run 7)
 Restart guard of ``REPLAY_TIMEOUT`` cycles   a replay flit from before a core protocol model F-1, bench
