@@ -83,9 +83,8 @@ The limits below are known at release.
 - Mutants 2 and 3 survive the testbench, since neither changes a port. Each
   has a k-induction proof in ``make proofs`` (verification record, section
   3), and the proof of mutant 2 models the synchronizers as ideal.
-- The ECO gave up the doubled-spacing rule on some clock trunk nets in the
-  ``u_rd_queue`` corner to keep them on M6 and M7. No target asks for that
-  rule.
+- The ECO gave up the doubled-spacing rule on one of the 442 clock trunk
+  nets to keep it on M6 and M7. No target asks for that rule.
 
 5 Rebuilding
 ============
