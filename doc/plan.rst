@@ -204,6 +204,13 @@ scan-inserted cells and 7,022 um2 of macros need 24,021 um2 at 53%, which
 gives a core of 219.24 x 109.62 um (53.0%) and a die of 221.40 x 111.78 um.
 The first synthesis, at 16 queue entries, had needed 208.44 x 104.22 um.
 
+Since release 1.0 the floorplan takes the core as the fixed figures
+``CORE_WIDTH`` and ``CORE_HEIGHT`` rather than deriving it from the cell area,
+because 1% less cell area would have moved the rows by two and the macro
+column with them. Each floorplan run reports the starting utilization that
+the current netlist gives in that outline, and the floorplan check holds it
+to 53% +- 1.
+
 6.2 Macro column
 ----------------
 

@@ -16,6 +16,8 @@ from collections import defaultdict, deque
 UTILIZATION_PCT = 53.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 2.0                       # width over height, long side west to east
+CORE_WIDTH = 219.24                # frozen outline, um
+CORE_HEIGHT = 109.62
 ASPECT_TOLERANCE = 0.01
 CHANNEL_UM = 20.47                 # W0-W1 and W2-W3, facing pins and supply vias (plan 6.3)
 CHANNEL_LAYER = "M3"
@@ -438,6 +440,8 @@ def check_utilization(report, design, masters):
 def check_outline(report, design):
     x0, y0, x1, y1 = core_box(design)
     aspect = (x1 - x0) / (y1 - y0)
+    report.check(abs(x1 - x0 - CORE_WIDTH) < 0.005 and abs(y1 - y0 - CORE_HEIGHT) < 0.005,
+                 "core %.2f x %.2f um" % (x1 - x0, y1 - y0), "frozen %.2f x %.2f um" % (CORE_WIDTH, CORE_HEIGHT))
     report.check(abs(aspect - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
                  "core %.2f x %.2f um, aspect %.3f" % (x1 - x0, y1 - y0, aspect), "target %.1f, west to east" % ASPECT)
     die = design["die"]
@@ -614,7 +618,7 @@ def check_layers(report, design):
 
 
 def check_settings(report):
-    expected = {"CORE_UTILIZATION": str(int(UTILIZATION_PCT)), "CORE_ASPECT": str(1 / ASPECT),
+    expected = {"CORE_WIDTH": str(CORE_WIDTH), "CORE_HEIGHT": str(CORE_HEIGHT),
                 "PIN_LAYER_HOR": "M4", "PIN_LAYER_VER": "M5"}
     for name, value in expected.items():
         actual = os.environ.get(name)

@@ -62,10 +62,10 @@ SYNTH_VARS = VT_TAGS SYNTH_DONT_USE_CELLS SYNTH_EFFORT DONT_USE_CELLS NUM_THREAD
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
-# Scan-inserted cells plus macros over the core, and core height over width
-# with the long side west to east.
-export CORE_UTILIZATION = 53
-export CORE_ASPECT      = 0.5
+# The outline frozen at RTL freeze (release 1.0), where the scan-inserted
+# cells and macros filled 53% of a 2:1 core. Later RTL keeps it.
+export CORE_WIDTH       = 219.24
+export CORE_HEIGHT      = 109.62
 export CORE_MARGIN      = 1.08
 export PLACE_SITE       = asap7sc7p5t
 
@@ -124,7 +124,7 @@ export TAP_DISTANCE   = 25
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN PLACE_SITE MACRO_COLUMN_START \
+FLOORPLAN_VARS = CORE_WIDTH CORE_HEIGHT CORE_MARGIN PLACE_SITE MACRO_COLUMN_START \
                  WDATA_CHANNEL WDATA_BACK_GAP STAGE_GAP STAGE_STACK_GAP MACRO_HALO MOUTH_DENSITY MOUTH_LENGTH \
                  EDGE_DENSITY EDGE_WIDTH STRAP_PITCH STRAP_WIDTH M8_WIDTH M8_SPACING M8_PITCH M8_OFFSET M9_WIDTH M9_SPACING M9_PITCH M9_OFFSET PASSTHRU_INSET ROW_MIN_WIDTH PIN_LAYER_HOR PIN_LAYER_VER \
                  TAP_CELL TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS NUM_THREADS

@@ -23,7 +23,9 @@ proc snap {value grid} { expr {int($value / $grid) * $grid} }
 # ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------
-# Flops count at the area of their scan twins, which they become below.
+# The core was sized at RTL freeze and is now given as fixed figures, so
+# that a change of cell area moves neither the rows nor the macro column.
+# Flops count at the area of their scan twins for the utilization report.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -40,14 +42,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# An even number of rows keeps the rails of the grid in step with the core
-# edges, and the width follows from the aspect on the site grid.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect      $::env(CORE_ASPECT)
-set core_area   [expr {($cell_area + $macro_area) / $utilization * $dbu * $dbu}]
-set rows        [expr {2 * round(sqrt($core_area * $aspect) / $row_height / 2)}]
-set core_height [expr {$rows * $row_height}]
-set core_width  [expr {round($core_height / $aspect / $site_width) * $site_width}]
+set core_height [dbu $::env(CORE_HEIGHT)]
+set core_width  [dbu $::env(CORE_WIDTH)]
+if {$core_height % (2 * $row_height) || $core_width % $site_width} {
+  utl::error FLW 22 "core $::env(CORE_WIDTH) x $::env(CORE_HEIGHT) um is not an even number of rows by whole sites"
+}
 set margin      [snap [dbu $::env(CORE_MARGIN)] [expr {$row_height * 2}]]
 
 initialize_floorplan \
@@ -59,7 +58,7 @@ source $::env(MAKE_TRACKS)
 set core [$block getCoreArea]
 set core_x0 [$core xMin]
 set core_y0 [$core yMin]
-utl::info FLW 20 [format "core %.2f x %.2f um, cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
+utl::info FLW 20 [format "core %.2f x %.2f um, cells %.1f um2, macros %.1f um2, starting utilization %.1f%%" \
   [um $core_width] [um $core_height] $cell_area $macro_area \
   [expr {100.0 * ($cell_area + $macro_area) * $dbu * $dbu / ($core_width * $core_height)}]]
 
