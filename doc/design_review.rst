@@ -102,8 +102,8 @@ SR-3  An asynchronous clear of the FIFO's pointers   serious  Each side of the F
 SR-4  After a core reset alone the receiver asked    serious  ``frm_link_restart`` is held after a core      bench ``reset_core``
       for a replay that the host could not serve,             reset until a replay flit with number 0 is
       and the link hung.                                      accepted, and the host restarts its numbering.
-SR-5  Overlapping ring accesses, or a reply meeting  minor    The ring carries one packet at a time, and the bench ``reset_ring``
-      through traffic, lost a packet.                         outcome of a breach is stated.
+SR-5  Overlapping ring accesses, or a reply meeting  minor    The ring carries one packet at a time, and the ring unit bench, overlapping
+      through traffic, lost a packet.                         outcome of a breach is stated.                 accesses and through traffic
 ===== ============================================== ======== ============================================== ==============================
 
 6 Changes after the plan

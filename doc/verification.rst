@@ -51,7 +51,7 @@ reset_core   core resets 0.5 to 20 ns wide at many phases in traffic (ER-1), res
 reset_phy    PHY resets in traffic, resets of exactly 1 to 3 edges, and releases that
              make word 1 of a flit the first word taken (SR-1, SR-3)
 reset_ring   ring resets idle and during an access, and an access in the first
-             ring cycle after the reset (SR-5)
+             ring cycle after the reset
 order        a read and a write to one address under read backpressure (OP-4, SR-2)
 xcheck       no control output unknown after each reset; meaningful in the four-state
              simulator
@@ -153,6 +153,9 @@ of ``make ci``.
 
 The four-state simulator runs ``xcheck`` and ``workload`` (``make sim-xcheck
 sim-bench``). Unit benches of the FIFO, the ring node with the registers and
-the SRAM wrappers run in CI, each seen to fail on planted faults. The scan
-shift and capture simulation of the layout netlist is described in the
-project's check list.
+the SRAM wrappers run in CI, each seen to fail on planted faults. The ring
+bench also breaks the ring rules, with overlapping requests for the node and
+through traffic around each reply, and checks every packet against the outcome
+stated in the interface specification, section 4.2 (SR-5). The scan shift and
+capture simulation of the layout netlist is described in the project's check
+list.

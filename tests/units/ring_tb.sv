@@ -327,6 +327,8 @@ module ring_tb;
 
   localparam longint NEVER    = 64'h7FFF_FFFF_FFFF;
 
+  bit        breach_on        = 1'b0;
+
   logic      previous_valid   = 1'b0;
   packet_t   previous_packet;
   logic      previous_live    = 1'b0;
@@ -396,7 +398,7 @@ module ring_tb;
     ours = ring_out_valid && out.reply && out.node == NODE_ID && outstanding && !reply_seen
            && out.address == outstanding_request.address && out.write == outstanding_request.write;
 
-    if (previous_live && ring_rst_sync_n) begin
+    if (previous_live && ring_rst_sync_n && !breach_on) begin
       if (ours && !(previous_valid && ring_out_data == previous_packet)) begin
         reply_seen   = 1'b1;
         reply_packet = out;
@@ -602,13 +604,352 @@ module ring_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Ring rule breaches
+  // ---------------------------------------------------------------------------
+  // The node model below judges every packet one cycle after it arrives, when
+  // its outcome is on ring_out. A request for this node taken while the node
+  // is idle starts an access, which ends when its reply leaves.
+  bit          node_busy            = 1'b0;
+  packet_t     node_request;
+  packet_t     node_reply;
+  int          node_wait;
+  longint      ring_edge            = 0;
+  longint      take_edge;
+  longint      reply_edge           = -10;
+  longint      forward_edge         = -10;
+  int          reply_latency        = 0;
+  bit          breach_in_valid      = 1'b0;
+  packet_t     breach_in_packet;
+  logic [15:0] expected_timeout;
+  logic [31:0] expected_scratch;
+
+  int          breach_taken         = 0;
+  int          breach_replies       = 0;
+  int          breach_accesses      = 0;
+  int          longest_breach_reply = 0;
+  int          own_dropped          = 0;
+  int          own_held_back        = 0;
+  int          forwarded_busy       = 0;
+  int          forwarded_idle       = 0;
+  int          reply_drops          = 0;
+  int          forwarded_before     = 0;
+  int          forwarded_after      = 0;
+  int          aimed_drops          = 0;
+  int          readbacks            = 0;
+
+  function automatic bit for_this_node(packet_t packet);
+    return !packet.reply && packet.node == NODE_ID;
+  endfunction
+
+  // Reply of the registers, with their state updated
+  function automatic packet_t expected_reply(packet_t request);
+    packet_t reply;
+    reply        = request;
+    reply.reply  = 1'b1;
+    reply.status = 2'd0;
+    case (request.address)
+      8'h00: begin
+        if (!request.write) begin
+          reply.data = ID_VALUE;
+        end
+      end
+      8'h01: begin
+        if (request.write) begin
+          expected_timeout = request.data[15:0];
+        end else begin
+          reply.data = {16'h0000, expected_timeout};
+        end
+      end
+      8'h02: begin
+        if (!request.write) begin
+          reply.data = {4'h0, status_expected_seq, 14'h0000, status_restart, status_discarding};
+        end
+      end
+      8'h03: begin
+        if (request.write) begin
+          expected_scratch = request.data;
+        end else begin
+          reply.data = expected_scratch;
+        end
+      end
+      default: begin
+        reply.status = 2'd2;
+        if (!request.write) begin
+          reply.data = '0;
+        end
+      end
+    endcase
+    return reply;
+  endfunction
+
+  always @(posedge clk) begin
+    if (breach_on && access_valid) begin
+      breach_accesses++;
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    packet_t out;
+    bit      reply_now;
+
+    if (breach_on) begin
+      ring_edge++;
+      out       = ring_out_data;
+      reply_now = node_busy && ring_out_valid && out.reply && out.node == NODE_ID
+                  && out.address == node_request.address && out.write == node_request.write
+                  && !(breach_in_valid && out == breach_in_packet);
+      if (node_busy) begin
+        node_wait++;
+      end
+
+      if (reply_now) begin
+        // Reply leaves, and a packet that arrived in the cycle before is lost
+        breach_replies++;
+        if (out != node_reply) begin
+          fail($sformatf("reply %h to %h, expected %h", out, node_request, node_reply));
+        end
+        if (node_wait > longest_breach_reply) begin
+          longest_breach_reply = node_wait;
+        end
+        node_busy     = 1'b0;
+        reply_edge    = ring_edge;
+        reply_latency = int'(ring_edge - take_edge);
+        if (forward_edge == ring_edge - 1) begin
+          forwarded_before++;
+        end
+        if (breach_in_valid && for_this_node(breach_in_packet)) begin
+          own_dropped++;
+        end else if (breach_in_valid) begin
+          reply_drops++;
+        end
+      end else if (breach_in_valid && !for_this_node(breach_in_packet)) begin
+        // Another node's packet or any reply
+        if (!ring_out_valid || out != breach_in_packet) begin
+          fail($sformatf("%h not forwarded (ring_out %0b %h), node %s", breach_in_packet,
+                         ring_out_valid, out, node_busy ? "busy" : "idle"));
+        end else begin
+          if (node_busy) begin
+            forwarded_busy++;
+          end else begin
+            forwarded_idle++;
+          end
+          if (ring_edge == reply_edge + 1) begin
+            forwarded_after++;
+          end
+          forward_edge = ring_edge;
+        end
+      end else begin
+        if (ring_out_valid) begin
+          fail($sformatf("%h on ring_out, none due (in %0b %h, node %s)", out, breach_in_valid,
+                         breach_in_packet, node_busy ? "busy" : "idle"));
+        end
+        if (breach_in_valid && node_busy) begin
+          own_dropped++;
+        end else if (breach_in_valid) begin
+          breach_taken++;
+          node_busy    = 1'b1;
+          node_request = breach_in_packet;
+          node_reply   = expected_reply(breach_in_packet);
+          node_wait    = 0;
+          take_edge    = ring_edge - 1;
+        end
+      end
+
+      if (!reply_now && node_busy && node_wait >= REPLY_LIMIT) begin
+        fail($sformatf("no reply to %h within %0d cycles", node_request, REPLY_LIMIT));
+        node_busy = 1'b0;
+      end
+    end
+
+    breach_in_valid  = ring_in_valid;
+    breach_in_packet = ring_in_data;
+  end
+
+  // Whether a request for this node that arrives at the edge that takes the
+  // reply off ring_out still meets the access is not stated, so none is sent
+  // into that cycle.
+  task automatic breach_send(input logic valid, input packet_t packet);
+    @(posedge ring_clk);
+    #100;
+    if (valid && for_this_node(packet) && ring_out_valid && ring_out_data[49]
+        && ring_out_data[47:40] == NODE_ID) begin
+      valid = 1'b0;
+      own_held_back++;
+    end
+    ring_in_valid = valid;
+    ring_in_data  = packet;
+  endtask
+
+  // Idle until the model has judged every packet and the node is idle
+  task automatic breach_settle();
+    int cycles;
+    repeat (2) breach_send(1'b0, '0);
+    cycles = 0;
+    while (node_busy && cycles < 2 * REPLY_LIMIT) begin
+      breach_send(1'b0, '0);
+      cycles++;
+    end
+    repeat (2) breach_send(1'b0, '0);
+  endtask
+
+  function automatic packet_t breach_foreign();
+    packet_t packet;
+    packet = random_foreign();
+    if (packet.reply && random_range(0, 3) == 0) begin
+      packet.node = NODE_ID;
+    end
+    return packet;
+  endfunction
+
+  function automatic packet_t breach_request();
+    packet_t packet;
+    logic [7:0] address;
+    case (random_range(0, 5))
+      0:       address = 8'h00;
+      1:       address = 8'h01;
+      2:       address = 8'h02;
+      3, 4:    address = 8'h03;
+      default: address = 8'(random_range(12, 255));
+    endcase
+    packet = make_request(random_range(0, 1) == 1, address, random_next());
+
+    // A written zero acts as one, and its read value is not stated
+    if (address == 8'h01) begin
+      packet.data[15:0] = 16'(random_range(1, 65535));
+    end
+    return packet;
+  endfunction
+
+  // A second request for this node, offset cycles after the first, then a
+  // read of the register it names
+  task automatic breach_overlap(input packet_t first, input packet_t second, input int offset);
+    breach_send(1'b1, first);
+    repeat (offset - 1) breach_send(1'b0, '0);
+    breach_send(1'b1, second);
+    breach_settle();
+    breach_send(1'b1, make_request(1'b0, second.address, random_next()));
+    breach_settle();
+    readbacks++;
+  endtask
+
+  // Packets for other nodes in every cycle of an access and past its reply.
+  // The reply leaves within the run, so exactly one packet is lost.
+  task automatic breach_stream(input packet_t first);
+    int drops;
+    drops = reply_drops;
+    breach_send(1'b1, first);
+    repeat (REPLY_LIMIT + 4) breach_send(1'b1, breach_foreign());
+    breach_settle();
+    if (reply_drops != drops + 1) begin
+      fail($sformatf("%0d packets lost to the reply to %h", reply_drops - drops, first));
+    end
+  endtask
+
+  // One packet timed to need ring_out as the reply leaves, by the latency of
+  // the previous access, alone or between two others
+  task automatic breach_meet(input packet_t first, input bit neighbours);
+    int offset;
+    int drops;
+    offset = reply_latency - 1;
+    drops  = reply_drops;
+    breach_send(1'b1, first);
+    for (int i = 1; i <= offset + 1; i++) begin
+      if (i == offset || (neighbours && (i == offset - 1 || i == offset + 1))) begin
+        breach_send(1'b1, breach_foreign());
+      end else begin
+        breach_send(1'b0, '0);
+      end
+    end
+    breach_settle();
+    if (reply_drops != drops) begin
+      aimed_drops++;
+    end
+  endtask
+
+  task automatic breach_cases(input int rounds);
+    logic [31:0] value;
+
+    read_register(8'h01, value);
+    expected_timeout = value[15:0];
+    read_register(8'h03, value);
+    expected_scratch = value;
+    repeat (2) send(1'b0, '0);
+    breach_on = 1'b1;
+
+    // Overlapping requests for this node
+    for (int offset = 1; offset <= 5; offset++) begin
+      breach_overlap(make_request(1'b1, 8'h03, random_next()), make_request(1'b1, 8'h03, random_next()), offset);
+      breach_overlap(make_request(1'b0, 8'h03, random_next()), make_request(1'b1, 8'h03, random_next()), offset);
+      breach_overlap(make_request(1'b1, 8'h01, 32'h0000_0040 + offset),
+                     make_request(1'b1, 8'h01, 32'h0000_0800 + offset), offset);
+      breach_overlap(make_request(1'b0, 8'h00, random_next()), make_request(1'b1, 8'h03, random_next()), offset);
+      breach_overlap(make_request(1'b1, 8'h03, random_next()), make_request(1'b0, 8'h03, random_next()), offset);
+      breach_overlap(make_request(1'b1, 8'h80, random_next()), make_request(1'b1, 8'h03, random_next()), offset);
+    end
+
+    // A request for this node in every cycle of an access
+    for (int n = 0; n < 4; n++) begin
+      breach_send(1'b1, make_request(1'b1, 8'h03, random_next()));
+      repeat (REPLY_LIMIT + 2) breach_send(1'b1, make_request(random_range(0, 1) == 1, 8'h03, random_next()));
+      breach_settle();
+      breach_send(1'b1, make_request(1'b0, 8'h03, random_next()));
+      breach_settle();
+      readbacks++;
+    end
+
+    // Through traffic around the reply
+    for (int n = 0; n < 12; n++) begin
+      breach_stream(breach_request());
+    end
+    for (int n = 0; n < 24; n++) begin
+      breach_meet(breach_request(), n % 2 == 1);
+    end
+
+    // Random mix of all three
+    for (int n = 0; n < rounds; n++) begin
+      breach_send(1'b1, breach_request());
+      repeat (random_range(4, 24)) begin
+        case (random_range(0, 4))
+          0, 1:    breach_send(1'b1, breach_foreign());
+          2:       breach_send(1'b1, breach_request());
+          default: breach_send(1'b0, '0);
+        endcase
+      end
+      breach_settle();
+    end
+
+    breach_send(1'b1, make_request(1'b0, 8'h01, random_next()));
+    breach_send(1'b1, make_request(1'b0, 8'h03, random_next()));
+    breach_settle();
+    breach_on = 1'b0;
+
+    if (breach_accesses != breach_taken) begin
+      fail($sformatf("%0d register accesses for %0d requests taken", breach_accesses, breach_taken));
+    end
+    if (breach_replies != breach_taken) begin
+      fail($sformatf("%0d replies for %0d requests taken", breach_replies, breach_taken));
+    end
+    if (own_dropped == 0 || forwarded_busy == 0 || reply_drops == 0 || forwarded_before == 0
+        || forwarded_after == 0 || aimed_drops == 0) begin
+      fail("a breach case was never met");
+    end
+    $display("ring_tb: %0d breach accesses (longest %0d cycles), %0d own requests dropped in flight, %0d held back, %0d read back, %0d forwarded in flight, %0d forwarded idle, %0d dropped for a reply (%0d aimed), %0d forwarded just before and %0d just after a reply",
+             breach_taken, longest_breach_reply, own_dropped, own_held_back, readbacks, forwarded_busy, forwarded_idle,
+             reply_drops, aimed_drops, forwarded_before, forwarded_after);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
   initial begin
     logic [31:0] value;
     int          rounds;
+    int          breach_rounds;
     if (!$value$plusargs("rounds=%d", rounds)) begin
       rounds = 60;
+    end
+    if (!$value$plusargs("breach_rounds=%d", breach_rounds)) begin
+      breach_rounds = 150;
     end
 
     fork
@@ -657,6 +998,9 @@ module ring_tb;
     for (int n = 0; n < 100; n++) begin
       random_access(1'b1, 1'b1);
     end
+
+    // Breaches judged by the node model
+    breach_cases(breach_rounds);
 
     // A ring reset as the core side acknowledges, and an access at once after
     // it, which must not take the old acknowledge for its own
