@@ -156,6 +156,42 @@ instance-classes:
 	  --lib $(SLOW_LIB_FILES) --hold-cells $(HOLD_CELLS)
 
 # ---------------------------------------------------------------------------
+# Sign-off power by the same classes
+# ---------------------------------------------------------------------------
+# The split reads the power table of a sign-off run as it stands. The
+# configuration gives the macro power that the sign-off adds to the
+# Liberty view of each macro.
+POWER_TABLE  ?= $(BUILD_ROOT)/signoff/$(DESIGN)/power/instances.tsv
+POWER_REPORT ?= $(BUILD_ROOT)/signoff/$(DESIGN)/report.json
+POWER_CONFIG ?= signoff/$(DESIGN).toml
+POWER_CASES   = $(BUILD_ROOT)/power_split_cases
+POWER_SPLIT   = python3 flow/power_split.py --config $(POWER_CONFIG) --def $(CLASS_DEF) \
+  --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --lib $(SLOW_LIB_FILES) --hold-cells $(HOLD_CELLS)
+
+.PHONY: power-split power-split-selftest
+power-split:
+	$(POWER_SPLIT) --table $(POWER_TABLE) --report $(POWER_REPORT)
+
+# The unchanged table must pass, and every planted case must stop the split
+# with its own message.
+power-split-selftest:
+	@mkdir -p $(POWER_CASES)
+	python3 tests/cases/power_table_cases.py $(POWER_TABLE) $(POWER_REPORT) $(POWER_CASES)
+	@$(POWER_SPLIT) --table $(POWER_TABLE) --report $(POWER_REPORT) > $(POWER_CASES)/unchanged.log 2>&1 \
+	  && echo "selftest: the unchanged table passed" \
+	  || { tail -3 $(POWER_CASES)/unchanged.log; echo "selftest: the unchanged table failed"; exit 1; }
+	@for case in bad_line:"not a number" short_line:"fields instead of" missing_row:"missing from" \
+	    extra_row:"not placed in" off_total:"does not add up" no_table:"No such file"; do \
+	  name=$${case%%:*}; table=$(POWER_CASES)/$$name.tsv; report=$(POWER_REPORT); \
+	  if [ $$name = off_total ]; then table=$(POWER_TABLE); report=$(POWER_CASES)/off_total.json; fi; \
+	  if $(POWER_SPLIT) --table $$table --report $$report > $(POWER_CASES)/$$name.log 2>&1; \
+	    then echo "selftest: $$name passed"; exit 1; fi; \
+	  grep "^power_split: .*$${case#*:}" $(POWER_CASES)/$$name.log \
+	    || { echo "selftest: $$name failed for another reason"; tail -3 $(POWER_CASES)/$$name.log; exit 1; }; \
+	  echo "selftest: $$name was caught"; \
+	done
+
+# ---------------------------------------------------------------------------
 # Supply grid trials
 # ---------------------------------------------------------------------------
 # The grid of the current settings, rebuilt on the routed layout, and the

@@ -170,6 +170,16 @@ def read_def(path):
 # ---------------------------------------------------------------------------
 # Classification
 # ---------------------------------------------------------------------------
+# A clock-tree buffer or inverter is one that drives a clock net.
+def clock_tree_drivers(masters, components, clock_pins):
+    drivers = set()
+    for inst, pin in clock_pins:
+        master = masters.get(components.get(inst, ""))
+        if master is not None and pin in master.outputs and master.is_buffer():
+            drivers.add(inst)
+    return drivers
+
+
 def classify(name, master, clock_drivers, hold_cells):
     lef_class = master.lef_class
     base = name.rsplit(".", 1)[-1]
@@ -215,12 +225,7 @@ def main():
     if not components:
         raise ValueError(f"{args.def_file} has no placed components")
 
-    # A clock-tree buffer or inverter is one that drives a clock net.
-    clock_drivers = set()
-    for inst, pin in clock_pins:
-        master = masters.get(components.get(inst, ""))
-        if master is not None and pin in master.outputs and master.is_buffer():
-            clock_drivers.add(inst)
+    clock_drivers = clock_tree_drivers(masters, components, clock_pins)
 
     hold_cells = set(args.hold_cells)
     counts = Counter()
