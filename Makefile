@@ -259,6 +259,10 @@ check-floorplan-selftest: $(PLACED_DEF) $(FLOORPLAN_DEF)
 DB         ?= $(BUILD_DIR)/final/final.odb
 NETLIST    ?= $(basename $(DB)).v
 CHECKS_OUT  = $(BUILD_ROOT)/checks/$(notdir $(basename $(DB)))
+# Release 1.1 holds every clock transition to 43 ps, below the limit of 45 ps,
+# so that the gated roots keep a margin.
+export CHECK_CLOCK_TRANSITION_PS = 43
+
 OWN_CHECKS  = clock_trunks:SS clock_trunks:TT clock_trunks:FF cell_mix clock_skew:SS clock_skew:FF macro_spans:SS scan_shift
 
 .PHONY: own-checks scan-selftest

@@ -326,6 +326,42 @@ if {$extraction_fault ne ""} {
   }
 }
 
+# ---------------------------------------------------------------------------
+# Insertion
+# ---------------------------------------------------------------------------
+# Arrival at the rising-edge flops of each clock, midway between early and
+# late as the port budgets take it, and the latest late arrival. SRAMs and
+# clock gates are no sinks of the tree and stay out.
+set insertion [dict create]
+if {$measured} {
+  foreach port $clock_ports {
+    set sum 0.0
+    set count 0
+    set worst {}
+    foreach pin [all_registers -rise_clock [get_clocks $port] -edge_triggered -clock_pins] {
+      set cell [$pin instance]
+      if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+        continue
+      }
+      set early [get_property $pin arrival_min_rise]
+      set late  [get_property $pin arrival_max_rise]
+      if {$early eq "" || $late eq ""} {
+        continue
+      }
+      set sum [expr {$sum + ($early + $late) / 2.0}]
+      incr count
+      if {![llength $worst] || $late > [lindex $worst 0]} {
+        set worst [list [expr {double($late)}] [get_full_name $pin]]
+      }
+    }
+    if {!$count} {
+      miss "no flop arrival of $port found"
+      continue
+    }
+    dict set insertion $port [list $count [expr {$sum / $count}] {*}$worst]
+  }
+}
+
 # Worst pin of the clock nets, and of the data
 set clock_worst {}
 set data_worst  [lindex [dict get $slews data] 0]
@@ -458,6 +494,14 @@ if {[info exists ::env(CHECK_TRUNK_TABLE)]} {
   }
   close $out
 
+  set out [open $prefix.insertion w]
+  puts $out [format "%-6s %-10s %6s %8s %8s  %s" corner clock flops "mean ps" "late ps" "latest flop"]
+  dict for {port row} $insertion {
+    lassign $row count mean late pin
+    puts $out [format "%-6s %-10s %6d %8.1f %8.1f  %s" $check_corner $port $count $mean $late $pin]
+  }
+  close $out
+
   set out [open $prefix.verdict w]
   if {![llength $rows]} {
     puts $out "No clock trunk was measured, so the trunk layers are not known."
@@ -473,6 +517,10 @@ if {[info exists ::env(CHECK_TRUNK_TABLE)]} {
 puts [format "FIGURE clock_trunk_off_layer_um %.2f" [um $off_total]]
 if {[llength $clock_worst]} {
   puts [format "FIGURE clock_transition_ps_%s %.1f" $check_corner [lindex $clock_worst 0]]
+}
+dict for {port row} $insertion {
+  puts [format "FIGURE clock_insertion_mean_ps_%s_%s %.1f" $port $check_corner [lindex $row 1]]
+  puts [format "FIGURE clock_insertion_late_ps_%s_%s %.1f" $port $check_corner [lindex $row 2]]
 }
 if {[llength $data_worst]} {
   puts [format "FIGURE data_transition_ps_%s %.1f" $check_corner [lindex $data_worst 0]]

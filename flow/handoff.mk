@@ -92,7 +92,7 @@ clock-report: $(HANDOFF_DIR)/clock_trunks.rpt
 $(HANDOFF_DIR)/clock_trunks.rpt: $(FINAL_DB) $(SDC_FILE) checks/clock_trunks.tcl checks/load.tcl
 	@mkdir -p $(TRUNK_DIR)
 	@for corner in SS TT FF; do \
-	  rm -f $(TRUNK_DIR)/$$corner.layers $(TRUNK_DIR)/$$corner.transitions $(TRUNK_DIR)/$$corner.verdict; \
+	  rm -f $(TRUNK_DIR)/$$corner.layers $(TRUNK_DIR)/$$corner.transitions $(TRUNK_DIR)/$$corner.insertion $(TRUNK_DIR)/$$corner.verdict; \
 	  echo "clock trunks at $$corner -> $(TRUNK_DIR)"; \
 	  ( CHECK_TRUNK_TABLE=$(TRUNK_DIR)/$$corner \
 	    $(call run_check,checks/clock_trunks.tcl,$(FINAL_DB),$$corner,$(TRUNK_DIR)/clock_trunks$$corner.log) ) > /dev/null; \
@@ -103,6 +103,8 @@ $(HANDOFF_DIR)/clock_trunks.rpt: $(FINAL_DB) $(SDC_FILE) checks/clock_trunks.tcl
 	   cat $(TRUNK_DIR)/SS.layers; echo; \
 	   echo "Worst clock transitions at SS, TT and FF"; \
 	   cat $(TRUNK_DIR)/SS.transitions; tail -q -n +2 $(TRUNK_DIR)/TT.transitions $(TRUNK_DIR)/FF.transitions; echo; \
+	   echo "Clock insertion at the flops at SS, midway between early and late, and the latest late arrival"; \
+	   cat $(TRUNK_DIR)/SS.insertion; echo; \
 	   cat $(TRUNK_DIR)/SS.verdict; } > $@
 	@sed -n '/^Worst clock transitions/,$$p' $@
 
