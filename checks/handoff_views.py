@@ -215,6 +215,10 @@ def verilog_name(text):
     return text[1:].strip() if text.startswith("\\") else text
 
 
+STATEMENT = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\);\s*$", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(((?:[^()]|\{[^{}]*\})*)\)")
+
+
 def netlist_ports(path, design):
     with open(path) as source:
         text = source.read()
@@ -251,13 +255,11 @@ def netlist_nets(netlist, design, cell_lefs):
     for name, direction in ports.items():
         (drivers if direction == "input" else loads).add(name)
 
-    statement = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\);\s*$", re.M | re.S)
-    connection = re.compile(r"\.(\w+)\s*\(((?:[^()]|\{[^{}]*\})*)\)")
     unknown = set()
-    for master, _, pins in statement.findall(body):
+    for master, _, pins in STATEMENT.findall(body):
         if master in ("input", "output", "inout", "wire", "assign", "module"):
             continue
-        for pin, expression in connection.findall(pins):
+        for pin, expression in CONNECTION.findall(pins):
             direction = directions.get((master, pin))
             if direction is None:
                 unknown.add("%s/%s" % (master, pin))
@@ -788,36 +790,235 @@ def check_gds(gds, def_file, design, macro_lefs, tech):
 # ---------------------------------------------------------------------------
 # Constraints
 # ---------------------------------------------------------------------------
-def check_sdc(path, source, mode, macros):
-    with open(path) as handle:
-        text = handle.read()
-    derates = [line.split() for line in text.splitlines() if re.match(r"^\s*set_timing_derate\b", line)]
-    found = set()
-    for words in derates:
-        side = "late" if "-late" in words else "early" if "-early" in words else "both"
-        kind = "cell" if "-cell_delay" in words else "net" if "-net_delay" in words else "any"
-        patterns = re.findall(r"get_lib_cells\s+\{?([^\s\]}]+)", " ".join(words))
-        on_srams = any(all(fnmatch.fnmatchcase(macro, pattern.split("/")[-1]) for macro in macros)
-                       for pattern in patterns)
-        found.add((kind, side, "sram" if on_srams else "all" if not patterns else "other"))
-    needed = [("cell", "late", "all"), ("cell", "early", "all"), ("net", "late", "all"), ("net", "early", "all"),
-              ("cell", "late", "sram"), ("cell", "early", "sram")]
-    lacking = ["%s %s%s" % (kind, side, " on the SRAMs" if scope == "sram" else "") for kind, side, scope in needed
-               if (kind, side, scope) not in found]
+PORT_DELAYS = ("set_input_delay", "set_output_delay")
+FILE_READERS = re.compile(r"(?:^|[;\[])\s*(source|read_\w+|include|open|file|exec|package|load|glob)\b")
+ABSOLUTE_PATH = re.compile(r"(?:^|[\s{\"'])(/[\w.+-][^\s}\"'\]]*)")
+REFERENCE = re.compile(r"-reference_pin\s+\[get_pins\s+(?:\{([^{}]*)\}|([^\s\]]+))\s*\]")
+HELPER_ANSWER = re.compile(r"^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]$")
+CLOCK_OPTION = re.compile(r"(?:^|\s)-clock\s+(?:\[get_clocks\s+\{?\s*(\w+)\s*\}?\]|(\w+))")
 
-    case = re.search(r"^\s*set_case_analysis\s+([01])\s+\[get_ports\s+scan_en\]", text, re.M)
-    found_mode = {"0": "func", "1": "shift"}.get(case.group(1)) if case else None
-    with open(source) as handle:
-        same = handle.read() == text
-    details = ["%d set_timing_derate lines, scan_en held at %s, %s the repository's %s" % (
-        len(derates), case.group(1) if case else "nothing", "same as" if same else "differs from",
-        os.path.basename(source))]
-    if not re.search(r"^\s*set_clock_uncertainty\b", text, re.M):
-        lacking.append("clock uncertainty")
-    passed = not lacking and found_mode == mode and same
-    summary = "%s mode with %d derates (cell and net, early and late, SRAM cells apart) and uncertainties" % (
-        mode, len(derates)) if passed else "%s copy: mode %s, lacking %s%s" % (
-        mode, found_mode, ", ".join(lacking) or "nothing", "" if same else ", differs from its source")
+
+def by_corner(paths):
+    """The views of a {label: path} in corner order."""
+    order = ("SS", "TT", "FF")
+    return sorted(paths.items(), key=lambda item: (order.index(item[0][-2:]) if item[0][-2:] in order else 3, item[0]))
+
+
+def sdc_commands(path):
+    """(line, command) of each command, continuation lines joined and spaces
+    collapsed; comments and blank lines are left out."""
+    commands = []
+    pending, start = "", 0
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            if not pending:
+                start = number
+                if not line.strip() or line.lstrip().startswith("#"):
+                    continue
+            if line.endswith("\\"):
+                pending += line[:-1] + " "
+                continue
+            commands.append((start, " ".join((pending + line).split())))
+            pending = ""
+    if pending:
+        commands.append((start, " ".join(pending.split())))
+    if not commands:
+        raise ValueError("%s holds no command" % path)
+    return commands
+
+
+def helper_clocks(source):
+    """{variable: clock} of the at_mean_arrival answers of a source SDC."""
+    return {match.group(1): match.group(2) for match in
+            (HELPER_ANSWER.match(command) for _, command in sdc_commands(source)) if match}
+
+
+def uses_helper(command, helper):
+    return any(re.search(r"\{\*\}\$(?:::)?%s\b" % re.escape(variable), command) for variable in helper)
+
+
+def resolved_commands(path, helper=None):
+    """The commands with every reference to the mean arrival in one form,
+    '-clock CLOCK -reference_pin PIN'. With helper, path is the source SDC,
+    whose helper lines are left out."""
+    commands = []
+    for _, command in sdc_commands(path):
+        if helper is None:
+            commands.append(REFERENCE.sub("-reference_pin PIN", command))
+            continue
+        if HELPER_ANSWER.match(command) or command.split()[0] == "source":
+            continue
+        for variable, clock in helper.items():
+            command = re.sub(r"\{\*\}\$(?:::)?%s\b" % re.escape(variable),
+                             "-clock %s -reference_pin PIN" % clock, command)
+        commands.append(command)
+    return commands
+
+
+def check_sdc(paths, source, mode, macros):
+    """Each corner's view of a mode: the mode, derates and uncertainties, and
+    the source's commands with the helper resolved."""
+    if not paths:
+        raise ValueError("no %s view" % mode)
+    expected = resolved_commands(source, helper_clocks(source))
+    details, faults = [], []
+    counts = set()
+    for label, path in by_corner(paths):
+        with open(path) as handle:
+            text = handle.read()
+        derates = [line.split() for line in text.splitlines() if re.match(r"^\s*set_timing_derate\b", line)]
+        found = set()
+        for words in derates:
+            side = "late" if "-late" in words else "early" if "-early" in words else "both"
+            kind = "cell" if "-cell_delay" in words else "net" if "-net_delay" in words else "any"
+            patterns = re.findall(r"get_lib_cells\s+\{?([^\s\]}]+)", " ".join(words))
+            on_srams = any(all(fnmatch.fnmatchcase(macro, pattern.split("/")[-1]) for macro in macros)
+                           for pattern in patterns)
+            found.add((kind, side, "sram" if on_srams else "all" if not patterns else "other"))
+        needed = [("cell", "late", "all"), ("cell", "early", "all"), ("net", "late", "all"), ("net", "early", "all"),
+                  ("cell", "late", "sram"), ("cell", "early", "sram")]
+        lacking = ["%s %s%s" % (kind, side, " on the SRAMs" if scope == "sram" else "") for kind, side, scope in needed
+                   if (kind, side, scope) not in found]
+        if not re.search(r"^\s*set_clock_uncertainty\b", text, re.M):
+            lacking.append("clock uncertainty")
+
+        case = re.search(r"^\s*set_case_analysis\s+([01])\s+\[get_ports\s+scan_en\]", text, re.M)
+        found_mode = {"0": "func", "1": "shift"}.get(case.group(1)) if case else None
+        commands = resolved_commands(path)
+        differing = next((index for index, (view, wanted) in enumerate(zip(commands, expected)) if view != wanted),
+                         None if len(commands) == len(expected) else min(len(commands), len(expected)))
+        details.append("%s: %d set_timing_derate lines, scan_en held at %s, %d commands, %s %s" % (
+            os.path.basename(path), len(derates), case.group(1) if case else "nothing", len(commands),
+            "the same as" if differing is None else "not those of", os.path.basename(source)))
+        if differing is not None:
+            view = commands[differing] if differing < len(commands) else "nothing"
+            wanted = expected[differing] if differing < len(expected) else "nothing"
+            details.append("  command %d is '%s', where the source gives '%s'" % (differing + 1, view[:90], wanted[:90]))
+            faults.append("%s differs from its source" % os.path.basename(path))
+        if found_mode != mode:
+            faults.append("%s is of mode %s" % (os.path.basename(path), found_mode))
+        if lacking:
+            faults.append("%s lacks %s" % (os.path.basename(path), ", ".join(lacking)))
+        counts.add(len(derates))
+    passed = not faults
+    corners = ", ".join(label.rsplit("_", 1)[-1] for label, _ in by_corner(paths))
+    summary = "%s mode at %s with %s derates (cell and net, early and late, SRAM cells apart), uncertainties " \
+              "and the commands of %s with the mean arrival resolved" % (
+                  mode, corners, "/".join(str(count) for count in sorted(counts)), os.path.basename(source)) \
+        if passed else "%s views: %s" % (mode, "; ".join(faults[:3]))
+    return passed, summary, details
+
+
+def check_sdc_standalone(paths):
+    """A view reads no file: no command that reads one, and no absolute path."""
+    details, faults = [], []
+    for label, path in by_corner(paths):
+        found = []
+        for number, command in sdc_commands(path):
+            reader = FILE_READERS.search(command)
+            absolute = ABSOLUTE_PATH.search(command)
+            if reader or absolute:
+                found.append("%s line %d: %s" % (os.path.basename(path), number, command[:80]))
+        details.append("%-20s %s" % (os.path.basename(path), "reads a file in %d commands" % len(found) if found
+                                     else "reads no file"))
+        faults += found
+    details += faults[:6]
+    passed = not faults
+    summary = "none of the %d SDC views reads a file or names an absolute path" % len(paths) if passed else \
+        "commands that read a file (%d): %s" % (len(faults), faults[0])
+    return passed, summary, details
+
+
+def register_clock_pins(libraries):
+    """{cell: clock pin} of the flip-flops of the kit's sequential libraries."""
+    pins = {}
+    for path in libraries:
+        with open_text(path) as handle:
+            text = handle.read()
+        starts = [(match.start(), match.group(1)) for match in
+                  re.finditer(r'^\s*cell\s*\(\s*"?([\w.]+)"?\s*\)', text, re.M)]
+        for index, (start, name) in enumerate(starts):
+            body = text[start:starts[index + 1][0] if index + 1 < len(starts) else len(text)]
+            clock = re.search(r'\bff\s*\([^)]*\)\s*\{[^}]*?clocked_on\s*:\s*"!?\s*(\w+)\s*"', body)
+            if clock:
+                pins[name] = clock.group(1)
+    if not pins:
+        raise ValueError("no flip-flop in %s" % ", ".join(libraries))
+    return pins
+
+
+def netlist_instances(netlist, design):
+    """{instance: (master, connected pins)} of the netlist."""
+    _, body = netlist_ports(netlist, design)
+    instances = {}
+    for master, name, connections in STATEMENT.findall(body):
+        if master not in ("input", "output", "inout", "wire", "assign", "module"):
+            instances[verilog_name(name)] = (master, {pin for pin, _ in CONNECTION.findall(connections)})
+    if not instances:
+        raise ValueError("%s has no instances" % netlist)
+    return instances
+
+
+def check_sdc_references(paths, sources, netlist, design, libraries):
+    """Every port delay names a clock of the view, and every delay that the
+    source counted from the mean arrival has a reference pin, the clock pin
+    of a flip-flop of the netlist."""
+    registers = register_clock_pins(libraries)
+    instances = netlist_instances(netlist, design)
+    details, faults = [], []
+    for label, path in by_corner(paths):
+        name = os.path.basename(path)
+        source = sources[label.split("_")[1]]
+        helper = helper_clocks(source)
+        wanted = sum(1 for _, command in sdc_commands(source)
+                     if command.split()[0] in PORT_DELAYS and uses_helper(command, helper))
+        commands = sdc_commands(path)
+        clocks = set()
+        for _, command in commands:
+            if command.split()[0] == "create_clock":
+                clock = re.search(r"-name\s+(\w+)", command)
+                if clock:
+                    clocks.add(clock.group(1))
+        delays = referenced = 0
+        pins = {}
+        for number, command in commands:
+            if command.split()[0] not in PORT_DELAYS:
+                continue
+            delays += 1
+            clock = CLOCK_OPTION.search(command)
+            clock = clock and (clock.group(1) or clock.group(2))
+            if clock not in clocks:
+                faults.append("%s line %d: %s" % (name, number, "no clock named" if not clock else
+                                                  "clock %s is not created" % clock))
+            if "-reference_pin" not in command.split():
+                continue
+            match = REFERENCE.search(command)
+            if not match:
+                faults.append("%s line %d: reference pin not read" % (name, number))
+                continue
+            referenced += 1
+            pin = re.sub(r"\\(.)", r"\1", match.group(1) or match.group(2)).strip()
+            instance, _, pin_name = pin.rpartition("/")
+            master, connected = instances.get(instance, (None, set()))
+            if master is None:
+                faults.append("%s line %d: no instance %s in the netlist" % (name, number, instance))
+            elif registers.get(master) != pin_name or pin_name not in connected:
+                faults.append("%s line %d: %s is no connected clock pin of a flip-flop (%s)" % (
+                    name, number, pin, master))
+            else:
+                pins[pin] = clock
+        if referenced != wanted:
+            faults.append("%s: %d port delays with a reference pin, where %s counts %d from the mean arrival" % (
+                name, referenced, os.path.basename(source), wanted))
+        details.append("%-20s %3d port delays, %3d with a reference pin on %d flip-flops of the netlist" % (
+            name, delays, referenced, len(pins)))
+        details += ["  %-9s %s" % (clock, pin) for pin, clock in sorted(pins.items(), key=lambda item: item[1])]
+    details += faults[:6] + (["... %d more" % (len(faults) - 6)] if len(faults) > 6 else [])
+    passed = not faults
+    summary = "every port delay of the %d SDC views names its clock, and each that counts from the mean arrival " \
+              "a flip-flop clock pin of %s" % (len(paths), os.path.basename(netlist)) if passed else \
+        "port delays at fault (%d): %s" % (len(faults), faults[0])
     return passed, summary, details
 
 
@@ -827,7 +1028,10 @@ def check_sdc(path, source, mode, macros):
 def plan(args, views):
     """(name, function, arguments) of every check on the given views."""
     expected = spec_ports(args.interface)
-    clock_ports = sdc_clock_ports([views["sdc_func"], views["sdc_shift"]])
+    sdc = {mode: {key: path for key, path in views.items() if key.startswith("sdc_%s_" % mode)}
+           for mode in ("func", "shift")}
+    every_sdc = dict(sdc["func"], **sdc["shift"])
+    clock_ports = sdc_clock_ports([every_sdc[key] for key in sorted(every_sdc)])
     kit = {"SS": args.kit_ss, "FF": args.kit_ff}
     checks = [
         ("lef_ports", check_lef_ports, views["lef"], args.design, expected),
@@ -848,8 +1052,11 @@ def plan(args, views):
     checks += [
         ("netlist_scan", check_scan, views["netlist"], len([port for port in expected if port.startswith("scan_in[")])),
         ("gds_macros", check_gds, views["gds"], views["def"], args.design, args.macro_lefs, args.layer_tech),
-        ("sdc_func", check_sdc, views["sdc_func"], args.source_func, "func", args.macros),
-        ("sdc_shift", check_sdc, views["sdc_shift"], args.source_shift, "shift", args.macros),
+        ("sdc_func", check_sdc, sdc["func"], args.source_func, "func", args.macros),
+        ("sdc_shift", check_sdc, sdc["shift"], args.source_shift, "shift", args.macros),
+        ("sdc_standalone", check_sdc_standalone, every_sdc),
+        ("sdc_references", check_sdc_references, every_sdc, {"func": args.source_func, "shift": args.source_shift},
+         views["netlist"], args.design, args.kit_registers),
     ]
     return checks
 
@@ -966,6 +1173,9 @@ def selftest(args, views, folder):
     def at(name):
         return os.path.join(folder, name)
 
+    def first_sdc(mode):
+        return by_corner({key: path for key, path in views.items() if key.startswith("sdc_%s_" % mode)})[0][0]
+
     cases = [
         ("LEF without the pin sch_wd_last", "lef_ports", "lef",
          lambda: copy_with(views["lef"], at("missing_pin.lef"),
@@ -995,11 +1205,22 @@ def selftest(args, views, folder):
          lambda: break_chain(views["netlist"], at("broken_chain.v"))),
         ("GDS with a shape in fakeram_256x128", "gds_macros", "gds",
          lambda: plant_gds(views["gds"], at("filled_macro.gds"), "fakeram_256x128")),
-        ("func SDC without the SRAM derates", "sdc_func", "sdc_func",
-         lambda: copy_with(views["sdc_func"], at("no_sram_derates.sdc"),
+        ("func SDC without the SRAM derates", "sdc_func", first_sdc("func"),
+         lambda: copy_with(views[first_sdc("func")], at("no_sram_derates.sdc"),
                            lambda text: re.sub(r"^set_timing_derate .*fakeram.*\n", "", text, flags=re.M))),
-        ("shift SDC that is the func one", "sdc_shift", "sdc_shift",
-         lambda: copy_file(views["sdc_func"], at("func_as_shift.sdc"))),
+        ("shift SDC that is the func one", "sdc_shift", first_sdc("shift"),
+         lambda: copy_file(views[first_sdc("func")], at("func_as_shift.sdc"))),
+        ("func SDC that sources the sign-off helper again", "sdc_standalone", first_sdc("func"),
+         lambda: copy_with(views[first_sdc("func")], at("helper_sourced.sdc"),
+                           lambda text: re.sub(r"^(set_input_delay )", "source /opt/signoff/sdc.tcl\n\\1", text,
+                                               count=1, flags=re.M))),
+        ("func SDC with a reference pin on a flip-flop's output", "sdc_references", first_sdc("func"),
+         lambda: copy_with(views[first_sdc("func")], at("reference_on_output.sdc"),
+                           lambda text: re.sub(r"(-reference_pin \[get_pins \{[^}]*/)CLK\}", r"\1QN}", text, count=1))),
+        ("shift SDC with a port delay that names no clock", "sdc_references", first_sdc("shift"),
+         lambda: copy_with(views[first_sdc("shift")], at("delay_without_clock.sdc"),
+                           lambda text: re.sub(r"^(set_output_delay )-clock \S+ -reference_pin \[get_pins \{[^}]*\}\] ",
+                                               r"\1", text, count=1, flags=re.M))),
     ]
 
     # Only the missing folder may fail by stopping; every other fault must be
@@ -1039,13 +1260,14 @@ def main():
     parser.add_argument("--spef-ff", required=True)
     parser.add_argument("--gds", required=True)
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF, for the SRAM places")
-    parser.add_argument("--sdc-func", required=True)
-    parser.add_argument("--sdc-shift", required=True)
+    parser.add_argument("--sdc-func", nargs="+", required=True, help="func views, one a corner (NAME_CORNER.sdc) or one")
+    parser.add_argument("--sdc-shift", nargs="+", required=True, help="shift views, likewise")
     parser.add_argument("--source-func", required=True, help="the repository's func constraints")
     parser.add_argument("--source-shift", required=True, help="the repository's shift constraints")
     parser.add_argument("--signoff", required=True, help="timing folder of the last sign-off run")
     parser.add_argument("--kit-ss", required=True, help="a kit library of the SS corner")
     parser.add_argument("--kit-ff", required=True, help="a kit library of the FF corner")
+    parser.add_argument("--kit-registers", nargs="+", required=True, help="the kit's sequential libraries")
     parser.add_argument("--cell-lefs", nargs="+", required=True)
     parser.add_argument("--macro-lefs", nargs="+", required=True)
     parser.add_argument("--macros", nargs="+", required=True)
@@ -1060,7 +1282,14 @@ def main():
 
     views = {"lef": args.lef, "netlist": args.netlist, "lib_SS": args.lib_ss, "lib_FF": args.lib_ff,
              "spef_SS": args.spef_ss, "spef_FF": args.spef_ff, "gds": args.gds, "def": args.def_file,
-             "sdc_func": args.sdc_func, "sdc_shift": args.sdc_shift, "signoff": args.signoff}
+             "signoff": args.signoff}
+    for mode, paths in (("func", args.sdc_func), ("shift", args.sdc_shift)):
+        for path in paths:
+            corner = re.search(r"_(SS|TT|FF)\.sdc$", path)
+            key = "sdc_%s_%s" % (mode, corner.group(1) if corner else "all")
+            if key in views:
+                parser.error("two %s views of corner %s" % (mode, key.rsplit("_", 1)[-1]))
+            views[key] = path
     if args.selftest:
         return selftest(args, views, args.selftest)
 

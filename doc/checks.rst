@@ -292,11 +292,15 @@ checks above. Each is seen to fail on planted faults by its self-test.
 ==================== ==================================== ====================================
 Check                Judges                               Seen to fail on
 ==================== ==================================== ====================================
-``handoff_views``    ports, pin edges and layers, corner  13 planted faults, one a view, in
-                     and clocks of each Liberty view, its ``make handoff-check-selftest``
-                     port arcs against the sign-off's,
-                     SPEF nets, scan chains, SRAM black
-                     boxes and derates (integration
+``handoff_views``    ports, pin edges and layers, corner  16 planted faults, one a view, in
+                     and clocks of each Liberty view, its ``make handoff-check-selftest``,
+                     port arcs against the sign-off's,    among them an SDC view that sources
+                     SPEF nets, scan chains, SRAM black   the sign-off's helper again
+                     boxes, and the SDC views: derates,
+                     commands as in the constraints, no
+                     file read, and every port delay
+                     with its clock and a flip-flop
+                     clock pin as reference (integration
                      notes, section 2.2)
 ``clock-report``     the clock-trunk check at SS, TT and  a trial route with 2,805 um of trunk
                      FF, written as the hand-off report   wire off M6 and M7, and the placed

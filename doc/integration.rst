@@ -31,8 +31,12 @@ LEF            dlrx.lef                   abstract with pins and obstructions
 Liberty        dlrx_SS.lib, dlrx_FF.lib   timing views, one session a corner
 Netlist        dlrx.v                     final netlist with scan
 SPEF           dlrx_SS.spef, dlrx_FF.spef extracted parasitics
-SDC            dlrx_func.sdc,             constraints of the two modes
-               dlrx_shift.sdc
+SDC            dlrx_func_SS.sdc,          constraints of the two modes, one
+               dlrx_func_TT.sdc,          file a corner, reading no other
+               dlrx_func_FF.sdc,          file, section 2.4
+               dlrx_shift_SS.sdc,
+               dlrx_shift_TT.sdc,
+               dlrx_shift_FF.sdc
 Timing         timing/MODE_CORNER/        derated setup at SS and hold at SS
                                           and FF, section 4.2
 Clock trunks   clock_trunks.rpt           trunk wire by layer and clock
@@ -63,8 +67,13 @@ SPEF                    all 53,652 nets with a driver and a load, in both files
 scan                    11,226 scan flops, all on the 16 chains of section 6
 GDS                     the six SRAM cells are empty, and each instance stands
                         where the DEF places it
-SDC                     both modes, with the seven derate lines of the
-                        constraints and the uncertainties
+SDC                     both modes at SS, TT and FF, with the seven derate
+                        lines and the uncertainties, and each command as in the
+                        constraints, with the reference pins resolved
+SDC standalone          no SDC view reads a file or names an absolute path
+SDC references          each of the 30 port delays of a view names its clock,
+                        and its reference pin is the clock pin of a flip-flop
+                        of ``dlrx.v``
 ======================= =========================================================
 
 2.3 Limits of the views
@@ -101,6 +110,60 @@ The SRAMs have a typical view only. Their timing at SS and FF is that view
 with the derates of the constraints (1.166 late, 0.900 early), and their
 power is that view plus the figures of the specification, so every timing
 and power figure that rests on them is an estimate.
+
+2.4 Constraints
+---------------
+
+The SDC views are the constraints that the sign-off reads
+(``constraints/dlrx_func.sdc`` and ``constraints/dlrx_shift.sdc``), command
+for command, with one change. The constraints count the port budgets of
+section 4.1 from the mean clock arrival at the block's registers. They get it
+from the sign-off installation's helper script, which finds on the routed
+layout the register whose clock arrival lies nearest the mean and returns its
+clock pin as the reference pin of the port delays. ``make handoff`` reads the
+constraints with the helper on the final database and writes them out with
+that pin in every ``set_input_delay`` and ``set_output_delay``
+(``-clock clk -reference_pin [get_pins {...}]``). The views therefore read no
+file and need no procedure of the sign-off installation. A comment table above
+the port delays names each clock's register and the mean arrival.
+
+The sign-off times each corner in a session of its own, and the nearest
+register is not the same at every corner, so each mode has a view for each
+corner. The chip level must read the view of the corner that it times. Both
+modes find the same registers, which are given below for run 16.
+
+========= ====== ============ =======================================================
+Clock     Corner Mean arrival Reference pin
+                 (ps)
+========= ====== ============ =======================================================
+clk       SS     262.2        ``u_rd_queue.g_entry[3].data_q[2]$_DFF_P_/CLK``
+clk       TT     200.5        ``u_rd_queue.g_entry[3].data_q[43]$_DFF_P_/CLK``
+clk       FF     167.9        ``u_flit_asm.low_q[226]$_DFF_P_/CLK``
+phy_clk   SS     150.9        ``u_phy_fifo.g_entry[6].entry[32]$_DFF_P_/CLK``
+phy_clk   TT     112.2        ``u_phy_fifo.g_entry[0].entry[170]$_DFF_P_/CLK``
+phy_clk   FF     91.9         ``u_phy_fifo.g_entry[2].entry[214]$_DFF_P_/CLK``
+ring_clk  SS     108.4        ``u_ring.ring_out_data[19]$_DFF_P_/CLK``
+ring_clk  TT     80.5         ``u_ring.ring_out_data[19]$_DFF_P_/CLK``
+ring_clk  FF     66.0         ``u_ring.u_core_ready_sync.sync_stage[0]$_DFF_P_/CLK``
+========= ====== ============ =======================================================
+
+At SS, 1,306 registers of ``clk``, 1,173 of ``phy_clk`` and 90 of
+``ring_clk`` lie within 1 ps of the mean, so the choice among them hangs on
+small differences of extraction and timer. The sign-off, with its own
+extraction and timer, chose other registers for ``clk`` and ``phy_clk`` at
+every corner and for ``ring_clk`` at FF. On the hand-off parasitics their
+arrival lies within 0.6 ps of the mean of the views, so the budgets of the
+views and of the sign-off agree to that. The register of another corner's view
+lies up to 4.1 ps from the mean (the FF register of ``ring_clk`` at SS), which
+is why the views are not shared between corners.
+
+The reference register and the mean arrival belong to this layout. A new
+layout of the block, including an ECO on the clock tree, moves the mean and can
+choose another register or rename this one, while the constraints and the
+budgets of section 4.1 stay as they are. ``make handoff`` writes the views
+again whenever the final database, the constraints or the helper change, and
+the chip level must take them together with the netlist and SPEF of the same
+layout.
 
 3 Clocks and resets
 ===================
@@ -175,10 +238,11 @@ load 10 fF. The pass-through bus adds exactly two ``clk`` cycles of latency.
 ----------------------------------
 
 ``make handoff`` times each mode at each corner in a session of its own, on
-the hand-off SPEF with the derates and uncertainties of the constraints. The
-worst slack of each clock is below, in ps. TNS is 0 throughout. The
-sign-off's own extraction gives ``clk`` +37.4 ps of setup at SS and +1.9 ps
-of hold at FF.
+the hand-off SPEF and the SDC view of that mode and corner, with the derates
+and uncertainties of the constraints. Every slack is the same as with the
+helper in the session. The worst slack of each clock is below, in ps. TNS is 0
+throughout. The sign-off's own extraction gives ``clk`` +37.4 ps of setup at
+SS and +1.9 ps of hold at FF.
 
 ========= ================ ================ ============ ============
 Clock     Setup SS, func   Setup SS, shift  Hold SS      Hold FF

@@ -10,8 +10,13 @@ endif
 HANDOFF_DIR      = $(BUILD_DIR)/handoff
 HANDOFF_SS_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.lef .v _SS.lib _SS.spef)
 HANDOFF_FF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),_FF.lib _FF.spef)
-HANDOFF_COPIES   = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds _func.sdc _shift.sdc)
+HANDOFF_GDS      = $(HANDOFF_DIR)/$(DESIGN).gds
 HANDOFF_VARS     = SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES RCX_RULES TAP_CELL FILL_CELLS
+
+# Constraints of each mode at each corner
+SDC_CORNERS       = SS TT FF
+sdc_views         = $(foreach corner,$(SDC_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(1)_$(corner).sdc)
+HANDOFF_SDC_VIEWS = $(call sdc_views,func) $(call sdc_views,shift)
 
 # Setup at SS, hold at SS and FF, in both modes
 HANDOFF_TIMING_DIR = $(HANDOFF_DIR)/timing
@@ -19,7 +24,8 @@ HANDOFF_TIMING     = $(foreach mode,func shift,$(addprefix $(HANDOFF_TIMING_DIR)
 
 .PHONY: handoff
 
-handoff: $(HANDOFF_SS_VIEWS) $(HANDOFF_FF_VIEWS) $(HANDOFF_COPIES) $(HANDOFF_TIMING) $(HANDOFF_DIR)/clock_trunks.rpt
+handoff: $(HANDOFF_SS_VIEWS) $(HANDOFF_FF_VIEWS) $(HANDOFF_GDS) $(HANDOFF_SDC_VIEWS) $(HANDOFF_TIMING) \
+    $(HANDOFF_DIR)/clock_trunks.rpt
 
 $(HANDOFF_DIR)/inputs.sha: $(FINAL_DB) FORCE
 	$(call stamp,$(FINAL_DB) $(SDC_FILE) flow/handoff.tcl,$(HANDOFF_VARS) TOOL_VERSIONS)
@@ -43,15 +49,42 @@ $(HANDOFF_FF_VIEWS) &: $(HANDOFF_DIR)/inputs.sha | $(HANDOFF_SS_VIEWS)
 	@mv $(addprefix $(HANDOFF_DIR)/FF/,$(notdir $(HANDOFF_FF_VIEWS))) $(HANDOFF_DIR)/
 
 # ---------------------------------------------------------------------------
-# Layout and constraints as built
+# Layout as built
 # ---------------------------------------------------------------------------
-$(HANDOFF_DIR)/$(DESIGN).gds:       $(FINAL_GDS)
-$(HANDOFF_DIR)/$(DESIGN)_func.sdc:  $(SDC_FILE)
-$(HANDOFF_DIR)/$(DESIGN)_shift.sdc: $(SHIFT_SDC_FILE)
-
-$(HANDOFF_COPIES):
+$(HANDOFF_GDS): $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
+
+# ---------------------------------------------------------------------------
+# Standalone constraints, one session a mode and corner
+# ---------------------------------------------------------------------------
+# The port delays of the constraints count from the register that the
+# sign-off's helper finds nearest the mean clock arrival. Each session reads
+# the constraints with the helper on the final layout and writes them with
+# that register's clock pin in place of the helper. The register differs
+# between corners, so each corner gets its own view. ASAP7 has one set of
+# extraction rules, so TT is resolved on the SS parasitics.
+HANDOFF_SDC_DIR           = $(HANDOFF_DIR)/sdc
+HANDOFF_SOURCE_func       = $(SDC_FILE)
+HANDOFF_SOURCE_shift      = $(SHIFT_SDC_FILE)
+HANDOFF_SDC_SPEF_SS       = $(HANDOFF_DIR)/$(DESIGN)_SS.spef
+HANDOFF_SDC_SPEF_TT       = $(HANDOFF_DIR)/$(DESIGN)_SS.spef
+HANDOFF_SDC_SPEF_FF       = $(HANDOFF_DIR)/$(DESIGN)_FF.spef
+export SIGNOFF_SDC_HELPER = /opt/signoff/sdc.tcl
+
+$(HANDOFF_SDC_DIR)/inputs.sha: $(FINAL_DB) FORCE
+	$(call stamp,$(FINAL_DB) $(SDC_FILE) $(SHIFT_SDC_FILE) $(SIGNOFF_SDC_HELPER) flow/handoff_sdc.tcl,SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES TOOL_VERSIONS)
+
+$(HANDOFF_SDC_VIEWS): export HANDOFF_MODE = $(firstword $(subst _, ,$*))
+$(HANDOFF_SDC_VIEWS): export HANDOFF_CORNER = $(lastword $(subst _, ,$*))
+$(HANDOFF_SDC_VIEWS): export HANDOFF_SOURCE_SDC = $(HANDOFF_SOURCE_$(HANDOFF_MODE))
+$(HANDOFF_SDC_VIEWS): export HANDOFF_SPEF = $(HANDOFF_SDC_SPEF_$(HANDOFF_CORNER))
+
+$(HANDOFF_SDC_VIEWS): $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_SDC_DIR)/inputs.sha $(HANDOFF_DIR)/$(DESIGN)_SS.spef $(HANDOFF_DIR)/$(DESIGN)_FF.spef
+	@rm -f $@
+	$(call run_layout,flow/handoff_sdc.tcl,$(HANDOFF_SDC_DIR)/$*,$(abspath $(FINAL_DB)))
+	@mv $(HANDOFF_SDC_DIR)/$*/$(@F) $@
+	@sed -n '/^# Reference registers/,/^$$/p' $@
 
 # ---------------------------------------------------------------------------
 # Derated timing on the extracted parasitics
@@ -64,15 +97,15 @@ $(HANDOFF_TIMING_DIR)/inputs.sha: $(FINAL_DB) FORCE
 $(HANDOFF_TIMING_DIR)/%_SS/setup.rpt $(HANDOFF_TIMING_DIR)/%_SS/hold.rpt: export HANDOFF_CORNER = SS
 $(HANDOFF_TIMING_DIR)/%_FF/hold.rpt: export HANDOFF_CORNER = FF
 $(HANDOFF_TIMING_DIR)/%/hold.rpt $(HANDOFF_TIMING_DIR)/%_SS/setup.rpt: export HANDOFF_MODE = $(firstword $(subst _, ,$*))
-$(HANDOFF_TIMING_DIR)/%/hold.rpt $(HANDOFF_TIMING_DIR)/%_SS/setup.rpt: export HANDOFF_SDC = $(HANDOFF_DIR)/$(DESIGN)_$(HANDOFF_MODE).sdc
+$(HANDOFF_TIMING_DIR)/%/hold.rpt $(HANDOFF_TIMING_DIR)/%_SS/setup.rpt: export HANDOFF_SDC = $(HANDOFF_DIR)/$(DESIGN)_$(HANDOFF_MODE)_$(HANDOFF_CORNER).sdc
 $(HANDOFF_TIMING_DIR)/%/hold.rpt $(HANDOFF_TIMING_DIR)/%_SS/setup.rpt: export HANDOFF_SPEF = $(HANDOFF_DIR)/$(DESIGN)_$(HANDOFF_CORNER).spef
 
 $(HANDOFF_TIMING_DIR)/%_SS/setup.rpt $(HANDOFF_TIMING_DIR)/%_SS/hold.rpt: $(HANDOFF_TIMING_DIR)/inputs.sha \
-    $(HANDOFF_DIR)/$(DESIGN)_%.sdc $(HANDOFF_DIR)/$(DESIGN)_SS.spef
+    $(HANDOFF_DIR)/$(DESIGN)_%_SS.sdc $(HANDOFF_DIR)/$(DESIGN)_SS.spef
 	$(call run_layout,flow/handoff_timing.tcl,$(@D),$(abspath $(FINAL_DB)))
 	@sed -n '/^Slack by clock/,/^$$/p' $(@D)/setup.rpt $(@D)/hold.rpt
 
-$(HANDOFF_TIMING_DIR)/%_FF/hold.rpt: $(HANDOFF_TIMING_DIR)/inputs.sha $(HANDOFF_DIR)/$(DESIGN)_%.sdc $(HANDOFF_DIR)/$(DESIGN)_FF.spef
+$(HANDOFF_TIMING_DIR)/%_FF/hold.rpt: $(HANDOFF_TIMING_DIR)/inputs.sha $(HANDOFF_DIR)/$(DESIGN)_%_FF.sdc $(HANDOFF_DIR)/$(DESIGN)_FF.spef
 	$(call run_layout,flow/handoff_timing.tcl,$(@D),$(abspath $(FINAL_DB)))
 	@sed -n '/^Slack by clock/,/^$$/p' $@
 
@@ -118,9 +151,10 @@ HANDOFF_CHECK = $(PYTHON_EXE) checks/handoff_views.py --design $(DESIGN) --inter
   --lib-ss $(HANDOFF_DIR)/$(DESIGN)_SS.lib --lib-ff $(HANDOFF_DIR)/$(DESIGN)_FF.lib \
   --spef-ss $(HANDOFF_DIR)/$(DESIGN)_SS.spef --spef-ff $(HANDOFF_DIR)/$(DESIGN)_FF.spef \
   --gds $(HANDOFF_DIR)/$(DESIGN).gds --def $(FINAL_DEF) \
-  --sdc-func $(HANDOFF_DIR)/$(DESIGN)_func.sdc --sdc-shift $(HANDOFF_DIR)/$(DESIGN)_shift.sdc \
+  --sdc-func $(call sdc_views,func) --sdc-shift $(call sdc_views,shift) \
   --source-func $(SDC_FILE) --source-shift $(SHIFT_SDC_FILE) --signoff $(SIGNOFF_TIMING) \
   --kit-ss $(firstword $(SLOW_LIB_FILES)) --kit-ff $(firstword $(FAST_LIB_FILES)) \
+  --kit-registers $(foreach lib,$(SLOW_LIB_FILES),$(if $(findstring _SEQ_,$(lib)),$(lib))) \
   --cell-lefs $(SC_LEFS) $(MACRO_LEFS) --macro-lefs $(MACRO_LEFS) --macros $(MACRO_NAMES) \
   --layer-tech $(LAYER_TECH) --pin-layer-hor $(PIN_LAYER_HOR) --pin-layer-ver $(PIN_LAYER_VER)
 
