@@ -373,3 +373,37 @@ signoff: $(FINAL_GDS) $(LAYOUT_PICTURE) handoff
 release: signoff
 	signoff run signoff/dlrx.toml --release -j $(NUM_THREADS) --out $(BUILD_ROOT)/signoff/release
 	$(MAKE) --no-print-directory handoff-check handoff-check-selftest clock-report
+
+# ---------------------------------------------------------------------------
+# Registers by the loads on their output nets
+# ---------------------------------------------------------------------------
+# Loads are sink pins counted through the buffers and inverters of
+# synthesis. The column next holds the loads one gate further on, where a
+# select register reaches its multiplexer through a decoder, and
+# NET_LOADS_SORT=next orders the list by it. The netlist is read as it
+# stands and nothing is rebuilt.
+NET_LOADS_NETLIST ?= $(SYNTH_NETLIST)
+NET_LOADS_COUNT   ?= 30
+NET_LOADS_SORT    ?= loads
+NET_LOADS          = python3 flow/net_loads.py --lib $(SLOW_LIB_FILES) $(MACRO_LIB_FILES) --design design.json
+NET_LOADS_CASES    = $(BUILD_DIR)/selftest/net_loads
+
+.PHONY: net-loads net-loads-selftest
+
+net-loads:
+	@$(NET_LOADS) --netlist $(NET_LOADS_NETLIST) --count $(NET_LOADS_COUNT) --sort $(NET_LOADS_SORT)
+
+# The report must refuse a netlist cut off inside a statement and one with
+# a cell that no library holds, and pass the netlist itself.
+net-loads-selftest:
+	@mkdir -p $(NET_LOADS_CASES)
+	@head -n 2000 $(NET_LOADS_NETLIST) > $(NET_LOADS_CASES)/cut_off.v
+	@sed '0,/ DFFHQNx1_ASAP7_75t_R /s// DFFHQNx9_ASAP7_75t_R /' $(NET_LOADS_NETLIST) > $(NET_LOADS_CASES)/unknown_cell.v
+	@for case in cut_off unknown_cell; do \
+	  if $(NET_LOADS) --netlist $(NET_LOADS_CASES)/$$case.v > $(NET_LOADS_CASES)/$$case.log 2>&1; \
+	    then echo "selftest: the $$case netlist passed"; exit 1; \
+	    else echo "selftest: the $$case netlist was refused ($$(tail -1 $(NET_LOADS_CASES)/$$case.log))"; fi; \
+	done
+	@$(NET_LOADS) --netlist $(NET_LOADS_NETLIST) --count 1 > $(NET_LOADS_CASES)/netlist.log \
+	  || { echo "selftest: the netlist itself was refused"; exit 1; }
+	@echo "selftest: the netlist itself passed"
