@@ -105,12 +105,22 @@ module phy_fifo_hold (
                    && (original.u_write_gray_sync.sync_stage == mutant.u_write_gray_sync.sync_stage)
                    && (original.u_write_hold_sync.sync_stage == mutant.u_write_hold_sync.sync_stage)
                    && (original.read_count                   == mutant.read_count)
+                   && (original.read_index_copy              == mutant.read_index_copy)
                    && (original.read_gray                    == mutant.read_gray)
                    && (original.word_data                    == mutant.word_data)
                    && (original.reset_trail                  == mutant.reset_trail)
                    && (original.word_valid                   == mutant.word_valid)
                    && (same_entry == '1)
                    && (same_gate == '1);
+
+  // Each copy of the read index equals the index bits of read_count
+  logic [7:0] original_copy_agrees;
+  logic [7:0] mutant_copy_agrees;
+
+  for (genvar k = 0; k < 8; k++) begin : g_copy
+    assign original_copy_agrees[k] = original.read_index_copy[k] == original.read_count[2:0];
+    assign mutant_copy_agrees[k]   = mutant.read_index_copy[k] == mutant.read_count[2:0];
+  end
 
   // The mutant's bit can stay up for one edge after the hold has fallen, or
   // after a new reset sets the hold again while the synchronized reset is
@@ -143,9 +153,11 @@ module phy_fifo_hold (
 
   always_comb begin
     // Both copies start from one arbitrary state, and the PHY reset is
-    // asserted at power-up
+    // asserted at power-up. The read index copies start equal to the index
+    // bits of read_count, as every write hold or pop leaves them.
     if (first) begin
       equal_start: assume (same_state && original.hold_age == mutant.hold_age);
+      copies_start: assume (original_copy_agrees == '1 && mutant_copy_agrees == '1);
       power_up_reset: assume (!phy_rst_n);
     end
 
@@ -165,6 +177,7 @@ module phy_fifo_hold (
     same_flush: assert (original_flush == mutant_flush);
 `ifndef PORTS_ONLY
     lemma_same_state: assert (same_state);
+    lemma_copies: assert (original_copy_agrees == '1 && mutant_copy_agrees == '1);
     lemma_age: assert (!age_apart || age_harmless);
     lemma_stage: assert (u_rst_sync_phy.reset_stage != 2'b10);
     lemma_hold_fell: assert (!hold_fell || stage_settled);

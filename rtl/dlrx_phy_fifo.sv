@@ -22,9 +22,11 @@ module dlrx_phy_fifo #(
   output logic             flush
 );
 
-  // DEPTH is a power of two, 4 or more
+  // DEPTH is a power of two, 4 or more, and WIDTH a multiple of READ_COPIES
   localparam int INDEX_BITS   = $clog2(DEPTH);
   localparam int POINTER_BITS = INDEX_BITS + 1;
+  localparam int READ_COPIES  = 8;
+  localparam int READ_SLICE   = WIDTH / READ_COPIES;
 
   function automatic logic [POINTER_BITS-1:0] to_gray(input logic [POINTER_BITS-1:0] value);
     return value ^ (value >> 1);
@@ -153,13 +155,24 @@ module dlrx_phy_fifo #(
   // A core reset does not clear the read pointer. The read side goes on
   // popping during the reset and drops the words, so the FIFO empties without
   // the PHY side taking part, and no pointer jumps while the PHY side writes.
+  //
+  // Each copy of the read index selects one slice of the word register, so
+  // that no single flop drives the whole 256-bit multiplexer. A copy takes
+  // the same reset, enable and next value as read_count, and equals its
+  // index bits in every state after the first write hold.
+  logic [READ_COPIES-1:0][INDEX_BITS-1:0] read_index_copy;
+
   always_ff @(posedge clk) begin
     if (write_hold_clk) begin
-      read_count <= '0;
-      read_gray  <= '0;
+      read_count      <= '0;
+      read_gray       <= '0;
+      read_index_copy <= '0;
     end else if (pop) begin
       read_count <= read_count + 1'b1;
       read_gray  <= to_gray(read_count + 1'b1);
+      for (int k = 0; k < READ_COPIES; k++) begin
+        read_index_copy[k] <= read_count[INDEX_BITS-1:0] + 1'b1;
+      end
     end
   end
 
@@ -172,7 +185,9 @@ module dlrx_phy_fifo #(
   );
 
   always_ff @(posedge word_clk) begin
-    word_data <= entry_data[read_count[INDEX_BITS-1:0]];
+    for (int k = 0; k < READ_COPIES; k++) begin
+      word_data[k*READ_SLICE +: READ_SLICE] <= entry_data[read_index_copy[k]][k*READ_SLICE +: READ_SLICE];
+    end
   end
 
   // Words are still dropped for two cycles after the core reset, which is
