@@ -90,25 +90,40 @@ module dlrx_cmd_queue #(
 
   assign out_load = take_head | bypass;
 
+  // Each copy of the head pointer selects one slice of the head entry, so
+  // that no single flop drives the whole multiplexer. A copy takes the same
+  // reset, enable and next value as head_q, and so always equals it. WIDTH
+  // is a multiple of HEAD_COPIES.
+  localparam int HEAD_COPIES = 8;
+  localparam int HEAD_SLICE  = WIDTH / HEAD_COPIES;
+
+  logic [HEAD_COPIES-1:0][POINTER-1:0] head_copy;
+
   // SLOTS need not be a power of two, so the head is selected by compare
   always_comb begin
     head_data = '0;
-    for (int e = 0; e < SLOTS; e++) begin
-      if (head_q == POINTER'(e))
-        head_data = entry_q[e];
+    for (int k = 0; k < HEAD_COPIES; k++) begin
+      for (int e = 0; e < SLOTS; e++) begin
+        if (head_copy[k] == POINTER'(e))
+          head_data[k*HEAD_SLICE +: HEAD_SLICE] = entry_q[e][k*HEAD_SLICE +: HEAD_SLICE];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       head_q    <= '0;
+      head_copy <= '0;
       tail_q    <= '0;
       out_valid <= 1'b0;
     end else begin
       out_valid <= out_valid_next;
 
-      if (take_head)
+      if (take_head) begin
         head_q <= step(head_q);
+        for (int k = 0; k < HEAD_COPIES; k++)
+          head_copy[k] <= step(head_q);
+      end
 
       if (push)
         tail_q <= step(tail_q);
