@@ -208,21 +208,34 @@ module dlrx_wdata_buf (
 
   assign read_next = !write_next & !read_q & (read_ptr != commit_ptr) & (read_ptr != named_q) & space;
 
+  // Each copy of count_q selects one slice of the beat queue's inputs, so
+  // that no single flop drives the selects of all three 256-bit
+  // multiplexers. A copy takes the same reset and next value as count_q, and
+  // so always equals it.
+  localparam int COUNT_COPIES = 16;
+  localparam int BEAT_SLICE   = 256 / COUNT_COPIES;
+
+  logic [COUNT_COPIES-1:0][1:0] count_copy;
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      read_q    <= 1'b0;
-      read_ptr  <= '0;
-      named_q   <= '0;
-      capture_q <= 1'b0;
-      held_q    <= 1'b0;
-      count_q   <= '0;
-      wd_valid  <= 1'b0;
+      read_q     <= 1'b0;
+      read_ptr   <= '0;
+      named_q    <= '0;
+      capture_q  <= 1'b0;
+      held_q     <= 1'b0;
+      count_q    <= '0;
+      count_copy <= '0;
+      wd_valid   <= 1'b0;
     end else begin
       read_q    <= read_next;
       capture_q <= read_q;
       held_q    <= capture_q | (held_q & !move);
       count_q   <= count_next;
       wd_valid  <= count_next != '0;
+
+      for (int k = 0; k < COUNT_COPIES; k++)
+        count_copy[k] <= count_next;
 
       if (read_next)
         read_ptr <= read_ptr + 9'd1;
@@ -252,9 +265,16 @@ module dlrx_wdata_buf (
   // pop, and then only at its last multiplexer.
   logic [255:0] entry_1_base;
 
-  assign entry_1_base  = (count_q == 2'd3) ? entry_q[2] : ((count_q == 2'd0) ? beat_1 : beat_0);
-  assign entry_next[0] = (count_q <= 2'd1) ? beat_0 : entry_q[1];
-  assign entry_next[1] = (pop & (count_q == 2'd1)) ? beat_1 : entry_1_base;
+  for (genvar k = 0; k < COUNT_COPIES; k++) begin : g_beat_slice
+    localparam int LOW = k * BEAT_SLICE;
+
+    assign entry_1_base[LOW +: BEAT_SLICE]  = (count_copy[k] == 2'd3) ? entry_q[2][LOW +: BEAT_SLICE]
+                                            : ((count_copy[k] == 2'd0) ? beat_1[LOW +: BEAT_SLICE] : beat_0[LOW +: BEAT_SLICE]);
+    assign entry_next[0][LOW +: BEAT_SLICE] = (count_copy[k] <= 2'd1) ? beat_0[LOW +: BEAT_SLICE] : entry_q[1][LOW +: BEAT_SLICE];
+    assign entry_next[1][LOW +: BEAT_SLICE] = (pop & (count_copy[k] == 2'd1)) ? beat_1[LOW +: BEAT_SLICE]
+                                                                                : entry_1_base[LOW +: BEAT_SLICE];
+  end
+
   assign entry_next[2] = beat_1;
 
   always_comb begin
