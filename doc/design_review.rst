@@ -163,3 +163,39 @@ CR-4  The plan gave the cause of the M5 change with  minor    The plan is correc
       never run.                                              mesh, so M5 stays at 5.4 um.
 ===== ============================================== ======== ============================================== ==============================
 
+
+8 Changes of release 1.1
+========================
+
+Release 1.1 recovers the power and cells that repair and hold buffering
+spent in release 1.0, from the causes measured on run 16, and fixes the
+findings R1 to R3 of the release 1.0 review. The table below lists each
+change with its cause and the test or run that judges it. Each change was
+listed here before the first routed run of the new structure.
+
+===== ============================================== ============================================== ==============================
+ID    Change                                         Cause                                          Test or run
+===== ============================================== ============================================== ==============================
+RC-1  Outline given as fixed figures                 The core was derived from the cell area at     floorplan check after each RTL
+                                                     53%, and 1% less area would have moved the     change (starting utilization,
+                                                     rows, the macro column and the channel vias.   channel tracks)
+RC-2  Copies of the FIFO read index, the queue head  One select register reached 256 word bits      bench, coverage, mutants;
+      pointers and the beat count, each driving one  through ten buffers (worst path of run 16),    FIFO proof with a lemma per
+      slice of its multiplexer                       and the load report put these registers first. copy; equivalence of the
+                                                     Each copy has its original's reset and         placed netlist; scan shift
+                                                     enable, joins the scan chains, and is proved   simulation
+                                                     equal to it.
+RC-3  Clock gates of ICGx5 at the middle of their    Gates beside their enable logic, up to 40 um   clock-trunk check at 43 ps,
+      registers, and the core clock pin just east    from their registers, needed three or four     trunk layers, own skew check at
+      of the pass-through bus                        buffer levels, and the pin at the die's east   SS and FF, clock insertion at
+                                                     end put the far registers 310 um away; up to   SS
+                                                     eleven levels lay between clk and a flop.
+RC-4  Scan chains stitched again after the clock     7,200 hold buffers stood in front of SI pins,  chain lengths (floorplan check
+      trees, along leaf nets and gated subtrees      because neighbours in a chain sat in different on the final DEF), shift-mode
+                                                     gated subtrees.                                hold at SS and FF, scan shift
+                                                                                                    simulation and its self-test
+RC-5  Hand-off constraints that read no file (R1)    The views sourced the sign-off's helper by an  view check ``sdc_standalone``
+                                                     absolute path.                                 and its self-test
+RC-6  Breach outcomes in the ring unit bench (R2)    The stated outcome of a breach was tested      ring unit bench, four mutants
+                                                     nowhere.                                       of a copy of the ring node
+===== ============================================== ============================================== ==============================
