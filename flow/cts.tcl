@@ -25,6 +25,35 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------------------
+# Clock gates with their registers
+# ---------------------------------------------------------------------------
+# The placer leaves each gate beside the logic of its enable, up to 40 um
+# from its registers, where the RTL's ICGx1 then needs three or four levels
+# of buffers to reach them. Each gate moves to the middle of its registers
+# and takes a stronger cell of the same function.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {$count} {
+    replace_cell [$inst getName] $::env(CTS_GATE_CELL)
+    $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+  }
+}
+detailed_placement
+
+# ---------------------------------------------------------------------------
 # Trees
 # ---------------------------------------------------------------------------
 estimate_parasitics -placement
@@ -169,7 +198,7 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 # The delay cells, barred elsewhere for their thin pins, give hold repair
 # about three times the delay of a BUFx2 for the same area. Their weak
@@ -180,7 +209,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_dont_use $::env(HOLD_CELLS)
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 detailed_placement
 optimize_mirroring

@@ -172,7 +172,8 @@ foreach {name x y orientation} $placements {
 # The pass-through bus enters and leaves above W1 and W2, inset from the
 # mouth of channel A, where the crossing nets turn. The framer pins
 # take the north edge west of it, the ring the north edge east of it, and
-# scan and resets the south edge west of it, with the core clock just east.
+# scan and resets the south edge west of it. The core clock stands just
+# east of it, the nearest the south edge lets the root come to the middle.
 proc port_names {pattern} {
   lmap port [get_ports $pattern] { get_full_name $port }
 }
@@ -187,7 +188,8 @@ set_io_pin_constraint -pin_names [port_names pt_out_*] -region top:$bus_west-$bu
 set_io_pin_constraint -pin_names [concat [port_names ring_in_*] [port_names ring_out_*] ring_clk] -region top:$bus_east-$die_east
 set_io_pin_constraint -pin_names [port_names pt_in_*] -region bottom:$bus_west-$bus_east
 set_io_pin_constraint -pin_names [concat [port_names scan_*] rst_n phy_rst_n ring_rst_n] -region bottom:0-$bus_west
-set_io_pin_constraint -pin_names clk -region bottom:$bus_east-$die_east
+set clock_pin_east [format %.3f [expr {$bus_east + $::env(CLOCK_PIN_SPAN)}]]
+set_io_pin_constraint -pin_names clk -region bottom:$bus_east-$clock_pin_east
 place_pins -hor_layers $::env(PIN_LAYER_HOR) -ver_layers $::env(PIN_LAYER_VER) -corner_avoidance 2
 
 # ---------------------------------------------------------------------------

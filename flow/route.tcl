@@ -38,7 +38,7 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
