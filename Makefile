@@ -91,7 +91,7 @@ $(PLACED_DB) $(PLACED_DEF) $(PLACE_DIR)/placed.v &: $(PLACE_DIR)/inputs.sha
 cts: $(CTS_DB)
 
 $(CTS_DIR)/inputs.sha: $(PLACED_DB) FORCE
-	$(call stamp,$(PLACED_DB) $(SDC_FILE) flow/setup.tcl flow/clock.tcl flow/cts.tcl flow/report.tcl,$(CTS_VARS) TOOL_VERSIONS)
+	$(call stamp,$(PLACED_DB) $(SDC_FILE) flow/setup.tcl flow/clock.tcl flow/cts.tcl flow/scan.tcl flow/report.tcl,$(CTS_VARS) TOOL_VERSIONS)
 
 $(CTS_DB) $(CTS_DEF) &: private export CORNERS = $(TIMING_CORNERS)
 $(CTS_DB) $(CTS_DEF) &: $(CTS_DIR)/inputs.sha

@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clock.tcl
+source $::env(FLOW_DIR)/scan.tcl
 set_extraction_rules_file $::env(RCX_RULES)
 
 set block [ord::get_db_block]
@@ -173,6 +174,9 @@ foreach name [dict keys [clock_nets]] {
   }
 }
 detailed_placement
+
+# Scan chains along the clock trees
+scan_reorder
 
 # ---------------------------------------------------------------------------
 # Port budgets after the tree

@@ -18,11 +18,12 @@ HOLD = "hold buffers"
 REPAIR = "repair and slew buffers"
 PORTS = "port buffers"
 SCAN_ENABLE = "scan-enable tree"
+SCAN_LINK = "scan-link buffers"
 TAPS = "taps and edge cells"
 ANTENNA = "antenna diodes"
 MACROS = "macros"
 FILL = "fill and decap"
-CLASSES = [LOGIC, FLOPS, CLOCK, HOLD, REPAIR, PORTS, SCAN_ENABLE, TAPS, ANTENNA, MACROS]
+CLASSES = [LOGIC, FLOPS, CLOCK, HOLD, REPAIR, PORTS, SCAN_ENABLE, SCAN_LINK, TAPS, ANTENNA, MACROS]
 
 # Name prefixes that the repair steps and the flow's own scripts give the
 # cells they insert. The repair also remaps logic gates (remap<N>), and
@@ -32,6 +33,7 @@ REPAIR_NAME = re.compile(r"(rebuffer|load_slew|split|wire|max_cap|max_length|fan
                          r"|strong_run_\d+$|sram_run_buf_\d+$")
 PORT_NAME = re.compile(r"(input|output)\d+$")
 SCAN_ENABLE_NAME = re.compile(r"scan_en_tree_")
+SCAN_LINK_NAME = re.compile(r"scan_link_buf_\d+$")
 
 
 class Master:
@@ -205,6 +207,8 @@ def classify(name, master, clock_drivers, hold_cells):
         return PORTS
     if SCAN_ENABLE_NAME.match(base):
         return SCAN_ENABLE
+    if SCAN_LINK_NAME.match(base):
+        return SCAN_LINK
     return LOGIC
 
 
