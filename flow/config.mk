@@ -176,11 +176,10 @@ export CTS_MAX_SLEW       = 33
 export CLOCK_TRUNK_LAYERS = M6-M7
 
 # Setup is repaired, and slack given back for area and power, down to a
-# margin that covers what the sign-off's extraction and timing read apart
-# from the flow's (+10 to +12 ps in runs 16 to 18), so that the sign-off keeps
-# the +37 ps of release 1.0. Hold is repaired to a few ps past zero at both
-# corners.
-export SETUP_MARGIN       = 25
+# margin, so that the sign-off, which reads about 10 ps more than the flow,
+# keeps the +37 ps of release 1.0. Without it one run ended at +10.6 ps in
+# the flow. Hold is repaired to a few ps past zero at both corners.
+export SETUP_MARGIN       = 20
 export HOLD_MARGIN        = 5
 export HOLD_CELLS         = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
