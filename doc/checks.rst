@@ -10,17 +10,17 @@ with six SRAM macros in one column and full scan in 16 chains (0 to 11 on
 ``clk``, 12 to 14 on ``phy_clk``, 15 on ``ring_clk``). The scan flops are
 SDFH cells, which have only QN, so every stage of a chain inverts.
 
-Sign-off judges timing, transitions, routing, power and the decks. The
-checks in this document cover the rules of the implementation plan and the
-design review that sign-off does not measure: the layers of the clock trunks,
-the drivers of the SRAM clock pins, the cell mix, the skew of each tree, the
-wire runs over the macros, and scan shift and capture in simulation. The
-clock-trunk report also repeats sign-off's electrical figures (the worst
-clock and data transitions at each corner), because the trunk report must
-show them. Each check reads one database or netlist, prints a short report
-with its main figure on a ``FIGURE`` line, and exits non-zero on a miss. A
-check that cannot measure its figure, because the database has no wires, no
-clock tree or no parasitics, fails too.
+Sign-off judges timing, transitions, routing, power and the decks. The checks
+in this document cover the rules of the implementation plan and the design
+review that sign-off does not measure: the layers of the clock trunks, the
+drivers of the SRAM clock pins, the cell mix, the skew of each tree, the wire
+runs over the macros, and scan shift and capture in simulation. The
+clock-trunk report also repeats sign-off's electrical figures (the worst clock
+and data transitions at each corner), because the trunk report must show them,
+and gives the clock insertion of each clock. Each check reads one database or
+netlist, prints a short report with its main figure on a ``FIGURE`` line, and
+exits non-zero on a miss. A check that cannot measure its figure, because the
+database has no wires, no clock tree or no parasitics, fails too.
 
 2 Checks
 ========
@@ -35,13 +35,15 @@ Check                Bar                              Reads                     
                      outside pin access, each SRAM    the corner, parasitics, at   wires, a trial route without a
                      clock pin alone on a BUFx16f     SS, TT and FF                layer rule for trunks, with 2,805
                      or larger, clock transitions                                  um off M6 and M7 and the SRAM pins
-                     at most 45 ps and data                                        on BUFx12f, the final database of
-                     transitions at most 80 ps                                     run 7 (200.0 ps of data transition
-                                                                                   at SS, and 43.6 ps on a ``clk``
-                                                                                   trunk with the clock bar lowered
-                                                                                   to 40 ps), and a trial route with
+                     at most 43 ps (45 ps in                                       on BUFx12f, the final database of
+                     release 1.0), data transitions                                run 7 (200.0 ps of data transition
+                     at most 80 ps, and a flop                                     at SS, and 43.6 ps on a ``clk``
+                     arrival for every clock                                       trunk with the clock bar lowered
+                                                                                   to 40 ps), a trial route with
                                                                                    every trunk on M6 and M7 (49.3 ps
-                                                                                   on a ``clk`` trunk at SS)
+                                                                                   on a ``clk`` trunk at SS), and
+                                                                                   release 1.0's final database at
+                                                                                   the 43 ps bar (44.9 ps at SS)
 ``cell_mix``         SLVT at most 35% of the cells,   database and floorplan       a copy of the placed database with
                      hold buffers under 8% of the     database                     every RVT cell made SLVT and every
                      cell area, and starting                                       buffer named as a hold buffer,
@@ -121,18 +123,36 @@ check for the trunk report, and sign-off still judges every pin. A clock pin
 is an input on a clock net, that is a sink pin or a buffer or inverter input,
 and the clock pins are grouped by clock and by trunk or leaf net. Every other
 pin and every port apart from the clock ports is a data pin. The worst
-transition of each group is listed with its pin and net, against the bars of
-the constraints below.
+transition of each group is listed with its pin and net, against the bars
+below, which lie at or under the limits of the constraints.
 
-========== ======== =============================== ==============================
-Pins       Bar      Figure                          Lowered by
-========== ======== =============================== ==============================
-Clock      45 ps    ``clock_transition_ps_CORNER``  ``CHECK_CLOCK_TRANSITION_PS``
-Data       80 ps    ``data_transition_ps_CORNER``   ``CHECK_DATA_TRANSITION_PS``
-========== ======== =============================== ==============================
+========== ======== ======== =============================== ==============================
+Pins       Limit    Bar      Figure                          Lowered by
+========== ======== ======== =============================== ==============================
+Clock      45 ps    43 ps    ``clock_transition_ps_CORNER``  ``CHECK_CLOCK_TRANSITION_PS``
+Data       80 ps    80 ps    ``data_transition_ps_CORNER``   ``CHECK_DATA_TRANSITION_PS``
+========== ======== ======== =============================== ==============================
 
 A bar can be lowered from the environment, to see the check fail on a good
-database. A value above the bar is refused, and the check fails.
+database. A value above the limit is refused, and the check fails. For
+release 1.1 the Makefile exports ``CHECK_CLOCK_TRANSITION_PS`` at 43, so that
+``make own-checks`` and ``make clock-report`` hold every clock transition to
+43 ps, 2 ps under the limit, and the gated roots keep a margin. Release 1.0's
+final database fails that bar at SS, with 44.9 ps at
+``clkbuf_0_u_rd_queue__2506_/A``, and its ``phy_clk`` root
+``clkbuf_0_u_phy_fifo__2081_/A`` is over it too, at 43.1 ps.
+
+The check also gives the clock insertion of each clock at its corner. It
+takes the arrival at the clock pin of every rising-edge flop of the clock,
+midway between the early and the late arrival with the derates of the
+constraints, as the port budgets take it. The mean of these arrivals is
+reported, with the latest late arrival and its flop. The SRAMs and the clock
+gates are left out, and a clock without a flop arrival fails the check. The
+figures are ``clock_insertion_mean_ps_CLOCK_CORNER`` and
+``clock_insertion_late_ps_CLOCK_CORNER``, and the hand-off clock report shows
+them at SS. The mean lies within 1 ps of the sign-off's own mean arrival
+(for ``clk`` at SS, 262.2 against 262.0 ps on release 1.0's layout and 205.3
+against 204.4 ps on that of run 17).
 
 5 Cell mix
 ==========
@@ -238,8 +258,47 @@ own models, and taps, fill and decap cells the kit's empty ones.
 ``scan_mode``, the failing case of ER-4), and passes only when the first
 fails in shift and the second in capture.
 
-9 First results
-===============
+9 Results of release 1.1
+========================
+
+Every check passes on the final database of run 17, the candidate layout of
+release 1.1, and on its netlist, with the clock bar at 43 ps. The figures
+are given below beside those of release 1.0 (run 16), whose checks passed at
+the 45 ps bar. The insertion of release 1.0 is that of the present check run
+on its final database, which fails the 43 ps bar (section 4).
+
+============================================ ====================== ======================
+Figure                                       Release 1.0 (run 16)   Run 17
+============================================ ====================== ======================
+trunk wire off M6 and M7 (um)                0.00                   0.00
+trunk nets of clk, phy_clk, ring_clk         374, 60, 8             260, 31, 5
+worst clock transition SS, TT, FF (ps)       44.9, 31.1, 30.3       35.9, 30.1, 28.9
+worst data transition SS, TT, FF (ps)        69.9, 58.1, 55.0       71.3, 58.9, 56.0
+clk insertion at SS, mean, latest (ps)       262.2, 313.5           205.3, 244.4
+phy_clk insertion at SS, mean, latest (ps)   150.9, 180.5           115.8, 134.2
+ring_clk insertion at SS, mean, latest (ps)  108.4, 123.4           82.0, 93.7
+SLVT share of the cells                      6.4%                   6.5%
+hold buffers, share of the cell area         7.34%                  1.87%
+starting utilization                         53.0%                  53.5%
+final utilization                            62.2%                  61.5%
+clk skew SS, FF (ps)                         32.3, 20.0             25.7, 19.5
+phy_clk skew SS, FF (ps)                     13.1, 12.4             5.8, 6.0
+ring_clk skew SS, FF (ps)                    10.0, 6.3              4.6, 3.5
+runs over 40 um across an SRAM, and weak     269, 0                 259, 0
+scan flops on the 16 chains                  11,226                 11,362
+failed chains                                0                      0
+gated flops changed in capture               0                      0
+free flops changed in capture                506                    494
+============================================ ====================== ======================
+
+Much of the fall in hold buffers comes from the scan chains, which are
+stitched again after the clock trees so that neighbours on a chain share a
+leaf clock net. The scan self-test of run 17 caught both planted faults. With
+one link tied low, chain 0 fails in shift, and with the gates' test enable on
+``scan_mode``, 5,191 flops behind gates held low change in capture.
+
+10 First results
+================
 
 The checks were run on the placed database, before the clock tree and
 routing, and on the first final database, with the results below.
@@ -283,7 +342,7 @@ TT      31.1       ``u_passthru.stage_south[247]$_DFF_P_/CLK`` 158.6     ``load_
 FF      29.4       ``clkbuf_2_0_0_u_wdata__1106_/A`` (trunk)   153.9     ``pt_out_data[238]`` (port)
 ======= ========== =========================================== ========= ==========================
 
-10 Hand-off and floorplan checks
+11 Hand-off and floorplan checks
 ================================
 
 Three checks judge the hand-off views and the floorplan beside the layout
@@ -304,9 +363,10 @@ Check                Judges                               Seen to fail on
                      notes, section 2.2)
 ``clock-report``     the clock-trunk check at SS, TT and  a trial route with 2,805 um of trunk
                      FF, written as the hand-off report   wire off M6 and M7, and the placed
-                     ``clock_trunks.rpt``, whose last     database, which writes no tables
-                     line says whether every trunk is on
-                     M6 and M7
+                     ``clock_trunks.rpt`` with the clock  database, which writes no tables
+                     insertion at SS, whose last line
+                     says whether every trunk is on M6
+                     and M7
 ``check_floorplan``  channel tracks: the free M3 tracks   channels one M3 pitch narrower, one
                      of each channel, after those that    more via column, and a floorplan
                      the supply vias take, against its    without its via definitions, in

@@ -10,7 +10,7 @@ on ASAP7 with six SRAM macros inside, in a die of 221.40 x 111.78 um, and is
 handed over as the views of section 2. Its ports and their behaviour are
 given in the Gianfar-DLRX interface specification. This note states what the
 chip level must provide and what it can rely on. Every figure below is from
-release 1.0 (run 16), unless another run is named.
+run 17, the candidate layout of release 1.1, unless another run is named.
 
 2 Views
 =======
@@ -61,10 +61,10 @@ Liberty corners         SS is 0.63 V and 100 C, FF 0.77 V and 0 C, and none of
 Liberty clocks          arcs related to every clock (``clk`` 2,043,
                         ``phy_clk`` 529, ``ring_clk`` 268)
 arcs against sign-off   the worst input and output of each clock against the
-                        sign-off's port timing: SS -48.7 to -6.0 ps, FF -23.3
-                        to -3.5 ps (section 2.3)
-SPEF                    all 53,652 nets with a driver and a load, in both files
-scan                    11,226 scan flops, all on the 16 chains of section 6
+                        sign-off's port timing: SS -46.9 to -2.8 ps, FF -20.1
+                        to -2.5 ps (section 2.3)
+SPEF                    all 48,954 nets with a driver and a load, in both files
+scan                    11,362 scan flops, all on the 16 chains of section 6
 GDS                     the six SRAM cells are empty, and each instance stands
                         where the DEF places it
 SDC                     both modes at SS, TT and FF, with the seven derate
@@ -82,8 +82,8 @@ SDC references          each of the 30 port delays of a view names its clock,
 The Liberty views are written from the extracted layout without the derates
 of the constraints, because the timing-model writer does not apply them. Their
 port arcs are therefore faster than the sign-off's derated port timing, by up
-to 48.7 ps at SS (most of it the early derate on the clock insertion of an
-input's setup arc) and 23.3 ps at FF. The chip level must derate the block's
+to 46.9 ps at SS and 20.1 ps at FF, in both cases on the clock-to-output arc of
+``ring_out_valid``. The chip level must derate the block's
 arcs as it derates its own cells, or time the block's ports against the
 budgets of section 4, which the sign-off meets with the derates.
 
@@ -130,40 +130,41 @@ the port delays names each clock's register and the mean arrival.
 The sign-off times each corner in a session of its own, and the nearest
 register is not the same at every corner, so each mode has a view for each
 corner. The chip level must read the view of the corner that it times. Both
-modes find the same registers, which are given below for run 16.
+modes find the same registers, which are given below for run 17.
 
 ========= ====== ============ =======================================================
 Clock     Corner Mean arrival Reference pin
                  (ps)
 ========= ====== ============ =======================================================
-clk       SS     262.2        ``u_rd_queue.g_entry[3].data_q[2]$_DFF_P_/CLK``
-clk       TT     200.5        ``u_rd_queue.g_entry[3].data_q[43]$_DFF_P_/CLK``
-clk       FF     167.9        ``u_flit_asm.low_q[226]$_DFF_P_/CLK``
-phy_clk   SS     150.9        ``u_phy_fifo.g_entry[6].entry[32]$_DFF_P_/CLK``
-phy_clk   TT     112.2        ``u_phy_fifo.g_entry[0].entry[170]$_DFF_P_/CLK``
-phy_clk   FF     91.9         ``u_phy_fifo.g_entry[2].entry[214]$_DFF_P_/CLK``
-ring_clk  SS     108.4        ``u_ring.ring_out_data[19]$_DFF_P_/CLK``
-ring_clk  TT     80.5         ``u_ring.ring_out_data[19]$_DFF_P_/CLK``
-ring_clk  FF     66.0         ``u_ring.u_core_ready_sync.sync_stage[0]$_DFF_P_/CLK``
+clk       SS     205.3        ``u_wr_queue.g_entry[7].data_q[86]$_DFF_P_/CLK``
+clk       TT     158.0        ``u_rd_queue.g_entry[0].data_q[2]$_DFF_P_/CLK``
+clk       FF     133.2        ``u_regs.counter[25]$_DFF_P_/CLK``
+phy_clk   SS     115.8        ``u_phy_fifo.g_entry[6].entry[127]$_DFF_P_/CLK``
+phy_clk   TT     87.2         ``u_phy_fifo.g_entry[0].entry[226]$_DFF_P_/CLK``
+phy_clk   FF     72.0         ``u_phy_fifo.g_entry[7].entry[5]$_DFF_P_/CLK``
+ring_clk  SS     82.0         ``u_ring.ring_out_data[43]$_DFF_P_/CLK``
+ring_clk  TT     62.1         ``u_ring.ring_out_data[35]$_DFF_P_/CLK``
+ring_clk  FF     51.9         ``u_ring.ring_out_data[63]$_DFF_P_/CLK``
 ========= ====== ============ =======================================================
 
-At SS, 1,306 registers of ``clk``, 1,173 of ``phy_clk`` and 90 of
-``ring_clk`` lie within 1 ps of the mean, so the choice among them hangs on
-small differences of extraction and timer. The sign-off, with its own
-extraction and timer, chose other registers for ``clk`` and ``phy_clk`` at
-every corner and for ``ring_clk`` at FF. On the hand-off parasitics their
-arrival lies within 0.6 ps of the mean of the views, so the budgets of the
-views and of the sign-off agree to that. The register of another corner's view
-lies up to 4.1 ps from the mean (the FF register of ``ring_clk`` at SS), which
-is why the views are not shared between corners.
+At SS the 9,188 flops of ``clk`` arrive within 25.7 ps of each other, so many
+lie close to the mean and the choice among them hangs on small differences of
+extraction and timer. The sign-off, with its own extraction and timer, chose
+other registers for every clock at every corner (for ``clk`` at SS,
+``u_rd_queue.g_entry[11].data_q[22]$_DFF_P_/CLK``). Its mean arrivals lie
+within 0.9 ps of those of the views, so the budgets of the views and of the
+sign-off agree to about 1 ps. A register chosen at one corner need not lie near
+the mean at another, which is why the views are not shared between corners.
 
 The reference register and the mean arrival belong to this layout. A new
 layout of the block, including an ECO on the clock tree, moves the mean and can
 choose another register or rename this one, while the constraints and the
-budgets of section 4.1 stay as they are. ``make handoff`` writes the views
-again whenever the final database, the constraints or the helper change, and
-the chip level must take them together with the netlist and SPEF of the same
-layout.
+budgets of section 4.1 stay as they are. In release 1.1 the clock gates moved
+to their registers and the ``clk`` pin moved (section 3.1), and the mean
+``clk`` arrival at SS fell from 262.2 ps to 205.3 ps. ``make handoff`` writes
+the views again whenever the final database, the constraints or the helper
+change, and the chip level must take them together with the netlist and SPEF
+of the same layout.
 
 3 Clocks and resets
 ===================
@@ -186,6 +187,11 @@ phy_rst_n    south          PHY reset
 ring_rst_n   south          ring reset
 ============ ============== ==================================================
 
+The ``clk`` pin is centred at x = 120.97 um on the south edge, just east of
+the last ``pt_in_*`` pin (x = 120.88 um). In release 1.0 it stood near the
+east end of the die, at x = 200.17 um, so a chip level laid out for release
+1.0 must move its core clock route.
+
 The scheduler and the framer must be reset by the same ``rst_n``, because the
 block gates its strobes toward them with its own reset synchronizer, which
 asserts at once. A transfer at the edge where ``rst_n`` falls is therefore
@@ -201,13 +207,26 @@ Every clock trunk, from the root to the last buffer level before the gates
 and flops, is on M6 and M7 apart from pin access. ``make clock-report``
 writes the report. Its summary is below.
 
-========= ===== ========== ========== ========= ===============================
-Clock     Nets  M6 (um)    M7 (um)    On M6/M7  Worst transition SS, TT, FF (ps)
-========= ===== ========== ========== ========= ===============================
-clk       374   6,864.3    5,857.3    100%      44.9, 31.1, 30.3
-phy_clk   60    418.6      722.6      100%      43.1, 28.7, 21.5
-ring_clk  8     119.1      80.1       100%      39.9, 26.5, 20.3
-========= ===== ========== ========== ========= ===============================
+========= ===== ========== ========== ========= ===================================
+Clock     Nets  M6 (um)    M7 (um)    On M6/M7  Worst trunk transition SS, TT, FF
+                                                (ps)
+========= ===== ========== ========== ========= ===================================
+clk       260   6,044.5    4,318.0    100%      35.9, 30.1, 28.9
+phy_clk   31    522.7      743.9      100%      32.3, 23.9, 20.3
+ring_clk  5     36.4       28.8       100%      27.7, 18.6, 14.1
+========= ===== ========== ========== ========= ===================================
+
+The report also gives the clock insertion at SS, over the flops of each clock.
+The mean is taken midway between the early and the late arrival, as the port
+budgets of section 4.1 take it, and the latest arrival is the late one.
+
+========= ====== ========== ============
+Clock     Flops  Mean (ps)  Latest (ps)
+========= ====== ========== ============
+clk       9,188  205.3      244.4
+phy_clk   2,070  115.8      134.2
+ring_clk  116    82.0       93.7
+========= ====== ========== ============
 
 4 Timing
 ========
@@ -241,15 +260,15 @@ load 10 fF. The pass-through bus adds exactly two ``clk`` cycles of latency.
 the hand-off SPEF and the SDC view of that mode and corner, with the derates
 and uncertainties of the constraints. Every slack is the same as with the
 helper in the session. The worst slack of each clock is below, in ps. TNS is 0
-throughout. The sign-off's own extraction gives ``clk`` +37.4 ps of setup at
-SS and +1.9 ps of hold at FF.
+throughout. The sign-off's own extraction gives a worst setup slack of
++59.9 ps at SS and worst hold slacks of +27.2 ps at SS and +4.1 ps at FF.
 
 ========= ================ ================ ============ ============
 Clock     Setup SS, func   Setup SS, shift  Hold SS      Hold FF
 ========= ================ ================ ============ ============
-clk       +25.9            +6,292.0         +23.4        +2.7
-phy_clk   +327.0           +6,374.5         +26.9        +3.9
-ring_clk  +5,237.6         +6,237.6         +30.1        +5.2
+clk       +50.9            +6,283.8         +28.3        +4.0
+phy_clk   +350.3           +6,397.8         +29.3        +4.5
+ring_clk  +5,251.7         +6,248.8         +31.5        +6.4
 ========= ================ ================ ============ ============
 
 The worst port of each interface at SS, in func mode, has the slack below
@@ -258,14 +277,14 @@ against its budget.
 =========== ======== =========== ===================
 Ports       Clock    Slack (ps)  Worst port
 =========== ======== =========== ===================
-phy_rx_*    phy_clk  +327.0      phy_rx_valid
-sch_* in    clk      +42.9       sch_wd_ready
-sch_* out   clk      +67.5       sch_wd_data[32]
-frm_*       clk      +136.9      frm_replay_seq[1]
-pt_in_*     clk      +240.7      pt_in_data[28]
-pt_out_*    clk      +158.1      pt_out_data[207]
-ring_in_*   ring_clk +5,237.6    ring_in_data[40]
-ring_out_*  ring_clk +5,296.9    ring_out_valid
+phy_rx_*    phy_clk  +350.3      phy_rx_valid
+sch_* in    clk      +60.6       sch_wd_ready
+sch_* out   clk      +90.0       sch_wd_valid
+frm_*       clk      +98.8       frm_replay_seq[2]
+pt_in_*     clk      +271.2      pt_in_data[22]
+pt_out_*    clk      +211.2      pt_out_data[237]
+ring_in_*   ring_clk +5,361.6    ring_in_data[45]
+ring_out_*  ring_clk +5,251.7    ring_out_valid
 =========== ======== =========== ===================
 
 5 Power and supply
@@ -280,7 +299,7 @@ block's supply pins. Below them, M8 straps of the same width and pitch run
 west to east, M5 straps 0.12 um wide every 5.4 um, and the M1 and M2 rails of
 the cell rows. M6 and M7 hold only the via stacks from M5 to M8.
 
-The power of the workload run is 52.6 mW, 39.6 mW of it in the SRAMs.
+The power of the workload run is 52.8 mW, 39.6 mW of it in the SRAMs.
 
 5.2 Feed points and static drop
 -------------------------------
@@ -293,7 +312,7 @@ within 3 um of an M8 strap of its rail.
 
 The drop is judged with a VDD bump every 40 um each way and a VSS bump 10 um
 east of each, each bump on the nearest M9 strap of its rail. With the grid as
-in the sign-off configuration the drop is 1.06% on VDD and 1.17% on VSS. The
+in the sign-off configuration the drop is 1.07% on VDD and 1.17% on VSS. The
 table below gives it with the bump grid moved, from the sign-off command's
 ``ir`` check on copies of the configuration (``make feed-offset``). The
 shifts in y put the bumps of one rail or the other halfway between its M8
@@ -320,25 +339,28 @@ Shift x  Shift y  VDD      VSS      Worst place
 30       21.89    1.19%    1.21%    SRAM clock buffer, channel B
 ======== ======== ======== ======== ======================================
 
-The figures are of run 15, whose layout release 1.0 rebuilt unchanged.
+The table is of run 15, whose layout release 1.0 (run 16) rebuilt unchanged,
+and its first row is the drop of run 15 at the sign-off's grid. The moved
+grids have not been run on the layout of run 17.
 
 6 Test
 ======
 
 The block has 16 scan chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, with
 ``scan_en`` and ``scan_mode`` as their controls. During shift ``scan_en`` and
-``scan_mode`` are 1 and each clock runs at 100 MHz. Each chain inverts,
-because the scan flops have only an inverting output. ``scan_mode`` bypasses
-the reset synchronizers, so the reset ports control the domains directly in
-test. The chains are listed below.
+``scan_mode`` are 1 and each clock runs at 100 MHz. The scan flops have only
+an inverting output, so a chain with an odd number of flops inverts its
+stream. ``scan_mode`` bypasses the reset synchronizers, so the reset ports
+control the domains directly in test. The chains are listed below.
 
-========= ========== ===============
-Chains    Clock      Flops a chain
-========= ========== ===============
-0 to 11   clk        753 or 754
-12 to 14  phy_clk    689 or 690
-15        ring_clk   114
-========= ========== ===============
+========= ========== =============== ========
+Chains    Clock      Flops a chain   Inverts
+========= ========== =============== ========
+0 to 11   clk        765             yes
+12, 13    phy_clk    689             yes
+14        phy_clk    690             no
+15        ring_clk   114             no
+========= ========== =============== ========
 
 7 Pins
 ======

@@ -51,27 +51,34 @@ were smaller than estimated. ``CMD_QUEUE_DEPTH`` was therefore set to 32, the
 largest accepted depth, which brings the placed count nearest 48,000 without a
 change to the flit rate.
 
-The final layout (run 16, release 1.0) holds 52,360 placed instances without
-taps, fill and the macros, against the estimate of about 48,000. The table
-below splits them by class, as ``make instance-classes`` counts them. Repair
-and slew buffers are the largest class. Most of them are the buffers of
-timing repair (14,937 instances named ``rebuffer``), because setup at SS is
-repaired with the aging derates of the constraints.
+The final layout of release 1.0 (run 16) held 52,360 placed instances without
+taps, fill and the macros, against the estimate of about 48,000, and that of
+release 1.1 (run 17) holds 47,661. The table below splits both by class, as
+``make instance-classes`` counts them. Most repair buffers are the buffers of
+timing repair (named ``rebuffer``), because setup at SS is repaired with the
+aging derates of the constraints. In release 1.0, 7,200 of the hold buffers
+stood in front of scan inputs, where the chains linked flops under different
+clock buffers. Release 1.1 stitches the chains again along the clock trees
+(section 10), which leaves 2,038 hold buffers and adds 2,930 scan-link
+buffers.
 
-============================= ========= ====== ==========
-Class                         Instances Share  Area (um2)
-============================= ========= ====== ==========
-Logic                         13,109    23.5%  1,612.2
-Flops, scan flops among them  11,232    20.1%  4,094.2
-Clock tree, buffers and gates 1,092     2.0%   217.5
-Hold buffers                  8,912     16.0%  581.9
-Repair and slew buffers       16,483    29.5%  1,277.0
-Port buffers                  1,150     2.1%   106.6
-Scan-enable tree              382       0.7%   43.5
-Taps and edge cells           3,421     6.1%   99.8
-Macros                        6         0.0%   7,022.4
-Total without fill            55,787    100%   15,055.1
-============================= ========= ====== ==========
+============================= ========= ========== ========= ==========
+Class                         Release 1.0          Release 1.1
+----------------------------- -------------------- --------------------
+\                             Instances Area (um2) Instances Area (um2)
+============================= ========= ========== ========= ==========
+Logic                         13,109    1,612.2    14,111    1,728.7
+Flops, scan flops among them  11,232    4,094.2    11,368    4,144.0
+Clock tree, buffers and gates 1,092     217.5      899       200.4
+Hold buffers                  8,912     581.9      2,038     145.5
+Repair and slew buffers       16,483    1,277.0    14,493    1,143.6
+Port buffers                  1,150     106.6      1,276     125.7
+Scan-enable tree              382       43.5       546       61.5
+Scan-link buffers             0         0.0        2,930     215.7
+Taps and edge cells           3,421     99.8       3,421     99.8
+Macros                        6         7,022.4    6         7,022.4
+Total without fill            55,787    15,055.1   51,088    14,887.3
+============================= ========= ========== ========= ==========
 
 2 Clocks, resets and modes
 ==========================
@@ -297,8 +304,11 @@ limit (section 8).
 Pins stand on M4 on the west and east edges and on M5 on the north and south
 edges. The PHY inputs and ``phy_clk`` are on the west, the scheduler on the
 east, the framer, pass-through outputs and ring on the north, and the
-pass-through inputs, scan, ``clk`` and the resets on the south. The
-pass-through pins stand above W1 and W2. Its first register stage is placed
+pass-through inputs, scan, ``clk`` and the resets on the south. ``clk``
+stands just east of the pass-through inputs, the nearest that the south edge
+allows to the middle of the block, so that its farthest registers are 235 um
+away rather than 310 um from the die's east end, where release 1.0 had it.
+The pass-through pins stand above W1 and W2. Its first register stage is placed
 in the strip below the macros and its second in the strip above, with the
 wires between them over the macros on M5.
 
@@ -312,6 +322,34 @@ aging derate on the divergent part stays small. Each macro clock pin (25 fF)
 has its own leaf buffer of BUFx16f or larger next to the pin, and the SRAM
 clock pins hang on the register tree rather than a separate macro tree. The
 ``phy_clk`` and ``ring_clk`` trees follow the same layer rule.
+
+Each clock gate is moved to the middle of its registers before the trees are
+built, and takes ICGx5 (SLVT) in place of the RTL's ICGx1. In release 1.0 the
+gates stood beside their enable logic, up to 40 um from their registers, and
+an ICGx1 drove each gated subtree's root buffer over that wire, which needed
+three or four buffer levels under the gate and gave the worst clock
+transitions (44.9 ps on ``clk`` and 43.1 ps on ``phy_clk`` at SS). The tree
+builder still balances the gated branches against the free ones, and every
+gate's output net gets a tree of its own. The table below gives the trees of
+the two releases at SS, from the clock-trunk check and the tree builder's
+report (runs 16 and 17).
+
+========================================= =============== ===============
+Figure at SS                              Release 1.0     Release 1.1
+========================================= =============== ===============
+clock buffers and gates                   1,092           899
+tree depth of clk (tree builder)          10 to 12        8 to 10
+mean clk arrival at the flops             262.2 ps        205.3 ps
+latest clk arrival                        313.5 ps        244.4 ps
+worst clock transition                    44.9 ps         35.9 ps
+clk skew at SS and FF                     32.3, 20.0 ps   25.7, 19.5 ps
+========================================= =============== ===============
+
+The tree builder lays a binary tree from the pin, with levels of 22 to 30 ps
+at SS. Larger or smaller leaf clusters, a slew aim of 33 to 40 ps, buffers up
+to BUFx24, leaf buffers placed under each gate by hand and larger leaf cells
+all gave a mean ``clk`` arrival of 202 to 222 ps by the placement estimate,
+none lower than the settings kept.
 
 8 Power grid
 ============
@@ -411,7 +449,16 @@ the ring's 4 ns output budget is negative.
 There is full scan in 16 chains separated by clock domain: chains 0 to 11 on
 ``clk``, 12 to 14 on ``phy_clk`` and 15 on ``ring_clk``. The flops are
 swapped to SDFH cells after the floorplan and stitched by location after the
-first global placement. The chains invert, because SDFH has only QN. No chain
+first global placement. After the clock trees are built, the chains are
+stitched again along them, because a shift path whose two flops hang on
+different clock buffers needs hold buffers under the aging derates. In each
+domain the flops of one leaf net follow each other, then the leaves under the
+same clock gate, and the chains keep their ports and their lengths to within
+one flop (765 flops on ``clk``, 689 or 690 on ``phy_clk``, 114 on
+``ring_clk``). Each scan input takes the nearest net that carries the previous
+flop's output with its polarity. Where the scan wire would slow an SDFHx1
+output past 47 ps at SS, which the setup repair would buffer in any case, the
+link gets a BUFx2 of its own. The chains invert, because SDFH has only QN. No chain
 ends on a synchronizer's first stage, and the reset-synchronizer flops are off
 the chains. ``scan_en`` drives the clock gates' test enable, so that the
 functional enables stay testable in capture, and ``scan_mode`` only bypasses

@@ -64,43 +64,58 @@ sees a read and a write in one cycle (OP-5). They are active in every run.
 2 Results
 =========
 
-The figures below are from the whole sign-off of release 1.0 (run 16, commit
-b3f27a4).
+The figures below are from the whole sign-off of run 17 (commit 278aea7), the
+candidate of release 1.1. Every check of that run that applies passes except
+the record, which still holds the figures of release 1.0 and fails on five of
+them (cell area, wire length, synthesized cells, excepted endpoints and setup
+slack).
 
-=================================== ========== ==========
-Figure                              Result     Bar
-=================================== ========== ==========
-peak flit interval (cycles)         2.000      2.0
-release latency (cycles)            10         12
-line coverage                       100%       90%
-branch coverage                     99.65%     90%
-mutants caught, all modules         28 of 30   26 of 30
-mutants caught, control logic       20 of 20   14 of 20
-=================================== ========== ==========
+=================================== ======================== ==========
+Figure                              Result                   Bar
+=================================== ======================== ==========
+peak flit interval (cycles)         2.000                    2.0
+release latency (cycles)            10                       12
+line coverage                       100% (623 of 623 lines)  90%
+branch coverage                     99.65% (285 of 286)      90%
+mutants caught, all modules         28 of 30                 26 of 30
+mutants caught, control logic       20 of 20                 14 of 20
+=================================== ======================== ==========
+
+Release 1.0 had 610 lines. The 13 lines added are the copies of release 1.1
+(the PHY FIFO's read index, the command queues' head pointers and the
+write-data buffer's beat count), and every one is covered. The branch left
+uncovered is the ``else`` at line 226 of ``rtl/dlrx_ring_node.sv``, as in
+release 1.0.
 
 3 Surviving mutants
 ===================
 
-The mutants check of release 1.0 (run 16, commit b3f27a4) leaves the two
-survivors below. Mutant 99 survived the bench before commit b3f27a4. It can
-change ``sch_wd_data``: a replay flit with another number in a data flit's
-place hands its slot back, and when the slot number modulo 128 is 64 or more
-the mutant drops the allocation pointer 64 slots too far, so that later
-writes read stale slots. The bench runs had met that case only where a
-failing flit's rollback restored the pointer. Run ``errors`` now sends it at
-every eighth of the buffer and catches the mutant.
+The mutants check of run 17 leaves the two survivors below, the same two
+changes that survived in release 1.0. The draw follows each expression's text,
+and the copies of release 1.1 changed some of that text, so run 17 numbers
+them 1 and 2 where release 1.0 and the proofs number them 2 and 3. The draw of
+run 17 also holds two mutants of the command queues' head-pointer copies (21
+and 24), and run ``reset_ring`` catches both.
+
+Mutant 99 survived the bench before commit b3f27a4. It can change
+``sch_wd_data``: a replay flit with another number in a data flit's place
+hands its slot back, and when the slot number modulo 128 is 64 or more the
+mutant drops the allocation pointer 64 slots too far, so that later writes
+read stale slots. The bench runs had met that case only where a failing flit's
+rollback restored the pointer. Run ``errors`` now sends it at every eighth of
+the buffer and catches the mutant.
 
 ====== ========================================== ==========================================================
 Mutant Change                                     Reason
 ====== ========================================== ==========================================================
-2      ``u_regs.access_done`` loses its reset     It cannot change a port. The stray ``access_done`` lasts
+1      ``u_regs.access_done`` loses its reset     It cannot change a port. The stray ``access_done`` lasts
                                                   the one cycle between the first two edges of a core reset,
                                                   and the reply it marks leaves with status 1 while only its
                                                   data differs, which a status-1 reply does not carry. A
                                                   k-induction proof holds for any ring input, reset length
                                                   and scan setting, with at least two ``clk`` edges between
                                                   ``ring_clk`` edges.
-3      ``u_phy_fifo.hold_age`` ignores the write  It cannot change a port. The mutant's ``hold_age[1]``
+2      ``u_phy_fifo.hold_age`` ignores the write  It cannot change a port. The mutant's ``hold_age[1]``
        hold                                       differs only in the edge after the hold falls, and matters
                                                   only when a new PHY reset is sampled at that edge. The
                                                   synchronized reset is then low for a second edge and
@@ -117,36 +132,39 @@ request that loads ``REPLAY_TIMEOUT``, which is never 0 at the timer (a written
 repeats the request 65,536 cycles into the wait.
 
 The proofs are in proofs/, and ``make proofs`` runs them. ``make
-proof-phy_fifo_hold`` proves mutant 3, ``make proof-access-done`` mutant 2
-and ``make proof-replay_timer`` the timer mutant. Each compares the unit with a copy that carries the mutant,
+proof-phy_fifo_hold`` proves the ``hold_age`` mutant, ``make
+proof-access-done`` the ``access_done`` mutant and ``make proof-replay_timer``
+the timer mutant. Each compares the unit with a copy that carries the mutant,
 fed from the same inputs, and proves by k-induction that no output differs,
 from any start state common to both copies after a power-up reset. Every unit
 output reaches the ports only through logic that both copies share. The FIFO
 proof takes the block's reset synchronizers, with ``scan_en`` and
-``scan_mode`` at 0, and the tracker proof leaves every tracker input free
-except that the timeout is never 0. Each proof has a twin without that
-assumption, which must find outputs that differ, and the target passes only
-when the proof holds and the twin fails. The FIFO twin finds outputs that
-differ after a PHY reset that is low at one edge. The timer twin reaches a wait
-with the timer at 0, and a simulation from there sees the repeated request at
-cycle 65,542.
+``scan_mode`` at 0, and proves that each of the eight read-index copies equals
+the index bits of ``read_count``, in the unit and in its mutant. The tracker
+proof leaves every tracker input free except that the timeout is never 0. Each
+proof has a twin without that assumption, which must find outputs that differ,
+and the target passes only when the proof holds and the twin fails. The FIFO
+twin finds outputs that differ after a PHY reset that is low at one edge. The
+timer twin reaches a wait with the timer at 0, and a simulation from there
+sees the repeated request at cycle 65,542.
 
-The proof of mutant 2 takes the register block and the ring node, wired as
-in ``dlrx``, with both reset synchronizers. The rest of the block reads only
-``ring_out_valid``, ``ring_out_data`` and the replay timeout from them, and
-those are proved equal at every step. Both clocks are free inputs, limited
-only to at least two ``clk`` edges between ``ring_clk`` edges (the real ratio
-is 11). Its twin allows ring edges one ``clk`` edge apart and finds the reply
-status parting inside the unit, and a cover shows a status-1 reply leaving
-while the two copies' reply data differ, so the proof is not vacuous. The
-synchronizers are modelled as ideal two-flop stages. A first stage that
-resolves a cycle late would need three ``clk`` edges between ring edges,
-which the real ratio gives but the proof does not cover.
+The proof of the ``access_done`` mutant takes the register block and the ring
+node, wired as in ``dlrx``, with both reset synchronizers. The rest of the
+block reads only ``ring_out_valid``, ``ring_out_data`` and the replay timeout
+from them, and those are proved equal at every step. Both clocks are free
+inputs, limited only to at least two ``clk`` edges between ``ring_clk`` edges
+(the real ratio is 11). Its twin allows ring edges one ``clk`` edge apart and
+finds the reply status parting inside the unit, and a cover shows a status-1
+reply leaving while the two copies' reply data differ, so the proof is not
+vacuous. The synchronizers are modelled as ideal two-flop stages. A first
+stage that resolves a cycle late would need three ``clk`` edges between ring
+edges, which the real ratio gives but the proof does not cover.
 
-On commit 8a7aed6 ``make proofs`` passes in 90 s. The FIFO
-proof and its twin take about 35 s, the timer proof and its twin about 15 s,
-and the mutant 2 proof, twin and cover about 40 s. ``make proofs`` is a step
-of ``make ci``.
+On the RTL and proofs of run 17 ``make proofs`` passes in about 3 minutes.
+The FIFO proof takes 100 s and its twin 18 s, the timer proof, its twin and
+the simulation about 21 s, and the ``access_done`` proof, twin and cover about
+40 s. The read-index copies lengthen the FIFO proof, which took about 35 s with
+its twin on commit 8a7aed6. ``make proofs`` is a step of ``make ci``.
 
 4 Other simulations
 ===================

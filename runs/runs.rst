@@ -42,6 +42,7 @@ Run  RTL     Stage      WNS ps  TNS ps  Hold SS/FF   Overflow   DRC   Area um2  
 14   71c4172 sign-off   +15.1   0       +22.4/+1.5   0          0     7887.9     51,708   clean clone, same DEF; PASS
 15   71c4172 sign-off   +37.4   0       +24.2/+1.9   0          0     7932.9     52,360   mesh every 3 um, 1.33% moved
 16   71c4172 release    +37.4   0       +24.2/+1.9   0          0     7932.9     52,360   release 1.0, clean clone
+17   a6e9d0d sign-off   +59.9   0       +27.2/+4.1   0          0     7765.2     47,661   gates, pin, scan order
 ==== ======= ========== ======= ======= ============ ========== ===== ========== ======== ==========================
 
 3 Records
@@ -63,6 +64,8 @@ File                           Record
 ``run_eco_own_checks.rst``     ECO for the own checks (run 13)
 ``run_clean_grid.rst``         Clean rebuild and the supply mesh (runs 14, 15)
 ``run_release.rst``            Release 1.0 from a clean checkout (run 16)
+``run_recovery.rst``           Power and cell recovery, tree trials (run 17)
+``run_release_1_1.rst``        Release 1.1 from a clean checkout (run 18)
 ============================== ==============================================
 
 4 Open
