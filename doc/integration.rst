@@ -324,24 +324,25 @@ partitions. A chip level that adds its own drop must share the budget.
 Shift x  Shift y  VDD      VSS      Worst place
 (um)     (um)
 ======== ======== ======== ======== ======================================
-0        0        1.06%    1.17%    ``u_stage.u_sram_1``
-0        0.89     1.09%    1.09%    ``u_stage.u_sram_1``
-0        3.89     1.04%    1.29%    ``u_stage.u_sram_0``
-0        21.89    1.19%    1.22%    ``u_stage.u_sram_0``
-0        24.89    1.14%    1.33%    ``u_stage.u_sram_1``
-10       3.89     1.17%    1.20%    ``u_stage.u_sram_0``
-10       24.89    1.22%    1.22%    ``u_stage.u_sram_1``
-20       0.89     1.16%    0.95%    SRAM clock buffer, channel B
-20       3.89     1.13%    1.19%    SRAM clock buffer, channel B
-20       21.89    1.27%    1.24%    SRAM clock buffer, channel B
-20       24.89    1.18%    1.19%    SRAM clock buffer, channel B
-30       3.89     1.04%    1.20%    SRAM clock buffer, channel B
-30       21.89    1.19%    1.21%    SRAM clock buffer, channel B
+0        0        1.07%    1.17%    ``u_stage.u_sram_1``
+0        0.89     1.10%    1.09%    ``u_stage.u_sram_1``
+0        3.89     1.05%    1.29%    ``u_stage.u_sram_0``
+0        21.89    1.21%    1.31%    SRAM clock buffer, channel A
+0        24.89    1.17%    1.33%    ``u_stage.u_sram_1``
+10       3.89     1.17%    1.27%    SRAM clock buffer, channel A
+10       24.89    1.23%    1.29%    SRAM clock buffer, channel A
+20       0.89     1.16%    1.04%    SRAM clock buffer, channel A
+20       3.89     1.13%    1.29%    SRAM clock buffer, channel A
+20       21.89    1.28%    1.33%    SRAM clock buffer, channel A
+20       24.89    1.19%    1.29%    SRAM clock buffer, channel A
+30       3.89     1.04%    1.30%    SRAM clock buffer, channel A
+30       21.89    1.22%    1.30%    SRAM clock buffer, channel A
 ======== ======== ======== ======== ======================================
 
-The table is of run 15, whose layout release 1.0 (run 16) rebuilt unchanged,
-and its first row is the drop of run 15 at the sign-off's grid. The moved
-grids have not been run on the layout of run 17.
+The table is of run 17, whose layout release 1.1 (run 18) rebuilt unchanged,
+and its first row is the drop at the sign-off's grid. The worst alignment
+reads 1.3346% on VSS (9.34 mV at ``u_stage.u_sram_1``), where release 1.0's
+layout read 9.32 mV at the same shift.
 
 6 Test
 ======

@@ -1,9 +1,174 @@
-==========================
-Gianfar-DLRX release 1.0
-==========================
+=======================
+Gianfar-DLRX releases
+=======================
 
-1 Release
-=========
+1 Releases
+==========
+
+Two releases of ``dlrx`` are signed off. Each is rebuilt from its commit by
+``make release`` in a clean checkout.
+
+=========== ========== ======== ===============================================
+Release     Commit     Run      Content
+=========== ========== ======== ===============================================
+1.1         0840707    run 18   power and cell recovery at the targets of 1.0,
+                                with the findings R1 to R3 of its review
+1.0         b3f27a4    run 16   first sign-off at the specification's targets
+=========== ========== ======== ===============================================
+
+2 Release 1.1
+=============
+
+2.1 Release
+-----------
+
+Release 1.1 recovers the cells and hold buffers that repair spent in release
+1.0, and fixes the findings of the release 1.0 review: hand-off constraints
+that read no file (R1), the ring breach outcomes tested in the ring unit
+bench (R2), and the clock transitions at the gated roots (R3). Its figures
+come from run 18, a rebuild of commit 0840707 from a clean checkout by
+``make release``. The sign-off command gave the verdict below, the release
+run (``signoff run --release``) gave the same with the record check passing
+against runs/signoff.csv, and the own checks and the checks of the hand-off
+views passed.
+
+::
+
+  SIGNOFF PASS dlrx: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Lock was not applicable in the clone only because no lock folder stands
+beside it. ``signoff lock`` passes in the work tree, where the lock now also
+holds the testbench and the reference model.
+
+2.2 Changes
+-----------
+
+The changes below were made at the causes measured on run 16. The design
+review, section 8, lists each with its test.
+
+- The FIFO read index, the queue head pointers and the write-data beat count
+  have copies, each driving one slice of its multiplexer (136 flops). The
+  worst setup path of run 16 ran from one select register through ten
+  buffers to 256 word bits.
+- The floorplan takes the frozen outline as fixed figures. The starting
+  utilization is now 53.5%.
+- Each clock gate stands at the middle of its registers as an ICGx5, and the
+  ``clk`` pin stands just east of the pass-through inputs, where release 1.0
+  had it at the die's east end.
+- The scan chains are stitched again along the clock trees after they are
+  built, with 16 chains of unchanged lengths.
+- Setup repair keeps a margin of 20 ps in the flow.
+- The hand-off SDC views are written per mode and corner with the port
+  delays' reference registers resolved, and read no file.
+
+2.3 Results against the targets of the job
+------------------------------------------
+
+The table below gives each target of release 1.1 against release 1.0 and
+run 18. The bars of the specification's limits also hold, as the README
+shows.
+
+=================================== =============== =============== =============== =========
+Figure                              Release 1.0     Target          Release 1.1     Met
+=================================== =============== =============== =============== =========
+standard-cell power at the workload 12.94 mW        at most 11.0 mW 13.16 mW        pending
+placed cells                        52,360          at most 48,000  47,661          yes
+hold-buffer area                    7.3%            at most 5%      1.9%            yes
+mean ``clk`` arrival at SS          262 ps          at most 200 ps  204.4 ps        pending
+(sign-off)
+setup WNS of ``clk`` at SS          +37.4 ps        at least +37 ps +59.9 ps        yes
+hold WNS at SS and FF               +24.2, +1.9 ps  at least +2 ps  +27.2, +4.1 ps  yes
+clock transition at SS              44.9 ps (clk),  at most 43 ps   35.9, 32.3,     yes
+                                    43.1 ps                         27.7 ps
+                                    (phy_clk)
+``clk`` skew at SS and FF (own      32.3, 20.0 ps   not above       25.7, 19.5 ps   yes
+check)
+static drop, worst alignment        1.33% (9.32 mV) not above 1.33% 1.3346%         no
+                                                                    (9.34 mV)
+line and branch coverage            100%, 99.65%    not lower       100%, 99.65%    yes
+mutants caught                      28/30, 20/20    not lower       28/30, 20/20    yes
+=================================== =============== =============== =============== =========
+
+Three targets are pending. The worst drop over the moved feed grids
+(runs/feed_offsets.txt) reads 1.3346% on VSS at the staging SRAM S1, 0.02 mV
+above release 1.0's 9.32 mV at the same alignment. The grid did not change,
+and the current of the staging SRAMs, which sets that figure, is the
+specification's. The layout change moved it by less than a thousandth of the
+supply, and no attempt was made to win it back.
+
+Standard-cell power rose from 12.94 to 13.16 mW.
+The split below, from the sign-off's power run, shows why. Flops take
+4.59 mW, almost all of it the internal power of their clock pins, which no
+change of this job reaches: the 544 pass-through flops alone take 0.92 mW,
+clocked in every cycle by the specification. The repair buffers fell by
+0.35 mW, the hold buffers by 0.04 mW, and the clock tree's switching power,
+which the wire to 11,368 clock pins sets, stayed at 1.38 mW. The 136 copy
+flops take 0.20 mW, since they are clocked in every cycle, and more port
+buffers stayed on the pass-through outputs (0.29 mW against 0.13 mW). The attempts that bear on power were the
+new clock structure, the scan order, the register copies and a power
+recovery pass after global routing (12.96 mW against 12.98 mW without it),
+and none reaches 11.0 mW.
+
+The mean ``clk`` arrival fell from 262 to 204.4 ps, 4.4 ps above its target.
+Three attempts bear on it: the gates at their registers (262 to 218 ps by the
+placement estimate), the ``clk`` pin moved (218 to 203 ps), and the
+clustering, slew and cell settings of the tree builder and leaf buffers
+placed under the gates by hand (202 to 222 ps, none lower). What limits it is
+the tree builder's binary tree of 8 to 10 levels over the 235 um from the pin
+to the farthest registers, at 22 to 30 ps a level at SS (implementation plan,
+section 7).
+
+2.4 Power by class
+------------------
+
+The table below splits the standard-cell power of the two releases by the
+classes of the instance count (``make power-split`` on the sign-off's power
+run). The macros add 18.62 mW from their Liberty view and 21 mW of the
+specification in both releases.
+
+============================= ============ ============
+Class                         Release 1.0  Release 1.1
+============================= ============ ============
+flops                         4.320 mW     4.586 mW
+repair and slew buffers       3.436 mW     3.086 mW
+clock tree                    2.546 mW     2.518 mW
+logic                         2.104 mW     2.151 mW
+port buffers                  0.387 mW     0.605 mW
+hold buffers                  0.147 mW     0.106 mW
+scan-link buffers             0            0.103 mW
+scan-enable tree              0.002 mW     0.001 mW
+standard cells                12.942 mW    13.156 mW
+total of the sign-off         52.56 mW     52.77 mW
+============================= ============ ============
+
+2.5 Known limits
+----------------
+
+The limits of release 1.0 below still hold, but for the SS clock transition
+and hold at FF, which now pass with room. In addition:
+
+- The hand-off SDC views name reference registers that the layout tool finds
+  nearest the mean clock arrival. The sign-off's own timer may choose other
+  registers within 1 ps of the mean (integration notes, section 2.4).
+- The power, mean-arrival and worst-drop targets are pending, as section
+  2.3 says.
+- The data transition sits close to its bar and passes: 78.4 ps at SS against
+  80 ps, on the D pin of a pass-through flop of the north stage, at the end
+  of its run over the macros (71.3 ps by the project's own check).
+
+2.6 Rebuilding
+--------------
+
+From a clean checkout of commit 0840707, with ``build/`` linked to an empty
+folder, ``make release`` rebuilds release 1.1 and ends with the verdicts of
+section 2.1. It took 34 min of wall time at 8 threads for run 18. Release 1.0
+is rebuilt the same way from commit b3f27a4.
+
+3 Release 1.0
+=============
+
+3.1 Release
+-----------
 
 Release 1.0 of ``dlrx`` is the downstream OMI frame receiver closed flat on
 ASAP7 at 1.1 GHz with six SRAM macros, at the long-life settings of the
@@ -21,8 +186,8 @@ The same verdict came from the release run (``signoff run --release``), with
 the record check passing against runs/signoff.csv. Lock was not applicable
 in the clone only because no lock folder stands beside it.
 
-2 Contents
-==========
+3.2 Contents
+------------
 
 The release holds the RTL (frozen at commit 71c4172), the testbench and
 reference model, the constraints of modes ``func`` and ``shift``, the flow,
@@ -43,8 +208,8 @@ Timing reports  derated setup at SS and hold at SS and FF, both modes
 Clock trunks    trunk wire by layer, transitions at SS, TT and FF
 =============== ====================================================
 
-3 Results
-=========
+3.3 Results
+-----------
 
 The main figures of run 16 are below. The README gives every target against
 its result.
@@ -62,8 +227,8 @@ placed cells                        52,360
 die                                 221.40 x 111.78 um
 =================================== ===================================
 
-4 Known limits
-==============
+3.4 Known limits
+----------------
 
 The limits below are known at release.
 
@@ -86,8 +251,8 @@ The limits below are known at release.
 - The ECO gave up the doubled-spacing rule on one of the 442 clock trunk
   nets to keep it on M6 and M7. No target asks for that rule.
 
-5 Rebuilding
-============
+3.5 Rebuilding
+--------------
 
 From a clean checkout, with ``build/`` linked to an empty folder, the release
 is rebuilt by one command, which ends with the verdicts above.

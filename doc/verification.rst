@@ -65,10 +65,9 @@ sees a read and a write in one cycle (OP-5). They are active in every run.
 =========
 
 The figures below are from the whole sign-off of run 17 (commit 278aea7), the
-candidate of release 1.1. Every check of that run that applies passes except
-the record, which still holds the figures of release 1.0 and fails on five of
-them (cell area, wire length, synthesized cells, excepted endpoints and setup
-slack).
+candidate of release 1.1, whose record run 17 renewed. Release 1.1 (run 18,
+commit 0840707) rebuilt the same netlist and layout from a clean checkout and
+gave the same figures, with every check that applies passing.
 
 =================================== ======================== ==========
 Figure                              Result                   Bar

@@ -43,6 +43,7 @@ Run  RTL     Stage      WNS ps  TNS ps  Hold SS/FF   Overflow   DRC   Area um2  
 15   71c4172 sign-off   +37.4   0       +24.2/+1.9   0          0     7932.9     52,360   mesh every 3 um, 1.33% moved
 16   71c4172 release    +37.4   0       +24.2/+1.9   0          0     7932.9     52,360   release 1.0, clean clone
 17   a6e9d0d sign-off   +59.9   0       +27.2/+4.1   0          0     7765.2     47,661   gates, pin, scan order
+18   a6e9d0d release    +59.9   0       +27.2/+4.1   0          0     7765.2     47,661   release 1.1, clean clone
 ==== ======= ========== ======= ======= ============ ========== ===== ========== ======== ==========================
 
 3 Records
@@ -71,6 +72,9 @@ File                           Record
 4 Open
 ======
 
-Run 16 left no open item of the sign-off command, of its release bars or of
-the own checks, so ``signoff/pending`` stays removed. The known limits of
-release 1.0 are listed in doc/release.rst, section 4.
+Runs 16 and 18 left no open item of the sign-off command, of its release
+bars or of the own checks, so ``signoff/pending`` stays removed. The known
+limits of both releases, and the three targets of release 1.1 that stay
+pending (standard-cell power, mean ``clk`` arrival and the worst drop over
+the moved feed grids), are listed in doc/release.rst, sections 2.3, 2.5 and
+3.4.
