@@ -91,7 +91,9 @@ mutants caught                      28/30, 20/20    not lower       28/30, 20/20
 
 Three targets are pending. The worst drop over the moved feed grids
 (runs/feed_offsets.txt) reads 1.3346% on VSS at the staging SRAM S1, 0.02 mV
-above release 1.0's 9.32 mV at the same alignment. The grid did not change,
+above release 1.0's 9.32 mV (about 1.331%) at the same alignment. Both read
+1.33% at the two decimals of the target, and it is listed as pending because
+it is the higher of the two. The grid did not change,
 and the current of the staging SRAMs, which sets that figure, is the
 specification's. The layout change moved it by less than a thousandth of the
 supply, and no attempt was made to win it back.
