@@ -306,9 +306,9 @@ edges. The PHY inputs and ``phy_clk`` are on the west, the scheduler on the
 east, the framer, pass-through outputs and ring on the north, and the
 pass-through inputs, scan, ``clk`` and the resets on the south. ``clk``
 stands just east of the pass-through inputs, the nearest that the south edge
-allows to the middle of the block, so that its farthest registers are 235 um
-away rather than 310 um from the die's east end, where release 1.0 had it.
-The pass-through pins stand above W1 and W2. Its first register stage is placed
+allows to the middle of the block, so that its farthest registers are about
+230 um away (Manhattan) rather than 310 um from the die's east end, where
+release 1.0 had it. The pass-through pins stand above W1 and W2. Its first register stage is placed
 in the strip below the macros and its second in the strip above, with the
 wires between them over the macros on M5.
 

@@ -116,9 +116,9 @@ Three attempts bear on it: the gates at their registers (262 to 218 ps by the
 placement estimate), the ``clk`` pin moved (218 to 203 ps), and the
 clustering, slew and cell settings of the tree builder and leaf buffers
 placed under the gates by hand (202 to 222 ps, none lower). What limits it is
-the tree builder's binary tree of 8 to 10 levels over the 235 um from the pin
-to the farthest registers, at 22 to 30 ps a level at SS (implementation plan,
-section 7).
+the tree builder's binary tree of 8 to 10 levels over the 230 um (Manhattan)
+from the pin to the farthest registers, at 22 to 30 ps a level at SS
+(implementation plan, section 7).
 
 2.4 Power by class
 ------------------
