@@ -434,8 +434,10 @@ Address      Name              Access Reset value   Content
                                                     cycles, bits 15:0 (bits 31:16
                                                     read 0); 0 acts as 1
 8'h02        STATUS            RO     32'h0000_0003 bit 0 discarding, bit 1 restart
-                                                    requested, bits 27:16 expected
-                                                    sequence number
+                                                    requested, bit 2 an
+                                                    ERROR_SUMMARY bit is 1
+                                                    (release 1.2), bits 27:16
+                                                    expected sequence number
 8'h03        SCRATCH           RW     32'h0000_0000 no function
 8'h04        CRC_ERRORS        RC     0             runs failed by CRC
 8'h05        SEQ_GAPS          RC     0             runs failed by a sequence gap
@@ -445,11 +447,57 @@ Address      Name              Access Reset value   Content
 8'h09        GOOD_FLITS        RC     0             numbered flits acknowledged
 8'h0A        READ_COMMANDS     RC     0             reads released
 8'h0B        WRITE_COMMANDS    RC     0             writes released
+8'h0C        ERROR_SUMMARY     W1C    0             bit 0 run failed by CRC, bit 1
+                                                    run failed by a sequence gap,
+                                                    bit 2 malformed control flit,
+                                                    bit 3 flit that found no room;
+                                                    bits 31:4 read 0 (release 1.2)
 ============ ================= ====== ============= ================================
 
-RO is read-only (a write is done and ignored), RW read and write, and RC
-counts events and is cleared by a write. Every other address answers with
-status 2.
+RO is read-only (a write is done and ignored), RW read and write, RC counts
+events and is cleared by a write, and W1C is cleared bit by bit by a write.
+Every other address answers with status 2.
+
+A write that clears a counter in the clk cycle in which the counter takes an
+event clears it, and that event is not counted.
+
+5.1 Error summary (release 1.2)
+-------------------------------
+
+Release 1.2 (level ``dlrx-eco1``) adds the register ERROR_SUMMARY at 8'h0C and
+bit 2 of STATUS. In releases 1.0 and 1.1 the address 8'h0C answers with status
+2, and STATUS bit 2 reads 0. Nothing else of the function differs between the
+releases.
+
+Each bit of ERROR_SUMMARY records one kind of link event, the same events that
+a counter counts.
+
+===== ====================== ================= =================================
+Bit   Event                  Counter           Defined in
+===== ====================== ================= =================================
+0     run failed by CRC      CRC_ERRORS        section 2.6
+1     run failed by a        SEQ_GAPS          sections 2.6 and 6.3
+      sequence gap
+2     malformed control flit PROTOCOL_ERRORS   section 2.7
+3     flit that found no     OVERRUNS          sections 2.6 and 3.3
+      room
+===== ====================== ================= =================================
+
+A bit is set to 1 by every event of its kind, at the clk edge at which its
+counter takes that event. The bit does not depend on the counter's value, so
+an event sets it also when the counter is saturated, and also when a write
+clears the counter at that edge. A PHY reset that counts as a sequence gap
+(section 6.3) therefore sets bit 1.
+
+A write to ERROR_SUMMARY clears each bit that is written as 1 and leaves each
+bit that is written as 0. Where an event of a bit's kind and a write that
+clears that bit take effect at the same clk edge, the bit stays 1. The reply to
+the write carries the written data (section 4.2), with status 0.
+
+STATUS bit 2 reads 1 while any bit of ERROR_SUMMARY is 1, and 0 otherwise.
+
+``rst_n`` clears ERROR_SUMMARY. A PHY reset alone or a ring reset alone keeps
+it, as it keeps the counters.
 
 6 Resets
 ========
