@@ -355,6 +355,11 @@ include model/model.mk
 include proofs/proofs.mk
 
 # ---------------------------------------------------------------------------
+# ECO dlrx-eco1 (release 1.2) on the routed database of release 1.1
+# ---------------------------------------------------------------------------
+include eco/dlrx-eco1.mk
+
+# ---------------------------------------------------------------------------
 # Whole sign-off, outside CI
 # ---------------------------------------------------------------------------
 # Rebuilds what changed up to the GDS and the hand-off views, then runs the
