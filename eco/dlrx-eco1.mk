@@ -20,3 +20,75 @@ $(ECO1_SRC)/%: eco/$(ECO1_NAME)/%.patch % FORCE
 	@patch --quiet --fuzz=0 --no-backup-if-mismatch --reject-file=- -o - $* $< > $@.next \
 	  || { rm -f $@.next; echo "$<: does not apply to $*"; exit 1; }
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "$@: patched"; fi
+
+# ---------------------------------------------------------------------------
+# Synthesis of the patched copy
+# ---------------------------------------------------------------------------
+# The same script and settings as release 1.1's, on the RTL that the ECO's
+# design file names.
+ECO1_DESIGN        := eco/$(ECO1_NAME)/design.json
+ECO1_RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_DESIGN)"))["files"]))')
+ECO1_SYNTH_DIR     := $(ECO1_BUILD)/synth
+ECO1_SYNTH_NETLIST := $(ECO1_SYNTH_DIR)/$(DESIGN)_synth.v
+
+.PHONY: eco1-synth
+eco1-synth: $(ECO1_SYNTH_NETLIST)
+
+$(ECO1_SYNTH_DIR)/inputs.sha: $(ECO1_SOURCES) FORCE
+	$(call stamp,$(ECO1_RTL_FILES) $(SDC_FILE) tools/synth.tcl,$(SYNTH_VARS) TOOL_VERSIONS)
+
+$(ECO1_SYNTH_NETLIST): RTL_FILES := $(ECO1_RTL_FILES)
+$(ECO1_SYNTH_NETLIST): $(ECO1_SYNTH_DIR)/inputs.sha
+	$(call run_synthesis,$(ECO1_SYNTH_DIR))
+
+# ---------------------------------------------------------------------------
+# Cones of the changed registers
+# ---------------------------------------------------------------------------
+# Release 1.1's synthesis and the patched one are compared register by
+# register, and the cones of those that changed or are new are listed for
+# the layout stage.
+ECO1_CONES_DIR := $(ECO1_BUILD)/cones
+ECO1_CONES     := $(ECO1_CONES_DIR)/cones.tcl
+
+.PHONY: eco1-cones
+eco1-cones: $(ECO1_CONES)
+
+$(ECO1_CONES_DIR)/inputs.sha: $(SYNTH_NETLIST) $(ECO1_SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(ECO1_SYNTH_NETLIST) flow/eco_cones.py flow/net_loads.py,SLOW_LIB_FILES MACRO_LIB_FILES)
+
+$(ECO1_CONES): $(ECO1_CONES_DIR)/inputs.sha
+	python3 flow/eco_cones.py --base $(SYNTH_NETLIST) --patched $(ECO1_SYNTH_NETLIST) \
+	  --lib $(SLOW_LIB_FILES) $(MACRO_LIB_FILES) --patch $@ --report $(ECO1_CONES_DIR)/cones.rpt
+
+# ---------------------------------------------------------------------------
+# ECO stage on release 1.1's final database
+# ---------------------------------------------------------------------------
+# Setup and hold that the stage repairs to, in ps, at the flow's own
+# extraction: the ECO's sign-off targets (+50 and +2 ps) plus a margin.
+export ECO1_SETUP_TARGET = 55
+export ECO1_HOLD_TARGET  = 5
+ECO1_VARS = ECO1_SETUP_TARGET ECO1_HOLD_TARGET
+
+ECO1_FINAL_DIR     := $(ECO1_BUILD)/final
+ECO1_FINAL_DB      := $(ECO1_FINAL_DIR)/final.odb
+ECO1_FINAL_DEF     := $(ECO1_FINAL_DIR)/final.def
+ECO1_FINAL_NETLIST := $(ECO1_FINAL_DIR)/final.v
+ECO1_FINAL_GDS     := $(ECO1_FINAL_DIR)/final.gds
+
+.PHONY: eco1 eco1-gds
+eco1: $(ECO1_FINAL_DB)
+
+$(ECO1_FINAL_DIR)/inputs.sha: $(FINAL_DB) $(ECO1_CONES) FORCE
+	$(call stamp,$(FINAL_DB) $(ECO1_CONES) $(SDC_FILE) flow/setup.tcl flow/clock.tcl flow/dlrx_eco1.tcl flow/report.tcl $(LAYOUT_HOOKS),$(ROUTE_VARS) $(ECO1_VARS) TOOL_VERSIONS)
+
+$(ECO1_FINAL_DB) $(ECO1_FINAL_DEF) $(ECO1_FINAL_NETLIST) &: private export CORNERS = $(TIMING_CORNERS)
+$(ECO1_FINAL_DB) $(ECO1_FINAL_DEF) $(ECO1_FINAL_NETLIST) &: private export ECO1_CONES_FILE = $(abspath $(ECO1_CONES))
+$(ECO1_FINAL_DB) $(ECO1_FINAL_DEF) $(ECO1_FINAL_NETLIST) &: $(ECO1_FINAL_DIR)/inputs.sha
+	$(call run_layout,flow/dlrx_eco1.tcl,$(ECO1_FINAL_DIR),$(abspath $(FINAL_DB)))
+	@cat $(ECO1_FINAL_DIR)/timing_summary.rpt
+
+eco1-gds: $(ECO1_FINAL_GDS)
+
+$(ECO1_FINAL_GDS): $(ECO1_FINAL_DEF) flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(ECO1_FINAL_DEF) --top $(DESIGN) --tech $(LAYER_TECH) \
+	  --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --gds $(GDS_FILES) --black-box $(MACRO_NAMES) --out $@
