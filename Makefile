@@ -349,15 +349,17 @@ include flow/handoff.mk
 include tools/sim.mk
 
 # ---------------------------------------------------------------------------
-# Protocol models (outside CI) and mutant proofs (in CI)
-# ---------------------------------------------------------------------------
-include model/model.mk
-include proofs/proofs.mk
-
-# ---------------------------------------------------------------------------
 # ECO dlrx-eco1 (release 1.2) on the routed database of release 1.1
 # ---------------------------------------------------------------------------
 include eco/dlrx-eco1.mk
+
+# ---------------------------------------------------------------------------
+# Protocol models (outside CI) and formal proofs (in CI)
+# ---------------------------------------------------------------------------
+# The ECO's names are set first, because the proofs of release 1.2 take its
+# patched copy of the registers as a prerequisite.
+include model/model.mk
+include proofs/proofs.mk
 
 # ---------------------------------------------------------------------------
 # Whole sign-off, outside CI
