@@ -1,8 +1,8 @@
 # ---------------------------------------------------------------------------
-# proofs.mk  proofs that surviving mutants change no port
+# proofs.mk  formal proofs of the dlrx units
 # ---------------------------------------------------------------------------
 PROOF_BUILD := build/proofs
-PROOFS      := phy_fifo_hold replay_timer access-done
+PROOFS      := phy_fifo_hold replay_timer access-done error-summary
 
 .PHONY: proofs $(PROOFS:%=proof-%)
 
@@ -69,3 +69,8 @@ proof-replay_timer: $(PROOF_BUILD)/dlrx_replay_mutant.sv
 # Mutant 2, u_regs.access_done
 # ---------------------------------------------------------------------------
 include proofs/access_done.mk
+
+# ---------------------------------------------------------------------------
+# ERROR_SUMMARY of release 1.2
+# ---------------------------------------------------------------------------
+include proofs/error_summary.mk
