@@ -165,7 +165,64 @@ the simulation about 21 s, and the ``access_done`` proof, twin and cover about
 40 s. The read-index copies lengthen the FIFO proof, which took about 35 s with
 its twin on commit 8a7aed6. ``make proofs`` is a step of ``make ci``.
 
-4 Other simulations
+4 Error summary proofs (release 1.2)
+====================================
+
+Three rules of ERROR_SUMMARY (interface specification, section 5.1) cannot be
+reached or told apart at the block's ports in a short testbench run. They are
+proved on the register unit of release 1.2, the copy of ``rtl/dlrx_regs.sv``
+that ``make eco1-sources`` patches, with every input of the unit free. The unit
+registers each event input before the counter adds it, so a counter takes an
+event at the edge after the one that samples the input. Each property speaks
+of that edge and is proved for all four bits (CRC error, sequence gap,
+protocol error and overrun).
+
+The properties and their twins are listed below. A twin is a copy of the
+patched unit with one line changed by sed, and it must fail. The make rule of
+a twin stops when its line is not found exactly once. Pointed at the
+registers of release 1.1, which lack the lines, it stops for all three twins.
+
+==== ================================================ ==============================
+Rule Property at the edge that takes an event         Twin
+==== ================================================ ==============================
+1    a write to ERROR_SUMMARY that clears the bit     the clear wins over the event
+     leaves the bit set
+2    an event at a count of 32'hFFFF_FFFF sets the    the event sets the bit only
+     bit, with no write that clears the bit or the    below a saturated count
+     counter
+3    an event at a counter that a write clears sets   the event sets the bit only
+     the bit                                          while no write clears the
+                                                      counter
+==== ================================================ ==============================
+
+Every proof is a k-induction of depth 3. Rules 1 and 3 start from a core reset
+at power-up. A saturated count is 2^32 events away from a reset, beyond any
+bounded run, so rule 2 starts from an arbitrary state and holds from every
+state, reachable or not. Rules 1 and 3 hold for any count, which is why rule 2
+leaves out the two clearing writes. A cover of each rule reaches its case for
+every bit at the second edge of the run, from the reset for rules 1 and 3 and
+from an arbitrary state for rule 2. Each twin fails at the second edge of its
+run.
+
+Each twin was also run once against the other two rules. The twins of rules 1
+and 3 pass both. The twin of rule 2 also fails rules 1 and 3 from an arbitrary
+state, with the event at a saturated count, because it drops the event there,
+and leaves them undecided from a reset.
+
+``make proofs`` passes from an empty build folder on commit 8a88f55 in 156 s,
+of which the tasks below take about 6 s (6.4 s for ``make
+proof-error-summary`` alone). The times of the tasks, as ``make proofs``
+prints them, are shown below.
+
+================== ======== ========== ===========
+Rule               Proof    Twin       Cover
+================== ======== ========== ===========
+1 clearing write   PASS 0 s FAIL 1 s   PASS 0 s
+2 saturated count  PASS 1 s FAIL 0 s   PASS 0 s
+3 cleared counter  PASS 1 s FAIL 0 s   PASS 1 s
+================== ======== ========== ===========
+
+5 Other simulations
 ===================
 
 The four-state simulator runs ``xcheck`` and ``workload`` (``make sim-xcheck
