@@ -199,3 +199,74 @@ RC-5  Hand-off constraints that read no file (R1)    The views sourced the sign-
 RC-6  Breach outcomes in the ring unit bench (R2)    The stated outcome of a breach was tested      ring unit bench, four mutants
                                                      nowhere.                                       of a copy of the ring node
 ===== ============================================== ============================================== ==============================
+
+9 Review of release 1.2 (dlrx-eco1)
+===================================
+
+Release 1.2 adds ERROR_SUMMARY and STATUS bit 2 (interface specification,
+section 5.1) as a functional ECO on release 1.1's routed database. The
+items below were listed before the first ECO run, each with the test or run
+that judges it.
+
+===== ============================================== ============================================== ==============================
+ID    Case                                           Decision                                       Test or run
+===== ============================================== ============================================== ==============================
+E-1   A bit set from the counter (a count that       Each bit takes the registered event that its   bench runs errors, proto,
+      rises) misses an event at a saturated or a     counter adds, at the same edge, and never the  full, reset_phy against the
+      cleared counter                                count itself                                   model
+E-2   Three rules cannot be told apart at the ports: Stated as properties of the patched register   ``make proofs`` (error
+      an event against a clearing write, at a        unit and proved by induction, each with a      summary tasks), each twin must
+      saturated count, at a counter being cleared    twin that breaks the rule                      fail
+E-3   8'h0C answered status 2 in release 1.1, and    The only release 1.1 check that the change     bench run proto; 8'h0D must
+      the base bench reads it as an address without  alters: the patched bench starts its           still answer status 2
+      a register                                     addresses without a register at 8'h0D
+E-4   Added flops need a clock without a new gate    Each joins the nearest clk leaf net that       own skew check at SS and FF
+      or buffer level                                already clocks registers of the register unit  (at most 1 ps over 25.7 and
+                                                     and has no clock gate up to the clk port       19.5 ps), clock-trunk check at
+                                                                                                    43 ps
+E-5   Added flops must be scanned without flipping   One run of four flops ahead of the register    scan shift simulation on the
+      a chain or breaking shift-mode hold            unit's chain flop nearest to them, with that   ECO netlist, chain lengths,
+                                                     flop's scan enable; four inversions keep the   shift-mode hold at SS and FF
+                                                     chain's polarity
+E-6   The base layers change although no start cell  New cells take free sites, where fill cells    layout change report (cells,
+      moves                                          are taken out; swept cells leave sites that    sites and wire by layer)
+                                                     new fill closes; start fill elsewhere keeps
+                                                     its names and places
+E-7   Frozen exceptions                              Placement lets through the dead gates of the   sign-off frozen check with
+                                                     old cones, which are removed; the clock tree   each exception's reason
+                                                     lets through the added flops as new sinks
+E-8   The goal bounds of the ECO                     Derived in section 9.1 from the cone, the      sign-off goals cells_added,
+                                                     layout's additions per flop and an allowance   cells_removed, cells_moved,
+                                                     for the router's neighbours                    cells_resized, nets_rerouted
+E-9   The copied cones must equal the patched RTL    Changed registers are found by value between   sign-off equiv (against the
+      and a change that no random vector shows       the two syntheses; a missed change fails the   patched synthesis) and rtl
+      would be left out                              equivalence check
+===== ============================================== ============================================== ==============================
+
+9.1 Goal bounds
+---------------
+
+The bounds were derived from the patched synthesis and the start database
+before the first ECO run. The patched synthesis changes five registers
+(``access_read_data[3:0]`` and ``access_no_register``) and adds four
+(``error_summary[3:0]``). Their cones hold 113 cells, which take 73
+existing nets (71 register, macro and gate outputs and two ports) as inputs.
+Taking the five changed registers' data pins off their old cones leaves 49
+cells of the start database dead (42 gates and 7 repair buffers, 5.39 um2).
+
+============== ===== ========================================================================
+Figure         Bound Derivation
+============== ===== ========================================================================
+cells_added    145   113 cone cells and 4 flops; 4 hold buffers for each added flop (its data
+                     input and its scan input, at SS and FF); 12 repair buffers (a tenth of
+                     the cone) for the loads that the cones add to existing nets
+cells_removed  49    the dead cells of the old cones; the start's other cells keep their size
+                     and place, so repair removes none
+cells_moved    0     start cells are locked while new cells are legalized
+cells_resized  0     start cells are held from sizing during repair
+nets_rerouted  650   about 320 nets whose pins change (117 new, 73 inputs of the cones, about
+                     60 inputs of the swept cells, the 5 old data nets, up to 4 clock leaf
+                     nets, the scan enable and chain nets, about 60 nets of repair buffers),
+                     and as many again for neighbouring nets that the detailed router rips up
+                     and routes again around the new wires
+============== ===== ========================================================================
