@@ -252,7 +252,7 @@ before the first ECO run. The patched synthesis changes five registers
 (``error_summary[3:0]``). Their cones hold 113 cells, which take 73
 existing nets (71 register, macro and gate outputs and two ports) as inputs.
 Taking the five changed registers' data pins off their old cones leaves 49
-cells of the start database dead (42 gates and 7 repair buffers, 5.39 um2).
+cells of the start database dead (37 of synthesis and 12 of repair, 5.39 um2).
 
 ============== ===== ========================================================================
 Figure         Bound Derivation

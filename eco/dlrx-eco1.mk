@@ -64,9 +64,11 @@ $(ECO1_CONES): $(ECO1_CONES_DIR)/inputs.sha
 # ECO stage on release 1.1's final database
 # ---------------------------------------------------------------------------
 # Setup and hold that the stage repairs to, in ps, at the flow's own
-# extraction: the ECO's sign-off targets (+50 and +2 ps) plus a margin.
-export ECO1_SETUP_TARGET = 55
-export ECO1_HOLD_TARGET  = 5
+# extraction. Release 1.1 reads +50.9 ps of setup there and +59.9 ps at
+# sign-off, so 45 ps here keeps the sign-off target of +50 ps in hand. Hold
+# keeps 1 ps over the target of +2 ps, and stays under the +4.5 ps of release 1.1 at FF, so that no start path is padded.
+export ECO1_SETUP_TARGET = 45
+export ECO1_HOLD_TARGET  = 3
 ECO1_VARS = ECO1_SETUP_TARGET ECO1_HOLD_TARGET
 
 ECO1_FINAL_DIR     := $(ECO1_BUILD)/final

@@ -142,7 +142,7 @@ proc source_net {spec} {
       set iterm [find_iterm [find_inst $first] $second]
       set net [$iterm getNet]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block "eco1_net_[incr ::tie_count]"]
+        set net [odb::dbNet_create $::block "eco1_output_[incr ::tie_count]"]
         $iterm connect $net
       }
       return $net
@@ -490,21 +490,25 @@ foreach inst [$block getInsts] {
   }
 }
 
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start_cells $name]} {
-    continue
+# No start cell may have moved or changed its master.
+proc check_start_cells {when} {
+  set changed {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::start_cells $name]} {
+      continue
+    }
+    lassign [dict get $::start_cells $name] master x y orient
+    lassign [$inst getLocation] now_x now_y
+    if {$now_x != $x || $now_y != $y || [$inst getOrient] ne $orient || [[$inst getMaster] getName] ne $master} {
+      lappend changed "$name ($master at $x $y, now [[$inst getMaster] getName] at $now_x $now_y)"
+    }
   }
-  lassign [dict get $start_cells $name] master x y orient
-  lassign [$inst getLocation] now_x now_y
-  if {$now_x != $x || $now_y != $y || [$inst getOrient] ne $orient} {
-    lappend moved $name
+  if {[llength $changed]} {
+    utl::error FLW 113 "$when: [llength $changed] start cells moved or changed: [join [lrange $changed 0 9] {, }]"
   }
 }
-if {[llength $moved]} {
-  utl::error FLW 113 "[llength $moved] start cells moved, such as [lindex $moved 0]"
-}
+check_start_cells "legalization"
 
 # ---------------------------------------------------------------------------
 # Routing of the changed nets
@@ -527,6 +531,7 @@ utl::info FLW 114 "[dict size $touched] nets routed again"
 # ---------------------------------------------------------------------------
 # Timing of the routed change
 # ---------------------------------------------------------------------------
+set judged 0
 proc extract_and_judge {} {
   if {[info exists ::env(EXTRACT_HOOK)]} {
     source $::env(EXTRACT_HOOK)
@@ -545,6 +550,7 @@ proc extract_and_judge {} {
   set_case_analysis 0 [get_ports scan_en]
   set ::slew_misses [sta::max_slew_violation_count]
   set ::cap_misses  [sta::max_capacitance_violation_count]
+  report_check_types -max_slew -max_capacitance -violators > $::stage_dir/electrical_[incr ::judged].rpt
   utl::info FLW 115 [format "routed change: setup %.1f ps, hold %.1f ps (shift included), %d slew and %d load misses" \
     $::setup_worst $::hold_worst $::slew_misses $::cap_misses]
 }
@@ -554,7 +560,10 @@ extract_and_judge
 # Repair round
 # ---------------------------------------------------------------------------
 # Start cells keep their size and place: repair may only buffer their nets
-# and size the new cells. The targets are those of the sign-off plus the
+# and size the new cells. The margins are the targets themselves, which lie
+# below release 1.1's own slack, so that only new or changed paths are
+# repaired. Sizing can shift a neighbour to make room, so the
+# start cells are locked for the whole round. The targets are those of the sign-off plus the
 # flow's margins.
 proc net_pins {} {
   set pins [dict create]
@@ -576,17 +585,18 @@ for {set round 1} {$round <= 2} {incr round} {
   foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]]} {
       $inst setDoNotTouch 1
+      $inst setPlacementStatus LOCKED
     }
   }
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
   if {$setup_worst < $setup_goal} {
-    repair_timing -setup -skip_pin_swap -skip_cell_moves -setup_margin [expr {$setup_goal + 5}]
+    repair_timing -setup -skip_pin_swap -skip_cell_moves -setup_margin $setup_goal
   }
   unset_case_analysis [get_ports scan_en]
   unset_dont_use $::env(HOLD_CELLS)
-  repair_timing -hold -skip_cell_moves -hold_margin [expr {$hold_goal + 3}] -hold_missed_only
+  repair_timing -hold -skip_cell_moves -hold_margin $hold_goal -hold_missed_only
   set_dont_use $::env(HOLD_CELLS)
   set_case_analysis 0 [get_ports scan_en]
   foreach inst [$block getInsts] {
@@ -607,6 +617,7 @@ for {set round 1} {$round <= 2} {incr round} {
       dict set touched $name 1
     }
   }
+  check_start_cells "repair round $round"
   route_touched
   extract_and_judge
 }

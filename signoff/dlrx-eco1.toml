@@ -104,3 +104,51 @@ reason = "reply, held on clk while the acknowledge is up; the ring side takes it
 scheme = "other"
 from   = ["rst_n", "ring_rst_n"]
 reason = "each reset synchronizer asserts at once through its flops' clear, and its domain takes the output as a synchronous reset; a capture that the assertion upsets is overwritten at the next edge, which is still in reset, release is synchronous, and the constraints bound the assertion path by set_max_delay"
+
+# ECO on release 1.1's final layout
+[frozen]
+start  = "build/dlrx/final/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# Placement: the 49 cells of the old cones of access_read_data[3:0] and
+# access_no_register that the ECO stage removes as dead logic (its record,
+# eco_record.txt), repair buffers of release 1.1 among them. Clock tree:
+# the four added ERROR_SUMMARY flops, new sinks of existing clk leaf nets.
+except = [
+  "load_slew23258", "load_slew23284", "rebuffer10001", "rebuffer11024",
+  "rebuffer1144", "rebuffer1145", "rebuffer14244", "rebuffer14245",
+  "rebuffer463", "rebuffer510", "rebuffer517", "rebuffer7581",
+  "u_regs._1652_", "u_regs._1658_", "u_regs._1667_", "u_regs._1672_",
+  "u_regs._1673_", "u_regs._1674_", "u_regs._1675_", "u_regs._1676_",
+  "u_regs._1677_", "u_regs._1680_", "u_regs._1681_", "u_regs._1682_",
+  "u_regs._1683_", "u_regs._1684_", "u_regs._1685_", "u_regs._1686_",
+  "u_regs._1687_", "u_regs._1688_", "u_regs._1689_", "u_regs._1690_",
+  "u_regs._1691_", "u_regs._1692_", "u_regs._1693_", "u_regs._1694_",
+  "u_regs._1695_", "u_regs._1696_", "u_regs._1697_", "u_regs._1698_",
+  "u_regs._1699_", "u_regs._1701_", "u_regs._1702_", "u_regs._1703_",
+  "u_regs._1704_", "u_regs._2947_", "u_regs._2948_", "u_regs._2949_",
+  "u_regs._2950_",
+  "u_regs.error_summary[*]$_DFF_P_",
+]
+reason = "release 1.2 adds ERROR_SUMMARY by an ECO on release 1.1's routed layout, which keeps its ports, pins, outline, cell places and clock tree; the exceptions are the removed dead gates of the changed registers' old cones and the four added flops on the clock tree"
+
+# Goals of the ECO, derived in the review table (section 9.1) before its
+# first run
+[[goal]]
+figure = "cells_added"
+max = 145
+
+[[goal]]
+figure = "cells_removed"
+max = 49
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 650
