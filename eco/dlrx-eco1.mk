@@ -94,3 +94,50 @@ eco1-gds: $(ECO1_FINAL_GDS)
 $(ECO1_FINAL_GDS): $(ECO1_FINAL_DEF) flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $(ECO1_FINAL_DEF) --top $(DESIGN) --tech $(LAYER_TECH) \
 	  --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --gds $(GDS_FILES) --black-box $(MACRO_NAMES) --out $@
+
+# ---------------------------------------------------------------------------
+# Hand-off views, own checks and picture of dlrx-eco1
+# ---------------------------------------------------------------------------
+# The release 1.1 rules run again in a make of their own, pointed at the
+# ECO's layout and folders. The ECO's layout is taken as made (-o), so that
+# the second make never runs release 1.1's stages on it.
+ECO1_HANDOFF_DIR  := $(ECO1_BUILD)/handoff
+ECO1_CHECKS_OUT   := $(BUILD_ROOT)/checks/$(ECO1_NAME)
+ECO1_SIGNOFF_OUT  := $(BUILD_ROOT)/signoff/$(ECO1_NAME)
+ECO1_SUBMAKE       = $(MAKE) --no-print-directory -o $(ECO1_FINAL_DB) -o $(ECO1_FINAL_DEF) -o $(ECO1_FINAL_NETLIST) -o $(ECO1_FINAL_GDS) \
+  FINAL_DB=$(ECO1_FINAL_DB) FINAL_DEF=$(ECO1_FINAL_DEF) FINAL_GDS=$(ECO1_FINAL_GDS) \
+  HANDOFF_DIR=$(ECO1_HANDOFF_DIR) SIGNOFF_TIMING=$(ECO1_SIGNOFF_OUT)/timing
+
+.PHONY: eco1-handoff eco1-handoff-check eco1-handoff-check-selftest eco1-clock-report eco1-own-checks eco1-scan-selftest eco1-lef-check
+
+eco1-handoff: $(ECO1_FINAL_DB) $(ECO1_FINAL_GDS)
+	$(ECO1_SUBMAKE) handoff
+
+eco1-handoff-check: eco1-handoff
+	$(ECO1_SUBMAKE) handoff-check
+
+eco1-handoff-check-selftest: eco1-handoff
+	$(ECO1_SUBMAKE) handoff-check-selftest
+
+eco1-clock-report: $(ECO1_FINAL_DB)
+	$(ECO1_SUBMAKE) clock-report
+
+eco1-own-checks: $(ECO1_FINAL_DB)
+	$(MAKE) --no-print-directory -o $(ECO1_FINAL_DB) own-checks DB=$(ECO1_FINAL_DB) CHECKS_OUT=$(ECO1_CHECKS_OUT)
+
+eco1-scan-selftest: $(ECO1_FINAL_DB)
+	$(MAKE) --no-print-directory -o $(ECO1_FINAL_DB) scan-selftest DB=$(ECO1_FINAL_DB) CHECKS_OUT=$(ECO1_CHECKS_OUT)
+
+# The ECO keeps the block's abstract: its LEF must equal release 1.1's byte
+# for byte. The self-test plants one changed pin layer in a copy.
+ECO1_LEF_CASES := $(ECO1_BUILD)/selftest
+
+eco1-lef-check: eco1-handoff handoff
+	@cmp $(HANDOFF_DIR)/$(DESIGN).lef $(ECO1_HANDOFF_DIR)/$(DESIGN).lef \
+	  && echo "LEF of $(ECO1_NAME) equals release 1.1's ($$(wc -l < $(HANDOFF_DIR)/$(DESIGN).lef) lines)" \
+	  || { echo "LEF of $(ECO1_NAME) differs from release 1.1's"; exit 1; }
+	@mkdir -p $(ECO1_LEF_CASES)
+	@sed '0,/LAYER M5 ;/s//LAYER M4 ;/' $(ECO1_HANDOFF_DIR)/$(DESIGN).lef > $(ECO1_LEF_CASES)/changed_pin.lef
+	@if cmp -s $(HANDOFF_DIR)/$(DESIGN).lef $(ECO1_LEF_CASES)/changed_pin.lef; \
+	  then echo "selftest: the LEF with a changed pin layer was not told apart"; exit 1; \
+	  else echo "selftest: the LEF with a changed pin layer was told apart"; fi
