@@ -360,6 +360,11 @@ include proofs/proofs.mk
 include eco/dlrx-eco1.mk
 
 # ---------------------------------------------------------------------------
+# Change report between two layouts and its self-test, outside CI
+# ---------------------------------------------------------------------------
+include flow/layout_changes.mk
+
+# ---------------------------------------------------------------------------
 # Whole sign-off, outside CI
 # ---------------------------------------------------------------------------
 # Rebuilds what changed up to the GDS and the hand-off views, then runs the
