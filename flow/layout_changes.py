@@ -76,16 +76,10 @@ def read_lef(paths):
                     library.layer_types[name] = words[1]
                 elif block == "VIA" and key == "LAYER":
                     library.via_layers[name].append(words[1])
-                elif block in ("SITE", "MACRO") and key == "SIZE":
-                    size = (float(words[1]), float(words[3]))
-                    if block == "SITE":
-                        library.sites[name] = size
-                    else:
-                        library.masters.setdefault(name, ["", None])[1] = size
-                elif block == "MACRO" and key == "CLASS":
-                    entry = library.masters.setdefault(name, ["", None])
-                    if not entry[0]:
-                        entry[0] = " ".join(words[1:]).rstrip(" ;")
+                elif block == "SITE" and key == "SIZE":
+                    library.sites[name] = (float(words[1]), float(words[3]))
+                elif block == "MACRO" and key == "SIZE":
+                    library.masters[name] = (float(words[1]), float(words[3]))
     return library
 
 
@@ -680,10 +674,10 @@ def site_map(layout, library):
     for name, (master, status, x, y, orient) in layout.components.items():
         if x is None:
             continue
-        entry = library.masters.get(master)
-        if entry is None or entry[1] is None:
+        size = library.masters.get(master)
+        if size is None:
             raise DefError("%s: master %s of %s has no SIZE in the LEF files" % (layout.path, master, name))
-        width, height = entry[1]
+        width, height = size
         if orient in TURNED:
             width, height = height, width
         width, height = round(width * units), round(height * units)

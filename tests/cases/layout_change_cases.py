@@ -51,7 +51,7 @@ def section(name):
 
 
 def width(master):
-    return round(library.masters[master][1][0] * UNITS)
+    return round(library.masters[master][0] * UNITS)
 
 
 def place(x, y, orient):
