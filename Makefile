@@ -362,6 +362,11 @@ include model/model.mk
 include proofs/proofs.mk
 
 # ---------------------------------------------------------------------------
+# Change report between two layouts and its self-test, outside CI
+# ---------------------------------------------------------------------------
+include flow/layout_changes.mk
+
+# ---------------------------------------------------------------------------
 # Whole sign-off, outside CI
 # ---------------------------------------------------------------------------
 # Rebuilds what changed up to the GDS and the hand-off views, then runs the
