@@ -80,7 +80,35 @@
        // CRC errors and losses at every position of runs of each length
        for (int runlen = 0; runlen <= MAX_RUNLEN; runlen++) begin
          for (int position = 0; position <= runlen; position++) begin
-@@ -1517,6 +1580,12 @@
+@@ -1470,6 +1533,27 @@
+         if (replay_flits == prior) fail("replay flit with another number was not sent");
+       end
+ 
++      // The same after runs of one to four data flits, each case 1/16 of a
++      // clk period later against phy_clk. The flit is dropped, fails no run
++      // and sets no ERROR_SUMMARY bit.
++      write_summary(32'h0000_000F);
++      prior_stray    = model.stray_replays;
++      prior_requests = requests_seen;
++      for (int n = 0; n < 16; n++) begin
++        phy_shift = ps(clk_period / 16.0 + 0.003);
++        void'(build_write_run(1 + n % 4));
++        host_bogus_at = build_random_run();
++        void'(build_random_run());
++        quiesce();
++      end
++      if (model.stray_replays != prior_stray + 16)
++        fail($sformatf("%0d replay flits with another number dropped at control positions, expected 16",
++                       model.stray_replays - prior_stray));
++      if (requests_seen != prior_requests)
++        fail($sformatf("%0d replay requests after replay flits with another number at control positions",
++                       requests_seen - prior_requests));
++      expect_summary(4'b0000, "after replay flits with another number at control positions");
++
+       // Replay flit with another number in place of the second data flit of
+       // a two-write run, then a control flit for one write that closes the
+       // run over the first. Each case moves on by 32 slots, so the eight
+@@ -1517,6 +1601,12 @@
        void'(build_write_run(2));
        add_fault(build_random_run(), FAULT_FLIP, $urandom_range(511));
        wait_requests(prior + 1);
@@ -93,7 +121,7 @@
        reg_read(REG_STATUS, status);
        if (status !== {4'h0, 12'(host_acked), 14'h0000, 2'b01})
          fail($sformatf("STATUS %h while discarding, expected %h", status,
-@@ -1595,6 +1664,17 @@
+@@ -1595,6 +1685,17 @@
        traffic(40);
        quiesce();
  
@@ -111,7 +139,7 @@
        // each kind of malformed control flit, each followed by ordinary runs
        for (int round = 0; round < 3; round++) begin
          read_cmd  = make_cmd(OP_READ,    1'b0, 8'($urandom()), random_address());
-@@ -1667,14 +1747,25 @@
+@@ -1667,14 +1768,25 @@
          reg_write(8'(address), $urandom());
          reg_expect(8'(address));
        end
@@ -139,7 +167,7 @@
          endcase
          reg_read(address, data, RING_NO_REGISTER);
          reg_write(address, $urandom(), RING_NO_REGISTER);
-@@ -1829,6 +1920,9 @@
+@@ -1829,6 +1941,9 @@
        set_ready(100, 100, 100);
        quiesce();
        check_credits();
@@ -149,7 +177,7 @@
  
        // full write queue and 256 slots
        set_ready(100, 0, 0);
-@@ -1859,6 +1953,7 @@
+@@ -1859,6 +1974,7 @@
        set_ready(100, 30, 100);
        quiesce();
        check_credits();
@@ -157,7 +185,7 @@
  
        // write queue near full and popped once every few cycles, two writes a
        // flit, so the second write of an entry waits while later entries queue
-@@ -1910,9 +2005,21 @@
+@@ -1910,9 +2026,21 @@
        end
  
        // an overrun in runs that fail by CRC, by a gap, or are cut by a replay flit
@@ -179,7 +207,7 @@
  
        // long stalls with the host keeping to its credits
        set_profile(50, 40, 50);
-@@ -2022,6 +2129,17 @@
+@@ -2022,6 +2150,17 @@
        set_ready(100, 100, 100);
        quiesce();
  
@@ -197,7 +225,7 @@
        // ring accesses during a core reset, then one in the first ring cycle
        // after the reset ends, at several phases of the release
        reg_write(REG_SCRATCH, 32'hC0DE_0001);
-@@ -2034,6 +2152,8 @@
+@@ -2034,6 +2173,8 @@
            reg_write(REG_SCRATCH, 32'h5555_AAAA, RING_IN_RESET);
            reg_read(REG_SCRATCH, data, RING_IN_RESET);
            reg_write(REG_REPLAY_TIMEOUT, 32'h0000_0010, RING_IN_RESET);
@@ -206,7 +234,7 @@
          end
          @(posedge ring_clk);
          ring_post(ring_packet(1'b0, 1'b0, NODE_ID, REG_STATUS, '0));
-@@ -2251,6 +2371,7 @@
+@@ -2251,6 +2392,7 @@
  
      task run_reset_phy();
        int  prior;
@@ -214,7 +242,7 @@
        real width;
  
        watchdog_ns = 40000.0;
-@@ -2260,6 +2381,40 @@
+@@ -2260,6 +2402,40 @@
        reg_write(REG_SCRATCH, $urandom());
        set_timeout(384);
  
@@ -255,7 +283,7 @@
        // PHY resets in mid-traffic
        for (int n = 0; n < 16; n++) begin
          traffic(100000);
-@@ -2317,12 +2472,20 @@
+@@ -2317,12 +2493,20 @@
        traffic(200);
        quiesce();
  
