@@ -222,7 +222,76 @@ Rule               Proof    Twin       Cover
 3 cleared counter  PASS 1 s FAIL 0 s   PASS 1 s
 ================== ======== ========== ===========
 
-5 Other simulations
+5 Testbench of release 1.2
+==========================
+
+Release 1.2 runs the same twelve runs on patched copies of the testbench and
+the reference model (``make eco1-sources``), which were written from the
+interface specification, section 5.1, before the RTL patch and apart from
+it. The model keeps for each bit the count of its events since the bit's
+last clear, so a bit never depends on a counter's value. The checks that the
+patches add to each run are listed below. Every read of ERROR_SUMMARY also
+reads STATUS bit 2, and every clearing write checks that its reply carries the
+written data with status 0.
+
+============ ===========================================================================
+Run          Checks added for release 1.2
+============ ===========================================================================
+errors       0 after power-up; a run failed by CRC sets bit 0 and a sequence gap bit 1;
+             a clear of one bit keeps the other; writes of 0, of bits 31:4 alone, of
+             each bit and of 4'hF on a clear register; STATUS bit 2 while discarding;
+             replay flits with another number at control positions over 16 phases set
+             nothing
+proto        a malformed flit sets bit 2 beside bits 0 and 1; 8'h0C answers status 0
+             with bits 31:4 at 0; writes of 32'hFFFF_FFFB and 32'hFFFF_FFFF clear bit
+             by bit; 8'h0D answers status 2
+full         overruns of the staging buffer and of the slots set bit 3; runs with an
+             overrun that end by CRC, by a gap and by a replay flit set 1001, 1011 and
+             1011; replay flits at data positions with every slot in use set nothing
+reset_core   every bit set, then a core reset: 0 during the link restart; 8'h0C answers
+             status 1 during the reset
+reset_phy    a PHY reset in traffic counts a gap and sets bit 1, the other bits kept; a
+             PHY reset while a replay is awaited counts none and sets nothing
+reset_ring   all four bits kept across a ring reset
+============ ===========================================================================
+
+Because the register list of the model now ends at 8'h0C, every register
+check of the base runs (``check_registers``, the reads of ``xcheck`` and the
+counter loop of ``proto``) reads ERROR_SUMMARY too. Two lines of release 1.1's
+checks change, both in run ``proto``, because the change of function makes
+8'h0C a register: the first address read as one without a register is 8'h0D,
+and the random ones are drawn from 8'h0D up. A base check of STATUS in run
+``errors`` stays as it was, and a clear of ERROR_SUMMARY is placed before it
+so that bit 2 reads 0 there.
+
+Two rules are not checked at the ports: an event and a clear of its bit at the
+same edge, which the ring cannot time, and a ring reset during a write of
+ERROR_SUMMARY, whose outcome the specification leaves free. The first is
+proved (section 4).
+
+Seven copies of the patched registers, each with one rule broken, were run
+once on the bench (the copies are not kept). Every copy failed, as below.
+
+==================================================== ==========================================
+Broken rule                                          Runs that failed
+==================================================== ==========================================
+bit 3 not set by an overrun                          full, reset_core, reset_phy, reset_ring
+any write clears all bits                            errors, proto, full, reset_phy
+8'h0C answers status 2                               all twelve
+STATUS bit 2 stuck at 0                              errors, proto, full, wrap, reset_core,
+                                                     reset_phy, reset_ring, xcheck
+a write toggles the bits                             errors, proto, full
+``rst_n`` does not clear the register                reset_core, xcheck
+8'h0D answers as a register                          proto
+==================================================== ==========================================
+
+Weakness found by a probe: with the mutant draw's seed 3, run ``reset_phy``
+fails with no mutant on, and with seed 7 run ``reset_core`` fails in its first
+core-reset loop. Both happen on the release 1.1 bench as well, so they come
+before the change. They were not traced, and the sign-off uses the default
+draw.
+
+6 Other simulations
 ===================
 
 The four-state simulator runs ``xcheck`` and ``workload`` (``make sim-xcheck
