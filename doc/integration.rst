@@ -383,3 +383,74 @@ south  M5    310    ``pt_in_*``, ``scan_*``, ``clk``, the resets
 
 The ring node number is the parameter ``RING_NODE_ID`` (8'h2A by default),
 fixed at synthesis. ``CMD_QUEUE_DEPTH`` is 32.
+
+9 Release 1.2 (dlrx-eco1)
+=========================
+
+9.1 What changes for the chip
+-----------------------------
+
+Release 1.2 adds the register ERROR_SUMMARY and STATUS bit 2 (interface
+specification, section 5.1). No port, latency, flit rate or other register
+changes. The layout is release 1.1's routed database with an ECO applied
+(level ``dlrx-eco1``): no cell of release 1.1 moved or changed its size, and
+the new cells stand in sites that were free or held fill. The LEF of release
+1.2 is byte for byte that of release 1.1 (``make eco1-lef-check``), so the
+chip's floorplan, pin access and blockages stay as they are.
+
+``make eco1-handoff`` writes the views of section 2.1 for release 1.2 under
+``build/dlrx-eco1/handoff``. The GDS, netlist, Liberty, SPEF, timing reports
+and clock-trunk report are rebuilt from the ECO's layout. The constraints of
+both modes are the same source files as release 1.1's. Their standalone views
+are resolved again on the ECO's layout, so the reference register of each
+port delay is chosen afresh at each corner.
+
+9.2 Layers that changed
+-----------------------
+
+The ECO keeps every start cell in its place, but it is not a metal-only
+change. The front-end and M1 layers change where cells were added or
+removed, and fill was taken out or put in around them. The table below is
+the change report of the ECO's layout against release 1.1's (``make
+layout-changes``).
+
+============================================ ================================
+Item                                         Change
+============================================ ================================
+logic cells added, removed                   141, 49
+logic cells moved or resized                 0
+fill cells removed, added                    494, 240
+placement sites with another occupant        1,339 (19.5 um2, 0.12% of the
+                                             sites); 370 of them were under
+                                             start logic cells
+signal nets added, removed                   141, 49
+signal nets reconnected, rerouted            147, 161
+clock nets reconnected and rerouted          2 (leaf nets of ``clk``)
+signal wire M2, M3, M4 (um)                  +98, +418, +257
+signal wire M5, M6, M7 (um)                  +486, +22, +44
+supply rails and straps                      unchanged
+============================================ ================================
+
+9.3 Scan chains
+---------------
+
+The four ERROR_SUMMARY flops are scan flops in one run on chain 3, ahead of
+``u_regs.counter[177]``, and take its scan enable. Chain 3 grows from 765 to
+769 flops. Four added inversions keep its polarity, so every chain inverts as
+before, as listed below.
+
+========= ========== =============== ========
+Chains    Clock      Flops a chain   Inverts
+========= ========== =============== ========
+0 to 2    clk        765             yes
+3         clk        769             yes
+4 to 11   clk        765             yes
+12, 13    phy_clk    689             yes
+14        phy_clk    690             no
+15        ring_clk   114             no
+========= ========== =============== ========
+
+The four flops hang on two existing ``clk`` leaf nets of the register unit
+(``clknet_leaf_88_clk`` and ``clknet_leaf_89_clk``), which no clock gate
+feeds. Skew, clock transition and insertion are those of release 1.1 within
+0.1 ps (own checks on the ECO's layout).

@@ -141,3 +141,17 @@ eco1-lef-check: eco1-handoff handoff
 	@if cmp -s $(HANDOFF_DIR)/$(DESIGN).lef $(ECO1_LEF_CASES)/changed_pin.lef; \
 	  then echo "selftest: the LEF with a changed pin layer was not told apart"; exit 1; \
 	  else echo "selftest: the LEF with a changed pin layer was told apart"; fi
+
+# ---------------------------------------------------------------------------
+# Drop of the ECO's layout with the feed grid moved
+# ---------------------------------------------------------------------------
+# As feed-offset, on a copy of the ECO's configuration; the table is read
+# by flow/feed_table.py with the trial name eco1.
+.PHONY: eco1-feed-offset
+eco1-feed-offset:
+	@mkdir -p $(BUILD_ROOT)/feed/eco1
+	@python3 flow/feed_offsets.py $(ECO1_FINAL_DEF) $(FEED_DX) $(FEED_DY) $(BUILD_ROOT)/feed/eco1/$(FEED_CASE).toml \
+	  signoff/$(ECO1_NAME).toml && \
+	  signoff run $(BUILD_ROOT)/feed/eco1/$(FEED_CASE).toml --only ir -j $(NUM_THREADS) \
+	    --out $(BUILD_ROOT)/signoff/feed-eco1-$(FEED_CASE) > $(BUILD_ROOT)/feed/eco1/$(FEED_CASE).log 2>&1; \
+	  status=$$?; grep -E "ir_drop|SIGNOFF" $(BUILD_ROOT)/feed/eco1/$(FEED_CASE).log; exit $$status

@@ -5,9 +5,10 @@
 """Write a copy of the sign-off configuration whose feed points are the
 chip's feed grid moved by (dx, dy), each on the nearest M9 strap of its
 net, for the drop analysis of the layout in the given DEF. At (0, 0) the
-points are those of signoff/dlrx.toml.
+points are those of signoff/dlrx.toml. CONFIG names another configuration
+to copy, such as an ECO's.
 
-usage: feed_offsets.py DEF DX DY OUT.toml"""
+usage: feed_offsets.py DEF DX DY OUT.toml [CONFIG]"""
 import re
 import sys
 
@@ -58,10 +59,10 @@ def lattice(origin, dx, dy, width, height):
 
 
 def main():
-    if len(sys.argv) != 5:
+    if len(sys.argv) not in (5, 6):
         raise SystemExit(__doc__)
     def_path, dx, dy, out_path = sys.argv[1], float(sys.argv[2]), float(sys.argv[3]), sys.argv[4]
-    config = open("signoff/dlrx.toml").read()
+    config = open(sys.argv[5] if len(sys.argv) == 6 else "signoff/dlrx.toml").read()
     die = None
     for line in open(def_path):
         found = re.match(r"DIEAREA\s+\(\s*0\s+0\s*\)\s+\(\s*(\d+)\s+(\d+)\s*\)", line)
