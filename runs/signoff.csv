@@ -14,3 +14,18 @@ dlrx,setup_slack_ns,0.059857
 dlrx,synth_cells,26408
 dlrx,timed_endpoints,48617
 dlrx,wire_length_um,381737
+dlrx-eco1,bench_peak_flit_interval_cycles,2
+dlrx-eco1,bench_release_latency_cycles,10
+dlrx-eco1,cell_area_um2,7773.6
+dlrx-eco1,core_area_um2,24033.1
+dlrx-eco1,die_area_um2,24748.1
+dlrx-eco1,excepted_endpoints,6176
+dlrx-eco1,exceptions,26
+dlrx-eco1,hold_slack_ns,0.004019
+dlrx-eco1,max_delays_ns,12.159
+dlrx-eco1,period_ns,0.909
+dlrx-eco1,power_mw,52.7644
+dlrx-eco1,setup_slack_ns,0.059857
+dlrx-eco1,synth_cells,26450
+dlrx-eco1,timed_endpoints,48634
+dlrx-eco1,wire_length_um,383062
