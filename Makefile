@@ -316,7 +316,7 @@ FORCE:
 # them. Sign-off's function checks and its early run each get their own
 # output folder, because a run empties its folder first.
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS = ci-function ci-function-eco1 ci-units sim-xcheck proofs ci-flow check-floorplan-selftest equiv ci-early
+CI_STEPS = ci-function ci-function-eco1 ci-units sim-xcheck proofs ci-flow check-floorplan-selftest eco1-cones-selftest equiv ci-early
 
 ci:
 	@passed=0; failed=0; failures=""; \

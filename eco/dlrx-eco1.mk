@@ -155,3 +155,36 @@ eco1-feed-offset:
 	  signoff run $(BUILD_ROOT)/feed/eco1/$(FEED_CASE).toml --only ir -j $(NUM_THREADS) \
 	    --out $(BUILD_ROOT)/signoff/feed-eco1-$(FEED_CASE) > $(BUILD_ROOT)/feed/eco1/$(FEED_CASE).log 2>&1; \
 	  status=$$?; grep -E "ir_drop|SIGNOFF" $(BUILD_ROOT)/feed/eco1/$(FEED_CASE).log; exit $$status
+
+# ---------------------------------------------------------------------------
+# Self-test of the cone comparison
+# ---------------------------------------------------------------------------
+# Release 1.1's synthesis against itself must change no register, and the
+# comparison must refuse a patched netlist cut off inside a statement and
+# one in which the logic of an output port changed.
+ECO1_CONE_CASES := $(ECO1_BUILD)/selftest/cones
+ECO1_CONES_RUN   = python3 flow/eco_cones.py --base $(SYNTH_NETLIST) --lib $(SLOW_LIB_FILES) $(MACRO_LIB_FILES)
+
+.PHONY: eco1-cones-selftest
+eco1-cones-selftest: $(SYNTH_NETLIST) $(ECO1_SYNTH_NETLIST)
+	@mkdir -p $(ECO1_CONE_CASES)
+	@$(ECO1_CONES_RUN) --patched $(SYNTH_NETLIST) --patch $(ECO1_CONE_CASES)/same.tcl \
+	  --report $(ECO1_CONE_CASES)/same.rpt > $(ECO1_CONE_CASES)/same.log 2>&1 \
+	  && grep -q '^registers changed   0$$' $(ECO1_CONE_CASES)/same.rpt \
+	  && grep -q '^registers added     0$$' $(ECO1_CONE_CASES)/same.rpt \
+	  && echo "selftest: release 1.1 against itself changed no register" \
+	  || { echo "selftest: release 1.1 against itself changed registers"; exit 1; }
+	@head -c 3000000 $(ECO1_SYNTH_NETLIST) > $(ECO1_CONE_CASES)/cut_off.v
+	@sed '/^  NOR2x1_ASAP7_75t_SL [^ ]* ($$/{N;s/^  NOR2x1\(_ASAP7_75t_SL [^ ]* (\n    \.Y(frm_proto_err),\)/  OR2x2\1/}' \
+	  $(ECO1_SYNTH_NETLIST) > $(ECO1_CONE_CASES)/output_changed.v
+	@! cmp -s $(ECO1_SYNTH_NETLIST) $(ECO1_CONE_CASES)/output_changed.v \
+	  || { echo "selftest: the driver of frm_proto_err was not found to change"; exit 1; }
+	@for case in cut_off:"ends inside a statement" output_changed:"logic of output frm_proto_err changed"; do \
+	  name=$${case%%:*}; \
+	  if $(ECO1_CONES_RUN) --patched $(ECO1_CONE_CASES)/$$name.v --patch $(ECO1_CONE_CASES)/$$name.tcl \
+	      --report $(ECO1_CONE_CASES)/$$name.rpt > $(ECO1_CONE_CASES)/$$name.log 2>&1; \
+	    then echo "selftest: the $$name netlist was read"; exit 1; fi; \
+	  grep -q "$${case#*:}" $(ECO1_CONE_CASES)/$$name.log \
+	    || { echo "selftest: the $$name netlist was refused for another reason"; tail -2 $(ECO1_CONE_CASES)/$$name.log; exit 1; }; \
+	  echo "selftest: the $$name netlist was refused"; \
+	done
