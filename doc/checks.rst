@@ -377,3 +377,32 @@ The Liberty views carry no derates, so their port arcs may lie below the
 sign-off's, by the derates alone. The arc check therefore fails a view arc
 that exceeds the sign-off's by more than 5 ps, or a median arc under 80% of
 the sign-off's, which a view of the other corner (40% or more apart) breaks.
+
+10 Checks of release 1.2
+========================
+
+The ECO of release 1.2 (level ``dlrx-eco1``) is judged by the same own checks
+on its final database (``make eco1-own-checks``, files in
+``build/checks/dlrx-eco1``) and by the hand-off view checks on its views
+(``make eco1-handoff-check``). The checks below are added for the ECO itself.
+
+======================== ==================================== ====================================
+Check                    Judges                               Seen to fail on
+======================== ==================================== ====================================
+``eco1-sources``         every hunk of each patch applies     a patch with one changed context
+                         exactly to its release 1.1 file      line (run by hand on a scratch copy)
+``eco1-cones-selftest``  the comparison of two syntheses:     release 1.1's netlist against itself
+                         the changed and added registers,     must change nothing; a netlist cut
+                         and no changed output port           off inside a statement and one with
+                                                              the driver of ``frm_proto_err``
+                                                              changed must be refused
+start cells in the ECO   no start cell moved or changed its   attempt 2 of run 19, where repair
+stage                    master, after legalization and each  had shifted a scan-enable buffer by
+                         repair round (FLW-113)               two sites
+``eco1-lef-check``       the LEF of the ECO equals release    a copy with one pin on another
+                         1.1's byte for byte                  layer
+``layout-changes``       cells added, removed, resized and    ``make layout-changes-selftest``: a
+                         moved, nets rerouted, wire by layer  copy with one cell of each kind of
+                         and the sites whose occupant         change and one net rerouted, a fill
+                         changed, between two DEFs            swap, and six damaged copies
+======================== ==================================== ====================================
