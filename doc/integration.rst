@@ -454,3 +454,14 @@ The four flops hang on two existing ``clk`` leaf nets of the register unit
 (``clknet_leaf_88_clk`` and ``clknet_leaf_89_clk``), which no clock gate
 feeds. Skew, clock transition and insertion are those of release 1.1 within
 0.1 ps (own checks on the ECO's layout).
+
+9.4 Power and drop
+------------------
+
+The workload's power is 52.76 mW, 13.15 mW of it in the standard cells,
+against 52.77 and 13.16 mW for release 1.1 (run 19). The static drop with the
+sign-off's feed grid is 1.07% on VDD and 1.17% on VSS. With the feed grid
+moved to the twelve alignments of section 5.2 (``make eco1-feed-offset``) the
+worst is again 1.3346% on VSS (9.34 mV at ``u_stage.u_sram_1``), and every
+alignment reads within 0.01 mV of release 1.1's. The feed rule of section 5.2
+holds unchanged.

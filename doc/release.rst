@@ -5,21 +5,154 @@ Gianfar-DLRX releases
 1 Releases
 ==========
 
-Two releases of ``dlrx`` are signed off. Each is rebuilt from its commit by
-``make release`` in a clean checkout.
+Three releases of ``dlrx`` are signed off. Each is rebuilt from its commit by
+``make release`` in a clean checkout. Release 1.2 is the level ``dlrx-eco1``,
+a functional ECO on release 1.1's routed database, which the same command
+rebuilds and signs off after ``dlrx``.
 
 =========== ========== ======== ===============================================
 Release     Commit     Run      Content
 =========== ========== ======== ===============================================
+1.2         df4afef    run 20   ERROR_SUMMARY and STATUS bit 2, by an ECO on
+                                the routed database of 1.1
 1.1         0840707    run 18   power and cell recovery at the targets of 1.0,
                                 with the findings R1 to R3 of its review
 1.0         b3f27a4    run 16   first sign-off at the specification's targets
 =========== ========== ======== ===============================================
 
-2 Release 1.1
+2 Release 1.2
 =============
 
 2.1 Release
+-----------
+
+Release 1.2 adds the register ERROR_SUMMARY at 8'h0C and STATUS bit 2
+(interface specification, section 5.1) by a functional ECO on the routed
+database of release 1.1. The ECO is the level ``dlrx-eco1``, with its own
+sign-off configuration, which holds it to the block's limits, to a frozen
+table against release 1.1's final layout and to goals of its own. Release
+1.1's RTL, testbench, model, constraints and layout scripts are unchanged, so
+the same build still makes release 1.1's database, byte for byte. Its figures
+come from run 20, a rebuild of commit df4afef from a clean checkout by
+``make release``, which signs off ``dlrx`` and then ``dlrx-eco1``. The lines
+that decide are below.
+
+::
+
+  dlrx whole sign-off       SIGNOFF PASS dlrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  dlrx own checks           own checks: all passed
+  dlrx scan self-test       selftest: the broken chain was caught
+                            selftest: the gates on scan_mode were caught
+  dlrx-eco1 whole sign-off  SIGNOFF PASS dlrx-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  dlrx-eco1 own checks      own checks: all passed
+  dlrx-eco1 scan self-test  selftest: the broken chain was caught
+                            selftest: the gates on scan_mode were caught
+  dlrx release run          SIGNOFF PASS dlrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  dlrx hand-off views       handoff views: 18 passed, 0 failed
+                            selftest: 16 of 16 planted faults caught
+  dlrx-eco1 release run     SIGNOFF PASS dlrx-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  dlrx-eco1 hand-off views  handoff views: 18 passed, 0 failed
+                            selftest: 16 of 16 planted faults caught
+  clock reports             Every clock trunk is on M6 and M7 apart from pin access.
+  LEF                       LEF of dlrx-eco1 equals release 1.1's (11517 lines)
+                            selftest: the LEF with a changed pin layer was told apart
+
+2.2 How the change is made
+--------------------------
+
+The change is a patch of the register unit in ``eco/dlrx-eco1/``, with
+patches of the testbench and the reference model written beforehand from the
+specification alone. ``make eco1-sources`` applies them to copies in the build
+folder, which the ECO's design file names. The ECO's stage then does the
+following on release 1.1's final database.
+
+1. The patched copy is synthesized with release 1.1's script.
+2. The registers whose next state differs from release 1.1's synthesis are
+   found by value (five changed, four added), their cones (113 cells) are
+   copied in by register name, and the dead gates of the old cones (49
+   cells) are removed.
+3. The new cells are placed in free sites, with every start cell locked.
+4. The four added flops are scan flops in one run on chain 3, and hang on two
+   ungated ``clk`` leaf nets of the register unit.
+5. The changed nets are routed again, slew and timing are repaired without
+   touching a start cell (24 buffers), and fill is put back around the new
+   cells.
+6. The final views and the hand-off views are written.
+
+The design review, section 9, lists the ECO's cases with their tests, and the
+derivation of its goal bounds. Run 19 (runs/run_eco1.rst) records the stage's
+attempts.
+
+2.3 Results against the targets of the job
+------------------------------------------
+
+The table below gives each target of release 1.2 against release 1.1 and run
+20.
+
+=================================== =============== ================ =============== =========
+Figure                              Release 1.1     Target           Release 1.2     Met
+=================================== =============== ================ =============== =========
+SIGNOFF PASS, ``dlrx``              28 passed       pass, recorded   29 passed       yes
+SIGNOFF PASS, ``dlrx-eco1``         --              pass, recorded   30 passed       yes
+setup WNS ``clk`` at SS             +59.9 ps        at least +50 ps  +59.9 ps        yes
+hold WNS at SS and FF, both modes   +27.2, +4.1 ps  at least +2 ps   +27.2, +4.0 ps  yes
+data transition SS, TT, FF          78.4, 70.3,     80 ps, the       78.4, 70.3,     yes
+(sign-off)                          66.7 ps         pass-through     66.7 ps
+                                                    run at most 78.4
+clock transition at SS (own)        35.9 ps         at most 43 ps    35.9 ps         yes
+``clk`` skew at SS, FF (own)        25.7, 19.5 ps   at most 26.7,    25.7, 19.5 ps   yes
+                                                    20.5 ps
+standard-cell power                 13.16 mW        at most 13.29 mW 13.15 mW        yes
+drop at the worst feed alignment    1.3346%         at most 1.3479%  1.3346%         yes
+added flops on a scan chain         --              all, and the     4 of 4, shift   yes
+                                                    shift simulation simulation
+                                                    passes           passes
+LEF                                 --              same as 1.1      byte for byte   yes
+hand-off view checks                18 of 18        pass             18 of 18        yes
+coverage, lines and branches        100%, 99.65%    not below 1.1    100%, 99.66%    yes
+mutants caught                      28/30, 20/20    bars met         28/30, 20/20    yes
+cells added, removed                --              at most 145, 49  141, 49         yes
+cells moved, resized                --              0, 0             0, 0            yes
+nets rerouted (sign-off)            --              at most 650      353             yes
+=================================== =============== ================ =============== =========
+
+The chains keep their polarity and every length but chain 3's, which grows
+from 765 to 769 flops (integration notes, section 9.3). The mutant draw of
+release 1.2 holds no mutant in the new logic, so none needed a new test. The
+three rules that the ports cannot show are proved by ``make proofs``, each
+with a twin that fails (verification record, section 4). The base layers
+changed on 0.12% of the sites, as the integration notes, section 9.2, give in
+full.
+
+2.4 Known limits
+----------------
+
+The limits of release 1.1 (section 3.5) still hold, and its three pending
+targets stay pending. In addition:
+
+- The ECO's setup repair stops at 45 ps at the flow's own extraction, which
+  reads release 1.1 at +50.9 ps. The worst ECO path there, on the overrun
+  counter, is at +47.9 ps, and the sign-off reads the block at +59.9 ps on
+  another path.
+- The cones of the changed registers are found by random values (4,096
+  vectors each). A change that no vector shows would be left out, and the
+  equivalence check of the final netlist against the patched synthesis would
+  then fail, as it did not here.
+- Two bench runs fail with no mutant on under the mutant draw's seeds 3 and 7
+  (verification record, section 5), on release 1.1's bench as well.
+
+2.5 Rebuilding
+--------------
+
+From a clean checkout of commit df4afef, with ``build/`` linked to an
+empty folder, ``make release`` rebuilds release 1.1's database, signs it off,
+applies the ECO and signs off ``dlrx-eco1``. It took 68 min of wall time
+at 8 threads for run 20.
+
+3 Release 1.1
+=============
+
+3.1 Release
 -----------
 
 Release 1.1 recovers the cells and hold buffers that repair spent in release
@@ -40,7 +173,7 @@ Lock was not applicable in the clone only because no lock folder stands
 beside it. ``signoff lock`` passes in the work tree, where the lock now also
 holds the testbench and the reference model.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 The changes below were made at the causes measured on run 16. The design
@@ -61,7 +194,7 @@ review, section 8, lists each with its test.
 - The hand-off SDC views are written per mode and corner with the port
   delays' reference registers resolved, and read no file.
 
-2.3 Results against the targets of the job
+3.3 Results against the targets of the job
 ------------------------------------------
 
 The table below gives each target of release 1.1 against release 1.0 and
@@ -120,7 +253,7 @@ the tree builder's binary tree of 8 to 10 levels over the 230 um (Manhattan)
 from the pin to the farthest registers, at 22 to 30 ps a level at SS
 (implementation plan, section 7).
 
-2.4 Power by class
+3.4 Power by class
 ------------------
 
 The table below splits the standard-cell power of the two releases by the
@@ -143,7 +276,7 @@ standard cells                12.942 mW    13.156 mW
 total of the sign-off         52.56 mW     52.77 mW
 ============================= ============ ============
 
-2.5 Known limits
+3.5 Known limits
 ----------------
 
 The limits of release 1.0 below still hold, but for the SS clock transition
@@ -153,23 +286,23 @@ and hold at FF, which now pass with room. In addition:
   nearest the mean clock arrival. The sign-off's own timer may choose other
   registers within 1 ps of the mean (integration notes, section 2.4).
 - The power, mean-arrival and worst-drop targets are pending, as section
-  2.3 says.
+  3.3 says.
 - The data transition sits close to its bar and passes: 78.4 ps at SS against
   80 ps, on the D pin of a pass-through flop of the north stage, at the end
   of its run over the macros (71.3 ps by the project's own check).
 
-2.6 Rebuilding
+3.6 Rebuilding
 --------------
 
 From a clean checkout of commit 0840707, with ``build/`` linked to an empty
 folder, ``make release`` rebuilds release 1.1 and ends with the verdicts of
-section 2.1. It took 34 min of wall time at 8 threads for run 18. Release 1.0
+section 3.1. It took 34 min of wall time at 8 threads for run 18. Release 1.0
 is rebuilt the same way from commit b3f27a4.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 of ``dlrx`` is the downstream OMI frame receiver closed flat on
@@ -188,7 +321,7 @@ The same verdict came from the release run (``signoff run --release``), with
 the record check passing against runs/signoff.csv. Lock was not applicable
 in the clone only because no lock folder stands beside it.
 
-3.2 Contents
+4.2 Contents
 ------------
 
 The release holds the RTL (frozen at commit 71c4172), the testbench and
@@ -210,7 +343,7 @@ Timing reports  derated setup at SS and hold at SS and FF, both modes
 Clock trunks    trunk wire by layer, transitions at SS, TT and FF
 =============== ====================================================
 
-3.3 Results
+4.3 Results
 -----------
 
 The main figures of run 16 are below. The README gives every target against
@@ -229,7 +362,7 @@ placed cells                        52,360
 die                                 221.40 x 111.78 um
 =================================== ===================================
 
-3.4 Known limits
+4.4 Known limits
 ----------------
 
 The limits below are known at release.
@@ -253,7 +386,7 @@ The limits below are known at release.
 - The ECO gave up the doubled-spacing rule on one of the 442 clock trunk
   nets to keep it on M6 and M7. No target asks for that rule.
 
-3.5 Rebuilding
+4.5 Rebuilding
 --------------
 
 From a clean checkout, with ``build/`` linked to an empty folder, the release

@@ -10,7 +10,9 @@ Gianfar-DLRX layout runs
 KLayout. Setup is judged at SS and hold at SS and FF, both corners being
 loaded in one session from the tree on. Each run below was started from the
 placed database of its RTL, and every figure is the flow's own, on extracted
-parasitics after routing, unless the sign-off column says otherwise.
+parasitics after routing, unless the sign-off column says otherwise. Release
+1.2 (level ``dlrx-eco1``, runs 19 and 20) starts instead from release 1.1's
+final database, and its RTL column names the commit of the register patch.
 
 2 Runs
 ======
@@ -44,6 +46,9 @@ Run  RTL     Stage      WNS ps  TNS ps  Hold SS/FF   Overflow   DRC   Area um2  
 16   71c4172 release    +37.4   0       +24.2/+1.9   0          0     7932.9     52,360   release 1.0, clean clone
 17   a6e9d0d sign-off   +59.9   0       +27.2/+4.1   0          0     7765.2     47,661   gates, pin, scan order
 18   a6e9d0d release    +59.9   0       +27.2/+4.1   0          0     7765.2     47,661   release 1.1, clean clone
+19   765a4ba eco1       +47.9   0       +28.3/+4.5   0          0     7773.6     47,753   ECO dlrx-eco1 on run 18
+19   765a4ba sign-off   +59.9   0       +27.2/+4.0   0          0     7773.6     47,753   dlrx-eco1: SIGNOFF PASS
+20   765a4ba release    +59.9   0       +27.2/+4.0   0          0     7773.6     47,753   release 1.2, clean clone
 ==== ======= ========== ======= ======= ============ ========== ===== ========== ======== ==========================
 
 3 Records
@@ -67,14 +72,16 @@ File                           Record
 ``run_release.rst``            Release 1.0 from a clean checkout (run 16)
 ``run_recovery.rst``           Power and cell recovery, tree trials (run 17)
 ``run_release_1_1.rst``        Release 1.1 from a clean checkout (run 18)
+``run_eco1.rst``               ECO dlrx-eco1 on release 1.1 (run 19)
+``run_release_1_2.rst``        Release 1.2 from a clean checkout (run 20)
 ============================== ==============================================
 
 4 Open
 ======
 
-Runs 16 and 18 left no open item of the sign-off command, of its release
-bars or of the own checks, so ``signoff/pending`` stays removed. The known
-limits of both releases, and the three targets of release 1.1 that stay
-pending (standard-cell power, mean ``clk`` arrival and the worst drop over
-the moved feed grids), are listed in doc/release.rst, sections 2.3, 2.5 and
-3.4.
+Runs 16, 18 and 20 left no open item of the sign-off command, of its release
+bars or of the own checks, at either level, so ``signoff/pending`` stays
+removed. The known limits of the releases, and the three targets of release
+1.1 that stay pending (standard-cell power, mean ``clk`` arrival and the
+worst drop over the moved feed grids), are listed in doc/release.rst,
+sections 2.4, 3.3, 3.5 and 4.4.
