@@ -1,8 +1,8 @@
 # ---------------------------------------------------------------------------
-# error_summary.mk  proofs of the ERROR_SUMMARY rules of release 1.2
+# error_summary.mk  proofs of the ERROR_SUMMARY rules (since release 1.2)
 # ---------------------------------------------------------------------------
 ERROR_SUMMARY_DIR  := $(PROOF_BUILD)/error_summary
-ERROR_SUMMARY_RTL  := $(ECO1_SRC)/rtl/dlrx_regs.sv
+ERROR_SUMMARY_RTL  := rtl/dlrx_regs.sv
 ERROR_SUMMARY_TWINS = $(ERROR_SUMMARY_DIR)/dlrx_regs_clear_wins.sv \
                       $(ERROR_SUMMARY_DIR)/dlrx_regs_below_saturation.sv \
                       $(ERROR_SUMMARY_DIR)/dlrx_regs_uncleared_counter.sv
@@ -12,7 +12,7 @@ ERROR_SUMMARY_TWINS = $(ERROR_SUMMARY_DIR)/dlrx_regs_clear_wins.sv \
 # ---------------------------------------------------------------------------
 # Twins, each with one rule broken
 # ---------------------------------------------------------------------------
-# Each twin is the patched unit with one line changed by sed. The line must be
+# Each twin is the unit with one line changed by sed. The line must be
 # found exactly once, or the twin would break other RTL.
 define error_summary_twin
 	@mkdir -p $(@D)
