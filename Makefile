@@ -34,7 +34,7 @@ FINAL_NETLIST  := $(FINAL_DIR)/final.v
 FINAL_GDS      := $(FINAL_DIR)/final.gds
 LAYOUT_PICTURE := runs/layout.png
 
-.PHONY: all synth floorplan place cts route eco gds picture ci-flow equiv early check-floorplan check-floorplan-selftest clean FORCE ci ci-function ci-function-eco1 ci-units ci-early
+.PHONY: all synth floorplan place cts route eco gds picture ci-flow equiv early check-floorplan check-floorplan-selftest clean FORCE ci ci-function ci-units ci-early
 .DELETE_ON_ERROR:
 
 all: place
@@ -316,7 +316,7 @@ FORCE:
 # them. Sign-off's function checks and its early run each get their own
 # output folder, because a run empties its folder first.
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS = ci-function ci-function-eco1 ci-units sim-xcheck proofs ci-flow check-floorplan-selftest eco1-cones-selftest equiv ci-early
+CI_STEPS = ci-function ci-units sim-xcheck proofs ci-flow check-floorplan-selftest equiv ci-early
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -331,10 +331,6 @@ ci:
 
 ci-function:
 	signoff run signoff/dlrx.toml --only $(CI_FUNCTION_CHECKS) -j $(NUM_THREADS) --out $(BUILD_ROOT)/signoff/ci-function
-
-# The same checks of the patched copies of release 1.2
-ci-function-eco1: eco1-sources
-	signoff run signoff/$(ECO1_NAME).toml --only $(CI_FUNCTION_CHECKS) -j $(NUM_THREADS) --out $(BUILD_ROOT)/signoff/ci-function-eco1
 
 ci-units:
 	UNITS_BUILD=$(BUILD_ROOT)/units tests/units/run_units.sh
@@ -353,15 +349,8 @@ include flow/handoff.mk
 include tools/sim.mk
 
 # ---------------------------------------------------------------------------
-# ECO dlrx-eco1 (release 1.2) on the routed database of release 1.1
-# ---------------------------------------------------------------------------
-include eco/dlrx-eco1.mk
-
-# ---------------------------------------------------------------------------
 # Protocol models (outside CI) and formal proofs (in CI)
 # ---------------------------------------------------------------------------
-# The ECO's names are set first, because the proofs of release 1.2 take its
-# patched copy of the registers as a prerequisite.
 include model/model.mk
 include proofs/proofs.mk
 
@@ -375,35 +364,20 @@ include flow/layout_changes.mk
 # ---------------------------------------------------------------------------
 # Rebuilds what changed up to the GDS and the hand-off views, then runs the
 # sign-off command and the own checks. Both run even when the other fails.
-# The ECO level dlrx-eco1 follows, on release 1.1's final database, with its
-# own sign-off configuration.
-.PHONY: signoff signoff-dlrx signoff-eco1
-signoff: signoff-dlrx
-	$(MAKE) --no-print-directory signoff-eco1
-
-signoff-dlrx: $(FINAL_GDS) $(LAYOUT_PICTURE) handoff
+.PHONY: signoff
+signoff: $(FINAL_GDS) $(LAYOUT_PICTURE) handoff
 	@status=0; \
 	signoff run signoff/dlrx.toml -j $(NUM_THREADS) --out $(BUILD_ROOT)/signoff/dlrx || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory scan-selftest || status=1; \
 	exit $$status
 
-signoff-eco1: eco1-sources $(ECO1_FINAL_GDS) eco1-picture eco1-handoff
-	@status=0; \
-	signoff run signoff/$(ECO1_NAME).toml -j $(NUM_THREADS) --out $(ECO1_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
-	$(MAKE) --no-print-directory eco1-scan-selftest || status=1; \
-	$(MAKE) --no-print-directory layout-changes || status=1; \
-	exit $$status
-
 # The release bars of the sign-off command, with nothing open, and the checks
-# of the hand-off views, after the whole sign-off of both levels
+# of the hand-off views, after the whole sign-off
 .PHONY: release
 release: signoff
 	signoff run signoff/dlrx.toml --release -j $(NUM_THREADS) --out $(BUILD_ROOT)/signoff/release
 	$(MAKE) --no-print-directory handoff-check handoff-check-selftest clock-report
-	signoff run signoff/$(ECO1_NAME).toml --release -j $(NUM_THREADS) --out $(BUILD_ROOT)/signoff/release-eco1
-	$(MAKE) --no-print-directory eco1-handoff-check eco1-handoff-check-selftest eco1-clock-report eco1-lef-check
 
 # ---------------------------------------------------------------------------
 # Registers by the loads on their output nets

@@ -1,13 +1,12 @@
 # ---------------------------------------------------------------------------
-# layout_changes.mk  change report and picture of the ECO
+# layout_changes.mk  change report between two layouts
 # ---------------------------------------------------------------------------
-# The report reads both DEFs as they stand and rebuilds nothing. FINAL_DEF
-# names release 1.1's final layout in the rest of the build, so the ECO's
-# layout is its default for these targets alone; a FINAL_DEF given on the
-# command line still overrides it.
+# The report reads both DEFs as they stand and rebuilds nothing. START_DEF
+# is the layout before a change, by default the final one of this build,
+# and CHANGES_FINAL_DEF the layout after it, which must be given.
 START_DEF            ?= $(BUILD_ROOT)/$(DESIGN)/final/final.def
-CHANGES_FINAL_DEF     = $(BUILD_ROOT)/dlrx-eco1/final/final.def
-CHANGES_REPORT       ?= $(BUILD_ROOT)/dlrx-eco1/layout_changes.rpt
+CHANGES_FINAL_DEF    ?=
+CHANGES_REPORT       ?= $(BUILD_ROOT)/layout_changes/changes.rpt
 CHANGES_CASES         = $(BUILD_ROOT)/layout_changes/cases
 CHANGE_NAMES         ?= 0
 
@@ -16,10 +15,10 @@ LAYOUT_CHANGES = python3 flow/layout_changes.py --lef $(TECH_LEF) $(SC_LEFS) $(M
 
 .PHONY: layout-changes layout-changes-selftest
 
-layout-changes: FINAL_DEF = $(CHANGES_FINAL_DEF)
 layout-changes:
+	@test -n "$(CHANGES_FINAL_DEF)" || { echo "layout-changes: give CHANGES_FINAL_DEF, the layout after the change"; exit 1; }
 	@mkdir -p $(dir $(CHANGES_REPORT))
-	$(LAYOUT_CHANGES) --start $(START_DEF) --final $(FINAL_DEF) $(if $(filter 1,$(CHANGE_NAMES)),--names) \
+	$(LAYOUT_CHANGES) --start $(START_DEF) --final $(CHANGES_FINAL_DEF) $(if $(filter 1,$(CHANGE_NAMES)),--names) \
 	  --out $(CHANGES_REPORT)
 	@cat $(CHANGES_REPORT)
 
@@ -58,24 +57,3 @@ layout-changes-selftest:
 	    || { echo "selftest: $$name was refused for another reason"; tail -3 $(CHANGES_CASES)/$$name.log; exit 1; }; \
 	  echo "selftest: $$name was refused"; \
 	done
-
-# ---------------------------------------------------------------------------
-# Picture of the ECO's layout with its new cells marked
-# ---------------------------------------------------------------------------
-# The ECO stage lists the cells it added, one instance name a line, in
-# ECO_CELLS. The view and palette are those of the picture target.
-ECO1_PICTURE     ?= runs/layout_eco1.png
-ECO1_PICTURE_DEF ?= $(BUILD_ROOT)/dlrx-eco1/final/final.def
-ECO1_PICTURE_DIR ?= $(BUILD_ROOT)/dlrx-eco1/picture
-ECO_CELLS        ?= $(BUILD_ROOT)/dlrx-eco1/final/eco_cells.txt
-
-.PHONY: eco1-picture
-eco1-picture: $(ECO1_PICTURE)
-
-$(ECO1_PICTURE): $(ECO1_PICTURE_DEF) $(ECO_CELLS) flow/picture.tcl flow/eco_picture.tcl
-	@mkdir -p $(ECO1_PICTURE_DIR) $(@D)
-	STAGE_INPUT=$(abspath $(ECO1_PICTURE_DEF)) ECO_CELLS=$(abspath $(ECO_CELLS)) \
-	  PICTURE=$(abspath $(ECO1_PICTURE_DIR))/layout_eco1.png QT_QPA_PLATFORM=offscreen \
-	  openroad -gui -no_settings -exit -no_init -no_splash flow/eco_picture.tcl > $(ECO1_PICTURE_DIR)/picture.log 2>&1 \
-	  || { tail -20 $(ECO1_PICTURE_DIR)/picture.log; exit 1; }
-	magick $(ECO1_PICTURE_DIR)/layout_eco1.png +dither -colors 32 -define png:exclude-chunks=date,time PNG8:$@
