@@ -44,3 +44,20 @@ sim-bench: sim-files
 	  $(sim_run); \
 	done; \
 	echo "four-state runs: $$failed failed"; [ $$failed -eq 0 ]
+
+# ---------------------------------------------------------------------------
+# Port dump of the workload for power estimates
+# ---------------------------------------------------------------------------
+PORT_VCD_DIR = build/power
+export PORT_VCD       = $(abspath $(PORT_VCD_DIR))/workload_ports.vcd
+export PORT_VCD_SCOPE = $(SIM_TOP)/dut
+
+.PHONY: port-vcd
+port-vcd: $(PORT_VCD)
+
+$(PORT_VCD): $(RTL_FILES) $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') tests/power/port_dump.sv
+	@$(MAKE) --no-print-directory sim-files SIM_DIR=$(PORT_VCD_DIR)
+	$(SIM_TOOL) sim -f $(PORT_VCD_DIR)/files.f tests/power/port_dump.sv --top $(SIM_TOP) --top port_dump \
+	  --seed $(SIM_SEED) --timescale 1ns/1ps +test=workload +period_ns=$(SIM_PERIOD) +port_vcd=$@ \
+	  > $(PORT_VCD_DIR)/workload.log 2>&1 || { tail -5 $(PORT_VCD_DIR)/workload.log; exit 1; }
+	@grep -qx 'BENCH PASS' $(PORT_VCD_DIR)/workload.log || { tail -5 $(PORT_VCD_DIR)/workload.log; exit 1; }

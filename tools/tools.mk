@@ -15,6 +15,7 @@ TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>/dev/null; $(LAYOUT_TOOL) --v
 # name them. They join the stamps of those stages.
 export CLOCK_LAYERS_HOOK = $(CURDIR)/tools/hooks/clock_layers.tcl
 export EXTRACT_HOOK      = $(CURDIR)/tools/hooks/extract.tcl
+export POWER_PROFILE_HOOK = $(CURDIR)/tools/hooks/power_profile.tcl
 LAYOUT_HOOKS = $(CLOCK_LAYERS_HOOK) $(EXTRACT_HOOK)
 
 # ---------------------------------------------------------------------------
