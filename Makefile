@@ -192,6 +192,24 @@ power-split-selftest:
 	done
 
 # ---------------------------------------------------------------------------
+# Power estimate of a stage's database on the workload
+# ---------------------------------------------------------------------------
+# The layout tool simulates the database's netlist with the ports of the
+# workload run and reports power at TT on placement wire estimates, as
+# ESTIMATE_DB (the placed database unless given) stands. The scale brings
+# the estimate to the sign-off's figure, by release 1.2's calibration.
+ESTIMATE_DB   ?= $(PLACED_DB)
+ESTIMATE_NAME ?= $(notdir $(basename $(ESTIMATE_DB)))
+ESTIMATE_DIR   = $(BUILD_ROOT)/power/$(ESTIMATE_NAME)
+
+.PHONY: power-estimate
+power-estimate: port-vcd
+	$(call run_layout,flow/power_estimate.tcl,$(ESTIMATE_DIR),$(abspath $(ESTIMATE_DB)))
+		python3 flow/power_estimate.py --table $(ESTIMATE_DIR)/instances.tsv --scale $(POWER_ESTIMATE_SCALE) \
+	  --def $(basename $(ESTIMATE_DB)).def --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
+	  --lib $(SLOW_LIB_FILES) --hold-cells $(HOLD_CELLS) | tee $(ESTIMATE_DIR)/classes.rpt
+
+# ---------------------------------------------------------------------------
 # Supply grid trials
 # ---------------------------------------------------------------------------
 # The grid of the current settings, rebuilt on the routed layout, and the

@@ -31,10 +31,17 @@ fast_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)VT_FF_nldm_211120.lib.gz \
             $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)VT_FF_nldm_220123.lib \
             $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)VT_FF_nldm_211120.lib.gz
 
+typical_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)VT_TT_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)VT_TT_nldm_220122.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_OA_$(1)VT_TT_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)VT_TT_nldm_220123.lib \
+               $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)VT_TT_nldm_211120.lib.gz
+
 export TECH_LEF        = $(LEF_DIR)/asap7_tech_1x_201209.lef
 export SC_LEFS         = $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export SLOW_LIB_FILES  = $(foreach vt,$(VT_TAGS),$(call slow_libs,$(vt)))
 export FAST_LIB_FILES  = $(foreach vt,$(VT_TAGS),$(call fast_libs,$(vt)))
+export TYPICAL_LIB_FILES = $(foreach vt,$(VT_TAGS),$(call typical_libs,$(vt)))
 export MACRO_NAMES     = fakeram_256x64 fakeram_256x128
 export MACRO_LEFS      = $(foreach m,$(MACRO_NAMES),$(LEF_DIR)/$(m).lef)
 export MACRO_LIB_FILES = $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
@@ -185,6 +192,14 @@ export HOLD_CELLS         = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP
 
 CTS_VARS = TIMING_CORNERS SCAN_CORE_CHAINS SCAN_PHY_CHAINS SCAN_RING_CHAINS CTS_BUFFERS CTS_ROOT_BUFFER CTS_MACRO_BUFFER CTS_WIRE_LAYER CTS_GATE_CELL CTS_MAX_SKEW CTS_MAX_SLEW \
            CLOCK_TRUNK_LAYERS SETUP_MARGIN HOLD_MARGIN HOLD_CELLS SLEW_MARGIN CAP_MARGIN DONT_USE_CELLS NUM_THREADS
+
+# ---------------------------------------------------------------------------
+# Power estimate
+# ---------------------------------------------------------------------------
+# Release 1.2's final database (run 20) estimates to 11.316 mW of standard
+# cells on placement wires, against 13.148 mW at sign-off, so estimates are
+# scaled by 13.148 / 11.316.
+export POWER_ESTIMATE_SCALE = 1.162
 
 # ---------------------------------------------------------------------------
 # Routing and final views
