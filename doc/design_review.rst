@@ -270,3 +270,47 @@ nets_rerouted  650   about 320 nets whose pins change (117 new, 73 inputs of the
                      and as many again for neighbouring nets that the detailed router rips up
                      and routes again around the new wires
 ============== ===== ========================================================================
+
+10 Review of release 1.3
+========================
+
+Release 1.3 is a new base layout. It takes release 1.2's register into the
+RTL, recovers standard-cell power at its causes and places spare cells for a
+later metal-only change. The items below were listed before its first run,
+each with the test or run that judges it.
+
+===== ============================================== ============================================== ==============================
+ID    Case                                           Decision                                       Test or run
+===== ============================================== ============================================== ==============================
+N-1   The lock holds release 1.2's bench and model   The ECO's three patches are applied to the     sign-off lock, design and
+      and no longer the ECO level's limits, so the   base and the dlrx-eco1 level is retired in     bench at ``dlrx``, and
+      lock check fails until the base equals them    the same landing, before any other change      ``signoff lock``
+N-2   Release 1.2 must stay buildable after the      Its release commit keeps its own sources and   ``signoff lock`` at that
+      level is retired                               make command; what the lock check reports      commit, reported in the
+                                                     there is stated                                release notes
+N-3   A mutant on a clock gate's clock pin adds a    The first differing signal is traced from the  ``--only mutants`` at seeds 3
+      zero-delay step on that clock alone, so other  waveforms of the failing and passing runs      and 7, seeds 1 to 8 recorded
+      draws may fail with no mutant on               before any RTL change                          in the verification record
+N-4   Gating the register unit must not change a     Each flop group has a gate whose enable        bench, coverage, mutants at
+      count, a clear or a reset                      covers its event, its clearing write and the   the default draw, equivalence
+                                                     synchronous reset                              and the sign-off rtl check
+N-5   The register-unit proofs would keep reading    The proofs read the gated unit with its gate   ``make proofs``, every twin
+      an ungated model                               cells and test enable                          must fail
+N-6   Spare flops would join a chain or stop the     Spares carry a name prefix that the scan       scan shift simulation, the
+      scan stages on a clock that reaches no clock   stages and the constraint checks leave out,    spare check (no spare on a
+      port                                           with the reason written there                  chain), chain lengths
+N-7   Spares must not load the clock tree or be      Spare inputs and clock pins are tied, outputs  spare check on the final
+      changed by repair                              open, gates held from repair and sizing, and   database and its self-test
+                                                     flops held once the tree is built
+N-8   The spare pool and the new clock gates must    The pool is sized in the implementation plan   instance classes of the final
+      fit under 48,000 placed cells                  after the buffers recovered are counted        database
+N-9   The flow's power estimate loads other views    One calibration against release 1.2's          sign-off power on the workload
+      and wires than the sign-off, so it cannot      sign-off figure; ideas are judged by their     (the bar), power split by
+      judge the 11.0 mW bar                          change from release 1.2 at placement or        class
+                                                     global route
+N-10  Recovered buffers must not cost setup, hold,   Each fix is taken at its cause and judged      sign-off slack, clocks and
+      transition or skew                             from the clock tree on for skew, hold and      electrical, own skew and
+                                                     clock transition                               clock-trunk checks
+N-11  The pass-through run over the macros reads     The run is routed on a layer of lower          sign-off electrical, data
+      78.4 ps at its D pin, above the 76 ps target   resistance, not buffered inside the column     transition at SS
+===== ============================================== ============================================== ==============================
