@@ -461,13 +461,14 @@ Every other address answers with status 2.
 A write that clears a counter in the clk cycle in which the counter takes an
 event clears it, and that event is not counted.
 
-5.1 Error summary (release 1.2)
--------------------------------
+5.1 Error summary (since release 1.2)
+-------------------------------------
 
-Release 1.2 (level ``dlrx-eco1``) adds the register ERROR_SUMMARY at 8'h0C and
-bit 2 of STATUS. In releases 1.0 and 1.1 the address 8'h0C answers with status
-2, and STATUS bit 2 reads 0. Nothing else of the function differs between the
-releases.
+The register ERROR_SUMMARY at 8'h0C and bit 2 of STATUS exist since release
+1.2. Release 1.2 added them by a functional ECO (level ``dlrx-eco1``), and
+they are now part of the base design (level ``dlrx``). In releases 1.0 and
+1.1 the address 8'h0C answers with status 2, and STATUS bit 2 reads 0.
+Nothing else of the function differs between the releases.
 
 Each bit of ERROR_SUMMARY records one kind of link event, the same events that
 a counter counts.
