@@ -170,15 +170,16 @@ its twin on commit 8a7aed6. ``make proofs`` is a step of ``make ci``.
 
 Three rules of ERROR_SUMMARY (interface specification, section 5.1) cannot be
 reached or told apart at the block's ports in a short testbench run. They are
-proved on the register unit of release 1.2, the copy of ``rtl/dlrx_regs.sv``
-that ``make eco1-sources`` patches, with every input of the unit free. The unit
+proved on the base register unit (``rtl/dlrx_regs.sv``), with every input of
+the unit free. In release 1.2 they ran on the ECO's patched copy of that file,
+and since commit 5ae4d48 the base unit equals that copy. The unit
 registers each event input before the counter adds it, so a counter takes an
 event at the edge after the one that samples the input. Each property speaks
 of that edge and is proved for all four bits (CRC error, sequence gap,
 protocol error and overrun).
 
 The properties and their twins are listed below. A twin is a copy of the
-patched unit with one line changed by sed, and it must fail. The make rule of
+unit with one line changed by sed, and it must fail. The make rule of
 a twin stops when its line is not found exactly once. Pointed at the
 registers of release 1.1, which lack the lines, it stops for all three twins.
 
@@ -209,10 +210,10 @@ and 3 pass both. The twin of rule 2 also fails rules 1 and 3 from an arbitrary
 state, with the event at a saturated count, because it drops the event there,
 and leaves them undecided from a reset.
 
-``make proofs`` passes from an empty build folder on commit 8a88f55 in 156 s,
-of which the tasks below take about 6 s (6.4 s for ``make
-proof-error-summary`` alone). The times of the tasks, as ``make proofs``
-prints them, are shown below.
+``make proofs`` passed from an empty build folder on commit 8a88f55, on the
+patched copy, in 156 s, of which the tasks below took about 6 s (6.4 s for
+``make proof-error-summary`` alone). The times of the tasks, as ``make
+proofs`` prints them, are shown below.
 
 ================== ======== ========== ===========
 Rule               Proof    Twin       Cover
@@ -225,14 +226,16 @@ Rule               Proof    Twin       Cover
 5 Testbench of release 1.2
 ==========================
 
-Release 1.2 runs the same twelve runs on patched copies of the testbench and
-the reference model (``make eco1-sources``), which were written from the
-interface specification, section 5.1, before the RTL patch and apart from
-it. The model keeps for each bit the count of its events since the bit's
-last clear, so a bit never depends on a counter's value. The checks that the
-patches add to each run are listed below. Every read of ERROR_SUMMARY also
-reads STATUS bit 2, and every clearing write checks that its reply carries the
-written data with status 0.
+Since release 1.2 the testbench and the reference model check ERROR_SUMMARY
+and STATUS bit 2 in the same twelve runs. Those checks were written from the
+interface specification, section 5.1, before the RTL change and apart from it.
+In release 1.2 they were patches, which ``make eco1-sources`` applied to
+copies of the testbench and the model. Since commit 5ae4d48 they are part of
+the base testbench and model, which equal the locked copies. The model keeps
+for each bit the count of its events since the bit's last clear, so a bit
+never depends on a counter's value. The checks added to each run are listed
+below. Every read of ERROR_SUMMARY also reads STATUS bit 2, and every clearing
+write checks that its reply carries the written data with status 0.
 
 ============ ===========================================================================
 Run          Checks added for release 1.2
@@ -269,8 +272,11 @@ same edge, which the ring cannot time, and a ring reset during a write of
 ERROR_SUMMARY, whose outcome the specification leaves free. The first is
 proved (section 4).
 
-Seven copies of the patched registers, each with one rule broken, were run
-once on the bench (the copies are not kept). Every copy failed, as below.
+The probes below were run for release 1.2 and recorded at commit 3dce941,
+whose patched register unit, testbench and model are those of the release
+commit df4afef and equal the base files since commit 5ae4d48. Seven copies of
+the patched registers, each with one rule broken, were run once on the patched
+bench (the copies are not kept). Every copy failed, as below.
 
 ==================================================== ==========================================
 Broken rule                                          Runs that failed
