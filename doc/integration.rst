@@ -395,15 +395,22 @@ specification, section 5.1). No port, latency, flit rate or other register
 changes. The layout is release 1.1's routed database with an ECO applied
 (level ``dlrx-eco1``): no cell of release 1.1 moved or changed its size, and
 the new cells stand in sites that were free or held fill. The LEF of release
-1.2 is byte for byte that of release 1.1 (``make eco1-lef-check``), so the
-chip's floorplan, pin access and blockages stay as they are.
+1.2 is byte for byte that of release 1.1 (checked by ``make eco1-lef-check``),
+so the chip's floorplan, pin access and blockages stay as they are.
 
-``make eco1-handoff`` writes the views of section 2.1 for release 1.2 under
+``make eco1-handoff`` wrote the views of section 2.1 for release 1.2 under
 ``build/dlrx-eco1/handoff``. The GDS, netlist, Liberty, SPEF, timing reports
-and clock-trunk report are rebuilt from the ECO's layout. The constraints of
+and clock-trunk report were rebuilt from the ECO's layout. The constraints of
 both modes are the same source files as release 1.1's. Their standalone views
-are resolved again on the ECO's layout, so the reference register of each
-port delay is chosen afresh at each corner.
+were resolved again on the ECO's layout, so the reference register of each
+port delay was chosen afresh at each corner.
+
+Release 1.2's layout and views are built from its release commit df4afef by
+``make release``, with the lock folder of that time beside the clone (release
+notes, section 2.5). Main no longer carries the ECO level or its make
+targets, among them ``eco1-handoff``, ``eco1-lef-check`` and
+``eco1-feed-offset``, which are found at that commit. From release 1.3 on,
+the register is laid out with the rest of the base design.
 
 9.2 Layers that changed
 -----------------------
@@ -412,7 +419,7 @@ The ECO keeps every start cell in its place, but it is not a metal-only
 change. The front-end and M1 layers change where cells were added or
 removed, and fill was taken out or put in around them. The table below is
 the change report of the ECO's layout against release 1.1's (``make
-layout-changes``).
+layout-changes`` at the release commit).
 
 ============================================ ================================
 Item                                         Change
@@ -462,6 +469,6 @@ The workload's power is 52.76 mW, 13.15 mW of it in the standard cells,
 against 52.77 and 13.16 mW for release 1.1 (run 19). The static drop with the
 sign-off's feed grid is 1.07% on VDD and 1.17% on VSS. With the feed grid
 moved to the twelve alignments of section 5.2 (``make eco1-feed-offset``) the
-worst is again 1.3346% on VSS (9.34 mV at ``u_stage.u_sram_1``), and every
-alignment reads within 0.01 mV of release 1.1's. The feed rule of section 5.2
+worst was again 1.3346% on VSS (9.34 mV at ``u_stage.u_sram_1``), and every
+alignment read within 0.01 mV of release 1.1's. The feed rule of section 5.2
 holds unchanged.
