@@ -378,13 +378,25 @@ sign-off's, by the derates alone. The arc check therefore fails a view arc
 that exceeds the sign-off's by more than 5 ps, or a median arc under 80% of
 the sign-off's, which a view of the other corner (40% or more apart) breaks.
 
-10 Checks of release 1.2
+12 Checks of release 1.2
 ========================
 
-The ECO of release 1.2 (level ``dlrx-eco1``) is judged by the same own checks
+The ECO of release 1.2 (level ``dlrx-eco1``) was judged by the same own checks
 on its final database (``make eco1-own-checks``, files in
 ``build/checks/dlrx-eco1``) and by the hand-off view checks on its views
-(``make eco1-handoff-check``). The checks below are added for the ECO itself.
+(``make eco1-handoff-check``). The checks below were added for the ECO
+itself. All of them run at the release commit df4afef, where the level is
+built (release notes, section 2.5).
+
+Main no longer carries the level. ``eco1-sources``, ``eco1-cones-selftest``,
+the start-cell check of the ECO stage and ``eco1-lef-check`` were retired
+with it. ``layout-changes`` and its self-test remain. The report now compares
+``START_DEF`` (by default the build's final layout) with the later layout that
+``CHANGES_FINAL_DEF`` names, and stops when that variable is not given. The
+self-test needs no second layout, because it plants its cases in copies of
+``START_DEF``.
+
+The table below lists the checks as they stood at df4afef.
 
 ======================== ==================================== ====================================
 Check                    Judges                               Seen to fail on
