@@ -149,6 +149,43 @@ empty folder, ``make release`` rebuilds release 1.1's database, signs it off,
 applies the ECO and signs off ``dlrx-eco1``. It took 68 min of wall time
 at 8 threads for run 20.
 
+::
+
+  git checkout df4afef
+  make release
+
+Main no longer carries the level ``dlrx-eco1``, so release 1.2 is rebuilt
+from its release commit alone, with the lock folder of its time beside the
+clone. That lock is made of the four files below, copied from commit df4afef
+at the same relative paths. The current lock holds release 1.2's testbench
+and model instead, as the table shows.
+
+================================= =========================== ===============
+File                              Lock of release 1.2's time  Current lock
+================================= =========================== ===============
+``tb/dlrx_tb.sv``                 release 1.1's               release 1.2's
+``model/dlrx_ref_pkg.sv``         release 1.1's               release 1.2's
+``signoff/dlrx.limits.toml``      held                        held, unchanged
+``signoff/dlrx-eco1.limits.toml`` held                        not held
+================================= =========================== ===============
+
+At commit df4afef release 1.2's testbench and model exist only as the
+patches under ``eco/dlrx-eco1/``, which ``make eco1-sources`` applies to
+copies in the build folder, while ``tb/`` and ``model/`` hold release 1.1's
+files. With the current lock beside a clean clone of that commit, ``signoff
+lock`` therefore reports the lines below, and ``signoff run
+signoff/dlrx-eco1.toml --only lock`` fails the same way. The pending item
+passes, with no pending rows.
+
+::
+
+  fail files: 2 of 3 locked files are missing or changed: model/dlrx_ref_pkg.sv, tb/dlrx_tb.sv
+  LOCK FAIL
+
+The lock check is the only result that the current lock changes. Because a
+whole sign-off that includes it then fails, ``make release`` at that commit
+stops after the sign-off and own checks of ``dlrx``, before the ECO level.
+
 3 Release 1.1
 =============
 
