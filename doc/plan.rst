@@ -454,9 +454,10 @@ stitched again along them, because a shift path whose two flops hang on
 different clock buffers needs hold buffers under the aging derates. In each
 domain the flops of one leaf net follow each other, then the leaves under the
 same clock gate, and the chains keep their ports and their lengths to within
-one flop (765 flops on ``clk``, 689 or 690 on ``phy_clk``, 114 on
-``ring_clk``). The ECO of release 1.2 adds a run of four flops to chain 3,
-which then holds 769 (integration notes, section 9.3). Each scan input takes the nearest net that carries the previous
+one flop (765 flops on ``clk``, 689 or 690 on ``phy_clk`` and 114 on
+``ring_clk`` in release 1.1). In release 1.2 the ECO added a run of four
+flops to chain 3, which held 769 in that release (integration notes,
+section 9.3). Each scan input takes the nearest net that carries the previous
 flop's output with its polarity. Where the scan wire would slow an SDFHx1
 output past 47 ps at SS, which the setup repair would buffer in any case, the
 link gets a BUFx2 of its own. The chains invert, because SDFH has only QN. No chain
