@@ -192,6 +192,25 @@ power-split-selftest:
 	done
 
 # ---------------------------------------------------------------------------
+# Placement and clock-tree stages again, with instance lists between steps
+# ---------------------------------------------------------------------------
+# The lists tell the placer's own buffers from those of the repairs, and the
+# electrical repair of the clock-tree stage from its setup repair. A stage
+# repeats an earlier run only at that run's thread count.
+STEPS_FLOORPLAN ?= $(FLOORPLAN_DB)
+STEPS_PLACED    ?= $(PLACED_DB)
+
+.PHONY: place-steps cts-steps
+place-steps: private export STEPS_STAGE = $(FLOW_DIR)/place.tcl
+place-steps:
+	$(call run_layout,flow/stage_steps.tcl,$(BUILD_DIR)/place_steps,$(abspath $(STEPS_FLOORPLAN)))
+
+cts-steps: private export STEPS_STAGE = $(FLOW_DIR)/cts.tcl
+cts-steps: private export CORNERS = $(TIMING_CORNERS)
+cts-steps:
+	$(call run_layout,flow/stage_steps.tcl,$(BUILD_DIR)/cts_steps,$(abspath $(STEPS_PLACED)))
+
+# ---------------------------------------------------------------------------
 # Supply grid trials
 # ---------------------------------------------------------------------------
 # The grid of the current settings, rebuilt on the routed layout, and the
