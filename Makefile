@@ -211,6 +211,19 @@ cts-steps:
 	$(call run_layout,flow/stage_steps.tcl,$(BUILD_DIR)/cts_steps,$(abspath $(STEPS_PLACED)))
 
 # ---------------------------------------------------------------------------
+# Synthesized nets at their placed positions
+# ---------------------------------------------------------------------------
+# The floorplan's netlist with every cell where the placed DEF has it, as
+# the placer and the repairs found the nets before they buffered them.
+ORIGINAL_PLACED ?= $(PLACED_DEF)
+ORIGINAL_DIR     = $(BUILD_DIR)/original_nets
+
+.PHONY: original-nets
+original-nets: private export ORIGINAL_PLACED := $(abspath $(ORIGINAL_PLACED))
+original-nets:
+	$(call run_layout,flow/original_nets.tcl,$(ORIGINAL_DIR),$(abspath $(FLOORPLAN_DB)))
+
+# ---------------------------------------------------------------------------
 # Supply grid trials
 # ---------------------------------------------------------------------------
 # The grid of the current settings, rebuilt on the routed layout, and the
