@@ -474,3 +474,277 @@ described in the protocol model report. The self-checking testbench is
 written from the interface specification, independently of the RTL, and its
 scoreboard follows the reference model. Its runs are listed in the design
 review table against the findings they cover.
+
+12 Repair and slew buffers of release 1.2
+=========================================
+
+The class "repair and slew buffers" counts the cells that the placer and the
+repairs put in under their own names, and holds 14,505 cells, 1,144.6 um2 and
+3.080 mW of release 1.2 (run 20, sign-off power at TT on the workload). This
+section splits them three ways, by what put them in and why, by the class of
+the net that they buffer, and by unit, before any change is made for them.
+The tables are made by ``make -s buffer-classes BUFFER_ECO=dlrx-eco1`` on the
+layouts of run 20, and the full output is kept in
+``runs/buffer_classes_release_1_2.txt``.
+
+12.1 Provenance and reasons
+---------------------------
+
+A buffer belongs to the step from which on it stays in the layout. The steps
+inside placement and the clock-tree stage are told apart by running those
+stages again on run 20's floorplan and placed databases with an instance
+list written after every step that can add or remove cells
+(``make place-steps`` at 8 threads and ``make cts-steps`` at 2). Both
+reruns wrote DEFs identical to run 20's, with the same names, cells and
+places. The routing, final and ECO stages are told apart by diffing the
+names of their DEFs, and within them the runs given a strong driver over an
+SRAM keep names of their own.
+
+Each buffer sits in a tree, the repair buffers below one driver that is not
+one of them. The tree is judged on its original net, the synthesized net
+that it splits. That net is taken from the floorplan database with every
+cell at its place in run 20's placed DEF, and without the buffers and
+inverters of synthesis that placement took out, since the placer drops
+them and buffers the net anew (``make original-nets``). A tree finds
+its original net through its loads, and through its driver where its loads
+joined after synthesis. The transition is estimated from the placement with
+the synthesized driver, once with the wires and once with the pins alone.
+The limits are those of the repairs, 80 ps less 10%, which is 72 ps, and the
+driver's load limit less 10%.
+
+The reason of a buffer is the first of the rules below that holds.
+
+==== ============================ ==============================================================
+Rule Reason                       Condition
+==== ============================ ==============================================================
+1    long wire over an SRAM       put in by the strong-driver rule for runs over an SRAM
+2    setup repair                 put in by a setup repair (``repair_timing``)
+3    undecided, no original net   no original net is found (ECO cells, port buffers, scan inputs)
+4    fanout                       the pins alone exceed 72 ps, with more than 4 sinks
+5    transition                   the pins alone exceed 72 ps, with 4 sinks or fewer
+6    capacitance                  the load exceeds the driver's limit less 10%
+7    undecided, met as placed     the worst transition with wires is within 72 ps
+8    long wire                    over 72 ps with wires, and the wire carries more of the load
+                                  than the pins
+9    transition                   over 72 ps with wires, and the pins carry at least as much
+==== ============================ ==============================================================
+
+The net class comes from the net's source, the first driver above it that
+is not a buffer or inverter, by its unit and register. A source in the top
+level takes the class that holds at least half of the loads, and is "top-level
+control" where none does. The unit is that of the source, and a top-level
+source takes the unit that holds most loads.
+
+12.2 By inserter and reason
+---------------------------
+
+The placer's two passes put in 71% of the class and 74% of its power. The
+table gives each inserter, with rows rounded, so that they can miss the
+total by 0.1 um2 or 0.001 mW.
+
+================================================= ====== ========== =========
+Inserter                                          Cells  Area (um2) Power (mW)
+================================================= ====== ========== =========
+Placer, first pass                                6,800  554.3      1.662
+Placer, pass after scan stitching                 3,514  232.2      0.630
+Electrical repair, placement                      1,368  141.4      0.320
+Setup repair, placement                           2,528  179.3      0.420
+Electrical repair, clock-tree stage               145    20.7       0.013
+Setup repair, clock-tree stage                    7      0.6        0.001
+Electrical repair, routing and final stages       97     8.5        0.030
+Strong drivers over the SRAMs, routing and final  22     5.8        0.005
+Electrical repair, ECO of release 1.2             24     1.9        0.000
+Total                                             14,505 1,144.6    3.080
+================================================= ====== ========== =========
+
+The reasons split the class as follows. Every original net over its
+driver's load limit already exceeds 72 ps with the pins alone, so rule 6
+decides no buffer. A driver that fails with 4 loads or fewer is too weak for
+them, which is why rule 5 counts such nets as transition.
+
+================================ ====== ========== ========== ======
+Reason                           Cells  Area (um2) Power (mW) Nets
+================================ ====== ========== ========== ======
+Fanout                           2,344  223.6      0.816      422
+Transition                       3,890  313.6      0.808      1,813
+Long wire                        2,268  206.9      0.556      1,250
+Capacitance                      0      0.0        0.000      0
+Setup repair                     2,535  179.9      0.421      1,265
+Long wire over an SRAM           22     5.8        0.005      22
+Undecided, limits met as placed  3,398  206.4      0.474      2,489
+Undecided, no original net       48     8.5        0.000      19
+================================ ====== ========== ========== ======
+
+12.3 By class of the net driven
+-------------------------------
+
+The table gives each class with the cells on nets that span a macro of the
+column at its height, that is with pins west and east of one macro and
+within its rows.
+
+================================= ====== ========== ========== ======== ======================
+Class                             Cells  Area (um2) Power (mW) Crossing Main reasons
+================================= ====== ========== ========== ======== ======================
+CRC                               2,465  135.7      0.791      18       transition, long wire
+Command queues                    2,365  175.3      0.486      355      undecided, fanout
+Flit assembler                    1,552  169.1      0.325      1,356    transition, long wire
+Write-data buffer                 1,477  122.4      0.083      752      long wire, undecided
+FIFO read data                    1,207  90.3       0.502      1,103    fanout, setup, wire
+Write-data beats                  1,092  89.6       0.091      886      transition
+Scan enable                       1,069  113.6      0.000      1,069    fanout, setup
+FIFO entries and read select      806    52.2       0.173      0        undecided, transition
+Registers and counters            607    37.7       0.003      60       undecided
+Pass-through                      555    49.2       0.337      0        undecided
+PHY inputs and FIFO write side    363    29.5       0.120      9        undecided, setup
+Staging buffer                    287    20.9       0.077      68       undecided
+Replay tracker                    202    13.5       0.021      66       undecided, long wire
+Unpacker                          197    17.9       0.038      4        fanout
+Ring                              121    8.5        0.000      3        long wire
+Top-level control and others      90     10.5       0.033      75       fanout
+No original net                   50     8.8        0.000      0        undecided
+Total                             14,505 1,144.6    3.080      5,824
+================================= ====== ========== ========== ======== ======================
+
+12.4 By unit
+------------
+
+The unit is that of the net's source. Top-level sources take the unit with
+most loads, which places 772 cells, 610 of them in ``u_wr_queue``, and
+ports keep a row of their own.
+
+=============== ====== ========== ==========
+Unit            Cells  Area (um2) Power (mW)
+=============== ====== ========== ==========
+u_phy_fifo      2,047  145.0      0.684
+u_flit_asm      1,552  169.1      0.325
+u_crc           2,525  143.3      0.792
+u_replay        203    13.5       0.021
+u_stage         294    21.5       0.088
+u_wdata         2,570  212.1      0.174
+u_unpack        197    17.9       0.038
+u_rd_queue      1,046  69.5       0.069
+u_wr_queue      1,329  107.0      0.438
+u_passthru      555    49.2       0.337
+u_regs          607    37.7       0.003
+u_ring          121    8.5        0.000
+top, ports      1,406  141.3      0.112
+top, logic      3      0.2        0.000
+no original net 50     8.8        0.000
+=============== ====== ========== ==========
+
+12.5 Causes of the large classes
+--------------------------------
+
+Across the classes 5,824 buffers (571.0 um2, 1.133 mW) sit on original
+nets that span a macro of the column at its height, and 4,803 sit on trees
+whose routed wire runs over a macro on M5 or above, 45.7 mm of wire in all.
+The placer's own buffering is the largest inserter, and 4,782 of the class
+are INVx1 (209.2 um2, 0.336 mW), all from the placer and the setup repair.
+1,565 of them drive one other repair inverter alone, the first half of a
+pair. 930 trees are one inverter alone, which carries an inversion of the
+logic. Placement took out 928 buffers and inverters of synthesis and put
+the inversions back under its own names, so these 930 (47.4 um2, 0.122 mW)
+are logic that the class counts by name.
+
+The causes and the fixes proposed for the lead follow, largest class first.
+Each gives the cells and power of release 1.2 that a fix is to be measured
+against.
+
+**CRC (2,465 cells, 0.791 mW).** The nets are local (median 2 sinks and
+10 um, 18 buffers on crossing nets), and 1,771 of the buffers are the
+placer's first pass. 1,308 of them sit behind FAx1 cells, which synthesis
+uses as three-input XORs with the carry output unused. The sum output of an
+FAx1 reaches 70 ps at SS with its one load and no wire (the median of its
+764 nets), so nearly every wire needs a buffer, for example
+``u_crc._6496_`` (2 sinks over 16 um, 132 ps with the pins alone, 3
+buffers). Shared terms add the rest, for example ``u_crc._5388_``
+(AO221x1, 75 sinks over 52 um, 7 buffers). The cause is the mapping in
+synthesis. The proposed fix is to keep FAx1 out of synthesis, so that the
+XORs map onto XOR and XNOR cells, and to give synthesis the data transition
+limit.
+
+**Command queues (2,365 cells, 0.486 mW).** 64 top-level gates, most of
+them OAI21x1 and OAI22x1, choose a command bit between the two staging
+macros and drive the entry inputs of both 32-entry queues. They carry 621
+buffers and 0.436 mW, for example ``_3621_`` (64 sinks over 216 um, 508 ps
+with the pins alone, 18 buffers). Next come decodes of each queue's count
+register ``total_q``, for example ``u_rd_queue._4407_`` (AND3x1, through
+an INVx8 to 161 loads over 124 um, 28 buffers). 946 buffers of the class
+are undecided, most on the entry registers ``g_entry.data_q``. One gate
+driving 64 loads, and queues spread from x = 74 um to the east edge, are
+the causes. The proposed fixes are one registered copy of the staging read
+data for each queue, a fanout limit in synthesis for the count decodes, and
+a placement region for each queue beside the scheduler pins.
+
+**Flit assembler (1,552 cells, 0.325 mW).** The flit registers ``low_q``
+and ``high_q`` are SDFHx1 flops that drive the write-data pins of the
+write-data macros, and for part of the bits those of the staging macros, for
+example ``u_flit_asm.low_q[57]`` (pins of W0 and S0, a span of 135 um,
+161 ps with the pins alone, 9 buffers). 1,356 of the buffers are on nets
+that cross the column and 1,007 are put down to transition. One weak
+register driving SRAM pins on both sides of the column is the cause. The proposed fix is a copy of the
+write register for each channel, placed at the channel, or a stronger flop
+where the scan twin allows it.
+
+**Write-data buffer (1,477 cells, 0.083 mW).** 752 of these buffers sit
+on nets that cross the column and 576 are long wires. The largest nets are
+the count copies, for example ``u_wdata.count_copy[15]`` (29 sinks over
+60 um, 25 buffers, most from the setup repair). The proposed fix is
+placement locality, keeping each wrapper's capture and control next to its
+macro's pins.
+
+**FIFO read data (1,207 cells, 0.502 mW).** The word register
+``word_data`` and its valid feed the CRC terms and the flit assembler, a
+median of 9 sinks over 72 um, and 1,103 buffers sit on nets that cross the
+column. ``u_phy_fifo.word_valid`` alone drives 122 sinks over 100 um with
+21 buffers. The proposed fix is a copy of the word register for the CRC
+and one for the flit assembler, each placed with its loads.
+
+**Write-data beats (1,092 cells, 0.091 mW).** Each beat register
+``g_beat.data_q`` is an SDFHx1 that drives its output port on the east
+edge, about 150 um away with the 10 fF port load, for example
+``u_wdata.g_beat[0].data_q[3]`` (1 sink over 148 um, 131 ps with the pin
+alone, 6 buffers). 740 buffers are put down to transition and 886 cross the
+column. The proposed fix is to place the beat registers at the east edge,
+or to give them a register stage there.
+
+**Scan enable (1,069 cells, 0 mW).** The port net reaches 11,448 pins over
+the whole die. The flow's own tree has 546 buffers in groups of 24, but each
+of its two top buffers drives 16 BUFx4 across half of the die. The
+electrical repair of placement adds 561 buffers and the setup repair 465,
+and the repairs leave the tree's own groups at 6 to 13 loads. The power
+is nil because the enable is static in the workload, but the cells take
+113.6 um2. The proposed fix is a tree built to the transition limit, with
+stronger upper levels placed at the middle of their groups, and kept from
+the repairs once built.
+
+**Undecided, limits met as placed (3,398 cells, 0.474 mW).** The placer put
+in 2,923 of them (158.9 um2, 0.215 mW). Their 2,489 nets are mostly driven
+by SDFHx1 flops (1,630 nets), with a median of 2 sinks over 5.3 um, and meet
+72 ps at the placed positions (50.1 ps at the median, 1,026 nets above
+54 ps). The placer buffers while its cells still stand elsewhere, so the
+cause may lie there, but the reason is not known. The proposed trial is a placement in which the placer's own
+buffering stays off (``global_placement -keep_resize_below_overflow 0``)
+and the electrical repair buffers on the final places.
+
+**Setup repair (2,535 cells, 0.421 mW).** The setup repair of placement
+removes 3,665 buffers and puts in 2,645 for 23 failing endpoints, because it
+sizes and buffers every path before routing and not only those that fail.
+898 of the INVx1 come from it. The proposed fix is to restrict that repair
+to the failing paths and to measure the change in cells and slack.
+
+12.6 Undecided and unchecked
+----------------------------
+
+3,446 buffers (23.8% of the class, 0.474 mW) are undecided. 3,398 sit on
+original nets that meet both limits at the placed positions, and the placer's
+positions at the moment it buffered were not recorded, so its reason is
+not known. 48 have no original net, because their loads and driver are ECO
+cells, port buffers or scan inputs, none of which the synthesized netlist
+connects. The placer's two internal
+repairs could not be told apart, since they run within one placement
+command. The reason rules judge the SS view with estimated wires, not the
+routed wires, and the later stages' electrical repairs (266 cells) are
+judged on the original net at placement, although they repaired nets that
+the earlier buffering had made. The power is that of the workload test, in
+which the scan enable is static.
