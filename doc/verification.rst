@@ -288,8 +288,8 @@ a write toggles the bits                             errors, proto, full
 Weakness found by a probe: with the mutant draw's seed 3, run ``reset_phy``
 fails with no mutant on, and with seed 7 run ``reset_core`` fails in its first
 core-reset loop. Both happen on the release 1.1 bench as well, so they come
-before the change. They were not traced, and the sign-off uses the default
-draw.
+before the change. They come from the check's instrumentation (section 7),
+and the sign-off uses the default draw.
 
 6 Other simulations
 ===================
@@ -302,3 +302,161 @@ through traffic around each reply, and checks every packet against the outcome
 stated in the interface specification, section 4.2 (SR-5). The scan shift and
 capture simulation of the layout netlist is described in the project's check
 list.
+
+7 Mutant draws at other seeds
+=============================
+
+The mutants check draws its mutants by seed, and the sign-off uses the default
+draw. Draws 1 to 8 were run on commit 44b099f, the base that holds the
+ERROR_SUMMARY register, one at a time with the command below. Draws 3 and 7
+were also run on commit fc23c79, where the probe of section 5 found them.
+
+::
+
+  signoff run signoff/dlrx.toml --only mutants --seed N -j 3 --out build/signoff/mutants-seedN
+
+7.1 Results
+-----------
+
+Draws 2, 3 and 7 stop before any mutant is tried, because a run fails with no
+mutant on. The other draws run in full. Their figures are listed below, with
+the default draw for comparison. Survivors carry the check's own numbers.
+
+======= ==================== ============ ============ ==========================
+Draw    Runs, no mutant on   All modules  Control      Survivors
+======= ==================== ============ ============ ==========================
+1       all pass             30 of 30     16 of 20     91, 99, 102, 105
+2       reset_phy fails      not reached  not reached  not reached
+3       reset_phy fails      not reached  not reached  not reached
+4       all pass             26 of 30     17 of 20     1, 10, 26, 30, 90, 94, 108
+5       all pass             30 of 30     19 of 20     108
+6       all pass             28 of 30     18 of 20     0, 15, 95, 108
+7       reset_core and       not reached  not reached  not reached
+        xcheck fail
+8       all pass             24 of 30     19 of 20     7, 9, 16, 23, 24, 25, 95
+default all pass             28 of 30     20 of 20     1, 2
+======= ==================== ============ ============ ==========================
+
+The first error lines of the failing runs are given below. The check reports
+only the first failing run, and the others were read from its run logs.
+
+========== ========== ==============================================================================
+Commit     Draw, run  First error
+========== ========== ==============================================================================
+44b099f    2 and 3,   ``ERROR 3641.771 ns: ack of 2 flits not expected``
+           reset_phy
+44b099f    7,         ``ERROR 659.341 ns: scheduler valid high just after rst_n fell (rd 0 wr 0 wd 1)``
+           reset_core
+44b099f    7, xcheck  ``ERROR 7053.248 ns: frm_link_restart low while rst_n is low``
+fc23c79    3,         ``ERROR 853.868 ns: ack of 4 flits not expected``
+           reset_phy
+fc23c79    7,         ``ERROR 659.341 ns: scheduler valid high just after rst_n fell (rd 0 wr 0 wd 1)``
+           reset_core
+fc23c79    7, xcheck  ``ERROR 6913.262 ns: frm_link_restart low while rst_n is low``
+========== ========== ==============================================================================
+
+Draw 8 misses the all-modules bar (24 of 30 against 26). Its survivors and
+those of draws 1, 4, 5 and 6 were not analysed. The default draw passes on
+commit 44b099f, and its two survivors are those of section 3.
+
+7.2 Cause
+---------
+
+The check runs the testbench on a copy of the RTL written by Yosys
+(``mutants/mutated.v`` in its run folder). Each mutant there is a gate on one
+net with an enable bit of its own, and every enable bit is 0 in a run with no
+mutant on. Draws 2, 3 and 7 place such a gate on a reset port where it enters
+the asynchronous clear of a reset synchronizer (mutants 15, 146 and 24). Draw
+3 on commit 44b099f reads as follows, where ``_0821_`` is
+``u_rst_sync_phy.reset_stage``.
+
+::
+
+  assign _2095_ = phy_rst_n | _2099_[146];
+  always @(posedge phy_clk, negedge _2095_)
+    if (!_2095_) _0821_ <= 2'h0;
+
+Draw 7 places ``assign _1960_ = rst_n | _2099_[24];`` at the clear of
+``u_rst_sync_core.reset_stage`` in the same way. In the check's build
+(Verilator 5.046) such a flop does not clear when the testbench lowers the
+reset port. It clears only at the next clock edge, where its process runs and
+finds the gated net low, and a pulse that falls and rises between two edges
+never reaches it. The synchronizer then asserts late or not at all, while the
+testbench's model drops every word presented with the reset low. None of the
+draws that pass holds a gate at a synchronizer's clear.
+
+The testbench drives its resets from tasks of its class ``bench_steps``. A
+test case of two flops, one cleared by the port and one through such a gate,
+shows Verilator clearing both at once when the port is written from a
+module's ``initial`` block, but clearing the gated flop only at the next edge
+when the port is written from a class task. Icarus Verilog and the four-state
+simulator clear both at once in either case. The test case is not kept.
+
+The failures therefore come from the check's instrumentation as Verilator
+schedules it, not from the design or the testbench. The RTL's synchronizers
+take the ports directly, and the RTL passes all twelve runs on both commits
+when built with the check's options and cell models. The RTL, the testbench
+and the draw are left as they are.
+
+Copies of the instrumented netlists with one line changed were run with no
+mutant on (the copies are not kept). Net names below are those of commit
+44b099f. With the synchronizer's clear taken from the port again and every
+other mutant left in, all twelve runs pass, in draws 2, 3 and 7 on commit
+44b099f and in draws 3 and 7 on commit fc23c79. Draw 3 also gates the clock
+pin of one command-queue entry's clock gate (``assign _1936_ = clk |
+_2099_[3];`` at ``u_rd_queue.g_entry[10].u_gate.u_icg``, mutant 2 on commit
+fc23c79). That gate is not the cause, because with its pin
+taken from ``clk`` again run ``reset_phy`` still fails at the same line. Draw
+7 gates the clock of ``u_stage.u_sram_1.u_macro`` (``assign _1950_ = clk &
+~(_2099_[15]);``) and draw 4 another entry's clock gate, and neither changes a
+run. The four-state simulator passes ``reset_phy`` and ``reset_core`` on the
+instrumented netlists of draws 3 and 7 with summary lines equal to the RTL's,
+but its random numbers are its own, so it does not repeat Verilator's reset
+phases.
+
+7.3 Waveforms
+-------------
+
+Each failing run was traced on the instrumented netlist with no mutant on and
+on the RTL, with the same testbench, options and plusargs (``+verilator+seed+1
++test=NAME +period_ns=0.909``). The first signal to differ is in every case
+the first stage of the synchronizer behind the gate, at the fall of the reset
+port, as listed below.
+
+================= ========================= ================= ====================
+Draw and run      Reset port low            reset_stage, RTL  reset_stage, netlist
+================= ========================= ================= ====================
+3 on fc23c79,     ``phy_rst_n``, 838.183    00 at 838.183 ns  stays 11
+reset_phy         to 838.683 ns
+3 on 44b099f,     ``phy_rst_n``, 2916.771   00 at 2916.771 ns 00 at 2916.833 ns,
+reset_phy         to 2918.771 ns                              the next edge
+7, reset_core     ``rst_n``, 659.336 to     00 at 659.336 ns  00 at 659.342 ns,
+                  659.836 ns                                  the next edge
+================= ========================= ================= ====================
+
+On commit fc23c79 the pulse is the first PHY reset in mid-traffic of run
+``reset_phy``, 0.5 ns wide and 100 ps after a ``phy_clk`` edge, so it ends
+before the next edge and the netlist sees no PHY reset at all. The first
+output to differ is ``frm_replay_req`` at 842.051 ns, where the RTL requests
+a replay from sequence 55 and the netlist does not.
+
+On commit 44b099f the first PHY reset of the run is the 2 ns pulse of the
+ERROR_SUMMARY checks (section 5), which falls 62 ps before a ``phy_clk`` edge
+at which a word is presented. The RTL's PHY side is already in reset at that
+edge and drops the word, as the model predicts, and requests a replay from
+sequence 374 at 2919.116 ns. The netlist's PHY side still takes the word and
+requests nothing, so the acknowledgements that follow are not expected by the
+model.
+
+In draw 7 the first core reset of run ``reset_core``, 0.5 ns wide, falls 6 ps
+before a ``clk`` edge, and the testbench checks the outputs 5 ps after the
+fall. The RTL's outputs are quiet from 659.336 ns, while the netlist still
+drives ``sch_wd_valid`` high until the edge at 659.342 ns. Both commits give
+the same trace.
+
+After the command above with N = 3, the check's own command file
+``build/signoff/mutants-seed3/mutants/bench0/test=reset_phy.log.cmd`` repeats
+the failing run, and likewise for the other draws and runs.
+
+Gate-level simulation of the two netlists was not repeated here. Why
+Verilator's scheduler misses the edge was not traced inside Verilator.
