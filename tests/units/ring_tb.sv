@@ -188,6 +188,7 @@ module ring_tb;
   logic [15:0]       model_replay_timeout;
   logic [31:0]       model_scratch;
   logic [7:0][31:0]  model_counter;
+  logic [3:0]        model_summary;
   logic [7:0][2:0]   event_registered;
   logic              expect_done     = 1'b0;
   logic [1:0]        expect_status;
@@ -216,11 +217,12 @@ module ring_tb;
     case (address)
       8'h00:   return ID_VALUE;
       8'h01:   return {16'h0000, model_replay_timeout};
-      8'h02:   return {4'h0, status_expected_seq, 14'h0000, status_restart, status_discarding};
+      8'h02:   return {4'h0, status_expected_seq, 13'h0000, |model_summary, status_restart, status_discarding};
       8'h03:   return model_scratch;
       8'h04, 8'h05, 8'h06, 8'h07, 8'h08, 8'h09, 8'h0A, 8'h0B: begin
         return model_counter[3'(address - 8'h04)];
       end
+      8'h0C:   return {28'h000_0000, model_summary};
       default: begin
         found = 1'b0;
         return 32'h0000_0000;
@@ -232,6 +234,7 @@ module ring_tb;
     logic        found;
     logic [31:0] value;
     logic [7:0]  clear;
+    logic [3:0]  summary_clear;
 
     if (rst_sync_n_previous && replay_timeout !== (model_replay_timeout == 0 ? 16'd1 : model_replay_timeout)) begin
       fail($sformatf("replay_timeout %h for register %h", replay_timeout, model_replay_timeout));
@@ -251,13 +254,15 @@ module ring_tb;
     end else if (access_done === 1'b1) begin
       fail("access_done without an access");
     end
-    expect_done = 1'b0;
-    clear       = '0;
+    expect_done   = 1'b0;
+    clear         = '0;
+    summary_clear = '0;
 
     if (!rst_sync_n) begin
       model_replay_timeout = 16'h0200;
       model_scratch        = '0;
       model_counter        = '0;
+      model_summary        = '0;
     end else begin
       if (access_valid) begin
         accesses_seen++;
@@ -275,6 +280,9 @@ module ring_tb;
           if (access_address >= 8'h04 && access_address <= 8'h0B) begin
             clear[3'(access_address - 8'h04)] = 1'b1;
           end
+          if (access_address == 8'h0C) begin
+            summary_clear = access_write_data[3:0];
+          end
         end
       end
       for (int i = 0; i < 8; i++) begin
@@ -286,6 +294,10 @@ module ring_tb;
           model_counter[i] = model_counter[i] + 32'(event_registered[i]);
         end
       end
+
+      // An event sets its bit also at the edge of a write that clears it
+      model_summary = (model_summary & ~summary_clear)
+                    | {event_registered[4][0], event_registered[3][0], event_registered[1][0], event_registered[0][0]};
     end
     event_registered = current_events();
 
@@ -543,7 +555,7 @@ module ring_tb;
       if (core_reset_throughout(start - 10000, $time)) begin
         fail($sformatf("status %0d during a core reset for %h", reply_packet.status, request));
       end
-      if (strict && reply_packet.status != (request.address <= 8'h0B ? 2'd0 : 2'd2)) begin
+      if (strict && reply_packet.status != (request.address <= 8'h0C ? 2'd0 : 2'd2)) begin
         fail($sformatf("status %0d for address %h", reply_packet.status, request.address));
       end
     end
@@ -557,9 +569,9 @@ module ring_tb;
 
   function automatic logic [7:0] random_address();
     if (random_range(0, 7) == 0) begin
-      return 8'(random_range(12, 255));
+      return 8'(random_range(13, 255));
     end
-    return 8'(random_range(0, 11));
+    return 8'(random_range(0, 12));
   endfunction
 
   task automatic random_access(input bit extra, input bit strict, input bit immediate = 1'b0);
@@ -809,7 +821,7 @@ module ring_tb;
       1:       address = 8'h01;
       2:       address = 8'h02;
       3, 4:    address = 8'h03;
-      default: address = 8'(random_range(12, 255));
+      default: address = 8'(random_range(13, 255));
     endcase
     packet = make_request(random_range(0, 1) == 1, address, random_next());
 
@@ -868,6 +880,16 @@ module ring_tb;
 
   task automatic breach_cases(input int rounds);
     logic [31:0] value;
+    bit          events_before;
+
+    // The node model answers STATUS when it takes a request, so the
+    // ERROR_SUMMARY bits are held at 0 while the breaches run
+    events_before = events_on;
+    events_on     = 1'b0;
+    repeat (4) @(posedge clk);
+    access(make_request(1'b1, 8'h0C, 32'h0000_000F), 1'b0, 1'b1);
+    read_register(8'h0C, value);
+    if (value != 32'h0) fail($sformatf("ERROR_SUMMARY %h after a clear of every bit", value));
 
     read_register(8'h01, value);
     expected_timeout = value[15:0];
@@ -922,6 +944,7 @@ module ring_tb;
     breach_send(1'b1, make_request(1'b0, 8'h03, random_next()));
     breach_settle();
     breach_on = 1'b0;
+    events_on = events_before;
 
     if (breach_accesses != breach_taken) begin
       fail($sformatf("%0d register accesses for %0d requests taken", breach_accesses, breach_taken));
@@ -964,7 +987,7 @@ module ring_tb;
     if (value != 32'h0000_0200) fail($sformatf("REPLAY_TIMEOUT reset value %h", value));
     read_register(8'h02, value);
     if (value != 32'h0000_0003) fail($sformatf("STATUS reset value %h", value));
-    for (int a = 3; a <= 11; a++) begin
+    for (int a = 3; a <= 12; a++) begin
       read_register(8'(a), value);
       if (value != 32'h0) fail($sformatf("register %h reset value %h", a, value));
     end
