@@ -422,6 +422,7 @@ module dlrx
   dlrx_regs u_regs (
     .clk                  (clk),
     .rst_sync_n           (rst_sync_n),
+    .test_enable          (scan_en),
     .access_valid         (access_valid),
     .access_write         (access_write),
     .access_address       (access_address),

@@ -5,6 +5,7 @@
 module dlrx_regs (
   input  logic        clk,
   input  logic        rst_sync_n,
+  input  logic        test_enable,
   input  logic        access_valid,
   input  logic        access_write,
   input  logic [7:0]  access_address,
@@ -66,11 +67,23 @@ module dlrx_regs (
 
   // The zero flag is kept beside the value so that 0 can act as 1 on the
   // output without a 16-bit compare in the replay timer's path.
-  always_ff @(posedge clk) begin
+  logic replay_timeout_write;
+  logic replay_timeout_clk;
+
+  assign replay_timeout_write = register_write && access_address == ADDRESS_REPLAY_TIMEOUT;
+
+  dlrx_clock_gate u_replay_timeout_gate (
+    .clk         (clk),
+    .enable      (!rst_sync_n || replay_timeout_write),
+    .test_enable (test_enable),
+    .gated_clk   (replay_timeout_clk)
+  );
+
+  always_ff @(posedge replay_timeout_clk) begin
     if (!rst_sync_n) begin
       replay_timeout_value <= REPLAY_TIMEOUT_RESET;
       replay_timeout_zero  <= 1'b0;
-    end else if (register_write && access_address == ADDRESS_REPLAY_TIMEOUT) begin
+    end else begin
       replay_timeout_value <= access_write_data[15:0];
       replay_timeout_zero  <= (access_write_data[15:0] == 16'h0000);
     end
@@ -78,10 +91,22 @@ module dlrx_regs (
 
   assign replay_timeout = {replay_timeout_value[15:1], replay_timeout_value[0] | replay_timeout_zero};
 
-  always_ff @(posedge clk) begin
+  logic scratch_write;
+  logic scratch_clk;
+
+  assign scratch_write = register_write && access_address == ADDRESS_SCRATCH;
+
+  dlrx_clock_gate u_scratch_gate (
+    .clk         (clk),
+    .enable      (!rst_sync_n || scratch_write),
+    .test_enable (test_enable),
+    .gated_clk   (scratch_clk)
+  );
+
+  always_ff @(posedge scratch_clk) begin
     if (!rst_sync_n) begin
       scratch <= '0;
-    end else if (register_write && access_address == ADDRESS_SCRATCH) begin
+    end else begin
       scratch <= access_write_data;
     end
   end
@@ -90,26 +115,62 @@ module dlrx_regs (
   // Event counters
   // ---------------------------------------------------------------------------
 
-  // Events are registered first, so the saturating adders start from flops
-  always_ff @(posedge clk) begin
-    counter_increment[0] <= {2'b00, event_crc_error};
-    counter_increment[1] <= {2'b00, event_seq_gap};
-    counter_increment[2] <= {2'b00, event_replay_request};
-    counter_increment[3] <= {2'b00, event_protocol_error};
-    counter_increment[4] <= {2'b00, event_overrun};
-    counter_increment[5] <= event_good_flits;
-    counter_increment[6] <= {2'b00, event_read_command};
-    counter_increment[7] <= {2'b00, event_write_command};
+  // Events are registered first, so the saturating adders start from flops.
+  // Good flits and read commands come in most cycles of traffic and stay on
+  // the free clock. The gate of the other six opens in reset, because this
+  // stage has no reset of its own.
+  localparam logic [COUNTERS-1:0] BUSY_EVENTS = 8'b0110_0000;
+
+  logic [COUNTERS-1:0][2:0] event_increment;
+  logic [COUNTERS-1:0]      event_present;
+  logic [COUNTERS-1:0]      increment_present;
+  logic                     rare_clk;
+
+  assign event_increment = {{2'b00, event_write_command}, {2'b00, event_read_command}, event_good_flits,
+                            {2'b00, event_overrun}, {2'b00, event_protocol_error}, {2'b00, event_replay_request},
+                            {2'b00, event_seq_gap}, {2'b00, event_crc_error}};
+
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_present
+    assign event_present[i]     = event_increment[i] != 3'd0;
+    assign increment_present[i] = counter_increment[i] != 3'd0;
   end
 
+  dlrx_clock_gate u_rare_gate (
+    .clk         (clk),
+    .enable      (!rst_sync_n || ((event_present | increment_present) & ~BUSY_EVENTS) != '0),
+    .test_enable (test_enable),
+    .gated_clk   (rare_clk)
+  );
+
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_increment
+    if (BUSY_EVENTS[i]) begin : g_free
+      always_ff @(posedge clk) begin
+        counter_increment[i] <= event_increment[i];
+      end
+    end else begin : g_gated
+      always_ff @(posedge rare_clk) begin
+        counter_increment[i] <= event_increment[i];
+      end
+    end
+  end
+
+  // A counter is clocked only at an edge that adds, clears or resets it
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic [32:0] sum;
+    logic        counter_clk;
 
     assign counter_clear[i] = register_write && (access_address == ADDRESS_FIRST_COUNTER + 8'(i));
     assign sum              = {1'b0, counter[i]} + {30'd0, counter_increment[i]};
 
+    dlrx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_sync_n || counter_clear[i] || increment_present[i]),
+      .test_enable (test_enable),
+      .gated_clk   (counter_clk)
+    );
+
     // The carry out saturates the count
-    always_ff @(posedge clk) begin
+    always_ff @(posedge counter_clk) begin
       if (!rst_sync_n || counter_clear[i]) begin
         counter[i] <= '0;
       end else begin
@@ -127,7 +188,16 @@ module dlrx_regs (
   assign error_event = {counter_increment[4][0], counter_increment[3][0], counter_increment[1][0], counter_increment[0][0]};
   assign error_clear = (register_write && access_address == ADDRESS_ERROR_SUMMARY) ? access_write_data[3:0] : 4'h0;
 
-  always_ff @(posedge clk) begin
+  logic error_summary_clk;
+
+  dlrx_clock_gate u_error_summary_gate (
+    .clk         (clk),
+    .enable      (!rst_sync_n || error_event != 4'h0 || error_clear != 4'h0),
+    .test_enable (test_enable),
+    .gated_clk   (error_summary_clk)
+  );
+
+  always_ff @(posedge error_summary_clk) begin
     if (!rst_sync_n) begin
       error_summary <= '0;
     end else begin
@@ -169,11 +239,18 @@ module dlrx_regs (
   end
 
   // A write answers with the written data, a read of no register with zero
-  always_ff @(posedge clk) begin
-    if (access_valid) begin
-      access_no_register <= !register_found;
-      access_read_data   <= access_write ? access_write_data : register_value;
-    end
+  logic access_clk;
+
+  dlrx_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_valid),
+    .test_enable (test_enable),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_no_register <= !register_found;
+    access_read_data   <= access_write ? access_write_data : register_value;
   end
 
   assign access_status = access_no_register ? STATUS_NO_REGISTER : STATUS_DONE;

@@ -98,6 +98,7 @@ module ring_tb;
   dlrx_regs u_regs (
     .clk                  (clk),
     .rst_sync_n           (rst_sync_n),
+    .test_enable          (1'b0),
     .access_valid         (access_valid),
     .access_write         (access_write),
     .access_address       (access_address),

@@ -17,8 +17,10 @@ cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 mkdir -p "$build"
 cd "$root"
 
-# The kit's cell models hold specify blocks, which Verilator ignores
-flags=(--binary --timing -j "$threads" -Wno-SPECIFYIGN -Wno-ZERODLY)
+# The kit's cell models hold specify blocks, which Verilator ignores. Each
+# counter of the register unit has a clock gate of its own, and the counters
+# share one array, which Verilator reports as driven from several clocks.
+flags=(--binary --timing -j "$threads" -Wno-SPECIFYIGN -Wno-ZERODLY -Wno-MULTIDRIVEN)
 
 failures=0
 
