@@ -40,9 +40,9 @@ module access_done_unit #(
   logic [31:0] access_read_data;
 
   if (MUTANT) begin : g_regs
-    dlrx_regs_mutant u_regs (.*);
+    dlrx_regs_mutant u_regs (.test_enable (scan_en), .*);
   end else begin : g_regs
-    dlrx_regs u_regs (.*);
+    dlrx_regs u_regs (.test_enable (scan_en), .*);
   end
 
   dlrx_ring_node u_ring (.*);
@@ -75,7 +75,7 @@ module access_done_miter #(
 
   // scan_mode and scan_en are left free. At 1, scan_mode passes each reset
   // straight through, so resets of any length, released at any time, are
-  // covered, and scan_en holds both clock gates open. ring_in is free too,
+  // covered, and scan_en holds every clock gate open. ring_in is free too,
   // so packets may arrive in any ring cycle, also during an access.
   logic rst_sync_n;
   logic ring_rst_sync_n;
@@ -185,6 +185,7 @@ module access_done_miter #(
                    && `BOTH(g_regs.u_regs.scratch)
                    && `BOTH(g_regs.u_regs.counter_increment)
                    && `BOTH(g_regs.u_regs.counter)
+                   && `BOTH(g_regs.u_regs.error_summary)
                    && `BOTH(g_regs.u_regs.access_no_register)
                    && `BOTH(g_regs.u_regs.access_read_data)
                    && `BOTH(u_ring.start_wait)
@@ -257,7 +258,7 @@ module access_done_miter #(
   // ---------------------------------------------------------------------------
   logic first;
 
-  access_done_first u_first (
+  first_step u_first (
     .first (first)
   );
 

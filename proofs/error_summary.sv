@@ -2,10 +2,12 @@
 // error_summary.sv  ERROR_SUMMARY rules on the release 1.2 registers
 // ---------------------------------------------------------------------------
 
-// Every input of the register unit is left free
+// Every input of the register unit is left free, test_enable too, so the
+// rules hold with the clock gates open or working
 module error_summary (
   input  logic        clk,
   input  logic        rst_sync_n,
+  input  logic        test_enable,
   input  logic        access_valid,
   input  logic        access_write,
   input  logic [7:0]  access_address,
@@ -82,6 +84,7 @@ module error_summary (
 `endif
 
   logic       first;
+  logic       clocked = 1'b0;
   logic [3:0] rule_edge;
 
   first_step u_first (
@@ -91,29 +94,42 @@ module error_summary (
   // event_taken holds an input only after the first edge, and a core reset
   // clears the bits at its own edge
   always_ff @(posedge clk) begin
-    rule_edge <= (first || !rst_sync_n) ? 4'h0 : rule_case;
+    clocked   <= 1'b1;
+    rule_edge <= (!clocked || !rst_sync_n) ? 4'h0 : rule_case;
   end
 
   // ---------------------------------------------------------------------------
   // Assumptions
   // ---------------------------------------------------------------------------
-`ifndef FREE_START
+  // The clock is a free input. It starts low, so the first edge takes inputs
+  // that the run has set and gate enables that the latches have seen.
   always_comb begin
     if (first)
+      clock_low_first: assume (!clk);
+`ifndef FREE_START
+    if (!clocked)
       power_up_reset: assume (!rst_sync_n);
-  end
 `endif
+  end
 
   // ---------------------------------------------------------------------------
   // Bit set after the rule's edge
   // ---------------------------------------------------------------------------
   for (genvar i = 0; i < 4; i++) begin : g_bit
     always_comb begin
-      if (!first) begin
+      if (clocked) begin
         bit_set: assert (!rule_edge[i] || u_regs.error_summary[i]);
         rule_reached: cover (rule_edge[i]);
       end
     end
+  end
+
+  // The gated increments of the four events equal the inputs taken at the
+  // last edge. A stopped clock leaves induction no edge to learn this from.
+  always_comb begin
+    if (clocked)
+      lemma_events: assert (event_taken == {u_regs.counter_increment[4][0], u_regs.counter_increment[3][0],
+                                            u_regs.counter_increment[1][0], u_regs.counter_increment[0][0]});
   end
 
 endmodule

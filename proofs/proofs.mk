@@ -2,7 +2,7 @@
 # proofs.mk  formal proofs of the dlrx units
 # ---------------------------------------------------------------------------
 PROOF_BUILD := build/proofs
-PROOFS      := phy_fifo_hold replay_timer access-done error-summary
+PROOFS      := phy_fifo_hold replay_timer access-done counter-gate error-summary
 
 .PHONY: proofs $(PROOFS:%=proof-%)
 
@@ -39,6 +39,20 @@ $(PROOF_BUILD)/dlrx_replay_mutant.sv: rtl/dlrx_replay.sv proofs/mutate.py proofs
 	python3 proofs/mutate.py $< $@ --module dlrx_replay_mutant \
 	  --find "discarding_q & (timer_q != '0)" --replace "discarding_q & 1'b1"
 
+# Counter 3 of the register unit with its gate enable at 1, and the twin's
+# copy with the enable at 0
+COUNTER_GATE_FIND := .enable      (!rst_sync_n || counter_clear[i] || increment_present[i]),
+
+$(PROOF_BUILD)/dlrx_regs_gate_open.sv: rtl/dlrx_regs.sv proofs/mutate.py proofs/proofs.mk
+	@mkdir -p $(@D)
+	python3 proofs/mutate.py $< $@ --module dlrx_regs_mutant \
+	  --find "$(COUNTER_GATE_FIND)" --replace ".enable      ((i == 3) || !rst_sync_n || counter_clear[i] || increment_present[i]),"
+
+$(PROOF_BUILD)/dlrx_regs_gate_shut.sv: rtl/dlrx_regs.sv proofs/mutate.py proofs/proofs.mk
+	@mkdir -p $(@D)
+	python3 proofs/mutate.py $< $@ --module dlrx_regs_mutant \
+	  --find "$(COUNTER_GATE_FIND)" --replace ".enable      ((i != 3) && (!rst_sync_n || counter_clear[i] || increment_present[i])),"
+
 # ---------------------------------------------------------------------------
 # Mutant 3, u_phy_fifo.hold_age
 # ---------------------------------------------------------------------------
@@ -64,6 +78,13 @@ proof-replay_timer: $(PROOF_BUILD)/dlrx_replay_mutant.sv
 	cycle=$$(grep -B1 '^Failed assertion same_outputs' $(TIMER_TWIN)/wrap.log | sed -n 's/^Simulating cycle \([0-9]*\)\./\1/p'); \
 	echo "replay_timer twin simulation: $${cycle:+ports apart at cycle $$cycle, }$$(( $$(date +%s) - start )) s, must part"; \
 	[ -n "$$cycle" ]
+
+# ---------------------------------------------------------------------------
+# Mutant 27, the gate of counter 3 held open
+# ---------------------------------------------------------------------------
+proof-counter-gate: $(PROOF_BUILD)/dlrx_regs_gate_open.sv $(PROOF_BUILD)/dlrx_regs_gate_shut.sv
+	$(call sby_task,counter_gate,proof,PASS)
+	$(call sby_task,counter_gate,twin,FAIL)
 
 # ---------------------------------------------------------------------------
 # Mutant 2, u_regs.access_done
