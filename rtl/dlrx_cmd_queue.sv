@@ -112,21 +112,35 @@ module dlrx_cmd_queue #(
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      head_q    <= '0;
-      head_copy <= '0;
       tail_q    <= '0;
       out_valid <= 1'b0;
     end else begin
       out_valid <= out_valid_next;
 
-      if (take_head) begin
-        head_q <= step(head_q);
-        for (int k = 0; k < HEAD_COPIES; k++)
-          head_copy[k] <= step(head_q);
-      end
-
       if (push)
         tail_q <= step(tail_q);
+    end
+  end
+
+  // The head moves only while entries are stored. The gate leaves out_ready
+  // out of its enable, which stays a compare of total_q.
+  logic head_clk;
+
+  dlrx_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (!rst_sync_n || stored_any),
+    .test_enable (test_enable),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (!rst_sync_n) begin
+      head_q    <= '0;
+      head_copy <= '0;
+    end else if (take_head) begin
+      head_q <= step(head_q);
+      for (int k = 0; k < HEAD_COPIES; k++)
+        head_copy[k] <= step(head_q);
     end
   end
 

@@ -224,24 +224,40 @@ module dlrx_wdata_buf (
       named_q    <= '0;
       capture_q  <= 1'b0;
       held_q     <= 1'b0;
-      count_q    <= '0;
-      count_copy <= '0;
       wd_valid   <= 1'b0;
     end else begin
       read_q    <= read_next;
       capture_q <= read_q;
       held_q    <= capture_q | (held_q & !move);
-      count_q   <= count_next;
       wd_valid  <= count_next != '0;
-
-      for (int k = 0; k < COUNT_COPIES; k++)
-        count_copy[k] <= count_next;
 
       if (read_next)
         read_ptr <= read_ptr + 9'd1;
 
       if (command_taken)
         named_q <= named_q + (command_size ? 9'd2 : 9'd1);
+    end
+  end
+
+  // The count changes only on a pop or a move, and both need wd_valid or
+  // held_q, so the gate's enable comes from flops alone
+  logic count_clk;
+
+  dlrx_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (!rst_sync_n || wd_valid || held_q),
+    .test_enable (test_enable),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (!rst_sync_n) begin
+      count_q    <= '0;
+      count_copy <= '0;
+    end else begin
+      count_q <= count_next;
+      for (int k = 0; k < COUNT_COPIES; k++)
+        count_copy[k] <= count_next;
     end
   end
 
