@@ -65,19 +65,22 @@ proof-phy_fifo_hold: $(PROOF_BUILD)/dlrx_phy_fifo_mutant.sv
 # ---------------------------------------------------------------------------
 # The twin's trace ends in a wait with the timer at 0. Holding its last
 # inputs, the simulation must see the mutant's repeated request once its
-# timer has wrapped round from 65535.
-TIMER_TWIN := $(PROOF_BUILD)/replay_timer_twin
-TIMER_SIM  := read_rtlil $(TIMER_TWIN)/model/design.il; chformal -assume -remove; chformal -lower; \
-              sim -r $(TIMER_TWIN)/engine_0/trace0.yw -append 65600 -assert
+# timer has wrapped round from 65535. The clock is an input of the trace, so
+# the trace is continued by 65,600 cycles of two steps each.
+TIMER_TWIN  := $(PROOF_BUILD)/replay_timer_twin
+TIMER_TRACE := $(TIMER_TWIN)/engine_0/trace0_running.yw
+TIMER_SIM   := read_rtlil $(TIMER_TWIN)/model/design.il; chformal -assume -remove; chformal -lower; \
+               sim -r $(TIMER_TRACE) -assert
 
 proof-replay_timer: $(PROOF_BUILD)/dlrx_replay_mutant.sv
 	$(call sby_task,replay_timer,proof,PASS)
 	$(call sby_task,replay_timer,twin,PASS)
 	@start=$$(date +%s); \
-	yosys -q -l $(TIMER_TWIN)/wrap.log -p "$(TIMER_SIM)" > /dev/null 2>&1; \
-	cycle=$$(grep -B1 '^Failed assertion same_outputs' $(TIMER_TWIN)/wrap.log | sed -n 's/^Simulating cycle \([0-9]*\)\./\1/p'); \
-	echo "replay_timer twin simulation: $${cycle:+ports apart at cycle $$cycle, }$$(( $$(date +%s) - start )) s, must part"; \
-	[ -n "$$cycle" ]
+	python3 proofs/extend_witness.py $(TIMER_TWIN)/engine_0/trace0.yw $(TIMER_TRACE) --clock clk --steps 131200 \
+	  && yosys -q -l $(TIMER_TWIN)/wrap.log -p "$(TIMER_SIM)" > /dev/null 2>&1; \
+	step=$$(grep -B1 '^Failed assertion same_outputs' $(TIMER_TWIN)/wrap.log | sed -n 's/^Simulating cycle \([0-9]*\)\./\1/p'); \
+	echo "replay_timer twin simulation: $${step:+ports apart at step $$step (clk cycle $$((step / 2))), }$$(( $$(date +%s) - start )) s, must part"; \
+	[ -n "$$step" ]
 
 # ---------------------------------------------------------------------------
 # Mutant 27, the gate of counter 3 held open

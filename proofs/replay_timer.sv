@@ -9,6 +9,7 @@ module replay_timer
 (
   input  logic        clk,
   input  logic        rst_sync_n,
+  input  logic        test_enable,
   input  logic        flush,
   input  logic [15:0] replay_timeout,
   input  logic        s1_valid,
@@ -40,6 +41,7 @@ module replay_timer
   dlrx_replay original (
     .clk                  (clk),
     .rst_sync_n           (rst_sync_n),
+    .test_enable          (test_enable),
     .flush                (flush),
     .replay_timeout       (replay_timeout),
     .s1_valid             (s1_valid),
@@ -87,6 +89,7 @@ module replay_timer
   dlrx_replay_mutant mutant (
     .clk                  (clk),
     .rst_sync_n           (rst_sync_n),
+    .test_enable          (test_enable),
     .flush                (flush),
     .replay_timeout       (replay_timeout),
     .s1_valid             (s1_valid),
@@ -188,18 +191,27 @@ module replay_timer
   // Assumptions
   // ---------------------------------------------------------------------------
   logic first;
+  logic clocked = 1'b0;
 
   first_step u_first (
     .first (first)
   );
 
+  always_ff @(posedge clk) begin
+    clocked <= 1'b1;
+  end
+
   always_comb begin
-    // Both copies start from one arbitrary state, and the core reset is
-    // asserted at power-up
+    // Both copies start from one arbitrary state with the clock low, so the
+    // timer gate's latch has seen its enable before the first edge, and the
+    // core reset is asserted at that edge
     if (first) begin
       equal_start: assume (same_state && same_timer);
-      power_up_reset: assume (!rst_sync_n);
+      clock_low_first: assume (!clk);
     end
+
+    if (!clocked)
+      power_up_reset: assume (!rst_sync_n);
 
 `ifndef TIMEOUT_ZERO
     // REPLAY_TIMEOUT acts as 1 when written 0, and resets to 512
@@ -217,16 +229,20 @@ module replay_timer
 `ifdef TIMEOUT_ZERO
     // A wait with the timer at 0 and no more flits. The original never asks
     // again, and the mutant's timer has wrapped to 65535.
-    if (!first)
+    if (clocked)
       timer_wrapped: cover (awaiting && original.timer_q == 16'd0 && mutant.timer_q == 16'hFFFF
                             && rst_sync_n && !flush && !s1_valid);
 `endif
 `ifndef PORTS_ONLY
-    if (!first) begin
+    if (!clocked)
+      lemma_before_edge: assert (same_state && same_timer);
+
+    if (clocked) begin
       lemma_same_state: assert (same_state);
       lemma_timer: assert (same_timer || (!awaiting && !original.guard_q));
       lemma_wait_running: assert (!awaiting || original.timer_q != 16'd0);
       lemma_wait_one: assert (!awaiting || original.timer_one_q == (original.timer_q == 16'd1));
+      lemma_flush_discards: assert (!original.flush_q || original.discarding_q);
     end
 `endif
   end

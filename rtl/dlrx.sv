@@ -207,6 +207,7 @@ module dlrx
   dlrx_replay u_replay (
     .clk                  (clk),
     .rst_sync_n           (rst_sync_n),
+    .test_enable          (scan_en),
     .flush                (flush),
     .replay_timeout       (replay_timeout),
     .s1_valid             (s1_valid),

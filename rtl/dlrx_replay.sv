@@ -7,6 +7,7 @@ module dlrx_replay
 (
   input  logic        clk,
   input  logic        rst_sync_n,
+  input  logic        test_enable,
   input  logic        flush,
   input  logic [15:0] replay_timeout,
 
@@ -274,7 +275,20 @@ module dlrx_replay
   // The timer also runs the guard after a core reset, when no request can be
   // strobed. It loads replay_timeout while the reset is held, which is the
   // register's reset value by the last reset edge.
-  always_ff @(posedge clk) begin
+  //
+  // The timer and replay_seq share a gate. replay_req opens it for the edge
+  // that returns replay_seq to 0, because a replay flit accepted in the cycle
+  // of a timed-out request ends the wait at that edge.
+  logic timer_clk;
+
+  dlrx_clock_gate u_timer_gate (
+    .clk         (clk),
+    .enable      (!rst_sync_n || request || replay_req || discarding_q),
+    .test_enable (test_enable),
+    .gated_clk   (timer_clk)
+  );
+
+  always_ff @(posedge timer_clk) begin
     if (!rst_sync_n) begin
       timer_q     <= replay_timeout;
       timer_one_q <= 1'b0;
@@ -285,6 +299,13 @@ module dlrx_replay
       timer_q     <= timer_q - 16'd1;
       timer_one_q <= timer_q == 16'd2;
     end
+  end
+
+  always_ff @(posedge timer_clk) begin
+    if (!rst_sync_n)
+      replay_seq <= '0;
+    else
+      replay_seq <= request ? good_next_q : 12'd0;
   end
 
   // guard_q falls one cycle after the timer runs out, so a word is fresh when
@@ -311,7 +332,6 @@ module dlrx_replay
       ack_valid            <= 1'b0;
       ack_count            <= '0;
       replay_req           <= 1'b0;
-      replay_seq           <= '0;
       proto_err            <= 1'b0;
       cmd_credit_return    <= 1'b0;
       wr_credit_return     <= '0;
@@ -325,7 +345,6 @@ module dlrx_replay
       ack_valid            <= passed;
       ack_count            <= passed ? run_data_q + 3'd1 : 3'd0;
       replay_req           <= request;
-      replay_seq           <= request ? good_next_q : 12'd0;
       proto_err            <= malformed;
       cmd_credit_return    <= malformed & s2_has_commands;
       wr_credit_return     <= (passed & drop_credit_q) ? run_data_q : 3'd0;
