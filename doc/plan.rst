@@ -315,6 +315,9 @@ wires between them over the macros on M5.
 7 Clock plan
 ============
 
+7.1 Trees
+---------
+
 Clock trunks, from the root to the last buffer level before gates and flops,
 are routed on M6 and M7 apart from pin access. The core clock enters on the
 south edge. Its trunk is common to as many sinks as possible, so that the
@@ -350,6 +353,121 @@ at SS. Larger or smaller leaf clusters, a slew aim of 33 to 40 ps, buffers up
 to BUFx24, leaf buffers placed under each gate by hand and larger leaf cells
 all gave a mean ``clk`` arrival of 202 to 222 ps by the placement estimate,
 none lower than the settings kept.
+
+7.2 Clock gates
+---------------
+
+Every clock gate is an instance of ``dlrx_clock_gate``, the kit's ICGx1
+with ``scan_en`` on its test enable (section 10). The layout resizes and
+places it as section 7.1 describes. A gated register takes a value only at
+an edge for which its gate was enabled, so an enable must be 1 in every
+cycle in which its registers change, the cycles of a synchronous reset
+included. Where an enable is 1 in more cycles than that, its registers keep
+their hold logic. The gate sees the clock edge ahead of its registers, so
+the enables of release 1.3 come from flops through a decode, a compare or
+the tracker's request logic, and none from a port. On the placed database
+of commit acfb059 (placement estimate at SS) the least slack at one of
+their enable pins is +272 ps, at counter 6's gate, against +220 ps at the
+beat queue's gates, whose enables pass ``sch_wd_ready``.
+
+The gates of release 1.3 are listed below by unit, with the flops behind
+them as synthesis counts them. The 17 gates marked 1.3 are new in that
+release, and put 513 more of the 11,372 flops behind gates (10,186 in all).
+
+========== ================================================ ====== ======== ======================================
+Unit       Gates                                            Flops  Clock    Enable
+========== ================================================ ====== ======== ======================================
+u_phy_fifo ``g_entry[0:7].u_entry_gate``                    2,048  phy_clk  write of the entry
+u_phy_fifo ``u_word_gate``                                  256    clk      pop
+u_flit_asm ``u_low_gate``, ``u_high_gate``                  512    clk      kind of the word
+u_stage    capture gates of ``u_sram_0`` and ``u_sram_1``   128    clk      read in the cycle before
+u_wdata    ``g_beat[0:2].u_gate``                           768    clk      load of the beat queue entry
+u_wdata    capture gates of ``u_sram_0`` to ``u_sram_3``    512    clk      read in the cycle before
+u_wdata    ``u_count_gate`` (1.3)                           34     clk      ``wd_valid``, ``held_q``, reset
+u_rd_queue ``g_entry[0:30].u_gate``, ``u_out_gate``         2,560  clk      command in at the tail, output load
+u_rd_queue ``u_head_gate`` (1.3)                            45     clk      entries stored, reset
+u_wr_queue ``g_entry[0:30].u_gate``, ``u_out_gate``         2,816  clk      command in at the tail, output load
+u_wr_queue ``u_head_gate`` (1.3)                            45     clk      entries stored, reset
+u_replay   ``u_timer_gate`` (1.3)                           29     clk      request, request in the cycle before,
+                                                                            ``discarding_q``, reset
+u_regs     ``g_counter[0:7].u_gate`` (1.3)                  256    clk      increment, clearing write, reset
+u_regs     ``u_rare_gate`` (1.3)                            18     clk      rare event or its increment, reset
+u_regs     ``u_scratch_gate``,                              49     clk      write of the register, reset
+           ``u_replay_timeout_gate`` (1.3)
+u_regs     ``u_error_summary_gate`` (1.3)                   4      clk      event, clearing write, reset
+u_regs     ``u_access_gate`` (1.3)                          33     clk      ``access_valid``
+u_ring     ``u_held_gate``                                  41     ring_clk take of a request
+u_ring     ``u_reply_gate``                                 32     clk      ``access_done``
+========== ================================================ ====== ======== ======================================
+
+Release 1.2 clocked 1,699 flops in every cycle, and they took 2.42 mW of
+the 4.40 mW of flop internal power at TT in the workload (sign-off of run
+20, commit df4afef). For those flops nearly all of it is the clock pin's.
+Release 1.3 gates the groups below. The open share is that of the cycles of
+the testbench's workload run (34,887 core cycles of the RTL) in which the
+gate is enabled, as ``tests/power/run_gate_enables.sh`` counts it on commit
+a8bf44c. The power is that of the same flops in release 1.2.
+
+========== ====================================== ===== ======== ==========
+Unit       Registers                              Flops Open (%) Release
+                                                                 1.2 (uW)
+========== ====================================== ===== ======== ==========
+u_regs     counters 0 to 4, a gate each           160   0.13     214.8
+u_regs     counter 5 (GOOD_FLITS)                 32    31.27    42.2
+u_regs     counter 6 (READ_COMMANDS)              32    51.31    42.7
+u_regs     counter 7 (WRITE_COMMANDS)             32    2.06     42.5
+u_regs     increments of counters 0 to 4 and 7    18    3.60     24.5
+u_regs     SCRATCH                                32    0.13     42.8
+u_regs     REPLAY_TIMEOUT and its zero flag       17    0.13     22.7
+u_regs     ERROR_SUMMARY                          4     0.13     5.3
+u_regs     access read data and status            33    0.15     42.7
+u_rd_queue head pointer and its eight copies      45    6.26     56.1
+u_wr_queue head pointer and its eight copies      45    0.17     58.7
+u_wdata    beat count and its sixteen copies      34    8.40     50.5
+u_replay   request timer, expiry flag, replay_seq 29    1.75     38.8
+Total                                             513            684.5
+========== ====================================== ===== ======== ==========
+
+Weighted by the open shares, these flops take about 0.64 mW less, and the
+17 gates add about 0.02 mW, so the estimate for release 1.3 is 0.62 mW
+below release 1.2's 13.15 mW of standard-cell power. The estimate leaves
+out the gated clock nets and the buffers under the gates, and a sign-off of
+the new layout replaces it.
+
+The groups below stay on the free clock. The share is that of the workload's
+cycles in which the group changes, which bounds any enable from below, or
+that of a weighed enable where the share is marked open.
+
+=========== ==================================== ===== ========== ========= ============================================
+Unit        Registers                            Flops Cycles (%) Release   Reason
+                                                                  1.2 (uW)
+=========== ==================================== ===== ========== ========= ============================================
+u_passthru  both stages                          544   50.07      863.1     clocked in every cycle by the specification
+u_crc       run, previous and stage 1 terms      144   68.15      251.6     change in most cycles
+u_crc       ``saved_q``                          36    34.18 open 49.5      its enable takes the tracker's decision of
+                                                                            the cycle through ``s1_kind``, a deep path
+u_phy_fifo  read index copies, count and Gray    32    68.15      56.3      change in most cycles
+u_flit_asm  stage 1 sequence, type and kind      17    68.09      30.2      change in most cycles
+u_stage     pointers, counts and address         44    27 to 59   59.8      change in a third of the cycles or more, on
+                                                                            the tracker's late decisions
+u_replay    expected and next good numbers       24    31 to 34   31.2      as in ``u_stage``
+u_unpack    order number                         16    53.11      21.3      changes in half the cycles
+u_unpack    slot number                          8     1.93       10.4      its enable passes the command multiplexer
+                                                                            and the queue room, the release path
+u_wdata     slot pointers, counts and address    53    1.5 to 7.6 70.0      enables are the tracker's decisions of the
+                                                                            same cycle, which arrive late
+u_wdata     ``named_q``, ``owed_q``              18    2.06, 5.96 23.8      about 11 uW each, against a gate and its
+                                                       open                 tree
+both queues tail pointers                        10    5.48, 0.03 12.7      five flops a gate, about 6 uW each
+both queues occupancy                            12    47.81,     16.8      changes in half the cycles of the read
+                                                       3.16                 queue
+u_regs      increments of counters 5 and 6       6     86.63 open 9.8       open in most cycles
+several     synchronizer and reset synchronizer  16    -          22.7      sample in every cycle
+            stages on ``clk``
+several     single flops and fields of up to     109   -          170.2     an enable for three flops or fewer saves
+            three bits on ``clk``                                           less than its gate costs
+several     ``phy_clk`` and ``ring_clk`` flops   97    -          34.6      not surveyed
+=========== ==================================== ===== ========== ========= ============================================
 
 8 Power grid
 ============
