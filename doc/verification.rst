@@ -130,12 +130,21 @@ request that loads ``REPLAY_TIMEOUT``, which is never 0 at the timer (a written
 0 acts as 1). With a timeout of 0 the mutant's timer wraps round to 65535 and
 repeats the request 65,536 cycles into the wait.
 
+The draw of release 1.3 (sign-off function checks on commit acfb059) holds
+both survivors as mutants 1 and 2, and a third, mutant 27, which holds the
+clock gate of counter 3 open by setting ``!rst_sync_n || counter_clear[i]``
+to 1 in its enable. It cannot change a port either, because the counter's
+next value equals its value at every edge that the gate would have skipped.
+The sign-off's own proof of it did not finish in its time. The figures are
+27 of 30 caught over all modules and 20 of 20 in control logic.
+
 The proofs are in proofs/, and ``make proofs`` runs them. ``make
 proof-phy_fifo_hold`` proves the ``hold_age`` mutant, ``make
-proof-access-done`` the ``access_done`` mutant and ``make proof-replay_timer``
-the timer mutant. Each compares the unit with a copy that carries the mutant,
-fed from the same inputs, and proves by k-induction that no output differs,
-from any start state common to both copies after a power-up reset. Every unit
+proof-access-done`` the ``access_done`` mutant, ``make proof-replay_timer``
+the timer mutant and ``make proof-counter-gate`` the counter gate mutant.
+Each compares the unit with a copy that carries the mutant, fed from the
+same inputs, and proves by k-induction that no output differs, from any
+start state common to both copies after a power-up reset. Every unit
 output reaches the ports only through logic that both copies share. The FIFO
 proof takes the block's reset synchronizers, with ``scan_en`` and
 ``scan_mode`` at 0, and proves that each of the eight read-index copies equals
@@ -145,7 +154,20 @@ proof has a twin without that assumption, which must find outputs that differ,
 and the target passes only when the proof holds and the twin fails. The FIFO
 twin finds outputs that differ after a PHY reset that is low at one edge. The
 timer twin reaches a wait with the timer at 0, and a simulation from there
-sees the repeated request at cycle 65,542.
+sees the repeated request at clk cycle 65,541. The counter gate proof leaves
+every input of the register unit free and starts from any state common to
+both copies, and its twin, whose counter 3 never opens its gate, finds
+outputs that differ at the second edge.
+
+Since release 1.3 the register unit and the tracker have clock gates, so
+their proofs read the cell model of ``proofs/clock_gate_cell.sv``, leave the
+test enable free and run on a free clock, as the FIFO and ring proofs do.
+The clock starts low, so every gate's latch has seen its enable before the
+first edge. A stopped clock leaves induction no edge to learn from, and the
+timer proof needs two lemmas more (the copies are equal before the first
+edge, and a registered flush means discarding). The timer twin's trace ends
+with the clock held, so ``proofs/extend_witness.py`` continues it with the
+clock turning over at every step before the simulation.
 
 The proof of the ``access_done`` mutant takes the register block and the ring
 node, wired as in ``dlrx``, with both reset synchronizers. The rest of the
@@ -157,28 +179,32 @@ finds the reply status parting inside the unit, and a cover shows a status-1
 reply leaving while the two copies' reply data differ, so the proof is not
 vacuous. The synchronizers are modelled as ideal two-flop stages. A first
 stage that resolves a cycle late would need three ``clk`` edges between ring
-edges, which the real ratio gives but the proof does not cover.
+edges, which the real ratio gives but the proof does not cover. The state
+comparison holds ERROR_SUMMARY since release 1.3. Without it the base case
+failed on commit 44b099f, because the copies could start with the register
+apart.
 
-On the RTL and proofs of run 17 ``make proofs`` passes in about 3 minutes.
-The FIFO proof takes 100 s and its twin 18 s, the timer proof, its twin and
-the simulation about 21 s, and the ``access_done`` proof, twin and cover about
-40 s. The read-index copies lengthen the FIFO proof, which took about 35 s with
-its twin on commit 8a7aed6. ``make proofs`` is a step of ``make ci``.
+On commit acfb059 ``make proofs`` passes from an empty build folder in
+204 s. The FIFO proof takes 99 s and its twin 18 s, the timer proof, its
+twin and the simulation 25 s, the ``access_done`` proof, twin and cover 43 s,
+and the counter gate proof and twin 5 s. The read-index copies lengthen the
+FIFO proof, which took about 35 s with its twin on commit 8a7aed6. ``make
+proofs`` is a step of ``make ci``.
 
 4 Error summary proofs (release 1.2)
 ====================================
 
 Three rules of ERROR_SUMMARY (interface specification, section 5.1) cannot be
 reached or told apart at the block's ports in a short testbench run. They are
-proved on the register unit of release 1.2, the copy of ``rtl/dlrx_regs.sv``
-that ``make eco1-sources`` patches, with every input of the unit free. The unit
-registers each event input before the counter adds it, so a counter takes an
-event at the edge after the one that samples the input. Each property speaks
-of that edge and is proved for all four bits (CRC error, sequence gap,
-protocol error and overrun).
+proved on the register unit with its clock gates, with every input of the
+unit free, ``test_enable`` included. The unit registers each event input
+before the counter adds it, so a counter takes an event at the edge after
+the one that samples the input. Each property speaks of that edge and is
+proved for all four bits (CRC error, sequence gap, protocol error and
+overrun).
 
 The properties and their twins are listed below. A twin is a copy of the
-patched unit with one line changed by sed, and it must fail. The make rule of
+unit with one line changed by sed, and it must fail. The make rule of
 a twin stops when its line is not found exactly once. Pointed at the
 registers of release 1.1, which lack the lines, it stops for all three twins.
 
@@ -195,32 +221,42 @@ Rule Property at the edge that takes an event         Twin
                                                       counter
 ==== ================================================ ==============================
 
-Every proof is a k-induction of depth 3. Rules 1 and 3 start from a core reset
-at power-up. A saturated count is 2^32 events away from a reset, beyond any
+Every proof is a k-induction of depth 6 on a free clock (three edges), and
+every cover runs 12 steps. Rules 1 and 3 start from a core reset at the
+first edge. A saturated count is 2^32 events away from a reset, beyond any
 bounded run, so rule 2 starts from an arbitrary state and holds from every
 state, reachable or not. Rules 1 and 3 hold for any count, which is why rule 2
 leaves out the two clearing writes. A cover of each rule reaches its case for
 every bit at the second edge of the run, from the reset for rules 1 and 3 and
 from an arbitrary state for rule 2. Each twin fails at the second edge of its
-run.
+run. A lemma states that the harness's registered events equal the unit's
+gated increments after the first edge, which induction cannot learn while
+the clock stops.
 
-Each twin was also run once against the other two rules. The twins of rules 1
-and 3 pass both. The twin of rule 2 also fails rules 1 and 3 from an arbitrary
+Each twin was also run once against the other two rules, on the unit
+without clock gates of commit 8a88f55. The twins of rules 1 and 3 pass both. The twin of rule 2 also fails rules 1 and 3 from an arbitrary
 state, with the event at a saturated count, because it drops the event there,
 and leaves them undecided from a reset.
 
-``make proofs`` passes from an empty build folder on commit 8a88f55 in 156 s,
-of which the tasks below take about 6 s (6.4 s for ``make
-proof-error-summary`` alone). The times of the tasks, as ``make proofs``
-prints them, are shown below.
+In the run of ``make proofs`` on commit acfb059 (section 3) the tasks below
+take about 6 s. Their times, as ``make proofs`` prints them, are shown
+below.
 
 ================== ======== ========== ===========
 Rule               Proof    Twin       Cover
 ================== ======== ========== ===========
-1 clearing write   PASS 0 s FAIL 1 s   PASS 0 s
-2 saturated count  PASS 1 s FAIL 0 s   PASS 0 s
-3 cleared counter  PASS 1 s FAIL 0 s   PASS 1 s
+1 clearing write   PASS 0 s FAIL 1 s   PASS 1 s
+2 saturated count  PASS 0 s FAIL 1 s   PASS 1 s
+3 cleared counter  PASS 1 s FAIL 1 s   PASS 0 s
 ================== ======== ========== ===========
+
+Two copies of the gated unit, each with one wrong enable, were run once (the
+copies are not kept). The copy whose ERROR_SUMMARY gate lacks the events
+fails the proof of rule 2, where no clearing write opens the gate, and passes
+rule 1. The copy whose counter 0 gate lacks the clearing write passes the
+ERROR_SUMMARY and ``access_done`` proofs, which do not judge the count, and
+fails the testbench runs ``proto`` and ``full`` (CRC_ERRORS reads 5 after
+its clear) and the ring unit bench.
 
 5 Testbench of release 1.2
 ==========================
@@ -297,8 +333,10 @@ draw.
 The four-state simulator runs ``xcheck`` and ``workload`` (``make sim-xcheck
 sim-bench``). Unit benches of the FIFO, the ring node with the registers and
 the SRAM wrappers run in CI, each seen to fail on planted faults. The ring
-bench also breaks the ring rules, with overlapping requests for the node and
-through traffic around each reply, and checks every packet against the outcome
+bench's register model holds ERROR_SUMMARY and STATUS bit 2 since release
+1.3. The bench also breaks the ring rules, with overlapping requests for the
+node and through traffic around each reply, and checks every packet against
+the outcome
 stated in the interface specification, section 4.2 (SR-5). The scan shift and
 capture simulation of the layout netlist is described in the project's check
 list.
