@@ -2,7 +2,7 @@
 # proofs.mk  formal proofs of the dlrx units
 # ---------------------------------------------------------------------------
 PROOF_BUILD := build/proofs
-PROOFS      := phy_fifo_hold replay_timer access-done error-summary
+PROOFS      := phy_fifo_hold replay_timer access-done counter-gate error-summary
 
 .PHONY: proofs $(PROOFS:%=proof-%)
 
@@ -39,6 +39,20 @@ $(PROOF_BUILD)/dlrx_replay_mutant.sv: rtl/dlrx_replay.sv proofs/mutate.py proofs
 	python3 proofs/mutate.py $< $@ --module dlrx_replay_mutant \
 	  --find "discarding_q & (timer_q != '0)" --replace "discarding_q & 1'b1"
 
+# Counter 3 of the register unit with its gate enable at 1, and the twin's
+# copy with the enable at 0
+COUNTER_GATE_FIND := .enable      (!rst_sync_n || counter_clear[i] || increment_present[i]),
+
+$(PROOF_BUILD)/dlrx_regs_gate_open.sv: rtl/dlrx_regs.sv proofs/mutate.py proofs/proofs.mk
+	@mkdir -p $(@D)
+	python3 proofs/mutate.py $< $@ --module dlrx_regs_mutant \
+	  --find "$(COUNTER_GATE_FIND)" --replace ".enable      ((i == 3) || !rst_sync_n || counter_clear[i] || increment_present[i]),"
+
+$(PROOF_BUILD)/dlrx_regs_gate_shut.sv: rtl/dlrx_regs.sv proofs/mutate.py proofs/proofs.mk
+	@mkdir -p $(@D)
+	python3 proofs/mutate.py $< $@ --module dlrx_regs_mutant \
+	  --find "$(COUNTER_GATE_FIND)" --replace ".enable      ((i != 3) && (!rst_sync_n || counter_clear[i] || increment_present[i])),"
+
 # ---------------------------------------------------------------------------
 # Mutant 3, u_phy_fifo.hold_age
 # ---------------------------------------------------------------------------
@@ -51,19 +65,29 @@ proof-phy_fifo_hold: $(PROOF_BUILD)/dlrx_phy_fifo_mutant.sv
 # ---------------------------------------------------------------------------
 # The twin's trace ends in a wait with the timer at 0. Holding its last
 # inputs, the simulation must see the mutant's repeated request once its
-# timer has wrapped round from 65535.
-TIMER_TWIN := $(PROOF_BUILD)/replay_timer_twin
-TIMER_SIM  := read_rtlil $(TIMER_TWIN)/model/design.il; chformal -assume -remove; chformal -lower; \
-              sim -r $(TIMER_TWIN)/engine_0/trace0.yw -append 65600 -assert
+# timer has wrapped round from 65535. The clock is an input of the trace, so
+# the trace is continued by 65,600 cycles of two steps each.
+TIMER_TWIN  := $(PROOF_BUILD)/replay_timer_twin
+TIMER_TRACE := $(TIMER_TWIN)/engine_0/trace0_running.yw
+TIMER_SIM   := read_rtlil $(TIMER_TWIN)/model/design.il; chformal -assume -remove; chformal -lower; \
+               sim -r $(TIMER_TRACE) -assert
 
 proof-replay_timer: $(PROOF_BUILD)/dlrx_replay_mutant.sv
 	$(call sby_task,replay_timer,proof,PASS)
 	$(call sby_task,replay_timer,twin,PASS)
 	@start=$$(date +%s); \
-	yosys -q -l $(TIMER_TWIN)/wrap.log -p "$(TIMER_SIM)" > /dev/null 2>&1; \
-	cycle=$$(grep -B1 '^Failed assertion same_outputs' $(TIMER_TWIN)/wrap.log | sed -n 's/^Simulating cycle \([0-9]*\)\./\1/p'); \
-	echo "replay_timer twin simulation: $${cycle:+ports apart at cycle $$cycle, }$$(( $$(date +%s) - start )) s, must part"; \
-	[ -n "$$cycle" ]
+	python3 proofs/extend_witness.py $(TIMER_TWIN)/engine_0/trace0.yw $(TIMER_TRACE) --clock clk --steps 131200 \
+	  && yosys -q -l $(TIMER_TWIN)/wrap.log -p "$(TIMER_SIM)" > /dev/null 2>&1; \
+	step=$$(grep -B1 '^Failed assertion same_outputs' $(TIMER_TWIN)/wrap.log | sed -n 's/^Simulating cycle \([0-9]*\)\./\1/p'); \
+	echo "replay_timer twin simulation: $${step:+ports apart at step $$step (clk cycle $$((step / 2))), }$$(( $$(date +%s) - start )) s, must part"; \
+	[ -n "$$step" ]
+
+# ---------------------------------------------------------------------------
+# Mutant 27, the gate of counter 3 held open
+# ---------------------------------------------------------------------------
+proof-counter-gate: $(PROOF_BUILD)/dlrx_regs_gate_open.sv $(PROOF_BUILD)/dlrx_regs_gate_shut.sv
+	$(call sby_task,counter_gate,proof,PASS)
+	$(call sby_task,counter_gate,twin,FAIL)
 
 # ---------------------------------------------------------------------------
 # Mutant 2, u_regs.access_done
