@@ -344,7 +344,9 @@ proc scan_centre {entries} {
 
 # Path over {item x y} entries from the point in point_var, which is left on
 # the last entry. Nearest neighbour gives the first path and 2-opt shortens
-# it, with the start fixed and the end free.
+# it, with the start fixed and the end free. Centres are averages, so a move
+# must gain at least half a database unit: rounding alone can otherwise make
+# a move and its reverse both look shorter, and the passes never end.
 proc scan_walk {entries point_var} {
   upvar $point_var point
   lassign $point x y
@@ -389,7 +391,7 @@ proc scan_walk {entries point_var} {
           set dy [lindex $ys [expr {$j + 1}]]
           set gain [expr {$gain + abs($dx - $cx) + abs($dy - $cy) - abs($dx - $bx) - abs($dy - $by)}]
         }
-        if {$gain > 0} {
+        if {$gain > 0.5} {
           set xs [lreplace $xs $i $j {*}[lreverse [lrange $xs $i $j]]]
           set ys [lreplace $ys $i $j {*}[lreverse [lrange $ys $i $j]]]
           set items [lreplace $items [expr {$i - 1}] [expr {$j - 1}] {*}[lreverse [lrange $items [expr {$i - 1}] [expr {$j - 1}]]]]
