@@ -474,3 +474,209 @@ described in the protocol model report. The self-checking testbench is
 written from the interface specification, independently of the RTL, and its
 scoreboard follows the reference model. Its runs are listed in the design
 review table against the findings they cover.
+
+12 Spare cells
+==============
+
+Release 1.3's routed database is to take a metal-only ECO, with the base
+layers frozen. The block therefore carries a pool of spare cells,
+inserted after global placement with their inputs tied and their outputs
+open, so that a later change is made by cutting and adding wires alone. This
+section sizes the pool and gives the rules by which it is placed, wired into
+a change and checked.
+
+12.1 Size of one change
+-----------------------
+
+The pool is sized from release 1.2's change, the ERROR_SUMMARY register and
+STATUS bit 2 (interface specification, section 5.1), mapped by hand onto the
+spare masters of section 12.2. SDFH has only QN, so the register value
+``q`` is taken through an inverter where the logic needs it true, and the
+flop has no reset pin, so the synchronous reset is a gate in front of D. The
+mapping below is per function, for the four bits together.
+
+============================== ==== ===== ==== === ===== ===== ===== ================================
+Function                       SDFH NAND2 NOR2 INV AOI21 OAI21 Cells Gates
+============================== ==== ===== ==== === ===== ===== ===== ================================
+ERROR_SUMMARY flops            4                               4     the four bits of the register
+set and clear, reset                4     4    5   4           17    per bit: clear_n = NAND2(write
+                                                                     select, data[i]), q = INV(QN),
+                                                                     t = AOI21(q, clear_n, event[i]),
+                                                                     D = NOR2(t, reset), and one INV
+                                                                     for the reset
+address decode (8'h0C), write       4     4    2               10    NOR2 on bits 7:6, 5:4 and 1:0,
+select                                                               NAND2 on 3:2, two levels to the
+                                                                     match and its inverse, NAND2 and
+                                                                     INV with the write
+read multiplexer, register                1    4   4           9     per bit: AOI21(match, q, old
+found                                                                value) and INV, and a NOR2 of the
+                                                                     old found term and the match into
+                                                                     ``access_no_register``
+STATUS bit 2                        2     1    2         1     6     NAND2 on QN pairs, NOR2 to the
+                                                                     inverted OR of the four bits,
+                                                                     OAI21 with the status select
+                                                                     into the old bit, two INV
+Total                          4    10    10   13  8     1     46
+============================== ==== ===== ==== === ===== ===== ===== ================================
+
+A change of release 1.2's size thus takes 4 flops and 42 gates. It needs
+no buffer, XOR or XNOR, but other likely changes do: a stretched net needs a
+buffer, and a compare or parity term in the CRC, sequence or queue logic
+needs XOR and XNOR. The set for one region is therefore the mapping above
+with one BUFx2, one more OAI21, one XOR2 and one XNOR2 added, 50 cells in
+all.
+
+12.2 Pool
+---------
+
+Each control region holds one set of section 12.1, in a cluster around the
+middle of its units' registers. The regions and the registers whose placed
+median gives each centre are listed below.
+
+========= ================================== ==================================================
+Region    Units                              Registers that set the centre
+========= ================================== ==================================================
+regs      register unit and ring node        ``u_regs.*``, ``u_ring.*``
+replay    replay tracker                     ``u_replay.*``
+crc       CRC control                        ``u_crc`` run, pair and valid flags
+queues    unpacker and queue control         ``u_unpack.*``, head, tail, total, room and valid
+                                             flags of ``u_rd_queue`` and ``u_wr_queue``
+fifo      FIFO read side, flit assembler     ``u_phy_fifo`` read count, read pointer, hold age
+                                             and word valid, ``u_flit_asm`` phase, count and
+                                             stage flags
+========= ================================== ==================================================
+
+The rest of the standard-cell area gets a uniform spread. The core is cut
+into four columns and two rows of equal tiles, and each tile holds a clump of
+five spares at the median of the standard cells placed in it: one scan flop,
+one NAND2, one NOR2, one inverter, and in turn a BUFx2, XOR2, XNOR2, AOI21 or
+OAI21. A change outside the five regions thus finds a flop and the basic
+gates within about 30 um. The pool by type is given below.
+
+============================ ======= ======= =======
+Master                       Regions Spread  Pool
+============================ ======= ======= =======
+SDFHx1_ASAP7_75t_R           20      8       28
+NAND2x1_ASAP7_75t_R          50      8       58
+NOR2x1_ASAP7_75t_R           50      8       58
+INVx1_ASAP7_75t_R            65      8       73
+BUFx2_ASAP7_75t_R            5       2       7
+AOI21x1_ASAP7_75t_R          40      1       41
+OAI21x1_ASAP7_75t_R          10      1       11
+XOR2x1_ASAP7_75t_R           5       2       7
+XNOR2x1_ASAP7_75t_R          5       2       7
+Total                        250     40      290
+============================ ======= ======= =======
+
+The pool of 290 cells, 28 of them flops, lies above the floor of 250 cells
+and 24 flops. It covers 32.6 um2, and its ties another 1.4 um2.
+
+The ties are counted apart. In each region one TIEHIx1 drives the NAND2
+inputs, so that both constants run through the cluster for a change that must
+tie a left-over input high, and TIELOx1 cells drive all other inputs, at most
+24 pins each: 84 pins take four TIELOx1, so a region has five ties. Each
+spread clump has one TIELOx1. The pool thus brings 5 x 5 + 8 = 33 ties.
+
+12.3 Cell-count budget
+----------------------
+
+The placed-cell bar of 48,000 counts every placed cell apart from taps, fill
+and the macros, the spares, their ties and new clock gates included. Release
+1.2 placed 47,753. Release 1.3 adds about 20 clock gates from the register
+unit's gating, and the power work of this release recovers R repair buffers.
+The pool of S spares with T ties fits where
+
+  47,753 + 20 + S + T - R <= 48,000, that is S + T <= 227 + R.
+
+The chosen pool (S = 290, T = 33) thus needs R >= 96. At the floor (250
+spares, of which the regions hold 5 x 46 = 230 with their ties of the same
+rule, 29 ties in all) it would need R >= 52. R is an input to this budget
+and is counted on the layout that carries the recovery, before the pool is
+cut: without it, not even the floor fits under the bar.
+
+12.4 Placement
+--------------
+
+The spares are inserted in the placement stage after the incremental global
+placement that follows scan stitching, and before repair and the clock tree.
+Each is placed at a free site of a lattice on every second row, 2.16 um
+apart along the row and staggered between lattice rows, taken in order of
+distance from the cluster's centre, and is then fixed, so that legalization
+moves the logic around it and no later stage moves it. A lattice point is
+free where the cell lies on a row, clear of the macros and their halos, the
+taps, every placement blockage and the other spares. Every spare keeps out
+of:
+
+- the pass-through regions (``pt_stage_south``, ``pt_stage_north``),
+- the channel mouths and the pin-edge bands of W1 and W3, where global
+  placement holds density to 40% for the crossing nets (section 6.2),
+- every gcell that a global route of the placed design, taken at insertion,
+  reports as congested, and the gcells next to it.
+
+The global route is cleared again at once. The route stage's own congestion
+report, on the final placement, is compared with the spares' places by the
+check of section 12.6.
+
+Spare cells are named with the prefix ``spare_``, as ``spare_REGION_KIND_N``
+for the cells and ``spare_REGION_tielo_N`` and ``spare_REGION_tiehi_N`` for
+the ties, with REGION ``spread`` for the clumps. Gates, ties and tie nets are
+held from repair and sizing by dont_touch from insertion on. The spare flops
+stay free until the clock tree is built, because the tree builder stops on a
+flop held by dont_touch, and are held from then on. Until a change uses it, a
+spare flop has its clock pin tied low, so that it loads no clock net.
+
+The scan stages take every SDF cell whose clock reaches a clock port. The
+spare flops are left out of scan stitching and reordering by their prefix,
+and the placement stage's constraint check leaves their unclocked pins out of
+its list of unconstrained endpoints and clockless registers.
+
+12.5 Spare flops in a metal-only change
+---------------------------------------
+
+A spare flop used by a change gets its clock, reset and scan path on metal
+alone, as below.
+
+- Clock: its clock pin is cut from the tie net and joined to the nearest leaf
+  net of its domain's tree, one that no clock gate feeds unless the new
+  register is gated. The tree is not rebuilt. Release 1.2 hung four flops on
+  two existing leaf nets and moved skew, clock transition and insertion by
+  less than 0.1 ps (integration notes, section 9.3).
+- Reset: SDFH has no reset pin, and the domains reset synchronously, so the
+  reset enters through a spare gate in front of D (a NOR2 with the inverted
+  reset, as in section 12.1), joined to the nearest net of the domain's
+  synchronized reset.
+- Scan: the flop is spliced into a chain between two neighbours of its clock
+  domain. The downstream neighbour's SI is cut from its link and joined to the
+  spare's QN, the spare's SI takes the upstream link, and its SE the nearest
+  net of the scan-enable tree. Each SDFH inverts, so an odd number of added
+  flops changes the chain's polarity unless a spare inverter is put on one
+  link. The chain table of the integration notes changes in either case.
+  Where no splice is routable, the flop stays off the chains with SI and SE
+  tied. Its value can then be neither loaded nor read by scan, and the faults
+  of the change's cells are lost to test as far as they are seen only through
+  it: for a change of release 1.2's size, up to about 260 stuck-at faults
+  (the 130 pins of the 46 cells of section 12.1), which must be stated in the
+  change's record.
+
+12.6 Check
+----------
+
+The placement stage writes the planned list (``spares.tsv`` beside its
+database): name, master, region, place, orientation, tie cell and tied
+inputs of every spare and tie. The spare check reads it with the final DEF
+and fails when
+
+- a planned spare or tie is missing, has another master, place or
+  orientation, or an instance with the prefix is not planned,
+- an input of a spare is not on the net of its planned tie, or an output
+  has a load,
+- a spare flop's SI or clock is off its tie or its QN has a load, which
+  would put it on a chain or a clock net,
+- a spare lies in a pass-through region, or in a gcell that the route
+  stage's congestion report lists.
+
+It is seen to fail on a copy of the final DEF with one spare removed, on one
+with one input untied, and when the list or the DEF cannot be read. The
+instance count and the power split give the spares and their ties a class of
+their own, and the hand-off views carry the list of spares with their
+places.
