@@ -79,7 +79,7 @@ $(FLOORPLAN_DB) $(FLOORPLAN_DEF) &: $(FLOORPLAN_DIR)/inputs.sha
 place: $(PLACED_DB)
 
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DB) FORCE
-	$(call stamp,$(FLOORPLAN_DB) $(SDC_FILE) flow/setup.tcl flow/place.tcl flow/scan.tcl flow/report.tcl,$(PLACE_VARS) TOOL_VERSIONS)
+	$(call stamp,$(FLOORPLAN_DB) $(SDC_FILE) flow/setup.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl flow/report.tcl,$(PLACE_VARS) TOOL_VERSIONS)
 
 $(PLACED_DB) $(PLACED_DEF) $(PLACE_DIR)/placed.v &: $(PLACE_DIR)/inputs.sha
 	$(call run_layout,flow/place.tcl,$(PLACE_DIR),$(abspath $(FLOORPLAN_DB)))

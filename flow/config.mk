@@ -152,8 +152,45 @@ export SCAN_RING_CHAINS = 1
 export SCAN_ENABLE_FANOUT = 24
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
 
+# Spare cells for metal-only changes. Each control region gets the set of
+# one change of release 1.2's size around the median of the registers
+# named, and each tile of the core a clump of the spread set and one cell
+# of the turn, at the median of its cells beyond SPARE_SPREAD_CLEAR um of
+# every region. NAND2 inputs are tied high and all others low, at most
+# SPARE_TIE_PINS pins a tie. Nets above SPARE_ROUTE_FANOUT pins, which the
+# tree and repair buffer later, stay out of the route that finds the
+# congested gcells.
+export SPARE_PREFIX        = spare_
+export SPARE_REGIONS       = regs replay crc queues fifo
+export SPARE_CENTRE_regs   = u_regs.* u_ring.*
+export SPARE_CENTRE_replay = u_replay.*
+export SPARE_CENTRE_crc    = u_crc.run_ok* u_crc.pair_ok* u_crc.s1_valid* u_crc.prev_valid_q*
+export SPARE_CENTRE_queues = u_unpack.* u_rd_queue.head_q* u_rd_queue.tail_q* u_rd_queue.total_q* u_rd_queue.room* \
+                             u_rd_queue.burst_room* u_rd_queue.out_valid* u_wr_queue.head_q* u_wr_queue.tail_q* \
+                             u_wr_queue.total_q* u_wr_queue.room* u_wr_queue.burst_room* u_wr_queue.out_valid*
+export SPARE_CENTRE_fifo   = u_phy_fifo.read_count* u_phy_fifo.read_gray* u_phy_fifo.hold_age* u_phy_fifo.word_valid* \
+                             u_flit_asm.phase_q* u_flit_asm.remaining_q* u_flit_asm.s1_* u_flit_asm.w0_*
+export SPARE_REGION_SET    = SDFHx1_ASAP7_75t_R:4 NAND2x1_ASAP7_75t_R:10 NOR2x1_ASAP7_75t_R:10 INVx1_ASAP7_75t_R:13 \
+                             BUFx2_ASAP7_75t_R:1 AOI21x1_ASAP7_75t_R:8 OAI21x1_ASAP7_75t_R:2 XOR2x1_ASAP7_75t_R:1 \
+                             XNOR2x1_ASAP7_75t_R:1
+export SPARE_SPREAD_TILES  = 4x2
+export SPARE_SPREAD_CLEAR  = 15
+export SPARE_SPREAD_SET    = SDFHx1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R
+export SPARE_SPREAD_TURN   = BUFx2_ASAP7_75t_R XOR2x1_ASAP7_75t_R XNOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R
+export SPARE_HIGH_MASTERS  = NAND2x1_ASAP7_75t_R
+export SPARE_TIE_LOW       = TIELOx1_ASAP7_75t_R
+export SPARE_TIE_HIGH      = TIEHIx1_ASAP7_75t_R
+export SPARE_TIE_PINS      = 24
+export SPARE_PITCH         = 2.16
+export SPARE_ROUTE_FANOUT  = 100
+
+SPARE_VARS = SPARE_PREFIX SPARE_REGIONS $(foreach region,$(SPARE_REGIONS),SPARE_CENTRE_$(region)) SPARE_REGION_SET \
+             SPARE_SPREAD_TILES SPARE_SPREAD_CLEAR SPARE_SPREAD_SET SPARE_SPREAD_TURN SPARE_HIGH_MASTERS SPARE_TIE_LOW SPARE_TIE_HIGH \
+             SPARE_TIE_PINS SPARE_PITCH SPARE_ROUTE_FANOUT
+
 PLACE_VARS = PLACE_DENSITY PLACE_SEED PASSTHRU_DRIVER PASSTHRU_INSET SLEW_MARGIN CAP_MARGIN SCAN_CORE_CHAINS SCAN_PHY_CHAINS SCAN_RING_CHAINS \
-             SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFER DONT_USE_CELLS NUM_THREADS
+             SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFER DONT_USE_CELLS NUM_THREADS $(SPARE_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+             ROUTE_LAYER_ADJUSTMENT
 
 # ---------------------------------------------------------------------------
 # Clock tree and repair after it
@@ -183,7 +220,7 @@ export SETUP_MARGIN       = 20
 export HOLD_MARGIN        = 5
 export HOLD_CELLS         = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
-CTS_VARS = TIMING_CORNERS SCAN_CORE_CHAINS SCAN_PHY_CHAINS SCAN_RING_CHAINS CTS_BUFFERS CTS_ROOT_BUFFER CTS_MACRO_BUFFER CTS_WIRE_LAYER CTS_GATE_CELL CTS_MAX_SKEW CTS_MAX_SLEW \
+CTS_VARS = TIMING_CORNERS SPARE_PREFIX SCAN_CORE_CHAINS SCAN_PHY_CHAINS SCAN_RING_CHAINS CTS_BUFFERS CTS_ROOT_BUFFER CTS_MACRO_BUFFER CTS_WIRE_LAYER CTS_GATE_CELL CTS_MAX_SKEW CTS_MAX_SLEW \
            CLOCK_TRUNK_LAYERS SETUP_MARGIN HOLD_MARGIN HOLD_CELLS SLEW_MARGIN CAP_MARGIN DONT_USE_CELLS NUM_THREADS
 
 # ---------------------------------------------------------------------------

@@ -69,6 +69,20 @@ clock_tree_synthesis \
 report_cts -out_file $report_dir/cts.rpt
 
 # ---------------------------------------------------------------------------
+# Spare flops held
+# ---------------------------------------------------------------------------
+# The spare flops stay free until the trees stand, because the tree builder
+# stops on a flop held by dont_touch. From here on repair must leave them.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match "$::env(SPARE_PREFIX)*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend spare_flops [$inst getName]
+  }
+}
+set_dont_touch $spare_flops
+utl::info FLW 45 "[llength $spare_flops] spare flops held from repair"
+
+# ---------------------------------------------------------------------------
 # SRAM clock buffers
 # ---------------------------------------------------------------------------
 # Each SRAM clock pin hangs from the input net of the nearest buffer that

@@ -102,6 +102,14 @@ scan_stitch
 scan_enable_tree
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# Inserted while the density limits still stand, since the spares keep out
+# of them as well.
+source $::env(FLOW_DIR)/spares.tcl
+spares_insert $::env(STAGE_DIR)/spares.tsv $::env(STAGE_DIR)/spares_congestion.rpt
+
 # The density limits of the floorplan guide global placement only. The
 # legalizer takes them for hard blockages over the taps and end caps, so
 # they are removed here.
@@ -158,6 +166,11 @@ estimate_parasitics -placement
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops
 set unconstrained [utl::teeStringEnd]
+
+# A spare flop's clock pin stays tied until a change uses the flop, so its
+# pins have no clock and no constraint by design and are left out here.
+set unconstrained [spares_leave_out $unconstrained]
+
 if {[string trim $unconstrained] ne ""} {
   utl::error FLW 32 "the constraints leave endpoints or clocks open:\n$unconstrained"
 }

@@ -9,6 +9,11 @@
 # asynchronous clear and no scan twin, and any other flop without a twin.
 set scan_excluded {u_rst_sync_*}
 
+# Spare flops are left out too. Their clock pin is tied until a change uses
+# them, so the domain search would stop on them (FLW 13), and a change that
+# uses one splices it into its chain on metal.
+lappend scan_excluded "$::env(SPARE_PREFIX)*"
+
 proc scan_twin {master_name} {
   if {![regexp {^DFF([HL])QN(x[0-9]+)_(ASAP7_75t_[A-Z]+)$} $master_name -> edge size suffix]} {
     return ""
