@@ -263,9 +263,17 @@ CHECKS_OUT  = $(BUILD_ROOT)/checks/$(notdir $(basename $(DB)))
 # so that the gated roots keep a margin.
 export CHECK_CLOCK_TRANSITION_PS = 43
 
-OWN_CHECKS  = clock_trunks:SS clock_trunks:TT clock_trunks:FF cell_mix clock_skew:SS clock_skew:FF macro_spans:SS scan_shift
+OWN_CHECKS  = clock_trunks:SS clock_trunks:TT clock_trunks:FF cell_mix clock_skew:SS clock_skew:FF macro_spans:SS scan_shift \
+              spares
 
-.PHONY: own-checks scan-selftest
+# The spare check reads the DEF written beside the database, the placement
+# stage's planned list and the route stage's congestion report.
+SPARE_LIST       = $(PLACE_DIR)/spares.tsv
+SPARE_DEF        = $(basename $(DB)).def
+SPARE_CONGESTION = $(ROUTE_DIR)/congestion.rpt
+SPARE_CHECK      = python3 checks/spares.py --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --prefix $(SPARE_PREFIX) --design $(DESIGN)
+
+.PHONY: own-checks scan-selftest spares-selftest
 
 own-checks:
 	@mkdir -p $(CHECKS_OUT)
@@ -275,6 +283,10 @@ own-checks:
 	  echo "=== $$item"; \
 	  if [ $$name = scan_shift ]; then \
 	    ( $(call run_scan,$(NETLIST),$(CHECKS_OUT)/scan) ) || failed="$$failed $$item"; \
+	  elif [ $$name = spares ]; then \
+	    $(SPARE_CHECK) --list $(SPARE_LIST) --def $(SPARE_DEF) --congestion $(SPARE_CONGESTION) \
+	      > $(CHECKS_OUT)/spares.log 2>&1 || failed="$$failed $$item"; \
+	    cat $(CHECKS_OUT)/spares.log; \
 	  else \
 	    ( $(call run_check,checks/$$name.tcl,$(DB),$$corner,$(CHECKS_OUT)/$$name$$corner.log) ) || failed="$$failed $$item"; \
 	  fi; \
@@ -297,6 +309,29 @@ scan-selftest:
 	if grep -q '^FIGURE capture_gated_flops_changed [1-9]' $(SCAN_CASES)/gates_on_scan_mode/scan.log; \
 	  then echo "selftest: the gates on scan_mode were caught"; \
 	  else echo "selftest: the gates on scan_mode were not caught"; exit 1; fi
+
+# The spare check must fail on a DEF with one spare flop removed and on one
+# with a gate's input taken off its tie, each with its own message, and must
+# stop on a DEF cut off and on a missing list, while the DEF itself passes.
+SPARE_CASES = $(CHECKS_OUT)/spare_cases
+
+spares-selftest:
+	@mkdir -p $(SPARE_CASES)
+	@python3 tests/cases/spare_cases.py $(SPARE_DEF) $(SPARE_LIST) $(SPARE_CASES)
+	@$(SPARE_CHECK) --list $(SPARE_LIST) --def $(SPARE_DEF) > $(SPARE_CASES)/unchanged.log 2>&1 \
+	  && echo "selftest: $(SPARE_DEF) passed" \
+	  || { tail -3 $(SPARE_CASES)/unchanged.log; echo "selftest: $(SPARE_DEF) failed"; exit 1; }
+	@rm -f $(SPARE_CASES)/no_list.tsv
+	@for case in spare_removed:"^MISS .* is missing from the DEF" input_untied:"^MISS .* is not tied to" \
+	    cut_off:"^FAIL cannot read .*cut_off.def" no_list:"^FAIL cannot read the planned list"; do \
+	  name=$${case%%:*}; def=$(SPARE_CASES)/$$name.def; list=$(SPARE_LIST); \
+	  if [ $$name = no_list ]; then def=$(SPARE_DEF); list=$(SPARE_CASES)/no_list.tsv; fi; \
+	  if $(SPARE_CHECK) --list $$list --def $$def > $(SPARE_CASES)/$$name.log 2>&1; \
+	    then echo "selftest: $$name passed"; exit 1; fi; \
+	  grep -E "$${case#*:}" $(SPARE_CASES)/$$name.log \
+	    || { echo "selftest: $$name failed for another reason"; tail -3 $(SPARE_CASES)/$$name.log; exit 1; }; \
+	  echo "selftest: $$name was caught"; \
+	done
 
 equiv: $(PLACED_DB)
 	$(call run_equivalence,$(abspath $(PLACED_DB)),$(abspath $(SYNTH_DIR)))
@@ -363,13 +398,15 @@ include flow/layout_changes.mk
 # Whole sign-off, outside CI
 # ---------------------------------------------------------------------------
 # Rebuilds what changed up to the GDS and the hand-off views, then runs the
-# sign-off command and the own checks. Both run even when the other fails.
+# sign-off command, the own checks and the self-tests of the scan and spare
+# checks. Each runs even when another fails.
 .PHONY: signoff
 signoff: $(FINAL_GDS) $(LAYOUT_PICTURE) handoff
 	@status=0; \
 	signoff run signoff/dlrx.toml -j $(NUM_THREADS) --out $(BUILD_ROOT)/signoff/dlrx || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory scan-selftest || status=1; \
+	$(MAKE) --no-print-directory spares-selftest || status=1; \
 	exit $$status
 
 # The release bars of the sign-off command, with nothing open, and the checks
