@@ -153,7 +153,7 @@ CLASS_DEF ?= $(FINAL_DEF)
 .PHONY: instance-classes
 instance-classes:
 	python3 flow/instance_classes.py --def $(CLASS_DEF) --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
-	  --lib $(SLOW_LIB_FILES) --hold-cells $(HOLD_CELLS)
+	  --lib $(SLOW_LIB_FILES) --hold-cells $(HOLD_CELLS) --spare-prefix $(SPARE_PREFIX)
 
 # ---------------------------------------------------------------------------
 # Sign-off power by the same classes
@@ -166,7 +166,7 @@ POWER_REPORT ?= $(BUILD_ROOT)/signoff/$(DESIGN)/report.json
 POWER_CONFIG ?= signoff/$(DESIGN).toml
 POWER_CASES   = $(BUILD_ROOT)/power_split_cases
 POWER_SPLIT   = python3 flow/power_split.py --config $(POWER_CONFIG) --def $(CLASS_DEF) \
-  --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --lib $(SLOW_LIB_FILES) --hold-cells $(HOLD_CELLS)
+  --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --lib $(SLOW_LIB_FILES) --hold-cells $(HOLD_CELLS) --spare-prefix $(SPARE_PREFIX)
 
 .PHONY: power-split power-split-selftest
 power-split:

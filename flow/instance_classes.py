@@ -19,11 +19,12 @@ REPAIR = "repair and slew buffers"
 PORTS = "port buffers"
 SCAN_ENABLE = "scan-enable tree"
 SCAN_LINK = "scan-link buffers"
+SPARES = "spare cells and their ties"
 TAPS = "taps and edge cells"
 ANTENNA = "antenna diodes"
 MACROS = "macros"
 FILL = "fill and decap"
-CLASSES = [LOGIC, FLOPS, CLOCK, HOLD, REPAIR, PORTS, SCAN_ENABLE, SCAN_LINK, TAPS, ANTENNA, MACROS]
+CLASSES = [LOGIC, FLOPS, CLOCK, HOLD, REPAIR, PORTS, SCAN_ENABLE, SCAN_LINK, SPARES, TAPS, ANTENNA, MACROS]
 
 # Name prefixes that the repair steps and the flow's own scripts give the
 # cells they insert. The repair also remaps logic gates (remap<N>), and
@@ -182,7 +183,10 @@ def clock_tree_drivers(masters, components, clock_pins):
     return drivers
 
 
-def classify(name, master, clock_drivers, hold_cells):
+# Spare cells and their ties carry the prefix that the placement gives
+# them. They are counted apart before any class of their master, because a
+# spare flop or buffer is neither logic nor repair until a change uses it.
+def classify(name, master, clock_drivers, hold_cells, spare_prefix=""):
     lef_class = master.lef_class
     base = name.rsplit(".", 1)[-1]
     if lef_class.startswith("BLOCK"):
@@ -195,6 +199,8 @@ def classify(name, master, clock_drivers, hold_cells):
         return ANTENNA
     if not master.in_liberty:
         raise ValueError(f"{name}: {master.name} has no timing view, so its class is unknown")
+    if spare_prefix and name.startswith(spare_prefix):
+        return SPARES
     if master.clock_gate or name in clock_drivers:
         return CLOCK
     if master.sequential:
@@ -218,6 +224,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--lib", nargs="+", required=True, help="one timing view of every standard cell")
     parser.add_argument("--hold-cells", nargs="*", default=[], help="delay cells of the hold repair")
+    parser.add_argument("--spare-prefix", default="", help="name prefix of the spare cells and their ties")
     args = parser.parse_args()
 
     masters = {}
@@ -238,7 +245,7 @@ def main():
         if master_name not in masters:
             raise ValueError(f"{name}: {master_name} is in none of the LEF files")
         master = masters[master_name]
-        found = classify(name, master, clock_drivers, hold_cells)
+        found = classify(name, master, clock_drivers, hold_cells, args.spare_prefix)
         counts[found] += 1
         areas[found] += master.area
 

@@ -92,6 +92,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--lib", nargs="+", required=True, help="one timing view of every standard cell")
     parser.add_argument("--hold-cells", nargs="*", default=[], help="delay cells of the hold repair")
+    parser.add_argument("--spare-prefix", default="", help="name prefix of the spare cells and their ties")
     args = parser.parse_args()
 
     rows = read_table(args.table)
@@ -150,7 +151,7 @@ def main():
         master_name = components[name]
         if master_name not in masters:
             raise ValueError(f"{name}: {master_name} is in none of the LEF files")
-        found = classify(name, masters[master_name], clock_drivers, hold_cells)
+        found = classify(name, masters[master_name], clock_drivers, hold_cells, args.spare_prefix)
         counts[found] += 1
         for index, value in enumerate(rows[plain][1]):
             power[found][index] += 1e3 * value
