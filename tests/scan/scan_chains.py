@@ -28,9 +28,10 @@ def net_name(text):
 
 
 class Netlist:
-    def __init__(self, path):
+    def __init__(self, path, spare_prefix=""):
         with open(path) as source:
             text = source.read()
+        self.spare_prefix = spare_prefix
         self.master = {}
         self.pins = {}
         self.inputs = set()
@@ -66,8 +67,13 @@ class Netlist:
                 else:
                     self.loads[net].append((inst, pin))
 
+    # Spare flops are left off the chains until a change uses one, and their
+    # clock pins are tied, so they count as other cells here.
     def is_flop(self, inst):
-        return self.master[inst].startswith("SDF")
+        return self.master[inst].startswith("SDF") and not self.is_spare(inst)
+
+    def is_spare(self, inst):
+        return bool(self.spare_prefix) and inst.startswith(self.spare_prefix)
 
     def back(self, net):
         """Follows a net back through buffers and inverters to what drives it."""
@@ -170,10 +176,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("--include", help="testbench include to write")
+    parser.add_argument("--spare-prefix", default="", help="name prefix of the spare cells, whose flops stay off the chains")
     args = parser.parse_args()
 
     try:
-        netlist = Netlist(args.netlist)
+        netlist = Netlist(args.netlist, args.spare_prefix)
     except OSError as error:
         print("FAIL cannot read the netlist: %s" % error)
         return 2
@@ -191,8 +198,9 @@ def main():
         clock = netlist.clock_port(chain[0]) if chain else "-"
         print("%-6d %-9s %6d %8s%s" % (index, clock, len(chain), "yes" if inverts else "no",
                                        ("  " + note) if note else ""))
-    print("%d of %d scan flops on the chains; %d clock gates over %d flops" % (
-        on_chains, len(flops), len(gates), sum(len(members) for members in gates.values())))
+    spares = [inst for inst in netlist.master if netlist.is_spare(inst) and netlist.master[inst].startswith("SDF")]
+    print("%d of %d scan flops on the chains; %d clock gates over %d flops; %d spare flops off the chains" % (
+        on_chains, len(flops), len(gates), sum(len(members) for members in gates.values()), len(spares)))
 
     if args.include:
         write_include(args.include, netlist, chains, gates, args.netlist)
