@@ -38,7 +38,7 @@ for vt in L SL; do \
 done; \
 ls $(SCAN_CELL_MODELS) $(SCAN_CELL_DIR)/empty.v $(2)/cells/*.v model/macros/*.sv $(1) \
   tests/scan/scan_shift_tb.sv > $(2)/files.f; \
-python3 tests/scan/scan_chains.py $(1) --include $(2)/scan_netlist.svh > $(2)/chains.txt \
+python3 tests/scan/scan_chains.py $(1) --spare-prefix $(SPARE_PREFIX) --include $(2)/scan_netlist.svh > $(2)/chains.txt \
   && $(SIM_TOOL) sim -f $(2)/files.f --top scan_shift_tb --timescale 1ns/1ps -nospecify +incdir+$(2) \
        --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) > $(2)/scan.log 2>&1; \
 status=$$?; \
