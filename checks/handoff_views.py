@@ -314,9 +314,10 @@ def check_spef(spef, wanted):
 # ---------------------------------------------------------------------------
 # Scan in the netlist
 # ---------------------------------------------------------------------------
-def check_scan(netlist, chains):
-    design = scan_chains.Netlist(netlist)
+def check_scan(netlist, chains, spare_prefix):
+    design = scan_chains.Netlist(netlist, spare_prefix)
     flops = [inst for inst in design.master if design.is_flop(inst)]
+    spares = [inst for inst in design.master if design.is_spare(inst) and design.master[inst].startswith("SDF")]
     traced = [scan_chains.trace_chain(design, index) for index in range(chains)]
     on_chains = sum(len(chain) for chain, _, _ in traced)
     broken = ["chain %d %s" % (index, note or "is empty") for index, (chain, _, note) in enumerate(traced)
@@ -331,6 +332,8 @@ def check_scan(netlist, chains):
     passed = bool(flops) and not broken and on_chains == len(flops)
     summary = "%d SDF cells, %d chains of %d to %d flops from scan_in to scan_out, %d of them on the chains" % (
         len(flops), chains, min(lengths), max(lengths), on_chains)
+    if spares:
+        summary += ", and %d spare flops off them" % len(spares)
     if not passed:
         summary = "%d SDF cells, %d of them on the chains, %d of %d chains broken" % (
             len(flops), on_chains, len(broken), chains)
@@ -716,6 +719,52 @@ def def_units(path):
     raise ValueError("%s gives no DEF units" % path)
 
 
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+def read_spare_list(path):
+    """{name: (master, region, x, y)} of the hand-off list, places in um"""
+    rows = {}
+    with open(path) as source:
+        for number, line in enumerate(source, start=1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != 5:
+                raise ValueError("%s:%d: %d fields instead of 5" % (path, number, len(fields)))
+            rows[fields[0]] = (fields[1], fields[2], float(fields[3]), float(fields[4]))
+    if not rows:
+        raise ValueError("%s lists no spare" % path)
+    return rows
+
+
+def check_spares(path, def_file, netlist, design, prefix):
+    """Every spare of the list stands in the DEF with its master and place,
+    and the list holds every instance of the netlist with the spare prefix."""
+    rows = read_spare_list(path)
+    units = def_units(def_file)
+    placed = {name: (master, x, y) for name, master, x, y, _ in def_macros(def_file, {row[0] for row in rows.values()})}
+    faults = []
+    for name, (master, _, x, y) in sorted(rows.items()):
+        if name not in placed:
+            faults.append("%s is not a %s of the DEF" % (name, master))
+        elif placed[name] != (master, round(x * units), round(y * units)):
+            faults.append("%s is listed as a %s at (%.3f, %.3f), the DEF has a %s at (%.3f, %.3f)" % (
+                name, master, x, y, placed[name][0], placed[name][1] / units, placed[name][2] / units))
+    in_netlist = {name for name in netlist_instances(netlist, design) if name.startswith(prefix)}
+    for name in sorted(in_netlist - rows.keys()):
+        faults.append("%s of the netlist is not listed" % name)
+    for name in sorted(rows.keys() - in_netlist):
+        faults.append("%s is listed but not in the netlist" % name)
+    regions = sorted({row[1] for row in rows.values()})
+    summary = "%d spares and ties in %d regions (%s) stand where the list puts them" % (
+        len(rows), len(regions), ", ".join(regions))
+    if faults:
+        summary = "%d of %d listed spares and ties differ from the DEF or netlist: %s" % (
+            len(faults), len(rows), faults[0])
+    return not faults, summary, faults
+
+
 def black_box_layers(tech):
     with open(tech) as source:
         text = source.read()
@@ -1050,13 +1099,15 @@ def plan(args, views):
                 views["signoff"], corner, expected, args.tolerance) for corner in CORNERS]
     checks += [("spef_%s" % corner, spef_check, views, corner, args) for corner in CORNERS]
     checks += [
-        ("netlist_scan", check_scan, views["netlist"], len([port for port in expected if port.startswith("scan_in[")])),
+        ("netlist_scan", check_scan, views["netlist"], len([port for port in expected if port.startswith("scan_in[")]),
+         args.spare_prefix),
         ("gds_macros", check_gds, views["gds"], views["def"], args.design, args.macro_lefs, args.layer_tech),
         ("sdc_func", check_sdc, sdc["func"], args.source_func, "func", args.macros),
         ("sdc_shift", check_sdc, sdc["shift"], args.source_shift, "shift", args.macros),
         ("sdc_standalone", check_sdc_standalone, every_sdc),
         ("sdc_references", check_sdc_references, every_sdc, {"func": args.source_func, "shift": args.source_shift},
          views["netlist"], args.design, args.kit_registers),
+        ("spares", check_spares, views["spares"], views["def"], views["netlist"], args.design, args.spare_prefix),
     ]
     return checks
 
@@ -1167,6 +1218,13 @@ def break_chain(netlist, target):
     return target
 
 
+def move_first_spare(text):
+    """Moves the first listed spare one site (0.054 um) east."""
+    def moved(match):
+        return "%s%9.3f" % (match.group(1), float(match.group(2)) + 0.054)
+    return re.sub(r"^([^#\s]\S*\s+\S+\s+\S+\s+)\s*(\d+\.\d+)", moved, text, count=1, flags=re.M)
+
+
 def selftest(args, views, folder):
     os.makedirs(folder, exist_ok=True)
 
@@ -1217,6 +1275,8 @@ def selftest(args, views, folder):
         ("func SDC with a reference pin on a flip-flop's output", "sdc_references", first_sdc("func"),
          lambda: copy_with(views[first_sdc("func")], at("reference_on_output.sdc"),
                            lambda text: re.sub(r"(-reference_pin \[get_pins \{[^}]*/)CLK\}", r"\1QN}", text, count=1))),
+        ("spare list with one spare a site off its place", "spares", "spares",
+         lambda: copy_with(views["spares"], at("spare_moved.txt"), move_first_spare)),
         ("shift SDC with a port delay that names no clock", "sdc_references", first_sdc("shift"),
          lambda: copy_with(views[first_sdc("shift")], at("delay_without_clock.sdc"),
                            lambda text: re.sub(r"^(set_output_delay )-clock \S+ -reference_pin \[get_pins \{[^}]*\}\] ",
@@ -1274,6 +1334,8 @@ def main():
     parser.add_argument("--layer-tech", required=True)
     parser.add_argument("--pin-layer-hor", required=True)
     parser.add_argument("--pin-layer-ver", required=True)
+    parser.add_argument("--spares", required=True, help="hand-off list of the spare cells")
+    parser.add_argument("--spare-prefix", required=True, help="name prefix of the spare cells")
     parser.add_argument("--tolerance", type=float, nargs=2, default=(5.0, 80.0), metavar=("PS", "PERCENT"),
                         help="how far a port arc may exceed sign-off's, and the least median share of sign-off's")
     parser.add_argument("--only", nargs="+", help="names of the checks to run (patterns)")
@@ -1282,7 +1344,7 @@ def main():
 
     views = {"lef": args.lef, "netlist": args.netlist, "lib_SS": args.lib_ss, "lib_FF": args.lib_ff,
              "spef_SS": args.spef_ss, "spef_FF": args.spef_ff, "gds": args.gds, "def": args.def_file,
-             "signoff": args.signoff}
+             "signoff": args.signoff, "spares": args.spares}
     for mode, paths in (("func", args.sdc_func), ("shift", args.sdc_shift)):
         for path in paths:
             corner = re.search(r"_(SS|TT|FF)\.sdc$", path)

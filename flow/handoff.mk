@@ -24,8 +24,10 @@ HANDOFF_TIMING     = $(foreach mode,func shift,$(addprefix $(HANDOFF_TIMING_DIR)
 
 .PHONY: handoff
 
+HANDOFF_SPARES   = $(HANDOFF_DIR)/$(DESIGN)_spares.txt
+
 handoff: $(HANDOFF_SS_VIEWS) $(HANDOFF_FF_VIEWS) $(HANDOFF_GDS) $(HANDOFF_SDC_VIEWS) $(HANDOFF_TIMING) \
-    $(HANDOFF_DIR)/clock_trunks.rpt
+    $(HANDOFF_DIR)/clock_trunks.rpt $(HANDOFF_SPARES)
 
 $(HANDOFF_DIR)/inputs.sha: $(FINAL_DB) FORCE
 	$(call stamp,$(FINAL_DB) $(SDC_FILE) flow/handoff.tcl,$(HANDOFF_VARS) TOOL_VERSIONS)
@@ -54,6 +56,19 @@ $(HANDOFF_FF_VIEWS) &: $(HANDOFF_DIR)/inputs.sha | $(HANDOFF_SS_VIEWS)
 $(HANDOFF_GDS): $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# Name, master, region and place of every spare and tie, written by the
+# spare check from the final DEF and the placement stage's planned list, and
+# only when the check passes.
+$(HANDOFF_SPARES): $(FINAL_DEF) $(SPARE_LIST) $(SPARE_CONGESTION) checks/spares.py
+	@mkdir -p $(@D)
+	@rm -f $@
+	@$(SPARE_CHECK) --list $(SPARE_LIST) --def $(FINAL_DEF) --congestion $(SPARE_CONGESTION) --handoff $@ \
+	  > $(HANDOFF_DIR)/spares.log 2>&1 || { cat $(HANDOFF_DIR)/spares.log; exit 1; }
+	@echo "spare list -> $@"
 
 # ---------------------------------------------------------------------------
 # Standalone constraints, one session a mode and corner
@@ -156,7 +171,8 @@ HANDOFF_CHECK = $(PYTHON_EXE) checks/handoff_views.py --design $(DESIGN) --inter
   --kit-ss $(firstword $(SLOW_LIB_FILES)) --kit-ff $(firstword $(FAST_LIB_FILES)) \
   --kit-registers $(foreach lib,$(SLOW_LIB_FILES),$(if $(findstring _SEQ_,$(lib)),$(lib))) \
   --cell-lefs $(SC_LEFS) $(MACRO_LEFS) --macro-lefs $(MACRO_LEFS) --macros $(MACRO_NAMES) \
-  --layer-tech $(LAYER_TECH) --pin-layer-hor $(PIN_LAYER_HOR) --pin-layer-ver $(PIN_LAYER_VER)
+  --layer-tech $(LAYER_TECH) --pin-layer-hor $(PIN_LAYER_HOR) --pin-layer-ver $(PIN_LAYER_VER) \
+  --spares $(HANDOFF_SPARES) --spare-prefix $(SPARE_PREFIX)
 
 .PHONY: handoff-check handoff-check-selftest
 
