@@ -379,6 +379,24 @@ ci-early: $(PLACED_DEF)
 include flow/handoff.mk
 
 # ---------------------------------------------------------------------------
+# Picture with the spare cells marked
+# ---------------------------------------------------------------------------
+# The floorplan view of the layout picture, with every spare cell and tie of
+# the hand-off list boxed and each control region framed.
+SPARE_PICTURE = runs/layout_spares.png
+
+.PHONY: spares-picture
+spares-picture: $(SPARE_PICTURE)
+
+$(SPARE_PICTURE): $(FINAL_DEF) $(HANDOFF_SPARES) flow/picture.tcl flow/eco_picture.tcl
+	awk '!/^#/ { print $$1, $$3 }' $(HANDOFF_SPARES) > $(FINAL_DIR)/spare_cells.txt
+	STAGE_INPUT=$(abspath $(FINAL_DEF)) PICTURE=$(abspath $(FINAL_DIR)/layout_spares.png) \
+	  MARKED_CELLS=$(abspath $(FINAL_DIR)/spare_cells.txt) MARK_LABEL="spare cells and ties" QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_settings -exit -no_init -no_splash flow/eco_picture.tcl > $(FINAL_DIR)/spares_picture.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/spares_picture.log; exit 1; }
+	magick $(FINAL_DIR)/layout_spares.png +dither -colors 32 -define png:exclude-chunks=date,time PNG8:$@
+
+# ---------------------------------------------------------------------------
 # Four-state bench runs
 # ---------------------------------------------------------------------------
 include tools/sim.mk

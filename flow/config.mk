@@ -153,23 +153,24 @@ export SCAN_ENABLE_FANOUT = 24
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
 
 # Spare cells for metal-only changes. Each control region gets the set of
-# one change of release 1.2's size around the median of the registers
-# named, and each tile of the core a clump of the spread set and one cell
-# of the turn, at the median of its cells beyond SPARE_SPREAD_CLEAR um of
-# every region. NAND2 inputs are tied high and all others low, at most
-# SPARE_TIE_PINS pins a tie. Nets above SPARE_ROUTE_FANOUT pins, which the
-# tree and repair buffer later, stay out of the route that finds the
-# congested gcells.
+# one change of release 1.2's size around its centre, the median of the
+# register medians of its units. A unit is a comma-separated list of
+# register name patterns. Each tile of the core gets a clump of the spread
+# set and one cell of the turn, at the median of its cells beyond
+# SPARE_SPREAD_CLEAR um of every region. NAND2 inputs are tied high and all
+# others low, at most SPARE_TIE_PINS pins a tie. Nets above
+# SPARE_ROUTE_FANOUT pins, which the tree and repair buffer later, stay out
+# of the route that finds the congested gcells.
 export SPARE_PREFIX        = spare_
 export SPARE_REGIONS       = regs replay crc queues fifo
 export SPARE_CENTRE_regs   = u_regs.* u_ring.*
 export SPARE_CENTRE_replay = u_replay.*
-export SPARE_CENTRE_crc    = u_crc.run_ok* u_crc.pair_ok* u_crc.s1_valid* u_crc.prev_valid_q*
-export SPARE_CENTRE_queues = u_unpack.* u_rd_queue.head_q* u_rd_queue.tail_q* u_rd_queue.total_q* u_rd_queue.room* \
-                             u_rd_queue.burst_room* u_rd_queue.out_valid* u_wr_queue.head_q* u_wr_queue.tail_q* \
-                             u_wr_queue.total_q* u_wr_queue.room* u_wr_queue.burst_room* u_wr_queue.out_valid*
-export SPARE_CENTRE_fifo   = u_phy_fifo.read_count* u_phy_fifo.read_gray* u_phy_fifo.hold_age* u_phy_fifo.word_valid* \
-                             u_flit_asm.phase_q* u_flit_asm.remaining_q* u_flit_asm.s1_* u_flit_asm.w0_*
+export SPARE_CENTRE_crc    = u_crc.run_*,u_crc.prev_*,u_crc.saved_q*,u_crc.pair_ok*,u_crc.s1_valid*
+export SPARE_CENTRE_queues = u_unpack.* \
+                             u_rd_queue.head_q*,u_rd_queue.tail_q*,u_rd_queue.total_q*,u_rd_queue.room*,u_rd_queue.burst_room*,u_rd_queue.out_valid* \
+                             u_wr_queue.head_q*,u_wr_queue.tail_q*,u_wr_queue.total_q*,u_wr_queue.room*,u_wr_queue.burst_room*,u_wr_queue.out_valid*
+export SPARE_CENTRE_fifo   = u_phy_fifo.read_count*,u_phy_fifo.read_gray*,u_phy_fifo.hold_age*,u_phy_fifo.word_valid* \
+                             u_flit_asm.phase_q*,u_flit_asm.remaining_q*,u_flit_asm.s1_*,u_flit_asm.w0_*
 export SPARE_REGION_SET    = SDFHx1_ASAP7_75t_R:4 NAND2x1_ASAP7_75t_R:10 NOR2x1_ASAP7_75t_R:10 INVx1_ASAP7_75t_R:13 \
                              BUFx2_ASAP7_75t_R:1 AOI21x1_ASAP7_75t_R:8 OAI21x1_ASAP7_75t_R:2 XOR2x1_ASAP7_75t_R:1 \
                              XNOR2x1_ASAP7_75t_R:1

@@ -23,7 +23,11 @@ proc spares_inputs {master} {
 
 proc spares_median {values} {
   set sorted [lsort -real $values]
-  lindex $sorted [expr {[llength $sorted] / 2}]
+  set half [expr {[llength $sorted] / 2}]
+  if {[llength $sorted] % 2} {
+    return [lindex $sorted $half]
+  }
+  expr {round(([lindex $sorted [expr {$half - 1}]] + [lindex $sorted $half]) / 2.0)}
 }
 
 # ---------------------------------------------------------------------------
@@ -318,29 +322,42 @@ proc spares_cluster {block region masters centre high_masters} {
   return [concat $made $ties]
 }
 
-# Median place of the registers whose names match the patterns
-proc spares_centre {block patterns} {
-  set xs {}
-  set ys {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![$master isSequential]} {
-      continue
-    }
-    set name [string map {\\ ""} [$inst getName]]
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        set box [$inst getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-        break
+# Centre of a region: each unit, a comma-separated list of register name
+# patterns, gives the median place of its registers, and the region's centre
+# is the median of these, so that a unit of few registers counts as much as
+# a large one.
+proc spares_centre {block units} {
+  set unit_xs {}
+  set unit_ys {}
+  foreach unit $units {
+    set patterns [split $unit ,]
+    set xs {}
+    set ys {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || ![$master isSequential]} {
+        continue
+      }
+      set name [string map {\\ ""} [$inst getName]]
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          set box [$inst getBBox]
+          lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+          lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+          break
+        }
       }
     }
+    if {![llength $xs]} {
+      utl::error FLW 74 "spares: no register matches $unit"
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    utl::info FLW 78 [format "spares: %-40s %4d registers, median (%.2f, %.2f)" [lindex $patterns 0] [llength $xs] \
+      [expr {[spares_median $xs] / double($dbu)}] [expr {[spares_median $ys] / double($dbu)}]]
+    lappend unit_xs [spares_median $xs]
+    lappend unit_ys [spares_median $ys]
   }
-  if {![llength $xs]} {
-    utl::error FLW 74 "spares: no register matches $patterns"
-  }
-  list [spares_median $xs] [spares_median $ys]
+  list [spares_median $unit_xs] [spares_median $unit_ys]
 }
 
 # Median place of the standard cells in each tile of the core, leaving out
