@@ -529,29 +529,43 @@ all.
 12.2 Pool
 ---------
 
-Each control region holds one set of section 12.1, in a cluster around the
-middle of its units' registers. The regions and the registers whose placed
-median gives each centre are listed below.
+Each control region holds one set of section 12.1, in a cluster around its
+centre. The registers of each unit of the region give a median place, and
+the centre is the median of these places, so that each unit counts once
+whatever its size. The regions and their units are listed below.
 
 ========= ================================== ==================================================
-Region    Units                              Registers that set the centre
+Region    Units                              Registers of each unit
 ========= ================================== ==================================================
-regs      register unit and ring node        ``u_regs.*``, ``u_ring.*``
+regs      register unit, ring node           ``u_regs.*``; ``u_ring.*``
 replay    replay tracker                     ``u_replay.*``
-crc       CRC control                        ``u_crc`` run, pair and valid flags
-queues    unpacker and queue control         ``u_unpack.*``, head, tail, total, room and valid
-                                             flags of ``u_rd_queue`` and ``u_wr_queue``
+crc       CRC control                        ``u_crc`` run, previous and saved words with the
+                                             pair and valid flags (run accumulation and pair
+                                             self-check)
+queues    unpacker, read and write queue     ``u_unpack.*``; head, tail, total, room and valid
+          control                            flags of ``u_rd_queue``; the same of
+                                             ``u_wr_queue``
 fifo      FIFO read side, flit assembler     ``u_phy_fifo`` read count, read pointer, hold age
-                                             and word valid, ``u_flit_asm`` phase, count and
+                                             and word valid; ``u_flit_asm`` phase, count and
                                              stage flags
 ========= ================================== ==================================================
 
+The first placement of run 21's netlist took one median over all the
+registers of a region and only the four CRC flags for CRC control. The
+flit assembler's 30 registers then set the fifo centre, 67 um from the FIFO
+read side, and the four CRC flags lay up to 65 um apart. With a median for
+each unit, the fifo cluster of run 21 stands about 34 um from each of its
+two units.
+
 The rest of the standard-cell area gets a uniform spread. The core is cut
 into four columns and two rows of equal tiles, and each tile holds a clump of
-five spares at the median of the standard cells placed in it: one scan flop,
-one NAND2, one NOR2, one inverter, and in turn a BUFx2, XOR2, XNOR2, AOI21 or
-OAI21. A change outside the five regions thus finds a flop and the basic
-gates within about 30 um. The pool by type is given below.
+five spares: one scan flop, one NAND2, one NOR2, one inverter, and in turn a
+BUFx2, XOR2, XNOR2, AOI21 or OAI21. A clump stands at the median of those
+standard cells of its tile that lie more than 15 um from every region's
+centre. In a first placement of run 21's netlist, the median of all the
+tile's cells put two clumps 8.8 and 6.9 um from the centre of a region's
+cluster, whose spares reach 5 to 8 um out, where they added little. A change outside the five regions thus finds a flop and
+the basic gates within about 30 um. The pool by type is given below.
 
 ============================ ======= ======= =======
 Master                       Regions Spread  Pool
@@ -594,6 +608,13 @@ rule, 29 ties in all) it would need R >= 52. R is an input to this budget
 and is counted on the layout that carries the recovery, before the pool is
 cut: without it, not even the floor fits under the bar.
 
+Run 21, the first layout with the pool, placed 47,710 cells, of which 323
+are spares and ties. Its base, laid out afresh from the RTL that holds
+ERROR_SUMMARY, thus placed 47,387, which is 366 fewer than release 1.2. The
+bar holds on that layout with no recovery, but it carries neither the
+register unit's clock gates nor the power work, so the budget keeps release
+1.2's count as its base.
+
 12.4 Placement
 --------------
 
@@ -613,7 +634,10 @@ of:
 - every gcell that a global route of the placed design, taken at insertion,
   reports as congested, and the gcells next to it.
 
-The global route is cleared again at once. The route stage's own congestion
+That route stops after its first pass, before rip-up spreads the overflow
+over more gcells, and leaves out the nets of more than 100 pins, which the
+tree and repair buffer later. It reported 490 gcells in run 21, and is
+cleared again at once. The route stage's own congestion
 report, on the final placement, is compared with the spares' places by the
 check of section 12.6.
 
