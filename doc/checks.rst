@@ -59,6 +59,12 @@ Check                Bar                              Reads                     
                      after its length, and no flop    models, the SRAM models      link tied low, and with the gates'
                      behind a gate held low changes                                test enable moved to ``scan_mode``
                      in capture
+``spares``           every planned spare and tie      DEF beside the database,     ``make spares-selftest``, with one
+                     with its master, fixed place     the placement's planned      spare flop removed, one gate input
+                     and tied inputs, outputs open,   list, the LEF views, the     off its tie, a DEF cut off inside
+                     no spare flop on a chain, none   route stage's congestion     its components, and no planned
+                     in a pass-through region or a    report                       list
+                     congested gcell
 ==================== ================================ ============================ ====================================
 
 3 Running
@@ -86,6 +92,9 @@ File                                Contents
 ``scan/chains.txt``                 chain lengths, polarities and clocks
 ``scan/scan.log``                   the simulator's log
 ``scan_cases/``                     the broken netlists of ``make scan-selftest``
+``spares.log``                      the spare check's report
+``spare_cases/``                    the faulty DEFs of ``make spares-selftest`` and
+                                    the check's log on each
 =================================== ==================================================
 
 A timing check reads the Liberty views of its corner (SS, TT or FF, where
@@ -252,6 +261,10 @@ zero delay. The kit ships RVT cell models only, and the LVT and SLVT cells
 get renamed copies of them in the build folder. The SRAMs use the project's
 own models, and taps, fill and decap cells the kit's empty ones.
 
+Spare flops (implementation plan, section 12) have their scan input and
+clock pin tied until a change uses them. The trace counts them apart, as
+flops off the chains, and the testbench leaves them out.
+
 ``make scan-selftest`` writes two broken copies of the netlist, by
 ``tests/cases/broken_chain.py`` (the first chained flop's SI tied to 0) and
 ``tests/cases/gates_on_scan_mode.py`` (every gate's test enable on
@@ -351,15 +364,16 @@ checks above. Each is seen to fail on planted faults by its self-test.
 ==================== ==================================== ====================================
 Check                Judges                               Seen to fail on
 ==================== ==================================== ====================================
-``handoff_views``    ports, pin edges and layers, corner  16 planted faults, one a view, in
+``handoff_views``    ports, pin edges and layers, corner  17 planted faults, one a view, in
                      and clocks of each Liberty view, its ``make handoff-check-selftest``,
                      port arcs against the sign-off's,    among them an SDC view that sources
-                     SPEF nets, scan chains, SRAM black   the sign-off's helper again
-                     boxes, and the SDC views: derates,
-                     commands as in the constraints, no
+                     SPEF nets, scan chains, SRAM black   the sign-off's helper again and a
+                     boxes, the SDC views (derates,       spare list with one spare a site
+                     commands as in the constraints, no   off its place
                      file read, and every port delay
                      with its clock and a flip-flop
-                     clock pin as reference (integration
+                     clock pin as reference) and the
+                     list of spare cells (integration
                      notes, section 2.2)
 ``clock-report``     the clock-trunk check at SS, TT and  a trial route with 2,805 um of trunk
                      FF, written as the hand-off report   wire off M6 and M7, and the placed
@@ -406,3 +420,52 @@ stage                    master, after legalization and each  had shifted a scan
                          and the sites whose occupant         change and one net rerouted, a fill
                          changed, between two DEFs            swap, and six damaged copies
 ======================== ==================================== ====================================
+
+12 Spare cells
+==============
+
+The spare check (``checks/spares.py``) reads the DEF written beside the
+checked database, the planned list that the placement stage writes when it
+inserts the spares (``spares.tsv``), the LEF views and the route stage's
+congestion report. It holds the layout to the list as below, and a check
+that cannot read the list, the DEF or the report fails.
+
+==================================== ==================================================
+Item                                 Miss
+==================================== ==================================================
+presence                             a planned spare or tie is not in the DEF, or an
+                                     instance with the spare prefix is not planned
+master and place                     another master, place or orientation than
+                                     planned, or a status other than fixed
+tied inputs                          an input of a spare is not on the net of its
+                                     planned tie, or the planned inputs are not all
+                                     the inputs of the master
+open outputs                         an output of a spare has a load, or a tie drives
+                                     a pin that is no planned input of it
+scan                                 a spare flop's SI is off its tie or its QN has a
+                                     load, which would put it on a chain
+keep-out areas                       a spare overlaps a pass-through region or a
+                                     congested gcell of the route stage's report
+==================================== ==================================================
+
+It prints the spares by master and by region, and the figures
+``spare_cells``, ``spare_flops`` and ``spare_ties``. With ``--handoff`` it
+also writes the hand-off list of spares, and only when it passes.
+
+``make spares-selftest`` writes three faulty copies of the DEF by
+``tests/cases/spare_cases.py`` and must see each fail with its own message,
+and the check must stop on a missing list. On the final DEF of run 21 the
+four cases gave the lines below, and the DEF itself passed.
+
+::
+
+  MISS spare_regs_sdfh_0 is missing from the DEF
+  MISS spare_regs_nand2_0 input A is not tied to spare_regs_tiehi_0 (unconnected)
+  FAIL cannot read build/checks/final/spare_cases/cut_off.def: no END COMPONENTS
+  FAIL cannot read the planned list: [Errno 2] No such file or directory: ...
+
+On run 21 the check passed with 290 spares (28 flops) and 33 ties. The route
+stage's report listed 5 congested gcells, all at x = 89.5 to 90.1 um in the
+pass-through strips below and above W1, and the nearest spare stood 9.6 um
+from one of them.
+

@@ -41,6 +41,9 @@ Timing         timing/MODE_CORNER/        derated setup at SS and hold at SS
                                           and FF, section 4.2
 Clock trunks   clock_trunks.rpt           trunk wire by layer and clock
                                           transitions, section 3.2
+Spare cells    dlrx_spares.txt            name, master, region and lower-left
+                                          corner of every spare cell and tie,
+                                          section 10
 ============== ========================== ====================================
 
 2.2 Checks of the views
@@ -74,7 +77,13 @@ SDC standalone          no SDC view reads a file or names an absolute path
 SDC references          each of the 30 port delays of a view names its clock,
                         and its reference pin is the clock pin of a flip-flop
                         of ``dlrx.v``
+spares                  every spare and tie of ``dlrx_spares.txt`` stands in
+                        the final DEF with its master and place, and the list
+                        holds every spare of ``dlrx.v`` (from release 1.3)
 ======================= =========================================================
+
+From release 1.3 the netlist also holds the spare flops of section 10, which
+are on no chain. The scan check counts them apart.
 
 2.3 Limits of the views
 -----------------------
@@ -465,3 +474,30 @@ moved to the twelve alignments of section 5.2 (``make eco1-feed-offset``) the
 worst is again 1.3346% on VSS (9.34 mV at ``u_stage.u_sram_1``), and every
 alignment reads within 0.01 mV of release 1.1's. The feed rule of section 5.2
 holds unchanged.
+
+10 Spare cells (release 1.3)
+============================
+
+From release 1.3 the block carries spare cells for metal-only changes
+(implementation plan, section 12). They add no function and nothing at the
+pins: every input is tied by a tie cell, every output is open, and the spare
+flops are on no scan chain and no clock net. The pool is listed below.
+
+========================================= ========= =========
+Cells                                     Count     Area (um2)
+========================================= ========= =========
+scan flops (SDFHx1)                       28        10.2
+NAND2, NOR2, inverters, buffers           196       13.9
+AOI21, OAI21, XOR2, XNOR2                 66        8.5
+ties (TIELOx1, TIEHIx1)                   33        1.4
+Total                                     323       34.0
+========================================= ========= =========
+
+Five clusters of 50 spares stand beside the register unit and ring node,
+the replay tracker, CRC control, the unpacker and queue control, and
+between the FIFO read side and the flit assembler, and eight clumps of five
+are spread over the rest of the logic. ``dlrx_spares.txt`` gives each with
+its place, so that a change at the chip level can be planned on the block's
+database. A change that uses spares is a metal-only ECO of the block, with
+its own release of the views, and leaves the front-end layers unchanged.
+
