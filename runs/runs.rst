@@ -49,6 +49,7 @@ Run  RTL     Stage      WNS ps  TNS ps  Hold SS/FF   Overflow   DRC   Area um2  
 19   765a4ba eco1       +47.9   0       +28.3/+4.5   0          0     7773.6     47,753   ECO dlrx-eco1 on run 18
 19   765a4ba sign-off   +59.9   0       +27.2/+4.0   0          0     7773.6     47,753   dlrx-eco1: SIGNOFF PASS
 20   765a4ba release    +59.9   0       +27.2/+4.0   0          0     7773.6     47,753   release 1.2, clean clone
+21   5ae4d48 eco        +46.0   0       +24.1/+4.3   0          0     7752.8     47,443   323 spares and ties
 ==== ======= ========== ======= ======= ============ ========== ===== ========== ======== ==========================
 
 3 Records
@@ -74,6 +75,7 @@ File                           Record
 ``run_release_1_1.rst``        Release 1.1 from a clean checkout (run 18)
 ``run_eco1.rst``               ECO dlrx-eco1 on release 1.1 (run 19)
 ``run_release_1_2.rst``        Release 1.2 from a clean checkout (run 20)
+``run_spares.rst``             Spare cells for release 1.3 (run 21)
 ============================== ==============================================
 
 4 Open
