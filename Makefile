@@ -225,10 +225,11 @@ ci-flow: place check-floorplan
 check-floorplan: $(PLACED_DEF) $(FLOORPLAN_DEF)
 	python3 flow/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF)
 
-# The check must fail on a placed design with one macro turned, and on
-# channels one M3 track short of their facing pins, by one pitch of width or
-# one more supply via column, while passing both channels at the limit. A
-# floorplan without its via definitions must stop it.
+# The check must fail on a placed design with one macro turned, on one whose
+# first chained flop carries the spare prefix, and on channels one M3 track
+# short of their facing pins, by one pitch of width or one more supply via
+# column, while passing both channels at the limit. A floorplan without its
+# via definitions must stop it.
 check-floorplan-selftest: $(PLACED_DEF) $(FLOORPLAN_DEF)
 	@mkdir -p $(BUILD_DIR)/selftest
 	python3 tests/cases/turned_macro.py $(PLACED_DEF) $(BUILD_DIR)/selftest/turned_macro.def
@@ -237,6 +238,12 @@ check-floorplan-selftest: $(PLACED_DEF) $(FLOORPLAN_DEF)
 	if grep "^MISS W0 orientation" $(BUILD_DIR)/selftest/turned_macro.log; \
 	  then echo "selftest: the turned macro was caught"; \
 	  else echo "selftest: the turned macro passed"; exit 1; fi
+	python3 tests/cases/spare_on_chain.py $(PLACED_DEF) $(BUILD_DIR)/selftest/spare_on_chain.def $(SPARE_PREFIX)
+	@python3 flow/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(BUILD_DIR)/selftest/spare_on_chain.def \
+	  > $(BUILD_DIR)/selftest/spare_on_chain.log; \
+	if grep "^MISS .*spare flops on a chain" $(BUILD_DIR)/selftest/spare_on_chain.log; \
+	  then echo "selftest: the spare flop on a chain was caught"; \
+	  else echo "selftest: the spare flop on a chain passed"; exit 1; fi
 	python3 tests/cases/channel_cases.py $(FLOORPLAN_DEF) $(BUILD_DIR)/selftest
 	@for case in at_limit:ok one_short:MISS extra_stack:MISS; do \
 	  name=channels_$${case%:*}; \

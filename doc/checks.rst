@@ -382,9 +382,11 @@ Check                Judges                               Seen to fail on
                      says whether every trunk is on M6
                      and M7
 ``check_floorplan``  channel tracks: the free M3 tracks   channels one M3 pitch narrower, one
-                     of each channel, after those that    more via column, and a floorplan
-                     the supply vias take, against its    without its via definitions, in
-                     534 facing pins (plan, section 6.3)  ``make check-floorplan-selftest``
+                     of each channel, after those that    more via column, a floorplan
+                     the supply vias take, against its    without its via definitions, and a
+                     534 facing pins (plan, section 6.3), chained flop named as a spare, in
+                     and the chains, with the spare       ``make check-floorplan-selftest``
+                     flops off them
 ==================== ==================================== ====================================
 
 The Liberty views carry no derates, so their port arcs may lie below the

@@ -43,6 +43,10 @@ PIN_LAYERS = {"west": "M4", "east": "M4", "north": "M5", "south": "M5"}
 CHAIN_DOMAINS = {**{k: "clk" for k in range(12)}, 12: "phy_clk", 13: "phy_clk", 14: "phy_clk", 15: "ring_clk"}
 UNCHAINED_FLOPS = ("u_rst_sync_",)
 
+# Spare flops stay off the chains, with their clock and scan pins tied,
+# until a change splices one in (implementation plan, section 12).
+SPARE_PREFIX = os.environ.get("SPARE_PREFIX", "")
+
 
 # ---------------------------------------------------------------------------
 # LEF and DEF reading
@@ -740,11 +744,16 @@ def check_chains(report, design, masters):
                 problems.append("chain %d ends on the synchronizer stage %s" % (index, chain[-1]))
         for flop in chain:
             on_chain[flop].append(index)
-    scan_flops = flops.difference(plain)
+    spares = {name for name in flops if SPARE_PREFIX and name.startswith(SPARE_PREFIX)}
+    chained_spares = sorted(spares.intersection(on_chain))
+    if chained_spares:
+        problems.append("spare flops on a chain: %s" % chained_spares[:3])
+    scan_flops = flops.difference(plain).difference(spares)
     missing = sorted(scan_flops.difference(on_chain))
     twice = sorted(f for f, chains in on_chain.items() if len(chains) > 1)
     report.check(not problems, "16 chains from scan_in to scan_out, one clock each", "; ".join(problems[:4]))
-    report.check(not missing and not twice, "%d of %d scan flops on exactly one chain" % (len(on_chain), len(scan_flops)),
+    report.check(not missing and not twice, "%d of %d scan flops on exactly one chain, %d spare flops off them" % (
+                     len(scan_flops.intersection(on_chain)), len(scan_flops), len(spares) - len(chained_spares)),
                  "%d missing, %d twice, such as %s" % (len(missing), len(twice), (missing + twice)[:3]) if missing or twice else "")
 
 
