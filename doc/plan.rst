@@ -608,12 +608,14 @@ rule, 29 ties in all) it would need R >= 52. R is an input to this budget
 and is counted on the layout that carries the recovery, before the pool is
 cut: without it, not even the floor fits under the bar.
 
-Run 21, the first layout with the pool, placed 47,710 cells, of which 323
-are spares and ties. Its base, laid out afresh from the RTL that holds
-ERROR_SUMMARY, thus placed 47,387, which is 366 fewer than release 1.2. The
-bar holds on that layout with no recovery, but it carries neither the
-register unit's clock gates nor the power work, so the budget keeps release
-1.2's count as its base.
+Run 21 placed 47,443 cells, of which 323 are spares and ties. Its base,
+laid out afresh from the RTL that holds ERROR_SUMMARY, thus placed 47,120,
+which is 633 fewer than release 1.2. A first layout of the same netlist,
+with the clusters at the centres of the older rule of section 12.2, placed
+47,710, so the count moves by a few hundred cells with the placement alone.
+The bar holds on run 21 with no recovery, but that layout carries neither
+the register unit's clock gates nor the power work, so the budget keeps
+release 1.2's count as its base.
 
 12.4 Placement
 --------------
