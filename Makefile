@@ -79,7 +79,7 @@ $(FLOORPLAN_DB) $(FLOORPLAN_DEF) &: $(FLOORPLAN_DIR)/inputs.sha
 place: $(PLACED_DB)
 
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DB) FORCE
-	$(call stamp,$(FLOORPLAN_DB) $(SDC_FILE) flow/setup.tcl flow/place.tcl flow/scan.tcl flow/report.tcl,$(PLACE_VARS) TOOL_VERSIONS)
+	$(call stamp,$(FLOORPLAN_DB) $(SDC_FILE) flow/setup.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl flow/report.tcl,$(PLACE_VARS) TOOL_VERSIONS)
 
 $(PLACED_DB) $(PLACED_DEF) $(PLACE_DIR)/placed.v &: $(PLACE_DIR)/inputs.sha
 	$(call run_layout,flow/place.tcl,$(PLACE_DIR),$(abspath $(FLOORPLAN_DB)))
@@ -153,7 +153,7 @@ CLASS_DEF ?= $(FINAL_DEF)
 .PHONY: instance-classes
 instance-classes:
 	python3 flow/instance_classes.py --def $(CLASS_DEF) --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
-	  --lib $(SLOW_LIB_FILES) --hold-cells $(HOLD_CELLS)
+	  --lib $(SLOW_LIB_FILES) --hold-cells $(HOLD_CELLS) --spare-prefix $(SPARE_PREFIX)
 
 # ---------------------------------------------------------------------------
 # Sign-off power by the same classes
@@ -166,7 +166,7 @@ POWER_REPORT ?= $(BUILD_ROOT)/signoff/$(DESIGN)/report.json
 POWER_CONFIG ?= signoff/$(DESIGN).toml
 POWER_CASES   = $(BUILD_ROOT)/power_split_cases
 POWER_SPLIT   = python3 flow/power_split.py --config $(POWER_CONFIG) --def $(CLASS_DEF) \
-  --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --lib $(SLOW_LIB_FILES) --hold-cells $(HOLD_CELLS)
+  --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --lib $(SLOW_LIB_FILES) --hold-cells $(HOLD_CELLS) --spare-prefix $(SPARE_PREFIX)
 
 .PHONY: power-split power-split-selftest
 power-split:
@@ -321,10 +321,11 @@ ci-flow: place check-floorplan
 check-floorplan: $(PLACED_DEF) $(FLOORPLAN_DEF)
 	python3 flow/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF)
 
-# The check must fail on a placed design with one macro turned, and on
-# channels one M3 track short of their facing pins, by one pitch of width or
-# one more supply via column, while passing both channels at the limit. A
-# floorplan without its via definitions must stop it.
+# The check must fail on a placed design with one macro turned, on one whose
+# first chained flop carries the spare prefix, and on channels one M3 track
+# short of their facing pins, by one pitch of width or one more supply via
+# column, while passing both channels at the limit. A floorplan without its
+# via definitions must stop it.
 check-floorplan-selftest: $(PLACED_DEF) $(FLOORPLAN_DEF)
 	@mkdir -p $(BUILD_DIR)/selftest
 	python3 tests/cases/turned_macro.py $(PLACED_DEF) $(BUILD_DIR)/selftest/turned_macro.def
@@ -333,6 +334,12 @@ check-floorplan-selftest: $(PLACED_DEF) $(FLOORPLAN_DEF)
 	if grep "^MISS W0 orientation" $(BUILD_DIR)/selftest/turned_macro.log; \
 	  then echo "selftest: the turned macro was caught"; \
 	  else echo "selftest: the turned macro passed"; exit 1; fi
+	python3 tests/cases/spare_on_chain.py $(PLACED_DEF) $(BUILD_DIR)/selftest/spare_on_chain.def $(SPARE_PREFIX)
+	@python3 flow/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(BUILD_DIR)/selftest/spare_on_chain.def \
+	  > $(BUILD_DIR)/selftest/spare_on_chain.log; \
+	if grep "^MISS .*spare flops on a chain" $(BUILD_DIR)/selftest/spare_on_chain.log; \
+	  then echo "selftest: the spare flop on a chain was caught"; \
+	  else echo "selftest: the spare flop on a chain passed"; exit 1; fi
 	python3 tests/cases/channel_cases.py $(FLOORPLAN_DEF) $(BUILD_DIR)/selftest
 	@for case in at_limit:ok one_short:MISS extra_stack:MISS; do \
 	  name=channels_$${case%:*}; \
@@ -359,9 +366,17 @@ CHECKS_OUT  = $(BUILD_ROOT)/checks/$(notdir $(basename $(DB)))
 # so that the gated roots keep a margin.
 export CHECK_CLOCK_TRANSITION_PS = 43
 
-OWN_CHECKS  = clock_trunks:SS clock_trunks:TT clock_trunks:FF cell_mix clock_skew:SS clock_skew:FF macro_spans:SS scan_shift
+OWN_CHECKS  = clock_trunks:SS clock_trunks:TT clock_trunks:FF cell_mix clock_skew:SS clock_skew:FF macro_spans:SS scan_shift \
+              spares
 
-.PHONY: own-checks scan-selftest
+# The spare check reads the DEF written beside the database, the placement
+# stage's planned list and the route stage's congestion report.
+SPARE_LIST       = $(PLACE_DIR)/spares.tsv
+SPARE_DEF        = $(basename $(DB)).def
+SPARE_CONGESTION = $(ROUTE_DIR)/congestion.rpt
+SPARE_CHECK      = python3 checks/spares.py --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --prefix $(SPARE_PREFIX) --design $(DESIGN)
+
+.PHONY: own-checks scan-selftest spares-selftest
 
 own-checks:
 	@mkdir -p $(CHECKS_OUT)
@@ -371,6 +386,10 @@ own-checks:
 	  echo "=== $$item"; \
 	  if [ $$name = scan_shift ]; then \
 	    ( $(call run_scan,$(NETLIST),$(CHECKS_OUT)/scan) ) || failed="$$failed $$item"; \
+	  elif [ $$name = spares ]; then \
+	    $(SPARE_CHECK) --list $(SPARE_LIST) --def $(SPARE_DEF) --congestion $(SPARE_CONGESTION) \
+	      > $(CHECKS_OUT)/spares.log 2>&1 || failed="$$failed $$item"; \
+	    cat $(CHECKS_OUT)/spares.log; \
 	  else \
 	    ( $(call run_check,checks/$$name.tcl,$(DB),$$corner,$(CHECKS_OUT)/$$name$$corner.log) ) || failed="$$failed $$item"; \
 	  fi; \
@@ -393,6 +412,29 @@ scan-selftest:
 	if grep -q '^FIGURE capture_gated_flops_changed [1-9]' $(SCAN_CASES)/gates_on_scan_mode/scan.log; \
 	  then echo "selftest: the gates on scan_mode were caught"; \
 	  else echo "selftest: the gates on scan_mode were not caught"; exit 1; fi
+
+# The spare check must fail on a DEF with one spare flop removed and on one
+# with a gate's input taken off its tie, each with its own message, and must
+# stop on a DEF cut off and on a missing list, while the DEF itself passes.
+SPARE_CASES = $(CHECKS_OUT)/spare_cases
+
+spares-selftest:
+	@mkdir -p $(SPARE_CASES)
+	@python3 tests/cases/spare_cases.py $(SPARE_DEF) $(SPARE_LIST) $(SPARE_CASES)
+	@$(SPARE_CHECK) --list $(SPARE_LIST) --def $(SPARE_DEF) > $(SPARE_CASES)/unchanged.log 2>&1 \
+	  && echo "selftest: $(SPARE_DEF) passed" \
+	  || { tail -3 $(SPARE_CASES)/unchanged.log; echo "selftest: $(SPARE_DEF) failed"; exit 1; }
+	@rm -f $(SPARE_CASES)/no_list.tsv
+	@for case in spare_removed:"^MISS .* is missing from the DEF" input_untied:"^MISS .* is not tied to" \
+	    cut_off:"^FAIL cannot read .*cut_off.def" no_list:"^FAIL cannot read the planned list"; do \
+	  name=$${case%%:*}; def=$(SPARE_CASES)/$$name.def; list=$(SPARE_LIST); \
+	  if [ $$name = no_list ]; then def=$(SPARE_DEF); list=$(SPARE_CASES)/no_list.tsv; fi; \
+	  if $(SPARE_CHECK) --list $$list --def $$def > $(SPARE_CASES)/$$name.log 2>&1; \
+	    then echo "selftest: $$name passed"; exit 1; fi; \
+	  grep -E "$${case#*:}" $(SPARE_CASES)/$$name.log \
+	    || { echo "selftest: $$name failed for another reason"; tail -3 $(SPARE_CASES)/$$name.log; exit 1; }; \
+	  echo "selftest: $$name was caught"; \
+	done
 
 equiv: $(PLACED_DB)
 	$(call run_equivalence,$(abspath $(PLACED_DB)),$(abspath $(SYNTH_DIR)))
@@ -440,6 +482,24 @@ ci-early: $(PLACED_DEF)
 include flow/handoff.mk
 
 # ---------------------------------------------------------------------------
+# Picture with the spare cells marked
+# ---------------------------------------------------------------------------
+# The floorplan view of the layout picture, with every spare cell and tie of
+# the hand-off list boxed and each control region framed.
+SPARE_PICTURE = runs/layout_spares.png
+
+.PHONY: spares-picture
+spares-picture: $(SPARE_PICTURE)
+
+$(SPARE_PICTURE): $(FINAL_DEF) $(HANDOFF_SPARES) flow/picture.tcl flow/eco_picture.tcl
+	awk '!/^#/ { print $$1, $$3 }' $(HANDOFF_SPARES) > $(FINAL_DIR)/spare_cells.txt
+	STAGE_INPUT=$(abspath $(FINAL_DEF)) PICTURE=$(abspath $(FINAL_DIR)/layout_spares.png) \
+	  MARKED_CELLS=$(abspath $(FINAL_DIR)/spare_cells.txt) MARK_LABEL="spare cells and ties" QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_settings -exit -no_init -no_splash flow/eco_picture.tcl > $(FINAL_DIR)/spares_picture.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/spares_picture.log; exit 1; }
+	magick $(FINAL_DIR)/layout_spares.png +dither -colors 32 -define png:exclude-chunks=date,time PNG8:$@
+
+# ---------------------------------------------------------------------------
 # Four-state bench runs
 # ---------------------------------------------------------------------------
 include tools/sim.mk
@@ -459,13 +519,15 @@ include flow/layout_changes.mk
 # Whole sign-off, outside CI
 # ---------------------------------------------------------------------------
 # Rebuilds what changed up to the GDS and the hand-off views, then runs the
-# sign-off command and the own checks. Both run even when the other fails.
+# sign-off command, the own checks and the self-tests of the scan and spare
+# checks. Each runs even when another fails.
 .PHONY: signoff
 signoff: $(FINAL_GDS) $(LAYOUT_PICTURE) handoff
 	@status=0; \
 	signoff run signoff/dlrx.toml -j $(NUM_THREADS) --out $(BUILD_ROOT)/signoff/dlrx || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory scan-selftest || status=1; \
+	$(MAKE) --no-print-directory spares-selftest || status=1; \
 	exit $$status
 
 # The release bars of the sign-off command, with nothing open, and the checks
