@@ -16,6 +16,7 @@ TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>/dev/null; $(LAYOUT_TOOL) --v
 export CLOCK_LAYERS_HOOK = $(CURDIR)/tools/hooks/clock_layers.tcl
 export EXTRACT_HOOK      = $(CURDIR)/tools/hooks/extract.tcl
 export POWER_PROFILE_HOOK = $(CURDIR)/tools/hooks/power_profile.tcl
+export CLOCK_BALANCE_HOOK = $(CURDIR)/tools/hooks/clock_balance.tcl
 LAYOUT_HOOKS = $(CLOCK_LAYERS_HOOK) $(EXTRACT_HOOK)
 
 # ---------------------------------------------------------------------------
