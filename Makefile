@@ -91,7 +91,7 @@ $(PLACED_DB) $(PLACED_DEF) $(PLACE_DIR)/placed.v &: $(PLACE_DIR)/inputs.sha
 cts: $(CTS_DB)
 
 $(CTS_DIR)/inputs.sha: $(PLACED_DB) FORCE
-	$(call stamp,$(PLACED_DB) $(SDC_FILE) flow/setup.tcl flow/clock.tcl flow/cts.tcl flow/scan.tcl flow/report.tcl,$(CTS_VARS) TOOL_VERSIONS)
+	$(call stamp,$(PLACED_DB) $(SDC_FILE) flow/setup.tcl flow/clock.tcl flow/cts.tcl flow/scan.tcl flow/report.tcl $(CLOCK_BALANCE_HOOK),$(CTS_VARS) TOOL_VERSIONS)
 
 $(CTS_DB) $(CTS_DEF) &: private export CORNERS = $(TIMING_CORNERS)
 $(CTS_DB) $(CTS_DEF) &: $(CTS_DIR)/inputs.sha
@@ -207,7 +207,7 @@ power-estimate: port-vcd
 	$(call run_layout,flow/power_estimate.tcl,$(ESTIMATE_DIR),$(abspath $(ESTIMATE_DB)))
 	python3 flow/power_estimate.py --table $(ESTIMATE_DIR)/instances.tsv --scale $(POWER_ESTIMATE_SCALE) \
 	  --def $(basename $(ESTIMATE_DB)).def --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
-	  --lib $(SLOW_LIB_FILES) --hold-cells $(HOLD_CELLS) | tee $(ESTIMATE_DIR)/classes.rpt
+	  --lib $(SLOW_LIB_FILES) --hold-cells $(HOLD_CELLS) --spare-prefix $(SPARE_PREFIX) | tee $(ESTIMATE_DIR)/classes.rpt
 
 # ---------------------------------------------------------------------------
 # Placement and clock-tree stages again, with instance lists between steps

@@ -189,6 +189,15 @@ foreach name [dict keys [clock_nets]] {
 }
 detailed_placement
 
+# The clock gates at their registers and the leaf buffers sized up for slew
+# above leave gated branches late against free ones, so the trees are
+# evened out once more where the layout tool's hook can do it.
+if {[info exists ::env(CLOCK_BALANCE_HOOK)]} {
+  estimate_parasitics -placement
+  source $::env(CLOCK_BALANCE_HOOK)
+  detailed_placement
+}
+
 # Scan chains along the clock trees
 scan_reorder
 
