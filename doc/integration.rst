@@ -486,7 +486,7 @@ holds unchanged.
 ============================
 
 From release 1.3 the block carries spare cells for metal-only changes
-(implementation plan, section 12). They add no function and nothing at the
+(implementation plan, section 13). They add no function and nothing at the
 pins: every input is tied by a tie cell, every output is open, and the spare
 flops are on no scan chain and no clock net. The pool is listed below.
 

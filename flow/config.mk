@@ -146,8 +146,11 @@ FLOORPLAN_VARS = CLOCK_PIN_SPAN CORE_WIDTH CORE_HEIGHT CORE_MARGIN PLACE_SITE MA
 export PLACE_DENSITY   = 0.62
 export PLACE_SEED      = 1
 
-# Each pass-through run over the macros gets a driver of strength 13.
-export PASSTHRU_DRIVER = INVx13
+# Each pass-through run over the macros gets a driver of strength 13, and
+# of the fastest flavour, because the run's wire alone takes the slew at the
+# far D pin to about 60 ps at SS and the driver's own edge adds to it.
+export PASSTHRU_DRIVER    = INVx13
+export PASSTHRU_DRIVER_VT = SL
 
 # Repair keeps a tenth of the slew and load limits for the wires that
 # routing adds.
@@ -158,6 +161,7 @@ export SCAN_PHY_CHAINS  = 3
 export SCAN_RING_CHAINS = 1
 export SCAN_ENABLE_FANOUT = 24
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
+export SCAN_ENABLE_UPPER_BUFFER = BUFx12f_ASAP7_75t_R
 
 # Spare cells for metal-only changes. Each control region gets the set of
 # one change of release 1.2's size around its centre, the median of the
@@ -196,8 +200,8 @@ SPARE_VARS = SPARE_PREFIX SPARE_REGIONS $(foreach region,$(SPARE_REGIONS),SPARE_
              SPARE_SPREAD_TILES SPARE_SPREAD_CLEAR SPARE_SPREAD_SET SPARE_SPREAD_TURN SPARE_HIGH_MASTERS SPARE_TIE_LOW SPARE_TIE_HIGH \
              SPARE_TIE_PINS SPARE_PITCH SPARE_ROUTE_FANOUT
 
-PLACE_VARS = PLACE_DENSITY PLACE_SEED PASSTHRU_DRIVER PASSTHRU_INSET SLEW_MARGIN CAP_MARGIN SCAN_CORE_CHAINS SCAN_PHY_CHAINS SCAN_RING_CHAINS \
-             SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFER DONT_USE_CELLS NUM_THREADS $(SPARE_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+PLACE_VARS = PLACE_DENSITY PLACE_SEED PASSTHRU_DRIVER PASSTHRU_DRIVER_VT PASSTHRU_INSET SLEW_MARGIN CAP_MARGIN SCAN_CORE_CHAINS SCAN_PHY_CHAINS SCAN_RING_CHAINS \
+             SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFER SCAN_ENABLE_UPPER_BUFFER DONT_USE_CELLS NUM_THREADS $(SPARE_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
              ROUTE_LAYER_ADJUSTMENT
 
 # ---------------------------------------------------------------------------
@@ -224,7 +228,7 @@ export CLOCK_TRUNK_LAYERS = M6-M7
 # margin, so that the sign-off, which reads about 10 ps more than the flow,
 # keeps the +37 ps of release 1.0. Without it one run ended at +10.6 ps in
 # the flow. Hold is repaired to a few ps past zero at both corners.
-export SETUP_MARGIN       = 20
+export SETUP_MARGIN       = 45
 export HOLD_MARGIN        = 5
 export HOLD_CELLS         = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 

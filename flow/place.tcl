@@ -79,10 +79,10 @@ foreach inst [$block getInsts] {
   }
   set net [[$inst findITerm D] getNet]
   set driver [[$net getFirstOutput] getInst]
-  if {![regexp {^INVx\d+[a-z]*_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> flavour]} {
+  if {![regexp {^INVx\d+[a-z]*_ASAP7_75t_\w+$} [[$driver getMaster] getName]]} {
     utl::error FLW 33 "pass-through run [$net getName] is driven by [[$driver getMaster] getName], not an inverter"
   }
-  replace_cell [$driver getName] $::env(PASSTHRU_DRIVER)_ASAP7_75t_$flavour
+  replace_cell [$driver getName] $::env(PASSTHRU_DRIVER)_ASAP7_75t_$::env(PASSTHRU_DRIVER_VT)
   set_dont_touch [list [$driver getName] [$net getName]]
   [$block findGroup pt_stage_south] addInst $driver
   lappend runs [$driver getName] [$net getName] [$inst getName]
@@ -137,13 +137,23 @@ estimate_parasitics -placement
 
 # The functional constraints hold scan_en and scan_mode by case analysis,
 # which would leave their nets, the largest in the block, without buffers.
-# They are freed for the electrical repair only.
+# They are freed for the electrical repair only. The pass-through stages
+# stand at their pins, so their ports go without a buffer, which would only
+# add a stage that switches in every cycle.
 unset_case_analysis [get_ports {scan_en scan_mode}]
+set passthru_port_nets [get_nets -of_objects [get_ports {pt_in_* pt_out_*}]]
+set_dont_touch $passthru_port_nets
 buffer_ports
+unset_dont_touch $passthru_port_nets
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
+# The scan-enable tree is constant in both modes, so setup repair has
+# nothing to gain on it and is kept off it.
+lassign [scan_enable_tree_objects] scan_enable_nets scan_enable_buffers
+set_dont_touch [concat [get_nets $scan_enable_nets] [get_cells $scan_enable_buffers]]
 repair_timing -setup
+unset_dont_touch [concat [get_nets $scan_enable_nets] [get_cells $scan_enable_buffers]]
 
 # ---------------------------------------------------------------------------
 # Detailed placement and checks

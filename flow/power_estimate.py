@@ -18,6 +18,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--lib", nargs="+", required=True, help="one timing view of every standard cell")
     parser.add_argument("--hold-cells", nargs="*", default=[], help="delay cells of the hold repair")
+    parser.add_argument("--spare-prefix", default="", help="name prefix of the spare cells and their ties")
     args = parser.parse_args()
 
     masters = {}
@@ -43,7 +44,7 @@ def main():
     for name, master_name in components.items():
         if master_name not in masters:
             raise ValueError(f"{name}: {master_name} is in none of the LEF files")
-        found = classify(name, masters[master_name], clock_drivers, set(args.hold_cells))
+        found = classify(name, masters[master_name], clock_drivers, set(args.hold_cells), args.spare_prefix)
         counts[found] += 1
         if name in rows:
             power[found] += rows[name][1][3] * 1e3

@@ -1008,7 +1008,8 @@ proc scan_enable_tree {} {
   set db    [ord::get_db]
   set block [ord::get_db_block]
   set root  [scan_port_net $block scan_en]
-  set buffer [$db findMaster $::env(SCAN_ENABLE_BUFFER)]
+  set leaf_buffer [$db findMaster $::env(SCAN_ENABLE_BUFFER)]
+  set upper_buffer [$db findMaster $::env(SCAN_ENABLE_UPPER_BUFFER)]
   set limit $::env(SCAN_ENABLE_FANOUT)
 
   set sinks {}
@@ -1026,7 +1027,7 @@ proc scan_enable_tree {} {
     foreach group [scan_groups $sinks $limit] {
       set name "scan_en_tree_${level}_$index"
       set net  [odb::dbNet_create $block $name]
-      set inst [odb::dbInst_create $block $buffer $name]
+      set inst [odb::dbInst_create $block [expr {$level ? $upper_buffer : $leaf_buffer}] $name]
       set x [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double([llength $group]))}]
       set y [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / double([llength $group]))}]
       $inst setLocation $x $y
@@ -1045,4 +1046,31 @@ proc scan_enable_tree {} {
     set sinks $drivers
     incr level
   }
+}
+
+# Nets and buffers of the scan-enable tree, from the port down to the scan
+# flops, with the buffers that repair added to it
+proc scan_enable_tree_objects {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set insts {}
+  set todo [list [scan_port_net $block scan_en]]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    lappend nets [$net getName]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![scan_is_repeater $inst]} {
+        continue
+      }
+      lappend insts [$inst getName]
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend todo [$out getNet]
+        }
+      }
+    }
+  }
+  list $nets $insts
 }
