@@ -355,6 +355,8 @@ The mutants check draws its mutants by seed, and the sign-off uses the default
 draw. Draws 1 to 8 were run on commit 44b099f, the base that holds the
 ERROR_SUMMARY register, one at a time with the command below. Draws 3 and 7
 were also run on commit fc23c79, where the probe of section 5 found them.
+All eight draws and the default draw were run again on commit 187e0d5, whose
+RTL is that of release 1.3 (section 7.4).
 
 ::
 
@@ -505,3 +507,89 @@ the failing run, and likewise for the other draws and runs.
 
 Gate-level simulation of the two netlists was not repeated here. Why
 Verilator's scheduler misses the edge was not traced inside Verilator.
+
+7.4 Release 1.3
+---------------
+
+Since commit 44b099f the register unit, the command queues' head pointers,
+the write-data buffer's beat count and the replay tracker's timer have been
+placed behind clock gates (commits fd8eae3, 4103f1e and acfb059). The draw
+follows each expression's text, so the mutants of every draw and their
+numbers changed. The RTL, the testbench and the model of commit 187e0d5 equal
+those of commit acfb059. Draws 1 to 8 were run with the command at the head of
+this section, and the default draw with the command below.
+
+::
+
+  signoff run signoff/dlrx.toml --only mutants -j 3 --out build/signoff/mutants-default
+
+The results on commit 187e0d5 are listed below, in the form of section 7.1.
+
+======= ==================== ============ ============ ==========================
+Draw    Runs, no mutant on   All modules  Control      Survivors
+======= ==================== ============ ============ ==========================
+1       all pass             30 of 30     17 of 20     101, 104, 107
+2       reset_phy fails      not reached  not reached  not reached
+3       reset_phy fails      not reached  not reached  not reached
+4       all pass             26 of 30     17 of 20     2, 10, 28, 32, 90, 94, 110
+5       all pass             30 of 30     19 of 20     108
+6       all pass             28 of 30     19 of 20     0, 15, 107
+7       reset_core and       not reached  not reached  not reached
+        xcheck fail
+8       all pass             24 of 30     19 of 20     7, 9, 16, 23, 25, 26, 95
+default all pass             27 of 30     20 of 20     1, 2, 27
+======= ==================== ============ ============ ==========================
+
+The same three draws fail with no mutant on. Their failing runs and first
+error lines are those of commit 44b099f in section 7.1, at the same times.
+Draws 1 and 6 catch one control mutant more than on commit 44b099f. The
+default draw leaves a third survivor and passes with 27 of 30 caught. Draw 8
+still misses the all-modules bar with 24 of 30. The survivors of draws 1, 4,
+5, 6 and 8 were not analysed.
+
+The cause was checked by the method of section 7.2. In each failing draw the
+check's ``mutants/mutated.v`` places a mutant gate at the asynchronous clear
+of a reset synchronizer, and no passing draw does. A copy of each netlist with
+that clear taken from the port again was built and run with the check's own
+commands, with no mutant on (the copies are not kept). The gates and the
+outcome are listed below.
+
+===== ====== ============================================= =============== ==============
+Draw  Mutant Gate in the instrumented netlist              Clear of        Twelve runs,
+                                                                           clear restored
+===== ====== ============================================= =============== ==============
+2     15     ``assign _2018_ = phy_rst_n | _2167_[15];``   u_rst_sync_phy  all pass
+3     148    ``assign _2165_ = phy_rst_n | _2167_[148];``  u_rst_sync_phy  all pass
+7     24     ``assign _2028_ = rst_n | _2167_[24];``       u_rst_sync_core all pass
+===== ====== ============================================= =============== ==============
+
+The copy of draw 3 rebuilt without a change fails ``reset_phy`` at
+3641.771 ns, as the check does. Draw 3 also gates the clock pin of
+``u_rd_queue.g_entry[10].u_gate.u_icg`` (mutant 3, ``assign _2005_ = clk |
+_2167_[3];``), and with that pin alone taken from ``clk`` again ``reset_phy``
+still fails at the same line. Draw 7 also gates ``ring_rst_n`` where it
+enters the scan bypass of ``u_rst_sync_ring`` (mutant 5, mutant 4 on commit
+44b099f), not its clear. With that gate alone removed, ``reset_core`` and
+``xcheck`` still fail at the same lines. No failure of the three draws has
+another cause.
+
+The default draw leaves the three survivors below, named as the check reports
+them. Mutants 1 and 2 are the two survivors of section 3, and mutant 27 is
+the counter gate mutant of that section. ``make proof-counter-gate`` passes
+on commit 187e0d5, with the proof holding in 2 s and its twin failing at step
+3 in 1 s. The check does not count mutant 27 as proved equivalent.
+
+====== ============================================================== =============================
+Mutant Check's report                                                 Change
+====== ============================================================== =============================
+1      ``rtl/dlrx_regs.sv:235``, ``u_ring.u_core_ready_sync.d`` stuck ``u_regs.access_done`` loses
+       at 1 in ``access_done <= 1'b0;``                               its reset
+2      ``rtl/dlrx_phy_fifo.sv:71``, ``u_phy_fifo.write_hold`` stuck   ``u_phy_fifo.hold_age``
+       at 1 in ``hold_age[0] && write_hold``                          ignores the write hold
+27     ``rtl/dlrx_regs.sv:167``, ``!rst_sync_n || counter_clear[i]``  the clock gate of counter 3
+       stuck at 1 in ``u_regs.g_counter[3].u_gate.enable``            is held open
+====== ============================================================== =============================
+
+Waveforms and gate-level simulation were not repeated on commit 187e0d5. The
+catch rates of draws 2, 3 and 7 remain unknown, because the check stops at
+the run with no mutant on.
