@@ -299,10 +299,22 @@ FEED_DY       ?= 0
 GRID_TRIAL_DIR = $(BUILD_DIR)/grid_trial/$(GRID_TRIAL)
 FEED_CASE      = dx$(FEED_DX)_dy$(FEED_DY)
 
-.PHONY: grid-trial feed-offset
+.PHONY: grid-trial feed-offset feed-offsets
 
 grid-trial:
 	$(call run_layout,flow/grid_trial.tcl,$(GRID_TRIAL_DIR),$(abspath $(FINAL_DEF)))
+
+# The twelve alignments of the integration notes, section 5.2: x steps of
+# 10 um, and y mid-way between M8 straps with two or three bump rows.
+FEED_ALIGNMENTS = 0:0.89 0:3.89 0:21.89 0:24.89 10:3.89 10:24.89 20:0.89 20:3.89 20:21.89 20:24.89 30:3.89 30:21.89
+FEED_JOBS       = 4
+FEED_THREADS    = 3
+
+feed-offsets:
+	@printf '%s\n' $(FEED_ALIGNMENTS) | xargs -P $(FEED_JOBS) -I{} sh -c 'alignment={}; \
+	  $(MAKE) --no-print-directory feed-offset GRID_TRIAL=$(GRID_TRIAL) FEED_DX=$${alignment%%:*} FEED_DY=$${alignment#*:} \
+	  NUM_THREADS=$(FEED_THREADS) > /dev/null'; status=$$?; \
+	python3 flow/feed_table.py $(GRID_TRIAL); exit $$status
 
 # Without GRID_TRIAL the final layout itself is judged.
 feed-offset:
@@ -522,7 +534,7 @@ include flow/layout_changes.mk
 # sign-off command, the own checks and the self-tests of the scan and spare
 # checks. Each runs even when another fails.
 .PHONY: signoff
-signoff: $(FINAL_GDS) $(LAYOUT_PICTURE) handoff
+signoff: $(FINAL_GDS) $(LAYOUT_PICTURE) spares-picture handoff
 	@status=0; \
 	signoff run signoff/dlrx.toml -j $(NUM_THREADS) --out $(BUILD_ROOT)/signoff/dlrx || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

@@ -36,5 +36,5 @@ for dx, dy, drops in sorted(rows):
     print("%7.2f  %7.2f  %6.2f  %7.2f   %6.2f  %7.2f   %s%s" % (
         dx, dy, vdd[0], vdd[1], vss[0], vss[1], vss[2],
         "" if vdd[3] == vss[3] == "pass" else "  FAIL"))
-worst = max(max(drops["VDD"][0], drops["VSS"][0]) for _, _, drops in rows)
-print("worst of %d alignments: %.2f%%" % (len(rows), worst))
+worst = max((drop for _, _, drops in rows for drop in drops.values()), key=lambda drop: drop[0])
+print("worst of %d alignments: %.2f%% (%.4f%%, %.2f mV at %s)" % (len(rows), worst[0], worst[0], worst[1], worst[2]))
