@@ -68,7 +68,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 floorplan: $(FLOORPLAN_DB)
 
 $(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) $(SDC_FILE) flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl,$(FLOORPLAN_VARS) TOOL_VERSIONS)
+	$(call stamp,$(SYNTH_NETLIST) $(SDC_FILE) flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(PIN_TABLE),$(FLOORPLAN_VARS) TOOL_VERSIONS)
 
 $(FLOORPLAN_DB) $(FLOORPLAN_DEF) &: $(FLOORPLAN_DIR)/inputs.sha
 	$(call run_layout,flow/floorplan.tcl,$(FLOORPLAN_DIR),$(abspath $(SYNTH_NETLIST)))
@@ -547,7 +547,7 @@ signoff: $(FINAL_GDS) $(LAYOUT_PICTURE) spares-picture handoff
 .PHONY: release
 release: signoff
 	signoff run signoff/dlrx.toml --release -j $(NUM_THREADS) --out $(BUILD_ROOT)/signoff/release
-	$(MAKE) --no-print-directory handoff-check handoff-check-selftest clock-report
+	$(MAKE) --no-print-directory handoff-check handoff-check-selftest clock-report lef-check lef-check-selftest
 
 # ---------------------------------------------------------------------------
 # Registers by the loads on their output nets

@@ -123,9 +123,12 @@ export CLOCK_PIN_SPAN = 2
 # The pass-through pins and stages start this far east of W1's west edge.
 export PASSTHRU_INSET = 4
 
-# Pins on M4 at the west and east edges, on M5 at the north and south edges.
+# Pins on M4 at the west and east edges, on M5 at the north and south edges,
+# at the places of release 1.2, as its LEF gives them (flow/lef_pins.py on
+# the LEF of run 20).
 export PIN_LAYER_HOR = M4
 export PIN_LAYER_VER = M5
+export PIN_TABLE     = flow/pins_release_1_2.txt
 
 export TAP_CELL       = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE   = 25

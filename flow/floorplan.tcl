@@ -181,16 +181,59 @@ set bus_west [format %.3f [expr {[um $w1_x] + $::env(PASSTHRU_INSET)}]]
 set bus_east [format %.3f [um [expr {$w2_x + $wdata_width}]]]
 set die_east [format %.3f [um [[$block getDieArea] xMax]]]
 
-set_io_pin_constraint -pin_names [concat [port_names phy_rx_*] phy_clk] -region left:*
-set_io_pin_constraint -pin_names [port_names sch_*] -region right:*
-set_io_pin_constraint -pin_names [port_names frm_*] -region top:0-$bus_west
-set_io_pin_constraint -pin_names [port_names pt_out_*] -region top:$bus_west-$bus_east
-set_io_pin_constraint -pin_names [concat [port_names ring_in_*] [port_names ring_out_*] ring_clk] -region top:$bus_east-$die_east
-set_io_pin_constraint -pin_names [port_names pt_in_*] -region bottom:$bus_west-$bus_east
-set_io_pin_constraint -pin_names [concat [port_names scan_*] rst_n phy_rst_n ring_rst_n] -region bottom:0-$bus_west
 set clock_pin_east [format %.3f [expr {$bus_east + $::env(CLOCK_PIN_SPAN)}]]
-set_io_pin_constraint -pin_names clk -region bottom:$bus_east-$clock_pin_east
-place_pins -hor_layers $::env(PIN_LAYER_HOR) -ver_layers $::env(PIN_LAYER_VER) -corner_avoidance 2
+
+# Since release 1.3 every pin keeps the place that release 1.2 gave it, so
+# that the chip's wiring to the block stays as it is. Each place is checked
+# against the side and span below, where the pins were first placed.
+set pin_sides [dict create]
+foreach {names side from to} [list \
+    [concat [port_names phy_rx_*] phy_clk] left 0 Inf \
+    [port_names sch_*] right 0 Inf \
+    [port_names frm_*] top 0 $bus_west \
+    [port_names pt_out_*] top $bus_west $bus_east \
+    [concat [port_names ring_in_*] [port_names ring_out_*] ring_clk] top $bus_east $die_east \
+    [port_names pt_in_*] bottom $bus_west $bus_east \
+    [concat [port_names scan_*] rst_n phy_rst_n ring_rst_n] bottom 0 $bus_west \
+    clk bottom $bus_east $clock_pin_east] {
+  foreach name $names {
+    dict set pin_sides $name [list $side $from $to]
+  }
+}
+
+set placed {}
+set table [open $::env(PIN_TABLE)]
+while {[gets $table line] >= 0} {
+  if {[lindex $line 0] ne "pin"} {
+    continue
+  }
+  lassign $line - name - use layer x0 y0 x1 y1
+  if {$use in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $pin_sides $name]} {
+    utl::error FLW 47 "$::env(PIN_TABLE) places $name, which is no port of the design"
+  }
+  lassign [dict get $pin_sides $name] side from to
+  set along [expr {$side eq "left" || $side eq "right" ? ($y0 + $y1) / 2.0 : ($x0 + $x1) / 2.0}]
+  if {$along < $from || $along > $to} {
+    utl::error FLW 48 "$name stands at $along um, outside its span $from to $to on the $side edge"
+  }
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  lappend placed $name
+}
+close $table
+set unplaced {}
+foreach name [dict keys $pin_sides] {
+  if {$name ni $placed} {
+    lappend unplaced $name
+  }
+}
+if {[llength $unplaced]} {
+  utl::error FLW 49 "$::env(PIN_TABLE) leaves [llength $unplaced] ports without a place, such as [lindex $unplaced 0]"
+}
+utl::info FLW 50 "[llength $placed] pins placed as $::env(PIN_TABLE) gives them"
 
 # ---------------------------------------------------------------------------
 # Taps and keep-outs

@@ -182,3 +182,27 @@ handoff-check: handoff
 # Each check must fail on a view with one fault planted.
 handoff-check-selftest: handoff
 	@$(HANDOFF_CHECK) --selftest $(HANDOFF_DIR)/selftest
+
+# ---------------------------------------------------------------------------
+# Outline and pins of the LEF against release 1.2's
+# ---------------------------------------------------------------------------
+# Each pin keeps release 1.2's side, layer and place, so the LEF's outline
+# and pin shapes must equal the table that the floorplan places them from.
+# The self-test moves one pin to another layer in a copy, which must differ.
+LEF_CASES = $(BUILD_DIR)/selftest/lef
+
+.PHONY: lef-check lef-check-selftest
+lef-check: $(HANDOFF_DIR)/$(DESIGN).lef
+	@mkdir -p $(LEF_CASES)
+	@python3 flow/lef_pins.py $< | grep -v '^#' > $(LEF_CASES)/pins.txt
+	@grep -v '^#' $(PIN_TABLE) | diff - $(LEF_CASES)/pins.txt > $(LEF_CASES)/pins.diff \
+	  && echo "LEF outline and $$(grep -c '^pin' $(LEF_CASES)/pins.txt) pin shapes equal release 1.2's" \
+	  || { head -5 $(LEF_CASES)/pins.diff; echo "LEF outline or pins differ from release 1.2's"; exit 1; }
+
+lef-check-selftest: $(HANDOFF_DIR)/$(DESIGN).lef
+	@mkdir -p $(LEF_CASES)
+	@sed '0,/LAYER M5 ;/s//LAYER M4 ;/' $< > $(LEF_CASES)/changed_pin.lef
+	@python3 flow/lef_pins.py $(LEF_CASES)/changed_pin.lef | grep -v '^#' > $(LEF_CASES)/changed_pin.txt
+	@if grep -v '^#' $(PIN_TABLE) | diff -q - $(LEF_CASES)/changed_pin.txt > /dev/null; \
+	  then echo "selftest: the LEF with a pin on another layer passed"; exit 1; \
+	  else echo "selftest: the LEF with a pin on another layer was told apart"; fi

@@ -94,13 +94,17 @@ utl::info FLW 34 "[expr {[llength $runs] / 3}] pass-through runs driven by $::en
 # ---------------------------------------------------------------------------
 # The scan enable gets a tree of its own once the flops have places, so the
 # placer must not buffer it first.
+# The placer's own buffering is taken back before it is kept: repair then
+# buffers the nets on their final places, and only those that need it.
+# Kept, it stayed in full wherever setup met at placement, some 1,200
+# buffers more than where setup repair reworked the nets.
 set_dont_touch [get_nets -of_objects [get_ports scan_en]]
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 unset_dont_touch [get_nets -of_objects [get_ports scan_en]]
 
 scan_stitch
 scan_enable_tree
-global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
 # ---------------------------------------------------------------------------
 # Spare cells
