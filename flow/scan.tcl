@@ -191,20 +191,59 @@ proc scan_domain_flops {block chains_of} {
   return $flops
 }
 
-# First stages of synchronizers: their data come straight from a flop of
-# another domain.
+# Flops that reach a net through gates alone, searched backwards through at
+# most 64 gates. A larger cone is no synchronizer's input, and gives none.
+proc scan_source_flops {net} {
+  set sources {}
+  set seen [dict create]
+  set nets [list $net]
+  set gates 0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach candidate [$net getITerms] {
+      if {![$candidate isOutputSignal]} {
+        continue
+      }
+      set inst [$candidate getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[[$inst getMaster] isSequential]} {
+        lappend sources $inst
+        continue
+      }
+      if {[incr gates] > 64} {
+        return {}
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  return $sources
+}
+
+# First stages of synchronizers: their data come from a flop of another
+# domain, straight or through a few gates, such as the scan bypass of a reset
+# synchronizer in front of the ring's copy of the core reset.
 proc scan_first_stages {flops} {
   set first_stages [dict create]
   dict for {port entries} $flops {
     foreach entry $entries {
       set inst [lindex $entry 0]
-      set source [scan_driving_flop [[$inst findITerm D] getNet]]
-      if {$source eq ""} {
-        continue
-      }
-      set source_port [scan_clock_port [$source findITerm CLK]]
-      if {$source_port ne "" && $source_port ne $port} {
-        dict set first_stages [$inst getName] 1
+      foreach source [scan_source_flops [[$inst findITerm D] getNet]] {
+        set source_port [scan_clock_port [$source findITerm CLK]]
+        if {$source_port ne "" && $source_port ne $port} {
+          dict set first_stages [$inst getName] 1
+          break
+        }
       }
     }
   }
