@@ -117,10 +117,16 @@ $(ROUTED_DB) $(ROUTED_DEF) &: $(ROUTE_DIR)/inputs.sha
 eco: $(FINAL_DB)
 
 $(FINAL_DIR)/inputs.sha: $(ROUTED_DB) FORCE
-	$(call stamp,$(ROUTED_DB) $(SDC_FILE) flow/setup.tcl flow/clock.tcl flow/eco.tcl flow/report.tcl $(LAYOUT_HOOKS),$(ROUTE_VARS) TOOL_VERSIONS)
+	$(call stamp,$(ROUTED_DB) $(ROUTED_DEF) $(SDC_FILE) flow/setup.tcl flow/clock.tcl flow/eco.tcl flow/report.tcl flow/run_coupling.py $(LAYOUT_HOOKS) $(ECO_ROUTE_HOOK),$(FINAL_VARS) TOOL_VERSIONS)
 
+# The pass-through runs coupled on both sides are found on the routed DEF
+# and routed again by the stage.
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: private export CORNERS = $(TIMING_CORNERS)
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: private export COUPLED_RUNS = $(abspath $(FINAL_DIR)/coupled_runs.txt)
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(FINAL_DIR)/inputs.sha
+	python3 flow/run_coupling.py --def $(ROUTED_DEF) --layers $(RUN_COUPLING_LAYERS) --limit $(RUN_COUPLING_LIMIT) \
+	  --out $(FINAL_DIR)/coupled_runs.txt > $(FINAL_DIR)/coupled_runs.rpt
+	@head -12 $(FINAL_DIR)/coupled_runs.rpt
 	$(call run_layout,flow/eco.tcl,$(FINAL_DIR),$(abspath $(ROUTED_DB)))
 	@cat $(FINAL_DIR)/timing_summary.rpt
 

@@ -262,5 +262,21 @@ export ROUTE_LAYER_ADJUSTMENT = 0.05
 export MACRO_RUN_LIMIT        = 36
 export ROUTE_END_ITERATION    = 10
 
+# A pass-through run whose two neighbouring tracks both carry other wire over
+# more than RUN_COUPLING_LIMIT (um) of its length is routed again with twice
+# the spacing in the last stage. On run 31 the six runs over 40 um held the
+# sign-off's three worst slews at the north D pins (76.5 ps with 80 um
+# coupled on both sides, 68.3 and 68.2 ps) and the fifth (64.9 ps); the
+# other two read 58.2 and 56.1 ps.
+export RUN_COUPLING_LIMIT     = 40
+export RUN_COUPLING_LAYERS    = M5,M7
+
+# A clock net that reads over CLOCK_SLEW_AIM (ps) at a sink on the routed
+# wires gets its tree buffer one size up in the last stage. The bar is 43 ps
+# at SS (own check); run 31 read 43.4 ps on a gated branch's trunk net whose
+# BUFx6f the clock-tree stage had sized on placement wires.
+export CLOCK_SLEW_AIM         = 41
+
 ROUTE_VARS = TIMING_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_TRUNK_LAYERS ROUTE_LAYER_ADJUSTMENT MACRO_RUN_LIMIT ROUTE_END_ITERATION FILL_CELLS SETUP_MARGIN HOLD_MARGIN HOLD_CELLS \
              SLEW_MARGIN CAP_MARGIN DONT_USE_CELLS NUM_THREADS
+FINAL_VARS = $(ROUTE_VARS) RUN_COUPLING_LIMIT RUN_COUPLING_LAYERS CLOCK_SLEW_AIM CTS_BUFFERS

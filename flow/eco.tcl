@@ -140,10 +140,59 @@ foreach net [$block getNets] {
   }
 }
 
+# Clock nets whose routed slew at a sink exceeds CLOCK_SLEW_AIM, the clock
+# transition bar less a margin, get their tree buffer one size up through
+# the tree's cells. The clock-tree stage sized them on placement wires only.
+proc clock_net_slew {net} {
+  tcl::mathfunc::max 0.0 {*}[lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max
+  }]
+}
+set slow_clock_nets {}
+foreach name [dict keys [clock_nets]] {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set size [lsearch -exact $::env(CTS_BUFFERS) [[$inst getMaster] getName]]
+  if {$size < 0 || $size >= [llength $::env(CTS_BUFFERS)] - 1} {
+    continue
+  }
+  set slew [clock_net_slew $net]
+  if {$slew > $::env(CLOCK_SLEW_AIM)} {
+    lappend slow_clock_nets $net
+    utl::info FLW 67 [format "clock net %s reads %.1f ps at a sink, over the aim of %s ps" $name $slew $::env(CLOCK_SLEW_AIM)]
+  }
+}
+
+# Pass-through runs that couple to a switching run on both sides over a long
+# stretch, as flow/run_coupling.py finds them on the routed DEF, are routed
+# again with twice the spacing on the layers of the runs, so that at least
+# one neighbouring track stays free.
+set coupled_runs {}
+set coupled_file [open $::env(COUPLED_RUNS)]
+foreach name [split [string trim [read $coupled_file]] \n] {
+  if {$name eq ""} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 66 "coupled run $name of $::env(COUPLED_RUNS) is not a net of the routed design"
+  }
+  lappend coupled_runs $net
+}
+close $coupled_file
+utl::info FLW 65 "[llength $coupled_runs] pass-through runs to route again with the spacing of RUN_SPACE"
+
 with_output_to_variable drc_text {detailed_route -check_only -output_drc $stage_dir/drc_before.rpt}
 set drc_markers [llength [regexp -all -inline {violation type:} [read [set file [open $stage_dir/drc_before.rpt]]][close $file]]]
-utl::info FLW 60 [format "left on the routed design: setup %.1f ps, hold %.1f ps, %d slew and %d load misses, %d DRC markers, %d trunk nets off their layers, %d weak runs over the SRAMs" \
-  $setup_worst $hold_worst $slew_misses $cap_misses $drc_markers [llength $stray_trunks] [llength $weak_runs]]
+utl::info FLW 60 [format "left on the routed design: setup %.1f ps, hold %.1f ps, %d slew and %d load misses, %d DRC markers, %d trunk nets off their layers, %d weak runs over the SRAMs, %d coupled runs, %d clock nets over the slew aim" \
+  $setup_worst $hold_worst $slew_misses $cap_misses $drc_markers [llength $stray_trunks] [llength $weak_runs] [llength $coupled_runs] [llength $slow_clock_nets]]
 
 # ---------------------------------------------------------------------------
 # Repair round
@@ -152,9 +201,34 @@ utl::info FLW 60 [format "left on the routed design: setup %.1f ps, hold %.1f ps
 # the rest of the wiring stays. Fill leaves and returns around the edits.
 # Hold is mended only where it fails, since padding here moves wires that
 # were timed.
-if {$setup_worst < 0 || $hold_worst < 0 || $slew_misses || $cap_misses || [llength $stray_trunks] || [llength $weak_runs]} {
+if {$setup_worst < 0 || $hold_worst < 0 || $slew_misses || $cap_misses || [llength $stray_trunks] || [llength $weak_runs] || [llength $coupled_runs] || [llength $slow_clock_nets]} {
   remove_fillers
+  # The coupled runs lose their wires before the incremental session, so
+  # that the session takes them as unrouted and keeps no part of them.
+  foreach net $coupled_runs {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   global_route -start_incremental
+
+  if {[llength $coupled_runs]} {
+    if {[$block findNonDefaultRule RUN_SPACE] eq "NULL"} {
+      create_ndr -name RUN_SPACE -spacing {M5:M7 *2}
+    }
+    # The runs are held from repair; the hold is lifted to mark them, and
+    # again for the detailed route, which leaves held nets as they are.
+    set coupled_held [dict create]
+    foreach net $coupled_runs {
+      assign_ndr -ndr RUN_SPACE -net [$net getName]
+      dict set coupled_held [$net getName] [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      set iterm [lindex [$net getITerms] end]
+      $iterm disconnect
+      $iterm connect $net
+      $net setDoNotTouch [dict get $coupled_held [$net getName]]
+    }
+  }
 
   # A pin taken off and put back marks a stray trunk net for the global
   # router, and any old wire that the router keeps goes before the detailed
@@ -196,6 +270,13 @@ if {$setup_worst < 0 || $hold_worst < 0 || $slew_misses || $cap_misses || [lleng
   }
   utl::info FLW 63 "$strengthened runs over the SRAMs given a strong driver"
 
+  foreach net $slow_clock_nets {
+    set inst [[$net getFirstOutput] getInst]
+    set size [lsearch -exact $::env(CTS_BUFFERS) [[$inst getMaster] getName]]
+    replace_cell [$inst getName] [lindex $::env(CTS_BUFFERS) [expr {$size + 1}]]
+    utl::info FLW 68 "[$inst getName] sized up to [lindex $::env(CTS_BUFFERS) [expr {$size + 1}]] for [$net getName]"
+  }
+
   # Repair leaves clock nets alone, so a clock gate whose output misses the
   # clock transition is given the next size.
   with_output_to_variable slew_text {report_check_types -max_slew -violators}
@@ -223,12 +304,24 @@ if {$setup_worst < 0 || $hold_worst < 0 || $slew_misses || $cap_misses || [lleng
   }
   detailed_placement
   global_route -end_incremental
-  foreach net $stray_trunks {
+  foreach net [concat $stray_trunks $coupled_runs] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+  # The layout tool's hook, where it exists, routes the coupled runs first
+  # and clear of their neighbours.
+  foreach net $coupled_runs {
+    $net setDoNotTouch 0
+  }
+  if {[info exists ::env(ECO_ROUTE_HOOK)]} {
+    source $::env(ECO_ROUTE_HOOK)
+  } else {
+    detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+  }
+  foreach net $coupled_runs {
+    $net setDoNotTouch [dict get $coupled_held [$net getName]]
+  }
 
   # Trunk nets still below M6 in the crowded corner give up the doubled
   # spacing of CLOCK_TRUNK and are routed again on their layers alone,
