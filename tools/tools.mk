@@ -17,6 +17,7 @@ export CLOCK_LAYERS_HOOK = $(CURDIR)/tools/hooks/clock_layers.tcl
 export EXTRACT_HOOK      = $(CURDIR)/tools/hooks/extract.tcl
 export POWER_PROFILE_HOOK = $(CURDIR)/tools/hooks/power_profile.tcl
 export CLOCK_BALANCE_HOOK = $(CURDIR)/tools/hooks/clock_balance.tcl
+export ECO_ROUTE_HOOK     = $(CURDIR)/tools/hooks/eco_route.tcl
 LAYOUT_HOOKS = $(CLOCK_LAYERS_HOOK) $(EXTRACT_HOOK)
 
 # ---------------------------------------------------------------------------
