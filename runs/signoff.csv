@@ -1,19 +1,19 @@
 name,figure,value
 dlrx,bench_peak_flit_interval_cycles,2
 dlrx,bench_release_latency_cycles,10
-dlrx,cell_area_um2,7707.4
+dlrx,cell_area_um2,7718.99
 dlrx,core_area_um2,24033.1
 dlrx,die_area_um2,24748.1
 dlrx,excepted_endpoints,6282
 dlrx,exceptions,26
-dlrx,hold_slack_ns,0.002174
+dlrx,hold_slack_ns,0.003857
 dlrx,max_delays_ns,12.159
 dlrx,period_ns,0.909
-dlrx,power_mw,51.9461
-dlrx,setup_slack_ns,0.072475
+dlrx,power_mw,51.6367
+dlrx,setup_slack_ns,0.064366
 dlrx,synth_cells,26458
 dlrx,timed_endpoints,48667
-dlrx,wire_length_um,376242
+dlrx,wire_length_um,345089
 dlrx-eco1,bench_peak_flit_interval_cycles,2
 dlrx-eco1,bench_release_latency_cycles,10
 dlrx-eco1,cell_area_um2,7773.6
