@@ -402,7 +402,7 @@ on its final database (``make eco1-own-checks``, files in
 ``build/checks/dlrx-eco1``) and by the hand-off view checks on its views
 (``make eco1-handoff-check``). The checks below were added for the ECO
 itself. All of them run at the release commit df4afef, where the level is
-built (release notes, section 2.5).
+built (release notes, section 3.5).
 
 Main no longer carries the level. ``eco1-sources``, ``eco1-cones-selftest``,
 the start-cell check of the ECO stage and ``eco1-lef-check`` were retired
@@ -435,7 +435,7 @@ stage                    master, after legalization and each  had shifted a scan
                          changed, between two DEFs            swap, and six damaged copies
 ======================== ==================================== ====================================
 
-12 Spare cells
+13 Spare cells
 ==============
 
 The spare check (``checks/spares.py``) reads the DEF written beside the
@@ -482,4 +482,36 @@ On run 21 the check passed with 290 spares (28 flops) and 33 ties. The route
 stage's report listed 5 congested gcells, all at x = 89.5 to 90.1 um in the
 pass-through strips below and above W1, and the nearest spare stood 9.6 um
 from one of them.
+
+14 Checks of release 1.3
+========================
+
+Release 1.3 adds the checks below to the release target, besides the spare
+check of section 13.
+
+======================== ==================================== ====================================
+Check                    Judges                               Seen to fail on
+======================== ==================================== ====================================
+``lef-check``            the hand-off LEF's outline and every ``make lef-check-selftest``: a copy
+                         pin shape (layer, rectangle) equal   of the LEF with its first M5 pin on
+                         the table that the floorplan places  M4
+                         the pins from, which
+                         ``flow/lef_pins.py`` wrote from
+                         release 1.2's LEF (run 20)
+======================== ==================================== ====================================
+
+Two rules of the layout stages were added after sign-off runs failed, and
+are judged by the sign-off command and the own checks, not by a check of
+their own:
+
+- The scan stages end no chain on a synchronizer's first stage, which they
+  now find through up to 64 gates of its data input. Run 30 ended chain 15
+  on ``u_ring.u_core_ready_sync.sync_stage[0]``, behind the scan bypass of
+  the core reset synchronizer, and the sign-off's crossings check failed on
+  it; run 31 passed it.
+- The last stage routes again the pass-through runs that
+  ``flow/run_coupling.py`` finds with other wire on both neighbouring tracks
+  over more than 40 um, and sizes up the tree buffer of a clock net that
+  reads over 41 ps at a sink. Both are judged by the sign-off's electrical
+  check and the own clock-trunk check at SS (runs/run_release_1_3.rst).
 

@@ -1010,6 +1010,12 @@ The bar holds on run 21 with no recovery, but that layout carries neither
 the register unit's clock gates nor the power work, so the budget keeps
 release 1.2's count as its base.
 
+Release 1.3's layout (run 32) placed 45,984 cells with the 290 spares, their
+33 ties and the 17 new clock gates. Against the budget's base that is a
+recovery of R = 47,753 + 17 + 323 - 45,984 = 2,109 cells, of which the repair
+and slew buffers give 2,204 (14,505 to 12,301, section 14.2), and the bar
+holds with 2,016 cells to spare.
+
 13.4 Placement
 --------------
 
@@ -1099,3 +1105,144 @@ with one input untied, and when the list or the DEF cannot be read. The
 instance count and the power split give the spares and their ties a class of
 their own, and the hand-off views carry the list of spares with their
 places.
+
+14 Power at its causes (release 1.3)
+====================================
+
+Release 1.3 is the second attempt at the 11.0 mW bar of standard-cell power
+on the workload. This section gives how ideas were judged, the measures
+taken with their figures before and after, and the causes that remain. The
+runs themselves are recorded in runs/run_power_1_3.rst and
+runs/run_release_1_3.rst.
+
+14.1 Estimate and its calibration
+---------------------------------
+
+The bar is the sign-off's TT power on ``test=workload``, which needs a
+routed layout and a whole power run. Ideas were judged earlier with
+``make power-estimate``: the simulator dumps the ports of the workload run,
+the layout tool propagates that activity through the netlist of a placed or
+routed database on its estimated wires, and ``flow/power_estimate.py`` sums
+the power of each instance into the classes of the power split. The
+estimate loads the SS and FF views of the flow, not the sign-off's TT
+extraction, so its sum is scaled by one factor, set once on release 1.2:
+13.148 mW at sign-off over 11.316 mW estimated on run 20's final database
+gives ``POWER_ESTIMATE_SCALE`` = 1.162. The scaled estimate was then checked
+against two whole sign-offs of release 1.3: 12.18 mW against 12.33 mW on run
+27, and 11.87 mW on run 29 against 12.08 mW for the same layout at the
+sign-off of run 30. It reads 1 to 2% low, which is below the changes that
+it was used to rank, but it cannot judge the bar itself.
+
+14.2 Measures and their effect
+------------------------------
+
+The table gives the sign-off's power by class for release 1.2 (run 20) and
+release 1.3 (run 32), both from ``make -s power-split`` on the workload at
+TT (runs/power_split_release_1_2.txt, runs/power_split_release_1_3.txt).
+
+============================ ======= ======= ========= ========= ==========
+Class                        Cells   Cells   Power mW  Power mW  Change mW
+                             1.2     1.3     1.2       1.3
+============================ ======= ======= ========= ========= ==========
+logic                        14,187  14,788  2.148     2.447     +0.299
+flops                        11,372  11,372  4.587     3.915     -0.672
+clock tree                   899     816     2.520     2.068     -0.452
+hold buffers                 2,038   1,455   0.106     0.107     +0.001
+repair and slew buffers      14,505  12,301  3.080     3.154     +0.074
+port buffers                 1,276   786     0.605     0.190     -0.415
+scan-enable tree             546     431     0.001     0.002     +0.001
+scan-link buffers            2,930   3,712   0.103     0.128     +0.025
+spare cells and ties         --      323     --        0.000     0
+standard cells                               13.148    12.012    -1.136
+============================ ======= ======= ========= ========= ==========
+
+The measures, each at its cause:
+
+- **Clock gating by enables** (section 7.2). 17 new gates put 513 flops
+  of the register unit, the queue heads, the beat count and the replay timer
+  behind their enables. The flop class fell by 0.672 mW, more than the
+  0.64 mW that section 7.2 estimated, and the clock tree by 0.452 mW, since
+  the gated branches switch only in their open cycles; the class has 83
+  fewer cells although it holds the 17 new gates.
+- **Pass-through ports without port buffers.** The 544 pass-through ports
+  had port buffers in release 1.2, which the stages' own drivers made
+  redundant. Without them the port-buffer class fell by 0.415 mW, but the
+  electrical repair buffered some of the same nets (pass-through repair
+  buffers 555 to 927 cells, 0.337 to 0.648 mW), so the gain is 0.104 mW.
+- **The placer's own buffering taken back.** 3,398 buffers of release 1.2
+  met both limits where they stood (section 12.5). With
+  ``-keep_resize_below_overflow 0`` on both placement calls, repair buffers
+  the nets once on their final places: that class fell from 3,398 cells
+  (0.474 mW) to 884 (0.342 mW), and the repair class from 14,505 to 12,301
+  cells.
+- **Scan-enable tree held from the setup repair of placement**, with
+  BUFx12f upper levels. The class had 465 setup-repair buffers on a net
+  that is static in every functional mode. Its power was nil before and
+  after; the measure saves area and placed cells.
+- **Run drivers in SLVT.** The INVx13 drivers of the pass-through runs
+  over the macros are SLVT, for the data transition at the north stage's
+  D pins (runs/run_power_1_3.rst, section 2). Their leakage was not
+  counted apart.
+
+Trials that were judged at placement and not kept are in
+runs/run_power_1_3.rst, section 4: power priced in placement and repair,
+other placement densities, synthesis without FAx1 (section 12.5's fix for
+the CRC class; +0.02 mW at the final database) and a tree aimed at 40 ps of
+slew.
+
+14.3 Repair and slew buffers after
+----------------------------------
+
+``make -s buffer-classes`` on run 32 (runs/buffer_classes_release_1_3.txt)
+classifies the buffers of release 1.3 as section 12 did those of release
+1.2. The large classes of section 12.5 came out as below.
+
+=============================== =============== =============== ==========================================
+Class of section 12.5           Release 1.2     Release 1.3     Status
+                                cells, mW       cells, mW
+=============================== =============== =============== ==========================================
+CRC                             2,465, 0.791    1,700, 0.644    FAx1 kept: its removal cost 0.02 mW at
+                                                                the final database
+command queues                  2,365, 0.486    1,398, 0.495    not fixed: the 64-load selects into both
+                                                                queues stand (write queue 0.436 mW)
+flit assembler                  1,552, 0.325    1,761, 0.334    not fixed: one register drives write-data
+                                                                pins on both sides of the column
+write-data buffer               1,477, 0.083    1,549, 0.073    not fixed
+FIFO read data                  1,207, 0.502    1,058, 0.493    not fixed: 853 buffers on crossing nets
+write-data beats                1,092, 0.091    680, 0.070      fewer, with the placer's buffering gone
+scan enable                     1,069, 0.000    1,109, 0.002    upper levels BUFx12f; the setup repair of
+                                                                the clock-tree stage still adds 389
+undecided, met as placed        3,398, 0.474    884, 0.342      fixed at its cause, the placer's buffering
+setup repair                    2,535, 0.421    6,927, 1.279    moved to the clock-tree stage (below)
+=============================== =============== =============== ==========================================
+
+By inserter, the electrical repair of placement now puts in 4,881 cells
+(1.836 mW) and the setup repair after the clock tree 6,917 (1.278 mW). The
+latter is the largest class of release 1.3. It repairs every path under
+``SETUP_MARGIN`` (45 ps), not only failing ones. The margin was raised from
+20 ps in run 27 because the gated counters' adders came out at +26.8 ps in
+the flow (run 26). The power it costs was not measured against a lower
+margin in this release.
+
+14.4 Causes that remain
+-----------------------
+
+Release 1.3 reads 12.012 mW, 1.01 mW over the bar. The standing causes, with
+their size in run 32:
+
+- the setup repair after the clock tree at a 45 ps margin (1.278 mW of
+  buffers), and the logic class, which grew by 0.299 mW with 601 more cells
+  (the ERROR_SUMMARY cone, the 17 gates' enables and the cells that the
+  repairs size up);
+- the data path across the macro column: FIFO read data and the flit
+  assembler drive loads on both sides of it (2,058 buffers on crossing nets,
+  0.83 mW);
+- the command selects between the staging macros and both queues, which
+  the RTL still drives from one gate each (write queue 0.436 mW);
+- the pass-through stages, clocked in every cycle by the specification
+  (863 uW of flop power in release 1.2) with 0.648 mW of repair buffers on
+  their nets.
+
+The fixes that section 12.5 proposes for the second and third (a register
+copy per side of the column, one select register per queue) change the RTL
+and were not made in this release.
