@@ -314,3 +314,40 @@ N-10  Recovered buffers must not cost setup, hold,   Each fix is taken at its ca
 N-11  The pass-through run over the macros reads     The run is routed on a layer of lower          sign-off electrical, data
       78.4 ps at its D pin, above the 76 ps target   resistance, not buffered inside the column     transition at SS
 ===== ============================================== ============================================== ==============================
+
+10.1 Outcome
+------------
+
+The outcome of each item on release 1.3's layout (run 32, rebuilt as run 33)
+is below.
+
+===== ==========================================================================
+ID    Outcome
+===== ==========================================================================
+N-1   Landed first (commits 5ae4d48 to 44b099f). ``signoff lock`` passes in the
+      work tree, and the lock check of the whole sign-off passes.
+N-2   ``signoff lock`` at df4afef with the current lock reports ``LOCK FAIL`` on
+      the testbench and model, as the release notes, section 3.5, explain.
+N-3   Confirmed as the check's own instrumentation, on a reset synchronizer's
+      clear rather than a clock gate's clock (verification record, section 7);
+      no design change.
+N-4   Bench 17 of 17, coverage 100% and 99.66%, equivalence and the RTL check
+      pass; mutants 27 of 30 and 20 of 20, the third survivor being the held-open
+      counter gate of N-5.
+N-5   ``make proofs`` passes on the gated unit, every twin fails, and
+      ``make proof-counter-gate`` proves the held-open gate equivalent.
+N-6   11,366 of 11,366 scan flops on the chains, the 28 spare flops off them,
+      shift simulation passes; the floorplan check's self-test catches a spare
+      on a chain. A chain end on a synchronizer's first stage behind the reset
+      bypass was found by run 30's sign-off and fixed in the scan stages.
+N-7   The spare check passes on the final database, and its self-test catches a
+      removed spare, an untied input and two unreadable inputs.
+N-8   45,984 placed cells with the spares, ties and new gates.
+N-9   Scale 1.162 from run 20; the estimate read 1 to 2% under two later
+      sign-offs. The bar is judged at sign-off: 12.01 mW, pending.
+N-10  Setup +64.4 ps, hold +3.9 ps at FF, skew 23.6 and 18.4 ps, clock
+      transition 40.4 ps after run 31's 43.4 ps was mended in the last stage.
+N-11  The lower-layer rules failed (runs/run_power_1_3.rst, section 2). The run
+      that read 76.5 ps coupled to other wire on both sides over 80 um; the last
+      stage routes such runs again, and the worst data slew is 68.4 ps.
+===== ==========================================================================
