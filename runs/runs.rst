@@ -21,7 +21,9 @@ The table lists every run that decided something. The RTL column names the
 commit whose RTL was synthesized. WNS and TNS are the setup figures of
 ``clk`` at SS, hold is the worst hold slack at SS and at FF, overflow is that
 of the last global route, DRC counts the router's markers, and area is the
-standard-cell area without fill. Records of the runs follow in section 3.
+standard-cell area without fill; ``--`` marks a figure that was not kept.
+Runs 22 to 29 give the flow's figures of the final database, and runs 27 and
+30 to 33 the sign-off's. Records of the runs follow in section 3.
 
 ==== ======= ========== ======= ======= ============ ========== ===== ========== ======== ==========================
 Run  RTL     Stage      WNS ps  TNS ps  Hold SS/FF   Overflow   DRC   Area um2   Cells    Result
@@ -50,6 +52,18 @@ Run  RTL     Stage      WNS ps  TNS ps  Hold SS/FF   Overflow   DRC   Area um2  
 19   765a4ba sign-off   +59.9   0       +27.2/+4.0   0          0     7773.6     47,753   dlrx-eco1: SIGNOFF PASS
 20   765a4ba release    +59.9   0       +27.2/+4.0   0          0     7773.6     47,753   release 1.2, clean clone
 21   5ae4d48 eco        +46.0   0       +24.1/+4.3   0          0     7752.8     47,443   323 spares and ties
+22   5ae4d48 eco        +37.3   --      --           --         --    --         47,435   1.3 start, 13.05 mW est.
+23   5ae4d48 eco        +39.5   --      --           --         --    --         47,119   pass-through unbuffered
+24   acfb059 eco        +56.5   --      --           --         --    --         47,028   gates, spares: skew 32.9
+25   acfb059 eco        +33.9   --      --           --         --    --         47,922   max skew 20: clock 46.6
+26   acfb059 eco        +26.8   --      --           --         --    --         46,805   trees evened out
+27   acfb059 sign-off   +72.5   0       --/+2.2      --         0     --         47,163   SIGNOFF PASS, pins moved
+28   acfb059 eco        +50.0   --      --           --         --    --         48,655   pins of 1.2: cells over
+29   acfb059 eco        +58.2   0       +25.2/+3.4   --         --    --         46,070   placer buffering back
+30   acfb059 sign-off   +69.6   0       +24.4/+2.6   0          0     7733.7     46,070   clean clone: 2 checks fail
+31   acfb059 sign-off   +64.4   0       +26.6/+3.9   0          0     7718.7     45,984   PASS; 43.4 and 76.5 ps
+32   acfb059 sign-off   +64.4   0       +26.6/+3.9   0          0     7719.0     45,984   last stage; recorded
+33   acfb059 release    +64.4   0       +26.6/+3.9   0          0     7719.0     45,984   release 1.3, clean clone
 ==== ======= ========== ======= ======= ============ ========== ===== ========== ======== ==========================
 
 3 Records
@@ -76,14 +90,18 @@ File                           Record
 ``run_eco1.rst``               ECO dlrx-eco1 on release 1.1 (run 19)
 ``run_release_1_2.rst``        Release 1.2 from a clean checkout (run 20)
 ``run_spares.rst``             Spare cells for release 1.3 (run 21)
+``run_power_1_3.rst``          Power, pins and closure of release 1.3 (runs 22 to 29)
+``run_release_1_3.rst``        Release 1.3: sign-off and rebuild (runs 30 to 33)
 ============================== ==============================================
 
 4 Open
 ======
 
-Runs 16, 18 and 20 left no open item of the sign-off command, of its release
-bars or of the own checks, at either level, so ``signoff/pending`` stays
-removed. The known limits of the releases, and the three targets of release
-1.1 that stay pending (standard-cell power, mean ``clk`` arrival and the
-worst drop over the moved feed grids), are listed in doc/release.rst,
-sections 2.4, 3.3, 3.5 and 4.4.
+Runs 16, 18, 20 and 33 left no open item of the sign-off command, of its
+release bars or of the own checks, so ``signoff/pending`` stays removed. The
+known limits of the releases and the targets that stay pending are listed in
+doc/release.rst, sections 2.3, 2.4, 3.4, 4.3, 4.5 and 5.4: for release 1.3
+the standard-cell power (12.01 mW against 11.0 mW), the repair and slew
+buffers (classified, but only some large classes fixed at their causes),
+the mutants of all modules at the default draw (27 of 30 against 28) and the
+mean ``clk`` arrival carried from release 1.1.
