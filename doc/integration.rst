@@ -416,7 +416,7 @@ port delay was chosen afresh at each corner.
 
 Release 1.2's layout and views are built from its release commit df4afef by
 ``make release``, with the lock folder of that time beside the clone (release
-notes, section 2.5). Main no longer carries the ECO level or its make
+notes, section 3.5). Main no longer carries the ECO level or its make
 targets, among them ``eco1-handoff``, ``eco1-lef-check`` and
 ``eco1-feed-offset``, which are found at that commit. From release 1.3 on,
 the register is laid out with the rest of the base design.
@@ -508,3 +508,64 @@ its place, so that a change at the chip level can be planned on the block's
 database. A change that uses spares is a metal-only ECO of the block, with
 its own release of the views, and leaves the front-end layers unchanged.
 
+
+11 Release 1.3
+==============
+
+11.1 What changes for the chip
+------------------------------
+
+Release 1.3 is a new base layout of ``dlrx`` on every layer, with the same
+ports, function and registers as release 1.2 (ERROR_SUMMARY and STATUS bit 2
+are now in the base RTL). The figures below are from run 32 (commit 16fff08),
+whose layout run 33 rebuilt for the release.
+
+- **Abstract.** The LEF's outline and every pin shape (layer and rectangle)
+  equal release 1.2's: the floorplan places the pins from the table of
+  release 1.2's LEF, and ``make lef-check`` compares the hand-off LEF with
+  that table. The chip's pin access needs no change. The obstructions over
+  the core are the routed layout's and are written afresh.
+- **Views.** Every view of section 2.1 is rebuilt from the new layout. The
+  constraints of both modes are the same source files as before, and their
+  standalone views were resolved again on this layout.
+- **Timing at the ports.** The derated hand-off reports give ``clk`` setup
+  +51.7 ps at SS, and hold at FF +4.8 ps on ``clk``, +4.3 ps on ``phy_clk``
+  and +5.6 ps on ``ring_clk`` (runs/timing_release_1_3.txt). The mean
+  ``clk`` arrival at the flops at SS is 202.4 ps at sign-off, against 204.4
+  ps in release 1.2, so the port budgets of section 4.1 hold.
+- **Power and drop.** The workload's power is 51.64 mW, 12.01 mW of it in the
+  standard cells (release 1.2: 52.76 and 13.15 mW). The drop with the
+  sign-off's feed grid is 1.06% on VDD and 1.16% on VSS. With the feed grid
+  moved to the twelve alignments of section 5.2 (``make feed-offsets``), the
+  worst is 1.3241% on VSS (9.27 mV at ``u_stage.u_sram_1``), below
+  release 1.2's 1.3346%. The feed rule of section 5.2 holds unchanged.
+- **Scan.** The chains keep their ports and clocks. The four flops of
+  ERROR_SUMMARY are now stitched with the rest, so the 9,184 ``clk`` flops
+  make four chains of 766, which do not invert, and eight of 765; the table
+  below replaces that of section 6 for release 1.3. The chip's test patterns must be generated again from
+  this netlist.
+- **Spare cells.** 290 spares and 33 ties, listed in ``dlrx_spares.txt``
+  (section 10). They load no clock and no chain.
+
+========= ========== =============== ========
+Chains    Clock      Flops a chain   Inverts
+========= ========== =============== ========
+0, 1      clk        765             yes
+2         clk        766             no
+3, 4      clk        765             yes
+5         clk        766             no
+6, 7      clk        765             yes
+8         clk        766             no
+9, 10     clk        765             yes
+11        clk        766             no
+12, 13    phy_clk    689             yes
+14        phy_clk    690             no
+15        ring_clk   114             no
+========= ========== =============== ========
+
+11.2 Clock gates
+----------------
+
+The 17 new clock gates are ICG cells with ``scan_en`` on their test enable,
+as the others (section 6): in shift every gated flop is clocked. 10,186 of
+the 11,372 flops now stand behind a gate.

@@ -5,14 +5,17 @@ Gianfar-DLRX releases
 1 Releases
 ==========
 
-Three releases of ``dlrx`` are signed off. Each is rebuilt from its commit by
+Four releases of ``dlrx`` are signed off. Each is rebuilt from its commit by
 ``make release`` in a clean checkout. Release 1.2 is the level ``dlrx-eco1``,
 a functional ECO on release 1.1's routed database, which the same command
-rebuilds and signs off after ``dlrx``.
+rebuilds and signs off after ``dlrx`` at its commit. Release 1.3 is a new
+base layout of ``dlrx`` alone.
 
 =========== ========== ======== ===============================================
 Release     Commit     Run      Content
 =========== ========== ======== ===============================================
+1.3         a5cc844    run 33   new base layout: ERROR_SUMMARY in the RTL,
+                                power recovered at its causes, spare cells
 1.2         df4afef    run 20   ERROR_SUMMARY and STATUS bit 2, by an ECO on
                                 the routed database of 1.1
 1.1         0840707    run 18   power and cell recovery at the targets of 1.0,
@@ -20,10 +23,155 @@ Release     Commit     Run      Content
 1.0         b3f27a4    run 16   first sign-off at the specification's targets
 =========== ========== ======== ===============================================
 
-2 Release 1.2
+2 Release 1.3
 =============
 
 2.1 Release
+-----------
+
+Release 1.3 is the block's next base layout, on every layer. It takes release
+1.2's register ERROR_SUMMARY and STATUS bit 2 into the RTL, testbench and
+model, recovers standard-cell power at its causes, and places spare cells
+for a later metal-only change. Its figures come from run 33, a rebuild of
+commit a5cc844 from a clean checkout by ``make release``. The lines that
+decide are below (runs/signoff_release_1_3.txt).
+
+::
+
+  dlrx whole sign-off       SIGNOFF PASS dlrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  dlrx own checks           own checks: all passed
+  dlrx scan self-test       selftest: the broken chain was caught
+                            selftest: the gates on scan_mode were caught
+  dlrx spare self-test      selftest: spare_removed, input_untied, cut_off and no_list were caught
+  dlrx release run          SIGNOFF PASS dlrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  dlrx hand-off views       handoff views: 19 passed, 0 failed
+                            selftest: 17 of 17 planted faults caught
+  clock reports             Every clock trunk is on M6 and M7 apart from pin access.
+  LEF                       LEF outline and 1496 pin shapes equal release 1.2's
+                            selftest: the LEF with a pin on another layer was told apart
+
+2.2 Changes
+-----------
+
+The design review, section 10, lists the cases of this release with their
+tests. The changes:
+
+- RTL, testbench and model: release 1.2's patches applied to the base
+  (commit 5ae4d48), the three ERROR_SUMMARY proofs on the base register
+  unit, and the level ``dlrx-eco1`` retired from main.
+- Clock gating: 17 new gates put 513 flops of the register unit, the queue
+  head pointers, the beat count and the replay timer behind their enables
+  (implementation plan, section 7.2); the proofs of ``make proofs`` read the
+  gated unit.
+- Power at its causes (implementation plan, section 14): pass-through ports
+  without port buffers, the placer's own buffering taken back before it is
+  kept, the scan-enable tree built with BUFx12f upper levels and held from
+  setup repair, SLVT drivers for the runs over the macros, and the trees
+  evened out again after the leaf buffers are sized.
+- Spare cells (implementation plan, section 13): 290 spares in five clusters
+  and eight clumps, tied by 33 tie cells, with their own check, power class
+  and hand-off list.
+- Pins: every pin at release 1.2's place, from the pin table of its LEF, and
+  ``make lef-check`` on the hand-off LEF.
+- Last stage: the pass-through runs coupled on both sides over 40 um are
+  routed again, and clock nets over 41 ps at a sink get the next buffer size.
+- Scan: a synchronizer's first stage is found through the gates before it, so
+  that no chain ends on one.
+
+2.3 Results against the targets of the job
+------------------------------------------
+
+The table gives each target of release 1.3 against release 1.2 (run 20) and
+run 33. The specification's limits also hold, as the README shows.
+
+=================================== =============== ================ =============== =========
+Figure                              Release 1.2     Target           Release 1.3     Met
+=================================== =============== ================ =============== =========
+SIGNOFF PASS, ``dlrx``, recorded    29 passed       pass, lock       29 passed       yes
+                                                    applicable
+standard-cell power at the workload 13.15 mW        at most 11.0 mW  12.01 mW        pending
+repair and slew buffers             14,505 cells,   classified       12,301 cells,   classified;
+                                    3.08 mW         before and       3.15 mW         causes
+                                                    after, large                     pending
+                                                    classes at their
+                                                    causes
+placed cells, spares and gates in   47,753          at most 48,000   45,984          yes
+hold-buffer area                    1.9%            at most 5%       1.4%            yes
+setup WNS of ``clk`` at SS          +59.9 ps        at least +50 ps  +64.4 ps        yes
+hold WNS at SS and FF, both modes   +27.2, +4.0 ps  at least +2 ps   +26.6, +3.9 ps  yes
+data transition at SS               78.4 ps         at most 76 ps    68.4 ps         yes
+clock transition at SS (own)        35.9 ps         at most 43 ps    40.4 ps         yes
+``clk`` skew at SS, FF (own)        25.7, 19.5 ps   at most 27.7,    23.6, 18.4 ps   yes
+                                                    21.5 ps
+drop at the worst feed alignment    1.3346%         not above        1.3241%         yes
+                                                    1.3346%
+line and branch coverage            100%, 99.66%    not lower        100%, 99.66%    yes
+mutants, all modules and control    28/30, 20/20    not lower        27/30, 20/20    pending,
+                                                                                     20/20 yes
+mean ``clk`` arrival at SS          204.4 ps        reported, not    202.4 ps        yes
+(sign-off)                                          above 204.4 ps
+spare cells                         --              at least 250,    290, 28 flops,  yes
+                                                    24 flops; check, 33 ties; check
+                                                    class and list   and its self-
+                                                                     test pass
+LEF pins and outline                --              equal to 1.2's   equal           yes
+=================================== =============== ================ =============== =========
+
+The standard-cell power fell by 1.14 mW, and the causes that remain are
+given in the implementation plan, section 14.4: chiefly the setup repair
+after the clock tree at its 45 ps margin (6,917 buffers, 1.28 mW), the data
+path across the macro column, the command selects into both queues, and the
+pass-through stages. The RTL fixes that the implementation plan, section
+12.5, proposes for the second and third were not made in this release.
+
+The repair and slew buffers are classified before and after (implementation
+plan, sections 12 and 14.3), but only some large classes were fixed at their
+causes: the buffers that met their limits as placed (3,398 to 884, the
+placer's own buffering), the scan-enable tree's upper levels, and the
+pass-through port buffers. The CRC class was tried without FAx1 and not
+kept, the command queues, flit assembler, FIFO read data and write-data
+classes stand, and the setup repair after the clock tree grew to the
+largest class. That target is therefore pending.
+
+The default mutant draw leaves three survivors. Mutants 1 and 2 are those of
+releases 1.1 and 1.2, and mutant 27, new with the register unit's gates,
+holds counter 3's clock gate open, which changes no register value; ``make
+proof-counter-gate`` proves it, but the sign-off does not count a proved
+mutant as caught (verification record, sections 3 and 7.4). The draws at
+seeds 1 to 8 are recorded in section 7 of that record; their no-mutant failures at draws 2,
+3 and 7 come from the check's own gate on a reset synchronizer's clear, not
+from the design.
+
+2.4 Known limits
+----------------
+
+The limits of release 1.1 (section 4.5) still hold, and the standard-cell
+power and mean ``clk`` arrival stay pending. In addition:
+
+- Hold at FF is +3.9 ps in both modes, 1.9 ps above its bar of +2 ps, as
+  release 1.2's +4.0 ps was.
+- The flow's power estimate reads 1 to 2% under the sign-off; ideas were
+  ranked by it, and the bar is judged only at sign-off (implementation plan,
+  section 14.1).
+- The last stage finds coupled runs by geometry on the routed DEF. Its limit
+  of 40 um was set on one layout (run 31), and a run coupled over less on
+  both sides is not routed again.
+- The spare flops are tied off the clock and the chains. Using one needs a
+  metal-only change of its clock, reset and scan path as the implementation
+  plan, section 13.5, describes, which has not been tried on this database.
+
+2.5 Rebuilding
+--------------
+
+From a clean checkout of commit a5cc844, with ``build/`` linked to an empty
+folder and the lock folder beside the clone, ``make release`` rebuilds
+release 1.3 and ends with the verdicts of section 2.1. It took 63 min of
+wall time at 8 threads for run 33.
+
+3 Release 1.2
+=============
+
+3.1 Release
 -----------
 
 Release 1.2 adds the register ERROR_SUMMARY at 8'h0C and STATUS bit 2
@@ -57,7 +205,7 @@ that decide are below.
   LEF                       LEF of dlrx-eco1 equals release 1.1's (11517 lines)
                             selftest: the LEF with a changed pin layer was told apart
 
-2.2 How the change is made
+3.2 How the change is made
 --------------------------
 
 The change is a patch of the register unit in ``eco/dlrx-eco1/``, with
@@ -83,7 +231,7 @@ The design review, section 9, lists the ECO's cases with their tests, and the
 derivation of its goal bounds. Run 19 (runs/run_eco1.rst) records the stage's
 attempts.
 
-2.3 Results against the targets of the job
+3.3 Results against the targets of the job
 ------------------------------------------
 
 The table below gives each target of release 1.2 against release 1.1 and run
@@ -124,10 +272,10 @@ with a twin that fails (verification record, section 4). The base layers
 changed on 0.12% of the sites, as the integration notes, section 9.2, give in
 full.
 
-2.4 Known limits
+3.4 Known limits
 ----------------
 
-The limits of release 1.1 (section 3.5) still hold, and its three pending
+The limits of release 1.1 (section 4.5) still hold, and its three pending
 targets stay pending. In addition:
 
 - The ECO's setup repair stops at 45 ps at the flow's own extraction, which
@@ -141,7 +289,7 @@ targets stay pending. In addition:
 - Two bench runs fail with no mutant on under the mutant draw's seeds 3 and 7
   (verification record, section 5), on release 1.1's bench as well.
 
-2.5 Rebuilding
+3.5 Rebuilding
 --------------
 
 From a clean checkout of commit df4afef, with ``build/`` linked to an
@@ -186,10 +334,10 @@ The lock check is the only result that the current lock changes. Because a
 whole sign-off that includes it then fails, ``make release`` at that commit
 stops after the sign-off and own checks of ``dlrx``, before the ECO level.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.1 recovers the cells and hold buffers that repair spent in release
@@ -210,7 +358,7 @@ Lock was not applicable in the clone only because no lock folder stands
 beside it. ``signoff lock`` passes in the work tree, where the lock now also
 holds the testbench and the reference model.
 
-3.2 Changes
+4.2 Changes
 -----------
 
 The changes below were made at the causes measured on run 16. The design
@@ -231,7 +379,7 @@ review, section 8, lists each with its test.
 - The hand-off SDC views are written per mode and corner with the port
   delays' reference registers resolved, and read no file.
 
-3.3 Results against the targets of the job
+4.3 Results against the targets of the job
 ------------------------------------------
 
 The table below gives each target of release 1.1 against release 1.0 and
@@ -290,7 +438,7 @@ the tree builder's binary tree of 8 to 10 levels over the 230 um (Manhattan)
 from the pin to the farthest registers, at 22 to 30 ps a level at SS
 (implementation plan, section 7).
 
-3.4 Power by class
+4.4 Power by class
 ------------------
 
 The table below splits the standard-cell power of the two releases by the
@@ -313,7 +461,7 @@ standard cells                12.942 mW    13.156 mW
 total of the sign-off         52.56 mW     52.77 mW
 ============================= ============ ============
 
-3.5 Known limits
+4.5 Known limits
 ----------------
 
 The limits of release 1.0 below still hold, but for the SS clock transition
@@ -323,23 +471,23 @@ and hold at FF, which now pass with room. In addition:
   nearest the mean clock arrival. The sign-off's own timer may choose other
   registers within 1 ps of the mean (integration notes, section 2.4).
 - The power, mean-arrival and worst-drop targets are pending, as section
-  3.3 says.
+  4.3 says.
 - The data transition sits close to its bar and passes: 78.4 ps at SS against
   80 ps, on the D pin of a pass-through flop of the north stage, at the end
   of its run over the macros (71.3 ps by the project's own check).
 
-3.6 Rebuilding
+4.6 Rebuilding
 --------------
 
 From a clean checkout of commit 0840707, with ``build/`` linked to an empty
 folder, ``make release`` rebuilds release 1.1 and ends with the verdicts of
-section 3.1. It took 34 min of wall time at 8 threads for run 18. Release 1.0
+section 4.1. It took 34 min of wall time at 8 threads for run 18. Release 1.0
 is rebuilt the same way from commit b3f27a4.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 of ``dlrx`` is the downstream OMI frame receiver closed flat on
@@ -358,7 +506,7 @@ The same verdict came from the release run (``signoff run --release``), with
 the record check passing against runs/signoff.csv. Lock was not applicable
 in the clone only because no lock folder stands beside it.
 
-4.2 Contents
+5.2 Contents
 ------------
 
 The release holds the RTL (frozen at commit 71c4172), the testbench and
@@ -380,7 +528,7 @@ Timing reports  derated setup at SS and hold at SS and FF, both modes
 Clock trunks    trunk wire by layer, transitions at SS, TT and FF
 =============== ====================================================
 
-4.3 Results
+5.3 Results
 -----------
 
 The main figures of run 16 are below. The README gives every target against
@@ -399,7 +547,7 @@ placed cells                        52,360
 die                                 221.40 x 111.78 um
 =================================== ===================================
 
-4.4 Known limits
+5.4 Known limits
 ----------------
 
 The limits below are known at release.
@@ -423,7 +571,7 @@ The limits below are known at release.
 - The ECO gave up the doubled-spacing rule on one of the 442 clock trunk
   nets to keep it on M6 and M7. No target asks for that rule.
 
-4.5 Rebuilding
+5.5 Rebuilding
 --------------
 
 From a clean checkout, with ``build/`` linked to an empty folder, the release
