@@ -435,8 +435,10 @@ Address      Name              Access Reset value   Content
                                                     read 0); 0 acts as 1
 8'h02        STATUS            RO     32'h0000_0003 bit 0 discarding, bit 1 restart
                                                     requested, bit 2 an
-                                                    ERROR_SUMMARY bit is 1
-                                                    (release 1.2), bits 27:16
+                                                    ERROR_SUMMARY bit is 1 and
+                                                    its ERROR_MASK bit is 0
+                                                    (release 1.2, mask from
+                                                    release 1.4), bits 27:16
                                                     expected sequence number
 8'h03        SCRATCH           RW     32'h0000_0000 no function
 8'h04        CRC_ERRORS        RC     0             runs failed by CRC
@@ -452,6 +454,10 @@ Address      Name              Access Reset value   Content
                                                     bit 2 malformed control flit,
                                                     bit 3 flit that found no room;
                                                     bits 31:4 read 0 (release 1.2)
+8'h0D        ERROR_MASK        RW     0             bits 3:0 mask the ERROR_SUMMARY
+                                                    bits of the same numbers from
+                                                    STATUS bit 2; bits 31:4 read 0
+                                                    (release 1.4)
 ============ ================= ====== ============= ================================
 
 RO is read-only (a write is done and ignored), RW read and write, RC counts
@@ -495,10 +501,41 @@ bit that is written as 0. Where an event of a bit's kind and a write that
 clears that bit take effect at the same clk edge, the bit stays 1. The reply to
 the write carries the written data (section 4.2), with status 0.
 
-STATUS bit 2 reads 1 while any bit of ERROR_SUMMARY is 1, and 0 otherwise.
+STATUS bit 2 reads 1 while any bit of ERROR_SUMMARY is 1 whose ERROR_MASK bit
+is 0, and 0 otherwise (section 5.2). In releases 1.2 and 1.3 no bit is masked.
 
 ``rst_n`` clears ERROR_SUMMARY. A PHY reset alone or a ring reset alone keeps
 it, as it keeps the counters.
+
+5.2 Error mask (since release 1.4)
+----------------------------------
+
+The register ERROR_MASK at 8'h0D exists since release 1.4, which adds it by a
+metal-only ECO (level ``dlrx-eco2``) on the layout of release 1.3. In releases
+1.0 to 1.3 the address 8'h0D answers with status 2. STATUS bit 2 reads 0 in
+releases 1.0 and 1.1, and reads the unmasked summary in releases 1.2 and 1.3.
+Nothing else of the function differs between the releases.
+
+Bit n of ERROR_MASK (n = 0 to 3) masks bit n of ERROR_SUMMARY from STATUS bit
+2. STATUS bit 2 is therefore the OR over n of ERROR_SUMMARY bit n AND NOT
+ERROR_MASK bit n. The mask changes nothing else. ERROR_SUMMARY sets and clears
+its bits as section 5.1 states whatever the mask, and the counters count as
+before.
+
+A write to ERROR_MASK sets bits 3:0 to the written bits 3:0. The written bits
+31:4 are dropped and read 0. The reply to the write carries the whole written
+data (section 4.2), with status 0. A read returns the mask in bits 3:0 and 0
+in bits 31:4, with status 0.
+
+Where a write of ERROR_MASK and an event or a clear of ERROR_SUMMARY take
+effect at the same clk edge, STATUS bit 2 follows both registers as they stand
+after that edge. A ring write reaches the core through a synchronizer, so the
+ports cannot place it at a chosen clk edge, and this outcome is proved on the
+register unit rather than tested at the ports.
+
+``rst_n`` clears ERROR_MASK. A PHY reset alone or a ring reset alone keeps it,
+as it keeps ERROR_SUMMARY. A write that meets a core reset answers with status
+1 and does nothing (section 4.2).
 
 6 Resets
 ========
