@@ -523,6 +523,11 @@ $(SPARE_PICTURE): $(FINAL_DEF) $(HANDOFF_SPARES) flow/picture.tcl flow/eco_pictu
 include tools/sim.mk
 
 # ---------------------------------------------------------------------------
+# ECO dlrx-eco2 (release 1.4) on the routed database of release 1.3
+# ---------------------------------------------------------------------------
+include eco/dlrx-eco2.mk
+
+# ---------------------------------------------------------------------------
 # Protocol models (outside CI) and formal proofs (in CI)
 # ---------------------------------------------------------------------------
 include model/model.mk
