@@ -593,3 +593,132 @@ Mutant Check's report                                                 Change
 Waveforms and gate-level simulation were not repeated on commit 187e0d5. The
 catch rates of draws 2, 3 and 7 remain unknown, because the check stops at
 the run with no mutant on.
+
+8 Testbench of release 1.4
+==========================
+
+Release 1.4 adds ERROR_MASK at 8'h0D by a metal-only ECO (level
+``dlrx-eco2``). The testbench and the model are locked, so their change is
+two patches, ``eco/dlrx-eco2/tb/dlrx_tb.sv.patch`` and
+``eco/dlrx-eco2/model/dlrx_ref_pkg.sv.patch``, which ``make eco2-sources``
+applies with ``patch --fuzz=0`` to copies in ``build/dlrx-eco2/src/``. They
+were written from the interface specification, sections 4.2, 5 and 5.2,
+before the register unit's patch and apart from it. The model holds the four
+mask bits, which a write sets to the written bits 3:0 and ``rst_n`` clears,
+and its STATUS bit 2 is the OR over n of ERROR_SUMMARY bit n AND NOT mask bit
+n. Its register list ends at 8'h0D (``NUM_REGS`` 14). The checks added to
+each run are listed below. Every write of ERROR_MASK checks that its reply
+carries the written data with status 0, and every read of it that bits 31:4
+read 0. A mask sweep over a set of ERROR_SUMMARY bits writes each mask bit
+alone, each bit left out, 4'hF, the summary's own bits and 0, the first ten
+with random bits 31:4, and reads STATUS before and after each write, the mask
+and ERROR_SUMMARY after it.
+
+============ ===========================================================================
+Run          Checks added for release 1.4
+============ ===========================================================================
+workload     a random ERROR_MASK held through the traffic, read at the end
+errors       mask sweeps over bit 0 alone and bit 1 alone; with every bit masked,
+             runs failed by CRC and by a gap and a malformed flit set bits 0 to 2,
+             STATUS bit 2 reads 0 and the counters read as the model; with bits 2
+             and 0 masked (written as 32'hFFFF_FFF5), three counters cleared, the
+             summary kept, then cleared bit by bit, STATUS bit 2 falling at the
+             clear of bit 1 while bit 2 is still 1; the mask kept through the clears
+proto        mask sweep over bit 2 alone; 8'h0D answers a read and a write with
+             status 0; each of the 32 bits written alone, then 32'hFFFF_FFFF,
+             32'hA5A5_5A5A, 32'h5A5A_A5A5 and 32'hFFFF_FFF0, each read back with
+             bits 31:4 at 0
+full         mask sweeps over bit 3 alone (staging overrun) and over all four bits
+reset_core   4'hF masks every bit before a core reset, the reset clears the mask,
+             and a malformed flit after it shows in STATUS bit 2; 8'h0D answers
+             status 1 to a read and a write during a core reset; four core resets
+             with the mask at 4'hF, a write of it during each (status 1), then a
+             read (status 0, mask 0) or a write (status 0 and taken, or status 1
+             and not) arriving 8.0, 6.5, 5.0 and 3.5 ns after ``rst_n`` rose, in
+             the first ring cycle after the reset; four writes crossing when a
+             core reset begins, answered with status 0 or 1, with the mask at 0
+             after each
+reset_phy    the mask at 4'b1101 hides bits 3, 2 and 0; a PHY reset in traffic keeps
+             it and sets bit 1, which shows in STATUS bit 2; the mask read in the
+             first ring cycle after ``phy_rst_n`` rose
+reset_ring   the mask kept across a ring reset; read, and in a second ring reset
+             written, in the first ring cycle after the reset; four ring resets
+             aborting a write of the mask, after which it holds the old or the new
+             bits (the new ones when the write was answered)
+xcheck       4'b0101 written after a core reset is kept by the PHY and ring resets
+             and cleared by the core reset in capture mode, read by the register
+             checks that follow
+============ ===========================================================================
+
+Because the register list of the model now ends at 8'h0D, every register
+check of the base runs (``check_registers``, the reads of ``xcheck`` and the
+counter loop of ``proto``) reads ERROR_MASK too. The counter loop of
+``proto`` also writes a random value to it. The mask checks that follow the
+loop end with the mask at 0, so the ERROR_SUMMARY checks after them run
+unmasked as before. Every other mask check ends with the mask at a value that
+the model holds and the next check expects. The changed lines of release
+1.3's checks are listed below.
+
+============ ============================ ============================ ========================
+Run          Release 1.3                  Release 1.4                  Reason
+============ ============================ ============================ ========================
+proto        first address read and       8'h0E                        8'h0D is a register
+             written as one without a                                  (section 5.2)
+             register: 8'h0D
+proto        random addresses without a   from 8'h0E up (``NUM_REGS``  the same
+             register drawn from 8'h0D up 14, the line is unchanged)
+errors,      ``expect_summary``: STATUS   STATUS bit 2 equals the      ERROR_MASK keeps its
+proto, full, bit 2 equals the OR of the   model's, which equals the    bits out of STATUS bit
+reset_core,  expected ERROR_SUMMARY bits  OR of the expected bits AND  2 (section 5.2); with
+reset_phy,                                NOT the model's mask         the mask at 0 the check
+reset_ring                                                             is the old one
+============ ============================ ============================ ========================
+
+The STATUS check of run ``errors`` while discarding (bit 2 at 1 after a run
+failed by CRC) and the STATUS read of run ``reset_core`` after a core reset
+(32'h0000_0003) stay as they were: the mask is 0 at the first, and the reset
+clears both registers before the second. The check ``after a ring reset`` of
+run ``reset_ring`` now runs with the mask at 4'b1010, which leaves bits 2 and
+0 unmasked, so its outcome is that of release 1.3.
+
+Two rules are not checked at the ports. A write of ERROR_MASK at the same
+edge as an event or a clear of ERROR_SUMMARY cannot be timed from the ring,
+and section 5.2 leaves it to a proof on the register unit. The edge at which
+a ring access reaches the core near the end of a core reset is not fixed
+either (section 6.5), so a write arriving then may answer status 1; the bench
+asks only that status 0 means the write was taken.
+
+On release 1.3's register unit, copied unchanged to
+``build/dlrx-eco2/src/rtl/dlrx_regs.sv`` in place of the RTL patch, all twelve
+runs fail (``signoff run signoff/dlrx-eco2.toml --only bench``, 6.7 s of
+simulation, base runs 6.4 s), and every error line names ERROR_MASK or a
+STATUS bit 2 read with a mask bit set in the model: 8'h0D answers status 2,
+reads 0 and keeps no bits. The counts below are from a copy of the bench
+that prints every error (the bench prints 40). The new checks of unchanged
+function pass there: ERROR_SUMMARY, its clears and the counters with a mask
+written, the status 1 answers during a core reset, and the writes crossing a
+core reset, which meet it in each case. The base bench passes all twelve runs
+at level ``dlrx``, and ``signoff lock`` passes.
+
+============ ====== ============================================================================
+Run          Errors First error line
+============ ====== ============================================================================
+workload     3      ``ERROR 622.771 ns: write of ERROR_MASK answered with status 2, expected 0``
+peak         1      ``ERROR 20852.771 ns: read of ERROR_MASK answered with status 2, expected 0``
+latency      1      ``ERROR 15752.771 ns: read of ERROR_MASK answered with status 2, expected 0``
+errors       103    ``ERROR 1242.771 ns: write of f9377761 to ERROR_MASK answered with status 2
+                    and data f9377761``
+proto        132    ``ERROR 1052.771 ns: write of 46e631e1 to ERROR_MASK answered with status 2
+                    and data 46e631e1``
+full         81     ``ERROR 2402.771 ns: write of e3480bf1 to ERROR_MASK answered with status 2
+                    and data e3480bf1``
+wrap         1      ``ERROR 65582.771 ns: read of ERROR_MASK answered with status 2, expected 0``
+reset_core   30     ``ERROR 24682.771 ns: write of 0000000f to ERROR_MASK answered with status 2
+                    and data 0000000f``
+reset_phy    9      ``ERROR 3542.771 ns: write of 0000000d to ERROR_MASK answered with status 2
+                    and data 0000000d``
+reset_ring   15     ``ERROR 3502.771 ns: write of 0000000a to ERROR_MASK answered with status 2
+                    and data 0000000a``
+order        1      ``ERROR 11272.771 ns: read of ERROR_MASK answered with status 2, expected 0``
+xcheck       7      ``ERROR 1052.771 ns: read of ERROR_MASK answered with status 2, expected 0``
+============ ====== ============================================================================
