@@ -2,7 +2,7 @@
 # proofs.mk  formal proofs of the dlrx units
 # ---------------------------------------------------------------------------
 PROOF_BUILD := build/proofs
-PROOFS      := phy_fifo_hold replay_timer access-done counter-gate error-summary
+PROOFS      := phy_fifo_hold replay_timer access-done counter-gate error-summary error-mask
 
 .PHONY: proofs $(PROOFS:%=proof-%)
 
@@ -98,3 +98,8 @@ include proofs/access_done.mk
 # ERROR_SUMMARY of release 1.2
 # ---------------------------------------------------------------------------
 include proofs/error_summary.mk
+
+# ---------------------------------------------------------------------------
+# ERROR_MASK of release 1.4 (dlrx-eco2)
+# ---------------------------------------------------------------------------
+include proofs/error_mask.mk
