@@ -17,6 +17,8 @@ OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 BUFFERS = ("BUF", "HB")
 INVERTERS = ("INV", "CKINV")
 CONSTANT = re.compile(r"^\d*'[bhd][0-9a-fA-FxXzZ]+$")
+MAP_COLUMNS = ["edit", "instance", "pin", "net", "was"]
+MAP_EDITS = ("join", "drive", "keep", "move")
 
 
 # ---------------------------------------------------------------------------
@@ -27,11 +29,35 @@ def net_name(text):
     return text[1:].strip() if text.startswith("\\") else text
 
 
+def read_used_spares(path):
+    """Instances named by the join, drive and keep rows of a spare mapping"""
+    used = set()
+    header = None
+    with open(path) as source:
+        for number, line in enumerate(source, start=1):
+            line = line.rstrip("\n")
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split("\t")
+            if header is None:
+                if fields != MAP_COLUMNS:
+                    raise ValueError("%s:%d: header is not %s" % (path, number, " ".join(MAP_COLUMNS)))
+                header = fields
+            elif len(fields) != len(MAP_COLUMNS) or fields[0] not in MAP_EDITS or not all(fields):
+                raise ValueError("%s:%d: cannot read %r" % (path, number, line))
+            elif fields[0] != "move":
+                used.add(fields[1])
+    if header is None:
+        raise ValueError("%s has no header" % path)
+    return used
+
+
 class Netlist:
-    def __init__(self, path, spare_prefix=""):
+    def __init__(self, path, spare_prefix="", used_spares=()):
         with open(path) as source:
             text = source.read()
         self.spare_prefix = spare_prefix
+        self.used_spares = set(used_spares)
         self.master = {}
         self.pins = {}
         self.inputs = set()
@@ -67,10 +93,13 @@ class Netlist:
                 else:
                     self.loads[net].append((inst, pin))
 
-    # Spare flops are left off the chains until a change uses one, and their
-    # clock pins are tied, so they count as other cells here.
+    # Spare flops are left off the chains until a change's mapping uses one.
+    # The others have their clock pins tied, so they count as other cells here.
     def is_flop(self, inst):
-        return self.master[inst].startswith("SDF") and not self.is_spare(inst)
+        return self.master[inst].startswith("SDF") and (not self.is_spare(inst) or inst in self.used_spares)
+
+    def is_unused_flop(self, inst):
+        return self.master[inst].startswith("SDF") and not self.is_flop(inst)
 
     def is_spare(self, inst):
         return bool(self.spare_prefix) and inst.startswith(self.spare_prefix)
@@ -91,7 +120,7 @@ class Netlist:
                 inversions += master.startswith(INVERTERS)
                 net = self.pins[inst]["A"]
                 continue
-            if self.is_flop(inst) and pin == "QN":
+            if self.master[inst].startswith("SDF") and pin == "QN":
                 return "flop", inst, inversions
             return "cell", inst, inversions
         return "loop", net, inversions
@@ -130,7 +159,8 @@ class Netlist:
 # ---------------------------------------------------------------------------
 def trace_chain(netlist, index):
     """Flops from scan_in to scan_out, the chain's polarity, and a note when
-    the trace does not reach its own scan input."""
+    the trace does not reach its own scan input or runs through a spare flop
+    that no mapping uses. Such a spare is on the chain as traced."""
     kind, source, inversions = netlist.back("scan_out[%d]" % index)
     chain, seen = [], set()
     while kind == "flop" and source not in seen:
@@ -139,10 +169,13 @@ def trace_chain(netlist, index):
         kind, source, more = netlist.back(netlist.pins[source].get("SI", ""))
         inversions += 1 + more
     chain.reverse()
-    note = ""
+    notes = []
+    unused = [flop for flop in chain if netlist.is_unused_flop(flop)]
+    if unused:
+        notes.append("runs through the unlisted spare flop %s" % ", ".join(unused))
     if kind != "port" or source != "scan_in[%d]" % index:
-        note = "begins at %s %s, not scan_in[%d]" % (kind, source, index)
-    return chain, inversions % 2, note
+        notes.append("begins at %s %s, not scan_in[%d]" % (kind, source, index))
+    return chain, inversions % 2, "; ".join(notes)
 
 
 def sv_name(inst):
@@ -177,12 +210,22 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--include", help="testbench include to write")
     parser.add_argument("--spare-prefix", default="", help="name prefix of the spare cells, whose flops stay off the chains")
+    parser.add_argument("--spare-map", help="spare mapping of a change, whose spare flops are scan flops")
     args = parser.parse_args()
 
     try:
-        netlist = Netlist(args.netlist, args.spare_prefix)
+        used = read_used_spares(args.spare_map) if args.spare_map else set()
+    except (OSError, ValueError) as error:
+        print("FAIL cannot read the spare mapping: %s" % error)
+        return 2
+    try:
+        netlist = Netlist(args.netlist, args.spare_prefix, used)
     except OSError as error:
         print("FAIL cannot read the netlist: %s" % error)
+        return 2
+    absent = sorted(used - set(netlist.master))
+    if absent:
+        print("FAIL the spare mapping uses %s, not in %s" % (", ".join(absent[:4]), args.netlist))
         return 2
     flops = [inst for inst in netlist.master if netlist.is_flop(inst)]
     if not flops:
@@ -199,8 +242,18 @@ def main():
         print("%-6d %-9s %6d %8s%s" % (index, clock, len(chain), "yes" if inverts else "no",
                                        ("  " + note) if note else ""))
     spares = [inst for inst in netlist.master if netlist.is_spare(inst) and netlist.master[inst].startswith("SDF")]
-    print("%d of %d scan flops on the chains; %d clock gates over %d flops; %d spare flops off the chains" % (
-        on_chains, len(flops), len(gates), sum(len(members) for members in gates.values()), len(spares)))
+    listed = [inst for inst in spares if inst in used]
+    print("%d of %d scan flops on the chains; %d clock gates over %d flops; %d spare flops off the chains%s" % (
+        on_chains, len(flops), len(gates), sum(len(members) for members in gates.values()), len(spares) - len(listed),
+        ", %d used by the mapping" % len(listed) if args.spare_map else ""))
+
+    # An unused spare on a chain would shift and pass, so it is stopped here
+    stray = [(index, flop) for index, (chain, _, _) in enumerate(chains) for flop in chain
+             if netlist.is_unused_flop(flop)]
+    for index, flop in stray:
+        print("FAIL chain %d runs through the spare flop %s, which no mapping uses" % (index, flop))
+    if stray:
+        return 1
 
     if args.include:
         write_include(args.include, netlist, chains, gates, args.netlist)
