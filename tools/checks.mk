@@ -20,11 +20,13 @@ status=$$?; grep -v -E '$(CHECK_NOISE)' $(4); [ $$status -eq 0 ]
 endef
 
 # ---------------------------------------------------------------------------
-# Scan shift and capture simulation: $(call run_scan,NETLIST,FOLDER)
+# Scan shift and capture simulation: $(call run_scan,NETLIST,FOLDER,MAP)
 # ---------------------------------------------------------------------------
 # The kit ships RVT models only. The LVT and SLVT cells get copies with their
 # names, without the shared primitives, which the RVT files already define.
 # The simulator runs without specify blocks, so every cell is zero-delay.
+# MAP names a change's spare mapping, whose spare flops are traced as scan
+# flops. It may be left empty.
 SCAN_CELL_DIR    = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_CELL_MODELS = $(wildcard $(SCAN_CELL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)
 
@@ -38,7 +40,8 @@ for vt in L SL; do \
 done; \
 ls $(SCAN_CELL_MODELS) $(SCAN_CELL_DIR)/empty.v $(2)/cells/*.v model/macros/*.sv $(1) \
   tests/scan/scan_shift_tb.sv > $(2)/files.f; \
-python3 tests/scan/scan_chains.py $(1) --spare-prefix $(SPARE_PREFIX) --include $(2)/scan_netlist.svh > $(2)/chains.txt \
+python3 tests/scan/scan_chains.py $(1) --spare-prefix $(SPARE_PREFIX) $(if $(3),--spare-map $(3)) \
+  --include $(2)/scan_netlist.svh > $(2)/chains.txt \
   && $(SIM_TOOL) sim -f $(2)/files.f --top scan_shift_tb --timescale 1ns/1ps -nospecify +incdir+$(2) \
        --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) > $(2)/scan.log 2>&1; \
 status=$$?; \
