@@ -388,11 +388,15 @@ OWN_CHECKS  = clock_trunks:SS clock_trunks:TT clock_trunks:FF cell_mix clock_ske
               spares
 
 # The spare check reads the DEF written beside the database, the placement
-# stage's planned list and the route stage's congestion report.
+# stage's planned list and the route stage's congestion report. A change
+# made on spares names its mapping in SPARE_MAP, and the spare check, the
+# scan simulation and the hand-off check then hold the layout to it.
+SPARE_MAP        ?=
 SPARE_LIST       = $(PLACE_DIR)/spares.tsv
 SPARE_DEF        = $(basename $(DB)).def
 SPARE_CONGESTION = $(ROUTE_DIR)/congestion.rpt
-SPARE_CHECK      = python3 checks/spares.py --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --prefix $(SPARE_PREFIX) --design $(DESIGN)
+SPARE_CHECK_BASE = python3 checks/spares.py --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --prefix $(SPARE_PREFIX) --design $(DESIGN)
+SPARE_CHECK      = $(SPARE_CHECK_BASE) $(if $(SPARE_MAP),--map $(SPARE_MAP))
 
 .PHONY: own-checks scan-selftest spares-selftest
 
@@ -403,7 +407,7 @@ own-checks:
 	  name=$${item%%:*}; corner=$$(echo $$item | sed -n 's/.*://p'); \
 	  echo "=== $$item"; \
 	  if [ $$name = scan_shift ]; then \
-	    ( $(call run_scan,$(NETLIST),$(CHECKS_OUT)/scan) ) || failed="$$failed $$item"; \
+	    ( $(call run_scan,$(NETLIST),$(CHECKS_OUT)/scan,$(SPARE_MAP)) ) || failed="$$failed $$item"; \
 	  elif [ $$name = spares ]; then \
 	    $(SPARE_CHECK) --list $(SPARE_LIST) --def $(SPARE_DEF) --congestion $(SPARE_CONGESTION) \
 	      > $(CHECKS_OUT)/spares.log 2>&1 || failed="$$failed $$item"; \
@@ -415,44 +419,88 @@ own-checks:
 	[ -z "$$failed" ] && echo "own checks: all passed" || { echo "own checks failed:$$failed"; exit 1; }
 
 # The scan simulation must fail on a chain with one link tied low, and its
-# capture part on clock gates whose test enable comes from scan_mode.
+# capture part on clock gates whose test enable comes from scan_mode. A
+# spare flop spliced into a chain must pass with one flop more on that chain
+# when the mapping lists it, and stop the trace when it does not.
 SCAN_CASES = $(CHECKS_OUT)/scan_cases
 
 scan-selftest:
 	@mkdir -p $(SCAN_CASES)
 	@python3 tests/cases/broken_chain.py $(NETLIST) $(SCAN_CASES)/broken_chain.v
-	@( $(call run_scan,$(SCAN_CASES)/broken_chain.v,$(SCAN_CASES)/broken_chain) ); \
+	@( $(call run_scan,$(SCAN_CASES)/broken_chain.v,$(SCAN_CASES)/broken_chain,$(SPARE_MAP)) ); \
 	if grep -q '^FIGURE scan_failed_chains [1-9]' $(SCAN_CASES)/broken_chain/scan.log; \
 	  then echo "selftest: the broken chain was caught"; \
 	  else echo "selftest: the broken chain was not caught"; exit 1; fi
 	@python3 tests/cases/gates_on_scan_mode.py $(NETLIST) $(SCAN_CASES)/gates_on_scan_mode.v
-	@( $(call run_scan,$(SCAN_CASES)/gates_on_scan_mode.v,$(SCAN_CASES)/gates_on_scan_mode) ); \
+	@( $(call run_scan,$(SCAN_CASES)/gates_on_scan_mode.v,$(SCAN_CASES)/gates_on_scan_mode,$(SPARE_MAP)) ); \
 	if grep -q '^FIGURE capture_gated_flops_changed [1-9]' $(SCAN_CASES)/gates_on_scan_mode/scan.log; \
 	  then echo "selftest: the gates on scan_mode were caught"; \
 	  else echo "selftest: the gates on scan_mode were not caught"; exit 1; fi
+	@rm -f $(SCAN_CASES)/spliced_spare.*
+	@python3 tests/cases/spliced_spare.py $(NETLIST) $(SCAN_CASES) --prefix $(SPARE_PREFIX) \
+	  $(if $(SPARE_MAP),--map $(SPARE_MAP)) > $(SCAN_CASES)/spliced_spare.txt; \
+	status=$$?; cat $(SCAN_CASES)/spliced_spare.txt; [ $$status -eq 0 ]
+	@set -- $$(sed -n 's/^expect chain \([0-9]*\) of \([0-9]*\) flops$$/\1 \2/p' $(SCAN_CASES)/spliced_spare.txt); \
+	[ $$# -eq 2 ] || { echo "selftest: no chain length expected for the spliced spare"; exit 1; }; \
+	( $(call run_scan,$(SCAN_CASES)/spliced_spare.v,$(SCAN_CASES)/spliced_listed,$(SCAN_CASES)/spliced_spare.tsv) ) \
+	  && grep -q -E "^$$1 +[a-z_]+ +$$2 " $(SCAN_CASES)/spliced_listed/chains.txt \
+	  && echo "selftest: the listed spliced spare passed, chain $$1 with $$2 flops" \
+	  || { echo "selftest: the listed spliced spare did not pass with chain $$1 at $$2 flops"; exit 1; }
+	@( $(call run_scan,$(SCAN_CASES)/spliced_spare.v,$(SCAN_CASES)/spliced_unlisted,$(SPARE_MAP)) ); \
+	if grep -q '^FAIL chain [0-9]* runs through the spare flop' $(SCAN_CASES)/spliced_unlisted/chains.txt; \
+	  then echo "selftest: the unlisted spliced spare was caught"; \
+	  else echo "selftest: the unlisted spliced spare was not caught"; exit 1; fi
 
 # The spare check must fail on a DEF with one spare flop removed and on one
 # with a gate's input taken off its tie, each with its own message, and must
 # stop on a DEF cut off and on a missing list, while the DEF itself passes.
-SPARE_CASES = $(CHECKS_OUT)/spare_cases
+# With a mapping it must also fail on a mapped input left on its tie, a kept
+# input off its tie and an unused spare changed, and stop on a mapping that
+# cannot be read. Without SPARE_MAP these cases run on a copy of the DEF
+# with one spare flop spliced into a chain.
+SPARE_CASES   = $(CHECKS_OUT)/spare_cases
+MAPPED_CASES  = $(SPARE_CASES)/mapped
+MAPPED_DEF    = $(if $(SPARE_MAP),$(SPARE_DEF),$(MAPPED_CASES)/spliced_spare.def)
+MAPPED_MAP    = $(or $(SPARE_MAP),$(MAPPED_CASES)/spliced_spare.tsv)
+SPARE_FAULTS  = spare_removed:"^MISS .* is missing from the DEF" input_untied:"^MISS .* is not tied to" \
+                cut_off:"^FAIL cannot read .*cut_off.def" no_list:"^FAIL cannot read the planned list"
+MAPPED_FAULTS = $(SPARE_FAULTS) still_tied:"^MISS used input .* is still on its tie net" \
+                keep_untied:"^MISS left-over input .* is off its tie net" \
+                unused_changed:"^MISS unused spare changed: .* output Y is not open" \
+                bad_map:"^FAIL .*bad_map.tsv:[0-9]+: "
+
+# $(call spare_faults,FOLDER,DEF,MAP,FAULTS), where a case takes its own DEF
+# or mapping from FOLDER when it has one
+define spare_faults
+rm -f $(1)/no_list.tsv; \
+for case in $(4); do \
+  name=$${case%%:*}; def=$(1)/$$name.def; map=$(1)/$$name.tsv; list=$(SPARE_LIST); \
+  [ -f $$def ] || def=$(2); [ -f $$map ] || map=$(3); \
+  [ $$name != no_list ] || list=$(1)/no_list.tsv; \
+  if $(SPARE_CHECK_BASE) --list $$list --def $$def $${map:+--map $$map} > $(1)/$$name.log 2>&1; \
+    then echo "selftest: $$name passed"; exit 1; fi; \
+  grep -E "$${case#*:}" $(1)/$$name.log \
+    || { echo "selftest: $$name failed for another reason"; tail -3 $(1)/$$name.log; exit 1; }; \
+  echo "selftest: $$name was caught"; \
+done
+endef
 
 spares-selftest:
-	@mkdir -p $(SPARE_CASES)
+	@rm -rf $(MAPPED_CASES)
+	@mkdir -p $(MAPPED_CASES)
+ifeq ($(SPARE_MAP),)
 	@python3 tests/cases/spare_cases.py $(SPARE_DEF) $(SPARE_LIST) $(SPARE_CASES)
 	@$(SPARE_CHECK) --list $(SPARE_LIST) --def $(SPARE_DEF) > $(SPARE_CASES)/unchanged.log 2>&1 \
 	  && echo "selftest: $(SPARE_DEF) passed" \
 	  || { tail -3 $(SPARE_CASES)/unchanged.log; echo "selftest: $(SPARE_DEF) failed"; exit 1; }
-	@rm -f $(SPARE_CASES)/no_list.tsv
-	@for case in spare_removed:"^MISS .* is missing from the DEF" input_untied:"^MISS .* is not tied to" \
-	    cut_off:"^FAIL cannot read .*cut_off.def" no_list:"^FAIL cannot read the planned list"; do \
-	  name=$${case%%:*}; def=$(SPARE_CASES)/$$name.def; list=$(SPARE_LIST); \
-	  if [ $$name = no_list ]; then def=$(SPARE_DEF); list=$(SPARE_CASES)/no_list.tsv; fi; \
-	  if $(SPARE_CHECK) --list $$list --def $$def > $(SPARE_CASES)/$$name.log 2>&1; \
-	    then echo "selftest: $$name passed"; exit 1; fi; \
-	  grep -E "$${case#*:}" $(SPARE_CASES)/$$name.log \
-	    || { echo "selftest: $$name failed for another reason"; tail -3 $(SPARE_CASES)/$$name.log; exit 1; }; \
-	  echo "selftest: $$name was caught"; \
-	done
+	@$(call spare_faults,$(SPARE_CASES),$(SPARE_DEF),,$(SPARE_FAULTS))
+	@python3 tests/cases/spliced_spare.py $(NETLIST) $(MAPPED_CASES) --prefix $(SPARE_PREFIX) --def $(SPARE_DEF)
+endif
+	@python3 tests/cases/spare_cases.py $(MAPPED_DEF) $(SPARE_LIST) $(MAPPED_CASES) --map $(MAPPED_MAP)
+	@$(SPARE_CHECK_BASE) --list $(SPARE_LIST) --def $(MAPPED_DEF) --map $(MAPPED_MAP) > $(MAPPED_CASES)/unchanged.log 2>&1 \
+	  && echo "selftest: $(MAPPED_DEF) passed with $(MAPPED_MAP)" \
+	  || { tail -3 $(MAPPED_CASES)/unchanged.log; echo "selftest: $(MAPPED_DEF) failed with $(MAPPED_MAP)"; exit 1; }
+	@$(call spare_faults,$(MAPPED_CASES),$(MAPPED_DEF),$(MAPPED_MAP),$(MAPPED_FAULTS))
 
 equiv: $(PLACED_DB)
 	$(call run_equivalence,$(abspath $(PLACED_DB)),$(abspath $(SYNTH_DIR)))
