@@ -314,10 +314,15 @@ def check_spef(spef, wanted):
 # ---------------------------------------------------------------------------
 # Scan in the netlist
 # ---------------------------------------------------------------------------
-def check_scan(netlist, chains, spare_prefix):
-    design = scan_chains.Netlist(netlist, spare_prefix)
+def check_scan(netlist, chains, spare_prefix, spare_map=None):
+    """With a spare mapping, the spare flops that it uses are scan flops."""
+    used = scan_chains.read_used_spares(spare_map) if spare_map else set()
+    design = scan_chains.Netlist(netlist, spare_prefix, used)
+    absent = used - set(design.master)
+    if absent:
+        raise ValueError("the spare mapping uses %s, not in the netlist" % listed(absent))
     flops = [inst for inst in design.master if design.is_flop(inst)]
-    spares = [inst for inst in design.master if design.is_spare(inst) and design.master[inst].startswith("SDF")]
+    spares = [inst for inst in design.master if design.is_unused_flop(inst) and design.is_spare(inst)]
     traced = [scan_chains.trace_chain(design, index) for index in range(chains)]
     on_chains = sum(len(chain) for chain, _, _ in traced)
     broken = ["chain %d %s" % (index, note or "is empty") for index, (chain, _, note) in enumerate(traced)
@@ -332,11 +337,17 @@ def check_scan(netlist, chains, spare_prefix):
     passed = bool(flops) and not broken and on_chains == len(flops)
     summary = "%d SDF cells, %d chains of %d to %d flops from scan_in to scan_out, %d of them on the chains" % (
         len(flops), chains, min(lengths), max(lengths), on_chains)
+    in_use = [inst for inst in flops if design.is_spare(inst)]
+    if in_use:
+        summary += ", %d of them spares of the mapping" % len(in_use)
     if spares:
         summary += ", and %d spare flops off them" % len(spares)
     if not passed:
         summary = "%d SDF cells, %d of them on the chains, %d of %d chains broken" % (
             len(flops), on_chains, len(broken), chains)
+        stray = [flop for chain, _, _ in traced for flop in chain if design.is_unused_flop(flop)]
+        if stray:
+            summary += ", with %s on a chain but not in a mapping" % listed(stray)
     return passed, summary, details
 
 
@@ -723,25 +734,35 @@ def def_units(path):
 # Spare cells
 # ---------------------------------------------------------------------------
 def read_spare_list(path):
-    """{name: (master, region, x, y)} of the hand-off list, places in um"""
+    """{name: (master, region, x, y)} of the hand-off list, places in um, and
+    the spares that the list of a change marks as used"""
     rows = {}
+    used = set()
+    widths = set()
     with open(path) as source:
         for number, line in enumerate(source, start=1):
             if line.startswith("#") or not line.strip():
                 continue
             fields = line.split()
-            if len(fields) != 5:
-                raise ValueError("%s:%d: %d fields instead of 5" % (path, number, len(fields)))
+            if len(fields) not in (5, 6) or (len(fields) == 6 and fields[5] not in ("used", "-")):
+                raise ValueError("%s:%d: not 5 fields, or 6 with used or - last: %r" % (path, number, line.strip()))
+            widths.add(len(fields))
             rows[fields[0]] = (fields[1], fields[2], float(fields[3]), float(fields[4]))
+            if fields[5:] == ["used"]:
+                used.add(fields[0])
     if not rows:
         raise ValueError("%s lists no spare" % path)
-    return rows
+    if len(widths) > 1:
+        raise ValueError("%s has rows of 5 and of 6 fields" % path)
+    return rows, used
 
 
-def check_spares(path, def_file, netlist, design, prefix):
+def check_spares(path, def_file, netlist, design, prefix, spare_map=None):
     """Every spare of the list stands in the DEF with its master and place,
-    and the list holds every instance of the netlist with the spare prefix."""
-    rows = read_spare_list(path)
+    and the list holds every instance of the netlist with the spare prefix.
+    The spares marked as used are those of the mapping, or none without one."""
+    rows, used = read_spare_list(path)
+    mapped = scan_chains.read_used_spares(spare_map) if spare_map else set()
     units = def_units(def_file)
     placed = {name: (master, x, y) for name, master, x, y, _ in def_macros(def_file, {row[0] for row in rows.values()})}
     faults = []
@@ -756,9 +777,16 @@ def check_spares(path, def_file, netlist, design, prefix):
         faults.append("%s of the netlist is not listed" % name)
     for name in sorted(rows.keys() - in_netlist):
         faults.append("%s is listed but not in the netlist" % name)
+    for name in sorted(used - mapped):
+        faults.append("%s is marked as used, but %s" % (name, "the mapping does not use it" if spare_map else
+                                                        "no mapping is given"))
+    for name in sorted(mapped - used):
+        faults.append("%s of the mapping is not marked as used" % name)
     regions = sorted({row[1] for row in rows.values()})
     summary = "%d spares and ties in %d regions (%s) stand where the list puts them" % (
         len(rows), len(regions), ", ".join(regions))
+    if used:
+        summary += ", %d of them used by the mapping" % len(used)
     if faults:
         summary = "%d of %d listed spares and ties differ from the DEF or netlist: %s" % (
             len(faults), len(rows), faults[0])
@@ -1100,14 +1128,15 @@ def plan(args, views):
     checks += [("spef_%s" % corner, spef_check, views, corner, args) for corner in CORNERS]
     checks += [
         ("netlist_scan", check_scan, views["netlist"], len([port for port in expected if port.startswith("scan_in[")]),
-         args.spare_prefix),
+         args.spare_prefix, args.spare_map),
         ("gds_macros", check_gds, views["gds"], views["def"], args.design, args.macro_lefs, args.layer_tech),
         ("sdc_func", check_sdc, sdc["func"], args.source_func, "func", args.macros),
         ("sdc_shift", check_sdc, sdc["shift"], args.source_shift, "shift", args.macros),
         ("sdc_standalone", check_sdc_standalone, every_sdc),
         ("sdc_references", check_sdc_references, every_sdc, {"func": args.source_func, "shift": args.source_shift},
          views["netlist"], args.design, args.kit_registers),
-        ("spares", check_spares, views["spares"], views["def"], views["netlist"], args.design, args.spare_prefix),
+        ("spares", check_spares, views["spares"], views["def"], views["netlist"], args.design, args.spare_prefix,
+         args.spare_map),
     ]
     return checks
 
@@ -1218,6 +1247,35 @@ def break_chain(netlist, target):
     return target
 
 
+def splice_spare(netlist, folder, args):
+    """A copy of the netlist with one unused spare flop spliced into a chain,
+    its mapping (the change's rows and the splice), and the chain with its
+    length as the splice's builder expects it"""
+    script = os.path.join(HERE, "..", "tests", "cases", "spliced_spare.py")
+    command = [sys.executable, script, netlist, folder, "--prefix", args.spare_prefix]
+    if args.spare_map:
+        command += ["--map", args.spare_map]
+    output = subprocess.run(command, check=True, capture_output=True, text=True).stdout
+    expected = re.search(r"^expect chain (\d+) of (\d+) flops$", output, re.M)
+    if expected is None:
+        raise ValueError("the splice's builder gave no chain length")
+    target = os.path.join(folder, "spliced_spare")
+    return target + ".v", target + ".tsv", int(expected.group(1)), int(expected.group(2))
+
+
+def mark_first_unused(text, prefix):
+    """Marks the first spare of the list that is not marked as used, and
+    gives a list without marks its last column."""
+    lines = text.splitlines()
+    rows = [index for index, line in enumerate(lines) if line.startswith(prefix)]
+    if all(len(lines[index].split()) == 5 for index in rows):
+        for index in rows:
+            lines[index] += " -"
+    first = next(index for index in rows if lines[index].endswith(" -"))
+    lines[first] = lines[first][:-2] + " used"
+    return "\n".join(lines) + "\n"
+
+
 def move_first_spare(text):
     """Moves the first listed spare one site (0.054 um) east."""
     def moved(match):
@@ -1233,6 +1291,13 @@ def selftest(args, views, folder):
 
     def first_sdc(mode):
         return by_corner({key: path for key, path in views.items() if key.startswith("sdc_%s_" % mode)})[0][0]
+
+    spliced = []
+
+    def splice():
+        if not spliced:
+            spliced.extend(splice_spare(views["netlist"], folder, args))
+        return spliced[0]
 
     cases = [
         ("LEF without the pin sch_wd_last", "lef_ports", "lef",
@@ -1261,6 +1326,7 @@ def selftest(args, views, folder):
          lambda: drop_spef_net(views["spef_SS"], at("missing_net_SS.spef"))),
         ("netlist with one chain link tied low", "netlist_scan", "netlist",
          lambda: break_chain(views["netlist"], at("broken_chain.v"))),
+        ("netlist with a spare flop spliced into a chain, not in the mapping", "netlist_scan", "netlist", splice),
         ("GDS with a shape in fakeram_256x128", "gds_macros", "gds",
          lambda: plant_gds(views["gds"], at("filled_macro.gds"), "fakeram_256x128")),
         ("func SDC without the SRAM derates", "sdc_func", first_sdc("func"),
@@ -1277,6 +1343,9 @@ def selftest(args, views, folder):
                            lambda text: re.sub(r"(-reference_pin \[get_pins \{[^}]*/)CLK\}", r"\1QN}", text, count=1))),
         ("spare list with one spare a site off its place", "spares", "spares",
          lambda: copy_with(views["spares"], at("spare_moved.txt"), move_first_spare)),
+        ("spare list with an unused spare marked as used", "spares", "spares",
+         lambda: copy_with(views["spares"], at("spare_marked.txt"),
+                           lambda text: mark_first_unused(text, args.spare_prefix))),
         ("shift SDC with a port delay that names no clock", "sdc_references", first_sdc("shift"),
          lambda: copy_with(views[first_sdc("shift")], at("delay_without_clock.sdc"),
                            lambda text: re.sub(r"^(set_output_delay )-clock \S+ -reference_pin \[get_pins \{[^}]*\}\] ",
@@ -1302,6 +1371,26 @@ def selftest(args, views, folder):
             print("selftest: %s was not caught: %s" % (text, results[0].line() if results else "no result"))
             missed += 1
     print("selftest: %d of %d planted faults caught" % (len(cases) - missed, len(cases)))
+
+    # The same splice, listed in its mapping, must pass with one flop more
+    try:
+        splice()
+        netlist, mapping, chain, length = spliced
+        checks = {name: arguments for name, _, *arguments in plan(args, views)}
+        _, chains, prefix, _ = checks["netlist_scan"]
+        result = run_check("netlist_scan", check_scan, netlist, chains, prefix, mapping)
+        design = scan_chains.Netlist(netlist, prefix, scan_chains.read_used_spares(mapping))
+        traced = len(scan_chains.trace_chain(design, chain)[0])
+    except Exception as error:
+        print("selftest: the listed splice could not be checked (%s: %s)" % (type(error).__name__, error))
+        return 1
+    if result.passed and traced == length:
+        print("selftest: netlist with the spliced spare in its mapping passed, chain %d with %d flops: %s" % (
+            chain, traced, result.line()))
+    else:
+        print("selftest: netlist with the spliced spare in its mapping did not pass with chain %d at %d flops "
+              "(%d traced): %s" % (chain, length, traced, result.line()))
+        missed += 1
     return 1 if missed else 0
 
 
@@ -1336,6 +1425,7 @@ def main():
     parser.add_argument("--pin-layer-ver", required=True)
     parser.add_argument("--spares", required=True, help="hand-off list of the spare cells")
     parser.add_argument("--spare-prefix", required=True, help="name prefix of the spare cells")
+    parser.add_argument("--spare-map", help="spare mapping of a change, whose spare flops are scan flops")
     parser.add_argument("--tolerance", type=float, nargs=2, default=(5.0, 80.0), metavar=("PS", "PERCENT"),
                         help="how far a port arc may exceed sign-off's, and the least median share of sign-off's")
     parser.add_argument("--only", nargs="+", help="names of the checks to run (patterns)")

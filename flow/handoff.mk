@@ -62,8 +62,9 @@ $(HANDOFF_GDS): $(FINAL_GDS)
 # ---------------------------------------------------------------------------
 # Name, master, region and place of every spare and tie, written by the
 # spare check from the final DEF and the placement stage's planned list, and
-# only when the check passes.
-$(HANDOFF_SPARES): $(FINAL_DEF) $(SPARE_LIST) $(SPARE_CONGESTION) checks/spares.py
+# only when the check passes. With SPARE_MAP a last column marks the spares
+# that the change uses.
+$(HANDOFF_SPARES): $(FINAL_DEF) $(SPARE_LIST) $(SPARE_CONGESTION) $(SPARE_MAP) checks/spares.py
 	@mkdir -p $(@D)
 	@rm -f $@
 	@$(SPARE_CHECK) --list $(SPARE_LIST) --def $(FINAL_DEF) --congestion $(SPARE_CONGESTION) --handoff $@ \
@@ -172,7 +173,7 @@ HANDOFF_CHECK = $(PYTHON_EXE) checks/handoff_views.py --design $(DESIGN) --inter
   --kit-registers $(foreach lib,$(SLOW_LIB_FILES),$(if $(findstring _SEQ_,$(lib)),$(lib))) \
   --cell-lefs $(SC_LEFS) $(MACRO_LEFS) --macro-lefs $(MACRO_LEFS) --macros $(MACRO_NAMES) \
   --layer-tech $(LAYER_TECH) --pin-layer-hor $(PIN_LAYER_HOR) --pin-layer-ver $(PIN_LAYER_VER) \
-  --spares $(HANDOFF_SPARES) --spare-prefix $(SPARE_PREFIX)
+  --spares $(HANDOFF_SPARES) --spare-prefix $(SPARE_PREFIX) $(if $(SPARE_MAP),--spare-map $(SPARE_MAP))
 
 .PHONY: handoff-check handoff-check-selftest
 
