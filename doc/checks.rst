@@ -56,15 +56,17 @@ Check                Bar                              Reads                     
                      SRAM without a buffer or         parasitics
                      inverter of drive 12 or more
 ``scan_shift``       every chain returns its stream   netlist, the kit's cell      ``make scan-selftest``, with one
-                     after its length, and no flop    models, the SRAM models      link tied low, and with the gates'
-                     behind a gate held low changes                                test enable moved to ``scan_mode``
-                     in capture
+                     after its length, and no flop    models, the SRAM models,     link tied low, with the gates'
+                     behind a gate held low changes   a change's spare mapping     test enable moved to ``scan_mode``,
+                     in capture, and no spare flop                                 and with a spare flop spliced into
+                     on a chain outside the mapping                                a chain but not mapped
 ``spares``           every planned spare and tie      DEF beside the database,     ``make spares-selftest``, with one
                      with its master, fixed place     the placement's planned      spare flop removed, one gate input
                      and tied inputs, outputs open,   list, the LEF views, the     off its tie, a DEF cut off inside
                      no spare flop on a chain, none   route stage's congestion     its components, and no planned
-                     in a pass-through region or a    report                       list
-                     congested gcell
+                     in a pass-through region or a    report, a change's spare     list, and the four cases of a
+                     congested gcell, and the pins    mapping                      mapping in section 15
+                     of a change's mapping
 ==================== ================================ ============================ ====================================
 
 3 Running
@@ -76,6 +78,9 @@ with the list of checks that failed. ``DB=`` names another database (an
 ``.odb``, or a ``.def`` that is read with the build's LEF files), and
 ``NETLIST=`` another netlist. The floorplan database of the build gives the
 starting utilization. The layout tool and the simulator run on three threads.
+``SPARE_MAP=`` names the spare mapping of a change made on spares, which the
+spare check, the scan simulation and the hand-off check then follow
+(section 15). Without it every check judges the layout as in release 1.3.
 
 Each check leaves its files in ``build/checks/NAME``, where NAME is the
 database's file name without its extension, as listed below.
@@ -94,7 +99,8 @@ File                                Contents
 ``scan_cases/``                     the broken netlists of ``make scan-selftest``
 ``spares.log``                      the spare check's report
 ``spare_cases/``                    the faulty DEFs of ``make spares-selftest`` and
-                                    the check's log on each
+                                    the check's log on each, with those of a
+                                    mapping in ``spare_cases/mapped/``
 =================================== ==================================================
 
 A timing check reads the Liberty views of its corner (SS, TT or FF, where
@@ -263,13 +269,20 @@ own models, and taps, fill and decap cells the kit's empty ones.
 
 Spare flops (implementation plan, section 13) have their scan input and
 clock pin tied until a change uses them. The trace counts them apart, as
-flops off the chains, and the testbench leaves them out.
+flops off the chains, and the testbench leaves them out. A spare flop that a
+change's mapping uses (section 15) is traced, shifted and captured like any
+other scan flop. A spare flop found on a chain but not in the mapping stops
+the trace with a ``FAIL`` line naming it, because the chain would shift and
+pass with it.
 
 ``make scan-selftest`` writes two broken copies of the netlist, by
 ``tests/cases/broken_chain.py`` (the first chained flop's SI tied to 0) and
 ``tests/cases/gates_on_scan_mode.py`` (every gate's test enable on
 ``scan_mode``, the failing case of ER-4), and passes only when the first
-fails in shift and the second in capture.
+fails in shift and the second in capture. It then splices an unused spare
+flop into a chain by ``tests/cases/spliced_spare.py`` and simulates the copy
+twice. With the splice in its mapping the run must pass with that chain one
+flop longer, and without it the trace must fail.
 
 9 Results of release 1.1
 ========================
@@ -364,15 +377,15 @@ checks above. Each is seen to fail on planted faults by its self-test.
 ==================== ==================================== ====================================
 Check                Judges                               Seen to fail on
 ==================== ==================================== ====================================
-``handoff_views``    ports, pin edges and layers, corner  17 planted faults, one a view, in
+``handoff_views``    ports, pin edges and layers, corner  19 planted faults, one a view, in
                      and clocks of each Liberty view, its ``make handoff-check-selftest``,
                      port arcs against the sign-off's,    among them an SDC view that sources
-                     SPEF nets, scan chains, SRAM black   the sign-off's helper again and a
+                     SPEF nets, scan chains, SRAM black   the sign-off's helper again, a
                      boxes, the SDC views (derates,       spare list with one spare a site
-                     commands as in the constraints, no   off its place
-                     file read, and every port delay
-                     with its clock and a flip-flop
-                     clock pin as reference) and the
+                     commands as in the constraints, no   off its place, a spare flop spliced
+                     file read, and every port delay      into a chain but not mapped, and an
+                     with its clock and a flip-flop       unused spare marked as used; the
+                     clock pin as reference) and the      same splice, mapped, must pass
                      list of spare cells (integration
                      notes, section 2.2)
 ``clock-report``     the clock-trunk check at SS, TT and  a trial route with 2,805 um of trunk
@@ -478,6 +491,8 @@ four cases gave the lines below, and the DEF itself passed.
   FAIL cannot read build/checks/final/spare_cases/cut_off.def: no END COMPONENTS
   FAIL cannot read the planned list: [Errno 2] No such file or directory: ...
 
+The cases of a change's mapping follow in section 15.
+
 On run 21 the check passed with 290 spares (28 flops) and 33 ties. The route
 stage's report listed 5 congested gcells, all at x = 89.5 to 90.1 um in the
 pass-through strips below and above W1, and the nearest spare stood 9.6 um
@@ -515,3 +530,82 @@ their own:
   reads over 41 ps at a sink. Both are judged by the sign-off's electrical
   check and the own clock-trunk check at SS (runs/run_release_1_3.rst).
 
+15 Changes made on spares
+=========================
+
+A metal-only ECO wires spare cells of the start layout into the design and
+moves pins of existing cells onto new nets. Its spare mapping
+(``eco/LEVEL/spare_map.tsv``) gives one row for each pin whose connection the
+change sets, in five tab-separated columns: ``edit``, ``instance``, ``pin``,
+``net`` and ``was``. Lines that start with ``#`` are comments, and the first
+other line is that header. Names are the database's, without the DEF's
+escapes. A spare is used when a row names it, and every input of a used spare
+must have a ``join`` or ``keep`` row. The four edits are listed below.
+
+========= ==================================== ======================= =================
+Edit      Pin                                  ``net``                 ``was``
+========= ==================================== ======================= =================
+join      input of a used spare                the net it joins        its tie net
+drive     output of a used spare               the new net it drives   ``-``
+keep      input of a used spare left unused    its tie net             its tie net
+move      input of an existing cell            the net it moves to     the net it left
+========= ==================================== ======================= =================
+
+With ``SPARE_MAP=``, ``make own-checks`` gives the mapping to the spare check
+(``--map``) and to the scan simulation, ``make handoff-check`` to the hand-off
+check (``--spare-map``), and the hand-off list gets a sixth column, ``used``
+or ``-``. The planned list and congestion report stay those of the start
+layout (``SPARE_LIST=`` and ``SPARE_CONGESTION=`` when the ECO is built in
+another folder).
+
+The spare check reads the mapping before the DEF and stops on a line it
+cannot read, on an edit of another kind, on a pin that the master lacks, on
+a spare that is not planned, on a ``was`` that is not the spare's tie net,
+and on a used spare with an input that has no row. On the DEF it then
+judges each row as below, and holds every unused spare to section 13 with
+``unused spare changed:`` before its message.
+
+========================================== ==================================================
+Fault                                      Message
+========================================== ==================================================
+joined input still on its tie              ``used input I/P is still on its tie net``
+kept input off its tie                     ``left-over input I/P of a used spare is off its
+                                           tie net``
+moved pin still on its old net             ``I/P is still on net``
+pin on any other net, or unconnected       ``I/P is ... mapped to``
+used spare's output loaded without a row   ``I output P drives ..., but the mapping gives it
+                                           no net``
+unused spare moved, resized or rewired     ``unused spare changed:`` and the message of
+                                           section 13
+========================================== ==================================================
+
+``make spares-selftest`` runs the cases of section 13 and, with the
+mapping, four more by ``tests/cases/spare_cases.py --map``: a joined input
+put back on its tie (``still_tied``), a kept input taken off its tie
+(``keep_untied``, by a copy of the mapping that keeps a joined input when it
+has no ``keep`` row), the output of an unused gate put on a net of the change
+(``unused_changed``), and a mapping with a row of four fields (``bad_map``).
+The cases of section 13 then go to unused spares. Without ``SPARE_MAP`` the
+mapped cases run on a stand-in of the change: ``tests/cases/spliced_spare.py``
+writes the mapping that splices the first unused spare flop between two
+neighbouring flops of a chain, and ``tests/cases/eco_layout.py`` applies it
+to copies of the DEF and netlist, for connectivity only.
+
+On release 1.3's final layout the stand-in spliced ``spare_crc_sdfh_0``
+between ``u_flit_asm.s1_seq[6]$_DFFE_PP_`` and ``u_flit_asm.s1_seq[7]$_DFFE_PP_``
+on chain 0. The cases gave the lines below, and the stand-in passed.
+
+::
+
+  MISS used input spare_crc_sdfh_0/CLK is still on its tie net spare_crc_low_3, mapped to clknet_leaf_40_clk
+  MISS left-over input spare_crc_sdfh_0/D of a used spare is off its tie net spare_crc_low_3 (unconnected)
+  MISS unused spare changed: spare_regs_nand2_0 output Y is not open: it drives ...
+  FAIL .../spare_cases/mapped/bad_map.tsv:3: not 5 tab-separated fields: ...
+
+The scan simulation of the stand-in passed with chain 0 at 766 flops (765 in
+release 1.3), and its polarity turned, as each SDFH stage inverts. Without
+the mapping the trace stopped with
+``FAIL chain 0 runs through the spare flop spare_crc_sdfh_0, which no mapping
+uses``. The hand-off check's self-test caught its 19 planted faults on
+release 1.3's views, and the mapped splice passed ``netlist_scan`` with 11,367
+scan flops.

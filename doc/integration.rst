@@ -506,7 +506,10 @@ between the FIFO read side and the flit assembler, and eight clumps of five
 are spread over the rest of the logic. ``dlrx_spares.txt`` gives each with
 its place, so that a change at the chip level can be planned on the block's
 database. A change that uses spares is a metal-only ECO of the block, with
-its own release of the views, and leaves the front-end layers unchanged.
+its own release of the views, and leaves the front-end layers unchanged. In
+the views of such a change ``dlrx_spares.txt`` has a sixth column, ``use``,
+which reads ``used`` for each spare that the change wires in and ``-`` for
+the others.
 
 
 11 Release 1.3
