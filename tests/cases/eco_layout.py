@@ -49,44 +49,40 @@ def def_pattern(name):
 
 def apply_def(text, rows):
     components = text[text.index("\nCOMPONENTS "):text.index("\nEND COMPONENTS")]
-    start = text.index("\nNETS ")
-    end = text.index("\nEND NETS", start)
-    nets = text[start:end]
-    added = []
-
-    def statement(net):
-        match = re.search(r"^\s*- (%s)(?= |\n)" % def_pattern(net), nets, re.M)
-        return match
+    spelled = {name.replace("\\", ""): name for name in re.findall(r"(?m)^\s*- (\S+) ", components)}
+    start = text.index("\nNETS ") + 1
+    end = text.index("\nEND NETS", start) + 1
+    statements = re.split(r"(?m)^(?=\s*- )", text[start:end])
+    where = {statement.split()[1].replace("\\", ""): index for index, statement in enumerate(statements)
+             if statement.lstrip().startswith("- ")}
 
     for row in changes(rows):
-        spelled = re.search(r"^\s*- (%s) " % def_pattern(row["instance"]), components, re.M)
-        if spelled is None:
+        if row["instance"] not in spelled:
             raise ValueError("%s is not a component of the DEF" % row["instance"])
-        token = " ( %s %s )" % (spelled.group(1), row["pin"])
+        token = " ( %s %s )" % (spelled[row["instance"]], row["pin"])
 
         # Off the old net
         if row["was"] != "-":
-            old = statement(row["was"])
-            if old is None:
+            if row["was"] not in where:
                 raise ValueError("no net %s in the DEF" % row["was"])
-            pins_end = min(index for index in (nets.find(" +", old.end()), nets.find(";", old.end())) if index >= 0)
-            pins = nets[old.end():pins_end]
-            found = re.search(r"\s*\( %s %s \)" % (def_pattern(row["instance"]), re.escape(row["pin"])), pins)
+            statement = statements[where[row["was"]]]
+            pins = re.search(r"[+;]", statement).start()
+            found = re.search(r"\s*\( %s %s \)" % (def_pattern(row["instance"]), re.escape(row["pin"])), statement[:pins])
             if found is None:
                 raise ValueError("%s/%s is not on %s in the DEF" % (row["instance"], row["pin"], row["was"]))
-            nets = nets[:old.end() + found.start()] + nets[old.end() + found.end():]
+            statements[where[row["was"]]] = statement[:found.start()] + statement[found.end():]
 
         # Onto the new one
-        new = statement(row["net"])
-        if new is None:
-            nets += "\n    - %s%s ;" % (row["net"], token)
-            added.append(row["net"])
-        else:
-            nets = nets[:new.end()] + token + nets[new.end():]
+        if row["net"] not in where:
+            where[row["net"]] = len(statements)
+            statements.append("    - %s ;\n" % row["net"])
+        statement = statements[where[row["net"]]]
+        name = re.match(r"\s*- \S+", statement).end()
+        statements[where[row["net"]]] = statement[:name] + token + statement[name:]
 
-    count = re.match(r"\nNETS (\d+) ;", nets)
-    nets = "\nNETS %d ;" % (int(count.group(1)) + len(added)) + nets[count.end():]
-    return text[:start] + nets + text[end:]
+    count = len([statement for statement in statements if statement.lstrip().startswith("- ")])
+    statements[0] = re.sub(r"^NETS \d+ ;", "NETS %d ;" % count, statements[0])
+    return text[:start] + "".join(statements) + text[end:]
 
 
 # ---------------------------------------------------------------------------
