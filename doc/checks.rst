@@ -271,9 +271,9 @@ Spare flops (implementation plan, section 13) have their scan input and
 clock pin tied until a change uses them. The trace counts them apart, as
 flops off the chains, and the testbench leaves them out. A spare flop that a
 change's mapping uses (section 15) is traced, shifted and captured like any
-other scan flop. A spare flop found on a chain but not in the mapping stops
-the trace with a ``FAIL`` line naming it, because the chain would shift and
-pass with it.
+other scan flop, and fails the trace when it is on no chain. A spare flop
+found on a chain but not in the mapping stops the trace with a ``FAIL`` line
+naming it, because the chain would shift and pass with it.
 
 ``make scan-selftest`` writes two broken copies of the netlist, by
 ``tests/cases/broken_chain.py`` (the first chained flop's SI tied to 0) and

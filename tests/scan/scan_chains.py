@@ -252,7 +252,11 @@ def main():
              if netlist.is_unused_flop(flop)]
     for index, flop in stray:
         print("FAIL chain %d runs through the spare flop %s, which no mapping uses" % (index, flop))
-    if stray:
+    chained = {flop for chain, _, _ in chains for flop in chain}
+    loose = sorted(set(listed) - chained)
+    for flop in loose:
+        print("FAIL the spare flop %s of the mapping is on no chain" % flop)
+    if stray or loose:
         return 1
 
     if args.include:
