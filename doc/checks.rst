@@ -609,3 +609,11 @@ the mapping the trace stopped with
 uses``. The hand-off check's self-test caught its 19 planted faults on
 release 1.3's views, and the mapped splice passed ``netlist_scan`` with 11,367
 scan flops.
+
+The mapping of ``dlrx-eco2`` (143 rows, 42 spares of which 4 flops, and 10
+moved pins) was also applied to copies of release 1.3's DEF and netlist, for
+connectivity only. On that stand-in the spare check passed, the scan
+simulation passed with chain 4 at 769 flops (765 before), and the hand-off
+check's ``netlist_scan`` and ``spares`` passed with the list's 42 used marks.
+Every self-test above also passed with the mapping given. The ECO's own
+routed layout was not yet built, so none of this judges its wiring.
