@@ -351,3 +351,57 @@ N-11  The lower-layer rules failed (runs/run_power_1_3.rst, section 2). The run
       that read 76.5 ps coupled to other wire on both sides over 80 um; the last
       stage routes such runs again, and the worst data slew is 68.4 ps.
 ===== ==========================================================================
+
+11 Review of release 1.4 (dlrx-eco2)
+====================================
+
+Release 1.4 adds ERROR_MASK (interface specification, section 5.2) by a
+metal-only change on release 1.3's routed layout. Cells, their places and the
+fill stay as release 1.3 has them, and only wires and vias change. The
+mapping onto spare cells is given in the implementation plan, section 15. The
+items below were listed before the first recorded run of the ECO stage, each
+with the test or run that judges it.
+
+====== ============================================= ============================================== ==============================
+ID     Case                                          Decision                                       Test or run
+====== ============================================= ============================================== ==============================
+E2-1   The register rules: write of bits 3:0, bits   Bench and model patches written from section   patched bench (12 runs),
+       31:4 dropped, STATUS bit 2 masked, summary    5.2 before the RTL patch; the same-edge rule   ``make proof-error-mask``
+       and counters unchanged, resets, 8'h0D at      proved on the patched register unit            (twin must fail), equivalence
+       status 0, 8'h0E at 2, same-edge outcome                                                      with the patched synthesis
+E2-2   The regs cluster holds 10 NAND2, and the      One STATUS term as NOR2 and INV, two OAI21     spare check on the ECO's DEF
+       change needs 12 NAND2 functions               with A2 tied low as NAND2; no spare from       judging pins, equivalence
+                                                     another cluster or clump
+E2-3   Every spare is an x1 cell, and a NOR2x1       Estimate of each new net and each net that     ``make eco2-estimate`` (all
+       driving five pins read 103 ps in the bring-   gains a load before the route; the mask        under 76 ps), the stage's
+       up route                                      write, its inverse and the read select split   timing round, sign-off
+                                                     or buffered, the reset taken from the INVx6    electrical at SS
+                                                     of its tree in the cluster
+E2-4   The mask flops need a clock that runs in      ``clknet_leaf_51_clk``, which no clock gate    own clock-skew and clock-trunk
+       every write of 8'h0D and in every cycle of    feeds, 6 um from the flops; the register       checks on the ECO database,
+       the synchronous core reset                    therefore holds its value by a mux of spares   sign-off clocks, mean arrival
+E2-5   Reset, scan splice and shift hold of the      Reset enters the mask's next state through     scan shift simulation, the
+       mask flops                                    AOI21 B; the four flops stand between          chain lengths and polarities,
+                                                     ``access_done`` and ``waiting`` of chain 4,    sign-off hold in shift mode,
+                                                     all on the same leaf; an even number keeps     crossings (no chain ends on a
+                                                     the chain's polarity                           synchronizer)
+E2-6   Frozen exceptions                             None: no cell is added, removed, resized or    sign-off frozen, goals
+                                                     moved, and fill is kept
+E2-7   The router moves the wires of nets it was     The 79 changed nets (46 new, 33 with a pin     ``def_splice.py`` refuses a
+       not asked to route, clock trunks included     added or removed, the four tie nets among      net outside the mapping whose
+                                                     them) are routed in a scratch session with     DEF entry differs; goal
+                                                     every other wire held as special wiring;       nets_rerouted at most 79
+                                                     nets_rerouted is bounded by that count
+E2-8   Release 1.3's bench reads 8'h0D as an         The probe moves to 8'h0E and the STATUS bit 2  verification record, section
+       address without a register, and STATUS bit    checks compare with the model, which holds     8; base bench still passes at
+       2 as the OR of the summary                    the mask; no other base check changes          ``dlrx``
+E2-9   The scan trace and the hand-off view check    Both read the mapping's used spares and count  scan self-test and hand-off
+       skip every cell with the spare prefix         them as scan flops; an unlisted spare flop on  check self-test with one
+                                                     a chain fails                                  spliced spare
+E2-10  Extraction drops the router's patches, and    The database and DEF are written before any    the splice's comparison with
+       a DEF written from a database that lost them  extraction; timing runs in its own session     release 1.3's DEF
+       would shorten nets outside the mapping        on the written database
+E2-11  Layers below M1, M8 and M9 must not change,   The mask-set report compares the merged        ``make mask-set`` and its self-
+       and M1 only by via enclosures at the          shapes of both GDS files by layer              test on a GDS with one cell
+       mapping's pins                                                                               moved
+====== ============================================= ============================================== ==============================

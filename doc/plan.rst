@@ -1246,3 +1246,110 @@ their size in run 32:
 The fixes that section 12.5 proposes for the second and third (a register
 copy per side of the column, one select register per queue) change the RTL
 and were not made in this release.
+
+15 Metal-only change of release 1.4
+===================================
+
+Release 1.4 adds ERROR_MASK (interface specification, section 5.2) to release
+1.3's routed layout in metal alone, as the level ``dlrx-eco2``. This section
+is the change's mapping onto the spares of section 13. The stage reads it
+from the mapping file ``eco/dlrx-eco2/spare_map.tsv``, whose rows set one pin
+each: a spare input joined to a net (``join``), a spare output driving a new
+net (``drive``), a spare input left on its tie (``keep``) and an existing
+input moved to another net (``move``).
+
+15.1 Logic
+----------
+
+SDFH has only QN, so each mask flop stores the mask bit, and its QN gives the
+bit inverted (``mask_n``). The mask's next state, with ``write`` for a write
+of 8'h0D and ``reset`` for the synchronized core reset, is
+
+::
+
+  mask_next = AOI21(NAND2(write, data), NAND2(write_n, mask), reset)
+
+which is ``reset_n AND (write ? data : mask)``. The address decode takes the
+existing nets of the 8'h0C decode (bits 7:4 zero, bits 3:0 in their polarities
+on the nets nearest the cluster). The changed outputs of the register unit are
+taken at existing cells, so no synthesized cone is rebuilt:
+
+- STATUS bit 2: the four inputs of the AND4 that forms the inverted OR of
+  ERROR_SUMMARY (``u_regs._1678_``) move from the inverted summary bits to
+  ``NAND2(summary, mask_n)``, so that it forms the inverted OR of the unmasked
+  bits. Bit 2 uses ``INV(NOR2(summary_n, mask))`` instead, because the cluster
+  has too few NAND2.
+- Read data bits 3:0: the D pin of each flop moves from the old value to
+  ``INV(AOI21(read select, mask, old value))``. A read of 8'h0D found the old
+  value at 0, and a write keeps the written data.
+- Register found: the D pin of ``access_no_register`` moves from the old flag
+  to ``NOR2(INV(old flag), match)``, so that 8'h0D answers with status 0.
+
+The mapping was simulated against these equations on the release 1.3
+netlist with random register states and every address before the first
+route. The equivalence check of the sign-off judges the result against the
+synthesized patched RTL.
+
+15.2 Spares
+-----------
+
+Every spare is taken from the regs cluster. The cluster lacks two NAND2
+for the functions above, so both its OAI21 serve as NAND2 with A2 left on
+its tie low, and one STATUS term takes the NOR2 and INV form. The spread clump
+nearest the cluster (17 um south) is not used, since a wire to it from an x1
+gate read over the transition target in the estimate. The spares used are
+counted below.
+
+============ ====== ==== ==== ==================================================
+Master       Pool   Used Left Use
+============ ====== ==== ==== ==================================================
+SDFHx1       4      4    0    the four mask bits
+NAND2x1      10     10   0    write and hold terms, STATUS terms, decode
+OAI21x1      2      2    0    write term of two bits, as NAND2
+NOR2x1       10     8    2    decode, write select (two), read select, STATUS bit
+                              2 term, register found
+INVx1        13     13   0    mask bits, decode, write select inverse (two), read
+                              data, STATUS bit 2 term, register found
+AOI21x1      8      8    0    mask next state, read data
+BUFx2        1      1    0    read select to its four loads
+XOR2, XNOR2  1, 1   0    2
+============ ====== ==== ==== ==================================================
+
+Each function takes the spare of its master that keeps its nets shortest,
+with the weakest drivers' nets weighted most. Drive was judged before the
+first route with ``make eco2-estimate`` (``flow/eco_estimate.py``), which
+takes wire at 0.173 fF/um over 1.3 times each net's half perimeter, 60 ps at
+every driver's inputs and the SS views. The 46 new nets and 24 nets that gain
+a load all estimate under the data transition target of 76 ps, the worst at
+71.4 ps (a mask flop's QN with four pins), and the clock leaf at 31.7 ps
+against 43 ps. A first mapping had one write select and its inverse driving
+five pins each and the read select four; they estimated at 80 to 102 ps and
+were split or buffered as above.
+
+15.3 Clock, reset and scan
+--------------------------
+
+The mask flops hang on ``clknet_leaf_51_clk``, which no clock gate feeds and
+which clocks ``access_done`` 6 um east of the cluster. No gated leaf opens in
+both a write of 8'h0D and every cycle of the synchronous core reset, since the
+access gate opens for accesses only, and no access reaches the unit during a
+core reset. The leaf gains four sinks (10 to 14). The reset enters each mask
+bit through the AOI21's B from ``net117555``, an INVx6 of the synchronized
+reset's tree in the cluster.
+
+The four flops are spliced into chain 4 between ``access_done`` and
+``waiting``, which stand on the same leaf, in the order ``spare_regs_sdfh_0``,
+``_2``, ``_1``, ``_3``. Their SE joins ``net101407``, the scan-enable net of
+both neighbours. Four SDFH add four inversions, so the chain keeps its
+polarity, and it grows from 765 to 769 flops.
+
+15.4 Routing
+------------
+
+The changed nets are those that the mapping names: 46 new nets and 33 existing
+ones that gain or lose a pin, among them the four tie nets whose pins leave
+them. Only these 79 are routed. A scratch session reads the patched DEF,
+holds every other wire as special wiring, which the router does not move, and
+routes the 79. Their wiring is then spliced into the patched DEF, which must
+read as release 1.3's DEF for every other net. The goal nets_rerouted is
+bounded at 79 from this count.

@@ -109,3 +109,26 @@ reason = "each reset synchronizer asserts at once through its flops' clear, and 
 [frozen]
 start  = "build/dlrx/final/final.def"
 reason = "release 1.4 adds ERROR_MASK by a metal-only ECO on release 1.3's routed layout; the locked keep list holds its ports, pins, outline and base layers, and only the wires and vias of the changed nets differ"
+
+# Goals of the change, derived in the review table (section 11) before its
+# first recorded run: no cell added, removed, moved or resized, and no net
+# rerouted beyond the 79 that the mapping names
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 79
