@@ -34,7 +34,7 @@ FINAL_NETLIST  := $(FINAL_DIR)/final.v
 FINAL_GDS      := $(FINAL_DIR)/final.gds
 LAYOUT_PICTURE := runs/layout.png
 
-.PHONY: all synth floorplan place cts route eco gds picture ci-flow equiv early check-floorplan check-floorplan-selftest clean FORCE ci ci-function ci-units ci-early
+.PHONY: all synth floorplan place cts route eco gds picture ci-flow equiv early check-floorplan check-floorplan-selftest clean FORCE ci ci-function ci-function-eco2 ci-units ci-early ci-early-eco2
 .DELETE_ON_ERROR:
 
 all: place
@@ -520,7 +520,7 @@ FORCE:
 # them. Sign-off's function checks and its early run each get their own
 # output folder, because a run empties its folder first.
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS = ci-function ci-units sim-xcheck proofs ci-flow check-floorplan-selftest equiv ci-early
+CI_STEPS = ci-function ci-function-eco2 ci-units sim-xcheck proofs ci-flow check-floorplan-selftest equiv ci-early ci-early-eco2
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -535,6 +535,14 @@ ci:
 
 ci-function:
 	signoff run signoff/dlrx.toml --only $(CI_FUNCTION_CHECKS) -j $(NUM_THREADS) --out $(BUILD_ROOT)/signoff/ci-function
+
+# The same checks of the patched copies of release 1.4, and the early run on
+# their synthesized netlist, which CI does not place
+ci-function-eco2: eco2-sources
+	signoff run signoff/$(ECO2_NAME).toml --only $(CI_FUNCTION_CHECKS) -j $(NUM_THREADS) --out $(BUILD_ROOT)/signoff/ci-function-eco2
+
+ci-early-eco2: $(ECO2_SYNTH_NETLIST)
+	signoff run signoff/$(ECO2_NAME).toml --early $(ECO2_SYNTH_NETLIST) --out $(BUILD_ROOT)/signoff/ci-early-eco2
 
 ci-units:
 	UNITS_BUILD=$(BUILD_ROOT)/units tests/units/run_units.sh
@@ -591,9 +599,13 @@ include flow/layout_changes.mk
 # ---------------------------------------------------------------------------
 # Rebuilds what changed up to the GDS and the hand-off views, then runs the
 # sign-off command, the own checks and the self-tests of the scan and spare
-# checks. Each runs even when another fails.
-.PHONY: signoff
-signoff: $(FINAL_GDS) $(LAYOUT_PICTURE) spares-picture handoff
+# checks. Each runs even when another fails. The ECO level dlrx-eco2 follows,
+# on release 1.3's final database, with its own sign-off configuration.
+.PHONY: signoff signoff-dlrx
+signoff: signoff-dlrx
+	$(MAKE) --no-print-directory signoff-eco2
+
+signoff-dlrx: $(FINAL_GDS) $(LAYOUT_PICTURE) spares-picture handoff
 	@status=0; \
 	signoff run signoff/dlrx.toml -j $(NUM_THREADS) --out $(BUILD_ROOT)/signoff/dlrx || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -602,11 +614,13 @@ signoff: $(FINAL_GDS) $(LAYOUT_PICTURE) spares-picture handoff
 	exit $$status
 
 # The release bars of the sign-off command, with nothing open, and the checks
-# of the hand-off views, after the whole sign-off
+# of the hand-off views, after the whole sign-off of both levels
 .PHONY: release
 release: signoff
 	signoff run signoff/dlrx.toml --release -j $(NUM_THREADS) --out $(BUILD_ROOT)/signoff/release
 	$(MAKE) --no-print-directory handoff-check handoff-check-selftest clock-report lef-check lef-check-selftest
+	signoff run signoff/$(ECO2_NAME).toml --release -j $(NUM_THREADS) --out $(BUILD_ROOT)/signoff/release-eco2
+	$(MAKE) --no-print-directory eco2-handoff-check eco2-handoff-check-selftest eco2-clock-report eco2-lef-check
 
 # ---------------------------------------------------------------------------
 # Registers by the loads on their output nets

@@ -893,6 +893,27 @@ def write_report(out, start, final, library, classes, arguments, began):
     under_logic = sum(count for (old, new), count in transitions.items() if old == "logic")
     line("  %d of the changed sites were under logic cells of the start" % under_logic)
 
+    # Cells on other nets
+    line()
+    line("Cells whose pins are on other nets (spares named by prefix %s)" % arguments.spare_prefix)
+    moved_pins = pin_changes(start, final)
+    per_kind = defaultdict(Counter)
+    for instance, pins in moved_pins.items():
+        kind = "spare" if instance.startswith(arguments.spare_prefix) else "other"
+        master = final.components[instance][0] if instance in final.components else "?"
+        per_kind[kind][master] += 1
+    if moved_pins:
+        line("  %-6s %-28s %8s" % ("kind", "master", "cells"))
+        for kind in ("spare", "other"):
+            for master in sorted(per_kind[kind]):
+                line("  %-6s %-28s %8d" % (kind, master, per_kind[kind][master]))
+        line("  %d spares used, %d other cells with a pin on another net" % (
+            sum(per_kind["spare"].values()), sum(per_kind["other"].values())))
+        for instance in sorted(moved_pins):
+            line("  %-40s %s" % (instance, " ".join(sorted(moved_pins[instance]))))
+    else:
+        line("  none")
+
     if not arguments.names:
         return
     line()
@@ -909,6 +930,26 @@ def write_report(out, start, final, library, classes, arguments, began):
         for change in ("added", "removed", "reconnected", "rerouted"):
             for name in sorted(groups[kind][change]):
                 line("  %s net %-12s %s" % (kind, change, name))
+
+
+def pin_changes(start, final):
+    """Pins of each cell present in both layouts whose net differs."""
+    def pin_nets(layout):
+        nets = {}
+        for name, net in layout.nets.items():
+            for connection in net.connections:
+                instance, pin = connection.split(" ", 1)
+                if instance != "PIN":
+                    nets[(instance, pin)] = name
+        return nets
+    before = pin_nets(start)
+    after = pin_nets(final)
+    changed = defaultdict(set)
+    for key in set(before) | set(after):
+        instance, pin = key
+        if instance in start.components and instance in final.components and before.get(key) != after.get(key):
+            changed[instance].add(pin)
+    return changed
 
 
 def place(cell, units):
@@ -929,6 +970,7 @@ def main():
     parser.add_argument("--tap-cells", nargs="+", default=["TAPCELL*"], help="tap masters (patterns)")
     parser.add_argument("--clock-pins", nargs="+", default=["CLK"], help="pins that make a net a clock net")
     parser.add_argument("--names", action="store_true", help="list the changed cells and nets by name")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
     parser.add_argument("--out", help="report file (default: standard output)")
     arguments = parser.parse_args()
 
