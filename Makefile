@@ -539,6 +539,11 @@ include proofs/proofs.mk
 include flow/layout_changes.mk
 
 # ---------------------------------------------------------------------------
+# Mask set of a metal-only ECO and its self-test, outside CI
+# ---------------------------------------------------------------------------
+include flow/mask_set.mk
+
+# ---------------------------------------------------------------------------
 # Whole sign-off, outside CI
 # ---------------------------------------------------------------------------
 # Rebuilds what changed up to the GDS and the hand-off views, then runs the
