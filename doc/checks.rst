@@ -515,3 +515,113 @@ their own:
   reads over 41 ps at a sink. Both are judged by the sign-off's electrical
   check and the own clock-trunk check at SS (runs/run_release_1_3.rst).
 
+
+15 Mask set of a metal-only ECO
+===============================
+
+The ECO ``dlrx-eco2`` changes wires and vias only, and keeps every cell,
+fill included, at its place. Its mask set is the set of GDS layers whose
+merged shapes differ between release 1.3's GDS and the ECO's GDS.
+``flow/mask_set.py`` XORs the merged polygons of every layer and datatype
+found in either file, and gives each its XOR area, its XOR polygon count and
+the number of texts found in one file only. A layer is named from the kit's
+KLayout technology (its DEF layer map first, then its layer properties) and
+falls into one of the groups below.
+
+========== ============================================ ==========================
+Group      Layers                                       Rule
+========== ============================================ ==========================
+below M1   well, fin, P_SUB, GATE, Dummy, GCut,         must not change
+           Active, Nselect, Pselect, LIG, LISD, V0,
+           SDT, SLVT, LVT and the SRAM markers
+outline    BOUNDARY, DIEAREA, COMP, and the DEF's       must not change
+           regions
+M1         M1 drawing (19/0)                            may change at the via
+                                                        enclosures of mapped pins
+M1 cell    M1 pin, label, net and blockage datatypes    must not change
+mask set   V1 to M7 and V7, every datatype              may change, and is listed
+M8 to M9   M8, V8, M9 and V9                            must not change
+========== ============================================ ==========================
+
+The DEF reader gives the DEF's regions a layer number that the kit does not
+name (31/0 in release 1.3's GDS). A layer without a kit name is taken as the
+regions only when it holds exactly the region rectangles of the ECO's DEF in
+both files. Any other layer that the kit does not name, or whose name falls
+in no group, stops the report.
+
+15.1 M1 at the mapped pins
+--------------------------
+
+Signals are routed from M2 up, but every cell pin is on M1. The M1 enclosure
+of VIA12 is 18 by 22 nm over an 18 nm cut, so it stands 2 nm out of a pin
+segment 18 nm tall, and M1 changes where a via is added to a pin or taken
+off it. The pins that may gain or lose a via are those of the ``join``,
+``drive`` and ``move`` rows of the spare mapping. A ``keep`` pin stays on its
+tie and is not one of them.
+
+Each mapped pin is placed from the ECO's DEF and the cell LEF, and the
+mapped instance must stand in the ECO's GDS under its own name with its
+master and exactly that transformation. An M1 XOR polygon passes when it
+lies inside the enclosure of a V1 cut that overlaps a mapped pin in either
+file (a via added or removed), and inside that pin grown by the enclosure's
+overhang (0 nm across and 2 nm along the cut, read from VIA12 in the
+technology LEF). Any other M1 change fails, and the report gives the box
+around the polygons that did not pass.
+
+The rule cannot tell apart:
+
+- which net a via at a mapped pin connects, because a GDS has no nets (this
+  is left to LVS and the equivalence check);
+- an M1 change that stays inside the enclosure of such a via, for example a
+  via moved along the same pin segment;
+- an enclosure that lies wholly on the pin's own M1 (on a vertical segment,
+  away from its ends), which leaves no M1 XOR at all, so the via shows on
+  V1 only.
+
+15.2 Running and self-test
+--------------------------
+
+``make mask-set ECO_GDS=... ECO_DEF=...`` compares ``START_GDS`` (by default
+the final GDS of this build) with the ECO's GDS, using ``SPARE_MAP`` (by
+default ``eco/dlrx-eco2/spare_map.tsv``), and writes
+``build/mask_set/mask_set.rpt``. Every layer is compared in deep mode, with
+four worker processes of one thread each. The report ends in a ``PASS``
+line, or in one ``FAIL`` line for each broken rule and exit status 1. A
+missing or unreadable file or mapping, a missing top cell, a mapped instance
+that is not at its DEF place in the GDS, and a layer that cannot be
+classified each stop the report with a ``FAIL`` line.
+
+``make mask-set-selftest`` plants the cases below in copies of
+``START_GDS`` by ``tests/cases/mask_set_cases.py``, which also writes a
+mapping of its own (a spare flop and an AOI21 of the ``regs`` pool and one
+moved flop input, with ``keep`` rows on the AOI21's A2 and B). Each case
+must give its exit status and its line.
+
+The table below gives each case and the line that the report gave for it on
+release 1.3's GDS, at commit b02f9ac.
+
+================= =========================================== ====== ==========================================
+Case              Planted                                     Status Line
+================= =========================================== ====== ==========================================
+``self``          nothing (the start GDS itself)              0      ``PASS no layer changed``
+``via_mapped``    a VIA12 on ``spare_regs_sdfh_0`` CLK, a     0      ``PASS mask set: M1 V1 M2``
+                  ``join`` pin
+``m5_changed``    one M5 wire 0.1 um longer                   0      ``PASS mask set: M5``
+``cell_moved``    ``_3576_`` (NAND2x1) one site (54 nm) to    1      13 layers below M1, BOUNDARY, M1 and the
+                  the right                                          M1 pin texts changed
+``m1_added``      an 18 by 22 nm M1 rectangle in a fill cell  1      ``M1 changed off the via enclosures of
+                                                                     mapped pins``
+``via_unmapped``  a VIA12 on ``spare_regs_aoi21_0`` B, a      1      the same, for 36 nm2 of M1
+                  ``keep`` pin
+``m8_changed``    one M8 shape 0.1 um longer                  1      ``80/0 M8 changed, M8 and M9 must not``
+``unknown_layer`` a 0.1 um square on 63/0                     1      ``layer 63/0 cannot be classified``
+``other_top``     the top cell renamed ``dlrx_copy``          1      ``no top cell dlrx``
+``truncated``     the first megabyte of the GDS               1      ``cannot read``, unexpected end of file
+``missing``       no file                                     1      ``cannot read``, no such file
+``bad_map``       a mapping row with the edit ``swap``        1      ``unknown edit swap``
+================= =========================================== ====== ==========================================
+
+A report that reaches the XOR took 62 s for the start against itself on a
+quiet machine, and 67 to 107 s per case on a shared one. The self-test took
+12 minutes, of which the case builder took about one. The largest process
+holds about 750 MB.
