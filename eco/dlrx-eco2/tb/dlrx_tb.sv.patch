@@ -99,7 +99,7 @@
        // status polling over the ring while traffic runs
        ring_poll = 1'b1;
        fork
-@@ -1451,10 +1513,12 @@
+@@ -1451,6 +1513,7 @@
        expect_summary(4'b0000, "after power-up");
        error_case(2, 2, FAULT_FLIP);
        expect_summary(4'b0001, "after a run failed by CRC");
@@ -107,12 +107,7 @@
        error_case(1, 1, FAULT_SEQ);
        expect_summary(4'b0011, "after a run failed by a sequence gap");
        write_summary(32'h0000_0001);
-       expect_summary(4'b0010, "after bit 0 was cleared");
-+      mask_sweep(4'b0010, "after bit 0 was cleared");
-       error_case(3, 3, FAULT_FLIP);
-       expect_summary(4'b0011, "after a second run failed by CRC");
-       write_summary(32'h0000_0002);
-@@ -1463,6 +1527,34 @@
+@@ -1463,6 +1526,34 @@
        expect_summary(4'b0011, "after a second run failed by a sequence gap");
        clear_summary_bits(4'b0011, "after runs failed by CRC and by a gap");
  
@@ -147,7 +142,28 @@
        // CRC errors and losses at every position of runs of each length
        for (int runlen = 0; runlen <= MAX_RUNLEN; runlen++) begin
          for (int position = 0; position <= runlen; position++) begin
-@@ -1688,6 +1780,7 @@
+@@ -1594,6 +1685,20 @@
+       error_case(1, 1, FAULT_FLIP);
+       if (repeats_seen == prior) fail("replay flit with a wrong number was taken");
+ 
++      // The same two replay flits in turn over 16 phases of phy_clk against
++      // clk, each case 1/16 of a clk period later, after runs of one to four
++      // data flits. Each is dropped, and the request repeats only after the
++      // timeout (checked to the cycle by check_request).
++      for (int n = 0; n < 16; n++) begin
++        phy_shift = ps(clk_period / 16.0 + 0.003);
++        add_replay_fault((n % 2 == 0) ? REPLAY_LONG_RUN : REPLAY_WRONG_SEQ, 1'b0);
++        prior = repeats_seen;
++        error_case(1 + n % 4, 1 + n % 4, FAULT_FLIP);
++        if (repeats_seen == prior)
++          fail($sformatf("replay flit with %s was taken, phase step %0d",
++                         (n % 2 == 0) ? "runlen over 4" : "a wrong number", n));
++      end
++
+       // replay timeout, with the status read while discarding
+       set_timeout(100);
+       host_ignore = 1000;
+@@ -1688,6 +1793,7 @@
        // ERROR_SUMMARY bit 2 of a malformed control flit
        malformed_flit();
        expect_summary(4'b0100, "after a malformed control flit");
@@ -155,7 +171,7 @@
        error_case(1, 1, FAULT_FLIP);
        error_case(2, 2, FAULT_SEQ);
        write_summary(32'h0000_0004);
-@@ -1769,6 +1862,28 @@
+@@ -1769,6 +1875,28 @@
          reg_expect(8'(address));
        end
  
@@ -184,7 +200,7 @@
        // ERROR_SUMMARY at 8'h0C answers with status 0, and bits 31:4 read 0
        malformed_flit();
        reg_read(REG_ERROR_SUMMARY, data);
-@@ -1781,7 +1896,7 @@
+@@ -1781,7 +1909,7 @@
  
        for (int n = 0; n < 12; n++) begin
          case (n)
@@ -193,7 +209,7 @@
            1: address = 8'h0F;
            2: address = 8'h10;
            3: address = 8'h80;
-@@ -1942,6 +2057,7 @@
+@@ -1942,6 +2070,7 @@
        quiesce();
        check_credits();
        expect_summary(4'b1000, "after a staging overrun");
@@ -201,7 +217,7 @@
        write_summary(32'h0000_0008);
        expect_summary(4'b0000, "after bit 3 was cleared");
  
-@@ -2040,6 +2156,7 @@
+@@ -2040,6 +2169,7 @@
        // every bit set, then cleared one at a time
        malformed_flit();
        expect_summary(4'b1111, "after a malformed control flit");
@@ -209,7 +225,7 @@
        clear_summary_bits(4'b1111, "after each kind of event");
  
        // long stalls with the host keeping to its credits
-@@ -2156,11 +2273,20 @@
+@@ -2156,11 +2286,20 @@
        error_case(1, 1, FAULT_SEQ);
        malformed_flit();
        expect_summary(4'b1111, "before a core reset");
@@ -230,7 +246,7 @@
        // ring accesses during a core reset, then one in the first ring cycle
        // after the reset ends, at several phases of the release
        reg_write(REG_SCRATCH, 32'hC0DE_0001);
-@@ -2175,6 +2301,8 @@
+@@ -2175,6 +2314,8 @@
            reg_write(REG_REPLAY_TIMEOUT, 32'h0000_0010, RING_IN_RESET);
            reg_read(REG_ERROR_SUMMARY, data, RING_IN_RESET);
            reg_write(REG_ERROR_SUMMARY, 32'h0000_000F, RING_IN_RESET);
@@ -239,7 +255,7 @@
          end
          @(posedge ring_clk);
          ring_post(ring_packet(1'b0, 1'b0, NODE_ID, REG_STATUS, '0));
-@@ -2202,6 +2330,45 @@
+@@ -2202,6 +2343,45 @@
        traffic(100);
        quiesce();
  
@@ -285,7 +301,7 @@
        // Replay flit 0 and a control flit with a read, sent before a core reset
        // and arriving after it, across the reset and then up to 60 cycles
        // before the guard time ends. Neither may be taken, and the restart
-@@ -2282,6 +2449,28 @@
+@@ -2282,6 +2462,28 @@
          wait_link();
        end
  
@@ -314,7 +330,7 @@
        // core reset while a replay is awaited
        host_ignore = 1000;
        prior = requests_seen;
-@@ -2436,6 +2625,36 @@
+@@ -2436,6 +2638,37 @@
        expect_summary(4'b1101, "after a PHY reset while a replay was awaited");
        set_ready(90, 90, 90);
  
@@ -344,14 +360,15 @@
 +        fail("PHY reset in traffic with ERROR_MASK set was not predicted as one sequence gap");
 +      expect_mask(4'b1101, "after a PHY reset in a run");
 +      expect_summary(4'b1111, "after a PHY reset in a run, bits 3, 2 and 0 masked");
-+      write_mask(32'h0000_0000);
-+      expect_summary(4'b1111, "after a PHY reset in a run, ERROR_MASK back at 0");
++      write_summary(32'h0000_000D);
++      expect_summary(4'b0010, "after bits 3, 2 and 0 were cleared, bits 3, 2 and 0 masked");
++      mask_sweep(4'b0010, "after a PHY reset in a run set bit 1");
 +      set_ready(90, 90, 90);
 +
        // PHY resets in mid-traffic
        for (int n = 0; n < 16; n++) begin
          traffic(100000);
-@@ -2498,6 +2717,8 @@
+@@ -2498,6 +2731,8 @@
        error_case(1, 1, FAULT_FLIP);
        malformed_flit();
        expect_summary(4'b1111, "before a ring reset");
@@ -360,7 +377,7 @@
        set_ready(90, 90, 90);
  
        // ring reset with no access
-@@ -2508,6 +2729,50 @@
+@@ -2508,6 +2743,50 @@
          fail("read in the first ring cycle after a ring reset failed");
        expect_summary(4'b1111, "after a ring reset");
  
@@ -411,7 +428,7 @@
        // ring reset aborting an access in flight
        for (int n = 0; n < 6; n++) begin
          fork
-@@ -2643,6 +2908,9 @@
+@@ -2643,6 +2922,9 @@
        wait_cycles(100);
        pulse_core_reset(3.0);
        wait_link();
