@@ -618,12 +618,15 @@ and ERROR_SUMMARY after it.
 Run          Checks added for release 1.4
 ============ ===========================================================================
 workload     a random ERROR_MASK held through the traffic, read at the end
-errors       mask sweeps over bit 0 alone and bit 1 alone; with every bit masked,
-             runs failed by CRC and by a gap and a malformed flit set bits 0 to 2,
-             STATUS bit 2 reads 0 and the counters read as the model; with bits 2
-             and 0 masked (written as 32'hFFFF_FFF5), three counters cleared, the
-             summary kept, then cleared bit by bit, STATUS bit 2 falling at the
-             clear of bit 1 while bit 2 is still 1; the mask kept through the clears
+errors       a mask sweep over bit 0 alone; with every bit masked, runs failed by
+             CRC and by a gap and a malformed flit set bits 0 to 2, STATUS bit 2
+             reads 0 and the counters read as the model; with bits 2 and 0 masked
+             (written as 32'hFFFF_FFF5), three counters cleared, the summary kept,
+             then cleared bit by bit, STATUS bit 2 falling at the clear of bit 1
+             while bit 2 is still 1; the mask kept through the clears. Not of the
+             mask: replay flits with a run length over 4 and with another number,
+             in turn over 16 phases, each dropped and the request repeated only
+             after the timeout (see below)
 proto        mask sweep over bit 2 alone; 8'h0D answers a read and a write with
              status 0; each of the 32 bits written alone, then 32'hFFFF_FFFF,
              32'hA5A5_5A5A, 32'h5A5A_A5A5 and 32'hFFFF_FFF0, each read back with
@@ -640,7 +643,8 @@ reset_core   4'hF masks every bit before a core reset, the reset clears the mask
              after each
 reset_phy    the mask at 4'b1101 hides bits 3, 2 and 0; a PHY reset in traffic keeps
              it and sets bit 1, which shows in STATUS bit 2; the mask read in the
-             first ring cycle after ``phy_rst_n`` rose
+             first ring cycle after ``phy_rst_n`` rose; then bits 3, 2 and 0
+             cleared and a mask sweep over bit 1 alone
 reset_ring   the mask kept across a ring reset; read, and in a second ring reset
              written, in the first ring cycle after the reset; four ring resets
              aborting a write of the mask, after which it holds the old or the new
@@ -690,15 +694,15 @@ asks only that status 0 means the write was taken.
 
 On release 1.3's register unit, copied unchanged to
 ``build/dlrx-eco2/src/rtl/dlrx_regs.sv`` in place of the RTL patch, all twelve
-runs fail (``signoff run signoff/dlrx-eco2.toml --only bench``, 6.7 s of
-simulation, base runs 6.4 s), and every error line names ERROR_MASK or a
-STATUS bit 2 read with a mask bit set in the model: 8'h0D answers status 2,
-reads 0 and keeps no bits. The counts below are from a copy of the bench
-that prints every error (the bench prints 40). The new checks of unchanged
-function pass there: ERROR_SUMMARY, its clears and the counters with a mask
-written, the status 1 answers during a core reset, and the writes crossing a
-core reset, which meet it in each case. The base bench passes all twelve runs
-at level ``dlrx``, and ``signoff lock`` passes.
+runs fail (``signoff run signoff/dlrx-eco2.toml --only bench``), and every
+error line names ERROR_MASK or a STATUS bit 2 read with a mask bit set in the
+model: 8'h0D answers status 2, reads 0 and keeps no bits. The counts below
+are from a copy of the bench that prints every error (the bench prints 40),
+for the patches of commit c6246e7. The new checks of unchanged function pass
+there: ERROR_SUMMARY, its clears and the counters with a mask written, the
+status 1 answers during a core reset, the writes crossing a core reset, which
+meet it in each case, and the dropped replay flits over 16 phases. The base
+bench passes all twelve runs at level ``dlrx``, and ``signoff lock`` passes.
 
 ============ ====== ============================================================================
 Run          Errors First error line
@@ -706,7 +710,7 @@ Run          Errors First error line
 workload     3      ``ERROR 622.771 ns: write of ERROR_MASK answered with status 2, expected 0``
 peak         1      ``ERROR 20852.771 ns: read of ERROR_MASK answered with status 2, expected 0``
 latency      1      ``ERROR 15752.771 ns: read of ERROR_MASK answered with status 2, expected 0``
-errors       103    ``ERROR 1242.771 ns: write of f9377761 to ERROR_MASK answered with status 2
+errors       59     ``ERROR 1242.771 ns: write of f9377761 to ERROR_MASK answered with status 2
                     and data f9377761``
 proto        132    ``ERROR 1052.771 ns: write of 46e631e1 to ERROR_MASK answered with status 2
                     and data 46e631e1``
@@ -715,10 +719,69 @@ full         81     ``ERROR 2402.771 ns: write of e3480bf1 to ERROR_MASK answere
 wrap         1      ``ERROR 65582.771 ns: read of ERROR_MASK answered with status 2, expected 0``
 reset_core   30     ``ERROR 24682.771 ns: write of 0000000f to ERROR_MASK answered with status 2
                     and data 0000000f``
-reset_phy    9      ``ERROR 3542.771 ns: write of 0000000d to ERROR_MASK answered with status 2
+reset_phy    52     ``ERROR 3542.771 ns: write of 0000000d to ERROR_MASK answered with status 2
                     and data 0000000d``
 reset_ring   15     ``ERROR 3502.771 ns: write of 0000000a to ERROR_MASK answered with status 2
                     and data 0000000a``
 order        1      ``ERROR 11272.771 ns: read of ERROR_MASK answered with status 2, expected 0``
 xcheck       7      ``ERROR 1052.771 ns: read of ERROR_MASK answered with status 2, expected 0``
 ============ ====== ============================================================================
+
+With the register unit's patch (``eco/dlrx-eco2/rtl/dlrx_regs.sv.patch``,
+SHA-256 ``d6a17b17...642c2``, run as a black box and not read), all twelve
+runs pass with the bench and model of commit c6246e7, and eight of them
+(``errors``, ``proto``, ``full``, ``reset_core``, ``reset_phy``,
+``reset_ring``, ``xcheck`` and ``workload``) pass with ``+seed=`` 2 to 5 as
+well. The writes that arrive in the first ring cycle after a core reset were
+answered with status 0 and taken, and the four writes that cross the start
+of a core reset with status 1. The runs are longer than release 1.3's:
+``errors`` 41 to 53 us of its 60 us watchdog, ``proto`` 19 to 28 us,
+``full`` 33 to 41 us, ``reset_core`` 67 to 75 us, ``reset_phy`` 18 to 23 us
+and ``reset_ring`` 10 to 12 us; the others are unchanged.
+
+``signoff run signoff/dlrx-eco2.toml --only coverage,mutants`` passes.
+Coverage is 100% of lines (638 of 638) and 99.66% of branches (295 of 296,
+the ``else`` at line 226 of ``rtl/dlrx_ring_node.sv`` as before). The default
+draw catches 27 of 30 over all modules and 20 of 20 in control logic, and its
+survivors are the three of release 1.3 (section 7.4): ``access_done`` losing
+its reset (now line 257 of the patched ``dlrx_regs.sv``), the write hold of
+``hold_age`` in the PHY FIFO, and the clock gate of counter 3 held open (now
+line 169). Draws 1, 4, 5, 6 and 8 on commit c6246e7 with the RTL patch give
+the figures below, beside those of release 1.3 in section 7.4. Draws 2, 3
+and 7, which stop at a run with no mutant on (section 7.2), were not run.
+Each draw holds two to four mutants of the patched ``dlrx_regs.sv``, and
+every one of them but the two release 1.3 survivors of the default draw is
+caught or proved equivalent. One of them names the mask (draw 6's mutant 97),
+and run ``xcheck`` catches it. The check's report was read for the place and
+verdict of each mutant; the RTL patch itself was not read.
+
+======= ============ ============ ========================== ==========================
+Draw    All modules  Control      Survivors                  Release 1.3 (section 7.4)
+======= ============ ============ ========================== ==========================
+1       30 of 30     17 of 20     101, 104, 107              the same
+4       26 of 30     17 of 20     2, 10, 28, 32, 90, 94, 110 the same
+5       30 of 30     19 of 20     108                        the same
+6       28 of 30     18 of 20     0, 15, 95, 108             0, 15, 107; 19 of 20
+8       24 of 30     19 of 20     7, 9, 16, 23, 25, 26, 95   the same
+default 27 of 30     20 of 20     1, 2, 27                   the same
+======= ============ ============ ========================== ==========================
+
+Draw 6's mutant 108 is release 1.3's 107 (bit 4 of ``value - 9'd1`` in the
+write-data buffer's ``used_commit``). Its mutant 95 (``u_replay.discarding_q``
+stuck at 1 in ``timer_one_q``) survives the release 1.3 bench too: on release 1.3's
+files at level ``dlrx`` the check sets it aside by its scan-mode rule and
+draws another, while on the ECO's copy it is left a survivor. The bench does
+not change that outcome.
+
+The first bench patch (commit 990b9b3) moved the timing of run ``errors``,
+and draw 5's mutant 103 (``u_replay.boundary`` stuck at 1), which the
+release 1.3 bench catches there, survived: the mutant repeats the replay
+request 12 or 13 cycles after a dropped replay flit instead of after
+REPLAY_TIMEOUT, but only at some phases of ``phy_clk`` against ``clk``. The
+release 1.3 bench caught it with ``+seed=`` 1 to 8 in all eight runs of
+``errors``, the first patch in two. Commit c6246e7 adds sixteen cases of the
+two dropped replay flits in turn, each 1/16 of a ``clk`` period later, as
+commit 5cf2ed8 did for release 1.2, and moves the mask sweep over bit 1 alone
+to run ``reset_phy`` to keep ``errors`` within its watchdog. The mutant is
+then caught with ``+seed=`` 1 to 12 in every run, and draw 5 gives release
+1.3's figures.
