@@ -79,6 +79,7 @@ $(ECO2_EDIT_DIR)/inputs.sha: $(FINAL_DB) $(FINAL_DEF) FORCE
 
 $(ECO2_FINAL_DB) $(ECO2_FINAL_DEF) $(ECO2_FINAL_NETLIST) $(ECO2_CHANGED) &: private export ECO2_MAP := $(abspath $(ECO2_MAP))
 $(ECO2_FINAL_DB) $(ECO2_FINAL_DEF) $(ECO2_FINAL_NETLIST) $(ECO2_CHANGED) &: private export ECO2_CHANGED_NETS := $(abspath $(ECO2_CHANGED))
+$(ECO2_FINAL_DB) $(ECO2_FINAL_DEF) $(ECO2_FINAL_NETLIST) $(ECO2_CHANGED) &: private export ECO2_WIRES := $(abspath $(ECO2_FINAL_DIR)/wires.txt)
 $(ECO2_FINAL_DB) $(ECO2_FINAL_DEF) $(ECO2_FINAL_NETLIST) $(ECO2_CHANGED) &: $(ECO2_EDIT_DIR)/inputs.sha
 	$(call run_layout,flow/dlrx_eco2_edit.tcl,$(ECO2_EDIT_DIR),$(abspath $(FINAL_DB)))
 	@grep "FLW-0212" $(ECO2_EDIT_DIR)/dlrx_eco2_edit.log
@@ -86,8 +87,13 @@ $(ECO2_FINAL_DB) $(ECO2_FINAL_DEF) $(ECO2_FINAL_NETLIST) $(ECO2_CHANGED) &: $(EC
 	@grep -E "FLW-0222|Number of violations" $(ECO2_ROUTE_DIR)/dlrx_eco2_route.log | tail -2
 	@mkdir -p $(ECO2_FINAL_DIR)
 	python3 flow/def_splice.py --start $(FINAL_DEF) --patched $(ECO2_EDIT_DIR)/patched.def \
-	  --routed $(ECO2_ROUTE_DIR)/routed.def --changed $(ECO2_CHANGED) --out $(ECO2_FINAL_DEF)
-	$(call run_layout,flow/dlrx_eco2_final.tcl,$(ECO2_FINAL_DIR),$(abspath $(ECO2_FINAL_DEF)))
+	  --routed $(ECO2_ROUTE_DIR)/routed.def --changed $(ECO2_CHANGED) --out $(ECO2_FINAL_DEF) \
+	  --wires $(ECO2_FINAL_DIR)/wires.txt
+	$(call run_layout,flow/dlrx_eco2_final.tcl,$(ECO2_FINAL_DIR),$(abspath $(ECO2_EDIT_DIR)/patched.odb))
+	@grep -v '^#' $(ECO2_FINAL_DEF) > $(ECO2_FINAL_DIR)/final.body
+	@grep -v '^#' $(ECO2_FINAL_DIR)/check.def | cmp -s - $(ECO2_FINAL_DIR)/final.body \
+	  && echo "the database's own DEF reads as the spliced DEF" \
+	  || { echo "the database's own DEF differs from the spliced DEF"; exit 1; }
 
 # Timing of the written database, outside the stage's outputs
 eco2-timing: $(ECO2_FINAL_DIR)/timing/timing_summary.rpt

@@ -140,6 +140,52 @@ def splice(start, patched, routed, changed):
     return out, added
 
 
+def wire_steps(name, entry):
+    """The routed wiring of one net entry as steps of a wire encoder: a
+    path on a layer, a point, a via at the point and a patch rectangle."""
+    text = " ".join(entry)
+    if "+ ROUTED" not in text:
+        return []
+    wiring = text.split("+ ROUTED", 1)[1].rsplit(";", 1)[0]
+    tokens = wiring.replace("(", " ( ").replace(")", " ) ").split()
+    steps = []
+    index = 0
+    x = y = None
+    expect_layer = True
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "NEW":
+            expect_layer = True
+            index += 1
+        elif expect_layer:
+            steps.append(("path", token))
+            expect_layer = False
+            x = y = None
+            index += 1
+        elif token == "(":
+            close = tokens.index(")", index)
+            values = tokens[index + 1:close]
+            if len(values) != 2:
+                raise SpliceError(f"net {name}: point ( {' '.join(values)} ) is not read")
+            x = x if values[0] == "*" else int(values[0])
+            y = y if values[1] == "*" else int(values[1])
+            if x is None or y is None:
+                raise SpliceError(f"net {name}: a point repeats a coordinate before the first")
+            steps.append(("point", x, y))
+            index = close + 1
+        elif token == "RECT":
+            if tokens[index + 1] != "(" or tokens[index + 6] != ")":
+                raise SpliceError(f"net {name}: RECT is not read")
+            steps.append(("rect",) + tuple(int(value) for value in tokens[index + 2:index + 6]))
+            index += 7
+        elif token.startswith("+") or token in ("MASK", "TAPER", "TAPERRULE", "STYLE", "VIRTUAL"):
+            raise SpliceError(f"net {name}: wiring keyword {token} is not read")
+        else:
+            steps.append(("via", token))
+            index += 1
+    return steps
+
+
 def connections(entry):
     text = " ".join(entry)
     head = text.split("+", 1)[0]
@@ -153,6 +199,7 @@ def main():
     parser.add_argument("--routed", required=True, help="DEF of the session that routed the changed nets")
     parser.add_argument("--changed", required=True, help="names of the changed nets, one a line")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--wires", help="the changed nets' wiring as encoder steps, for the database")
     args = parser.parse_args()
 
     try:
@@ -169,6 +216,17 @@ def main():
         return 1
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines))
+    if args.wires:
+        by_name = {unescape(name): name for name in routed["order"]}
+        try:
+            with open(args.wires, "w") as handle:
+                for name in changed:
+                    handle.write(f"net {name}\n")
+                    for step in wire_steps(name, routed["nets"][by_name[name]]):
+                        handle.write(" ".join(str(field) for field in step) + "\n")
+        except SpliceError as error:
+            print(f"def_splice: {error}", file=sys.stderr)
+            return 1
     kept = len(patched["order"]) - len(changed)
     print(f"def_splice: {len(changed)} changed nets routed in, {kept} nets as in the start DEF, {len(added)} new vias")
     return 0
