@@ -572,3 +572,88 @@ Chains    Clock      Flops a chain   Inverts
 The 17 new clock gates are ICG cells with ``scan_en`` on their test enable,
 as the others (section 6): in shift every gated flop is clocked. 10,186 of
 the 11,372 flops now stand behind a gate.
+
+
+12 Release 1.4 (dlrx-eco2)
+==========================
+
+12.1 What changes for the chip
+------------------------------
+
+Release 1.4 adds the register ERROR_MASK at 8'h0D (interface specification,
+section 5.2) by a metal-only change of release 1.3's layout. Every cell, its
+place and the fill are release 1.3's; only wires and vias differ. The
+figures below are from the sign-off of the change's database (run 36), which
+run 37 rebuilt for the release from a clean checkout.
+
+- **Registers.** 8'h0D answers reads and writes with status 0, and its bits
+  3:0 mask the ERROR_SUMMARY bits from STATUS bit 2. Software that reads
+  STATUS bit 2 as "some error was recorded" sees no change until it writes
+  the mask. Every other address and register behaves as in release 1.3.
+- **Abstract.** The LEF, obstructions included, is byte for byte release
+  1.3's (``make eco2-lef-check``), and its pins equal release 1.2's table. The
+  chip's floorplan and pin access need no change.
+- **Views.** Every other view is rebuilt from the change's database under
+  ``build/dlrx-eco2/handoff`` with the names of section 2.1. The constraint
+  sources are release 1.3's; their standalone views were resolved again on
+  this layout. The derated hand-off reports give ``clk`` setup +51.7 ps at
+  SS, and hold at FF +4.8 ps on ``clk``, +4.3 ps on ``phy_clk`` and +5.6 ps
+  on ``ring_clk``, as in release 1.3, and the reference registers of the
+  port delays stand at the same mean arrivals (202.7 ps of ``clk`` at SS).
+  The paths into the mask flops start at the ring's held request and are
+  bounded by the ring-to-core maximum delay of section 2.4.
+- **Mask set.** The change is made on the layers V1 to M7 (``make
+  eco2-mask-set``, an XOR of the merged shapes of both GDS files by layer).
+  Every layer below M1, M1 itself, V7, M8 and M9 are unchanged, so the
+  base masks and the top metals of release 1.3 are reused.
+- **Power and drop.** The workload reads 51.62 mW, 11.99 mW of it in the
+  standard cells (release 1.3: 51.64 and 12.01 mW; the workload run now
+  also writes the mask). The drop with the sign-off's feed grid is 1.06% on
+  VDD and 1.16% on VSS, as in release 1.3.
+- **Scan.** The four mask flops are spliced into chain 4 after
+  ``u_regs.access_done``, which grows from 765 to 769 flops and still
+  inverts. The other chains are unchanged. The table below replaces that of
+  section 11.1 for release 1.4, and the test patterns must be generated
+  again from this netlist.
+
+========= ========== =============== ========
+Chains    Clock      Flops a chain   Inverts
+========= ========== =============== ========
+0, 1      clk        765             yes
+2         clk        766             no
+3         clk        765             yes
+4         clk        769             yes
+5         clk        766             no
+6, 7      clk        765             yes
+8         clk        766             no
+9, 10     clk        765             yes
+11        clk        766             no
+12, 13    phy_clk    689             yes
+14        phy_clk    690             no
+15        ring_clk   114             no
+========= ========== =============== ========
+
+12.2 Spare pool that remains
+----------------------------
+
+The change uses 46 spares, all of the regs cluster beside the register
+unit and ring node, and leaves 244 spares and the 33 ties. In the change's
+``dlrx_spares.txt`` the used spares read ``used`` in the sixth column. The
+pool that remains is counted below by region and master.
+
+======= ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Region  SDFH  NAND2 NOR2  INV   AOI21 OAI21 BUF   XOR2  XNOR2 Total
+======= ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+regs    0     0     2     0     0     0     0     1     1     4
+crc     4     10    10    13    8     2     1     1     1     50
+fifo    4     10    10    13    8     2     1     1     1     50
+queues  4     10    10    13    8     2     1     1     1     50
+replay  4     10    10    13    8     2     1     1     1     50
+spread  8     8     8     8     1     1     2     2     2     40
+Total   24    48    50    60    33    9     6     7     7     244
+======= ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+A further change to the register unit must therefore take its spares from
+the spread clump 17 um south of the cluster (one each of SDFH, NAND2, NOR2,
+INV and XOR2) or from the replay and crc clusters 55 um and more away,
+behind a spare buffer.
