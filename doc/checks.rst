@@ -415,7 +415,7 @@ on its final database (``make eco1-own-checks``, files in
 ``build/checks/dlrx-eco1``) and by the hand-off view checks on its views
 (``make eco1-handoff-check``). The checks below were added for the ECO
 itself. All of them run at the release commit df4afef, where the level is
-built (release notes, section 3.5).
+built (release notes, section 4.5).
 
 Main no longer carries the level. ``eco1-sources``, ``eco1-cones-selftest``,
 the start-cell check of the ECO stage and ``eco1-lef-check`` were retired
@@ -610,13 +610,18 @@ uses``. The hand-off check's self-test caught its 19 planted faults on
 release 1.3's views, and the mapped splice passed ``netlist_scan`` with 11,367
 scan flops.
 
-The mapping of ``dlrx-eco2`` (143 rows, 42 spares of which 4 flops, and 10
-moved pins) was also applied to copies of release 1.3's DEF and netlist, for
-connectivity only. On that stand-in the spare check passed, the scan
-simulation passed with chain 4 at 769 flops (765 before), and the hand-off
-check's ``netlist_scan`` and ``spares`` passed with the list's 42 used marks.
-Every self-test above also passed with the mapping given. The ECO's own
-routed layout was not yet built, so none of this judges its wiring.
+The first mapping of ``dlrx-eco2`` (143 rows, 42 spares of which 4 flops,
+and 10 moved pins) was also applied to copies of release 1.3's DEF and
+netlist, for connectivity only. On that stand-in the spare check passed, the
+scan simulation passed with chain 4 at 769 flops (765 before), and the
+hand-off check's ``netlist_scan`` and ``spares`` passed with the list's 42
+used marks. Every self-test above also passed with the mapping given.
+
+On the change's own routed layout (run 35, mapping of 152 rows and 46
+spares) the spare check passed with the mapping, the scan simulation passed
+with 11,370 of 11,370 scan flops on the chains, chain 4 at 769 flops and
+still inverting, and the hand-off check passed 19 of 19 with 46 used marks in
+the list.
 
 
 16 Mask set of a metal-only ECO
@@ -728,3 +733,8 @@ A report that reaches the XOR took 62 s for the start against itself on a
 quiet machine, and 67 to 107 s per case on a shared one. The self-test took
 12 minutes, of which the case builder took about one. The largest process
 holds about 750 MB.
+
+On the change's own GDS (run 35) against release 1.3's, the report passed
+in 208 s on a shared machine with the mask set V1, M2 to M7 and V2 to V6.
+Every layer below M1, M1 and its pin layer, V7, M8 and M9 read no change,
+so no VIA12 enclosure stood out of its pin.
