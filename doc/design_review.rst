@@ -327,7 +327,7 @@ ID    Outcome
 N-1   Landed first (commits 5ae4d48 to 44b099f). ``signoff lock`` passes in the
       work tree, and the lock check of the whole sign-off passes.
 N-2   ``signoff lock`` at df4afef with the current lock reports ``LOCK FAIL`` on
-      the testbench and model, as the release notes, section 3.5, explain.
+      the testbench and model, as the release notes, section 4.5, explain.
 N-3   Confirmed as the check's own instrumentation, on a reset synchronizer's
       clear rather than a clock gate's clock (verification record, section 7);
       no design change.
@@ -405,3 +405,47 @@ E2-11  Layers below M1, M8 and M9 must not change,   The mask-set report compare
        and M1 only by via enclosures at the          shapes of both GDS files by layer              test on a GDS with one cell
        mapping's pins                                                                               moved
 ====== ============================================= ============================================== ==============================
+
+11.1 Outcome
+------------
+
+The outcome of each item on the change's layout (run 36, rebuilt as run 37)
+is below.
+
+====== ==========================================================================
+ID     Outcome
+====== ==========================================================================
+E2-1   The patched bench passes its twelve runs on the patched RTL and fails all
+       twelve, on ERROR_MASK checks alone, on release 1.3's register unit. The
+       same-edge proof passes and its twin fails. Equivalence and the rtl check
+       pass against the synthesized patched copy.
+E2-2   46 spares of the regs cluster, two OAI21 among them as NAND2 and one
+       STATUS term as NOR2 and INV; the spread clump was not needed. The spare
+       check by pins passes, and its self-test catches each planted fault.
+E2-3   The first mapping gave five nets over 76 ps in run 34 (up to 103.0 ps).
+       The revised one estimated all under 76 ps (worst 71.4 ps), and the
+       routed worst reads 72.6 ps at the flow's extraction and 71.4 ps at
+       sign-off, where the worst pin is the scratch gate's SE on the scan
+       enable that the mask flops joined.
+E2-4   The worst clock transition stays 40.4 ps at SS, and the skew 23.6 and
+       18.4 ps at SS and FF; the mean ``clk`` arrival at SS stays 202.4 ps. The
+       clock-trunk report runs among the ECO's own checks and finds every
+       trunk on M6 and M7.
+E2-5   The scan shift simulation passes with chain 4 at 769 flops, inverting as
+       before. Hold in shift mode passes at +3.9 ps at FF, and crossings pass.
+E2-6   None was needed: frozen passes its five items, with cells added,
+       removed, moved and resized at 0.
+E2-7   79 nets rerouted, at the bound. The splice found every other net's DEF
+       entry equal to release 1.3's.
+E2-8   As listed in the verification record, section 8; the base bench passes
+       at ``dlrx``.
+E2-9   Both self-tests pass with the spliced spare listed and fail with it
+       unlisted; on the change's netlist both count 11,370 scan flops.
+E2-10  The database is written before extraction, and the final database
+       carries the changed nets' wiring encoded from the splice. Read back
+       from the DEF instead, it had shifted the hand-off views' clock
+       arrivals by 4.4 ps (run 36).
+E2-11  The mask set is V1 to M7. Every layer below M1, M1 itself, V7, M8 and M9
+       are unchanged, and the report's self-test fails on a GDS with one cell
+       moved.
+====== ==========================================================================

@@ -23,7 +23,9 @@ commit whose RTL was synthesized. WNS and TNS are the setup figures of
 of the last global route, DRC counts the router's markers, and area is the
 standard-cell area without fill; ``--`` marks a figure that was not kept.
 Runs 22 to 29 give the flow's figures of the final database, and runs 27 and
-30 to 33 the sign-off's. Records of the runs follow in section 3.
+30 to 33 the sign-off's. Runs 34 to 37 are the metal-only change of release
+1.4 on release 1.3's database; its RTL column names the base RTL, and run 34
+gives the flow's figures of its stage. Records of the runs follow in section 3.
 
 ==== ======= ========== ======= ======= ============ ========== ===== ========== ======== ==========================
 Run  RTL     Stage      WNS ps  TNS ps  Hold SS/FF   Overflow   DRC   Area um2   Cells    Result
@@ -64,6 +66,10 @@ Run  RTL     Stage      WNS ps  TNS ps  Hold SS/FF   Overflow   DRC   Area um2  
 31   acfb059 sign-off   +64.4   0       +26.6/+3.9   0          0     7718.7     45,984   PASS; 43.4 and 76.5 ps
 32   acfb059 sign-off   +64.4   0       +26.6/+3.9   0          0     7719.0     45,984   last stage; recorded
 33   acfb059 release    +64.4   0       +26.6/+3.9   0          0     7719.0     45,984   release 1.3, clean clone
+34   acfb059 eco2       +51.7   0       --           --         0     7719.0     45,984   first mapping; 8 nets slow
+35   acfb059 sign-off   +64.4   0       +26.6/+3.9   --         0     7719.0     45,984   dlrx-eco2; record missing
+36   acfb059 sign-off   +64.4   0       +26.6/+3.9   --         0     7719.0     45,984   both levels recorded
+37   acfb059 release    RUN37                                                               release 1.4, clean clone
 ==== ======= ========== ======= ======= ============ ========== ===== ========== ======== ==========================
 
 3 Records
@@ -92,16 +98,18 @@ File                           Record
 ``run_spares.rst``             Spare cells for release 1.3 (run 21)
 ``run_power_1_3.rst``          Power, pins and closure of release 1.3 (runs 22 to 29)
 ``run_release_1_3.rst``        Release 1.3: sign-off and rebuild (runs 30 to 33)
+``run_release_1_4.rst``        Release 1.4: the metal-only change (runs 34 to 37)
 ============================== ==============================================
 
 4 Open
 ======
 
-Runs 16, 18, 20 and 33 left no open item of the sign-off command, of its
-release bars or of the own checks, so ``signoff/pending`` stays removed. The
-known limits of the releases and the targets that stay pending are listed in
-doc/release.rst, sections 2.3, 2.4, 3.4, 4.3, 4.5 and 5.4: for release 1.3
-the standard-cell power (12.01 mW against 11.0 mW), the repair and slew
-buffers (classified, but only some large classes fixed at their causes),
-the mutants of all modules at the default draw (27 of 30 against 28) and the
-mean ``clk`` arrival carried from release 1.1.
+Runs 16, 18, 20, 33 and 37 left no open item of the sign-off command, of
+its release bars or of the own checks, so ``signoff/pending`` stays removed.
+The known limits of the releases and the targets that stay pending are listed
+in doc/release.rst, sections 2.4, 3.3, 3.4, 4.4, 5.3, 5.5 and 6.4: for
+releases 1.3 and 1.4 the standard-cell power (12.01 and 11.99 mW against
+11.0 mW), the repair and slew buffers (classified, but only some large
+classes fixed at their causes), the mutants of all modules at the default
+draw (27 of 30 against 28) and the mean ``clk`` arrival carried from release
+1.1.
