@@ -541,7 +541,7 @@ ci-function:
 ci-function-eco2: eco2-sources
 	signoff run signoff/$(ECO2_NAME).toml --only $(CI_FUNCTION_CHECKS) -j $(NUM_THREADS) --out $(BUILD_ROOT)/signoff/ci-function-eco2
 
-ci-early-eco2: $(ECO2_SYNTH_NETLIST)
+ci-early-eco2: eco2-synth
 	signoff run signoff/$(ECO2_NAME).toml --early $(ECO2_SYNTH_NETLIST) --out $(BUILD_ROOT)/signoff/ci-early-eco2
 
 ci-units:
