@@ -5,15 +5,18 @@ Gianfar-DLRX releases
 1 Releases
 ==========
 
-Four releases of ``dlrx`` are signed off. Each is rebuilt from its commit by
-``make release`` in a clean checkout. Release 1.2 is the level ``dlrx-eco1``,
-a functional ECO on release 1.1's routed database, which the same command
-rebuilds and signs off after ``dlrx`` at its commit. Release 1.3 is a new
-base layout of ``dlrx`` alone.
+Five releases of ``dlrx`` are signed off. Each is rebuilt from its commit by
+``make release`` in a clean checkout. Releases 1.2 and 1.4 are ECO levels on
+the routed database of the release before: ``dlrx-eco1``, a functional ECO
+on release 1.1, and ``dlrx-eco2``, a metal-only change on release 1.3. The
+same command rebuilds and signs off such a level after ``dlrx`` at its
+commit. Releases 1.0, 1.1 and 1.3 are base layouts of ``dlrx`` alone.
 
 =========== ========== ======== ===============================================
 Release     Commit     Run      Content
 =========== ========== ======== ===============================================
+1.4         2b156cd    run 37   ERROR_MASK at 8'h0D, by a metal-only change on
+                                spare cells of 1.3
 1.3         a5cc844    run 33   new base layout: ERROR_SUMMARY in the RTL,
                                 power recovered at its causes, spare cells
 1.2         df4afef    run 20   ERROR_SUMMARY and STATUS bit 2, by an ECO on
@@ -23,10 +26,169 @@ Release     Commit     Run      Content
 1.0         b3f27a4    run 16   first sign-off at the specification's targets
 =========== ========== ======== ===============================================
 
-2 Release 1.3
+2 Release 1.4
 =============
 
 2.1 Release
+-----------
+
+Release 1.4 adds the register ERROR_MASK at 8'h0D (interface specification,
+section 5.2) to release 1.3's routed layout by a metal-only change, the
+level ``dlrx-eco2``. Every cell, its place and the fill stay as release 1.3
+has them; only wires and vias change. Its figures come from run 37, a
+rebuild of commit 2b156cd from a clean checkout by ``make release``, which
+rebuilds and signs off ``dlrx`` first and then ``dlrx-eco2``. The lines that
+decide are below (runs/signoff_release_1_4.txt).
+
+::
+
+  dlrx whole sign-off            SIGNOFF PASS dlrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  dlrx own checks                own checks: all passed
+  dlrx-eco2 stage                def_splice: 79 changed nets routed in, 47773 nets as in the start DEF, 0 new vias
+                                 the database's own DEF reads as the spliced DEF
+  dlrx-eco2 whole sign-off       SIGNOFF PASS dlrx-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  dlrx-eco2 own checks           own checks: all passed
+  dlrx-eco2 scan self-test       selftest: the listed spliced spare passed, chain 0 with 766 flops
+                                 selftest: the unlisted spliced spare was caught
+  dlrx-eco2 spare self-test      selftest: still_tied, keep_untied, unused_changed and bad_map were caught
+  dlrx-eco2 mask set             PASS mask set: V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+                                 selftest: cell_moved exited 1: FAIL 1/0 well drawing below M1 changed
+  dlrx release run               SIGNOFF PASS dlrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  dlrx hand-off views            handoff views: 19 passed, 0 failed; selftest: 19 of 19 planted faults caught
+  dlrx-eco2 release run          SIGNOFF PASS dlrx-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  dlrx-eco2 hand-off views       handoff views: 19 passed, 0 failed; selftest: 19 of 19 planted faults caught
+  clock reports                  Every clock trunk is on M6 and M7 apart from pin access.
+  LEF                            LEF of dlrx-eco2 equals release 1.3's (11517 lines)
+                                 LEF outline and 1496 pin shapes equal release 1.2's
+
+2.2 How the change is made
+--------------------------
+
+Release 1.3's RTL, testbench, model, constraints and layout scripts are
+unchanged, so ``make`` still rebuilds its routed database, whose final DEF
+run 37 rebuilt byte for byte (md5 74d30ebfc959e531318f1fea602e8494). The
+change is a set of patches in ``eco/dlrx-eco2/``, applied to copies in
+``build/`` by ``make eco2-sources``. The testbench and model patches were
+written from the specification's section 5.2 before the RTL patch and apart
+from it (verification record, section 8). The ECO stage then works on
+release 1.3's final database:
+
+1. The patched copy is synthesized with release 1.3's script. The netlist is
+   the reference of the equivalence check, and none of its cells is placed.
+2. The change is mapped by hand onto 46 spares of the regs cluster
+   (implementation plan, section 15). The mapping file sets one pin a row,
+   and the stage turns it into net edits: 150 pins, 46 new nets, and 10
+   pins of existing cells moved to them.
+3. The four mask flops hang on ``clknet_leaf_51_clk``, which no clock gate
+   feeds, take the reset through their next-state gate, and are spliced into
+   chain 4 after ``access_done``.
+4. The 79 changed nets lose their wires and are routed in a scratch session
+   in which every other net's wiring is held as special wiring. Their
+   wiring is spliced into the patched DEF, which must read as release 1.3's
+   for every other net, and encoded into the patched database, whose own
+   DEF must read as the spliced one.
+5. A timing round runs in a session of its own on the written database.
+   Nothing was mended: no cell can be added, and no changed net missed the
+   targets.
+6. The hand-off views are written from the change's database.
+
+The design review, section 11, lists the change's cases with their tests,
+and the goal bounds of the sign-off configuration (nothing added, removed,
+moved or resized, at most 79 nets rerouted) were committed before its first
+recorded run.
+
+2.3 Results against the targets of the job
+------------------------------------------
+
+The table gives each target of release 1.4 against release 1.3 (run 33) and
+run 37. The specification's limits also hold, as the README shows.
+
+=================================== =============== ================ =============== =========
+Figure                              Release 1.3     Target           Release 1.4     Met
+=================================== =============== ================ =============== =========
+SIGNOFF PASS, both levels,          29 passed       pass, lock       29, 30 passed   yes
+recorded                                            applicable,
+                                                    frozen passed
+setup WNS of ``clk`` at SS          +64.4 ps        at least +50 ps  +64.4 ps        yes
+hold WNS at SS and FF, both modes   +26.6, +3.9 ps  at least +2 ps   +26.6, +3.9 ps  yes
+data transition at SS               68.4 ps         at most 76 ps    71.4 ps         yes
+clock transition at SS (own)        40.4 ps         at most 43 ps    40.4 ps         yes
+``clk`` skew at SS, FF (own)        23.6, 18.4 ps   at most 24.6,    23.6, 18.4 ps   yes
+                                                    19.4 ps
+mean ``clk`` arrival at SS          202.4 ps        at most 202.9 ps 202.4 ps        yes
+(sign-off)
+standard-cell power at the workload 12.01 mW        at most 12.13 mW 11.99 mW        yes
+drop at the worst feed alignment    1.3241%         at most 1.3373%  1.3240%         yes      
+used spare flops on a chain, shift  --              every one; pass  4 of 4, chain   yes
+simulation                                                           4 at 769, pass
+spare check by pins, with its       --              fails on each    passed; each    yes
+self-test                                           fault            fault caught
+mask set                            --              below M1, M8,    V1 to M7;       yes
+                                                    M9 unchanged;    below M1, M1,
+                                                    M1 only at       V7, M8, M9
+                                                    mapped pins      unchanged
+LEF                                 --              byte for byte    equal           yes
+                                                    1.3's
+line and branch coverage            100%, 99.66%    not lower        100%, 99.66%    yes
+mutants, all modules and control    27/30, 20/20    the bars; a      27/30, 20/20;   yes
+                                                    survivor in the  none in the
+                                                    new logic gets   new logic
+                                                    a better test
+cells added, removed, resized,      --              0                0, 0, 0, 0      yes
+moved
+nets rerouted                       --              at most 79       79              yes
+=================================== =============== ================ =============== =========
+
+The data transition rose by 3.0 ps, at the scratch register's clock gate on
+the scan-enable net that took the mask flops' four SE pins. The standard-
+cell power fell by 0.02 mW because the patched testbench's workload run
+differs (it writes the mask); the layout adds no cell. The three surviving
+mutants are release 1.3's (verification record, section 8), and no mutant
+of the default draw falls in the mask logic.
+
+2.4 Known limits
+----------------
+
+The limits of release 1.3 (section 3.4) still hold, and its pending targets
+stay pending: standard-cell power against 11.0 mW, the repair and slew
+buffers at their causes, the mutants of all modules against 28 of 30, and
+the mean ``clk`` arrival against 200 ps. In addition:
+
+- The regs cluster is spent but for two NOR2, an XOR2 and an XNOR2. A
+  further change to the register unit takes spares 17 um away or more
+  (integration notes, section 12.2).
+- Every spare is an x1 cell. The worst changed net reads 72.6 ps at the
+  flow's extraction (a mask flop's QN with four pins), under the target but
+  close to it, and a further load on these nets would need a spare buffer.
+- The same-edge outcome of a mask write and a summary event is proved on
+  the patched register unit (``make proof-error-mask``), not tested at the
+  ports, which cannot time it.
+- The mask-set report tells a via enclosure from other M1 geometry by place
+  only, and cannot say which net a via at a mapped pin joins; LVS and the
+  equivalence check judge that (check notes, section 16).
+
+2.5 Rebuilding
+--------------
+
+From a clean checkout of commit 2b156cd, with ``build/`` linked to an
+empty folder and the lock folder beside the clone, ``make release`` rebuilds
+release 1.3 and then release 1.4, and ends with the verdicts of section 2.1.
+It took 131 min of wall time at 8 threads for run 37. The commits
+after 2b156cd change the prerequisite of the CI rule ``ci-early-eco2``,
+which on a clean clone had found no synthesized netlist, and documents and
+records; none changes a build result.
+
+``make ci`` now also runs the function checks of the patched copies, the
+ERROR_MASK proof and the early run of ``dlrx-eco2`` on its synthesized
+netlist. It took 896 s for the CI of release 1.3 and, from a clean clone
+with an empty home folder, 19 min 48 s for nine of its ten steps here plus
+1 min 50 s for ``ci-early-eco2`` run again after its fix, about 21.6 min,
+against the 20 min that CI aims at.
+
+3 Release 1.3
+=============
+
+3.1 Release
 -----------
 
 Release 1.3 is the block's next base layout, on every layer. It takes release
@@ -50,7 +212,7 @@ decide are below (runs/signoff_release_1_3.txt).
   LEF                       LEF outline and 1496 pin shapes equal release 1.2's
                             selftest: the LEF with a pin on another layer was told apart
 
-2.2 Changes
+3.2 Changes
 -----------
 
 The design review, section 10, lists the cases of this release with their
@@ -78,7 +240,7 @@ tests. The changes:
 - Scan: a synchronizer's first stage is found through the gates before it, so
   that no chain ends on one.
 
-2.3 Results against the targets of the job
+3.3 Results against the targets of the job
 ------------------------------------------
 
 The table gives each target of release 1.3 against release 1.2 (run 20) and
@@ -142,10 +304,10 @@ seeds 1 to 8 are recorded in section 7 of that record; their no-mutant failures 
 3 and 7 come from the check's own gate on a reset synchronizer's clear, not
 from the design.
 
-2.4 Known limits
+3.4 Known limits
 ----------------
 
-The limits of release 1.1 (section 4.5) still hold, and the standard-cell
+The limits of release 1.1 (section 5.5) still hold, and the standard-cell
 power and mean ``clk`` arrival stay pending. In addition:
 
 - Hold at FF is +3.9 ps in both modes, 1.9 ps above its bar of +2 ps, as
@@ -160,18 +322,18 @@ power and mean ``clk`` arrival stay pending. In addition:
   metal-only change of its clock, reset and scan path as the implementation
   plan, section 13.5, describes, which has not been tried on this database.
 
-2.5 Rebuilding
+3.5 Rebuilding
 --------------
 
 From a clean checkout of commit a5cc844, with ``build/`` linked to an empty
 folder and the lock folder beside the clone, ``make release`` rebuilds
-release 1.3 and ends with the verdicts of section 2.1. It took 63 min of
+release 1.3 and ends with the verdicts of section 3.1. It took 63 min of
 wall time at 8 threads for run 33.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.2 adds the register ERROR_SUMMARY at 8'h0C and STATUS bit 2
@@ -205,7 +367,7 @@ that decide are below.
   LEF                       LEF of dlrx-eco1 equals release 1.1's (11517 lines)
                             selftest: the LEF with a changed pin layer was told apart
 
-3.2 How the change is made
+4.2 How the change is made
 --------------------------
 
 The change is a patch of the register unit in ``eco/dlrx-eco1/``, with
@@ -231,7 +393,7 @@ The design review, section 9, lists the ECO's cases with their tests, and the
 derivation of its goal bounds. Run 19 (runs/run_eco1.rst) records the stage's
 attempts.
 
-3.3 Results against the targets of the job
+4.3 Results against the targets of the job
 ------------------------------------------
 
 The table below gives each target of release 1.2 against release 1.1 and run
@@ -272,10 +434,10 @@ with a twin that fails (verification record, section 4). The base layers
 changed on 0.12% of the sites, as the integration notes, section 9.2, give in
 full.
 
-3.4 Known limits
+4.4 Known limits
 ----------------
 
-The limits of release 1.1 (section 4.5) still hold, and its three pending
+The limits of release 1.1 (section 5.5) still hold, and its three pending
 targets stay pending. In addition:
 
 - The ECO's setup repair stops at 45 ps at the flow's own extraction, which
@@ -289,7 +451,7 @@ targets stay pending. In addition:
 - Two bench runs fail with no mutant on under the mutant draw's seeds 3 and 7
   (verification record, section 5), on release 1.1's bench as well.
 
-3.5 Rebuilding
+4.5 Rebuilding
 --------------
 
 From a clean checkout of commit df4afef, with ``build/`` linked to an
@@ -334,10 +496,10 @@ The lock check is the only result that the current lock changes. Because a
 whole sign-off that includes it then fails, ``make release`` at that commit
 stops after the sign-off and own checks of ``dlrx``, before the ECO level.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.1 recovers the cells and hold buffers that repair spent in release
@@ -358,7 +520,7 @@ Lock was not applicable in the clone only because no lock folder stands
 beside it. ``signoff lock`` passes in the work tree, where the lock now also
 holds the testbench and the reference model.
 
-4.2 Changes
+5.2 Changes
 -----------
 
 The changes below were made at the causes measured on run 16. The design
@@ -379,7 +541,7 @@ review, section 8, lists each with its test.
 - The hand-off SDC views are written per mode and corner with the port
   delays' reference registers resolved, and read no file.
 
-4.3 Results against the targets of the job
+5.3 Results against the targets of the job
 ------------------------------------------
 
 The table below gives each target of release 1.1 against release 1.0 and
@@ -438,7 +600,7 @@ the tree builder's binary tree of 8 to 10 levels over the 230 um (Manhattan)
 from the pin to the farthest registers, at 22 to 30 ps a level at SS
 (implementation plan, section 7).
 
-4.4 Power by class
+5.4 Power by class
 ------------------
 
 The table below splits the standard-cell power of the two releases by the
@@ -461,7 +623,7 @@ standard cells                12.942 mW    13.156 mW
 total of the sign-off         52.56 mW     52.77 mW
 ============================= ============ ============
 
-4.5 Known limits
+5.5 Known limits
 ----------------
 
 The limits of release 1.0 below still hold, but for the SS clock transition
@@ -476,18 +638,18 @@ and hold at FF, which now pass with room. In addition:
   80 ps, on the D pin of a pass-through flop of the north stage, at the end
   of its run over the macros (71.3 ps by the project's own check).
 
-4.6 Rebuilding
+5.6 Rebuilding
 --------------
 
 From a clean checkout of commit 0840707, with ``build/`` linked to an empty
 folder, ``make release`` rebuilds release 1.1 and ends with the verdicts of
-section 4.1. It took 34 min of wall time at 8 threads for run 18. Release 1.0
+section 5.1. It took 34 min of wall time at 8 threads for run 18. Release 1.0
 is rebuilt the same way from commit b3f27a4.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0 of ``dlrx`` is the downstream OMI frame receiver closed flat on
@@ -506,7 +668,7 @@ The same verdict came from the release run (``signoff run --release``), with
 the record check passing against runs/signoff.csv. Lock was not applicable
 in the clone only because no lock folder stands beside it.
 
-5.2 Contents
+6.2 Contents
 ------------
 
 The release holds the RTL (frozen at commit 71c4172), the testbench and
@@ -528,7 +690,7 @@ Timing reports  derated setup at SS and hold at SS and FF, both modes
 Clock trunks    trunk wire by layer, transitions at SS, TT and FF
 =============== ====================================================
 
-5.3 Results
+6.3 Results
 -----------
 
 The main figures of run 16 are below. The README gives every target against
@@ -547,7 +709,7 @@ placed cells                        52,360
 die                                 221.40 x 111.78 um
 =================================== ===================================
 
-5.4 Known limits
+6.4 Known limits
 ----------------
 
 The limits below are known at release.
@@ -571,7 +733,7 @@ The limits below are known at release.
 - The ECO gave up the doubled-spacing rule on one of the 442 clock trunk
   nets to keep it on M6 and M7. No target asks for that rule.
 
-5.5 Rebuilding
+6.5 Rebuilding
 --------------
 
 From a clean checkout, with ``build/`` linked to an empty folder, the release

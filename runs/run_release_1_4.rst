@@ -22,7 +22,8 @@ Run  Commit    What was run                                     Result
 36   c668bba   whole sign-off of both levels with ``--record``, SIGNOFF PASS, 28 passed (``dlrx``, its rows
                the ECO's stage rebuilt, hand-off views, feed    unchanged) and 29 passed (``dlrx-eco2``, 15
                offsets                                          rows added)
-37   see 5     ``make release``, clean clone                    see section 5
+37   2b156cd   ``make release``, clean clone                    SIGNOFF PASS, 29 and 30 passed, each twice; own,
+                                                                hand-off, LEF and mask-set checks passed
 ==== ========= ================================================ ==================================================
 
 2 Run 34: the first mapping
@@ -146,3 +147,41 @@ and every hand-off slack are release 1.3's. The DEF and GDS did not change.
 testbench's coverage stayed at 100% of lines and 99.66% of branches, and its
 mutants at 27 of 30 and 20 of 20. The two runs took 29 and 27 min at 8
 threads beside other work.
+
+5 Run 37: release 1.4 from a clean checkout
+===========================================
+
+Run 37 cloned commit 2b156cd into an empty folder with ``build/`` linked to
+an empty folder under /var/cache and the lock folder beside it, and ran
+``make release`` at 8 threads. It took 131 min. Release 1.3 was rebuilt with
+its final DEF byte for byte run 33's (md5 74d30ebfc959e531318f1fea602e8494),
+and the ECO's final DEF equals the work tree's of run 36 (md5
+20c51ab29f782bab1d4f687213d83e89). Both levels signed off in the whole run
+and in the release run, the record check passing against runs/signoff.csv
+(runs/signoff_release_1_4.txt):
+
+::
+
+  SIGNOFF PASS dlrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS dlrx-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  pass  frozen/base_layers         0 changes
+  pass  goals/nets_rerouted        79 (at most 79)
+
+The own checks of both levels passed, and so did the scan, spare and
+mask-set self-tests, the hand-off view checks (19 of 19, with 19 of 19
+planted faults caught at each level), the clock-trunk reports, the LEF
+check of release 1.3 and the ECO's byte comparison with it. The mask set
+(runs/mask_set_release_1_4.txt) is V1 and M2 to M7 with the vias between,
+and the hand-off timing equals release 1.3's (runs/timing_release_1_4.txt).
+The drop at the twelve feed alignments was run on the work tree's layout of
+run 36, whose DEF run 37 rebuilt: worst 1.3240% on VSS, release 1.3
+1.3241% (runs/feed_offsets_release_1_4.txt).
+
+Not run in run 37: the feed offsets, the estimate and the change report,
+which read the layout as it stands and were run on the work tree (commit
+2b156cd's DEF). ``make ci`` was run on a clean clone of 2b156cd with an
+empty home folder: nine of ten steps passed in 19 min 48 s, and
+``ci-early-eco2`` failed because its rule's prerequisite, a variable of the
+ECO's make include, was empty where the rule is read. Commit 3d5d059 names
+the phony ``eco2-synth`` instead, and the step then passed on that clone in
+1 min 50 s.

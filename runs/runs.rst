@@ -69,7 +69,7 @@ Run  RTL     Stage      WNS ps  TNS ps  Hold SS/FF   Overflow   DRC   Area um2  
 34   acfb059 eco2       +51.7   0       --           --         0     7719.0     45,984   first mapping; 8 nets slow
 35   acfb059 sign-off   +64.4   0       +26.6/+3.9   --         0     7719.0     45,984   dlrx-eco2; record missing
 36   acfb059 sign-off   +64.4   0       +26.6/+3.9   --         0     7719.0     45,984   both levels recorded
-37   acfb059 release    RUN37                                                               release 1.4, clean clone
+37   acfb059 release    +64.4   0       +26.6/+3.9   --         0     7719.0     45,984   release 1.4, clean clone
 ==== ======= ========== ======= ======= ============ ========== ===== ========== ======== ==========================
 
 3 Records
