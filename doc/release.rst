@@ -180,10 +180,9 @@ records; none changes a build result.
 
 ``make ci`` now also runs the function checks of the patched copies, the
 ERROR_MASK proof and the early run of ``dlrx-eco2`` on its synthesized
-netlist. It took 896 s for the CI of release 1.3 and, from a clean clone
-with an empty home folder, 19 min 48 s for nine of its ten steps here plus
-1 min 50 s for ``ci-early-eco2`` run again after its fix, about 21.6 min,
-against the 20 min that CI aims at.
+netlist. It took 896 s for the CI of release 1.3. From a clean clone of
+commit 323c2c0 with an empty home folder, all ten steps passed in 20 min
+8 s, against the 20 min that CI aims at.
 
 3 Release 1.3
 =============

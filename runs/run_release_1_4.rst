@@ -184,4 +184,5 @@ empty home folder: nine of ten steps passed in 19 min 48 s, and
 ``ci-early-eco2`` failed because its rule's prerequisite, a variable of the
 ECO's make include, was empty where the rule is read. Commit 3d5d059 names
 the phony ``eco2-synth`` instead, and the step then passed on that clone in
-1 min 50 s.
+1 min 50 s. A clean clone of commit 323c2c0, the documents of this release
+added, then passed all ten steps in 20 min 8 s.
