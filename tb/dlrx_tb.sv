@@ -79,6 +79,29 @@ module dlrx_tb;
   logic          phy_rst_n    = 1'b1;
   logic          ring_rst_n   = 1'b1;
 
+  // Reset ports are written by module processes, never from a class task.
+  // Written from a class task, a port that reaches an asynchronous clear
+  // through a zero-delay gate clears its flop only at the next clock edge in
+  // the sign-off's simulator (tests/cases/reset_drive).
+  logic          rst_n_request      = 1'b1;
+  logic          phy_rst_n_request  = 1'b1;
+  logic          ring_rst_n_request = 1'b1;
+
+  initial forever begin
+    @(rst_n_request);
+    rst_n = rst_n_request;
+  end
+
+  initial forever begin
+    @(phy_rst_n_request);
+    phy_rst_n = phy_rst_n_request;
+  end
+
+  initial forever begin
+    @(ring_rst_n_request);
+    ring_rst_n = ring_rst_n_request;
+  end
+
   logic          phy_rx_valid = 1'b0;
   logic [255:0]  phy_rx_data  = '0;
 
@@ -213,15 +236,23 @@ module dlrx_tb;
 
   // Resets are driven through these so that a check at a clock edge in the
   // same time step knows the reset has only just fallen.
-  function automatic void drive_rst_n(logic value);
+  // Each returns once the port has taken the value, in the same time step.
+  task automatic drive_rst_n(logic value);
     if (value === 1'b0) core_fall = $realtime;
-    rst_n = value;
-  endfunction
+    rst_n_request = value;
+    wait (rst_n === value);
+  endtask
 
-  function automatic void drive_ring_rst_n(logic value);
+  task automatic drive_phy_rst_n(logic value);
+    phy_rst_n_request = value;
+    wait (phy_rst_n === value);
+  endtask
+
+  task automatic drive_ring_rst_n(logic value);
     if (value === 1'b0) ring_fall = $realtime;
-    ring_rst_n = value;
-  endfunction
+    ring_rst_n_request = value;
+    wait (ring_rst_n === value);
+  endtask
 
   function automatic bit replay_allowed();
     return phy_rst_n === 1'b1 && $realtime - phy_rise > 6.0;
@@ -1183,10 +1214,10 @@ module dlrx_tb;
       clocks_on = 1'b1;
       if (from_unknown) #5.0;
       #0.05 drive_ring_rst_n(1'b0);
-      #0.05 phy_rst_n = 1'b0;
+      #0.05 drive_phy_rst_n(1'b0);
       #0.05 drive_rst_n(1'b0);
       #(20.0 + $urandom_range(1000) / 100.0) drive_ring_rst_n(1'b1);
-      #($urandom_range(1000) / 100.0) phy_rst_n = 1'b1;
+      #($urandom_range(1000) / 100.0) drive_phy_rst_n(1'b1);
       #($urandom_range(1000) / 100.0) drive_rst_n(1'b1);
       if (link) wait_link();
     endtask
@@ -1198,9 +1229,9 @@ module dlrx_tb;
     endtask
 
     task pulse_phy_reset(real width);
-      phy_rst_n = 1'b0;
+      drive_phy_rst_n(1'b0);
       #(width);
-      phy_rst_n = 1'b1;
+      drive_phy_rst_n(1'b1);
     endtask
 
     task traffic(int flits);
@@ -2361,9 +2392,9 @@ module dlrx_tb;
       script_data.push_back(replay.w1);
 
       @(negedge phy_clk);
-      phy_rst_n = 1'b0;
+      drive_phy_rst_n(1'b0);
       repeat (low_edges) @(negedge phy_clk);
-      phy_rst_n = 1'b1;
+      drive_phy_rst_n(1'b1);
 
       wait_requests(prior + 1);
       waited = 0;
@@ -2458,11 +2489,11 @@ module dlrx_tb;
         wait_cycles(100);
         prior = requests_seen;
         host_ignore = 1;
-        phy_rst_n = 1'b0;
+        drive_phy_rst_n(1'b0);
         repeat (3) @(negedge phy_clk);
         while (!tx_busy) @(negedge phy_clk);
         repeat (n % 2) @(negedge phy_clk);
-        phy_rst_n = 1'b1;
+        drive_phy_rst_n(1'b1);
         wait_requests(prior + 2);
         gen_flits = 0;
         quiesce();

@@ -73,6 +73,12 @@ if build_bench sram sram_tb "${sram[@]}"; then
   for seed in $seeds; do run_bench sram sram_tb "$seed"; done
 fi
 
+# Reset drive of the top-level bench, old drive failing, new one passing
+if ! tests/cases/reset_drive/run.sh "$build/reset_drive"; then
+  echo "FAIL reset_drive"
+  failures=$((failures + 1))
+fi
+
 if [ "$failures" -ne 0 ]; then
   echo "run_units: $failures failed"
   exit 1

@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 --- tb/dlrx_tb.sv
 +++ tb/dlrx_tb.sv
-@@ -1145,16 +1145,19 @@
+@@ -1176,16 +1176,19 @@
      task expect_summary(logic [3:0] bits, string when);
        logic [31:0] data;
        logic [31:0] expected;
@@ -26,7 +26,7 @@
      endtask
  
      // A write of 0 and one of bits 31:4, then one bit cleared at a time.
-@@ -1177,6 +1180,62 @@
+@@ -1208,6 +1211,62 @@
        quiesce();
      endtask
  
@@ -89,7 +89,7 @@
      task power_up(bit from_unknown = 1'b0, bit link = 1'b1);
        // Resets fall before the first clock edge, or after 5 ns of clocks on an
        // unknown state for the four-state run.
-@@ -1266,6 +1325,9 @@
+@@ -1297,6 +1356,9 @@
        set_ready(90, 90, 90);
        pt_activity = 50;
  
@@ -99,7 +99,7 @@
        // status polling over the ring while traffic runs
        ring_poll = 1'b1;
        fork
-@@ -1451,6 +1513,7 @@
+@@ -1482,6 +1544,7 @@
        expect_summary(4'b0000, "after power-up");
        error_case(2, 2, FAULT_FLIP);
        expect_summary(4'b0001, "after a run failed by CRC");
@@ -107,7 +107,7 @@
        error_case(1, 1, FAULT_SEQ);
        expect_summary(4'b0011, "after a run failed by a sequence gap");
        write_summary(32'h0000_0001);
-@@ -1463,6 +1526,34 @@
+@@ -1494,6 +1557,34 @@
        expect_summary(4'b0011, "after a second run failed by a sequence gap");
        clear_summary_bits(4'b0011, "after runs failed by CRC and by a gap");
  
@@ -142,7 +142,7 @@
        // CRC errors and losses at every position of runs of each length
        for (int runlen = 0; runlen <= MAX_RUNLEN; runlen++) begin
          for (int position = 0; position <= runlen; position++) begin
-@@ -1594,6 +1685,20 @@
+@@ -1625,6 +1716,20 @@
        error_case(1, 1, FAULT_FLIP);
        if (repeats_seen == prior) fail("replay flit with a wrong number was taken");
  
@@ -163,7 +163,7 @@
        // replay timeout, with the status read while discarding
        set_timeout(100);
        host_ignore = 1000;
-@@ -1688,6 +1793,7 @@
+@@ -1719,6 +1824,7 @@
        // ERROR_SUMMARY bit 2 of a malformed control flit
        malformed_flit();
        expect_summary(4'b0100, "after a malformed control flit");
@@ -171,7 +171,7 @@
        error_case(1, 1, FAULT_FLIP);
        error_case(2, 2, FAULT_SEQ);
        write_summary(32'h0000_0004);
-@@ -1769,6 +1875,28 @@
+@@ -1800,6 +1906,28 @@
          reg_expect(8'(address));
        end
  
@@ -200,7 +200,7 @@
        // ERROR_SUMMARY at 8'h0C answers with status 0, and bits 31:4 read 0
        malformed_flit();
        reg_read(REG_ERROR_SUMMARY, data);
-@@ -1781,7 +1909,7 @@
+@@ -1812,7 +1940,7 @@
  
        for (int n = 0; n < 12; n++) begin
          case (n)
@@ -209,7 +209,7 @@
            1: address = 8'h0F;
            2: address = 8'h10;
            3: address = 8'h80;
-@@ -1942,6 +2070,7 @@
+@@ -1973,6 +2101,7 @@
        quiesce();
        check_credits();
        expect_summary(4'b1000, "after a staging overrun");
@@ -217,7 +217,7 @@
        write_summary(32'h0000_0008);
        expect_summary(4'b0000, "after bit 3 was cleared");
  
-@@ -2040,6 +2169,7 @@
+@@ -2071,6 +2200,7 @@
        // every bit set, then cleared one at a time
        malformed_flit();
        expect_summary(4'b1111, "after a malformed control flit");
@@ -225,7 +225,7 @@
        clear_summary_bits(4'b1111, "after each kind of event");
  
        // long stalls with the host keeping to its credits
-@@ -2156,11 +2286,20 @@
+@@ -2187,11 +2317,20 @@
        error_case(1, 1, FAULT_SEQ);
        malformed_flit();
        expect_summary(4'b1111, "before a core reset");
@@ -246,7 +246,7 @@
        // ring accesses during a core reset, then one in the first ring cycle
        // after the reset ends, at several phases of the release
        reg_write(REG_SCRATCH, 32'hC0DE_0001);
-@@ -2175,6 +2314,8 @@
+@@ -2206,6 +2345,8 @@
            reg_write(REG_REPLAY_TIMEOUT, 32'h0000_0010, RING_IN_RESET);
            reg_read(REG_ERROR_SUMMARY, data, RING_IN_RESET);
            reg_write(REG_ERROR_SUMMARY, 32'h0000_000F, RING_IN_RESET);
@@ -255,7 +255,7 @@
          end
          @(posedge ring_clk);
          ring_post(ring_packet(1'b0, 1'b0, NODE_ID, REG_STATUS, '0));
-@@ -2202,6 +2343,45 @@
+@@ -2233,6 +2374,45 @@
        traffic(100);
        quiesce();
  
@@ -301,7 +301,7 @@
        // Replay flit 0 and a control flit with a read, sent before a core reset
        // and arriving after it, across the reset and then up to 60 cycles
        // before the guard time ends. Neither may be taken, and the restart
-@@ -2282,6 +2462,28 @@
+@@ -2313,6 +2493,28 @@
          wait_link();
        end
  
@@ -330,7 +330,7 @@
        // core reset while a replay is awaited
        host_ignore = 1000;
        prior = requests_seen;
-@@ -2436,6 +2638,37 @@
+@@ -2467,6 +2669,37 @@
        expect_summary(4'b1101, "after a PHY reset while a replay was awaited");
        set_ready(90, 90, 90);
  
@@ -345,10 +345,10 @@
 +      traffic(100000);
 +      #(60.0 + $urandom_range(100));
 +      @(posedge ring_clk);
-+      #0.3 phy_rst_n = 1'b0;
++      #0.3 drive_phy_rst_n(1'b0);
 +      @(posedge ring_clk);
 +      ring_post(ring_packet(1'b0, 1'b0, NODE_ID, REG_ERROR_MASK, '0));
-+      #2.0 phy_rst_n = 1'b1;
++      #2.0 drive_phy_rst_n(1'b1);
 +      @(posedge ring_clk);
 +      while (ring_await) @(posedge ring_clk);
 +      if (!ring_got || ring_reply[51:50] != RING_DONE || ring_reply[31:0] !== 32'h0000_000D)
@@ -368,7 +368,7 @@
        // PHY resets in mid-traffic
        for (int n = 0; n < 16; n++) begin
          traffic(100000);
-@@ -2498,6 +2731,8 @@
+@@ -2529,6 +2762,8 @@
        error_case(1, 1, FAULT_FLIP);
        malformed_flit();
        expect_summary(4'b1111, "before a ring reset");
@@ -377,7 +377,7 @@
        set_ready(90, 90, 90);
  
        // ring reset with no access
-@@ -2508,6 +2743,50 @@
+@@ -2539,6 +2774,50 @@
          fail("read in the first ring cycle after a ring reset failed");
        expect_summary(4'b1111, "after a ring reset");
  
@@ -428,7 +428,7 @@
        // ring reset aborting an access in flight
        for (int n = 0; n < 6; n++) begin
          fork
-@@ -2643,6 +2922,9 @@
+@@ -2674,6 +2953,9 @@
        wait_cycles(100);
        pulse_core_reset(3.0);
        wait_link();
