@@ -449,3 +449,48 @@ E2-11  The mask set is V1 to M7. Every layer below M1, M1 itself, V7, M8 and M9
        are unchanged, and the report's self-test fails on a GDS with one cell
        moved.
 ====== ==========================================================================
+
+12 Review of release 1.4.1
+==========================
+
+Release 1.4.1 changes the testbench alone, at both levels. The RTL, the
+constraints and the layout stay those of release 1.4. The items below were
+listed before the first full mutant run of the release, each with the run or
+proof that covers it. Mutant numbers are the check's own, of the default draw
+unless a draw is named.
+
+====== ============================================= ============================================== ==============================
+ID     Case                                          Decision                                       Test or run
+====== ============================================= ============================================== ==============================
+T1-1   The check's copy of the RTL puts a zero-      Every reset port is written by a module        ``tests/cases/reset_drive``
+       delay gate between a reset port and a         process from a request that the class tasks    (class drive fails, process
+       synchronizer's clear. Written from a class    set, and the task returns once the port has    drive passes, in the unit
+       task, the port clears that flop only at the   the value. Pulse widths and phases stay as     step of CI); draws 2, 3 and 7
+       next clock edge, so draws 2, 3 and 7 fail     they are. No other port reaches an             run in full at both levels
+       with no mutant on                             asynchronous clear or a clock pin
+T1-2   Counters: bits that no short run reaches in   The highest count read back from each counter  table of counter reach in the
+       the 32-bit saturating counters                is recorded with its run; a survivor on a bit  verification record; runs
+                                                     within that reach gets a check, one beyond it  ``errors``, ``proto``,
+                                                     is left with the cycles it would need          ``full``
+T1-3   Enables: a clock-gate enable held open saves  Answered by a proof with a failing twin        ``make proof-counter-gate``
+       no power but changes no output (counter 3's   where the next value equals the held value;    (mutant 27); new proofs where
+       gate, mutant 27)                              any enable that a port can show gets a check   a draw adds such an enable
+T1-4   Resets: a lost reset of a register that no    Proved where no port can show it; otherwise a  ``make proof-access-done``
+       port shows before it is written again         check in the first cycle after each kind of    (mutant 1); runs
+       (``access_done``, mutant 1)                   reset                                          ``reset_core``,
+                                                                                                    ``reset_phy``,
+                                                                                                    ``reset_ring``
+T1-5   Data bits held across a phase that ports      A check at the phase where the bit shows, if   ``make proof-phy_fifo_hold``
+       seldom see: the PHY FIFO's write hold         the ports can reach it. The write hold shows   (mutant 2), and a run with
+       (mutant 2), bit 4 of the write-data           only with a PHY reset low at one edge, which   ``scan_mode`` at 1 and a PHY
+       buffer's ``used_commit`` (draw 6)             ``scan_mode`` at 1 allows; the buffer's bit    reset of one edge; the write-
+                                                     needs 16 or more beats in use at a rollback    data buffer filled past 16
+                                                                                                    beats in run ``full``
+T1-6   A mutant that shows only in scan mode is set  Same verdict at both levels: caught by a run   draw 6 (``discarding_q`` in
+       aside at ``dlrx`` and left a survivor at      in capture mode where the ports can show it,   ``timer_one_q``)
+       ``dlrx-eco2``                                 else left with the reason
+T1-7   The bench grows and its runs lengthen         At most twelve runs, under 40 s together in    bench check at both levels,
+                                                     the check's build; the workload, peak and      with times before and after;
+                                                     latency runs gain passive port checks alone,   power and cycle figures
+                                                     so power and cycle figures stay release 1.4's  compared with release 1.4's
+====== ============================================= ============================================== ==============================
