@@ -51,6 +51,13 @@ dict for {group names} $groups {
 # the die in either direction gets no frame, only the boxes of its cells.
 set frame_min 12.0
 set margin    2.0
+
+# Label size in um at the picture's scale. A label of size 14 takes up to 13
+# pixels a character (capitals) and 17 pixels a line.
+set scale       [expr {double($picture_width) / $width}]
+set char_width  [expr {13.0 / $scale}]
+set line_height [expr {17.0 / $scale}]
+
 set frames {}
 set labels {}
 set cells 0
@@ -74,8 +81,8 @@ dict for {group list} $boxes {
   # The label goes above the frame, or else below, right or left of it,
   # wherever it stays on the die and clear of the labels drawn before.
   lassign $frame fx0 fy0 fx1 fy1
-  set label_x [expr {1.6 * [string length $group]}]
-  set label_y 3.0
+  set label_x [expr {$char_width * [string length $group]}]
+  set label_y $line_height
   set places [list \
     [list $center_x [expr {$fy1 + 1.5}] "bottom center" [expr {$center_x - $label_x / 2}] [expr {$fy1 + 1.5}]] \
     [list $center_x [expr {$fy0 - 1.5}] "top center" [expr {$center_x - $label_x / 2}] [expr {$fy0 - 1.5 - $label_y}]] \
@@ -100,8 +107,12 @@ dict for {group list} $boxes {
   lappend labels [list $lx $ly $label_x]
   add_label -position [list $px $py] -anchor $anchor -color $mark_color -size 14 $group
 }
-add_label -position [list [expr {$width * 3 / 4 + 2}] -3] -anchor "left center" -color $mark_color -size 10 \
-  [format "%s: %d in %d groups" $mark_label $cells [dict size $groups]]
+
+# Legend line, right-aligned 2 um inside the east edge so that a long label
+# or count stays in the picture
+set group_count [dict size $groups]
+add_label -position [list [expr {$width - 2}] -3] -anchor "right center" -color $mark_color -size 10 \
+  [format "%s: %d in %d group%s" $mark_label $cells $group_count [expr {$group_count == 1 ? "" : "s"}]]
 
 save_image -width $picture_width -area [list 0 -$band $width $height] $::env(PICTURE)
 
@@ -110,8 +121,7 @@ save_image -width $picture_width -area [list 0 -$band $width $height] $::env(PIC
 # ---------------------------------------------------------------------------
 # The view has no shape of its own for an outline, so the frames and a box
 # of at least 6 pixels around each cell are drawn on the image, at the scale
-# of save_image (the area's width over the picture's).
-set scale [expr {double($picture_width) / $width}]
+# of save_image.
 proc pixels {x0 y0 x1 y1 grow} {
   global scale height
   set left   [expr {$x0 * $scale}]
