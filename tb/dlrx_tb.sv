@@ -398,6 +398,7 @@ module dlrx_tb;
   int          repeats_seen    = 0;
   int          protos_seen     = 0;
   int          wr_credits_seen = 0;
+  logic [31:0] counter_reach [8] = '{default: '0};
   int          cmd_credits_seen = 0;
   int unsigned last_request_cycle = 0;
   int unsigned timeout_set_cycle  = 0;
@@ -1023,6 +1024,10 @@ module dlrx_tb;
       replied = ring_got;
       status  = ring_reply[51:50];
       rdata   = ring_reply[31:0];
+      if (replied && !write && status == RING_DONE
+          && address >= REG_CRC_ERRORS && address <= REG_WRITE_COMMANDS
+          && rdata > counter_reach[address - REG_CRC_ERRORS])
+        counter_reach[address - REG_CRC_ERRORS] = rdata;
       if (replied) begin
         if (ring_reply[63:52] !== 12'h000)
           fail($sformatf("reply %h has reserved bits set", ring_reply));
@@ -3024,8 +3029,13 @@ module dlrx_tb;
   // Main
   // =========================================================================
   task automatic finish_run();
+    string reach;
     if (finished) return;
     finished = 1'b1;
+    reach = "";
+    for (int n = 0; n < 8; n++)
+      reach = {reach, $sformatf(" %s %0d", reg_name(REG_CRC_ERRORS + 8'(n)), counter_reach[n])};
+    info($sformatf("%s: highest count read back:%s", test_name, reach));
     info($sformatf("%s: %0d flits sent, %0d acknowledged; %0d reads, %0d writes, %0d beats; %0d replay requests (%0d repeats), %0d protocol errors; %0d/%0d credits returned; %0d ring replies, %0d forwards; resets %0d/%0d/%0d; %0d core cycles",
                    test_name, flits_sent, ack_sum, reads_done, writes_done, beats_done,
                    requests_seen, repeats_seen, protos_seen, wr_credits_seen, cmd_credits_seen,
