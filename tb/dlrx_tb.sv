@@ -1031,8 +1031,11 @@ module dlrx_tb;
       if (replied) begin
         if (ring_reply[63:52] !== 12'h000)
           fail($sformatf("reply %h has reserved bits set", ring_reply));
-        if (write && ring_reply[51:50] == RING_DONE && ring_reply[31:0] !== data)
+        if (write && ring_reply[31:0] !== data)
           fail($sformatf("write reply %h does not carry the written data %h", ring_reply, data));
+        if (!write && ring_reply[51:50] != RING_DONE && ring_reply[31:0] !== 32'h0000_0000)
+          fail($sformatf("read reply %h with status %0d carries data, expected 0", ring_reply,
+                         ring_reply[51:50]));
       end
     endtask
 
