@@ -494,3 +494,31 @@ T1-7   The bench grows and its runs lengthen         At most twelve runs, under 
                                                      latency runs gain passive port checks alone,   power and cycle figures
                                                      so power and cycle figures stay release 1.4's  compared with release 1.4's
 ====== ============================================= ============================================== ==============================
+
+Draws 2, 3 and 7 ran in full for the first time with the new reset drive, on
+commit 186eaac at both levels. Their survivors are listed below, with the
+same numbers at both levels unless one is named. Draw 3's mutant 1 survives
+at ``dlrx`` alone, because the patched register unit of ``dlrx-eco2`` moves
+the draw there.
+
+====== ============================================= ============================================== ==============================
+ID     Case                                          Decision                                       Test or run
+====== ============================================= ============================================== ==============================
+T1-8   Draw 2: the PHY FIFO's wrap flag inverted     A check where each flag shows: the FIFO        runs ``errors``, ``full``,
+       (93), bit 0 of the write-data buffer's        wrapping at its last entry, the buffer's       ``reset_core``; a proof only
+       ``used_commit`` (94), the replay tracker's    count at a rollback, a discard flit at a core  where no port shows the change
+       candidate in reset and with ``discarding_q``  reset and outside a discard, staged entries
+       held (107, 108), the staging buffer's         at a core reset
+       ``written_q`` reset inverted (109)
+T1-9   Draw 3: the no-register read value (1, at     A read with status 1 or 2 must carry data 0    run ``proto`` (mutant 1); the
+       ``dlrx``), the PHY synchronizer's first       (interface specification, section 4.2); the    others as their class above
+       stage held at 1 (16), the replay tracker's    first word taken after a PHY reset timed to
+       ``accept`` held at 1 (17), the staging        the edge; replay and reset cases as for
+       buffer's overrun kept through a reset (98),   draw 2
+       the write-data buffer's reset pointer (104)
+T1-10  Draw 7: the write-data buffer's owed credits  Credits owed past 32 at once; a ring reset     runs ``full``, ``xcheck``,
+       past 32 (0) and its ``used_back`` constant    in capture mode; the flit assembler's first    ``reset_ring``; a proof only
+       (18), the ring synchronizer's port in scan    data flit after other kinds; the ring node's   where no port shows the change
+       mode (5), the flit assembler's data-flit      start wait timed from a ring reset
+       load (27), the ring node's start wait (102)
+====== ============================================= ============================================== ==============================
