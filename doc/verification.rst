@@ -785,3 +785,86 @@ commit 5cf2ed8 did for release 1.2, and moves the mask sweep over bit 1 alone
 to run ``reset_phy`` to keep ``errors`` within its watchdog. The mutant is
 then caught with ``+seed=`` 1 to 12 in every run, and draw 5 gives release
 1.3's figures.
+
+9 Testbench of release 1.4.1
+============================
+
+Release 1.4.1 changes the testbench alone. The RTL, the draws and the layout
+are those of release 1.4, and the bench and the model are not locked for this
+release. Every section below holds at both levels: the base bench at
+``dlrx``, and at ``dlrx-eco2`` the same bench with release 1.4's patches
+carried onto it (``eco/refresh_patch.sh``), which still apply with
+``patch --fuzz=0``.
+
+9.1 Reset drive
+---------------
+
+The three reset ports are written by module processes, each waiting on a
+request variable that the class tasks set through ``drive_rst_n``,
+``drive_phy_rst_n`` and ``drive_ring_rst_n``. Each task returns once its
+port holds the value, in the same time step, so the steps that follow see the
+port as before. No task of ``bench_steps`` writes a reset port, in tb/ or in
+the patched copy of ``dlrx-eco2``. No other input reaches an asynchronous
+clear or a clock pin: the clocks come from module processes, ``scan_mode``
+from a clocked process, and ``scan_en`` stays at 0.
+
+The cause of section 7.2 is shown by ``tests/cases/reset_drive``, which CI
+runs in its unit step. Two flops share a reset port, one directly and one
+through a zero-delay gate whose enable comes from a plusarg, as in the
+check's copy of the RTL. A 0.2 ns pulse between two clock edges clears both
+when a module process writes the port, and leaves the gated flop set when a
+class task writes it. The case is built with the options of the check's
+bench build and must give the outcomes below, or it fails.
+
+============== ======================================== ========
+Drive          Outcome of the 0.2 ns pulse              Required
+============== ======================================== ========
+class task     ``ERROR 2.850 ns: class drive, pulse     FAIL
+               between edges left q at 10, expected
+               00``
+module process both flops cleared                       PASS
+============== ======================================== ========
+
+Reset widths and phases are unchanged. With the RTL, ten runs print the same
+lines as before at both levels. Two runs differ by a count in their summary
+line. In ``reset_core``, two core resets that meet at one instant (the reset
+that ends as the next begins, in the second-reset-during-the-restart step)
+now show a release of zero width between them, which no flop sees, so the
+summary counts 114 core resets instead of 113 (122 instead of 121 at
+``dlrx-eco2``). In ``xcheck``, a core reset falls at the same instant as a
+``clk`` edge at 4903.463 ns, and the bench's monitor now reads the port as
+still high at that edge and counts one more write credit (482 instead of
+481). Release 1.4's mask checks in runs ``reset_core``, ``reset_phy`` and
+``reset_ring`` keep their outcomes.
+
+9.2 Draws with the new drive
+----------------------------
+
+Every draw was run at both levels on commit 186eaac, which changes only the
+reset drive, with the command below (run 38 of the run record).
+
+::
+
+  signoff run signoff/LEVEL.toml --only mutants [--seed N] -j 3 --out build/signoff/m-LEVEL-sN
+
+Every run passes with no mutant on in every draw, so draws 2, 3 and 7 are
+judged for the first time. Every draw but draw 8 meets both bars, and draw 8
+misses the all-modules bar as before. The figures are below, with the
+check's own numbers for the survivors.
+
+======= ========== ========== ========== ========== ===========================================
+Draw    ``dlrx``   ``dlrx``   ``dlrx-    ``dlrx-    Survivors
+        all        control    eco2``     eco2``
+                              all        control
+======= ========== ========== ========== ========== ===========================================
+1       30 of 30   17 of 20   30 of 30   17 of 20   101, 104, 107
+2       30 of 30   15 of 20   30 of 30   15 of 20   93, 94, 107, 108, 109
+3       27 of 30   18 of 20   28 of 30   18 of 20   1 (``dlrx`` alone), 16, 17, 98, 104
+4       26 of 30   17 of 20   26 of 30   17 of 20   2, 10, 28, 32, 90, 94, 110
+5       30 of 30   19 of 20   30 of 30   19 of 20   108
+6       28 of 30   19 of 20   28 of 30   18 of 20   ``dlrx`` 0, 15, 107; ``dlrx-eco2`` 0, 15,
+                                                    95, 108
+7       26 of 30   19 of 20   26 of 30   19 of 20   0, 5, 18, 27, 102
+8       24 of 30   19 of 20   24 of 30   19 of 20   7, 9, 16, 23, 25, 26, 95
+default 27 of 30   20 of 20   27 of 30   20 of 20   1, 2, 27
+======= ========== ========== ========== ========== ===========================================
