@@ -2,7 +2,8 @@
 # proofs.mk  formal proofs of the dlrx units
 # ---------------------------------------------------------------------------
 PROOF_BUILD := build/proofs
-PROOFS      := phy_fifo_hold replay_timer access-done counter-gate error-summary error-mask
+PROOFS      := phy_fifo_hold replay_timer access-done counter-gate error-summary error-mask \
+               wr-queue-entry
 
 .PHONY: proofs $(PROOFS:%=proof-%)
 
@@ -53,6 +54,18 @@ $(PROOF_BUILD)/dlrx_regs_gate_shut.sv: rtl/dlrx_regs.sv proofs/mutate.py proofs/
 	python3 proofs/mutate.py $< $@ --module dlrx_regs_mutant \
 	  --find "$(COUNTER_GATE_FIND)" --replace ".enable      ((i != 3) && (!rst_sync_n || counter_clear[i] || increment_present[i])),"
 
+# The unpacker and the command queue end in simulation assertions, which the
+# proof's reader does not take, so their copies stop at the Checks title
+$(PROOF_BUILD)/checks_cut/%.sv: rtl/%.sv proofs/proofs.mk
+	@mkdir -p $(@D)
+	sed '/^  \/\/ Checks$$/,/^endmodule/{/^endmodule/!d}' $< > $@
+
+# Write queue entry 5 read with bit 1 at 1
+$(PROOF_BUILD)/dlrx_cmd_queue_mutant.sv: $(PROOF_BUILD)/checks_cut/dlrx_cmd_queue.sv proofs/mutate.py proofs/proofs.mk
+	@mkdir -p $(@D)
+	python3 proofs/mutate.py $< $@ --module dlrx_cmd_queue_mutant \
+	  --find "assign entry_q[e] = data_q;" --replace "assign entry_q[e] = (e == 5) ? (data_q | WIDTH'(2)) : data_q;"
+
 # ---------------------------------------------------------------------------
 # Mutant 3, u_phy_fifo.hold_age
 # ---------------------------------------------------------------------------
@@ -88,6 +101,14 @@ proof-replay_timer: $(PROOF_BUILD)/dlrx_replay_mutant.sv
 proof-counter-gate: $(PROOF_BUILD)/dlrx_regs_gate_open.sv $(PROOF_BUILD)/dlrx_regs_gate_shut.sv
 	$(call sby_task,counter_gate,proof,PASS)
 	$(call sby_task,counter_gate,twin,FAIL)
+
+# ---------------------------------------------------------------------------
+# Write queue entry 5, bit 1 stuck at 1
+# ---------------------------------------------------------------------------
+proof-wr-queue-entry: $(PROOF_BUILD)/dlrx_cmd_queue_mutant.sv $(PROOF_BUILD)/checks_cut/dlrx_cmd_queue.sv \
+                      $(PROOF_BUILD)/checks_cut/dlrx_unpack.sv
+	$(call sby_task,wr_queue_entry,proof,PASS)
+	$(call sby_task,wr_queue_entry,twin,FAIL)
 
 # ---------------------------------------------------------------------------
 # Mutant 2, u_regs.access_done
