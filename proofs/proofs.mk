@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 PROOF_BUILD := build/proofs
 PROOFS      := phy_fifo_hold replay_timer access-done counter-gate error-summary error-mask \
-               wr-queue-entry
+               wr-queue-entry stage-overrun
 
 .PHONY: proofs $(PROOFS:%=proof-%)
 
@@ -66,6 +66,13 @@ $(PROOF_BUILD)/dlrx_cmd_queue_mutant.sv: $(PROOF_BUILD)/checks_cut/dlrx_cmd_queu
 	python3 proofs/mutate.py $< $@ --module dlrx_cmd_queue_mutant \
 	  --find "assign entry_q[e] = data_q;" --replace "assign entry_q[e] = (e == 5) ? (data_q | WIDTH'(2)) : data_q;"
 
+# Staging overrun flag that a core reset leaves as it is, and that follows
+# open during the reset as it does after it
+$(PROOF_BUILD)/dlrx_stage_buf_mutant.sv: $(PROOF_BUILD)/checks_cut/dlrx_stage_buf.sv proofs/mutate.py proofs/proofs.mk
+	@mkdir -p $(@D)
+	python3 proofs/mutate.py $< $@ --module dlrx_stage_buf_mutant \
+	  --find "overrun       <= 1'b0;" --replace "if (open) overrun <= has_commands & !room;"
+
 # ---------------------------------------------------------------------------
 # Mutant 3, u_phy_fifo.hold_age
 # ---------------------------------------------------------------------------
@@ -109,6 +116,13 @@ proof-wr-queue-entry: $(PROOF_BUILD)/dlrx_cmd_queue_mutant.sv $(PROOF_BUILD)/che
                       $(PROOF_BUILD)/checks_cut/dlrx_unpack.sv
 	$(call sby_task,wr_queue_entry,proof,PASS)
 	$(call sby_task,wr_queue_entry,twin,FAIL)
+
+# ---------------------------------------------------------------------------
+# Staging overrun flag without its core reset
+# ---------------------------------------------------------------------------
+proof-stage-overrun: $(PROOF_BUILD)/dlrx_stage_buf_mutant.sv $(PROOF_BUILD)/checks_cut/dlrx_stage_buf.sv
+	$(call sby_task,stage_overrun,proof,PASS)
+	$(call sby_task,stage_overrun,twin,FAIL)
 
 # ---------------------------------------------------------------------------
 # Mutant 2, u_regs.access_done
