@@ -2603,6 +2603,105 @@ module dlrx_tb;
       check_credits();
     endtask
 
+    // -----------------------------------------------------------------------
+    // Queue and staging steps
+    // -----------------------------------------------------------------------
+    // Reserved command bits are passed on as received, so every stored entry
+    // of both queues is filled with them set while the scheduler stalls.
+    task queue_reserved_bits();
+      cmd_t reserved = 64'hFF00_0000_0000_00F8;
+      cmd_t read_cmd, write_cmd;
+
+      quiesce();
+      set_ready(0, 0, 100);
+      for (int n = 0; n < 2 * QUEUE_DEPTH; n++) begin
+        read_cmd  = make_cmd(OP_READ,  1'(n % 2), 8'(n), random_address()) | reserved;
+        write_cmd = make_cmd(OP_WRITE, 1'b0,      8'(n), random_address()) | reserved;
+        void'(build_run(read_cmd, write_cmd));
+      end
+      wait_sent();
+      wait_cycles(100);
+      set_ready(100, 100, 100);
+      quiesce();
+    endtask
+
+    // Every staging entry in use behind a full read queue, then one read taken.
+    // The entry it frees must take the next command flit without an overrun.
+    task staging_one_freed();
+      int prior;
+      int stalled = 0;
+
+      quiesce();
+      set_ready(0, 100, 100);
+      for (int n = 0; n <= NUM_ENTRIES + QUEUE_DEPTH; n++)
+        void'(build_run(make_cmd(OP_READ, 1'b0, 8'(n), random_address()), '0));
+      while (stalled < 300) begin
+        @(posedge clk);
+        if (host_cmd_credit == 0 && !tx_busy && frm_cmd_credit !== 1'b1) stalled++;
+        else stalled = 0;
+      end
+      if (host_built - host_sent != 1)
+        fail($sformatf("%0d command flits held back with the staging buffer full, expected 1",
+                       host_built - host_sent));
+
+      prior = requests_seen;
+      @(negedge clk) rd_ready_pct = 100;
+      @(negedge clk) rd_ready_pct = 0;
+      wait_cycles(300);
+      if (host_sent != host_built) fail("no credit for the staging entry freed by one read");
+      if (requests_seen != prior) fail("replay request after one staging entry was freed");
+      set_ready(100, 100, 100);
+      quiesce();
+    endtask
+
+    // Release latency with command flits sent back to back. The flits after
+    // the probed one write the staging buffer while its commands are read.
+    task latency_stream();
+      cmd_t cmd0, cmd1;
+      int   index;
+      int   waited;
+
+      set_ready(100, 100, 100);
+      for (int phase = 0; phase < 25; phase++) begin
+        quiesce();
+        phy_shift = ps(clk_period / 25.0 + 0.003);
+        cmd0 = make_cmd((phase % 3 == 1) ? OP_WRITE : OP_READ, 1'b0, 8'(phase), random_address());
+        cmd1 = make_cmd(OP_READ, 1'(phase % 2), 8'(phase), random_address());
+        void'(build_run(make_cmd(OP_READ, 1'b0, 8'h40, random_address()), '0));
+        index = build_run(cmd0, cmd1);
+        void'(build_run(make_cmd(OP_READ, 1'b0, 8'h41, random_address()), '0));
+        void'(build_run(make_cmd(OP_READ, 1'b0, 8'h42, random_address()), '0));
+        probe_cmd[0]  = cmd0;
+        probe_cmd[1]  = cmd1;
+        probe_want[0] = 1'b1;
+        probe_want[1] = 1'b1;
+        probe_edges   = 0;
+        probe_armed   = 1'b0;
+        probe_index   = index;
+        waited        = 0;
+        while ((probe_want[0] || probe_want[1]) && waited < 400) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (probe_want[0] || probe_want[1]) begin
+          fail($sformatf("streamed latency probe %0d: command never seen", phase));
+        end else begin
+          for (int n = 0; n < 2; n++)
+            if (probe_cycles[n] > 12)
+              fail($sformatf("command %0d of streamed probe %0d released after %0d cycles", n, phase,
+                             probe_cycles[n]));
+        end
+        probe_armed = 1'b0;
+      end
+      quiesce();
+    endtask
+
+    task queue_steps();
+      queue_reserved_bits();
+      staging_one_freed();
+      latency_stream();
+    endtask
+
     // -- order ----------------------------------------------------------------
     task run_order();
       logic [39:0] address;
@@ -2653,6 +2752,7 @@ module dlrx_tb;
       set_ready(100, 100, 100);
       gen_pool.delete();
       host_gap_pct = 0;
+      queue_steps();
       check_registers();
       check_credits();
     endtask

@@ -428,7 +428,7 @@
        // ring reset aborting an access in flight
        for (int n = 0; n < 6; n++) begin
          fork
-@@ -2682,6 +2961,9 @@
+@@ -2782,6 +3061,9 @@
        wait_cycles(100);
        pulse_core_reset(3.0);
        wait_link();
