@@ -52,7 +52,10 @@ reset_phy    PHY resets in traffic, resets of exactly 1 to 3 edges, and releases
              make word 1 of a flit the first word taken (SR-1, SR-3)
 reset_ring   ring resets idle and during an access, and an access in the first
              ring cycle after the reset
-order        a read and a write to one address under read backpressure (OP-4, SR-2)
+order        a read and a write to one address under read backpressure (OP-4, SR-2),
+             reserved command bits through both stalled queues, one staging entry
+             freed from a full buffer, and the release latency of command flits
+             sent back to back over 25 phases
 xcheck       no control output unknown after each reset; meaningful in the four-state
              simulator
 ============ ===========================================================================
@@ -593,6 +596,119 @@ Mutant Check's report                                                 Change
 Waveforms and gate-level simulation were not repeated on commit 187e0d5. The
 catch rates of draws 2, 3 and 7 remain unknown, because the check stops at
 the run with no mutant on.
+
+7.5 Staging buffer, command queues and unpacker
+-----------------------------------------------
+
+Seven survivors of draws 1 to 4 and 8 on commit aabfe31 lie in the staging
+buffer, the command queues and the unpacker. Each survives at both levels,
+``dlrx`` and ``dlrx-eco2``, with the same number. Four are now caught by
+three steps at the end of run ``order``, two are proved not to change a port,
+and one is left. The steps are listed below. Their stimulus is fixed, and
+their random addresses are drawn after the run's own stimulus.
+
+=================== ============================================================
+Step                Stimulus and check
+=================== ============================================================
+queue_reserved_bits 64 control flits with a read and a write each, every reserved
+                    command bit set (bits 63:56 and 7:3), while both queues
+                    stall. Each command must reach the scheduler as received
+                    (section 2.4).
+staging_one_freed   289 flits of one read each while the read queue stalls, so
+                    that all 256 staging entries are in use and one flit waits
+                    for a credit. One read is then taken, and the waiting flit
+                    must pass with no replay request (section 3.3).
+latency_stream      four command flits back to back at each of 25 phases, the
+                    second with two commands and probed. Each of its commands
+                    must be valid within 12 ``clk`` cycles (section 3.5).
+=================== ============================================================
+
+The survivors and their verdicts are listed below. Every catch was shown on
+the check's instrumented netlist of the draw, at both levels.
+
+===== ====== ======================================== ========================== ====================================
+Draw  Mutant Change                                   Seen at the ports as       Verdict
+===== ====== ======================================== ========================== ====================================
+4     28     ``u_rd_queue.entry_q[139]`` (entry 1,    bit 59 of ``sch_rd_cmd``   caught by ``order``: read
+             bit 59) stuck at 0 where the head is     at 0 for a read with the   ``f72a...`` transferred, expected
+             selected, ``rtl/dlrx_cmd_queue.sv:108``  bit set, taken from entry  ``ff2a...``
+                                                      1
+1     107    ``used_q[8]`` stuck at 0 in ``used_q -   an overrun and a replay    caught by ``order``: replay request
+             9'd1``, ``rtl/dlrx_stage_buf.sv:106``    request for a flit sent    not expected
+                                                      with a credit
+4     2      ``has_commands & room`` inverted for     a command valid 13 cycles  caught by ``order``: released after
+             ``written_q``,                           after its flit             13 cycles
+             ``rtl/dlrx_stage_buf.sv:94``
+2     109    ``written_q`` reset while ``rst_sync_n`` the same                   caught by ``order``, the same line
+             is 1, ``rtl/dlrx_stage_buf.sv:73``
+8     26     ``u_wr_queue.g_entry[5].data_q[1]``      nothing in functional      proved by ``make
+             stuck at 1,                              operation                  proof-wr-queue-entry``, twin fails
+             ``rtl/dlrx_cmd_queue.sv:175``
+3     98     ``overrun`` keeps its value through a    nothing                    proved by ``make
+             core reset, ``rtl/dlrx_stage_buf.sv:73``                            proof-stage-overrun``, twin fails
+8     9      ``opcode[0]`` stuck at 0 in ``opcode ==  nothing                    left (see below)
+             OP_WRITE`` for ``wr_valid``,
+             ``rtl/dlrx_unpack.sv:61``
+===== ====== ======================================== ========================== ====================================
+
+Mutant 28 changes only bit 59 of a read taken from entry 1 of the read queue,
+a reserved bit that the earlier runs always sent as 0. Mutant 107 lets the
+used count of the staging buffer pass from 256 to 511 at the first freed
+entry and to 254 at the next, so the buffer reports no room between the first
+two entries freed after it was full. Run ``full`` frees them four cycles
+apart, too fast for the host to use the credit in between.
+
+Mutants 2 and 109 keep ``written_q`` at 0 in operation, so no entry is read
+speculatively, and every entry waits for its commit and a backlog read. A
+flit alone is still released within 12 cycles (run ``latency`` reports 12
+against 10 on the RTL). A backlog read also waits for a staging write, and
+the next flit of a stream writes in that cycle, so the second command of a
+streamed flit is released after 13 cycles at some phases.
+
+Mutant 26 sets bit 1 of write-queue entry 5 as the head reads it. The
+unpacker raises ``wr_valid`` only for opcode 2'b10, so every write entry
+already holds bit 1 at 1. ``make proof-wr-queue-entry`` takes the unpacker
+and both copies of the write queue, with every unpacker input free and
+``test_enable`` at 0, and proves by induction that the queue outputs are
+equal. Its lemmas state the queue's shape and that every live entry holds
+bit 1 at 1. The twin leaves ``test_enable`` free, so that a scan shift writes
+the entries with whatever the unpacker presents, and finds outputs that
+differ at step 3. The mutant is therefore visible only with ``scan_en`` at 1,
+outside functional operation.
+
+Mutant 98 leaves the staging overrun flag set through a core reset. The
+tracker reads the flag only at the edge after a control flit's second word
+has reached stage 1, and the first word of that flit rewrites the flag at
+open. ``make proof-stage-overrun`` takes the flit assembly with every input
+free and both copies of the staging buffer (the macros stubbed), and proves
+that the flags are equal at those edges. The twin compares them at every
+edge and finds them apart at a reset. Both proofs read copies of the RTL
+that stop before its simulation assertions, which the proof's reader does not
+take. The write queue proof holds in 80 s and its twin fails in 26 s. The
+overrun proof and its twin take 1 s each.
+
+Mutant 9 makes ``wr_valid`` rise for opcode 2'b11 too. No released entry
+holds that opcode. A control flit with such a command is malformed, so the
+tracker does not commit it, and the staging buffer releases only committed
+entries or a speculative read whose flit is committed in the cycle of the
+read. The unpacker holds its entry until it is done, and the next staging
+read waits for that. A proof would need the flit assembly, the tracker and
+the staging buffer with its 256 entries, and was not written.
+
+With no mutant on, all twelve runs pass at both levels. Run ``order`` grows
+from 11 to 15 us of simulated time, about 0.1 s. The runs' total walltime
+varied between 5.8 and 9.0 s over repeated runs of both benches on the shared
+machine, so the totals below are the lowest seen.
+
+=========== ============= ============
+Level       Before        After
+=========== ============= ============
+dlrx        6.32 s        6.13 s
+dlrx-eco2   6.81 s        5.76 s
+=========== ============= ============
+
+Every mutant that run ``order`` caught first in draws 4 and 8 and in the
+default draw at level ``dlrx`` (45 in all) is still caught.
 
 8 Testbench of release 1.4
 ==========================
