@@ -1470,6 +1470,129 @@ module dlrx_tb;
                        kind.name(), position, runlen));
     endtask
 
+    // -----------------------------------------------------------------------
+    // PHY FIFO and restart corners
+    // -----------------------------------------------------------------------
+    // phy_reset_replay's late case for one edge, begun skip word times after
+    // a clk edge so that a set of calls covers the phases against clk.
+    task late_reset_replay(int skip);
+      flit_t replay;
+      int    prior;
+      int    waited;
+
+      quiesce();
+      replay      = make_replay(12'(host_acked), 3'd0);
+      prior       = requests_seen;
+      host_ignore = 1;
+
+      @(posedge clk);
+      repeat (skip + 1) @(negedge phy_clk);
+      script_valid = '{1'b0, 1'b0, 1'b0, 1'b1, 1'b1};
+      script_data  = '{replay.w0, replay.w0, replay.w0, replay.w0, replay.w1};
+      @(negedge phy_clk);
+      drive_phy_rst_n(1'b0);
+      @(negedge phy_clk);
+      drive_phy_rst_n(1'b1);
+
+      wait_requests(prior + 1);
+      waited = 0;
+      while (requests_seen == prior + 1 && waited < model.timeout_cycles() + 100) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (requests_seen != prior + 1)
+        fail($sformatf("replay flit at edges 4 and 5 of a one-edge PHY reset, %0d word times after a clk edge, was not taken",
+                       skip));
+      host_req_pending = 1'b1;
+      host_ignore      = 0;
+      quiesce();
+    endtask
+
+    // The write side restarts at 0 while the read pointer that it sees may
+    // still be the one from before the reset. The counts below are words
+    // written since the last write hold: 4 after a late case, 3 after an
+    // early one, and 2 for each empty control flit.
+    task fifo_count_resets();
+      phy_reset_replay(1, 1'b0);
+      repeat (2) void'(build_run('0, '0));
+      late_reset_replay(0);
+      for (int n = 0; n < 8; n++) begin
+        phy_reset_replay(1, 1'b1);
+        repeat (3) void'(build_run('0, '0));
+        late_reset_replay(n);
+      end
+    endtask
+
+    // phy_rst_n low at one or two given edges only, with a word script whose
+    // first word meets edge 1.
+    task scripted_phy_resets(int first_low, int second_low, bit valid[$], word_t data[$]);
+      @(negedge phy_clk);
+      script_valid = valid;
+      script_data  = data;
+      for (int edge_index = 1; edge_index <= second_low + 1; edge_index++) begin
+        @(negedge phy_clk);
+        drive_phy_rst_n(!(edge_index == first_low || edge_index == second_low));
+      end
+      while (script_valid.size() != 0) @(posedge phy_clk);
+    endtask
+
+    task expect_restart(string when);
+      wait_cycles(40);
+      if (frm_link_restart !== 1'b1)
+        fail($sformatf("frm_link_restart fell after replay flit 0 %s", when));
+    endtask
+
+    // Replay flit 0 in places where the restart must go on, after a core
+    // reset whose host waits until they are done.
+    task restart_corners();
+      flit_t replay = make_replay(12'd0, 3'd0);
+      int    delay  = host_restart_delay;
+      word_t none   = '0;
+
+      host_restart_delay = 100000;
+      pulse_core_reset(3.0);
+      while (core_up < 2) @(posedge clk);
+
+      // word 0 inside the guard, word 1 after it
+      while (cycle < release_cycle + int'(TIMEOUT_RESET) - 40) @(posedge clk);
+      @(negedge phy_clk);
+      script_valid.push_back(1'b1);
+      script_data.push_back(replay.w0);
+      while (cycle < release_cycle + int'(TIMEOUT_RESET) + 40) @(posedge clk);
+      @(negedge phy_clk);
+      script_valid.push_back(1'b1);
+      script_data.push_back(replay.w1);
+      expect_restart("with word 0 inside the restart guard and word 1 after it");
+
+      // Words at edges 4 and 5 of a one-edge PHY reset, and a second reset at
+      // edge 7 whose flush meets word 1 about when it is decided.
+      for (int n = 0; n < 6; n++) begin
+        repeat (n) @(negedge phy_clk);
+        scripted_phy_resets(1, 7, '{1'b0, 1'b0, 1'b0, 1'b1, 1'b1},
+                            '{none, none, none, replay.w0, replay.w1});
+        expect_restart($sformatf("that a PHY reset two edges after its word 1 flushed (case %0d)", n));
+      end
+
+      // With the synchronizers bypassed a reset low at one edge still drops
+      // the words of the first three edges, and a second reset at the edge
+      // after the write hold ends drops three more.
+      scan_mode_next = 1'b1;
+      wait_cycles(4);
+      scripted_phy_resets(1, 1, '{1'b0, 1'b0, 1'b1, 1'b1}, '{none, none, replay.w0, replay.w1});
+      expect_restart("at edges 3 and 4 of a one-edge PHY reset in capture mode");
+      scripted_phy_resets(1, 5, '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1},
+                          '{none, none, none, none, none, replay.w0, replay.w1});
+      expect_restart("at edges 2 and 3 of a one-edge PHY reset four edges after another in capture mode");
+      scan_mode_next = 1'b0;
+      wait_cycles(4);
+
+      host_restart_delay = delay;
+      host_restart_wait  = 0;
+      wait_link();
+      traffic(100);
+      quiesce();
+    endtask
+
     task run_errors();
       logic [31:0] status;
       int          prior;
@@ -2513,6 +2636,7 @@ module dlrx_tb;
         traffic(20 + n);
         phy_reset_replay(1 + n % 3, n % 4 >= 2);
       end
+      fifo_count_resets();
       check_registers();
       check_credits();
     endtask
@@ -2701,6 +2825,7 @@ module dlrx_tb;
       wait_link();
       traffic(100);
       check_registers();
+      restart_corners();
       check_credits();
     endtask
 

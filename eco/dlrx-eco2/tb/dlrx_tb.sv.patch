@@ -99,7 +99,7 @@
        // status polling over the ring while traffic runs
        ring_poll = 1'b1;
        fork
-@@ -1490,6 +1552,7 @@
+@@ -1613,6 +1675,7 @@
        expect_summary(4'b0000, "after power-up");
        error_case(2, 2, FAULT_FLIP);
        expect_summary(4'b0001, "after a run failed by CRC");
@@ -107,7 +107,7 @@
        error_case(1, 1, FAULT_SEQ);
        expect_summary(4'b0011, "after a run failed by a sequence gap");
        write_summary(32'h0000_0001);
-@@ -1502,6 +1565,34 @@
+@@ -1625,6 +1688,34 @@
        expect_summary(4'b0011, "after a second run failed by a sequence gap");
        clear_summary_bits(4'b0011, "after runs failed by CRC and by a gap");
  
@@ -142,7 +142,7 @@
        // CRC errors and losses at every position of runs of each length
        for (int runlen = 0; runlen <= MAX_RUNLEN; runlen++) begin
          for (int position = 0; position <= runlen; position++) begin
-@@ -1633,6 +1724,20 @@
+@@ -1756,6 +1847,20 @@
        error_case(1, 1, FAULT_FLIP);
        if (repeats_seen == prior) fail("replay flit with a wrong number was taken");
  
@@ -163,7 +163,7 @@
        // replay timeout, with the status read while discarding
        set_timeout(100);
        host_ignore = 1000;
-@@ -1727,6 +1832,7 @@
+@@ -1850,6 +1955,7 @@
        // ERROR_SUMMARY bit 2 of a malformed control flit
        malformed_flit();
        expect_summary(4'b0100, "after a malformed control flit");
@@ -171,7 +171,7 @@
        error_case(1, 1, FAULT_FLIP);
        error_case(2, 2, FAULT_SEQ);
        write_summary(32'h0000_0004);
-@@ -1808,6 +1914,28 @@
+@@ -1931,6 +2037,28 @@
          reg_expect(8'(address));
        end
  
@@ -200,7 +200,7 @@
        // ERROR_SUMMARY at 8'h0C answers with status 0, and bits 31:4 read 0
        malformed_flit();
        reg_read(REG_ERROR_SUMMARY, data);
-@@ -1820,7 +1948,7 @@
+@@ -1943,7 +2071,7 @@
  
        for (int n = 0; n < 12; n++) begin
          case (n)
@@ -209,7 +209,7 @@
            1: address = 8'h0F;
            2: address = 8'h10;
            3: address = 8'h80;
-@@ -1981,6 +2109,7 @@
+@@ -2104,6 +2232,7 @@
        quiesce();
        check_credits();
        expect_summary(4'b1000, "after a staging overrun");
@@ -217,7 +217,7 @@
        write_summary(32'h0000_0008);
        expect_summary(4'b0000, "after bit 3 was cleared");
  
-@@ -2079,6 +2208,7 @@
+@@ -2202,6 +2331,7 @@
        // every bit set, then cleared one at a time
        malformed_flit();
        expect_summary(4'b1111, "after a malformed control flit");
@@ -225,7 +225,7 @@
        clear_summary_bits(4'b1111, "after each kind of event");
  
        // long stalls with the host keeping to its credits
-@@ -2195,11 +2325,20 @@
+@@ -2318,11 +2448,20 @@
        error_case(1, 1, FAULT_SEQ);
        malformed_flit();
        expect_summary(4'b1111, "before a core reset");
@@ -246,7 +246,7 @@
        // ring accesses during a core reset, then one in the first ring cycle
        // after the reset ends, at several phases of the release
        reg_write(REG_SCRATCH, 32'hC0DE_0001);
-@@ -2214,6 +2353,8 @@
+@@ -2337,6 +2476,8 @@
            reg_write(REG_REPLAY_TIMEOUT, 32'h0000_0010, RING_IN_RESET);
            reg_read(REG_ERROR_SUMMARY, data, RING_IN_RESET);
            reg_write(REG_ERROR_SUMMARY, 32'h0000_000F, RING_IN_RESET);
@@ -255,7 +255,7 @@
          end
          @(posedge ring_clk);
          ring_post(ring_packet(1'b0, 1'b0, NODE_ID, REG_STATUS, '0));
-@@ -2241,6 +2382,45 @@
+@@ -2364,6 +2505,45 @@
        traffic(100);
        quiesce();
  
@@ -301,7 +301,7 @@
        // Replay flit 0 and a control flit with a read, sent before a core reset
        // and arriving after it, across the reset and then up to 60 cycles
        // before the guard time ends. Neither may be taken, and the restart
-@@ -2321,6 +2501,28 @@
+@@ -2444,6 +2624,28 @@
          wait_link();
        end
  
@@ -330,7 +330,7 @@
        // core reset while a replay is awaited
        host_ignore = 1000;
        prior = requests_seen;
-@@ -2475,6 +2677,37 @@
+@@ -2598,6 +2800,37 @@
        expect_summary(4'b1101, "after a PHY reset while a replay was awaited");
        set_ready(90, 90, 90);
  
@@ -368,7 +368,7 @@
        // PHY resets in mid-traffic
        for (int n = 0; n < 16; n++) begin
          traffic(100000);
-@@ -2537,6 +2770,8 @@
+@@ -2661,6 +2894,8 @@
        error_case(1, 1, FAULT_FLIP);
        malformed_flit();
        expect_summary(4'b1111, "before a ring reset");
@@ -377,7 +377,7 @@
        set_ready(90, 90, 90);
  
        // ring reset with no access
-@@ -2547,6 +2782,50 @@
+@@ -2671,6 +2906,50 @@
          fail("read in the first ring cycle after a ring reset failed");
        expect_summary(4'b1111, "after a ring reset");
  
@@ -428,7 +428,7 @@
        // ring reset aborting an access in flight
        for (int n = 0; n < 6; n++) begin
          fork
-@@ -2682,6 +2961,9 @@
+@@ -2806,6 +3085,9 @@
        wait_cycles(100);
        pulse_core_reset(3.0);
        wait_link();
