@@ -2,7 +2,7 @@
 # proofs.mk  formal proofs of the dlrx units
 # ---------------------------------------------------------------------------
 PROOF_BUILD := build/proofs
-PROOFS      := phy_fifo_hold replay_timer access-done counter-gate error-summary error-mask
+PROOFS      := phy_fifo_hold replay_timer replay_timer_idle tracker-pair access-done counter-gate error-summary error-mask
 
 .PHONY: proofs $(PROOFS:%=proof-%)
 
@@ -38,6 +38,18 @@ $(PROOF_BUILD)/dlrx_replay_mutant.sv: rtl/dlrx_replay.sv proofs/mutate.py proofs
 	@mkdir -p $(@D)
 	python3 proofs/mutate.py $< $@ --module dlrx_replay_mutant \
 	  --find "discarding_q & (timer_q != '0)" --replace "discarding_q & 1'b1"
+
+# The timer counting outside a wait as well, and the twin's copy that counts
+# only there
+$(PROOF_BUILD)/dlrx_replay_timer_idle.sv: rtl/dlrx_replay.sv proofs/mutate.py proofs/proofs.mk
+	@mkdir -p $(@D)
+	python3 proofs/mutate.py $< $@ --module dlrx_replay_mutant \
+	  --find "discarding_q & (timer_q != '0)" --replace "1'b1 & (timer_q != '0)"
+
+$(PROOF_BUILD)/dlrx_replay_timer_busy.sv: rtl/dlrx_replay.sv proofs/mutate.py proofs/proofs.mk
+	@mkdir -p $(@D)
+	python3 proofs/mutate.py $< $@ --module dlrx_replay_mutant \
+	  --find "discarding_q & (timer_q != '0)" --replace "!discarding_q & (timer_q != '0)"
 
 # Counter 3 of the register unit with its gate enable at 1, and the twin's
 # copy with the enable at 0
@@ -83,11 +95,23 @@ proof-replay_timer: $(PROOF_BUILD)/dlrx_replay_mutant.sv
 	[ -n "$$step" ]
 
 # ---------------------------------------------------------------------------
+# Replay timer counting outside a wait (draw 6's mutant 95 at dlrx-eco2)
+# ---------------------------------------------------------------------------
+proof-replay_timer_idle: $(PROOF_BUILD)/dlrx_replay_timer_idle.sv $(PROOF_BUILD)/dlrx_replay_timer_busy.sv
+	$(call sby_task,replay_timer_idle,proof,PASS)
+	$(call sby_task,replay_timer_idle,twin,FAIL)
+
+# ---------------------------------------------------------------------------
 # Mutant 27, the gate of counter 3 held open
 # ---------------------------------------------------------------------------
 proof-counter-gate: $(PROOF_BUILD)/dlrx_regs_gate_open.sv $(PROOF_BUILD)/dlrx_regs_gate_shut.sv
 	$(call sby_task,counter_gate,proof,PASS)
 	$(call sby_task,counter_gate,twin,FAIL)
+
+# ---------------------------------------------------------------------------
+# Flit assembly and tracker mutants
+# ---------------------------------------------------------------------------
+include proofs/tracker_pair.mk
 
 # ---------------------------------------------------------------------------
 # Mutant 2, u_regs.access_done

@@ -243,6 +243,9 @@ module replay_timer
       lemma_wait_running: assert (!awaiting || original.timer_q != 16'd0);
       lemma_wait_one: assert (!awaiting || original.timer_one_q == (original.timer_q == 16'd1));
       lemma_flush_discards: assert (!original.flush_q || original.discarding_q);
+      lemma_restart_discards: assert (!original.restart_q || original.discarding_q);
+      lemma_guard_restart: assert (!original.guard_q || (original.restart_q && !original.pair_fresh_q
+                                                         && !original.s2_fresh));
     end
 `endif
   end
