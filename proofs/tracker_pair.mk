@@ -2,7 +2,7 @@
 # tracker_pair.mk  flit assembly and tracker mutants
 # ---------------------------------------------------------------------------
 TRACKER_PAIR_COPIES := $(addprefix $(PROOF_BUILD)/, dlrx_flit_asm_copy.sv dlrx_flit_asm_runlen.sv \
-                         dlrx_flit_asm_runlen_twin.sv dlrx_replay_copy.sv dlrx_replay_candidate.sv \
+                         dlrx_flit_asm_runlen_twin.sv dlrx_flit_asm_low_load.sv dlrx_replay_copy.sv dlrx_replay_candidate.sv \
                          dlrx_replay_candidate_twin.sv dlrx_replay_withdraw.sv)
 
 .PHONY: proof-tracker-pair
@@ -27,6 +27,11 @@ $(PROOF_BUILD)/dlrx_flit_asm_runlen_twin.sv: rtl/dlrx_flit_asm.sv proofs/mutate.
 	  --find "assign remaining_now = realign ? realign_count : remaining_q;" \
 	  --replace "assign remaining_now = remaining_q;"
 
+$(PROOF_BUILD)/dlrx_flit_asm_low_load.sv: rtl/dlrx_flit_asm.sv proofs/mutate.py proofs/tracker_pair.mk
+	@mkdir -p $(@D)
+	python3 proofs/mutate.py $< $@ --module dlrx_flit_asm_mutant \
+	  --find "(kind == KIND_DATA0) | (kind == KIND_CTRL0)" --replace "({kind[2], 1'b1, kind[0]} == KIND_DATA0) | (kind == KIND_CTRL0)"
+
 $(PROOF_BUILD)/dlrx_replay_candidate.sv: rtl/dlrx_replay.sv proofs/mutate.py proofs/tracker_pair.mk
 	@mkdir -p $(@D)
 	python3 proofs/mutate.py $< $@ --module dlrx_replay_mutant \
@@ -49,3 +54,5 @@ proof-tracker-pair: $(TRACKER_PAIR_COPIES)
 	$(call sby_task,tracker_pair,withdraw_twin,FAIL)
 	$(call sby_task,tracker_pair,runlen,PASS)
 	$(call sby_task,tracker_pair,runlen_twin,FAIL)
+	$(call sby_task,tracker_pair,low_load,PASS)
+	$(call sby_task,tracker_pair,low_load_twin,FAIL)

@@ -42,8 +42,8 @@ module tracker_pair
     .clk             (clk), \
     .rst_sync_n      (rst_sync_n), \
     .test_enable     (test_enable), \
-    .word_valid      (word_valid), \
-    .word_data       (word_data), \
+    .word_valid      (word_valid_in), \
+    .word_data       (word_data_in), \
     .discarding      (OUT[ASM_BITS + 0]), \
     .drop_now        (OUT[ASM_BITS + 1]), \
     .realign         (OUT[ASM_BITS + 2]), \
@@ -107,6 +107,37 @@ module tracker_pair
     .expected_seq         (OUT[ASM_BITS + 57 : ASM_BITS + 46]) \
   );
 
+  // ---------------------------------------------------------------------------
+  // Word register
+  // ---------------------------------------------------------------------------
+  logic         word_valid_in;
+  logic [255:0] word_data_in;
+
+`ifdef WORD_REGISTER
+  // The PHY FIFO's word register, with word_valid as its pop and word_data
+  // as the entry read: the word changes only at a pop, and is valid in the
+  // next cycle except during a core reset and the two cycles after it
+  logic [1:0] reset_trail;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      reset_trail   <= 2'b11;
+      word_valid_in <= 1'b0;
+    end else begin
+      reset_trail   <= {reset_trail[0], 1'b0};
+      word_valid_in <= word_valid && !reset_trail[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_valid)
+      word_data_in <= word_data;
+  end
+`else
+  assign word_valid_in = word_valid;
+  assign word_data_in  = word_data;
+`endif
+
   `TRACKER_PAIR(dlrx_flit_asm, dlrx_replay, original, original_outputs)
   `TRACKER_PAIR(dlrx_flit_asm_mutant, dlrx_replay_mutant, mutant, mutant_outputs)
 
@@ -130,6 +161,35 @@ module tracker_pair
     end
   end
 
+`ifdef LOW_APART
+  // The staging buffer's write strobe follows an opening word in stage 1
+  logic open_one_ago;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n)
+      open_one_ago <= 1'b0;
+    else
+      open_one_ago <= original_asm.s1_kind == KIND_CTRL0;
+  end
+
+  // The original's word 0 copy holds the word register and its summary
+  logic [1:0] op0;
+  logic [1:0] op1;
+  logic [2:0] slots0;
+  logic [2:0] slots1;
+  logic       register_copy;
+
+  assign op0    = word_data_in[CMD0_LSB +: 2];
+  assign op1    = word_data_in[CMD1_LSB +: 2];
+  assign slots0 = (op0 == OP_WRITE) ? (word_data_in[CMD0_LSB + 2] ? 3'd2 : 3'd1) : 3'd0;
+  assign slots1 = (op1 == OP_WRITE) ? (word_data_in[CMD1_LSB + 2] ? 3'd2 : 3'd1) : 3'd0;
+
+  assign register_copy = (original_asm.low_q == word_data_in)
+                      && (original_asm.w0_has_commands == ((op0 != OP_EMPTY) | (op1 != OP_EMPTY)))
+                      && (original_asm.w0_bad_opcode == ((op0 == OP_UNKNOWN) | (op1 == OP_UNKNOWN)))
+                      && (original_asm.w0_write_slots == slots0 + slots1);
+`endif
+
   // ---------------------------------------------------------------------------
   // State of the two copies
   // ---------------------------------------------------------------------------
@@ -141,17 +201,24 @@ module tracker_pair
 
   assign same_asm_kind = `BOTH(asm.phase_q) && `BOTH(asm.remaining_q) && `BOTH(asm.s1_kind_q);
 
+  logic same_low;
+
+  assign same_low = `BOTH(asm.w0_has_commands)
+                 && `BOTH(asm.w0_bad_opcode)
+                 && `BOTH(asm.w0_write_slots)
+                 && `BOTH(asm.low_q);
+
   assign same_asm = `BOTH(asm.s1_valid_q)
                  && `BOTH(asm.s1_seq)
                  && `BOTH(asm.s1_runlen)
                  && `BOTH(asm.s1_type)
-                 && `BOTH(asm.w0_has_commands)
-                 && `BOTH(asm.w0_bad_opcode)
-                 && `BOTH(asm.w0_write_slots)
-                 && `BOTH(asm.low_q)
                  && `BOTH(asm.high_q)
+                 && `BOTH(asm.u_high_gate.u_icg.enable_latched)
+`ifndef LOW_APART
+                 && same_low
                  && `BOTH(asm.u_low_gate.u_icg.enable_latched)
-                 && `BOTH(asm.u_high_gate.u_icg.enable_latched);
+`endif
+                 ;
 
   assign same_tracker = `BOTH(tracker.s2_position)
                      && `BOTH(tracker.s2_candidate)
@@ -161,8 +228,10 @@ module tracker_pair
                      && `BOTH(tracker.s2_replay_type)
                      && `BOTH(tracker.s2_runlen_ok)
                      && `BOTH(tracker.s2_runlen)
+`ifndef LOW_APART
                      && `BOTH(tracker.s2_malformed)
                      && `BOTH(tracker.s2_has_commands)
+`endif
                      && `BOTH(tracker.s2_stage_overrun)
                      && `BOTH(tracker.s2_data_overrun)
                      && `BOTH(tracker.s2_fresh)
@@ -221,7 +290,9 @@ module tracker_pair
     // first edge, and the word register is empty until then, as in a start
     // of zeros, so that no flop without a reset loads a word at that edge.
     if (first) begin
-      equal_start: assume (same_asm && same_asm_kind && same_tracker);
+      equal_start: assume (same_asm && same_asm_kind && same_tracker && same_low
+                           && `BOTH(asm.u_low_gate.u_icg.enable_latched)
+                           && `BOTH(tracker.s2_malformed) && `BOTH(tracker.s2_has_commands));
       clock_low_first: assume (!clk);
     end
 
@@ -229,6 +300,12 @@ module tracker_pair
       power_up_reset: assume (!rst_sync_n);
       power_up_empty: assume (!word_valid);
     end
+
+`ifdef WORD_REGISTER
+    // Functional operation: with scan_en at 1 every gated register loads
+    // in every cycle, the word register included
+    functional: assume (!test_enable);
+`endif
   end
 
   // ---------------------------------------------------------------------------
@@ -240,6 +317,15 @@ module tracker_pair
     compared = {ASM_BITS+TRACKER_BITS{1'b1}};
 `ifdef WITHDRAW_TAKEN
     compared[WITHDRAW] = flit_two_ago;
+`endif
+`ifdef LOW_APART
+    // The staging buffer reads has_commands at an opening or closing word,
+    // and its macros take bits 127:0 in the cycle after an opening word.
+    // The write-data buffer's macros take the flit in the cycle after a
+    // data flit. The tracker's outputs are compared throughout.
+    compared[26:22]   = {5{original_asm.s1_kind inside {KIND_CTRL0, KIND_CTRL1}}};
+    compared[154:27]  = {128{open_one_ago || flit_one_ago}};
+    compared[282:155] = {128{flit_one_ago}};
 `endif
   end
 
@@ -273,6 +359,26 @@ module tracker_pair
     // Words of kind DISCARD meet discarding_q at 1, and a control position
     // has no data write two cycles before it
     lemma_invariants: assert (invariants);
+`ifdef LOW_APART
+    // The mutant's word 0 copy parts only between flits, with no word in
+    // stage 1, and the next word is a word 0 in both. Within a flit, and
+    // behind a word 0 in stage 1, the original's copy is the word register.
+    lemma_low: assert (same_low || (!original_asm.s1_valid_q && !original_asm.phase_q));
+    lemma_decided: assert (!original_tracker.s2_position
+                           || (`BOTH(tracker.s2_malformed) && `BOTH(tracker.s2_has_commands)));
+    lemma_within_flit: assert (!original_asm.phase_q || word_valid_in || register_copy);
+    lemma_behind_word0: assert (!original_asm.s1_valid_q || word_valid_in || register_copy
+                                || original_asm.s1_kind_q inside {KIND_DATA1, KIND_CTRL1});
+    lemma_behind_word1: assert (!(original_asm.s1_valid_q && original_asm.s1_kind_q inside {KIND_DATA1, KIND_CTRL1})
+                                || !(original_tracker.s2_position || original_tracker.s2_data
+                                     || original_tracker.s2_candidate));
+    lemma_stage1: assert (original_asm.s1_valid_q == (original_asm.s1_kind_q != KIND_NONE));
+    lemma_phase: assert (!original_asm.s1_valid_q
+                         || original_asm.phase_q == (original_asm.s1_kind_q inside {KIND_DATA0, KIND_CTRL0}));
+    lemma_trail: assert (!reset_trail[0] || reset_trail[1]);
+    lemma_trail_empty: assert (!reset_trail[1] || (!word_valid_in && !original_asm.phase_q
+                                                   && !original_asm.s1_valid_q));
+`endif
     end
 `endif
   end
