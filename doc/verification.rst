@@ -49,12 +49,16 @@ reset_core   core resets 0.5 to 20 ns wide at many phases in traffic (ER-1), res
              the fall of ``frm_link_restart`` is checked against 516 to 516 + T_rep
              cycles (CR-2)
 reset_phy    PHY resets in traffic, resets of exactly 1 to 3 edges, and releases that
-             make word 1 of a flit the first word taken (SR-1, SR-3)
+             make word 1 of a flit the first word taken (SR-1, SR-3); one-edge resets
+             with 8 and 9 words written to the FIFO since its last write hold, the
+             latter at eight phases of ``clk``
 reset_ring   ring resets idle and during an access, and an access in the first
              ring cycle after the reset
 order        a read and a write to one address under read backpressure (OP-4, SR-2)
 xcheck       no control output unknown after each reset; meaningful in the four-state
-             simulator
+             simulator. Then a link restart that replay flit 0 must not end: split
+             over the guard end, flushed by a PHY reset as its word 1 is decided,
+             and at edges that one-edge PHY resets drop in capture mode
 ============ ===========================================================================
 
 The cases F-1 to F-5 are the counterexamples of the protocol models.
@@ -121,6 +125,9 @@ Mutant Change                                     Reason
                                                   blocks writes. A reset that is low at one edge alone,
                                                   possible only with ``scan_mode`` at 1, shows the mutant.
 ====== ========================================== ==========================================================
+
+Run ``xcheck`` now has such a reset, and catches mutant 2 (section 9). The
+proof of section 3 still holds with ``scan_mode`` at 0.
 
 The replay timer that counts on from 0 (mutant 97 of an earlier draw) is not
 in the current draw, because the draw follows each expression's text and the
@@ -785,3 +792,130 @@ commit 5cf2ed8 did for release 1.2, and moves the mask sweep over bit 1 alone
 to run ``reset_phy`` to keep ``errors`` within its watchdog. The mutant is
 then caught with ``+seed=`` 1 to 12 in every run, and draw 5 gives release
 1.3's figures.
+
+9 Survivors of the other draws (release 1.4.1)
+==============================================
+
+The survivors of draws 1 to 8 and of the default draw were analysed on the
+bench of commit aabfe31, at levels ``dlrx`` and ``dlrx-eco2``. A change that
+survives at both levels carries the same number at both. Draw 6's mutant 95
+survives only at ``dlrx-eco2``, since the check sets it aside by its
+scan-mode rule at ``dlrx``. The twelve survivors and their verdicts are
+listed below.
+
+======= ====== ============================================== ================================
+Draw    Mutant Change                                         Verdict
+======= ====== ============================================== ================================
+1       101    the PHY FIFO's write hold keeps                caught by ``reset_phy``
+               ``write_wrapped``
+2       93     ``write_wrapped`` set at every write but the   caught by ``reset_phy``
+               one at index 7
+6       0      ``hold_age[1]`` set one edge early             caught by ``xcheck``
+default 2      ``hold_age`` ignores the write hold            caught by ``xcheck``
+3       17     ``accept`` ignores the flush and the flit      caught by ``xcheck``
+               boundary
+8       95     ``accept`` ignores the flush                   caught by ``xcheck``
+2       107    ``s2_candidate`` at 1 after a reset            caught by ``xcheck``
+6       95     the replay timer counts outside a wait too     ``make proof-replay_timer_idle``
+2       108    ``candidate`` ignores ``discarding_q``         ``make proof-tracker-pair``
+4       94     ``data_withdraw`` ignores ``s2_data``          ``make proof-tracker-pair``
+4       32     a run length of 5 predicted as 5               ``make proof-tracker-pair``
+7       27     ``low_load`` also at kind NONE                 ``make proof-tracker-pair``
+======= ====== ============================================== ================================
+
+9.1 New checks
+--------------
+
+After a PHY reset that is low at one edge, the write side of the PHY FIFO
+writes again from edge 4, while the read pointer that it sees is the one from
+before the reset for about four ``phy_clk`` edges. Mutant 101 keeps the wrap
+flag through the hold, so with 8 words written since the last hold the
+stale pointer reads as full and the word of edge 4 is dropped. Mutant 93 sets
+the flag at the first write, so with 9 words written the word of edge 5 is
+dropped, but only at about a quarter of the phases of ``phy_clk`` against
+``clk``. Run ``reset_phy`` therefore ends with a replay flit at edges 4 and 5
+of one such reset after 8 words, and after 9 words eight times, each begun 0
+to 7 word times after a ``clk`` edge. The flit must be taken (interface
+specification, section 6.3). The word counts come from the late and early
+cases of ``phy_reset_replay`` (4 and 3 words) and from empty control flits.
+
+Run ``xcheck`` ends with a core reset whose host waits with its restart
+replay flit. Replay flit 0 is then sent in four ways that must leave
+``frm_link_restart`` at 1 (sections 6.2 and 6.3).
+
+1. Word 0 reaches the core side 40 cycles before the guard ends and word 1
+   40 cycles after it. Mutant 107 takes the freshness of the idle cycle
+   before word 1 in place of that of word 0.
+2. Words at edges 4 and 5 of a one-edge PHY reset, and a second one-edge
+   reset at edge 7, six times at different phases. The second flush rises
+   while word 1 is decided at about three phases in four. Mutants 17 and 95
+   accept the flit in the flush and end the restart with no request, so the
+   link stops.
+3. In capture mode, words at edges 3 and 4 of a one-edge PHY reset. Mutant 0
+   writes the word of edge 3.
+4. In capture mode, one-edge PHY resets at edges 1 and 5, and words at edges
+   6 and 7. Mutant 2 writes both, because the second reset meets the edge
+   after the first write hold ends.
+
+The model is fed none of these words, since they arrive inside the guard or
+within 5 ns of a PHY reset's release, so the bench's check that
+``frm_link_restart`` stays at 1 until the model has taken replay flit 0 reports
+each of these mutants first.
+
+The added steps lengthen two runs, as measured with no mutant on in the
+check's build of draw 4 (commit aabfe31 against the new bench). The twelve
+runs together took 5.6 to 6.5 s before and 6.3 to 7.0 s after at ``dlrx``,
+and 5.3 to 6.4 s before and 5.5 to 6.2 s after at ``dlrx-eco2``, on a shared
+machine.
+
+============ ============ ==================== ====================
+Run          Level        Before               After
+============ ============ ==================== ====================
+reset_phy    dlrx         18 us, 0.26 s        24 us, 0.46 s
+reset_phy    dlrx-eco2    23 us, 0.26 s        29 us, 0.53 s
+xcheck       dlrx         11 us, 0.22 s        12 us, 0.22 s
+xcheck       dlrx-eco2    11 us, 0.14 s        12 us, 0.21 s
+============ ============ ==================== ====================
+
+Both stay well inside their 40 us watchdogs. Every mutant of the default
+draw and of draws 4 and 8 that the check reports as caught by ``reset_phy``
+or ``xcheck`` is still caught.
+
+9.2 Proofs
+----------
+
+Draw 6's mutant 95 uses the harness of the timer proof of section 3. Its
+timer parts from the original's only outside a wait, and every wait starts
+with a request that loads both. Two lemmas were added to that harness, that a
+link restart means discarding and that the guard lasts only within a restart
+and before any fresh word. The twin's timer counts only outside a wait and
+must find outputs that differ.
+
+The other four mutants change signals that the loop between flit assembly
+and tracker keeps harmless, so ``proofs/tracker_pair.sv`` takes both units,
+with every other input free, and compares their outputs from the first reset
+edge on. The harness and its lemmas are listed below.
+
+============== ======================================================= ==========================
+Task           Lemmas and limits                                       Twin that must fail
+============== ======================================================= ==========================
+candidate      words of kind DISCARD in stage 1 and 2 meet             ``candidate`` is
+               ``discarding_q`` at 1                                   ``discarding_q`` alone
+withdraw       ``data_withdraw`` compared only where the write-data    ``data_withdraw`` compared
+               buffer's ``write_prior_q`` can be 1, which needs a data in every cycle
+               flit two cycles before; a control position has none
+runlen         the mutant's run length parts for two cycles, until the the mutant's flit assembly
+               decision of its flit                                    takes no realign count
+low_load       the PHY FIFO's word register in front, ``scan_en`` at   the word register left
+               0; the word 0 copy parts only between flits, where the  free
+               buffers read it nowhere
+============== ======================================================= ==========================
+
+With ``scan_en`` at 1 every gated register loads in every cycle, the word
+register included, and the block does not assemble flits. Mutant 27 is
+therefore proved for functional operation only, which is where the interface
+specification defines the ports (section 1.7).
+
+``make proof-tracker-pair`` takes about 4 minutes, of which the twins take
+3, and ``make proof-replay_timer_idle`` 7 s. Both are part of ``make
+proofs``.

@@ -4,9 +4,10 @@
 
 // The two units close the loop of discarding, drop_now and realign between
 // them, so mutants that only this loop keeps harmless are proved here. Every
-// other input is left free: the word register, the CRC results, the overrun
-// flags, the flush and the timeout. Both copies' outputs are compared, so
-// equal outputs here mean equal inputs for the rest of the block.
+// other input is left free: the word register (or, with WORD_REGISTER, the
+// word read at each pop), the CRC results, the overrun flags, the flush and
+// the timeout. Both copies' outputs are compared, so equal outputs here mean
+// equal inputs for the rest of the block.
 module tracker_pair
   import dlrx_pkg::*;
 (
