@@ -2361,6 +2361,7 @@ module dlrx_tb;
         wait_link();
       end
 
+      ring_access_core_flicker();
       traffic(200);
       check_registers();
       check_credits();
@@ -2513,8 +2514,177 @@ module dlrx_tb;
         traffic(20 + n);
         phy_reset_replay(1 + n % 3, n % 4 >= 2);
       end
+      phy_release_replay(4, 2, 1'b0);
       check_registers();
       check_credits();
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Reset release edges
+    // -----------------------------------------------------------------------
+
+    // PHY reset low at low_edges edges, then a replay flit for the next
+    // number with word 0 sampled at edge word_edge after phy_rst_n rose
+    // and word 1 at the edge after it
+    task phy_release_replay(int low_edges, int word_edge, bit taken);
+      flit_t replay;
+      int    prior;
+      int    waited;
+
+      quiesce();
+      replay      = make_replay(12'(host_acked), 3'd0);
+      prior       = requests_seen;
+      host_ignore = 1;
+
+      @(negedge phy_clk);
+      for (int edge_index = 1; edge_index < low_edges + word_edge; edge_index++) begin
+        script_valid.push_back(1'b0);
+        script_data.push_back('0);
+      end
+      script_valid.push_back(1'b1);
+      script_data.push_back(replay.w0);
+      script_valid.push_back(1'b1);
+      script_data.push_back(replay.w1);
+
+      @(negedge phy_clk);
+      drive_phy_rst_n(1'b0);
+      repeat (low_edges) @(negedge phy_clk);
+      drive_phy_rst_n(1'b1);
+
+      wait_requests(prior + 1);
+      waited = 0;
+      while (requests_seen == prior + 1 && waited < model.timeout_cycles() + 100) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (taken && requests_seen != prior + 1)
+        fail($sformatf("replay flit from edge %0d after a PHY reset of %0d edges was not taken (scan_mode %b)",
+                       word_edge, low_edges, scan_mode));
+      if (!taken && requests_seen == prior + 1)
+        fail($sformatf("replay flit from edge %0d after a PHY reset of %0d edges was taken (scan_mode %b)",
+                       word_edge, low_edges, scan_mode));
+      // The model saw neither word, so the host sends the flit again.
+      if (taken) host_req_pending = 1'b1;
+      host_ignore = 0;
+      quiesce();
+    endtask
+
+    // A write sampled at the second ring_clk edge after ring_rst_n rose
+    // meets the reset, as the PHY words of the first two edges do, so it is
+    // dropped without a reply.
+    task ring_release_write();
+      logic [31:0] data;
+      logic [31:0] written;
+
+      written = ~model.reg_read(REG_SCRATCH);
+      drive_ring_rst_n(1'b0);
+      fork
+        ring_post(ring_packet(1'b0, 1'b1, NODE_ID, REG_SCRATCH, written), 1'b1, 1);
+        #25.0 drive_ring_rst_n(1'b1);
+      join
+      repeat (20) @(posedge ring_clk);
+      reg_read(REG_SCRATCH, data);
+      if (data !== model.reg_read(REG_SCRATCH))
+        fail($sformatf("SCRATCH %h after a write at the second ring_clk edge after ring_rst_n rose, expected %h",
+                       data, model.reg_read(REG_SCRATCH)));
+    endtask
+
+    // Capture mode, reset synchronizers bypassed
+    task capture_resets();
+      ring_abort_capture();
+      phy_release_replay(4, 1, 1'b1);
+    endtask
+
+    // A ring reset in capture mode aborts the access in flight.
+    task ring_abort_capture();
+      logic [31:0] data;
+      logic [31:0] written;
+      logic [1:0]  status;
+      bit          replied;
+
+      written = ~model.reg_read(REG_SCRATCH);
+      fork
+        ring_access(1'b1, REG_SCRATCH, written, status, data, replied);
+        begin
+          wait (ring_await);
+          @(posedge ring_clk);
+          #0.1 drive_ring_rst_n(1'b0);
+          #200.0 drive_ring_rst_n(1'b1);
+        end
+      join
+      if (replied) fail("write answered although a ring reset in capture mode aborted it");
+      repeat (4) @(posedge ring_clk);
+      reg_read(REG_SCRATCH, data);
+      if (data !== model.reg_read(REG_SCRATCH) && data !== written)
+        fail($sformatf("SCRATCH %h gap_after a write aborted in capture mode", data));
+      model.reg_write(REG_SCRATCH, data);
+    endtask
+
+    // Core reset released for less than one clk cycle around ring_clk
+    // edges. The release takes effect at the last clk edge gap_before the ring
+    // edge and rst_n falls again gap_before the next one, so the ring side sees
+    // the core ready at that ring edge while no core flop leaves reset. The
+    // core is shown ready at every ring edge but the third gap_after the request
+    // arrives, and the access must still be answered with status 1 within
+    // 16 ring cycles.
+    task ring_access_core_flicker();
+      for (int write = 0; write < 2; write++) access_core_flicker(1'(write));
+    endtask
+
+    task access_core_flicker(bit write);
+      logic [31:0] data;
+      logic [31:0] written;
+      logic [1:0]  status;
+      bit          replied;
+      bit          seen;
+      realtime     ring_edge;
+      realtime     last_clk;
+      real         gap_before;
+      real         gap_after;
+
+      quiesce();
+      written = 32'hC0DE_F000 + 32'(write);
+      drive_rst_n(1'b0);
+
+      // A ring edge that falls on a clk edge is avoided. The two clocks drift
+      // apart by 1 ps a ring cycle, so one edge 60 ps clear keeps the next
+      // 50 clear.
+      @(posedge ring_clk);
+      ring_edge = $realtime;
+      for (int n = 0; n < 200; n++) begin
+        ring_edge += ring_period;
+        #(ring_edge - 3.5 - $realtime);
+        @(posedge clk);
+        last_clk = $realtime + clk_period * $floor((ring_edge - $realtime - 0.001) / clk_period);
+        if (ring_edge - last_clk > 0.06 && last_clk + clk_period - ring_edge > 0.06) break;
+      end
+
+      fork
+        ring_access(write, REG_SCRATCH, write ? written : '0, status, data, replied);
+        begin
+          seen = 1'b0;
+          for (int n = 0; n < 40 && !(seen && !ring_await); n++) begin
+            ring_edge += ring_period;
+            #(ring_edge - 3.5 - $realtime);
+            seen |= ring_await;
+            if (!(ring_await && ring_cycle + 1 == ring_deadline - 13)) begin
+              @(posedge clk);
+              last_clk = $realtime + clk_period * $floor((ring_edge - $realtime - 0.001) / clk_period);
+              gap_before = ring_edge - last_clk;
+              gap_after  = last_clk + clk_period - ring_edge;
+              #(last_clk - 1.5 * clk_period - $realtime) drive_rst_n(1'b1);
+              #(ring_edge + gap_after / 2.0 - $realtime) drive_rst_n(1'b0);
+              if (gap_before < 0.002 || gap_after < 0.002)
+                fail($sformatf("ring_clk edge %0.3f ns too close to a clk edge for a core release", ring_edge));
+            end
+          end
+        end
+      join
+      if (!replied || status !== RING_IN_RESET)
+        fail($sformatf("%s of SCRATCH while the core was shown ready at all but one ring edge: replied %b, status %0d, expected 1",
+                       write ? "write" : "read", replied, status));
+      #20.0 drive_rst_n(1'b1);
+      wait_link();
     endtask
 
     // -- reset_ring -----------------------------------------------------------
@@ -2599,6 +2769,7 @@ module dlrx_tb;
         drive_ring_rst_n(1'b0);
         #(10.0 + $urandom_range(20)) drive_ring_rst_n(1'b1);
       end
+      ring_release_write();
       check_registers();
       check_credits();
     endtask
@@ -2696,6 +2867,7 @@ module dlrx_tb;
       wait_link();
       traffic(200);
       check_registers();
+      capture_resets();
       scan_mode_next = 1'b0;
       pulse_core_reset(3.0);
       wait_link();

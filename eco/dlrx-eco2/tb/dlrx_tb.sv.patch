@@ -330,7 +330,7 @@
        // core reset while a replay is awaited
        host_ignore = 1000;
        prior = requests_seen;
-@@ -2475,6 +2677,37 @@
+@@ -2476,6 +2678,37 @@
        expect_summary(4'b1101, "after a PHY reset while a replay was awaited");
        set_ready(90, 90, 90);
  
@@ -368,7 +368,7 @@
        // PHY resets in mid-traffic
        for (int n = 0; n < 16; n++) begin
          traffic(100000);
-@@ -2537,6 +2770,8 @@
+@@ -2707,6 +2940,8 @@
        error_case(1, 1, FAULT_FLIP);
        malformed_flit();
        expect_summary(4'b1111, "before a ring reset");
@@ -377,7 +377,7 @@
        set_ready(90, 90, 90);
  
        // ring reset with no access
-@@ -2547,6 +2782,50 @@
+@@ -2717,6 +2952,50 @@
          fail("read in the first ring cycle after a ring reset failed");
        expect_summary(4'b1111, "after a ring reset");
  
@@ -428,7 +428,7 @@
        // ring reset aborting an access in flight
        for (int n = 0; n < 6; n++) begin
          fork
-@@ -2682,6 +2961,9 @@
+@@ -2853,6 +3132,9 @@
        wait_cycles(100);
        pulse_core_reset(3.0);
        wait_link();
