@@ -785,3 +785,113 @@ commit 5cf2ed8 did for release 1.2, and moves the mask sweep over bit 1 alone
 to run ``reset_phy`` to keep ``errors`` within its watchdog. The mutant is
 then caught with ``+seed=`` 1 to 12 in every run, and draw 5 gives release
 1.3's figures.
+
+9 Reset release checks
+======================
+
+The survivors of draws 1, 3, 4, 6, 7 and 8 at both levels were analysed on
+commit aabfe31, each on the check's own instrumented netlist with the bench
+built by the check's build command. Most of them move the release of a reset
+synchronizer by one edge, or make a synchronizer ignore ``scan_mode`` or its
+port in capture mode. Such a mutant shows at the ports only where a check
+places the first word or packet after a release at a given edge, or drives a
+reset in capture mode. The checks below were added for them, in steps placed
+together above ``run_reset_ring``.
+
+========== ============================================================ ==========
+Run        Check                                                        Section
+========== ============================================================ ==========
+reset_phy  after a PHY reset low at 4 edges, a replay flit with word 0  6.3
+           at the second edge after the rise and word 1 at the third is
+           not taken, so the replay request repeats
+reset_ring a write of SCRATCH that arrives at the second ``ring_clk``   6.1, 6.4
+           edge after ``ring_rst_n`` rises is dropped, with no reply,
+           and SCRATCH keeps its value
+xcheck     in capture mode, a ring reset aborts a write in flight, with 1.7, 6.1,
+           ``ring_out_valid`` at 0 while it is low; after a PHY reset   6.4
+           low at 4 edges, a replay flit from the first edge after the
+           rise is taken
+reset_core a read and a write of SCRATCH while the core reset is        4.2, 6.5
+           released for less than one ``clk`` cycle around every
+           ``ring_clk`` edge but the third after the request arrives;
+           each is answered with status 1 within 16 ring cycles
+========== ============================================================ ==========
+
+Section 6.4 accepts packets again from the edge at which the release takes
+effect. The bench reads that edge as section 6.3 does for the PHY words, which
+are dropped at the first two edges after the rise, so a packet that arrives at
+the second edge is dropped and one that arrives at the third is taken (the
+existing check of run ``reset_ring``). In capture mode the synchronizers are
+bypassed, so a release takes effect at once and the PHY word at the first
+edge after the rise is written.
+
+The check of run ``reset_core`` needs some explanation. The core reset rises
+1.5 ``clk`` periods before the last ``clk`` edge ahead of a ring edge and
+falls again between the ring edge and the next ``clk`` edge. The ring side's
+synchronizer then samples the core as ready at that ring edge, while no core
+flop ever leaves reset and no access is acknowledged. A ring edge that falls
+on a ``clk`` edge is avoided first, since the two clocks drift by only 1 ps a
+ring cycle. The ring node gives up on an access and answers it with status 1
+at the first ring edge, from the fourth after the take, at which the core is
+not ready. The mutants of ``start_wait`` answer only at every third or
+fourth ring edge, and with the core shown ready at each of those, they give
+no reply within 16 ring cycles.
+
+The survivors and their verdicts are listed below. B is level ``dlrx`` and E
+is level ``dlrx-eco2``, and each mutant carries the same number at both
+levels.
+
+================== ============================================== ===================================
+Mutant (draw)      Change                                         Verdict
+================== ============================================== ===================================
+16 (3), 10 (4)     ``u_rst_sync_phy.reset_stage[0]`` stuck at 1,  caught by ``reset_phy``
+                   the PHY reset released one edge early
+15 (6)             ``u_rst_sync_ring.reset_stage[0]`` stuck at 1  caught by ``reset_ring``
+5 (7)              ``u_rst_sync_ring`` passes 1 in capture mode   caught by ``xcheck``
+16 (8)             ``u_rst_sync_phy`` ignores ``scan_mode``       caught by ``xcheck``
+102 (7)            ``start_wait`` wraps round instead of holding  caught by ``reset_core``
+104 (1)            ``start_wait[1]`` inverted                     caught by ``reset_core``
+7 (8)              ``reply_local`` never true by status           caught by ``reset_core`` since
+                                                                  commit aabfe31
+1 (3, B only)      bit 12 of the ERROR_SUMMARY read value         caught by ``proto`` since commit
+                                                                  aabfe31
+110 (4)            ``complete`` ignores ``core_ready_ring``       left, see below
+1 (default)        ``u_regs.access_done`` loses its reset         ``make proof-access-done``
+27 (default)       the clock gate of counter 3 held open          ``make proof-counter-gate``
+================== ============================================== ===================================
+
+Mutant 110 of draw 4 differs at the ports only when a core reset begins less
+than one ``clk`` period before the ring edge that samples the acknowledge of
+an access that the core has already done. The original then answers with
+status 1 and the mutant with status 0 and the register's data, in the same
+cycle. Section 6.5 gives status 1 to an access that was crossing to the core
+when the reset began, but not to one already done, and the crossing check of
+run ``reset_core`` accepts status 0 with the data of before the reset for that
+reason. No check can therefore tell the two apart.
+
+Both proofs pass on commit cbb2c27. The counter gate proof holds in 6 s and
+its twin fails at step 3 in 3 s. The ``access_done`` proof holds in 10 s, its
+twin fails in 32 s and its cover is reached in 27 s. They are proved on the
+base register unit, and the ECO of release 1.4 changes neither the counter
+gates nor ``access_done``.
+
+No mutant caught before was lost. Every mutant that runs ``reset_core``,
+``reset_phy``, ``reset_ring`` or ``xcheck`` catch in the default draw and in
+draws 4 and 8 (81 at level ``dlrx``, 82 at ``dlrx-eco2``) is still caught.
+With no mutant on, all twelve runs pass at both levels, and
+``xcheck`` passes in the four-state simulator. The checks add 2.6 us of
+simulated time to the twelve runs, which take 342 us at level ``dlrx`` and 389
+us at ``dlrx-eco2``. The runs' total walltime varied from 4.4 to 7.1 s
+between repeats with no change, on a shared machine, and no difference from
+the new checks could be told apart from that spread. The simulated time of
+the four changed runs is listed below.
+
+========== ========== ========== ========== ==========
+Run        dlrx,      dlrx,      dlrx-eco2, dlrx-eco2,
+           before     after      before     after
+========== ========== ========== ========== ==========
+reset_core 66.5 us    67.8 us    75.0 us    76.4 us
+reset_phy  18.1 us    18.4 us    23.2 us    23.4 us
+reset_ring 9.6 us     9.6 us     12.3 us    12.3 us
+xcheck     10.8 us    11.8 us    11.1 us    12.0 us
+========== ========== ========== ========== ==========
