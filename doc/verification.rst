@@ -871,9 +871,13 @@ reason. No check can therefore tell the two apart.
 
 Both proofs pass on commit cbb2c27. The counter gate proof holds in 6 s and
 its twin fails at step 3 in 3 s. The ``access_done`` proof holds in 10 s, its
-twin fails in 32 s and its cover is reached in 27 s. They are proved on the
-base register unit, and the ECO of release 1.4 changes neither the counter
-gates nor ``access_done``.
+twin fails in 32 s and its cover is reached in 27 s. Each proof now runs a
+second time on the register unit of release 1.4 (tasks ending in ``_eco2``),
+with ERROR_MASK added to the state that both copies share, because the base
+case could otherwise start the copies with the mask apart. There the counter
+gate proof holds in 3 s and its twin fails at step 3 in 2 s, and the
+``access_done`` proof holds in 4 s, its twin fails in 21 s and its cover is
+reached in 30 s.
 
 No mutant caught before was lost. Every mutant that runs ``reset_core``,
 ``reset_phy``, ``reset_ring`` or ``xcheck`` catch in the default draw and in

@@ -3,13 +3,14 @@
 # ---------------------------------------------------------------------------
 ACCESS_DONE_DIR    := build/proofs/access_done
 ACCESS_DONE_MUTANT := $(ACCESS_DONE_DIR)/dlrx_regs_mutant.sv
+ACCESS_DONE_ECO2   := $(ACCESS_DONE_DIR)/eco2/dlrx_regs_mutant.sv
 
 .PHONY: proof-access-done
 
 # The mutant holds rst_sync_n, the core-ready synchronizer's input, at 1 in
 # the logic of access_done, so the flop takes access_valid during a reset too.
 # The reset line must be found exactly once, or the proof is about other RTL.
-$(ACCESS_DONE_MUTANT): rtl/dlrx_regs.sv proofs/access_done.mk
+define access_done_mutant
 	@mkdir -p $(@D)
 	@test "$$(grep -c "access_done <= 1'b0;" $<)" = 1 \
 	  || { echo "access_done: the reset of access_done is not found once in $<"; exit 1; }
@@ -18,6 +19,14 @@ $(ACCESS_DONE_MUTANT): rtl/dlrx_regs.sv proofs/access_done.mk
 	@grep -q '^module dlrx_regs_mutant ' $@.next \
 	  || { echo "access_done: no module header in $<"; exit 1; }
 	@mv $@.next $@
+endef
+
+$(ACCESS_DONE_MUTANT): rtl/dlrx_regs.sv proofs/access_done.mk
+	$(access_done_mutant)
+
+# The register unit of release 1.4, with ERROR_MASK
+$(ACCESS_DONE_ECO2): $(ECO2_SRC)/rtl/dlrx_regs.sv proofs/access_done.mk
+	$(access_done_mutant)
 
 # One task of the .sby file, which passes when sby ends with the status given.
 # A proof that ends undecided (UNKNOWN, TIMEOUT, ERROR) therefore fails.
@@ -30,7 +39,10 @@ define access_done_task
 	[ "$$status" = "$(2)" ]
 endef
 
-proof-access-done: $(ACCESS_DONE_MUTANT)
+proof-access-done: $(ACCESS_DONE_MUTANT) $(ACCESS_DONE_ECO2)
 	$(call access_done_task,proof,PASS)
 	$(call access_done_task,twin,FAIL)
 	$(call access_done_task,reach,PASS)
+	$(call access_done_task,proof_eco2,PASS)
+	$(call access_done_task,twin_eco2,FAIL)
+	$(call access_done_task,reach_eco2,PASS)

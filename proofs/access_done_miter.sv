@@ -186,6 +186,9 @@ module access_done_miter #(
                    && `BOTH(g_regs.u_regs.counter_increment)
                    && `BOTH(g_regs.u_regs.counter)
                    && `BOTH(g_regs.u_regs.error_summary)
+`ifdef ERROR_MASK
+                   && `BOTH(g_regs.u_regs.error_mask)
+`endif
                    && `BOTH(g_regs.u_regs.access_no_register)
                    && `BOTH(g_regs.u_regs.access_read_data)
                    && `BOTH(u_ring.start_wait)

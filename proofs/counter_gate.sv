@@ -75,6 +75,9 @@ module counter_gate (
                    && `BOTH(counter_increment)
                    && `BOTH(counter)
                    && `BOTH(error_summary)
+`ifdef ERROR_MASK
+                   && `BOTH(error_mask)
+`endif
                    && `BOTH(access_done)
                    && `BOTH(access_no_register)
                    && `BOTH(access_read_data)

@@ -53,6 +53,19 @@ $(PROOF_BUILD)/dlrx_regs_gate_shut.sv: rtl/dlrx_regs.sv proofs/mutate.py proofs/
 	python3 proofs/mutate.py $< $@ --module dlrx_regs_mutant \
 	  --find "$(COUNTER_GATE_FIND)" --replace ".enable      ((i != 3) && (!rst_sync_n || counter_clear[i] || increment_present[i])),"
 
+# The same two copies of the register unit of release 1.4
+COUNTER_GATE_ECO2 := $(PROOF_BUILD)/eco2
+
+$(COUNTER_GATE_ECO2)/dlrx_regs_gate_open.sv: $(ECO2_SRC)/rtl/dlrx_regs.sv proofs/mutate.py proofs/proofs.mk
+	@mkdir -p $(@D)
+	python3 proofs/mutate.py $< $@ --module dlrx_regs_mutant \
+	  --find "$(COUNTER_GATE_FIND)" --replace ".enable      ((i == 3) || !rst_sync_n || counter_clear[i] || increment_present[i]),"
+
+$(COUNTER_GATE_ECO2)/dlrx_regs_gate_shut.sv: $(ECO2_SRC)/rtl/dlrx_regs.sv proofs/mutate.py proofs/proofs.mk
+	@mkdir -p $(@D)
+	python3 proofs/mutate.py $< $@ --module dlrx_regs_mutant \
+	  --find "$(COUNTER_GATE_FIND)" --replace ".enable      ((i != 3) && (!rst_sync_n || counter_clear[i] || increment_present[i])),"
+
 # ---------------------------------------------------------------------------
 # Mutant 3, u_phy_fifo.hold_age
 # ---------------------------------------------------------------------------
@@ -85,9 +98,12 @@ proof-replay_timer: $(PROOF_BUILD)/dlrx_replay_mutant.sv
 # ---------------------------------------------------------------------------
 # Mutant 27, the gate of counter 3 held open
 # ---------------------------------------------------------------------------
-proof-counter-gate: $(PROOF_BUILD)/dlrx_regs_gate_open.sv $(PROOF_BUILD)/dlrx_regs_gate_shut.sv
+proof-counter-gate: $(PROOF_BUILD)/dlrx_regs_gate_open.sv $(PROOF_BUILD)/dlrx_regs_gate_shut.sv \
+                    $(COUNTER_GATE_ECO2)/dlrx_regs_gate_open.sv $(COUNTER_GATE_ECO2)/dlrx_regs_gate_shut.sv
 	$(call sby_task,counter_gate,proof,PASS)
 	$(call sby_task,counter_gate,twin,FAIL)
+	$(call sby_task,counter_gate,proof_eco2,PASS)
+	$(call sby_task,counter_gate,twin_eco2,FAIL)
 
 # ---------------------------------------------------------------------------
 # Mutant 2, u_regs.access_done
