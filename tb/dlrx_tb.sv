@@ -2616,15 +2616,15 @@ module dlrx_tb;
       repeat (4) @(posedge ring_clk);
       reg_read(REG_SCRATCH, data);
       if (data !== model.reg_read(REG_SCRATCH) && data !== written)
-        fail($sformatf("SCRATCH %h gap_after a write aborted in capture mode", data));
+        fail($sformatf("SCRATCH %h after a write aborted in capture mode", data));
       model.reg_write(REG_SCRATCH, data);
     endtask
 
     // Core reset released for less than one clk cycle around ring_clk
-    // edges. The release takes effect at the last clk edge gap_before the ring
-    // edge and rst_n falls again gap_before the next one, so the ring side sees
+    // edges. The release takes effect at the last clk edge before the ring
+    // edge and rst_n falls again before the next one, so the ring side sees
     // the core ready at that ring edge while no core flop leaves reset. The
-    // core is shown ready at every ring edge but the third gap_after the request
+    // core is shown ready at every ring edge but the third after the request
     // arrives, and the access must still be answered with status 1 within
     // 16 ring cycles.
     task ring_access_core_flicker();
@@ -2667,7 +2667,7 @@ module dlrx_tb;
             ring_edge += ring_period;
             #(ring_edge - 3.5 - $realtime);
             seen |= ring_await;
-            if (!(ring_await && ring_cycle + 1 == ring_deadline - 13)) begin
+            if (!(ring_await && ring_cycle + 1 == ring_deadline - 16 + 3)) begin
               @(posedge clk);
               last_clk = $realtime + clk_period * $floor((ring_edge - $realtime - 0.001) / clk_period);
               gap_before = ring_edge - last_clk;
