@@ -885,10 +885,11 @@ draws 4 and 8 (81 at level ``dlrx``, 82 at ``dlrx-eco2``) is still caught.
 With no mutant on, all twelve runs pass at both levels, and
 ``xcheck`` passes in the four-state simulator. The checks add 2.6 us of
 simulated time to the twelve runs, which take 342 us at level ``dlrx`` and 389
-us at ``dlrx-eco2``. The runs' total walltime varied from 4.4 to 7.1 s
-between repeats with no change, on a shared machine, and no difference from
-the new checks could be told apart from that spread. The simulated time of
-the four changed runs is listed below.
+us at ``dlrx-eco2``. Three repeats of the twelve runs on the draw 8 netlist
+took 4.2 to 4.8 s in total before the change and 4.4 to 5.0 s after it at
+level ``dlrx``, and 4.8 to 5.4 s before and 4.8 to 5.8 s after at
+``dlrx-eco2``, on a shared machine whose load moves the figures by more than
+the checks add. The simulated time of the four changed runs is listed below.
 
 ========== ========== ========== ========== ==========
 Run        dlrx,      dlrx,      dlrx-eco2, dlrx-eco2,
