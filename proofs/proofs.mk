@@ -6,11 +6,20 @@ PROOFS      := phy_fifo_hold replay_timer access-done counter-gate error-summary
 
 .PHONY: proofs $(PROOFS:%=proof-%)
 
-# Each proof runs on its own, since one already takes two solver processes
+# Proofs run PROOF_JOBS at a time, and each takes about two solver
+# processes. Every proof writes its own log, and the logs are printed in the
+# list's order once all have ended. A proof without a status has failed.
+PROOF_JOBS ?= 2
+PROOF_LOGS := $(PROOF_BUILD)/logs
+
 proofs:
+	@rm -rf $(PROOF_LOGS) && mkdir -p $(PROOF_LOGS)
+	@printf '%s\n' $(PROOFS) | xargs -P $(PROOF_JOBS) -I{} sh -c \
+	  '$(MAKE) --no-print-directory proof-{} > $(PROOF_LOGS)/{}.log 2>&1; echo $$? > $(PROOF_LOGS)/{}.status'
 	@failed=""; \
 	for proof in $(PROOFS); do \
-	  $(MAKE) --no-print-directory proof-$$proof || failed="$$failed $$proof"; \
+	  cat $(PROOF_LOGS)/$$proof.log; \
+	  [ "$$(cat $(PROOF_LOGS)/$$proof.status 2>/dev/null)" = 0 ] || failed="$$failed $$proof"; \
 	done; \
 	[ -z "$$failed" ] && echo "proofs: all passed" || { echo "proofs failed:$$failed"; exit 1; }
 
