@@ -521,34 +521,107 @@ FORCE:
 # output folder, because a run empties its folder first.
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 CI_STEPS = ci-function ci-function-eco2 ci-units sim-xcheck proofs ci-flow check-floorplan-selftest equiv ci-early ci-early-eco2
+CI_LOGS  = $(BUILD_ROOT)/ci
+
+# Threads of each step, for the lanes below. The shared build and equiv take
+# the flow's NUM_THREADS (8), and sim-xcheck, ci-flow and
+# check-floorplan-selftest one each.
+CI_FUNCTION_THREADS      = 4
+CI_FUNCTION_ECO2_THREADS = 3
+CI_EARLY_THREADS         = 6
+CI_UNITS_THREADS         = 3
+CI_PROOF_JOBS            = 2
+
+.PHONY: ci-steps ci-shared $(CI_STEPS:%=ci-step-%)
 
 ci:
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@$(MAKE) --no-print-directory -j $(words $(CI_STEPS)) ci-steps || echo "ci: the steps stopped early"
+	@echo "=== shared build ($$(cat $(CI_LOGS)/shared.seconds) s)"; cat $(CI_LOGS)/shared.log
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); \
+	  echo "=== $$step ($$(cat $(CI_LOGS)/$$step.seconds 2>/dev/null) s)"; \
+	  cat $(CI_LOGS)/$$step.log 2>/dev/null; \
+	  if [ "$$(cat $(CI_LOGS)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed+1)); \
 	  else failed=$$((failed+1)); failures="$$failures $$step"; fi; \
 	done; \
 	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# ---------------------------------------------------------------------------
+# Shared build and lanes
+# ---------------------------------------------------------------------------
+# The placed database and the patched copies of release 1.4 with their
+# netlist are built once, first. The steps that read them then take them as
+# made (-o), so that no two steps build them at once. Should the shared build
+# fail, those steps run one at a time and build what they need themselves.
+# A step's make is given the flags without the lanes' jobserver, since the
+# sign-off command and the unit benches run makes of their own with -j.
+CI_SHARED = $(FLOORPLAN_DB) $(FLOORPLAN_DEF) $(PLACED_DB) $(PLACED_DEF) $(PLACE_DIR)/placed.v \
+            $(ECO2_SOURCES) $(ECO2_SYNTH_NETLIST)
+CI_MAKE   = env MAKEFLAGS='$(filter-out -j% --jobserver-auth=%,$(MAKEFLAGS))' $(MAKE) --no-print-directory PROOF_JOBS=$(CI_PROOF_JOBS)
+CI_FREE   = ci-function ci-units sim-xcheck
+
+define ci_status
+echo $$? > $(CI_LOGS)/$(1).status; \
+echo $$(( $$(date +%s) - start )) > $(CI_LOGS)/$(1).seconds
+endef
+
+ci-steps: $(CI_STEPS:%=ci-step-%)
+
+ci-shared:
+	@mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); \
+	$(CI_MAKE) -k eco2-synth place > $(CI_LOGS)/shared.log 2>&1 && touch $(CI_LOGS)/shared.passed; \
+	$(call ci_status,shared)
+
+$(CI_FREE:%=ci-step-%): ci-step-%:
+	@start=$$(date +%s); \
+	$(CI_MAKE) $* > $(CI_LOGS)/$*.log 2>&1; \
+	$(call ci_status,$*)
+
+$(filter-out $(CI_FREE:%=ci-step-%),$(CI_STEPS:%=ci-step-%)): ci-step-%: ci-shared
+	@start=$$(date +%s); \
+	if [ -f $(CI_LOGS)/shared.passed ]; then \
+	  $(CI_MAKE) $(addprefix -o ,$(CI_SHARED)) $* > $(CI_LOGS)/$*.log 2>&1; \
+	else \
+	  flock $(CI_LOGS)/alone.lock $(CI_MAKE) $* > $(CI_LOGS)/$*.log 2>&1; \
+	fi; \
+	$(call ci_status,$*)
+
+# Each lane's steps run one after another, and the lanes side by side:
+#   8 threads  shared build, equiv, ci-early (6) beside check-floorplan-selftest
+#              and ci-flow (1), then ci-early-eco2
+#   4 threads  ci-function, proofs
+#   3 threads  ci-units, sim-xcheck, ci-function-eco2
+ci-step-ci-early ci-step-check-floorplan-selftest: ci-step-equiv
+ci-step-ci-flow: ci-step-check-floorplan-selftest
+ci-step-ci-early-eco2: ci-step-ci-early
+ci-step-proofs: ci-step-ci-function
+ci-step-sim-xcheck: ci-step-ci-units
+ci-step-ci-function-eco2: ci-step-sim-xcheck
+
+# ---------------------------------------------------------------------------
+# Steps
+# ---------------------------------------------------------------------------
 ci-function:
-	signoff run signoff/dlrx.toml --only $(CI_FUNCTION_CHECKS) -j $(NUM_THREADS) --out $(BUILD_ROOT)/signoff/ci-function
+	signoff run signoff/dlrx.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_THREADS) --out $(BUILD_ROOT)/signoff/ci-function
 
 # The same checks of the patched copies of release 1.4, and the early run on
 # their synthesized netlist, which CI does not place
 ci-function-eco2: eco2-sources
-	signoff run signoff/$(ECO2_NAME).toml --only $(CI_FUNCTION_CHECKS) -j $(NUM_THREADS) --out $(BUILD_ROOT)/signoff/ci-function-eco2
+	signoff run signoff/$(ECO2_NAME).toml --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_ECO2_THREADS) \
+	  --out $(BUILD_ROOT)/signoff/ci-function-eco2
 
 ci-early-eco2: eco2-synth
-	signoff run signoff/$(ECO2_NAME).toml --early $(ECO2_SYNTH_NETLIST) --out $(BUILD_ROOT)/signoff/ci-early-eco2
+	signoff run signoff/$(ECO2_NAME).toml --early $(ECO2_SYNTH_NETLIST) -j $(CI_EARLY_THREADS) --out $(BUILD_ROOT)/signoff/ci-early-eco2
 
 ci-units:
-	UNITS_BUILD=$(BUILD_ROOT)/units tests/units/run_units.sh
+	UNITS_BUILD=$(BUILD_ROOT)/units UNITS_THREADS=$(CI_UNITS_THREADS) tests/units/run_units.sh
 
 ci-early: $(PLACED_DEF)
-	signoff run signoff/dlrx.toml --early $(PLACED_DEF) --out $(BUILD_ROOT)/signoff/ci-early
+	signoff run signoff/dlrx.toml --early $(PLACED_DEF) -j $(CI_EARLY_THREADS) --out $(BUILD_ROOT)/signoff/ci-early
 
 # ---------------------------------------------------------------------------
 # Hand-off views
