@@ -2,7 +2,7 @@
 # proofs.mk  formal proofs of the dlrx units
 # ---------------------------------------------------------------------------
 PROOF_BUILD := build/proofs
-PROOFS      := phy_fifo_hold replay_timer access-done counter-gate error-summary error-mask
+PROOFS      := phy_fifo_hold replay_timer access-done counter-gate wdata-alloc-reset error-summary error-mask
 
 .PHONY: proofs $(PROOFS:%=proof-%)
 
@@ -53,6 +53,19 @@ $(PROOF_BUILD)/dlrx_regs_gate_shut.sv: rtl/dlrx_regs.sv proofs/mutate.py proofs/
 	python3 proofs/mutate.py $< $@ --module dlrx_regs_mutant \
 	  --find "$(COUNTER_GATE_FIND)" --replace ".enable      ((i != 3) && (!rst_sync_n || counter_clear[i] || increment_present[i])),"
 
+# Write-data buffer with alloc_ptr reset to 256, both copies without the
+# unit's concurrent assertions
+WDATA_CHECKS := property p_single_port;
+
+$(PROOF_BUILD)/dlrx_wdata_buf_original.sv: rtl/dlrx_wdata_buf.sv proofs/mutate.py proofs/proofs.mk
+	@mkdir -p $(@D)
+	python3 proofs/mutate.py $< $@ --module dlrx_wdata_buf_original --cut-from "  $(WDATA_CHECKS)"
+
+$(PROOF_BUILD)/dlrx_wdata_buf_mutant.sv: rtl/dlrx_wdata_buf.sv proofs/mutate.py proofs/proofs.mk
+	@mkdir -p $(@D)
+	python3 proofs/mutate.py $< $@ --module dlrx_wdata_buf_mutant --cut-from "  $(WDATA_CHECKS)" \
+	  --find "alloc_ptr     <= '0;" --replace "alloc_ptr     <= 9'h100;"
+
 # ---------------------------------------------------------------------------
 # Mutant 3, u_phy_fifo.hold_age
 # ---------------------------------------------------------------------------
@@ -88,6 +101,13 @@ proof-replay_timer: $(PROOF_BUILD)/dlrx_replay_mutant.sv
 proof-counter-gate: $(PROOF_BUILD)/dlrx_regs_gate_open.sv $(PROOF_BUILD)/dlrx_regs_gate_shut.sv
 	$(call sby_task,counter_gate,proof,PASS)
 	$(call sby_task,counter_gate,twin,FAIL)
+
+# ---------------------------------------------------------------------------
+# alloc_ptr of the write-data buffer reset to 256
+# ---------------------------------------------------------------------------
+proof-wdata-alloc-reset: $(PROOF_BUILD)/dlrx_wdata_buf_original.sv $(PROOF_BUILD)/dlrx_wdata_buf_mutant.sv
+	$(call sby_task,wdata_alloc_reset,proof,PASS)
+	$(call sby_task,wdata_alloc_reset,twin,FAIL)
 
 # ---------------------------------------------------------------------------
 # Mutant 2, u_regs.access_done
