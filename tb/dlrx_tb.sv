@@ -1934,6 +1934,136 @@ module dlrx_tb;
       expect_count(REG_SEQ_GAPS,   (ending == END_GAP) ? 1 : 0, when);
     endtask
 
+    // -----------------------------------------------------------------------
+    // Write-data slot counts
+    // -----------------------------------------------------------------------
+    // Waits until the host has sent its flits up to index, with no write
+    // credit left.
+    task wait_host_at(int index, string what);
+      int waited = 0;
+      while (!(host_sent == index && host_wr_credit == 0 && !tx_busy) && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 5000) fail($sformatf("host did not stop at %s without a credit", what));
+      wait_cycles(100);
+    endtask
+
+    // Runs that fail by CRC while sch_wd drains a backlog at random, so that
+    // slots are freed between each commit and the rollback that follows it,
+    // and at some commits too
+    task slot_drain_failures();
+      int closer;
+      int prior;
+
+      set_ready(100, 100, 0);
+      for (int n = 0; n < 40; n++) void'(build_write_run(4));
+      wait_sent();
+      wait_cycles(50);
+      set_ready(100, 100, 50);
+      for (int n = 0; n < 24; n++) begin
+        prior = requests_seen;
+        void'(build_write_run(n % 5));
+        closer = build_write_run((n + 2) % 5);
+        add_fault(closer, FAULT_FLIP, $urandom_range(511));
+        wait_requests(prior + 1);
+      end
+      quiesce();
+      check_credits();
+    endtask
+
+    // Replay flit with another number in place of the second data flit of a
+    // two-write run, as in run errors, but moving on by 33 slots a case so
+    // that the slot handed back takes every value of its low three bits
+    task slot_stray_offsets();
+      int opener;
+      int prior;
+      int prior_requests;
+
+      for (int n = 0; n < 8; n++) begin
+        prior          = model.stray_replays;
+        prior_requests = requests_seen;
+        opener = build_run(make_cmd(OP_WRITE, 1'b0, 8'($urandom()), random_address()),
+                           make_cmd(OP_WRITE, 1'b0, 8'($urandom()), random_address()),
+                           -1, TYPE_CONTROL, 1);
+        host_bogus_at = opener + 2;
+        void'(build_run(make_cmd(OP_WRITE, 1'b0, 8'($urandom()), random_address()), '0));
+        for (int run = 0; run < 10; run++) void'(build_write_run(3));
+        void'(build_write_run(1));
+        quiesce();
+        if (model.stray_replays != prior + 1)
+          fail($sformatf("%0d replay flits with another number dropped in a cut run, expected 1",
+                         model.stray_replays - prior));
+        if (requests_seen != prior_requests)
+          fail("run cut by a replay flit with another number failed at its closing flit");
+      end
+    endtask
+
+    // Every slot taken behind a stalled sch_wr with the host on its credits.
+    // A slot count left too high by an earlier step overruns here, and one
+    // left too low has already wrapped round when the buffer drained. No
+    // write command is transferred, so no slot is read ahead into sch_wd.
+    task slot_fill_check();
+      int prior = requests_seen;
+
+      set_ready(100, 0, 0);
+      for (int n = 0; n < NUM_SLOTS / 4; n++) void'(build_write_run(4));
+      wait_sent();
+      wait_cycles(100);
+      if (requests_seen != prior)
+        fail($sformatf("%0d replay requests with every slot taken on credits", requests_seen - prior));
+      reg_expect(REG_OVERRUNS);
+    endtask
+
+    // With every slot committed and none read, a replay flit at the first
+    // data position is followed at once by a data flit that finds no slot.
+    // Then, with one slot free, the first data flit is corrupted and the
+    // replay flit sends it again into that slot in the cycle the replay flit
+    // is taken.
+    task slot_full_replays();
+      int last;
+      int prior_flits;
+
+      last = build_write_run(4);
+      wait_host_at(last + 1, "the first data flit of a run");
+      prior_flits       = replay_flits;
+      host_voluntary_at = host_sent;
+      host_force        = 1;
+      wait_cycles(200);
+      if (replay_flits == prior_flits) fail("replay flit with every slot committed was not sent");
+      set_ready(100, 100, 100);
+      quiesce();
+      check_credits();
+
+      set_ready(100, 100, 0);
+      for (int n = 0; n < NUM_SLOTS / 4 - 1; n++) void'(build_write_run(4));
+      void'(build_write_run(3));
+      last = build_write_run(4);
+      add_fault(last + 1, FAULT_FLIP, $urandom_range(511));
+      wait_host_at(last + 2, "the second data flit of a run");
+      prior_flits       = replay_flits;
+      host_voluntary_at = host_sent;
+      wait_cycles(200);
+      if (replay_flits == prior_flits) fail("replay flit with one slot free was not sent");
+      set_ready(100, 100, 100);
+      quiesce();
+      check_credits();
+    endtask
+
+    // The cut runs of slot_stray_offsets leave writes naming slots ahead of
+    // their data, which sch_wd then reads ahead, so they come after the full
+    // buffer replays.
+    task slot_count_checks();
+      slot_drain_failures();
+      slot_fill_check();
+      slot_full_replays();
+      slot_stray_offsets();
+      slot_fill_check();
+      set_ready(100, 100, 100);
+      check_registers();
+      check_credits();
+    endtask
+
     task run_full();
       int start;
       int credits_before;
@@ -2134,6 +2264,7 @@ module dlrx_tb;
       quiesce(200000);
       check_registers();
       check_credits();
+      slot_count_checks();
     endtask
 
     // -- reset_core -----------------------------------------------------------

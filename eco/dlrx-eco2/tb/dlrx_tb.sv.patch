@@ -209,7 +209,7 @@
            1: address = 8'h0F;
            2: address = 8'h10;
            3: address = 8'h80;
-@@ -1981,6 +2109,7 @@
+@@ -2111,6 +2239,7 @@
        quiesce();
        check_credits();
        expect_summary(4'b1000, "after a staging overrun");
@@ -217,7 +217,7 @@
        write_summary(32'h0000_0008);
        expect_summary(4'b0000, "after bit 3 was cleared");
  
-@@ -2079,6 +2208,7 @@
+@@ -2209,6 +2338,7 @@
        // every bit set, then cleared one at a time
        malformed_flit();
        expect_summary(4'b1111, "after a malformed control flit");
@@ -225,7 +225,7 @@
        clear_summary_bits(4'b1111, "after each kind of event");
  
        // long stalls with the host keeping to its credits
-@@ -2195,11 +2325,20 @@
+@@ -2326,11 +2456,20 @@
        error_case(1, 1, FAULT_SEQ);
        malformed_flit();
        expect_summary(4'b1111, "before a core reset");
@@ -246,7 +246,7 @@
        // ring accesses during a core reset, then one in the first ring cycle
        // after the reset ends, at several phases of the release
        reg_write(REG_SCRATCH, 32'hC0DE_0001);
-@@ -2214,6 +2353,8 @@
+@@ -2345,6 +2484,8 @@
            reg_write(REG_REPLAY_TIMEOUT, 32'h0000_0010, RING_IN_RESET);
            reg_read(REG_ERROR_SUMMARY, data, RING_IN_RESET);
            reg_write(REG_ERROR_SUMMARY, 32'h0000_000F, RING_IN_RESET);
@@ -255,7 +255,7 @@
          end
          @(posedge ring_clk);
          ring_post(ring_packet(1'b0, 1'b0, NODE_ID, REG_STATUS, '0));
-@@ -2241,6 +2382,45 @@
+@@ -2372,6 +2513,45 @@
        traffic(100);
        quiesce();
  
@@ -301,7 +301,7 @@
        // Replay flit 0 and a control flit with a read, sent before a core reset
        // and arriving after it, across the reset and then up to 60 cycles
        // before the guard time ends. Neither may be taken, and the restart
-@@ -2321,6 +2501,28 @@
+@@ -2452,6 +2632,28 @@
          wait_link();
        end
  
@@ -330,7 +330,7 @@
        // core reset while a replay is awaited
        host_ignore = 1000;
        prior = requests_seen;
-@@ -2475,6 +2677,37 @@
+@@ -2606,6 +2808,37 @@
        expect_summary(4'b1101, "after a PHY reset while a replay was awaited");
        set_ready(90, 90, 90);
  
@@ -368,7 +368,7 @@
        // PHY resets in mid-traffic
        for (int n = 0; n < 16; n++) begin
          traffic(100000);
-@@ -2537,6 +2770,8 @@
+@@ -2668,6 +2901,8 @@
        error_case(1, 1, FAULT_FLIP);
        malformed_flit();
        expect_summary(4'b1111, "before a ring reset");
@@ -377,7 +377,7 @@
        set_ready(90, 90, 90);
  
        // ring reset with no access
-@@ -2547,6 +2782,50 @@
+@@ -2678,6 +2913,50 @@
          fail("read in the first ring cycle after a ring reset failed");
        expect_summary(4'b1111, "after a ring reset");
  
@@ -428,7 +428,7 @@
        // ring reset aborting an access in flight
        for (int n = 0; n < 6; n++) begin
          fork
-@@ -2682,6 +2961,9 @@
+@@ -2813,6 +3092,9 @@
        wait_cycles(100);
        pulse_core_reset(3.0);
        wait_link();
