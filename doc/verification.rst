@@ -40,7 +40,8 @@ proto        unknown opcodes, run-length faults and bad types, back-to-back malf
 full         both queues and the staging buffer full behind a stalled scheduler, queues
              released one pop at a time, overruns when the host ignores credits, replay
              flits at data positions with every slot in use (F-5)
-wrap         wrap-around of slots, entries, sequence and order numbers
+wrap         wrap-around of slots, entries, sequence and order numbers; then the slot
+             counts of the write-data buffer (section 9)
 reset_core   core resets 0.5 to 20 ns wide at many phases in traffic (ER-1), resets
              100 ps after an edge in active handshakes (ER-3), short resets between
              two edges, ring accesses during a core reset, the link restart (SR-4),
@@ -142,6 +143,8 @@ The proofs are in proofs/, and ``make proofs`` runs them. ``make
 proof-phy_fifo_hold`` proves the ``hold_age`` mutant, ``make
 proof-access-done`` the ``access_done`` mutant, ``make proof-replay_timer``
 the timer mutant and ``make proof-counter-gate`` the counter gate mutant.
+``make proof-wdata-alloc-reset`` proves a mutant of the write-data buffer
+(section 9).
 Each compares the unit with a copy that carries the mutant, fed from the
 same inputs, and proves by k-induction that no output differs, from any
 start state common to both copies after a power-up reset. Every unit
@@ -785,3 +788,169 @@ commit 5cf2ed8 did for release 1.2, and moves the mask sweep over bit 1 alone
 to run ``reset_phy`` to keep ``errors`` within its watchdog. The mutant is
 then caught with ``+seed=`` 1 to 12 in every run, and draw 5 gives release
 1.3's figures.
+
+9 Write-data buffer survivors
+=============================
+
+Draws 2 to 8 of sections 7.4 and 8 leave nine mutants in the write-data
+buffer (``rtl/dlrx_wdata_buf.sv``). Each one is the same change at both
+levels and carries the same number, except in draw 6, where the mutant of
+line 62 is 107 at ``dlrx`` and 108 at ``dlrx-eco2``. The buffer counts the
+slots in use twice, up to the allocation pointer (``used_alloc``) and up to
+the commit pointer (``used_commit``). A rollback copies the second count into
+the first, and a commit copies the first into the second, so an error that
+reaches ``used_alloc`` through a rollback stays until the next core reset.
+The mutants are listed below with what the ports must show to reveal them.
+
+===== ========= ==== ================================== ============================================= ===========================
+Draw  Mutant    Line Change                             Shown at the ports by                         Outcome
+===== ========= ==== ================================== ============================================= ===========================
+2     94        62   bit 0 of ``used_commit - 1`` stuck a slot freed at an odd count between a commit caught by ``wrap``
+                     at 1                               and a rollback leaves the count one high, so
+                                                        the 256th slot taken on credits overruns
+4     90        78   ``alloc_ptr[2]`` stuck at 0 in     a slot handed back while bit 2 of             caught by ``wrap``
+                     ``alloc_minus``                    ``alloc_ptr`` is 1 moves the pointer four
+                                                        slots too far, and later data land in the
+                                                        wrong slots
+5     108       69   ``used_commit[8]`` stuck at 0 in   with every slot committed and none read, the  caught by ``wrap``
+                     ``write_commit``                   data flit that follows a replay flit at once
+                                                        is written over the oldest slot
+6     107, 108  62   bit 4 of ``used_commit - 1`` stuck the count left 16 low by a rollback wraps     caught by ``wrap``
+                     at 0                               round below 0 when the buffer drains, and
+                                                        the next data flit overruns
+7     18        79   ``used_back`` subtracts 0, so a    the overrun of the 256th slot taken on        caught by ``wrap``
+                     slot handed back stays counted     credits, after any replay flit with another
+                                                        number in a data flit's place
+7     0         351  bit 5 of the next ``owed_q`` stuck credits owed would have to reach 32           left (see below)
+                     at 0
+3     104       89   ``alloc_ptr`` reset to 256         nothing, because a rollback loads             proved by ``make
+                                                        ``alloc_ptr`` from ``commit_ptr`` after every proof-wdata-alloc-reset``
+                                                        reset before a commit can copy bit 8
+8     25        70   ``write_next`` ignores the         a data flit in the cycle in which a replay    caught by ``wrap``
+                     rollback                           flit is taken, with every slot allocated but
+                                                        one committed, is not written, and its slot
+                                                        keeps the corrupted first copy
+8     23        62   ``used_alloc[1]`` stuck at 1 in    a slot freed at a commit while bit 1 of       caught by ``wrap``
+                     the commit's count                 ``used_alloc`` is 0 leaves the count two high
+                                                        after a rollback
+===== ========= ==== ================================== ============================================= ===========================
+
+9.1 Cause and fix
+-----------------
+
+No run met these cases. The runs free slots between a commit and a rollback
+only in traffic that never fills the buffer again, and the full buffers of
+run ``full`` come before any such rollback. The replay flits with another
+number of run ``errors`` hand back a slot at one value of the low five bits
+of ``alloc_ptr``. The replay flits taken with every slot in use (F-5) meet a
+buffer whose oldest slot has already been read ahead into the ``sch_wd``
+queue, and their first data flit arrives after the decision.
+
+Run ``wrap`` now ends with the steps below, after its own checks, so its
+earlier stimulus and random draws are unchanged. It runs with ``phy_clk`` at
+the ``clk`` period, so words arrive one a cycle and a data flit meets the
+decision on the replay flit in front of it. The steps take 7 us of simulated
+time, and the run ends at 73 us of its 120 us watchdog.
+
+==== ======================================================================= ================
+Step Stimulus and check                                                      Mutants
+==== ======================================================================= ================
+1    24 runs failed by CRC while ``sch_wd`` drains a backlog of 160 slots,   94, 107, 108, 23
+     ready at 50 %
+2    256 slots taken on credits behind a stalled ``sch_wr`` and ``sch_wd``,  94, 107, 108, 23
+     with no replay request and OVERRUNS as expected
+3    a replay flit at the first data position, with every slot committed and 108 (draw 5)
+     none read, followed at once by a data flit sent without a credit
+4    with 255 slots in use, the first data flit of a run corrupted, then the 25
+     replay flit that sends it again into the last slot
+5    replay flits with another number in place of the second data flit of a  90
+     two-write run, eight cases moving on by 33 slots
+6    step 2 again, then the register check                                   18
+==== ======================================================================= ================
+
+Step 5 leaves every later write naming slots ahead of its data, as in run
+``errors``. ``sch_wd`` then reads a slot as soon as it is committed, which
+would hide the overwritten oldest slot of step 3, so step 5 comes after
+steps 3 and 4.
+
+9.2 Mutant 104
+--------------
+
+After a core reset the tracker discards every word until it takes a replay
+flit, and taking it is a rollback, which loads ``alloc_ptr`` from
+``commit_ptr``. Before that no commit can copy ``alloc_ptr`` into
+``commit_ptr``, and the macro address takes only bits 7:0, so bit 8 of the
+reset value reaches no port. ``make proof-wdata-alloc-reset`` compares the
+buffer with its mutant, both driven by the block's flit assembly and tracker
+with every input of those free, the CRC results included. Every output of
+the buffer and every macro pin but the written data, which both copies take
+from the flit register, is proved equal by k-induction, with two lemmas: the
+copies differ only in bit 8 of ``alloc_ptr``, and only while the tracker
+discards and its stage 2 holds no control or data word. The macros are
+stubs, because equal pins from equal contents give equal read data. The
+formal reader takes no concurrent assertions, so both copies of the buffer
+are made by ``proofs/mutate.py`` without its three. The proof holds in 52 s,
+and its twin, which takes the buffer's decisions from free inputs, finds
+outputs that differ at step 5 in 143 s.
+
+9.3 Mutant 0
+------------
+
+``owed_q`` counts the write credits still to be strobed on
+``frm_wr_credit``, and it falls by one in every cycle in which it is not 0.
+A slot is freed one cycle after its second beat, so at most one a two
+cycles. Dropped data flits return at most four credits at once, at the good
+control flit that closes a run opened by a malformed flit, and such a run
+takes at least ten words. The PHY gives at most one word a ``clk`` cycle
+(800 MHz against 1.1 GHz, and at most equal in run ``peak``). Over any W
+cycles the count therefore gains at most 0.5 W + 0.4 W + 4 and loses W while
+it is above 0, so from a core reset it stays below 10 and never reaches 32.
+No port can show the mutant, and no input sequence, short or long, reaches
+it. It is left a survivor, because a proof would need the beat queue's last
+flags and the flit assembly's word phase as lemmas, which were not written.
+
+9.4 Results
+-----------
+
+Each mutant was run through the twelve runs of its draw's instrumented
+testbench, rebuilt with the new testbench and model, at ``dlrx`` and, with
+the ECO patches applied, at ``dlrx-eco2``. The first error line of each is
+listed below.
+
+===== ========= =========== ================================================================================
+Draw  Mutant    Level       First error
+===== ========= =========== ================================================================================
+2     94        dlrx        ``ERROR 67308.131 ns: replay request for 2919 not expected``
+2     94        dlrx-eco2   ``ERROR 67397.213 ns: replay request for 2924 not expected``
+4     90        dlrx        ``ERROR 69820.607 ns: write-data beat 1 of slot 189 wrong``
+4     90        dlrx-eco2   ``ERROR 69900.599 ns: write-data beat 1 of slot 189 wrong``
+5     108       dlrx        ``ERROR 67912.616 ns: write-data beat 1 of slot 181 wrong``
+5     108       dlrx-eco2   ``ERROR 67992.608 ns: write-data beat 1 of slot 181 wrong``
+6     107       dlrx        ``ERROR 66286.415 ns: replay request for 2623 not expected``
+6     108       dlrx-eco2   ``ERROR 66979.073 ns: replay request for 2694 not expected``
+7     18        dlrx        ``ERROR 71531.345 ns: replay request for 4032 not expected``
+7     18        dlrx-eco2   ``ERROR 71611.337 ns: replay request for 4032 not expected``
+8     25        dlrx        ``ERROR 69752.432 ns: write-data beat 0 of slot 185 wrong``
+8     25        dlrx-eco2   ``ERROR 69831.515 ns: write-data beat 1 of slot 184 wrong``
+8     23        dlrx        ``ERROR 67462.661 ns: replay request for 3004 not expected``
+8     23        dlrx-eco2   ``ERROR 67533.563 ns: replay request for 2999 not expected``
+===== ========= =========== ================================================================================
+
+Every error comes from run ``wrap``, and all twelve runs pass with no
+mutant on at both levels. Mutants 0 and 104 still survive the runs, as
+expected. The new steps change only the end of ``wrap``, and no mutant of
+the default draw or of draws 4 and 8 was first caught by ``wrap`` before, so
+no mutant that was caught can now survive. Draw 8 then catches 26 of 30 over
+all modules at both levels, which meets the bar. The checks were not run
+through the sign-off's own mutants check.
+
+The runs' total walltime with no mutant on, from three alternating pairs on
+one loaded machine, is listed below. Run ``wrap`` alone takes about 0.4 s of
+processor time more at both levels.
+
+========== ===================== =====================
+Level      Before (s)            After (s)
+========== ===================== =====================
+dlrx       7.10, 5.80, 4.79      6.78, 6.26, 5.97
+dlrx-eco2  5.18, 5.57, 6.11      6.02, 5.33, 7.34
+========== ===================== =====================
