@@ -2,7 +2,7 @@
 # proofs.mk  formal proofs of the dlrx units
 # ---------------------------------------------------------------------------
 PROOF_BUILD := build/proofs
-PROOFS      := phy_fifo_hold replay_timer access-done counter-gate wdata-alloc-reset error-summary error-mask
+PROOFS      := phy_fifo_hold replay_timer access-done counter-gate wdata-alloc-reset wdata-owed-bit5 error-summary error-mask
 
 .PHONY: proofs $(PROOFS:%=proof-%)
 
@@ -66,6 +66,14 @@ $(PROOF_BUILD)/dlrx_wdata_buf_mutant.sv: rtl/dlrx_wdata_buf.sv proofs/mutate.py 
 	python3 proofs/mutate.py $< $@ --module dlrx_wdata_buf_mutant --cut-from "  $(WDATA_CHECKS)" \
 	  --find "alloc_ptr     <= '0;" --replace "alloc_ptr     <= 9'h100;"
 
+# Write-data buffer with bit 5 of the next owed_q at 0
+OWED_NEXT := owed_q + {8'd0, slot_freed} + {6'd0, credit_return} - {8'd0, owed_q != '0}
+
+$(PROOF_BUILD)/dlrx_wdata_buf_owed.sv: rtl/dlrx_wdata_buf.sv proofs/mutate.py proofs/proofs.mk
+	@mkdir -p $(@D)
+	python3 proofs/mutate.py $< $@ --module dlrx_wdata_buf_mutant --cut-from "  $(WDATA_CHECKS)" \
+	  --find "owed_q     <= $(OWED_NEXT);" --replace "owed_q     <= ($(OWED_NEXT)) & 9'h1DF;"
+
 # ---------------------------------------------------------------------------
 # Mutant 3, u_phy_fifo.hold_age
 # ---------------------------------------------------------------------------
@@ -108,6 +116,13 @@ proof-counter-gate: $(PROOF_BUILD)/dlrx_regs_gate_open.sv $(PROOF_BUILD)/dlrx_re
 proof-wdata-alloc-reset: $(PROOF_BUILD)/dlrx_wdata_buf_original.sv $(PROOF_BUILD)/dlrx_wdata_buf_mutant.sv
 	$(call sby_task,wdata_alloc_reset,proof,PASS)
 	$(call sby_task,wdata_alloc_reset,twin,FAIL)
+
+# ---------------------------------------------------------------------------
+# Bit 5 of the write-data buffer's owed_q lost
+# ---------------------------------------------------------------------------
+proof-wdata-owed-bit5: $(PROOF_BUILD)/dlrx_wdata_buf_original.sv $(PROOF_BUILD)/dlrx_wdata_buf_owed.sv
+	$(call sby_task,wdata_owed_bit5,proof,PASS)
+	$(call sby_task,wdata_owed_bit5,twin,FAIL)
 
 # ---------------------------------------------------------------------------
 # Mutant 2, u_regs.access_done
