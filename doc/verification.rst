@@ -143,8 +143,8 @@ The proofs are in proofs/, and ``make proofs`` runs them. ``make
 proof-phy_fifo_hold`` proves the ``hold_age`` mutant, ``make
 proof-access-done`` the ``access_done`` mutant, ``make proof-replay_timer``
 the timer mutant and ``make proof-counter-gate`` the counter gate mutant.
-``make proof-wdata-alloc-reset`` proves a mutant of the write-data buffer
-(section 9).
+``make proof-wdata-alloc-reset`` and ``make proof-wdata-owed-bit5`` prove
+two mutants of the write-data buffer (section 9).
 Each compares the unit with a copy that carries the mutant, fed from the
 same inputs, and proves by k-induction that no output differs, from any
 start state common to both copies after a power-up reset. Every unit
@@ -821,8 +821,8 @@ Draw  Mutant    Line Change                             Shown at the ports by   
 7     18        79   ``used_back`` subtracts 0, so a    the overrun of the 256th slot taken on        caught by ``wrap``
                      slot handed back stays counted     credits, after any replay flit with another
                                                         number in a data flit's place
-7     0         351  bit 5 of the next ``owed_q`` stuck credits owed would have to reach 32           left (see below)
-                     at 0
+7     0         351  bit 5 of the next ``owed_q`` stuck nothing, because credits owed stay below 32   proved by ``make
+                     at 0                                                                             proof-wdata-owed-bit5``
 3     104       89   ``alloc_ptr`` reset to 256         nothing, because a rollback loads             proved by ``make
                                                         ``alloc_ptr`` from ``commit_ptr`` after every proof-wdata-alloc-reset``
                                                         reset before a commit can copy bit 8
@@ -904,10 +904,19 @@ control flit that closes a run opened by a malformed flit, and such a run
 takes at least ten words. The PHY gives at most one word a ``clk`` cycle
 (800 MHz against 1.1 GHz, and at most equal in run ``peak``). Over any W
 cycles the count therefore gains at most 0.5 W + 0.4 W + 4 and loses W while
-it is above 0, so from a core reset it stays below 10 and never reaches 32.
-No port can show the mutant, and no input sequence, short or long, reaches
-it. It is left a survivor, because a proof would need the beat queue's last
-flags and the flit assembly's word phase as lemmas, which were not written.
+it is above 0, so from a core reset it never comes near 32.
+
+``make proof-wdata-owed-bit5`` proves that no port can show the mutant. It
+uses the miter of section 9.2 with the mutant of line 351, but starts with a
+core reset, since the bound holds only from one. A bound on ``owed_q`` is
+not k-inductive on its own, because a state with many credits owed and a
+steady inflow repeats itself, and lemmas on the beat queue's last flags and
+the flit assembly's word phase were not written. The proof therefore runs
+IC3, which held in 643 s and in 1,091 s on a loaded machine. Its twin takes
+the buffer's decisions from free inputs, so that credits return faster than
+one a cycle, and finds outputs that differ at step 15 in 69 s. With the
+proof of section 9.2, ``make proofs`` takes 15 to 22 minutes more than on
+commit acfb059.
 
 9.4 Results
 -----------
@@ -937,8 +946,8 @@ Draw  Mutant    Level       First error
 ===== ========= =========== ================================================================================
 
 Every error comes from run ``wrap``, and all twelve runs pass with no
-mutant on at both levels. Mutants 0 and 104 still survive the runs, as
-expected. The new steps change only the end of ``wrap``, and no mutant of
+mutant on at both levels. Mutants 0 and 104 still pass the runs, as their
+proofs say they must. The new steps change only the end of ``wrap``, and no mutant of
 the default draw or of draws 4 and 8 was first caught by ``wrap`` before, so
 no mutant that was caught can now survive. Draw 8 then catches 26 of 30 over
 all modules at both levels, which meets the bar. The checks were not run
