@@ -2,8 +2,9 @@
 # proofs.mk  formal proofs of the dlrx units
 # ---------------------------------------------------------------------------
 PROOF_BUILD := build/proofs
-PROOFS      := phy_fifo_hold replay_timer replay_timer_idle tracker-pair access-done counter-gate error-summary error-mask \
-               wr-queue-entry stage-overrun wdata-alloc-reset
+# The longest proof comes first, so that the others run beside it
+PROOFS      := wdata-owed-bit5 tracker-pair wdata-alloc-reset wr-queue-entry phy_fifo_hold replay_timer \
+               replay_timer_idle access-done counter-gate error-summary error-mask stage-overrun
 
 .PHONY: proofs $(PROOFS:%=proof-%)
 
@@ -120,6 +121,14 @@ $(PROOF_BUILD)/dlrx_wdata_buf_mutant.sv: rtl/dlrx_wdata_buf.sv proofs/mutate.py 
 	python3 proofs/mutate.py $< $@ --module dlrx_wdata_buf_mutant --cut-from "  $(WDATA_CHECKS)" \
 	  --find "alloc_ptr     <= '0;" --replace "alloc_ptr     <= 9'h100;"
 
+# Write-data buffer with bit 5 of the next owed_q at 0
+OWED_NEXT := owed_q + {8'd0, slot_freed} + {6'd0, credit_return} - {8'd0, owed_q != '0}
+
+$(PROOF_BUILD)/dlrx_wdata_buf_owed.sv: rtl/dlrx_wdata_buf.sv proofs/mutate.py proofs/proofs.mk
+	@mkdir -p $(@D)
+	python3 proofs/mutate.py $< $@ --module dlrx_wdata_buf_mutant --cut-from "  $(WDATA_CHECKS)" \
+	  --find "owed_q     <= $(OWED_NEXT);" --replace "owed_q     <= ($(OWED_NEXT)) & 9'h1DF;"
+
 # ---------------------------------------------------------------------------
 # Mutant 3, u_phy_fifo.hold_age
 # ---------------------------------------------------------------------------
@@ -192,6 +201,13 @@ include proofs/tracker_pair.mk
 proof-wdata-alloc-reset: $(PROOF_BUILD)/dlrx_wdata_buf_original.sv $(PROOF_BUILD)/dlrx_wdata_buf_mutant.sv
 	$(call sby_task,wdata_alloc_reset,proof,PASS)
 	$(call sby_task,wdata_alloc_reset,twin,FAIL)
+
+# ---------------------------------------------------------------------------
+# Bit 5 of the write-data buffer's owed_q lost
+# ---------------------------------------------------------------------------
+proof-wdata-owed-bit5: $(PROOF_BUILD)/dlrx_wdata_buf_original.sv $(PROOF_BUILD)/dlrx_wdata_buf_owed.sv
+	$(call sby_task,wdata_owed_bit5,proof,PASS)
+	$(call sby_task,wdata_owed_bit5,twin,FAIL)
 
 # ---------------------------------------------------------------------------
 # Mutant 2, u_regs.access_done
