@@ -526,7 +526,7 @@ CI_LOGS  = $(BUILD_ROOT)/ci
 # Threads of each step, for the lanes below. The shared build and equiv take
 # the flow's NUM_THREADS (8), and sim-xcheck, ci-flow and
 # check-floorplan-selftest one each.
-CI_FUNCTION_THREADS      = 4
+CI_FUNCTION_THREADS      = 3
 CI_FUNCTION_ECO2_THREADS = 3
 CI_EARLY_THREADS         = 6
 CI_UNITS_THREADS         = 3
@@ -593,14 +593,14 @@ $(filter-out $(CI_FREE:%=ci-step-%),$(CI_STEPS:%=ci-step-%)): ci-step-%: ci-shar
 # Each lane's steps run one after another, and the lanes side by side:
 #   8 threads  shared build, equiv, ci-early (6) beside check-floorplan-selftest
 #              and ci-flow (1), then ci-early-eco2
-#   4 threads  ci-function, proofs
-#   3 threads  ci-units, sim-xcheck, ci-function-eco2
+#   4 threads  proofs, two at a time, the longest first
+#   3 threads  ci-units, sim-xcheck, ci-function-eco2, ci-function
 ci-step-ci-early ci-step-check-floorplan-selftest: ci-step-equiv
 ci-step-ci-flow: ci-step-check-floorplan-selftest
 ci-step-ci-early-eco2: ci-step-ci-early
-ci-step-proofs: ci-step-ci-function
 ci-step-sim-xcheck: ci-step-ci-units
 ci-step-ci-function-eco2: ci-step-sim-xcheck
+ci-step-ci-function: ci-step-ci-function-eco2
 
 # ---------------------------------------------------------------------------
 # Steps
