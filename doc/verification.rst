@@ -607,119 +607,6 @@ Waveforms and gate-level simulation were not repeated on commit 187e0d5. The
 catch rates of draws 2, 3 and 7 remain unknown, because the check stops at
 the run with no mutant on.
 
-7.5 Staging buffer, command queues and unpacker
------------------------------------------------
-
-Seven survivors of draws 1 to 4 and 8 on commit aabfe31 lie in the staging
-buffer, the command queues and the unpacker. Each survives at both levels,
-``dlrx`` and ``dlrx-eco2``, with the same number. Four are now caught by
-three steps at the end of run ``order``, two are proved not to change a port,
-and one is left. The steps are listed below. Their stimulus is fixed, and
-their random addresses are drawn after the run's own stimulus.
-
-=================== ============================================================
-Step                Stimulus and check
-=================== ============================================================
-queue_reserved_bits 64 control flits with a read and a write each, every reserved
-                    command bit set (bits 63:56 and 7:3), while both queues
-                    stall. Each command must reach the scheduler as received
-                    (section 2.4).
-staging_one_freed   289 flits of one read each while the read queue stalls, so
-                    that all 256 staging entries are in use and one flit waits
-                    for a credit. One read is then taken, and the waiting flit
-                    must pass with no replay request (section 3.3).
-latency_stream      four command flits back to back at each of 25 phases, the
-                    second with two commands and probed. Each of its commands
-                    must be valid within 12 ``clk`` cycles (section 3.5).
-=================== ============================================================
-
-The survivors and their verdicts are listed below. Every catch was shown on
-the check's instrumented netlist of the draw, at both levels.
-
-===== ====== ======================================== ========================== ====================================
-Draw  Mutant Change                                   Seen at the ports as       Verdict
-===== ====== ======================================== ========================== ====================================
-4     28     ``u_rd_queue.entry_q[139]`` (entry 1,    bit 59 of ``sch_rd_cmd``   caught by ``order``: read
-             bit 59) stuck at 0 where the head is     at 0 for a read with the   ``f72a...`` transferred, expected
-             selected, ``rtl/dlrx_cmd_queue.sv:108``  bit set, taken from entry  ``ff2a...``
-                                                      1
-1     107    ``used_q[8]`` stuck at 0 in ``used_q -   an overrun and a replay    caught by ``order``: replay request
-             9'd1``, ``rtl/dlrx_stage_buf.sv:106``    request for a flit sent    not expected
-                                                      with a credit
-4     2      ``has_commands & room`` inverted for     a command valid 13 cycles  caught by ``order``: released after
-             ``written_q``,                           after its flit             13 cycles
-             ``rtl/dlrx_stage_buf.sv:94``
-2     109    ``written_q`` reset while ``rst_sync_n`` the same                   caught by ``order``, the same line
-             is 1, ``rtl/dlrx_stage_buf.sv:73``
-8     26     ``u_wr_queue.g_entry[5].data_q[1]``      nothing in functional      proved by ``make
-             stuck at 1,                              operation                  proof-wr-queue-entry``, twin fails
-             ``rtl/dlrx_cmd_queue.sv:175``
-3     98     ``overrun`` keeps its value through a    nothing                    proved by ``make
-             core reset, ``rtl/dlrx_stage_buf.sv:73``                            proof-stage-overrun``, twin fails
-8     9      ``opcode[0]`` stuck at 0 in ``opcode ==  nothing                    left (see below)
-             OP_WRITE`` for ``wr_valid``,
-             ``rtl/dlrx_unpack.sv:61``
-===== ====== ======================================== ========================== ====================================
-
-Mutant 28 changes only bit 59 of a read taken from entry 1 of the read queue,
-a reserved bit that the earlier runs always sent as 0. Mutant 107 lets the
-used count of the staging buffer pass from 256 to 511 at the first freed
-entry and to 254 at the next, so the buffer reports no room between the first
-two entries freed after it was full. Run ``full`` frees them four cycles
-apart, too fast for the host to use the credit in between.
-
-Mutants 2 and 109 keep ``written_q`` at 0 in operation, so no entry is read
-speculatively, and every entry waits for its commit and a backlog read. A
-flit alone is still released within 12 cycles (run ``latency`` reports 12
-against 10 on the RTL). A backlog read also waits for a staging write, and
-the next flit of a stream writes in that cycle, so the second command of a
-streamed flit is released after 13 cycles at some phases.
-
-Mutant 26 sets bit 1 of write-queue entry 5 as the head reads it. The
-unpacker raises ``wr_valid`` only for opcode 2'b10, so every write entry
-already holds bit 1 at 1. ``make proof-wr-queue-entry`` takes the unpacker
-and both copies of the write queue, with every unpacker input free and
-``test_enable`` at 0, and proves by induction that the queue outputs are
-equal. Its lemmas state the queue's shape and that every live entry holds
-bit 1 at 1. The twin leaves ``test_enable`` free, so that a scan shift writes
-the entries with whatever the unpacker presents, and finds outputs that
-differ at step 3. The mutant is therefore visible only with ``scan_en`` at 1,
-outside functional operation.
-
-Mutant 98 leaves the staging overrun flag set through a core reset. The
-tracker reads the flag only at the edge after a control flit's second word
-has reached stage 1, and the first word of that flit rewrites the flag at
-open. ``make proof-stage-overrun`` takes the flit assembly with every input
-free and both copies of the staging buffer (the macros stubbed), and proves
-that the flags are equal at those edges. The twin compares them at every
-edge and finds them apart at a reset. Both proofs read copies of the RTL
-that stop before its simulation assertions, which the proof's reader does not
-take. The write queue proof holds in 80 s and its twin fails in 26 s. The
-overrun proof and its twin take 1 s each.
-
-Mutant 9 makes ``wr_valid`` rise for opcode 2'b11 too. No released entry
-holds that opcode. A control flit with such a command is malformed, so the
-tracker does not commit it, and the staging buffer releases only committed
-entries or a speculative read whose flit is committed in the cycle of the
-read. The unpacker holds its entry until it is done, and the next staging
-read waits for that. A proof would need the flit assembly, the tracker and
-the staging buffer with its 256 entries, and was not written.
-
-With no mutant on, all twelve runs pass at both levels. Run ``order`` grows
-from 11 to 15 us of simulated time, about 0.1 s. The runs' total walltime
-varied between 5.8 and 9.0 s over repeated runs of both benches on the shared
-machine, so the totals below are the lowest seen.
-
-=========== ============= ============
-Level       Before        After
-=========== ============= ============
-dlrx        6.32 s        6.13 s
-dlrx-eco2   6.81 s        5.76 s
-=========== ============= ============
-
-Every mutant that run ``order`` caught first in draws 4 and 8 and in the
-default draw at level ``dlrx`` (45 in all) is still caught.
-
 8 Testbench of release 1.4
 ==========================
 
@@ -913,7 +800,7 @@ then caught with ``+seed=`` 1 to 12 in every run, and draw 5 gives release
 1.3's figures.
 
 9 Testbench of release 1.4.1
-=======
+============================
 
 Release 1.4.1 changes the testbench alone. The RTL, the draws and the layout
 are those of release 1.4, and the bench and the model are not locked for this
@@ -994,136 +881,463 @@ Draw    ``dlrx``   ``dlrx``   ``dlrx-    ``dlrx-    Survivors
 8       24 of 30   19 of 20   24 of 30   19 of 20   7, 9, 16, 23, 25, 26, 95
 default 27 of 30   20 of 20   27 of 30   20 of 20   1, 2, 27
 ======= ========== ========== ========== ========== ===========================================
-=======
-9 Survivors of the other draws (release 1.4.1)
-==============================================
 
-The survivors of draws 1 to 8 and of the default draw were analysed on the
-bench of commit aabfe31, at levels ``dlrx`` and ``dlrx-eco2``. A change that
-survives at both levels carries the same number at both. Draw 6's mutant 95
-survives only at ``dlrx-eco2``, since the check sets it aside by its
-scan-mode rule at ``dlrx``. The twelve survivors and their verdicts are
+9.3 Verdicts by draw
+--------------------
+
+Every survivor of section 9.2 has one verdict, listed below for each draw.
+The two columns give the check's number at each level, and the place is
+the line of the RTL (of the patched register unit in parentheses, where
+it differs). A mutant is caught by the first run that fails with it on the
+check's own instrumented netlist of the draw, rebuilt with the new bench at
+both levels. A proof runs in ``make proofs`` with a twin that must fail, and
+sections 9.4 to 9.7 describe each check and proof. Draw 6's mutant 95 is
+set aside by the check at ``dlrx`` (shown in parentheses) and survives at
+``dlrx-eco2``.
+
+The survivors of draw 1 are below.
+
+====== ====== ====================== ============================ ====================================== ========================
+dlrx   eco2   Place                  Change                       Shown at the ports by                  Verdict
+====== ====== ====================== ============================ ====================================== ========================
+101    101    dlrx_phy_fifo.sv:78    ``write_wrapped`` kept       replay flit at edges 4 and 5 of a      caught by ``reset_phy``
+                                     through the write hold       one-edge PHY reset, 8 words after the
+                                                                  last hold, must be taken
+104    104    dlrx_ring_node.sv:86   ``start_wait[1]`` inverted   an access that meets a core reset is   caught by ``reset_core``
+                                                                  answered with status 1 within 16 ring
+                                                                  cycles
+107    107    dlrx_stage_buf.sv:106  ``used_q[8]`` held at 0 in   one entry freed from a full staging    caught by ``order``
+                                     ``used_q - 1``               buffer returns one credit, with no
+                                                                  overrun
+====== ====== ====================== ============================ ====================================== ========================
+
+The survivors of draw 2 are below.
+
+====== ====== ====================== ============================ ====================================== ========================
+dlrx   eco2   Place                  Change                       Shown at the ports by                  Verdict
+====== ====== ====================== ============================ ====================================== ========================
+93     93     dlrx_phy_fifo.sv:80    ``write_wrapped`` set at     replay flit at edges 4 and 5 of a      caught by ``reset_phy``
+                                     every write but index 7      one-edge PHY reset, 9 words after the
+                                                                  last hold, must be taken, at some
+                                                                  phases of ``phy_clk`` against ``clk``
+94     94     dlrx_wdata_buf.sv:62   bit 0 of ``used_commit - 1`` a slot freed at an odd count before a  caught by ``wrap``
+                                     held at 1                    rollback, then the 256th slot taken on
+                                                                  credits overruns
+107    107    dlrx_replay.sv:106     ``s2_candidate`` held at 1   replay flit 0 with word 0 before the   caught by ``xcheck``
+                                     after a reset                guard end and word 1 after it must not
+                                                                  end the restart
+108    108    dlrx_replay.sv:162     ``candidate`` ignores        nothing, since words of kind DISCARD   proved, ``make
+                                     ``discarding_q``             meet ``discarding_q`` at 1             proof-tracker-pair``
+109    109    dlrx_stage_buf.sv:73   ``written_q`` held in reset  command flits back to back are         caught by ``order``
+                                                                  released within 12 cycles
+====== ====== ====================== ============================ ====================================== ========================
+
+The survivors of draw 3 are below.
+
+====== ====== ====================== ============================ ====================================== ========================
+dlrx   eco2   Place                  Change                       Shown at the ports by                  Verdict
+====== ====== ====================== ============================ ====================================== ========================
+1      --     dlrx_regs.sv:228       bit 12 of the no-register    a read with status 2 carries data 0    caught by ``proto``
+                                     read value
+16     16     dlrx_reset_sync.sv:15  the PHY synchronizer         a replay flit whose word 0 lands at    caught by ``reset_phy``
+                                     releases one edge early      the second edge after a PHY reset is
+                                                                  not taken
+17     17     dlrx_replay.sv:170     ``accept`` held at 1         replay flit 0 flushed by a PHY reset   caught by ``xcheck``
+                                                                  while its word 1 is decided must not
+                                                                  end the link restart
+98     98     dlrx_stage_buf.sv:73   the staging overrun flag     nothing, since the flag is read only   proved, ``make
+                                     kept through a core reset    after a control flit's first word      proof-stage-overrun``
+                                                                  rewrote it
+104    104    dlrx_wdata_buf.sv:89   ``alloc_ptr`` reset to 256   nothing, since a rollback reloads      proved, ``make
+                                                                  ``alloc_ptr`` after every reset before proof-wdata-alloc-reset``
+                                                                  a commit copies bit 8
+====== ====== ====================== ============================ ====================================== ========================
+
+The survivors of draw 4 are below.
+
+====== ====== ====================== ============================ ====================================== ========================
+dlrx   eco2   Place                  Change                       Shown at the ports by                  Verdict
+====== ====== ====================== ============================ ====================================== ========================
+2      2      dlrx_stage_buf.sv:94   ``has_commands & room``      command flits back to back are         caught by ``order``
+                                     inverted in ``written_q``    released within 12 cycles
+10     10     dlrx_reset_sync.sv:15  the PHY synchronizer         a replay flit whose word 0 lands at    caught by ``reset_phy``
+                                     releases one edge early      the second edge after a PHY reset is
+                                                                  not taken
+28     28     dlrx_cmd_queue.sv:108  a reserved bit of read-queue a read command with reserved bit 59    caught by ``order``
+                                     entries held at 0 at the     set passes unchanged
+                                     head
+32     32     dlrx_flit_asm.sv:67    run length 5 predicted as    nothing, since the tracker's decision  proved, ``make
+                                     its maximum                  two cycles later realigns or drops     proof-tracker-pair``
+90     90     dlrx_wdata_buf.sv:78   ``alloc_ptr[2]`` held at 0   a slot handed back while bit 2 is 1    caught by ``wrap``
+                                     in ``alloc_ptr - 1``         puts later data four slots off
+94     94     dlrx_replay.sv:200     ``data_withdraw`` ignores    nothing, since the buffer takes a      proved, ``make
+                                     ``s2_data``                  withdraw only two cycles after a data  proof-tracker-pair``
+                                                                  flit
+110    110    dlrx_ring_node.sv:79   ``complete`` ignores         status 1 for an access done just       left (section 9.6)
+                                     ``core_ready_ring``          before a core reset, which section 6.5
+                                                                  does not require
+====== ====== ====================== ============================ ====================================== ========================
+
+The survivors of draw 5 are below.
+
+====== ====== ====================== ============================ ====================================== ========================
+dlrx   eco2   Place                  Change                       Shown at the ports by                  Verdict
+====== ====== ====================== ============================ ====================================== ========================
+108    108    dlrx_wdata_buf.sv:69   ``used_commit[8]`` held at 0 with 256 slots committed and none      caught by ``wrap``
+                                     in ``write_commit``          read, the data flit after a replay
+                                                                  flit must not overwrite the oldest
+====== ====== ====================== ============================ ====================================== ========================
+
+The survivors of draw 6 are below.
+
+====== ====== ====================== ============================ ====================================== ========================
+dlrx   eco2   Place                  Change                       Shown at the ports by                  Verdict
+====== ====== ====================== ============================ ====================================== ========================
+0      0      dlrx_phy_fifo.sv:71    ``hold_age[0]`` held at 1    in capture mode a PHY reset low at one caught by ``xcheck``
+                                                                  edge drops the words of edges 1 to 3
+15     15     dlrx_reset_sync.sv:15  the ring synchronizer        a write at the second ``ring_clk``     caught by ``reset_ring``
+                                     releases one edge early      edge after the rise is dropped
+(95)   95     dlrx_replay.sv:298     the replay timer counts      nothing, since every wait begins with  proved, ``make
+                                     outside a wait               a request that loads the timers        proof-replay_timer_idle``
+107    108    dlrx_wdata_buf.sv:62   bit 4 of ``used_commit - 1`` the count left 16 low wraps below 0 as caught by ``wrap``
+                                     held at 0                    the buffer drains, and the next data
+                                                                  flit overruns
+====== ====== ====================== ============================ ====================================== ========================
+
+The survivors of draw 7 are below.
+
+====== ====== ====================== ============================ ====================================== ========================
+dlrx   eco2   Place                  Change                       Shown at the ports by                  Verdict
+====== ====== ====================== ============================ ====================================== ========================
+0      0      dlrx_wdata_buf.sv:351  bit 5 of the next ``owed_q`` nothing, since the credits owed never  proved, ``make
+                                     lost                         reach 32                               proof-wdata-owed-bit5``
+5      5      dlrx_reset_sync.sv:23  the ring synchronizer passes in capture mode a ring reset aborts a  caught by ``xcheck``
+                                     1 in capture mode            write, with ``ring_out_valid`` at 0
+18     18     dlrx_wdata_buf.sv:79   ``used_back`` subtracts 0    after a replay flit with another       caught by ``wrap``
+                                                                  number in a data position, the 256th
+                                                                  slot taken on credits overruns
+27     27     dlrx_flit_asm.sv:172   ``low_load`` also at kind    nothing with ``scan_en`` at 0, since   proved for functional
+                                     NONE                         the extra word 0 copy is read by no    operation, ``make
+                                                                  one                                    proof-tracker-pair``
+102    102    dlrx_ring_node.sv:90   ``start_wait`` wraps instead an access that meets a core reset is   caught by ``reset_core``
+                                     of holding                   answered with status 1 within 16 ring
+                                                                  cycles
+====== ====== ====================== ============================ ====================================== ========================
+
+The survivors of draw 8 are below.
+
+====== ====== ====================== ============================ ====================================== ========================
+dlrx   eco2   Place                  Change                       Shown at the ports by                  Verdict
+====== ====== ====================== ============================ ====================================== ========================
+7      7      dlrx_ring_node.sv:130  ``reply_local`` never true   a read answered with status 1 carries  caught by ``reset_core``
+                                     by status                    data 0
+9      9      dlrx_unpack.sv:61      ``opcode[0]`` ignored in the only an entry of opcode 2'b11, which   left (section 9.5)
+                                     write decode                 is malformed and never released
+16     16     dlrx_reset_sync.sv:23  the PHY synchronizer ignores in capture mode a replay flit from the caught by ``xcheck``
+                                     ``scan_mode``                first edge after the rise is taken
+23     23     dlrx_wdata_buf.sv:62   ``used_alloc[1]`` held at 1  a slot freed at a commit leaves the    caught by ``wrap``
+                                     in the commit count          count two high after a rollback
+25     25     dlrx_wdata_buf.sv:70   ``write_next`` ignores the   a data flit in the cycle a replay flit caught by ``wrap``
+                                     rollback                     is taken, 255 of 256 slots committed,
+                                                                  must be written
+26     26     dlrx_cmd_queue.sv:175  write-queue entry 5, bit 1   nothing with ``scan_en`` at 0, since   proved, ``make
+                                     held at 1                    every write entry holds opcode 2'b10   proof-wr-queue-entry``
+95     95     dlrx_replay.sv:170     ``!flush`` held at 1 in      replay flit 0 flushed by a PHY reset   caught by ``xcheck``
+                                     ``accept``                   while its word 1 is decided must not
+                                                                  end the link restart
+====== ====== ====================== ============================ ====================================== ========================
+
+The survivors of the default draw are below.
+
+====== ====== ====================== ============================ ====================================== ========================
+dlrx   eco2   Place                  Change                       Shown at the ports by                  Verdict
+====== ====== ====================== ============================ ====================================== ========================
+1      1      dlrx_regs.sv:235 (257) ``access_done`` loses its    nothing, since only a status-1 reply's proved, ``make
+                                     reset                        unsent data changes                    proof-access-done``
+2      2      dlrx_phy_fifo.sv:71    ``write_hold`` held at 1 in  in capture mode, one-edge PHY resets   caught by ``xcheck``
+                                     ``hold_age``                 at edges 1 and 5 drop the words of
+                                                                  edges 6 and 7
+27     27     dlrx_regs.sv:167 (169) the clock gate of counter 3  nothing, since the counter's next      proved, ``make
+                                     held open                    value equals its value at every        proof-counter-gate``
+                                                                  skipped edge
+====== ====== ====================== ============================ ====================================== ========================
+
+9.4 Write-data buffer
+---------------------
+
+Draws 2 to 8 of sections 7.4 and 8 leave nine mutants in the write-data
+buffer (``rtl/dlrx_wdata_buf.sv``). Each one is the same change at both
+levels and carries the same number, except in draw 6, where the mutant of
+line 62 is 107 at ``dlrx`` and 108 at ``dlrx-eco2``. The buffer counts the
+slots in use twice, up to the allocation pointer (``used_alloc``) and up to
+the commit pointer (``used_commit``). A rollback copies the second count into
+the first, and a commit copies the first into the second, so an error that
+reaches ``used_alloc`` through a rollback stays until the next core reset.
+The mutants are listed below with what the ports must show to reveal them.
+
+===== ========= ==== ================================== ============================================= ===========================
+Draw  Mutant    Line Change                             Shown at the ports by                         Outcome
+===== ========= ==== ================================== ============================================= ===========================
+2     94        62   bit 0 of ``used_commit - 1`` stuck a slot freed at an odd count between a commit caught by ``wrap``
+                     at 1                               and a rollback leaves the count one high, so
+                                                        the 256th slot taken on credits overruns
+4     90        78   ``alloc_ptr[2]`` stuck at 0 in     a slot handed back while bit 2 of             caught by ``wrap``
+                     ``alloc_minus``                    ``alloc_ptr`` is 1 moves the pointer four
+                                                        slots too far, and later data land in the
+                                                        wrong slots
+5     108       69   ``used_commit[8]`` stuck at 0 in   with every slot committed and none read, the  caught by ``wrap``
+                     ``write_commit``                   data flit that follows a replay flit at once
+                                                        is written over the oldest slot
+6     107, 108  62   bit 4 of ``used_commit - 1`` stuck the count left 16 low by a rollback wraps     caught by ``wrap``
+                     at 0                               round below 0 when the buffer drains, and
+                                                        the next data flit overruns
+7     18        79   ``used_back`` subtracts 0, so a    the overrun of the 256th slot taken on        caught by ``wrap``
+                     slot handed back stays counted     credits, after any replay flit with another
+                                                        number in a data flit's place
+7     0         351  bit 5 of the next ``owed_q`` stuck nothing, because credits owed stay below 32   proved by ``make
+                     at 0                                                                             proof-wdata-owed-bit5``
+3     104       89   ``alloc_ptr`` reset to 256         nothing, because a rollback loads             proved by ``make
+                                                        ``alloc_ptr`` from ``commit_ptr`` after every proof-wdata-alloc-reset``
+                                                        reset before a commit can copy bit 8
+8     25        70   ``write_next`` ignores the         a data flit in the cycle in which a replay    caught by ``wrap``
+                     rollback                           flit is taken, with every slot allocated but
+                                                        one committed, is not written, and its slot
+                                                        keeps the corrupted first copy
+8     23        62   ``used_alloc[1]`` stuck at 1 in    a slot freed at a commit while bit 1 of       caught by ``wrap``
+                     the commit's count                 ``used_alloc`` is 0 leaves the count two high
+                                                        after a rollback
+===== ========= ==== ================================== ============================================= ===========================
+
+No run met these cases. The runs free slots between a commit and a rollback
+only in traffic that never fills the buffer again, and the full buffers of
+run ``full`` come before any such rollback. The replay flits with another
+number of run ``errors`` hand back a slot at one value of the low five bits
+of ``alloc_ptr``. The replay flits taken with every slot in use (F-5) meet a
+buffer whose oldest slot has already been read ahead into the ``sch_wd``
+queue, and their first data flit arrives after the decision.
+
+Run ``wrap`` now ends with the steps below, after its own checks, so its
+earlier stimulus and random draws are unchanged. It runs with ``phy_clk`` at
+the ``clk`` period, so words arrive one a cycle and a data flit meets the
+decision on the replay flit in front of it. The steps take 7 us of simulated
+time, and the run ends at 73 us of its 120 us watchdog.
+
+==== ======================================================================= ================
+Step Stimulus and check                                                      Mutants
+==== ======================================================================= ================
+1    24 runs failed by CRC while ``sch_wd`` drains a backlog of 160 slots,   94, 107, 108, 23
+     ready at 50 %
+2    256 slots taken on credits behind a stalled ``sch_wr`` and ``sch_wd``,  94, 107, 108, 23
+     with no replay request and OVERRUNS as expected
+3    a replay flit at the first data position, with every slot committed and 108 (draw 5)
+     none read, followed at once by a data flit sent without a credit
+4    with 255 slots in use, the first data flit of a run corrupted, then the 25
+     replay flit that sends it again into the last slot
+5    replay flits with another number in place of the second data flit of a  90
+     two-write run, eight cases moving on by 33 slots
+6    step 2 again, then the register check                                   18
+==== ======================================================================= ================
+
+Step 5 leaves every later write naming slots ahead of its data, as in run
+``errors``. ``sch_wd`` then reads a slot as soon as it is committed, which
+would hide the overwritten oldest slot of step 3, so step 5 comes after
+steps 3 and 4.
+
+After a core reset the tracker discards every word until it takes a replay
+flit, and taking it is a rollback, which loads ``alloc_ptr`` from
+``commit_ptr``. Before that no commit can copy ``alloc_ptr`` into
+``commit_ptr``, and the macro address takes only bits 7:0, so bit 8 of the
+reset value reaches no port. ``make proof-wdata-alloc-reset`` compares the
+buffer with its mutant, both driven by the block's flit assembly and tracker
+with every input of those free, the CRC results included. Every output of
+the buffer and every macro pin but the written data, which both copies take
+from the flit register, is proved equal by k-induction, with two lemmas: the
+copies differ only in bit 8 of ``alloc_ptr``, and only while the tracker
+discards and its stage 2 holds no control or data word. The macros are
+stubs, because equal pins from equal contents give equal read data. The
+formal reader takes no concurrent assertions, so both copies of the buffer
+are made by ``proofs/mutate.py`` without its three. The proof holds in 52 s,
+and its twin, which takes the buffer's decisions from free inputs, finds
+outputs that differ at step 5 in 143 s.
+
+``owed_q`` counts the write credits still to be strobed on
+``frm_wr_credit``, and it falls by one in every cycle in which it is not 0.
+A slot is freed one cycle after its second beat, so at most one a two
+cycles. Dropped data flits return at most four credits at once, at the good
+control flit that closes a run opened by a malformed flit, and such a run
+takes at least ten words. The PHY gives at most one word a ``clk`` cycle
+(800 MHz against 1.1 GHz, and at most equal in run ``peak``). Over any W
+cycles the count therefore gains at most 0.5 W + 0.4 W + 4 and loses W while
+it is above 0, so from a core reset it never comes near 32.
+
+``make proof-wdata-owed-bit5`` proves that no port can show the mutant. It
+uses the miter of the ``alloc_ptr`` proof above with the mutant of line 351, but starts with a
+core reset, since the bound holds only from one. A bound on ``owed_q`` is
+not k-inductive on its own, because a state with many credits owed and a
+steady inflow repeats itself, and lemmas on the beat queue's last flags and
+the flit assembly's word phase were not written. The proof therefore runs
+IC3, which held in 643 s and in 1,091 s on a loaded machine. Its twin takes
+the buffer's decisions from free inputs, so that credits return faster than
+one a cycle, and finds outputs that differ at step 15 in 69 s.
+
+Each mutant was run through the twelve runs of its draw's instrumented
+testbench, rebuilt with the new testbench and model, at ``dlrx`` and, with
+the ECO patches applied, at ``dlrx-eco2``. The first error line of each is
 listed below.
 
-======= ====== ============================================== ================================
-Draw    Mutant Change                                         Verdict
-======= ====== ============================================== ================================
-1       101    the PHY FIFO's write hold keeps                caught by ``reset_phy``
-               ``write_wrapped``
-2       93     ``write_wrapped`` set at every write but the   caught by ``reset_phy``
-               one at index 7
-6       0      ``hold_age[1]`` set one edge early             caught by ``xcheck``
-default 2      ``hold_age`` ignores the write hold            caught by ``xcheck``
-3       17     ``accept`` ignores the flush and the flit      caught by ``xcheck``
-               boundary
-8       95     ``accept`` ignores the flush                   caught by ``xcheck``
-2       107    ``s2_candidate`` at 1 after a reset            caught by ``xcheck``
-6       95     the replay timer counts outside a wait too     ``make proof-replay_timer_idle``
-2       108    ``candidate`` ignores ``discarding_q``         ``make proof-tracker-pair``
-4       94     ``data_withdraw`` ignores ``s2_data``          ``make proof-tracker-pair``
-4       32     a run length of 5 predicted as 5               ``make proof-tracker-pair``
-7       27     ``low_load`` also at kind NONE                 ``make proof-tracker-pair``
-======= ====== ============================================== ================================
+===== ========= =========== ================================================================================
+Draw  Mutant    Level       First error
+===== ========= =========== ================================================================================
+2     94        dlrx        ``ERROR 67308.131 ns: replay request for 2919 not expected``
+2     94        dlrx-eco2   ``ERROR 67397.213 ns: replay request for 2924 not expected``
+4     90        dlrx        ``ERROR 69820.607 ns: write-data beat 1 of slot 189 wrong``
+4     90        dlrx-eco2   ``ERROR 69900.599 ns: write-data beat 1 of slot 189 wrong``
+5     108       dlrx        ``ERROR 67912.616 ns: write-data beat 1 of slot 181 wrong``
+5     108       dlrx-eco2   ``ERROR 67992.608 ns: write-data beat 1 of slot 181 wrong``
+6     107       dlrx        ``ERROR 66286.415 ns: replay request for 2623 not expected``
+6     108       dlrx-eco2   ``ERROR 66979.073 ns: replay request for 2694 not expected``
+7     18        dlrx        ``ERROR 71531.345 ns: replay request for 4032 not expected``
+7     18        dlrx-eco2   ``ERROR 71611.337 ns: replay request for 4032 not expected``
+8     25        dlrx        ``ERROR 69752.432 ns: write-data beat 0 of slot 185 wrong``
+8     25        dlrx-eco2   ``ERROR 69831.515 ns: write-data beat 1 of slot 184 wrong``
+8     23        dlrx        ``ERROR 67462.661 ns: replay request for 3004 not expected``
+8     23        dlrx-eco2   ``ERROR 67533.563 ns: replay request for 2999 not expected``
+===== ========= =========== ================================================================================
 
-9.1 New checks
---------------
+Every error comes from run ``wrap``, and all twelve runs pass with no
+mutant on at both levels. Mutants 0 and 104 still pass the runs, as their
+proofs say they must. The new steps change only the end of ``wrap``, and no mutant of
+the default draw or of draws 4 and 8 was first caught by ``wrap`` before, so
+no mutant that was caught can now survive. Draw 8 then catches 26 of 30 over
+all modules at both levels, which meets the bar. The checks were not run
+through the sign-off's own mutants check.
 
-After a PHY reset that is low at one edge, the write side of the PHY FIFO
-writes again from edge 4, while the read pointer that it sees is the one from
-before the reset for about four ``phy_clk`` edges. Mutant 101 keeps the wrap
-flag through the hold, so with 8 words written since the last hold the
-stale pointer reads as full and the word of edge 4 is dropped. Mutant 93 sets
-the flag at the first write, so with 9 words written the word of edge 5 is
-dropped, but only at about a quarter of the phases of ``phy_clk`` against
-``clk``. Run ``reset_phy`` therefore ends with a replay flit at edges 4 and 5
-of one such reset after 8 words, and after 9 words eight times, each begun 0
-to 7 word times after a ``clk`` edge. The flit must be taken (interface
-specification, section 6.3). The word counts come from the late and early
-cases of ``phy_reset_replay`` (4 and 3 words) and from empty control flits.
+The runs' total walltime with no mutant on, from three alternating pairs on
+one loaded machine, is listed below. Run ``wrap`` alone takes about 0.4 s of
+processor time more at both levels.
 
-Run ``xcheck`` ends with a core reset whose host waits with its restart
-replay flit. Replay flit 0 is then sent in four ways that must leave
-``frm_link_restart`` at 1 (sections 6.2 and 6.3).
+========== ===================== =====================
+Level      Before (s)            After (s)
+========== ===================== =====================
+dlrx       7.10, 5.80, 4.79      6.78, 6.26, 5.97
+dlrx-eco2  5.18, 5.57, 6.11      6.02, 5.33, 7.34
+========== ===================== =====================
 
-1. Word 0 reaches the core side 40 cycles before the guard ends and word 1
-   40 cycles after it. Mutant 107 takes the freshness of the idle cycle
-   before word 1 in place of that of word 0.
-2. Words at edges 4 and 5 of a one-edge PHY reset, and a second one-edge
-   reset at edge 7, six times at different phases. The second flush rises
-   while word 1 is decided at about three phases in four. Mutants 17 and 95
-   accept the flit in the flush and end the restart with no request, so the
-   link stops.
-3. In capture mode, words at edges 3 and 4 of a one-edge PHY reset. Mutant 0
-   writes the word of edge 3.
-4. In capture mode, one-edge PHY resets at edges 1 and 5, and words at edges
-   6 and 7. Mutant 2 writes both, because the second reset meets the edge
-   after the first write hold ends.
+9.5 Staging buffer, command queues and unpacker
+-----------------------------------------------
 
-The model is fed none of these words, since they arrive inside the guard or
-within 5 ns of a PHY reset's release, so the bench's check that
-``frm_link_restart`` stays at 1 until the model has taken replay flit 0 reports
-each of these mutants first.
+Seven survivors of draws 1 to 4 and 8 on commit aabfe31 lie in the staging
+buffer, the command queues and the unpacker. Each survives at both levels,
+``dlrx`` and ``dlrx-eco2``, with the same number. Four are now caught by
+three steps at the end of run ``order``, two are proved not to change a port,
+and one is left. The steps are listed below. Their stimulus is fixed, and
+their random addresses are drawn after the run's own stimulus.
 
-The added steps lengthen two runs, as measured with no mutant on in the
-check's build of draw 4 (commit aabfe31 against the new bench). The twelve
-runs together took 5.6 to 6.5 s before and 6.3 to 7.0 s after at ``dlrx``,
-and 5.3 to 6.4 s before and 5.5 to 6.2 s after at ``dlrx-eco2``, on a shared
-machine.
+=================== ============================================================
+Step                Stimulus and check
+=================== ============================================================
+queue_reserved_bits 64 control flits with a read and a write each, every reserved
+                    command bit set (bits 63:56 and 7:3), while both queues
+                    stall. Each command must reach the scheduler as received
+                    (section 2.4).
+staging_one_freed   289 flits of one read each while the read queue stalls, so
+                    that all 256 staging entries are in use and one flit waits
+                    for a credit. One read is then taken, and the waiting flit
+                    must pass with no replay request (section 3.3).
+latency_stream      four command flits back to back at each of 25 phases, the
+                    second with two commands and probed. Each of its commands
+                    must be valid within 12 ``clk`` cycles (section 3.5).
+=================== ============================================================
 
-============ ============ ==================== ====================
-Run          Level        Before               After
-============ ============ ==================== ====================
-reset_phy    dlrx         18 us, 0.26 s        24 us, 0.46 s
-reset_phy    dlrx-eco2    23 us, 0.26 s        29 us, 0.53 s
-xcheck       dlrx         11 us, 0.22 s        12 us, 0.22 s
-xcheck       dlrx-eco2    11 us, 0.14 s        12 us, 0.21 s
-============ ============ ==================== ====================
+The survivors and their verdicts are listed below. Every catch was shown on
+the check's instrumented netlist of the draw, at both levels.
 
-Both stay well inside their 40 us watchdogs. Every mutant of the default
-draw and of draws 4 and 8 that the check reports as caught by ``reset_phy``
-or ``xcheck`` is still caught.
+===== ====== ======================================== ========================== ====================================
+Draw  Mutant Change                                   Seen at the ports as       Verdict
+===== ====== ======================================== ========================== ====================================
+4     28     ``u_rd_queue.entry_q[139]`` (entry 1,    bit 59 of ``sch_rd_cmd``   caught by ``order``: read
+             bit 59) stuck at 0 where the head is     at 0 for a read with the   ``f72a...`` transferred, expected
+             selected, ``rtl/dlrx_cmd_queue.sv:108``  bit set, taken from entry  ``ff2a...``
+                                                      1
+1     107    ``used_q[8]`` stuck at 0 in ``used_q -   an overrun and a replay    caught by ``order``: replay request
+             9'd1``, ``rtl/dlrx_stage_buf.sv:106``    request for a flit sent    not expected
+                                                      with a credit
+4     2      ``has_commands & room`` inverted for     a command valid 13 cycles  caught by ``order``: released after
+             ``written_q``,                           after its flit             13 cycles
+             ``rtl/dlrx_stage_buf.sv:94``
+2     109    ``written_q`` reset while ``rst_sync_n`` the same                   caught by ``order``, the same line
+             is 1, ``rtl/dlrx_stage_buf.sv:73``
+8     26     ``u_wr_queue.g_entry[5].data_q[1]``      nothing in functional      proved by ``make
+             stuck at 1,                              operation                  proof-wr-queue-entry``, twin fails
+             ``rtl/dlrx_cmd_queue.sv:175``
+3     98     ``overrun`` keeps its value through a    nothing                    proved by ``make
+             core reset, ``rtl/dlrx_stage_buf.sv:73``                            proof-stage-overrun``, twin fails
+8     9      ``opcode[0]`` stuck at 0 in ``opcode ==  nothing                    left (see below)
+             OP_WRITE`` for ``wr_valid``,
+             ``rtl/dlrx_unpack.sv:61``
+===== ====== ======================================== ========================== ====================================
 
-9.2 Proofs
-----------
+Mutant 28 changes only bit 59 of a read taken from entry 1 of the read queue,
+a reserved bit that the earlier runs always sent as 0. Mutant 107 lets the
+used count of the staging buffer pass from 256 to 511 at the first freed
+entry and to 254 at the next, so the buffer reports no room between the first
+two entries freed after it was full. Run ``full`` frees them four cycles
+apart, too fast for the host to use the credit in between.
 
-Draw 6's mutant 95 uses the harness of the timer proof of section 3. Its
-timer parts from the original's only outside a wait, and every wait starts
-with a request that loads both. Two lemmas were added to that harness, that a
-link restart means discarding and that the guard lasts only within a restart
-and before any fresh word. The twin's timer counts only outside a wait and
-must find outputs that differ.
+Mutants 2 and 109 keep ``written_q`` at 0 in operation, so no entry is read
+speculatively, and every entry waits for its commit and a backlog read. A
+flit alone is still released within 12 cycles (run ``latency`` reports 12
+against 10 on the RTL). A backlog read also waits for a staging write, and
+the next flit of a stream writes in that cycle, so the second command of a
+streamed flit is released after 13 cycles at some phases.
 
-The other four mutants change signals that the loop between flit assembly
-and tracker keeps harmless, so ``proofs/tracker_pair.sv`` takes both units,
-with every other input free, and compares their outputs from the first reset
-edge on. The harness and its lemmas are listed below.
+Mutant 26 sets bit 1 of write-queue entry 5 as the head reads it. The
+unpacker raises ``wr_valid`` only for opcode 2'b10, so every write entry
+already holds bit 1 at 1. ``make proof-wr-queue-entry`` takes the unpacker
+and both copies of the write queue, with every unpacker input free and
+``test_enable`` at 0, and proves by induction that the queue outputs are
+equal. Its lemmas state the queue's shape and that every live entry holds
+bit 1 at 1. The twin leaves ``test_enable`` free, so that a scan shift writes
+the entries with whatever the unpacker presents, and finds outputs that
+differ at step 3. The mutant is therefore visible only with ``scan_en`` at 1,
+outside functional operation.
 
-============== ======================================================= ==========================
-Task           Lemmas and limits                                       Twin that must fail
-============== ======================================================= ==========================
-candidate      words of kind DISCARD in stage 1 and 2 meet             ``candidate`` is
-               ``discarding_q`` at 1                                   ``discarding_q`` alone
-withdraw       ``data_withdraw`` compared only where the write-data    ``data_withdraw`` compared
-               buffer's ``write_prior_q`` can be 1, which needs a data in every cycle
-               flit two cycles before; a control position has none
-runlen         the mutant's run length parts for two cycles, until the the mutant's flit assembly
-               decision of its flit                                    takes no realign count
-low_load       the PHY FIFO's word register in front, ``scan_en`` at   the word register left
-               0; the word 0 copy parts only between flits, where the  free
-               buffers read it nowhere
-============== ======================================================= ==========================
+Mutant 98 leaves the staging overrun flag set through a core reset. The
+tracker reads the flag only at the edge after a control flit's second word
+has reached stage 1, and the first word of that flit rewrites the flag at
+open. ``make proof-stage-overrun`` takes the flit assembly with every input
+free and both copies of the staging buffer (the macros stubbed), and proves
+that the flags are equal at those edges. The twin compares them at every
+edge and finds them apart at a reset. Both proofs read copies of the RTL
+that stop before its simulation assertions, which the proof's reader does not
+take. The write queue proof holds in 80 s and its twin fails in 26 s. The
+overrun proof and its twin take 1 s each.
 
-With ``scan_en`` at 1 every gated register loads in every cycle, the word
-register included, and the block does not assemble flits. Mutant 27 is
-therefore proved for functional operation only, which is where the interface
-specification defines the ports (section 1.7).
+Mutant 9 makes ``wr_valid`` rise for opcode 2'b11 too. No released entry
+holds that opcode. A control flit with such a command is malformed, so the
+tracker does not commit it, and the staging buffer releases only committed
+entries or a speculative read whose flit is committed in the cycle of the
+read. The unpacker holds its entry until it is done, and the next staging
+read waits for that. A proof would need the flit assembly, the tracker and
+the staging buffer with its 256 entries, and was not written.
 
-``make proof-tracker-pair`` takes about 4 minutes, of which the twins take
-3, and ``make proof-replay_timer_idle`` 7 s. Both are part of ``make
-proofs``.
-=======
-9 Reset release checks
-======================
+With no mutant on, all twelve runs pass at both levels. Run ``order`` grows
+from 11 to 15 us of simulated time, about 0.1 s. The runs' total walltime
+varied between 5.8 and 9.0 s over repeated runs of both benches on the shared
+machine, so the totals below are the lowest seen.
+
+=========== ============= ============
+Level       Before        After
+=========== ============= ============
+dlrx        6.32 s        6.13 s
+dlrx-eco2   6.81 s        5.76 s
+=========== ============= ============
+
+Every mutant that run ``order`` caught first in draws 4 and 8 and in the
+default draw at level ``dlrx`` (45 in all) is still caught.
+
+9.6 Reset synchronizers, ring node and register unit
+----------------------------------------------------
 
 The survivors of draws 1, 3, 4, 6, 7 and 8 at both levels were analysed on
 commit aabfe31, each on the check's own instrumented netlist with the bench
@@ -1236,178 +1450,124 @@ reset_phy  18.1 us    18.4 us    23.2 us    23.4 us
 reset_ring 9.6 us     9.6 us     12.3 us    12.3 us
 xcheck     10.8 us    11.8 us    11.1 us    12.0 us
 ========== ========== ========== ========== ==========
-=======
-9 Write-data buffer survivors
-=============================
 
-Draws 2 to 8 of sections 7.4 and 8 leave nine mutants in the write-data
-buffer (``rtl/dlrx_wdata_buf.sv``). Each one is the same change at both
-levels and carries the same number, except in draw 6, where the mutant of
-line 62 is 107 at ``dlrx`` and 108 at ``dlrx-eco2``. The buffer counts the
-slots in use twice, up to the allocation pointer (``used_alloc``) and up to
-the commit pointer (``used_commit``). A rollback copies the second count into
-the first, and a commit copies the first into the second, so an error that
-reaches ``used_alloc`` through a rollback stays until the next core reset.
-The mutants are listed below with what the ports must show to reveal them.
+9.7 PHY FIFO, flit assembly and replay tracker
+----------------------------------------------
 
-===== ========= ==== ================================== ============================================= ===========================
-Draw  Mutant    Line Change                             Shown at the ports by                         Outcome
-===== ========= ==== ================================== ============================================= ===========================
-2     94        62   bit 0 of ``used_commit - 1`` stuck a slot freed at an odd count between a commit caught by ``wrap``
-                     at 1                               and a rollback leaves the count one high, so
-                                                        the 256th slot taken on credits overruns
-4     90        78   ``alloc_ptr[2]`` stuck at 0 in     a slot handed back while bit 2 of             caught by ``wrap``
-                     ``alloc_minus``                    ``alloc_ptr`` is 1 moves the pointer four
-                                                        slots too far, and later data land in the
-                                                        wrong slots
-5     108       69   ``used_commit[8]`` stuck at 0 in   with every slot committed and none read, the  caught by ``wrap``
-                     ``write_commit``                   data flit that follows a replay flit at once
-                                                        is written over the oldest slot
-6     107, 108  62   bit 4 of ``used_commit - 1`` stuck the count left 16 low by a rollback wraps     caught by ``wrap``
-                     at 0                               round below 0 when the buffer drains, and
-                                                        the next data flit overruns
-7     18        79   ``used_back`` subtracts 0, so a    the overrun of the 256th slot taken on        caught by ``wrap``
-                     slot handed back stays counted     credits, after any replay flit with another
-                                                        number in a data flit's place
-7     0         351  bit 5 of the next ``owed_q`` stuck nothing, because credits owed stay below 32   proved by ``make
-                     at 0                                                                             proof-wdata-owed-bit5``
-3     104       89   ``alloc_ptr`` reset to 256         nothing, because a rollback loads             proved by ``make
-                                                        ``alloc_ptr`` from ``commit_ptr`` after every proof-wdata-alloc-reset``
-                                                        reset before a commit can copy bit 8
-8     25        70   ``write_next`` ignores the         a data flit in the cycle in which a replay    caught by ``wrap``
-                     rollback                           flit is taken, with every slot allocated but
-                                                        one committed, is not written, and its slot
-                                                        keeps the corrupted first copy
-8     23        62   ``used_alloc[1]`` stuck at 1 in    a slot freed at a commit while bit 1 of       caught by ``wrap``
-                     the commit's count                 ``used_alloc`` is 0 leaves the count two high
-                                                        after a rollback
-===== ========= ==== ================================== ============================================= ===========================
-
-9.1 Cause and fix
------------------
-
-No run met these cases. The runs free slots between a commit and a rollback
-only in traffic that never fills the buffer again, and the full buffers of
-run ``full`` come before any such rollback. The replay flits with another
-number of run ``errors`` hand back a slot at one value of the low five bits
-of ``alloc_ptr``. The replay flits taken with every slot in use (F-5) meet a
-buffer whose oldest slot has already been read ahead into the ``sch_wd``
-queue, and their first data flit arrives after the decision.
-
-Run ``wrap`` now ends with the steps below, after its own checks, so its
-earlier stimulus and random draws are unchanged. It runs with ``phy_clk`` at
-the ``clk`` period, so words arrive one a cycle and a data flit meets the
-decision on the replay flit in front of it. The steps take 7 us of simulated
-time, and the run ends at 73 us of its 120 us watchdog.
-
-==== ======================================================================= ================
-Step Stimulus and check                                                      Mutants
-==== ======================================================================= ================
-1    24 runs failed by CRC while ``sch_wd`` drains a backlog of 160 slots,   94, 107, 108, 23
-     ready at 50 %
-2    256 slots taken on credits behind a stalled ``sch_wr`` and ``sch_wd``,  94, 107, 108, 23
-     with no replay request and OVERRUNS as expected
-3    a replay flit at the first data position, with every slot committed and 108 (draw 5)
-     none read, followed at once by a data flit sent without a credit
-4    with 255 slots in use, the first data flit of a run corrupted, then the 25
-     replay flit that sends it again into the last slot
-5    replay flits with another number in place of the second data flit of a  90
-     two-write run, eight cases moving on by 33 slots
-6    step 2 again, then the register check                                   18
-==== ======================================================================= ================
-
-Step 5 leaves every later write naming slots ahead of its data, as in run
-``errors``. ``sch_wd`` then reads a slot as soon as it is committed, which
-would hide the overwritten oldest slot of step 3, so step 5 comes after
-steps 3 and 4.
-
-9.2 Mutant 104
---------------
-
-After a core reset the tracker discards every word until it takes a replay
-flit, and taking it is a rollback, which loads ``alloc_ptr`` from
-``commit_ptr``. Before that no commit can copy ``alloc_ptr`` into
-``commit_ptr``, and the macro address takes only bits 7:0, so bit 8 of the
-reset value reaches no port. ``make proof-wdata-alloc-reset`` compares the
-buffer with its mutant, both driven by the block's flit assembly and tracker
-with every input of those free, the CRC results included. Every output of
-the buffer and every macro pin but the written data, which both copies take
-from the flit register, is proved equal by k-induction, with two lemmas: the
-copies differ only in bit 8 of ``alloc_ptr``, and only while the tracker
-discards and its stage 2 holds no control or data word. The macros are
-stubs, because equal pins from equal contents give equal read data. The
-formal reader takes no concurrent assertions, so both copies of the buffer
-are made by ``proofs/mutate.py`` without its three. The proof holds in 52 s,
-and its twin, which takes the buffer's decisions from free inputs, finds
-outputs that differ at step 5 in 143 s.
-
-9.3 Mutant 0
-------------
-
-``owed_q`` counts the write credits still to be strobed on
-``frm_wr_credit``, and it falls by one in every cycle in which it is not 0.
-A slot is freed one cycle after its second beat, so at most one a two
-cycles. Dropped data flits return at most four credits at once, at the good
-control flit that closes a run opened by a malformed flit, and such a run
-takes at least ten words. The PHY gives at most one word a ``clk`` cycle
-(800 MHz against 1.1 GHz, and at most equal in run ``peak``). Over any W
-cycles the count therefore gains at most 0.5 W + 0.4 W + 4 and loses W while
-it is above 0, so from a core reset it never comes near 32.
-
-``make proof-wdata-owed-bit5`` proves that no port can show the mutant. It
-uses the miter of section 9.2 with the mutant of line 351, but starts with a
-core reset, since the bound holds only from one. A bound on ``owed_q`` is
-not k-inductive on its own, because a state with many credits owed and a
-steady inflow repeats itself, and lemmas on the beat queue's last flags and
-the flit assembly's word phase were not written. The proof therefore runs
-IC3, which held in 643 s and in 1,091 s on a loaded machine. Its twin takes
-the buffer's decisions from free inputs, so that credits return faster than
-one a cycle, and finds outputs that differ at step 15 in 69 s. With the
-proof of section 9.2, ``make proofs`` takes 15 to 22 minutes more than on
-commit acfb059.
-
-9.4 Results
------------
-
-Each mutant was run through the twelve runs of its draw's instrumented
-testbench, rebuilt with the new testbench and model, at ``dlrx`` and, with
-the ECO patches applied, at ``dlrx-eco2``. The first error line of each is
+The survivors of draws 1 to 8 and of the default draw were analysed on the
+bench of commit aabfe31, at levels ``dlrx`` and ``dlrx-eco2``. A change that
+survives at both levels carries the same number at both. Draw 6's mutant 95
+survives only at ``dlrx-eco2``, since the check sets it aside by its
+scan-mode rule at ``dlrx``. The twelve survivors and their verdicts are
 listed below.
 
-===== ========= =========== ================================================================================
-Draw  Mutant    Level       First error
-===== ========= =========== ================================================================================
-2     94        dlrx        ``ERROR 67308.131 ns: replay request for 2919 not expected``
-2     94        dlrx-eco2   ``ERROR 67397.213 ns: replay request for 2924 not expected``
-4     90        dlrx        ``ERROR 69820.607 ns: write-data beat 1 of slot 189 wrong``
-4     90        dlrx-eco2   ``ERROR 69900.599 ns: write-data beat 1 of slot 189 wrong``
-5     108       dlrx        ``ERROR 67912.616 ns: write-data beat 1 of slot 181 wrong``
-5     108       dlrx-eco2   ``ERROR 67992.608 ns: write-data beat 1 of slot 181 wrong``
-6     107       dlrx        ``ERROR 66286.415 ns: replay request for 2623 not expected``
-6     108       dlrx-eco2   ``ERROR 66979.073 ns: replay request for 2694 not expected``
-7     18        dlrx        ``ERROR 71531.345 ns: replay request for 4032 not expected``
-7     18        dlrx-eco2   ``ERROR 71611.337 ns: replay request for 4032 not expected``
-8     25        dlrx        ``ERROR 69752.432 ns: write-data beat 0 of slot 185 wrong``
-8     25        dlrx-eco2   ``ERROR 69831.515 ns: write-data beat 1 of slot 184 wrong``
-8     23        dlrx        ``ERROR 67462.661 ns: replay request for 3004 not expected``
-8     23        dlrx-eco2   ``ERROR 67533.563 ns: replay request for 2999 not expected``
-===== ========= =========== ================================================================================
+======= ====== ============================================== ================================
+Draw    Mutant Change                                         Verdict
+======= ====== ============================================== ================================
+1       101    the PHY FIFO's write hold keeps                caught by ``reset_phy``
+               ``write_wrapped``
+2       93     ``write_wrapped`` set at every write but the   caught by ``reset_phy``
+               one at index 7
+6       0      ``hold_age[1]`` set one edge early             caught by ``xcheck``
+default 2      ``hold_age`` ignores the write hold            caught by ``xcheck``
+3       17     ``accept`` ignores the flush and the flit      caught by ``xcheck``
+               boundary
+8       95     ``accept`` ignores the flush                   caught by ``xcheck``
+2       107    ``s2_candidate`` at 1 after a reset            caught by ``xcheck``
+6       95     the replay timer counts outside a wait too     ``make proof-replay_timer_idle``
+2       108    ``candidate`` ignores ``discarding_q``         ``make proof-tracker-pair``
+4       94     ``data_withdraw`` ignores ``s2_data``          ``make proof-tracker-pair``
+4       32     a run length of 5 predicted as 5               ``make proof-tracker-pair``
+7       27     ``low_load`` also at kind NONE                 ``make proof-tracker-pair``
+======= ====== ============================================== ================================
 
-Every error comes from run ``wrap``, and all twelve runs pass with no
-mutant on at both levels. Mutants 0 and 104 still pass the runs, as their
-proofs say they must. The new steps change only the end of ``wrap``, and no mutant of
-the default draw or of draws 4 and 8 was first caught by ``wrap`` before, so
-no mutant that was caught can now survive. Draw 8 then catches 26 of 30 over
-all modules at both levels, which meets the bar. The checks were not run
-through the sign-off's own mutants check.
+After a PHY reset that is low at one edge, the write side of the PHY FIFO
+writes again from edge 4, while the read pointer that it sees is the one from
+before the reset for about four ``phy_clk`` edges. Mutant 101 keeps the wrap
+flag through the hold, so with 8 words written since the last hold the
+stale pointer reads as full and the word of edge 4 is dropped. Mutant 93 sets
+the flag at the first write, so with 9 words written the word of edge 5 is
+dropped, but only at about a quarter of the phases of ``phy_clk`` against
+``clk``. Run ``reset_phy`` therefore ends with a replay flit at edges 4 and 5
+of one such reset after 8 words, and after 9 words eight times, each begun 0
+to 7 word times after a ``clk`` edge. The flit must be taken (interface
+specification, section 6.3). The word counts come from the late and early
+cases of ``phy_reset_replay`` (4 and 3 words) and from empty control flits.
 
-The runs' total walltime with no mutant on, from three alternating pairs on
-one loaded machine, is listed below. Run ``wrap`` alone takes about 0.4 s of
-processor time more at both levels.
+Run ``xcheck`` ends with a core reset whose host waits with its restart
+replay flit. Replay flit 0 is then sent in four ways that must leave
+``frm_link_restart`` at 1 (sections 6.2 and 6.3).
 
-========== ===================== =====================
-Level      Before (s)            After (s)
-========== ===================== =====================
-dlrx       7.10, 5.80, 4.79      6.78, 6.26, 5.97
-dlrx-eco2  5.18, 5.57, 6.11      6.02, 5.33, 7.34
-========== ===================== =====================
+1. Word 0 reaches the core side 40 cycles before the guard ends and word 1
+   40 cycles after it. Mutant 107 takes the freshness of the idle cycle
+   before word 1 in place of that of word 0.
+2. Words at edges 4 and 5 of a one-edge PHY reset, and a second one-edge
+   reset at edge 7, six times at different phases. The second flush rises
+   while word 1 is decided at about three phases in four. Mutants 17 and 95
+   accept the flit in the flush and end the restart with no request, so the
+   link stops.
+3. In capture mode, words at edges 3 and 4 of a one-edge PHY reset. Mutant 0
+   writes the word of edge 3.
+4. In capture mode, one-edge PHY resets at edges 1 and 5, and words at edges
+   6 and 7. Mutant 2 writes both, because the second reset meets the edge
+   after the first write hold ends.
+
+The model is fed none of these words, since they arrive inside the guard or
+within 5 ns of a PHY reset's release, so the bench's check that
+``frm_link_restart`` stays at 1 until the model has taken replay flit 0 reports
+each of these mutants first.
+
+The added steps lengthen two runs, as measured with no mutant on in the
+check's build of draw 4 (commit aabfe31 against the new bench). The twelve
+runs together took 5.6 to 6.5 s before and 6.3 to 7.0 s after at ``dlrx``,
+and 5.3 to 6.4 s before and 5.5 to 6.2 s after at ``dlrx-eco2``, on a shared
+machine.
+
+============ ============ ==================== ====================
+Run          Level        Before               After
+============ ============ ==================== ====================
+reset_phy    dlrx         18 us, 0.26 s        24 us, 0.46 s
+reset_phy    dlrx-eco2    23 us, 0.26 s        29 us, 0.53 s
+xcheck       dlrx         11 us, 0.22 s        12 us, 0.22 s
+xcheck       dlrx-eco2    11 us, 0.14 s        12 us, 0.21 s
+============ ============ ==================== ====================
+
+Both stay well inside their 40 us watchdogs. Every mutant of the default
+draw and of draws 4 and 8 that the check reports as caught by ``reset_phy``
+or ``xcheck`` is still caught.
+
+Draw 6's mutant 95 uses the harness of the timer proof of section 3. Its
+timer parts from the original's only outside a wait, and every wait starts
+with a request that loads both. Two lemmas were added to that harness, that a
+link restart means discarding and that the guard lasts only within a restart
+and before any fresh word. The twin's timer counts only outside a wait and
+must find outputs that differ.
+
+The other four mutants change signals that the loop between flit assembly
+and tracker keeps harmless, so ``proofs/tracker_pair.sv`` takes both units,
+with every other input free, and compares their outputs from the first reset
+edge on. The harness and its lemmas are listed below.
+
+============== ======================================================= ==========================
+Task           Lemmas and limits                                       Twin that must fail
+============== ======================================================= ==========================
+candidate      words of kind DISCARD in stage 1 and 2 meet             ``candidate`` is
+               ``discarding_q`` at 1                                   ``discarding_q`` alone
+withdraw       ``data_withdraw`` compared only where the write-data    ``data_withdraw`` compared
+               buffer's ``write_prior_q`` can be 1, which needs a data in every cycle
+               flit two cycles before; a control position has none
+runlen         the mutant's run length parts for two cycles, until the the mutant's flit assembly
+               decision of its flit                                    takes no realign count
+low_load       the PHY FIFO's word register in front, ``scan_en`` at   the word register left
+               0; the word 0 copy parts only between flits, where the  free
+               buffers read it nowhere
+============== ======================================================= ==========================
+
+With ``scan_en`` at 1 every gated register loads in every cycle, the word
+register included, and the block does not assemble flits. Mutant 27 is
+therefore proved for functional operation only, which is where the interface
+specification defines the ports (section 1.7).
+
+``make proof-tracker-pair`` takes about 4 minutes, of which the twins take
+3, and ``make proof-replay_timer_idle`` 7 s. Both are part of ``make
+proofs``.
