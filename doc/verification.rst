@@ -1571,3 +1571,74 @@ specification defines the ports (section 1.7).
 ``make proof-tracker-pair`` takes about 4 minutes, of which the twins take
 3, and ``make proof-replay_timer_idle`` 7 s. Both are part of ``make
 proofs``.
+
+9.8 Draws with the new checks
+-----------------------------
+
+Every draw was run again at both levels on commit e67187d, which holds every
+check of sections 9.4 to 9.7, with the command of section 9.2 (run 39 of the
+run record). Every run passes with no mutant on in every draw, and every
+draw meets both bars at both levels. The survivors left are exactly the
+mutants that section 9.3 gives as proved or left, and they carry the same
+numbers as before. The figures before the new checks (section 9.2) and after
+them are below. They are the same at both levels except where a level is
+named.
+
+======= ============ ============ ============ ============ =====================================
+Draw    All modules  All modules  Control      Control      Survivors after
+        before       after        before       after
+======= ============ ============ ============ ============ =====================================
+1       30 of 30     30 of 30     17 of 20     20 of 20     none
+2       30 of 30     30 of 30     15 of 20     19 of 20     108
+3       27 of 30     30 of 30     18 of 20     18 of 20     98, 104
+        (``dlrx``),
+        28 of 30
+4       26 of 30     29 of 30     17 of 20     18 of 20     32, 94, 110
+5       30 of 30     30 of 30     19 of 20     20 of 20     none
+6       28 of 30     30 of 30     19 of 20     20 of 20     none at ``dlrx``, 95 at ``dlrx-eco2``
+                                  (``dlrx``),  (``dlrx``),
+                                  18 of 20     19 of 20
+7       26 of 30     28 of 30     19 of 20     20 of 20     0, 27
+8       24 of 30     28 of 30     19 of 20     20 of 20     9, 26
+default 27 of 30     28 of 30     20 of 20     20 of 20     1, 27
+======= ============ ============ ============ ============ =====================================
+
+The lowest draw over all modules is now 28 of 30 (draws 7, 8 and the
+default), against the bar of 26, and the lowest in control logic 18 of 20
+(draws 3 and 4), against 14. Draw 8 no longer misses a bar. The default draw
+catches 28 of 30 and 20 of 20 at both levels: mutant 2 of section 3 is now
+caught by run ``xcheck``, and mutants 1 and 27 stay, proved by ``make
+proof-access-done`` and ``make proof-counter-gate``, which the check does
+not count. Of the twelve survivors over all draws and levels, ten are proved
+and two are left with the reasons of sections 9.5 and 9.6. runs/mutants_release_1_4_1.txt
+lists every draw's figures of runs 38 and 39 and the survivors' lines.
+
+9.9 Counter reach
+-----------------
+
+Each run ends with the highest value that it read back from each counter
+(``INFO ... highest count read back``), a print with no ring access of its
+own. The highest value over the twelve runs, from the runs with no mutant on
+of draw 8 in run 39 (the check's own build), is below with the run that
+reads it. A carry point of a counter must lie within this reach, or no run
+can show a fault above it.
+
+=================== ========== ========== ============== ===========
+Counter             ``dlrx``   ``dlrx-    Run            Highest bit
+                               eco2``
+=================== ========== ========== ============== ===========
+CRC_ERRORS          81         95         ``errors``     6
+SEQ_GAPS            54         55         ``reset_phy``  5
+REPLAY_REQUESTS     425        458        ``errors``     8
+PROTOCOL_ERRORS     45         45         ``proto``      5
+OVERRUNS            2          2          ``full``       1
+GOOD_FLITS          36,810     36,810     ``wrap``       15
+READ_COMMANDS       67,655     67,655     ``wrap``       16
+WRITE_COMMANDS      3,885      3,885      ``peak``       11
+=================== ========== ========== ============== ===========
+
+A counter counts at most one event a ``clk`` cycle, so bit N needs at least
+2\ :sup:`N` events. Bit 20 would take 1.05 million cycles, 0.95 ms of
+simulated time, against the 365 us that the twelve runs simulate together,
+and bit 31 would take 1.95 s. Every mutant of a counter bit above these
+reaches therefore survives a short run.
