@@ -522,3 +522,46 @@ T1-10  Draw 7: the write-data buffer's owed credits  Credits owed past 32 at onc
        mode (5), the flit assembler's data-flit      start wait timed from a ring reset
        load (27), the ring node's start wait (102)
 ====== ============================================= ============================================== ==============================
+
+12.1 Outcome
+------------
+
+The outcome of each item after the new checks (run 39, commit e67187d) is
+below. The verification record, section 9, gives every survivor with its
+verdict.
+
+====== ==========================================================================
+ID     Outcome
+====== ==========================================================================
+T1-1   The case fails with the class drive and passes with the process drive.
+       Draws 2, 3 and 7 run to the end at both levels with every run passing
+       with no mutant on, both with the new drive alone (run 38) and with the
+       new checks (run 39).
+T1-2   No survivor of any draw lies on a bit of the eight register counters.
+       Each counter's highest value read back is recorded with its run
+       (verification record 9.9).
+T1-3   Counter 3's gate (default draw's 27) stays proved, now at both levels.
+       No draw holds another enable of that kind as a survivor.
+T1-4   ``access_done`` (default draw's 1) stays proved, now at both levels. The
+       reset synchronizer mutants of draws 3, 4, 6, 7 and 8 are caught by
+       checks of the first word or packet after a release, and in capture
+       mode, in runs ``reset_phy``, ``reset_ring`` and ``xcheck``.
+T1-5   The write hold (default draw's 2) is caught by run ``xcheck`` with
+       ``scan_mode`` at 1 and one-edge PHY resets. The write-data buffer's
+       count bits (draws 2, 4 to 8) are caught by new steps at the end of run
+       ``wrap``, and the staging buffer's full count (draw 1) in run
+       ``order``, where one entry is freed from a full buffer. Two data bits
+       that no port can show are proved (``alloc_ptr`` reset, ``owed_q``
+       bit 5) and one is left (the unpacker's opcode bit, draw 8).
+T1-6   Draw 6's mutant 95 is proved by ``make proof-replay_timer_idle`` and
+       takes that one verdict at both levels.
+T1-7   Twelve runs, every one passing at both levels. Workload, peak and
+       latency keep their stimulus. Run times are in the verification record,
+       section 9.10.
+T1-8   Draw 2: 93 caught by ``reset_phy``, 94 by ``wrap``, 107 by ``xcheck``,
+       109 by ``order``; 108 proved by ``make proof-tracker-pair``.
+T1-9   Draw 3: 1 caught by ``proto`` (commit aabfe31, before this row was
+       written), 16 by ``reset_phy``, 17 by ``xcheck``; 98 and 104 proved.
+T1-10  Draw 7: 5 caught by ``xcheck``, 18 by ``wrap``, 102 by ``reset_core``;
+       0 and 27 proved.
+====== ==========================================================================
