@@ -5,10 +5,9 @@
 // The buffers take their decisions from the block's flit assembly and
 // tracker, whose own inputs are left free, the CRC results included. Credits
 // owed never reach 32 from a reset, so bit 5 of the next owed_q is never
-// set, but no lemma states it and the proof is left to IC3. The
-// tracker reads only overrun_event from the buffer, and every other unit
-// sees only the buffer's outputs, so equal outputs and macro pins here mean
-// equal ports of the block.
+// set. The tracker reads only overrun_event from the buffer, and every other
+// unit sees only the buffer's outputs, so equal outputs and macro pins here
+// mean equal ports of the block.
 module wdata_owed_bit5
   import dlrx_pkg::*;
 (
@@ -284,12 +283,53 @@ module wdata_owed_bit5
   end
 
   // ---------------------------------------------------------------------------
+  // Credits owed
+  // ---------------------------------------------------------------------------
+  // Credits in tenths, those still on their way included. A cycle with
+  // credits owed pays 10, while freed slots (at most every other cycle) and
+  // the data flits of a run to be dropped (two words each) earn 5 a cycle
+  // at most, so the sum never grows while owed_q is above 0.
+  logic        dropping;
+  logic        data_in_stage_1;
+  logic [15:0] owed_tenths;
+
+  assign dropping        = u_replay.drop_credit_q;
+  assign data_in_stage_1 = u_flit.s1_valid_q && (u_flit.s1_kind_q == KIND_DATA1);
+
+  assign owed_tenths = 16'd10 * original.owed_q
+                     + 16'd5 * original.slot_freed
+                     + 16'd10 * wr_credit_return
+                     + (dropping ? 16'd10 * u_replay.run_data_q
+                                 + 16'd10 * u_replay.s2_data
+                                 + 16'd5 * data_in_stage_1
+                                 : 16'd0);
+
+  // Beat queue
+  logic [1:0] beats;
+  logic [2:0] last_flags;
+
+  assign beats      = original.count_q;
+  assign last_flags = original.last_q;
+
+  // ---------------------------------------------------------------------------
   // Outputs and lemmas
   // ---------------------------------------------------------------------------
   always_comb begin
     same_outputs: assert (original_outputs == mutant_outputs && same_pins);
 `ifndef FREE_DECISIONS
     lemma_same_state: assert (same_state);
+    // The buffer's own state means nothing before the reset edge
+    if (reset_taken) begin
+      lemma_owed: assert (owed_tenths < 16'd320);
+      lemma_beats_valid: assert (original.wd_valid == (beats != 2'd0));
+      // Beats queue in pairs, so a last beat never follows a last beat
+      lemma_last_flags: assert ((beats == 2'd0)
+                                || (beats == 2'd1 && last_flags[0])
+                                || (beats == 2'd2 && last_flags[1:0] == 2'b10)
+                                || (beats == 2'd3 && last_flags == 3'b101));
+      lemma_freed_apart: assert (!original.slot_freed || !beats[0]);
+      lemma_data_phase: assert (!data_in_stage_1 || !u_flit.phase_q);
+    end
 `endif
   end
 
