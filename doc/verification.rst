@@ -1171,14 +1171,21 @@ cycles the count therefore gains at most 0.5 W + 0.4 W + 4 and loses W while
 it is above 0, so from a core reset it never comes near 32.
 
 ``make proof-wdata-owed-bit5`` proves that no port can show the mutant. It
-uses the miter of the ``alloc_ptr`` proof above with the mutant of line 351, but starts with a
-core reset, since the bound holds only from one. A bound on ``owed_q`` is
-not k-inductive on its own, because a state with many credits owed and a
-steady inflow repeats itself, and lemmas on the beat queue's last flags and
-the flit assembly's word phase were not written. The proof therefore runs
-IC3, which held in 643 s and in 1,091 s on a loaded machine. Its twin takes
-the buffer's decisions from free inputs, so that credits return faster than
-one a cycle, and finds outputs that differ at step 15 in 69 s.
+uses the miter of the ``alloc_ptr`` proof above with the mutant of line 351,
+but starts with a core reset, since the bound holds only from one. A bound on
+``owed_q`` alone is not k-inductive, because a state with many credits owed
+and a steady inflow repeats itself. The harness therefore proves, in the
+same run, a weighted sum in tenths of a credit below 320: ten for each credit
+owed and each credit returned, five for a slot being freed, and while a run
+is dropped, ten for each data flit held in the run and in stage 2 and five
+for a second data word in stage 1. Four lemmas bound what feeds it: the beat
+queue's valid flag equals a count above 0, its last flags follow the count,
+a freed slot leaves an even count, and a second data word in stage 1 means
+the flit assembly's phase is 0. k-induction at depth 4 holds in 36 s. Its
+twin takes the buffer's decisions from free inputs, so that credits return
+faster than one a cycle, and finds outputs that differ at step 15 in 90 s.
+With the sum's stage-1 term left out, the induction fails, and a cover run
+reaches credits owed of 3 and more with a credit returned.
 
 Each mutant was run through the twelve runs of its draw's instrumented
 testbench, rebuilt with the new testbench and model, at ``dlrx`` and, with
