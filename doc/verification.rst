@@ -1649,3 +1649,25 @@ A counter counts at most one event a ``clk`` cycle, so bit N needs at least
 simulated time, against the 365 us that the twelve runs simulate together,
 and bit 31 would take 1.95 s. Every mutant of a counter bit above these
 reaches therefore survives a short run.
+
+9.10 Run lengths
+----------------
+
+The twelve runs stay the same in number, and every one passes at both
+levels in the RTL and in gate simulation (the whole sign-off of run 40).
+Their wall times in the check's own bench build are summed below, from the
+bench check of release 1.4's sign-off and of run 40, each on a machine
+shared with other runs. The simulated time is summed from the runs with no
+mutant on of draw 8 in run 39.
+
+============= ============== ============== ==================
+Level         Release 1.4    Run 40         Simulated, run 39
+============= ============== ============== ==================
+``dlrx``      6.44 s         6.56 s         365 us
+``dlrx-eco2`` 9.66 s         7.20 s         410 us
+============= ============== ============== ==================
+
+The load of the machine moves the wall times by more than the new steps
+add. The longest run is ``wrap``, at 73 us of simulated time and 1.5 s of
+wall time at ``dlrx``, within its 120 us watchdog. Every run stays far under
+the check's limit of 40 s for all twelve together.
