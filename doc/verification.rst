@@ -607,6 +607,10 @@ Waveforms and gate-level simulation were not repeated on commit 187e0d5. The
 catch rates of draws 2, 3 and 7 remain unknown, because the check stops at
 the run with no mutant on.
 
+Release 1.4.1 drives the reset ports from module processes (section 9.1),
+after which draws 2, 3 and 7 run to the end at both levels, and section 9
+answers the survivors of every draw.
+
 8 Testbench of release 1.4
 ==========================
 
