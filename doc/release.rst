@@ -5,7 +5,7 @@ Gianfar-DLRX releases
 1 Releases
 ==========
 
-Five releases of ``dlrx`` are signed off. Each is rebuilt from its commit by
+Six releases of ``dlrx`` are signed off. Each is rebuilt from its commit by
 ``make release`` in a clean checkout. Releases 1.2 and 1.4 are ECO levels on
 the routed database of the release before: ``dlrx-eco1``, a functional ECO
 on release 1.1, and ``dlrx-eco2``, a metal-only change on release 1.3. The
@@ -15,6 +15,8 @@ commit. Releases 1.0, 1.1 and 1.3 are base layouts of ``dlrx`` alone.
 =========== ========== ======== ===============================================
 Release     Commit     Run      Content
 =========== ========== ======== ===============================================
+1.4.1       b7c596e    run 41   release 1.4 with a testbench that runs and
+                                meets both mutant bars in every draw
 1.4         2b156cd    run 37   ERROR_MASK at 8'h0D, by a metal-only change on
                                 spare cells of 1.3
 1.3         a5cc844    run 33   new base layout: ERROR_SUMMARY in the RTL,
@@ -26,10 +28,169 @@ Release     Commit     Run      Content
 1.0         b3f27a4    run 16   first sign-off at the specification's targets
 =========== ========== ======== ===============================================
 
-2 Release 1.4
-=============
+2 Release 1.4.1
+===============
 
 2.1 Release
+-----------
+
+Release 1.4.1 is release 1.4 with a stronger testbench, at both levels. The
+RTL, the constraints, the flow's settings and the layout are release 1.4's,
+and ``make release`` rebuilds release 1.3's final DEF and release 1.4's ECO
+DEF byte for byte (md5 74d30ebfc959e531318f1fea602e8494 and
+20c51ab29f782bab1d4f687213d83e89). Its figures come from run 41, a rebuild
+of commit b7c596e from a clean checkout by ``make release``. The lines that
+decide are below (runs/signoff_release_1_4_1.txt).
+
+::
+
+  dlrx whole sign-off            SIGNOFF PASS dlrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  dlrx own checks                own checks: all passed
+  dlrx-eco2 stage                def_splice: 79 changed nets routed in, 47773 nets as in the start DEF, 0 new vias
+                                 the database's own DEF reads as the spliced DEF
+  dlrx-eco2 whole sign-off       SIGNOFF PASS dlrx-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  dlrx-eco2 own checks           own checks: all passed
+  dlrx-eco2 scan self-test       selftest: the listed spliced spare passed, chain 0 with 766 flops
+                                 selftest: the unlisted spliced spare was caught
+  dlrx-eco2 spare self-test      selftest: still_tied, keep_untied, unused_changed and bad_map were caught
+  dlrx-eco2 mask set             PASS mask set: V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+                                 selftest: cell_moved exited 1: FAIL 1/0 well drawing below M1 changed
+  dlrx release run               SIGNOFF PASS dlrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  dlrx hand-off views            handoff views: 19 passed, 0 failed; selftest: 19 of 19 planted faults caught
+  dlrx-eco2 release run          SIGNOFF PASS dlrx-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  dlrx-eco2 hand-off views       handoff views: 19 passed, 0 failed; selftest: 19 of 19 planted faults caught
+  dlrx-eco2 LEF                  LEF of dlrx-eco2 equals release 1.3's (11517 lines)
+  clock reports                  Every clock trunk is on M6 and M7 apart from pin access.
+
+2.2 Changes
+-----------
+
+The testbench and model are not locked for this release. The model did not
+change. The testbench changed as below, and release 1.4's bench patch was
+carried onto it with its own reset writes moved to the new drive
+(``eco/refresh_patch.sh``). The patches still apply with ``patch
+--fuzz=0``.
+
+- Reset drive (verification record, section 9.1): the reset ports are
+  written by module processes from requests that the class tasks set, so a
+  gate between a reset port and a synchronizer's clear in the check's copy
+  of the RTL acts at once. ``tests/cases/reset_drive`` shows the cause, and
+  runs in CI's unit step.
+- Replies: a read answered with status 1 or 2 carries data 0, and a write
+  reply carries the written data at every status (interface specification,
+  section 4.2).
+- New steps, each after its run's own stimulus: ``wrap`` (the
+  write-data buffer's slot counts), ``order`` (reserved command bits,
+  one entry freed from a full staging buffer, back-to-back release latency),
+  ``reset_phy`` (one-edge PHY resets at given FIFO counts, the first word
+  after a release), ``reset_ring`` (the first packet after a release),
+  ``reset_core`` (accesses answered with status 1 when the core never
+  acknowledges) and ``xcheck`` (capture-mode resets and replay flit 0 at the
+  guard's end and in a flush).
+- Every run ends with the highest value read back from each counter.
+- Six new proofs in ``make proofs``, and the counter-gate and
+  ``access_done`` proofs also on release 1.4's register unit.
+
+Runs ``workload``, ``peak`` and ``latency`` keep their stimulus. Ten runs
+with no mutant on print what they printed before at both levels, apart from
+the counter line; ``reset_core`` and ``xcheck`` differ in one count each, as
+the verification record, section 9.1, explains.
+
+2.3 Results against the targets of the job
+------------------------------------------
+
+The job's targets and the figures that meet them are listed below. Mutant
+figures come from runs 38 and 39, sign-off figures from run 40 (the whole
+sign-off of both levels with ``--record``) and run 41.
+
+======================================= ========================================= ======
+Target                                  Result                                    Met
+======================================= ========================================= ======
+reset drive with a minimal case that    ``tests/cases/reset_drive``: class drive  yes
+fails with the old drive and passes     FAIL, process drive PASS, in the check's
+with the new                            build options
+no task of ``bench_steps`` writes a     only three module processes write them,   yes
+reset port, in tb/ and in the patched   in both files
+copy
+draws 2, 3 and 7 run to the end, every  every run passes with no mutant on in     yes
+run passing with no mutant on, both     every draw at both levels (runs 38, 39)
+levels
+every draw meets 26 of 30 and 14 of 20  lowest 28 of 30 (draws 7, 8, default)     yes
+at both levels                          and 18 of 20 (draws 3, 4)
+default draw at least 27 of 30 and 20   28 of 30 and 20 of 20 at both levels      yes
+of 20 at both levels
+every survivor answered                 13 changes left over all draws and        yes
+                                        levels: 11 proved by ``make proofs``
+                                        with failing twins, 2 left with their
+                                        reasons
+                                        (verification record, 9.3)
+counter reach recorded                  verification record, 9.9                  yes
+RTL, constraints, flow and layout       unchanged; both final DEFs rebuilt byte   yes
+unchanged                               for byte (run 41)
+workload, peak and latency stimulus     unchanged; power 51.637 mW, interval 2    yes
+kept, power and cycle figures as 1.4    cycles, latency 10 cycles, the recorded
+                                        rows rewritten with the same values
+at most twelve runs, all under 40 s in  twelve runs, 6.56 s at ``dlrx`` and       yes
+the check's build, RTL and gates        7.20 s at ``dlrx-eco2`` in run 40
+                                        (6.44 and 9.66 s for release 1.4);
+                                        gate simulation passes at both levels
+coverage at least 100% and 99.66%       100% (632 of 632) and 99.66% (291 of      yes
+                                        292) at ``dlrx``, 100% (638 of 638) and
+                                        99.66% (295 of 296) at ``dlrx-eco2``
+patches apply with ``--fuzz=0``         yes, at every commit                      yes
+``make ci`` under 20 min, nothing       12 min 36 s from a clean clone with an    yes
+dropped                                 empty home folder, all ten steps (20 min
+                                        8 s before)
+pictures with labels and legend inside  legend redrawn inside both pictures, the  yes
+                                        ERROR_MASK label found inside the die and
+                                        left
+SIGNOFF PASS at both levels, recorded   run 41, both levels, whole and release    yes
+======================================= ========================================= ======
+
+
+2.4 Known limits
+----------------
+
+- Two survivors are left rather than proved. Draw 4's mutant 110 lets a
+  ring access complete with status 0 when a core reset begins within one
+  ``clk`` period of the ring edge that samples an access the core has
+  already done, which section 6.5 of the interface specification allows.
+  Draw 8's mutant 9 decodes opcode 2'b11 as a write, and only a malformed
+  flit carries that opcode, which is never released. No proof was written
+  for it.
+- The sign-off does not count the proofs of ``make proofs``, so its default
+  draw reports mutants 1 and 27 as survivors.
+- Two proofs cover functional operation alone (``scan_en`` at 0): the write
+  queue's entry bit (draw 8's 26) and the flit assembler's ``low_load``
+  (draw 7's 27).
+- Run ``order`` sends commands with reserved bits set, which a host must
+  send as 0, to show that the queues pass every bit on as received.
+- Release 1.3's pending targets other than the mutants stay pending:
+  standard-cell power against 11.0 mW, the repair and slew buffers, and the
+  mean ``clk`` arrival against 200 ps. The default draw's 28 of 30 now meets
+  release 1.3's mutant target on the same RTL.
+
+2.5 Rebuilding
+--------------
+
+From a clean checkout of commit b7c596e, with ``build/`` linked to an empty
+folder and the lock folder beside the clone, ``make release`` rebuilds
+release 1.3 and release 1.4 and ends with the verdicts of section 2.1. It
+took 114 min of wall time at 8 threads for run 41, beside the CI run and
+other work.
+
+``make ci`` builds the shared prerequisites first and then runs its steps
+in three lanes side by side, with the proofs in a lane of their own. From a
+clean clone of commit 827dc22 with an empty home folder, all ten steps
+passed in 12 min 36 s (20 min 8 s for release 1.4), while run 41 used 8
+threads beside it (load 10.8 on average). The proofs' lane was the longest,
+at 621 s after the 81 s shared build. The commits after 827dc22 change only
+documents and records.
+
+3 Release 1.4
+=============
+
+3.1 Release
 -----------
 
 Release 1.4 adds the register ERROR_MASK at 8'h0D (interface specification,
@@ -61,7 +222,7 @@ decide are below (runs/signoff_release_1_4.txt).
   LEF                            LEF of dlrx-eco2 equals release 1.3's (11517 lines)
                                  LEF outline and 1496 pin shapes equal release 1.2's
 
-2.2 How the change is made
+3.2 How the change is made
 --------------------------
 
 Release 1.3's RTL, testbench, model, constraints and layout scripts are
@@ -97,7 +258,7 @@ and the goal bounds of the sign-off configuration (nothing added, removed,
 moved or resized, at most 79 nets rerouted) were committed before its first
 recorded run.
 
-2.3 Results against the targets of the job
+3.3 Results against the targets of the job
 ------------------------------------------
 
 The table gives each target of release 1.4 against release 1.3 (run 33) and
@@ -146,10 +307,10 @@ differs (it writes the mask); the layout adds no cell. The three surviving
 mutants are release 1.3's (verification record, section 8), and no mutant
 of the default draw falls in the mask logic.
 
-2.4 Known limits
+3.4 Known limits
 ----------------
 
-The limits of release 1.3 (section 3.4) still hold, and its pending targets
+The limits of release 1.3 (section 4.4) still hold, and its pending targets
 stay pending: standard-cell power against 11.0 mW, the repair and slew
 buffers at their causes, the mutants of all modules against 28 of 30, and
 the mean ``clk`` arrival against 200 ps. In addition:
@@ -167,12 +328,12 @@ the mean ``clk`` arrival against 200 ps. In addition:
   only, and cannot say which net a via at a mapped pin joins; LVS and the
   equivalence check judge that (check notes, section 16).
 
-2.5 Rebuilding
+3.5 Rebuilding
 --------------
 
 From a clean checkout of commit 2b156cd, with ``build/`` linked to an
 empty folder and the lock folder beside the clone, ``make release`` rebuilds
-release 1.3 and then release 1.4, and ends with the verdicts of section 2.1.
+release 1.3 and then release 1.4, and ends with the verdicts of section 3.1.
 It took 131 min of wall time at 8 threads for run 37. The commits
 after 2b156cd change the prerequisite of the CI rule ``ci-early-eco2``,
 which on a clean clone had found no synthesized netlist, and documents and
@@ -184,10 +345,10 @@ netlist. It took 896 s for the CI of release 1.3. From a clean clone of
 commit 323c2c0 with an empty home folder, all ten steps passed in 20 min
 8 s, against the 20 min that CI aims at.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.3 is the block's next base layout, on every layer. It takes release
@@ -211,7 +372,7 @@ decide are below (runs/signoff_release_1_3.txt).
   LEF                       LEF outline and 1496 pin shapes equal release 1.2's
                             selftest: the LEF with a pin on another layer was told apart
 
-3.2 Changes
+4.2 Changes
 -----------
 
 The design review, section 10, lists the cases of this release with their
@@ -239,7 +400,7 @@ tests. The changes:
 - Scan: a synchronizer's first stage is found through the gates before it, so
   that no chain ends on one.
 
-3.3 Results against the targets of the job
+4.3 Results against the targets of the job
 ------------------------------------------
 
 The table gives each target of release 1.3 against release 1.2 (run 20) and
@@ -303,10 +464,10 @@ seeds 1 to 8 are recorded in section 7 of that record; their no-mutant failures 
 3 and 7 come from the check's own gate on a reset synchronizer's clear, not
 from the design.
 
-3.4 Known limits
+4.4 Known limits
 ----------------
 
-The limits of release 1.1 (section 5.5) still hold, and the standard-cell
+The limits of release 1.1 (section 6.5) still hold, and the standard-cell
 power and mean ``clk`` arrival stay pending. In addition:
 
 - Hold at FF is +3.9 ps in both modes, 1.9 ps above its bar of +2 ps, as
@@ -321,18 +482,18 @@ power and mean ``clk`` arrival stay pending. In addition:
   metal-only change of its clock, reset and scan path as the implementation
   plan, section 13.5, describes, which has not been tried on this database.
 
-3.5 Rebuilding
+4.5 Rebuilding
 --------------
 
 From a clean checkout of commit a5cc844, with ``build/`` linked to an empty
 folder and the lock folder beside the clone, ``make release`` rebuilds
-release 1.3 and ends with the verdicts of section 3.1. It took 63 min of
+release 1.3 and ends with the verdicts of section 4.1. It took 63 min of
 wall time at 8 threads for run 33.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.2 adds the register ERROR_SUMMARY at 8'h0C and STATUS bit 2
@@ -366,7 +527,7 @@ that decide are below.
   LEF                       LEF of dlrx-eco1 equals release 1.1's (11517 lines)
                             selftest: the LEF with a changed pin layer was told apart
 
-4.2 How the change is made
+5.2 How the change is made
 --------------------------
 
 The change is a patch of the register unit in ``eco/dlrx-eco1/``, with
@@ -392,7 +553,7 @@ The design review, section 9, lists the ECO's cases with their tests, and the
 derivation of its goal bounds. Run 19 (runs/run_eco1.rst) records the stage's
 attempts.
 
-4.3 Results against the targets of the job
+5.3 Results against the targets of the job
 ------------------------------------------
 
 The table below gives each target of release 1.2 against release 1.1 and run
@@ -433,10 +594,10 @@ with a twin that fails (verification record, section 4). The base layers
 changed on 0.12% of the sites, as the integration notes, section 9.2, give in
 full.
 
-4.4 Known limits
+5.4 Known limits
 ----------------
 
-The limits of release 1.1 (section 5.5) still hold, and its three pending
+The limits of release 1.1 (section 6.5) still hold, and its three pending
 targets stay pending. In addition:
 
 - The ECO's setup repair stops at 45 ps at the flow's own extraction, which
@@ -450,7 +611,7 @@ targets stay pending. In addition:
 - Two bench runs fail with no mutant on under the mutant draw's seeds 3 and 7
   (verification record, section 5), on release 1.1's bench as well.
 
-4.5 Rebuilding
+5.5 Rebuilding
 --------------
 
 From a clean checkout of commit df4afef, with ``build/`` linked to an
@@ -495,10 +656,10 @@ The lock check is the only result that the current lock changes. Because a
 whole sign-off that includes it then fails, ``make release`` at that commit
 stops after the sign-off and own checks of ``dlrx``, before the ECO level.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.1 recovers the cells and hold buffers that repair spent in release
@@ -519,7 +680,7 @@ Lock was not applicable in the clone only because no lock folder stands
 beside it. ``signoff lock`` passes in the work tree, where the lock now also
 holds the testbench and the reference model.
 
-5.2 Changes
+6.2 Changes
 -----------
 
 The changes below were made at the causes measured on run 16. The design
@@ -540,7 +701,7 @@ review, section 8, lists each with its test.
 - The hand-off SDC views are written per mode and corner with the port
   delays' reference registers resolved, and read no file.
 
-5.3 Results against the targets of the job
+6.3 Results against the targets of the job
 ------------------------------------------
 
 The table below gives each target of release 1.1 against release 1.0 and
@@ -599,7 +760,7 @@ the tree builder's binary tree of 8 to 10 levels over the 230 um (Manhattan)
 from the pin to the farthest registers, at 22 to 30 ps a level at SS
 (implementation plan, section 7).
 
-5.4 Power by class
+6.4 Power by class
 ------------------
 
 The table below splits the standard-cell power of the two releases by the
@@ -622,7 +783,7 @@ standard cells                12.942 mW    13.156 mW
 total of the sign-off         52.56 mW     52.77 mW
 ============================= ============ ============
 
-5.5 Known limits
+6.5 Known limits
 ----------------
 
 The limits of release 1.0 below still hold, but for the SS clock transition
@@ -637,18 +798,18 @@ and hold at FF, which now pass with room. In addition:
   80 ps, on the D pin of a pass-through flop of the north stage, at the end
   of its run over the macros (71.3 ps by the project's own check).
 
-5.6 Rebuilding
+6.6 Rebuilding
 --------------
 
 From a clean checkout of commit 0840707, with ``build/`` linked to an empty
 folder, ``make release`` rebuilds release 1.1 and ends with the verdicts of
-section 5.1. It took 34 min of wall time at 8 threads for run 18. Release 1.0
+section 6.1. It took 34 min of wall time at 8 threads for run 18. Release 1.0
 is rebuilt the same way from commit b3f27a4.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.0 of ``dlrx`` is the downstream OMI frame receiver closed flat on
@@ -667,7 +828,7 @@ The same verdict came from the release run (``signoff run --release``), with
 the record check passing against runs/signoff.csv. Lock was not applicable
 in the clone only because no lock folder stands beside it.
 
-6.2 Contents
+7.2 Contents
 ------------
 
 The release holds the RTL (frozen at commit 71c4172), the testbench and
@@ -689,7 +850,7 @@ Timing reports  derated setup at SS and hold at SS and FF, both modes
 Clock trunks    trunk wire by layer, transitions at SS, TT and FF
 =============== ====================================================
 
-6.3 Results
+7.3 Results
 -----------
 
 The main figures of run 16 are below. The README gives every target against
@@ -708,7 +869,7 @@ placed cells                        52,360
 die                                 221.40 x 111.78 um
 =================================== ===================================
 
-6.4 Known limits
+7.4 Known limits
 ----------------
 
 The limits below are known at release.
@@ -732,7 +893,7 @@ The limits below are known at release.
 - The ECO gave up the doubled-spacing rule on one of the 442 clock trunk
   nets to keep it on M6 and M7. No target asks for that rule.
 
-6.5 Rebuilding
+7.5 Rebuilding
 --------------
 
 From a clean checkout, with ``build/`` linked to an empty folder, the release

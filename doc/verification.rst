@@ -1620,8 +1620,8 @@ default), against the bar of 26, and the lowest in control logic 18 of 20
 catches 28 of 30 and 20 of 20 at both levels: mutant 2 of section 3 is now
 caught by run ``xcheck``, and mutants 1 and 27 stay, proved by ``make
 proof-access-done`` and ``make proof-counter-gate``, which the check does
-not count. Of the twelve survivors over all draws and levels, ten are proved
-and two are left with the reasons of sections 9.5 and 9.6. runs/mutants_release_1_4_1.txt
+not count. Of the thirteen changes that survive over all draws and levels,
+eleven are proved and two are left with the reasons of sections 9.5 and 9.6. runs/mutants_release_1_4_1.txt
 lists every draw's figures of runs 38 and 39 and the survivors' lines.
 
 9.9 Counter reach

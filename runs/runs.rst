@@ -70,6 +70,10 @@ Run  RTL     Stage      WNS ps  TNS ps  Hold SS/FF   Overflow   DRC   Area um2  
 35   acfb059 sign-off   +64.4   0       +26.6/+3.9   --         0     7719.0     45,984   dlrx-eco2; record missing
 36   acfb059 sign-off   +64.4   0       +26.6/+3.9   --         0     7719.0     45,984   both levels recorded
 37   acfb059 release    +64.4   0       +26.6/+3.9   --         0     7719.0     45,984   release 1.4, clean clone
+38   acfb059 mutants    --      --      --           --         --    --         --       all draws run; draw 8 24/30
+39   acfb059 mutants    --      --      --           --         --    --         --       every draw at both bars
+40   acfb059 sign-off   +64.4   0       +26.6/+3.9   --         0     7719.0     45,984   both levels recorded
+41   acfb059 release    +64.4   0       +26.6/+3.9   --         0     7719.0     45,984   release 1.4.1, clean clone
 ==== ======= ========== ======= ======= ============ ========== ===== ========== ======== ==========================
 
 3 Records
@@ -99,17 +103,20 @@ File                           Record
 ``run_power_1_3.rst``          Power, pins and closure of release 1.3 (runs 22 to 29)
 ``run_release_1_3.rst``        Release 1.3: sign-off and rebuild (runs 30 to 33)
 ``run_release_1_4.rst``        Release 1.4: the metal-only change (runs 34 to 37)
+``run_release_1_4_1.rst``      Release 1.4.1: the testbench in every mutant draw
+                               (runs 38 to 41)
 ============================== ==============================================
 
 4 Open
 ======
 
-Runs 16, 18, 20, 33 and 37 left no open item of the sign-off command, of
+Runs 16, 18, 20, 33, 37 and 41 left no open item of the sign-off command, of
 its release bars or of the own checks, so ``signoff/pending`` stays removed.
 The known limits of the releases and the targets that stay pending are listed
-in doc/release.rst, sections 2.4, 3.3, 3.4, 4.4, 5.3, 5.5 and 6.4: for
-releases 1.3 and 1.4 the standard-cell power (12.01 and 11.99 mW against
-11.0 mW), the repair and slew buffers (classified, but only some large
-classes fixed at their causes), the mutants of all modules at the default
-draw (27 of 30 against 28) and the mean ``clk`` arrival carried from release
-1.1.
+in doc/release.rst, sections 2.4, 3.4, 4.3, 4.4, 5.4, 6.3, 6.5 and 7.4: for
+releases 1.3, 1.4 and 1.4.1 the standard-cell power (12.01 and 11.99 mW
+against 11.0 mW), the repair and slew buffers (classified, but only some
+large classes fixed at their causes) and the mean ``clk`` arrival carried
+from release 1.1. The mutants of all modules at the default draw (27 of 30
+against 28 in releases 1.3 and 1.4) read 28 of 30 with the testbench of
+release 1.4.1.
