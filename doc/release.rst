@@ -137,7 +137,8 @@ the check's build, RTL and gates        7.20 s at ``dlrx-eco2`` in run 40
 coverage at least 100% and 99.66%       100% (632 of 632) and 99.66% (291 of      yes
                                         292) at ``dlrx``, 100% (638 of 638) and
                                         99.66% (295 of 296) at ``dlrx-eco2``
-patches apply with ``--fuzz=0``         yes, at every commit                      yes
+patches apply with ``--fuzz=0``         yes, refreshed with each bench change;    yes
+                                        ``make eco2-sources`` in run 41
 ``make ci`` under 20 min, nothing       12 min 36 s from a clean clone with an    yes
 dropped                                 empty home folder, all ten steps (20 min
                                         8 s before)
