@@ -39,7 +39,7 @@ define access_done_task
 	[ "$$status" = "$(2)" ]
 endef
 
-proof-access-done: $(ACCESS_DONE_MUTANT) $(ACCESS_DONE_ECO2)
+proof-access-done: $(ACCESS_DONE_MUTANT) $(ACCESS_DONE_ECO2) $(PROOF_BUILD)/checks_cut/dlrx_ring_node.sv
 	$(call access_done_task,proof,PASS)
 	$(call access_done_task,twin,FAIL)
 	$(call access_done_task,reach,PASS)

@@ -255,4 +255,16 @@ module dlrx_ring_node #(
     reply_data <= access_read_data;
   end
 
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+  // Once the acknowledge is on its way, the ring side can load the reply at
+  // any ring edge until it drops the request.
+  property p_reply_held;
+    @(posedge clk) disable iff ($isunknown({request, acknowledge, u_acknowledge_sync.sync_stage, reply_status, reply_data}))
+      request && (acknowledge || (|u_acknowledge_sync.sync_stage)) |=> $stable(reply_status) && $stable(reply_data);
+  endproperty
+
+  a_reply_held : assert property (p_reply_held);
+
 endmodule
