@@ -256,6 +256,14 @@ module access_done_miter #(
   assign access_start   = original.u_ring.armed && original.u_ring.request_clk;
   assign request_rising = request_stage[0] && !request_stage[1];
 
+  // Nothing is armed while an access waits or is acknowledged. A reset
+  // clears armed and arming clears the acknowledge, so this holds from any
+  // state that meets it, and a core reset that keeps the acknowledge cannot
+  // meet an armed access.
+  logic access_alone;
+
+  assign access_alone = !(original.u_ring.armed && (original.u_ring.waiting || original.u_ring.acknowledge));
+
   // ---------------------------------------------------------------------------
   // Assumptions
   // ---------------------------------------------------------------------------
@@ -271,6 +279,7 @@ module access_done_miter #(
     if (first) begin
       equal_start: assume (same_state && !done_apart && !gate_apart && !data_apart);
       request_settled: assume (request_stage == {2{original.u_ring.request}});
+      alone_start: assume (access_alone);
     end
 
     // ring_clk at 100 MHz against clk at 1.1 GHz gives about 11 clk edges
@@ -292,6 +301,7 @@ module access_done_miter #(
 `else
     lemma_same_state: assert (same_state);
     lemma_pulse: assert (!done_apart || pulse);
+    lemma_access_alone: assert (access_alone);
     lemma_data: assert (!data_apart || original.u_ring.reply_status == 2'd1);
     lemma_access_start: assert (!access_start || request_stage[0]);
     lemma_request_rising: assert (!request_rising || clk_edges <= 2'd1);

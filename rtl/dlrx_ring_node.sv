@@ -214,11 +214,14 @@ module dlrx_ring_node #(
   assign access_valid = armed && request_clk;
   assign stale        = !armed && !waiting && !acknowledge && request_clk;
 
+  // The core reset keeps an acknowledge up until the request drops. The ring
+  // side sees the reset two cycles late and may still take the reply, so the
+  // reply must not be marked stale under it.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       armed       <= 1'b0;
       waiting     <= 1'b0;
-      acknowledge <= 1'b0;
+      acknowledge <= acknowledge && request_clk;
     end else if (access_valid) begin
       armed       <= 1'b0;
       waiting     <= 1'b1;

@@ -91,13 +91,13 @@ reason = "FIFO words, written on phy_clk and read only once the synchronized Gra
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring.held_data", "u_ring.held_write", "u_ring.held_address"]
-reason = "request fields, held on ring_clk while the request is up; the core side takes them only on access_valid, which follows from u_request_sync"
+reason = "request fields, held on ring_clk from the take until a ring cycle after the request drops, a ring reset included; the core side takes them only on access_valid, which needs the output of u_request_sync, and that output drops within two clk cycles of the request"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring.reply_data", "u_ring.reply_status"]
 to     = ["u_ring.ring_out_data"]
-reason = "reply, held on clk while the acknowledge is up; the ring side takes it only on complete, which follows from u_acknowledge_sync"
+reason = "reply, written on clk only before the acknowledge rises; the acknowledge then stays up, through a core reset too, until u_request_sync shows the request dropped, and the ring side takes the reply only on complete, which follows from u_acknowledge_sync"
 
 # Reset assertion into the logic of each domain
 [[crossing]]
