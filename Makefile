@@ -23,16 +23,22 @@ PLACED_DB      := $(PLACE_DIR)/placed.odb
 PLACED_DEF     := $(PLACE_DIR)/placed.def
 CTS_DIR        := $(BUILD_DIR)/cts
 ROUTE_DIR      := $(BUILD_DIR)/route
-FINAL_DIR      := $(BUILD_DIR)/final
+START_DIR      := $(BUILD_DIR)/final
+FINAL_DIR      := $(BUILD_DIR)/ring_reply/final
 CTS_DB         := $(CTS_DIR)/cts.odb
 CTS_DEF        := $(CTS_DIR)/cts.def
 ROUTED_DB      := $(ROUTE_DIR)/routed.odb
 ROUTED_DEF     := $(ROUTE_DIR)/routed.def
+START_DB       := $(START_DIR)/final.odb
+START_DEF      := $(START_DIR)/final.def
+START_NETLIST  := $(START_DIR)/final.v
+START_GDS      := $(START_DIR)/final.gds
 FINAL_DB       := $(FINAL_DIR)/final.odb
 FINAL_DEF      := $(FINAL_DIR)/final.def
 FINAL_NETLIST  := $(FINAL_DIR)/final.v
 FINAL_GDS      := $(FINAL_DIR)/final.gds
 LAYOUT_PICTURE := runs/layout.png
+RING_MAP       := eco/ring-reply/spare_map.tsv
 
 .PHONY: all synth floorplan place cts route eco gds picture ci-flow equiv early check-floorplan check-floorplan-selftest clean FORCE ci ci-function ci-function-eco2 ci-units ci-early ci-early-eco2
 .DELETE_ON_ERROR:
@@ -52,13 +58,32 @@ define stamp
 endef
 
 # ---------------------------------------------------------------------------
-# Synthesis
+# Sources of the layout base
+# ---------------------------------------------------------------------------
+# The layout stages below build release 1.3's layout, the start of the
+# metal-only ring reply change. Its RTL is the RTL of the block with each
+# file of eco/ring-reply/base patched back to release 1.3, written to
+# build/dlrx/base_src. A hunk that does not apply exactly stops the build.
+BASE_SRC       := $(BUILD_DIR)/base_src
+BASE_PATCHES   := $(sort $(shell find eco/ring-reply/base -name '*.patch'))
+BASE_SOURCES   := $(patsubst eco/ring-reply/base/%.patch,$(BASE_SRC)/%,$(BASE_PATCHES))
+BASE_RTL_FILES := $(foreach file,$(RTL_FILES),$(if $(filter $(BASE_SRC)/$(file),$(BASE_SOURCES)),$(BASE_SRC)/$(file),$(file)))
+
+$(BASE_SRC)/%: eco/ring-reply/base/%.patch % FORCE
+	@mkdir -p $(@D)
+	@patch --quiet --fuzz=0 --no-backup-if-mismatch --reject-file=- -o - $* $< > $@.next \
+	  || { rm -f $@.next; echo "$<: does not apply to $*"; exit 1; }
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "$@: patched"; fi
+
+# ---------------------------------------------------------------------------
+# Synthesis of the layout base
 # ---------------------------------------------------------------------------
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_DIR)/inputs.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl,$(SYNTH_VARS) TOOL_VERSIONS)
+$(SYNTH_DIR)/inputs.sha: $(BASE_SOURCES) FORCE
+	$(call stamp,$(BASE_RTL_FILES) $(SDC_FILE) tools/synth.tcl,$(SYNTH_VARS) TOOL_VERSIONS)
 
+$(SYNTH_NETLIST): RTL_FILES := $(BASE_RTL_FILES)
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	$(call run_synthesis,$(SYNTH_DIR))
 
@@ -114,29 +139,36 @@ $(ROUTED_DB) $(ROUTED_DEF) &: $(ROUTE_DIR)/inputs.sha
 # ---------------------------------------------------------------------------
 # ECO on the routed design and the final views
 # ---------------------------------------------------------------------------
-eco: $(FINAL_DB)
+eco: $(START_DB)
 
-$(FINAL_DIR)/inputs.sha: $(ROUTED_DB) FORCE
+$(START_DIR)/inputs.sha: $(ROUTED_DB) FORCE
 	$(call stamp,$(ROUTED_DB) $(ROUTED_DEF) $(SDC_FILE) flow/setup.tcl flow/clock.tcl flow/eco.tcl flow/report.tcl flow/run_coupling.py $(LAYOUT_HOOKS) $(ECO_ROUTE_HOOK),$(FINAL_VARS) TOOL_VERSIONS)
 
 # The pass-through runs coupled on both sides are found on the routed DEF
 # and routed again by the stage.
-$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: private export CORNERS = $(TIMING_CORNERS)
-$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: private export COUPLED_RUNS = $(abspath $(FINAL_DIR)/coupled_runs.txt)
-$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(FINAL_DIR)/inputs.sha
+$(START_DB) $(START_DEF) $(START_NETLIST) &: private export CORNERS = $(TIMING_CORNERS)
+$(START_DB) $(START_DEF) $(START_NETLIST) &: private export COUPLED_RUNS = $(abspath $(START_DIR)/coupled_runs.txt)
+$(START_DB) $(START_DEF) $(START_NETLIST) &: $(START_DIR)/inputs.sha
 	python3 flow/run_coupling.py --def $(ROUTED_DEF) --layers $(RUN_COUPLING_LAYERS) --limit $(RUN_COUPLING_LIMIT) \
-	  --out $(FINAL_DIR)/coupled_runs.txt > $(FINAL_DIR)/coupled_runs.rpt
-	@head -12 $(FINAL_DIR)/coupled_runs.rpt
-	$(call run_layout,flow/eco.tcl,$(FINAL_DIR),$(abspath $(ROUTED_DB)))
-	@cat $(FINAL_DIR)/timing_summary.rpt
+	  --out $(START_DIR)/coupled_runs.txt > $(START_DIR)/coupled_runs.rpt
+	@head -12 $(START_DIR)/coupled_runs.rpt
+	$(call run_layout,flow/eco.tcl,$(START_DIR),$(abspath $(ROUTED_DB)))
+	@cat $(START_DIR)/timing_summary.rpt
+
+# ---------------------------------------------------------------------------
+# Metal-only ring reply change, whose result is the final layout
+# ---------------------------------------------------------------------------
+include eco/ring-reply.mk
 
 # ---------------------------------------------------------------------------
 # GDS and picture
 # ---------------------------------------------------------------------------
 gds: $(FINAL_GDS)
 
+$(START_GDS): $(START_DEF) flow/gds.py
 $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
-	$(PYTHON_EXE) flow/gds.py --def $(FINAL_DEF) --top $(DESIGN) --tech $(LAYER_TECH) \
+$(START_GDS) $(FINAL_GDS):
+	$(PYTHON_EXE) flow/gds.py --def $< --top $(DESIGN) --tech $(LAYER_TECH) \
 	  --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --gds $(GDS_FILES) --black-box $(MACRO_NAMES) --out $@
 
 picture: $(LAYOUT_PICTURE)
@@ -377,7 +409,7 @@ check-floorplan-selftest: $(PLACED_DEF) $(FLOORPLAN_DEF)
 # Each check runs even when an earlier one failed. An item names a script
 # under checks/ with its corner, or the scan simulation of the netlist that
 # was written with the database.
-DB         ?= $(BUILD_DIR)/final/final.odb
+DB         ?= $(FINAL_DB)
 NETLIST    ?= $(basename $(DB)).v
 CHECKS_OUT  = $(BUILD_ROOT)/checks/$(notdir $(basename $(DB)))
 # Release 1.1 holds every clock transition to 43 ps, below the limit of 45 ps,
@@ -391,7 +423,7 @@ OWN_CHECKS  = clock_trunks:SS clock_trunks:TT clock_trunks:FF cell_mix clock_ske
 # stage's planned list and the route stage's congestion report. A change
 # made on spares names its mapping in SPARE_MAP, and the spare check, the
 # scan simulation and the hand-off check then hold the layout to it.
-SPARE_MAP        ?=
+SPARE_MAP        ?= $(RING_MAP)
 SPARE_LIST       = $(PLACE_DIR)/spares.tsv
 SPARE_DEF        = $(basename $(DB)).def
 SPARE_CONGESTION = $(ROUTE_DIR)/congestion.rpt
@@ -676,19 +708,22 @@ include flow/mask_set.mk
 # Whole sign-off, outside CI
 # ---------------------------------------------------------------------------
 # Rebuilds what changed up to the GDS and the hand-off views, then runs the
-# sign-off command, the own checks and the self-tests of the scan and spare
-# checks. Each runs even when another fails. The ECO level dlrx-eco2 follows,
-# on release 1.3's final database, with its own sign-off configuration.
+# sign-off command, the own checks, the self-tests of the scan and spare
+# checks, and the mask set and change report of the ring reply change. Each
+# runs even when another fails. The ECO level dlrx-eco2 follows, on the
+# block's final database, with its own sign-off configuration.
 .PHONY: signoff signoff-dlrx
 signoff: signoff-dlrx
 	$(MAKE) --no-print-directory signoff-eco2
 
-signoff-dlrx: $(FINAL_GDS) $(LAYOUT_PICTURE) spares-picture handoff
+signoff-dlrx: $(RING_SYNTH_NETLIST) $(FINAL_GDS) ring-timing $(LAYOUT_PICTURE) ring-picture spares-picture handoff
 	@status=0; \
 	signoff run signoff/dlrx.toml -j $(NUM_THREADS) --out $(BUILD_ROOT)/signoff/dlrx || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory scan-selftest || status=1; \
 	$(MAKE) --no-print-directory spares-selftest || status=1; \
+	$(MAKE) --no-print-directory ring-mask-set || status=1; \
+	$(MAKE) --no-print-directory ring-changes || status=1; \
 	exit $$status
 
 # The release bars of the sign-off command, with nothing open, and the checks

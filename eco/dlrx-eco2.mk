@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# dlrx-eco2.mk  metal-only ECO dlrx-eco2 on release 1.3
+# dlrx-eco2.mk  metal-only ECO dlrx-eco2 on the block's layout
 # ---------------------------------------------------------------------------
 ECO2_NAME     := dlrx-eco2
 ECO2_BUILD    := $(BUILD_ROOT)/$(ECO2_NAME)
@@ -9,8 +9,8 @@ ECO2_DESIGN   := eco/$(ECO2_NAME)/design.json
 # ---------------------------------------------------------------------------
 # Patched sources
 # ---------------------------------------------------------------------------
-# Each file eco/dlrx-eco2/PATH.patch is a unified diff against PATH of
-# release 1.3, written to build/dlrx-eco2/src/PATH. The copy is replaced
+# Each file eco/dlrx-eco2/PATH.patch is a unified diff against PATH of the
+# block, written to build/dlrx-eco2/src/PATH. The copy is replaced
 # only when its content changes, and a hunk that does not apply exactly
 # stops the build.
 ECO2_PATCHES  := $(sort $(shell find eco/$(ECO2_NAME) -name '*.patch'))
@@ -46,12 +46,12 @@ $(ECO2_SYNTH_NETLIST): $(ECO2_SYNTH_DIR)/inputs.sha
 	$(call run_synthesis,$(ECO2_SYNTH_DIR))
 
 # ---------------------------------------------------------------------------
-# Metal-only stage on release 1.3's final database
+# Metal-only stage on the block's final database
 # ---------------------------------------------------------------------------
 # The mapping's net edits, a scratch session that routes the changed nets
 # with every other wire held, the splice of their wiring into the patched
 # DEF, the database read back from that DEF, and a timing round in a
-# session of its own. Cells, places and fill stay as release 1.3 has them.
+# session of its own. Cells, places and fill stay as the block has them.
 ECO2_MAP       := eco/$(ECO2_NAME)/spare_map.tsv
 ECO2_EDIT_DIR  := $(ECO2_BUILD)/edit
 ECO2_ROUTE_DIR := $(ECO2_BUILD)/route
@@ -66,30 +66,30 @@ ECO2_FINAL_GDS     := $(ECO2_FINAL_DIR)/final.gds
 # Aims of the changed nets in the timing round, in ps: the data transition
 # target of the ECO less 6 ps for the flow's extraction, the setup target
 # of +50 ps, and hold 1 ps over its target of +2 ps.
-export ECO2_SLEW_AIM  = 70
-export ECO2_SETUP_AIM = 50
-export ECO2_HOLD_AIM  = 3
-ECO2_VARS = ECO2_SLEW_AIM ECO2_SETUP_AIM ECO2_HOLD_AIM
+ECO2_SLEW_AIM  = 70
+ECO2_SETUP_AIM = 50
+ECO2_HOLD_AIM  = 3
 
 .PHONY: eco2 eco2-gds eco2-timing
 eco2: $(ECO2_FINAL_DB)
 
 $(ECO2_EDIT_DIR)/inputs.sha: $(FINAL_DB) $(FINAL_DEF) FORCE
-	$(call stamp,$(FINAL_DB) $(FINAL_DEF) $(ECO2_MAP) flow/dlrx_eco2_edit.tcl flow/dlrx_eco2_route.tcl flow/dlrx_eco2_final.tcl flow/def_splice.py,SPARE_PREFIX MIN_ROUTING_LAYER MAX_ROUTING_LAYER TAP_CELL FILL_CELLS NUM_THREADS TOOL_VERSIONS)
+	$(call stamp,$(FINAL_DB) $(FINAL_DEF) $(ECO2_MAP) flow/spare_eco_edit.tcl flow/spare_eco_route.tcl flow/spare_eco_final.tcl flow/def_splice.py,SPARE_PREFIX MIN_ROUTING_LAYER MAX_ROUTING_LAYER TAP_CELL FILL_CELLS NUM_THREADS TOOL_VERSIONS)
 
-$(ECO2_FINAL_DB) $(ECO2_FINAL_DEF) $(ECO2_FINAL_NETLIST) $(ECO2_CHANGED) &: private export ECO2_MAP := $(abspath $(ECO2_MAP))
-$(ECO2_FINAL_DB) $(ECO2_FINAL_DEF) $(ECO2_FINAL_NETLIST) $(ECO2_CHANGED) &: private export ECO2_CHANGED_NETS := $(abspath $(ECO2_CHANGED))
-$(ECO2_FINAL_DB) $(ECO2_FINAL_DEF) $(ECO2_FINAL_NETLIST) $(ECO2_CHANGED) &: private export ECO2_WIRES := $(abspath $(ECO2_FINAL_DIR)/wires.txt)
+$(ECO2_FINAL_DB) $(ECO2_FINAL_DEF) $(ECO2_FINAL_NETLIST) $(ECO2_CHANGED) &: private export ECO_MAP := $(abspath $(ECO2_MAP))
+$(ECO2_FINAL_DB) $(ECO2_FINAL_DEF) $(ECO2_FINAL_NETLIST) $(ECO2_CHANGED) &: private export ECO_NET_PREFIX := eco2_
+$(ECO2_FINAL_DB) $(ECO2_FINAL_DEF) $(ECO2_FINAL_NETLIST) $(ECO2_CHANGED) &: private export ECO_CHANGED_NETS := $(abspath $(ECO2_CHANGED))
+$(ECO2_FINAL_DB) $(ECO2_FINAL_DEF) $(ECO2_FINAL_NETLIST) $(ECO2_CHANGED) &: private export ECO_WIRES := $(abspath $(ECO2_FINAL_DIR)/wires.txt)
 $(ECO2_FINAL_DB) $(ECO2_FINAL_DEF) $(ECO2_FINAL_NETLIST) $(ECO2_CHANGED) &: $(ECO2_EDIT_DIR)/inputs.sha
-	$(call run_layout,flow/dlrx_eco2_edit.tcl,$(ECO2_EDIT_DIR),$(abspath $(FINAL_DB)))
-	@grep "FLW-0212" $(ECO2_EDIT_DIR)/dlrx_eco2_edit.log
-	$(call run_layout,flow/dlrx_eco2_route.tcl,$(ECO2_ROUTE_DIR),$(abspath $(ECO2_EDIT_DIR)/patched.def))
-	@grep -E "FLW-0222|Number of violations" $(ECO2_ROUTE_DIR)/dlrx_eco2_route.log | tail -2
+	$(call run_layout,flow/spare_eco_edit.tcl,$(ECO2_EDIT_DIR),$(abspath $(FINAL_DB)))
+	@grep "FLW-0212" $(ECO2_EDIT_DIR)/spare_eco_edit.log
+	$(call run_layout,flow/spare_eco_route.tcl,$(ECO2_ROUTE_DIR),$(abspath $(ECO2_EDIT_DIR)/patched.def))
+	@grep -E "FLW-0222|Number of violations" $(ECO2_ROUTE_DIR)/spare_eco_route.log | tail -2
 	@mkdir -p $(ECO2_FINAL_DIR)
 	python3 flow/def_splice.py --start $(FINAL_DEF) --patched $(ECO2_EDIT_DIR)/patched.def \
 	  --routed $(ECO2_ROUTE_DIR)/routed.def --changed $(ECO2_CHANGED) --out $(ECO2_FINAL_DEF) \
 	  --wires $(ECO2_FINAL_DIR)/wires.txt
-	$(call run_layout,flow/dlrx_eco2_final.tcl,$(ECO2_FINAL_DIR),$(abspath $(ECO2_EDIT_DIR)/patched.odb))
+	$(call run_layout,flow/spare_eco_final.tcl,$(ECO2_FINAL_DIR),$(abspath $(ECO2_EDIT_DIR)/patched.odb))
 	@grep -v '^#' $(ECO2_FINAL_DEF) > $(ECO2_FINAL_DIR)/final.body
 	@grep -v '^#' $(ECO2_FINAL_DIR)/check.def | cmp -s - $(ECO2_FINAL_DIR)/final.body \
 	  && echo "the database's own DEF reads as the spliced DEF" \
@@ -99,11 +99,14 @@ $(ECO2_FINAL_DB) $(ECO2_FINAL_DEF) $(ECO2_FINAL_NETLIST) $(ECO2_CHANGED) &: $(EC
 eco2-timing: $(ECO2_FINAL_DIR)/timing/timing_summary.rpt
 
 $(ECO2_FINAL_DIR)/timing/timing_summary.rpt: private export CORNERS = $(TIMING_CORNERS)
-$(ECO2_FINAL_DIR)/timing/timing_summary.rpt: private export ECO2_CHANGED_NETS := $(abspath $(ECO2_CHANGED))
-$(ECO2_FINAL_DIR)/timing/timing_summary.rpt: $(ECO2_FINAL_DB) flow/dlrx_eco2_timing.tcl
-	$(call run_layout,flow/dlrx_eco2_timing.tcl,$(ECO2_FINAL_DIR)/timing,$(abspath $(ECO2_FINAL_DB)))
+$(ECO2_FINAL_DIR)/timing/timing_summary.rpt: private export ECO_CHANGED_NETS := $(abspath $(ECO2_CHANGED))
+$(ECO2_FINAL_DIR)/timing/timing_summary.rpt: private export ECO_SLEW_AIM := $(ECO2_SLEW_AIM)
+$(ECO2_FINAL_DIR)/timing/timing_summary.rpt: private export ECO_SETUP_AIM := $(ECO2_SETUP_AIM)
+$(ECO2_FINAL_DIR)/timing/timing_summary.rpt: private export ECO_HOLD_AIM := $(ECO2_HOLD_AIM)
+$(ECO2_FINAL_DIR)/timing/timing_summary.rpt: $(ECO2_FINAL_DB) flow/spare_eco_timing.tcl
+	$(call run_layout,flow/spare_eco_timing.tcl,$(ECO2_FINAL_DIR)/timing,$(abspath $(ECO2_FINAL_DB)))
 	@cat $@
-	@grep "FLW-0231" $(ECO2_FINAL_DIR)/timing/dlrx_eco2_timing.log
+	@grep "FLW-0231" $(ECO2_FINAL_DIR)/timing/spare_eco_timing.log
 
 eco2-gds: $(ECO2_FINAL_GDS)
 
@@ -128,23 +131,32 @@ eco2-estimate:
 # ---------------------------------------------------------------------------
 # Hand-off views, own checks and picture of dlrx-eco2
 # ---------------------------------------------------------------------------
-# Release 1.3's rules run again in a make of their own, pointed at the ECO's
-# layout and folders, with the mapping in SPARE_MAP. The ECO's layout is
-# taken as made (-o), so that the second make never runs release 1.3's
-# stages on it. The spare check reads release 1.3's planned list and
-# congestion report.
+# The block's rules run again in a make of their own, pointed at the ECO's
+# layout and folders, with both mappings in SPARE_MAP. The ECO's layout is
+# taken as made (-o), so that the second make never runs the block's stages
+# on it. The spare check reads release 1.3's planned list and congestion
+# report.
 ECO2_HANDOFF_DIR  := $(ECO2_BUILD)/handoff
+ECO2_MAPS         := $(ECO2_BUILD)/spare_maps.tsv
 ECO2_CHECKS_OUT   := $(BUILD_ROOT)/checks/$(ECO2_NAME)
 ECO2_SIGNOFF_OUT  := $(BUILD_ROOT)/signoff/$(ECO2_NAME)
 ECO2_SUBMAKE       = $(MAKE) --no-print-directory -o $(ECO2_FINAL_DB) -o $(ECO2_FINAL_DEF) -o $(ECO2_FINAL_NETLIST) -o $(ECO2_FINAL_GDS) \
   FINAL_DB=$(ECO2_FINAL_DB) FINAL_DEF=$(ECO2_FINAL_DEF) FINAL_GDS=$(ECO2_FINAL_GDS) LEF_CASES=$(ECO2_BUILD)/selftest/lef \
-  HANDOFF_DIR=$(ECO2_HANDOFF_DIR) SIGNOFF_TIMING=$(ECO2_SIGNOFF_OUT)/timing SPARE_MAP=$(ECO2_MAP) \
+  HANDOFF_DIR=$(ECO2_HANDOFF_DIR) SIGNOFF_TIMING=$(ECO2_SIGNOFF_OUT)/timing SPARE_MAP=$(ECO2_MAPS) \
   SPARE_LIST=$(SPARE_LIST) SPARE_CONGESTION=$(SPARE_CONGESTION) CHECKS_OUT=$(ECO2_CHECKS_OUT) DB=$(ECO2_FINAL_DB)
 
-.PHONY: eco2-handoff eco2-handoff-check eco2-handoff-check-selftest eco2-clock-report eco2-own-checks \
+.PHONY: eco2-maps eco2-handoff eco2-handoff-check eco2-handoff-check-selftest eco2-clock-report eco2-own-checks \
         eco2-scan-selftest eco2-spares-selftest eco2-lef-check eco2-picture
 
-eco2-handoff: $(ECO2_FINAL_DB) $(ECO2_FINAL_GDS)
+# Rows of both changes under one header, ring reply first
+eco2-maps: $(ECO2_MAPS)
+
+$(ECO2_MAPS): $(RING_MAP) $(ECO2_MAP)
+	@mkdir -p $(@D)
+	@awk -F'\t' '/^#/ || NF == 0 { next } $$1 == "edit" { if (header++) next } { print }' $^ > $@.next
+	@mv $@.next $@
+
+eco2-handoff: $(ECO2_FINAL_DB) $(ECO2_FINAL_GDS) $(ECO2_MAPS)
 	$(ECO2_SUBMAKE) handoff
 
 eco2-handoff-check: eco2-handoff
@@ -153,27 +165,27 @@ eco2-handoff-check: eco2-handoff
 eco2-handoff-check-selftest: eco2-handoff
 	$(ECO2_SUBMAKE) handoff-check-selftest
 
-eco2-clock-report: $(ECO2_FINAL_DB)
+eco2-clock-report: $(ECO2_FINAL_DB) $(ECO2_MAPS)
 	$(ECO2_SUBMAKE) clock-report
 
-eco2-own-checks: $(ECO2_FINAL_DB)
+eco2-own-checks: $(ECO2_FINAL_DB) $(ECO2_MAPS)
 	$(ECO2_SUBMAKE) own-checks
 
-eco2-scan-selftest: $(ECO2_FINAL_DB)
+eco2-scan-selftest: $(ECO2_FINAL_DB) $(ECO2_MAPS)
 	$(ECO2_SUBMAKE) scan-selftest
 
-eco2-spares-selftest: $(ECO2_FINAL_DB)
+eco2-spares-selftest: $(ECO2_FINAL_DB) $(ECO2_MAPS)
 	$(ECO2_SUBMAKE) spares-selftest
 
-# The change keeps the block's abstract: its LEF must equal release 1.3's
+# The change keeps the block's abstract: its LEF must equal the block's
 # byte for byte, obstructions included, and keep release 1.2's pins. The
 # self-test plants one changed pin layer in a copy.
 ECO2_LEF_CASES := $(ECO2_BUILD)/selftest
 
 eco2-lef-check: eco2-handoff handoff
 	@cmp $(HANDOFF_DIR)/$(DESIGN).lef $(ECO2_HANDOFF_DIR)/$(DESIGN).lef \
-	  && echo "LEF of $(ECO2_NAME) equals release 1.3's ($$(wc -l < $(HANDOFF_DIR)/$(DESIGN).lef) lines)" \
-	  || { echo "LEF of $(ECO2_NAME) differs from release 1.3's"; exit 1; }
+	  && echo "LEF of $(ECO2_NAME) equals $(DESIGN)'s ($$(wc -l < $(HANDOFF_DIR)/$(DESIGN).lef) lines)" \
+	  || { echo "LEF of $(ECO2_NAME) differs from $(DESIGN)'s"; exit 1; }
 	@mkdir -p $(ECO2_LEF_CASES)
 	@sed '0,/LAYER M5 ;/s//LAYER M4 ;/' $(ECO2_HANDOFF_DIR)/$(DESIGN).lef > $(ECO2_LEF_CASES)/changed_pin.lef
 	@if cmp -s $(HANDOFF_DIR)/$(DESIGN).lef $(ECO2_LEF_CASES)/changed_pin.lef; \
@@ -188,24 +200,24 @@ ECO2_PICTURE_DETAIL = runs/layout_eco2_detail.png
 
 eco2-picture: $(ECO2_PICTURE) $(ECO2_PICTURE_DETAIL)
 
-$(ECO2_PICTURE) $(ECO2_PICTURE_DETAIL) &: $(ECO2_FINAL_DEF) $(ECO2_MAP) flow/picture.tcl flow/eco_picture.tcl flow/eco2_picture.tcl
+$(ECO2_PICTURE) $(ECO2_PICTURE_DETAIL) &: $(ECO2_FINAL_DEF) $(ECO2_MAP) flow/picture.tcl flow/eco_picture.tcl flow/spare_eco_picture.tcl
 	awk -F'\t' '$$1 ~ /^(join|drive)$$/ && $$2 ~ /^$(SPARE_PREFIX)/ { print $$2, "ERROR_MASK" }' $(ECO2_MAP) | sort -u > $(ECO2_FINAL_DIR)/used_spares.txt
 	cp $(ECO2_CHANGED) $(ECO2_FINAL_DIR)/changed_nets.txt
 	STAGE_INPUT=$(abspath $(ECO2_FINAL_DEF)) PICTURE=$(abspath $(ECO2_FINAL_DIR)/layout_eco2.png) \
 	  PICTURE_DETAIL=$(abspath $(ECO2_FINAL_DIR)/layout_eco2_detail.png) \
 	  MARKED_CELLS=$(abspath $(ECO2_FINAL_DIR)/used_spares.txt) MARKED_NETS=$(abspath $(ECO2_FINAL_DIR)/changed_nets.txt) \
 	  MARK_LABEL="spares used by the change" QT_QPA_PLATFORM=offscreen \
-	  openroad -gui -no_settings -exit -no_init -no_splash flow/eco2_picture.tcl > $(ECO2_FINAL_DIR)/picture.log 2>&1 \
+	  openroad -gui -no_settings -exit -no_init -no_splash flow/spare_eco_picture.tcl > $(ECO2_FINAL_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(ECO2_FINAL_DIR)/picture.log; exit 1; }
 	magick $(ECO2_FINAL_DIR)/layout_eco2.png +dither -colors 32 -define png:exclude-chunks=date,time PNG8:$(ECO2_PICTURE)
 	magick $(ECO2_FINAL_DIR)/layout_eco2_detail.png +dither -colors 32 -define png:exclude-chunks=date,time PNG8:$(ECO2_PICTURE_DETAIL)
 
 # ---------------------------------------------------------------------------
-# Change report against release 1.3
+# Change report against the block's layout
 # ---------------------------------------------------------------------------
 .PHONY: eco2-changes
 eco2-changes: $(ECO2_FINAL_DEF)
-	$(MAKE) --no-print-directory layout-changes CHANGES_FINAL_DEF=$(ECO2_FINAL_DEF) \
+	$(MAKE) --no-print-directory layout-changes START_DEF=$(FINAL_DEF) CHANGES_FINAL_DEF=$(ECO2_FINAL_DEF) \
 	  CHANGES_REPORT=$(ECO2_BUILD)/changes/changes.rpt CHANGE_NAMES=1
 
 # ---------------------------------------------------------------------------
@@ -229,7 +241,7 @@ eco2-feed-offsets:
 	python3 flow/feed_table.py eco2; exit $$status
 
 # ---------------------------------------------------------------------------
-# Mask set against release 1.3's GDS
+# Mask set against the block's GDS
 # ---------------------------------------------------------------------------
 ECO2_MASK_SET = $(ECO2_BUILD)/mask_set/mask_set.rpt
 

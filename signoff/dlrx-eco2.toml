@@ -105,10 +105,10 @@ scheme = "other"
 from   = ["rst_n", "ring_rst_n"]
 reason = "each reset synchronizer asserts at once through its flops' clear, and its domain takes the output as a synchronous reset; a capture that the assertion upsets is overwritten at the next edge, which is still in reset, release is synchronous, and the constraints bound the assertion path by set_max_delay"
 
-# Metal-only ECO on release 1.3's final layout
+# Metal-only ECO on the block's final layout
 [frozen]
-start  = "build/dlrx/final/final.def"
-reason = "release 1.4 adds ERROR_MASK by a metal-only ECO on release 1.3's routed layout; the locked keep list holds its ports, pins, outline and base layers, and only the wires and vias of the changed nets differ"
+start  = "build/dlrx/ring_reply/final/final.def"
+reason = "ERROR_MASK is added by a metal-only ECO on the block's routed layout, which is release 1.3's with the ring reply change; the locked keep list holds its ports, pins, outline and base layers, and only the wires and vias of the changed nets differ"
 
 # Goals of the change, derived in the review table (section 11) before its
 # first recorded run: no cell added, removed, moved or resized, and no net

@@ -5,9 +5,9 @@ include = "signoff/dlrx.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/dlrx/synth/dlrx_synth.v"
-def   = "build/dlrx/final/final.def"
-gds   = "build/dlrx/final/final.gds"
+synth = "build/dlrx/ring_reply/synth/dlrx_synth.v"
+def   = "build/dlrx/ring_reply/final/final.def"
+gds   = "build/dlrx/ring_reply/final/final.gds"
 
 [[mode]]
 name = "func"
@@ -104,3 +104,31 @@ reason = "reply, written on clk only before the acknowledge rises; the acknowled
 scheme = "other"
 from   = ["rst_n", "ring_rst_n"]
 reason = "each reset synchronizer asserts at once through its flops' clear, and its domain takes the output as a synchronous reset; a capture that the assertion upsets is overwritten at the next edge, which is still in reset, release is synchronous, and the constraints bound the assertion path by set_max_delay"
+
+# Metal-only ring reply change on release 1.3's final layout
+[frozen]
+start  = "build/dlrx/final/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "base_layers"]
+reason = "the ring reply is mended by a metal-only change on release 1.3's routed layout, which the layout stages rebuild from release 1.3's ring node; only the wires and vias of the changed nets differ"
+
+# Goals of the change: no cell added, removed, moved or resized, and no net
+# rerouted beyond the 9 that the mapping changes
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 9

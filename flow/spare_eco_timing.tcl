@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# dlrx_eco2_timing.tcl  timing round on the written ECO database
+# spare_eco_timing.tcl  timing round on the written ECO database
 # ---------------------------------------------------------------------------
 # A session of its own reads the database as written, so that extraction
 # here cannot touch the wiring that the sign-off reads.
@@ -23,7 +23,7 @@ clock_report $report_dir/clock_tree.rpt
 # Slew of every changed net at its sinks, and the worst setup and
 # hold through its driver, against the stage's aims.
 set block [ord::get_db_block]
-set file [open $::env(ECO2_CHANGED_NETS)]
+set file [open $::env(ECO_CHANGED_NETS)]
 set names [split [string trim [read $file]] \n]
 close $file
 
@@ -50,7 +50,7 @@ foreach name $names {
   set hold  [get_property $driver slack_min]
   set setup [expr {$setup eq "INF" ? "-" : [format %.1f [expr {$setup}]]}]
   set hold  [expr {$hold  eq "INF" ? "-" : [format %.1f [expr {$hold}]]}]
-  if {$slew > $::env(ECO2_SLEW_AIM) || ($setup ne "-" && $setup < $::env(ECO2_SETUP_AIM)) || ($hold ne "-" && $hold < $::env(ECO2_HOLD_AIM))} {
+  if {$slew > $::env(ECO_SLEW_AIM) || ($setup ne "-" && $setup < $::env(ECO_SETUP_AIM)) || ($hold ne "-" && $hold < $::env(ECO_HOLD_AIM))} {
     incr misses
   }
   puts $report [format "%-32s %5d %9.1f %10s %10s" $name [llength [$net getITerms]] $slew $setup $hold]

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# dlrx_eco2_edit.tcl  net edits of the dlrx-eco2 spare mapping
+# spare_eco_edit.tcl  net edits of a spare mapping
 # ---------------------------------------------------------------------------
 read_db $::env(STAGE_INPUT)
 set block [ord::get_db_block]
@@ -12,7 +12,7 @@ set stage_dir $::env(STAGE_DIR)
 # is checked against the database before any edit, so that a mapping written
 # for another layout changes nothing.
 set rows {}
-set map_file [open $::env(ECO2_MAP)]
+set map_file [open $::env(ECO_MAP)]
 set header ""
 foreach line [split [read $map_file] \n] {
   if {[string trim $line] eq "" || [string match "#*" $line]} {
@@ -22,12 +22,12 @@ foreach line [split [read $map_file] \n] {
   if {$header eq ""} {
     set header $fields
     if {$header ne {edit instance pin net was}} {
-      utl::error FLW 201 "$::env(ECO2_MAP): header is '$line'"
+      utl::error FLW 201 "$::env(ECO_MAP): header is '$line'"
     }
     continue
   }
   if {[llength $fields] != 5} {
-    utl::error FLW 202 "$::env(ECO2_MAP): row '$line' has [llength $fields] fields"
+    utl::error FLW 202 "$::env(ECO_MAP): row '$line' has [llength $fields] fields"
   }
   lappend rows $fields
 }
@@ -95,8 +95,8 @@ foreach pin $pins {
   lassign $pin iterm name
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    if {![string match eco2_* $name]} {
-      utl::error FLW 211 "mapping joins $name, which is neither in the database nor a new eco2_ net"
+    if {![string match "$::env(ECO_NET_PREFIX)*" $name]} {
+      utl::error FLW 211 "mapping joins $name, which is neither in the database nor a new $::env(ECO_NET_PREFIX) net"
     }
     set net [odb::dbNet_create $block $name]
     incr created

@@ -1,15 +1,16 @@
 # ---------------------------------------------------------------------------
-# dlrx_eco2_final.tcl  ECO database from the patched one and new wires
+# spare_eco_final.tcl  ECO database from the patched one and new wires
 # ---------------------------------------------------------------------------
-# The database of the edit step keeps every object of release 1.3's, so the
-# changed nets' wiring is encoded into it from the splice's steps rather
-# than read from the DEF. Its own DEF must then read as the spliced one.
+# The database of the edit step keeps every object of the start database,
+# so the changed nets' wiring is encoded into it from the splice's steps
+# rather than read from the DEF. Its own DEF must then read as the spliced
+# one.
 read_db $::env(STAGE_INPUT)
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set stage_dir $::env(STAGE_DIR)
 
-set file [open $::env(ECO2_WIRES)]
+set file [open $::env(ECO_WIRES)]
 set lines [split [string trim [read $file]] \n]
 close $file
 

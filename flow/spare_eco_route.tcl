@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# dlrx_eco2_route.tcl  route the changed nets with every other wire held
+# spare_eco_route.tcl  route the changed nets with every other wire held
 # ---------------------------------------------------------------------------
 # The router also moves the wires of nets that it was not asked to route, so
 # this scratch session holds them as special wiring, which it never moves.
@@ -17,7 +17,7 @@ set block [ord::get_db_block]
 set stage_dir $::env(STAGE_DIR)
 
 set changed [dict create]
-set file [open $::env(ECO2_CHANGED_NETS)]
+set file [open $::env(ECO_CHANGED_NETS)]
 foreach name [split [string trim [read $file]] \n] {
   dict set changed $name 1
 }

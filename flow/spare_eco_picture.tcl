@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# eco2_picture.tcl  ECO picture with used spares and changed nets
+# spare_eco_picture.tcl  ECO picture with used spares and changed nets
 # ---------------------------------------------------------------------------
 # The whole layout comes from eco_picture.tcl with the used spares marked.
 # A second picture shows the cluster with the changed nets highlighted.
@@ -10,11 +10,11 @@ set handle [open $::env(MARKED_NETS)]
 set names [regexp -all -inline {\S+} [read $handle]]
 close $handle
 if {![llength $names]} {
-  error "eco2_picture: $::env(MARKED_NETS) names no net"
+  error "spare_eco_picture: $::env(MARKED_NETS) names no net"
 }
 foreach name $names {
   if {[$block findNet $name] eq "NULL"} {
-    error "eco2_picture: net $name is not in $::env(STAGE_INPUT)"
+    error "spare_eco_picture: net $name is not in $::env(STAGE_INPUT)"
   }
   gui::highlight_net $name $net_group
 }
