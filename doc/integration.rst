@@ -209,6 +209,10 @@ host's first restart replay flit that arrives after the 512-cycle guard, so
 every core reset costs the host at least one of its timeouts (interface
 specification, section 6.2).
 
+The ring master must send its first packet after a ring reset at the third
+``ring_clk`` edge after ``ring_rst_n`` rises or later, because packets at the
+first two edges are dropped (interface specification, section 6.4).
+
 3.2 Clock trunks
 ----------------
 

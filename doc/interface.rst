@@ -245,8 +245,8 @@ A run fails when its closing control flit fails its CRC, when that flit's
 ``seq`` differs from the expected number (a sequence gap), or when a flit of
 the run found no room in its buffer (an overrun). The run fails at its closing
 control flit in every case. A failed run is counted once, as a CRC error or
-else as a sequence gap, by the first check that fails in that order. The
-overrun counter counts each flit that found no room, whatever becomes of its
+else as a sequence gap, by the first check that fails in that order. A run
+that fails only by an overrun is counted by neither. The overrun counter counts each flit that found no room, whatever becomes of its
 run, and never counts a replay flit.
 On a failed run the receiver does the following.
 
@@ -259,7 +259,8 @@ On a failed run the receiver does the following.
 4. If no such replay flit has arrived ``REPLAY_TIMEOUT`` core cycles after
    the last strobe (section 5), the request is strobed again with the same
    number. With ``REPLAY_TIMEOUT`` at 1 the request is strobed in every
-   cycle while the replay is awaited.
+   cycle while the replay is awaited. A new value applies from the next
+   strobe.
 
 While discarding, the receiver checks every pair of consecutive words as a
 possible replay flit, so it finds the flit boundary again after a reset or a
@@ -267,7 +268,7 @@ lost word. The replay flit's ``runlen`` gives the data flits that follow it,
 which are the rest of the last good control flit's run, and the receiver's
 flit count restarts from it. A replay flit is exempt from the run-length rule
 of section 2.4, and its command slots are ignored. A replay flit with
-``runlen`` over 4 is discarded.
+``runlen`` over 4 is handled as one with another number.
 
 A flit of type 2'b10 that passes its own CRC is always handled as a replay
 flit, never as a control or data flit, even where the CRC of a run over it
@@ -299,7 +300,8 @@ commands need. A malformed flit is acknowledged like a good one and strobes
 ``frm_proto_err``, and the protocol-error counter counts it. Both of its
 commands are dropped. Its ``runlen`` (or 4, when over 4) still counts the data
 flits that follow, and those data flits are acknowledged by the next good
-control flit but are not written to the write-data buffer. Credits are kept
+control flit but are not written to the write-data buffer. They take no slot
+and are never an overrun. Credits are kept
 whole: a malformed flit that holds a command returns one command credit, and
 each of its dropped data flits returns one write credit when the next good
 control flit acknowledges it.
@@ -439,7 +441,8 @@ Address      Name              Access Reset value   Content
                                                     its ERROR_MASK bit is 0
                                                     (release 1.2, mask from
                                                     release 1.4), bits 27:16
-                                                    expected sequence number
+                                                    the number that the next
+                                                    numbered flit takes
 8'h03        SCRATCH           RW     32'h0000_0000 no function
 8'h04        CRC_ERRORS        RC     0             runs failed by CRC
 8'h05        SEQ_GAPS          RC     0             runs failed by a sequence gap
@@ -604,22 +607,25 @@ received run, strobes a replay request from the last good control flit, and
 finds the flit boundary again by the search of section 2.6. Registers,
 counters, queues and committed data are kept. A PHY reset while a replay is
 already awaited strobes the request again, and one during a link restart
-leaves the restart as it is. The sequence-gap counter counts a PHY reset only
-when a run was in progress.
+leaves the restart as it is. The sequence-gap counter counts a PHY reset
+whenever the receiver is not discarding, also between runs.
 
 6.4 Ring reset alone (``ring_rst_n``)
 -------------------------------------
 
 A ring reset aborts the access in flight, whose reply is never sent. A write
 that had already reached the core domain may have been done. Registers and
-counters keep their values. Packets are accepted again from the edge at which
-the release takes effect (section 6.1).
+counters keep their values. Packets sampled at the first two ``ring_clk``
+edges after ``ring_rst_n`` rises are dropped, whatever their node, so the ring
+master sends its first packet at the third edge or later.
 
 6.5 Reset and the ring
 ----------------------
 
 A ring access that meets a core reset is answered with status 1 and does
 nothing. An access that was crossing to the core domain when the core reset
-began is answered with status 1 too. The ring side sees the core reset through
-a synchronizer, so an access that arrives within three ``ring_clk`` cycles of
-the end of a core reset may be done normally (status 0).
+began is answered with status 1 too. An access that the core had done before
+the reset began is answered with status 0 and its data, or with status 1.
+The ring side sees the core reset through a synchronizer, so an access that
+arrives within three ``ring_clk`` cycles of the end of a core reset may be
+done normally (status 0).

@@ -1365,7 +1365,7 @@ Run        Check                                                        Section
 reset_phy  after a PHY reset low at 4 edges, a replay flit with word 0  6.3
            at the second edge after the rise and word 1 at the third is
            not taken, so the replay request repeats
-reset_ring a write of SCRATCH that arrives at the second ``ring_clk``   6.1, 6.4
+reset_ring a write of SCRATCH that arrives at the second ``ring_clk``   6.4
            edge after ``ring_rst_n`` rises is dropped, with no reply,
            and SCRATCH keeps its value
 xcheck     in capture mode, a ring reset aborts a write in flight, with 1.7, 6.1,
@@ -1378,13 +1378,9 @@ reset_core a read and a write of SCRATCH while the core reset is        4.2, 6.5
            each is answered with status 1 within 16 ring cycles
 ========== ============================================================ ==========
 
-Section 6.4 accepts packets again from the edge at which the release takes
-effect. The bench reads that edge as section 6.3 does for the PHY words, which
-are dropped at the first two edges after the rise, so a packet that arrives at
-the second edge is dropped and one that arrives at the third is taken (the
-existing check of run ``reset_ring``). In capture mode the synchronizers are
-bypassed, so a release takes effect at once and the PHY word at the first
-edge after the rise is written.
+In capture mode the synchronizers are bypassed, so a release takes effect at
+once and the PHY word at the first edge after the rise is written (run
+``xcheck``).
 
 The check of run ``reset_core`` needs some explanation. The core reset rises
 1.5 ``clk`` periods before the last ``clk`` edge ahead of a ring edge and

@@ -582,8 +582,9 @@ package dlrx_ref_pkg;
           note = $sformatf("replay request for %0d withdraws events already seen", seq);
           return REQ_BAD;
         end
-        // The gap counter counts the loss only when a run was in progress,
-        // not when a replay was already awaited.
+        // The gap counter counts the loss whenever the receiver is not
+        // discarding, between runs too, and not when a replay was already
+        // awaited.
         if (s.mode == RX_FLITS) bump(REG_SEQ_GAPS, 1);
         s.mode         = RX_SEARCH;
         s.have_word    = 1'b0;
