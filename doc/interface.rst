@@ -246,8 +246,9 @@ A run fails when its closing control flit fails its CRC, when that flit's
 the run found no room in its buffer (an overrun). The run fails at its closing
 control flit in every case. A failed run is counted once, as a CRC error or
 else as a sequence gap, by the first check that fails in that order. A run
-that fails only by an overrun is counted by neither. The overrun counter counts each flit that found no room, whatever becomes of its
-run, and never counts a replay flit.
+that fails only by an overrun is counted by neither. The overrun counter
+counts each flit that found no room, whatever becomes of its run, and never
+counts a replay flit.
 On a failed run the receiver does the following.
 
 1. Every command and data slot written since the last good control flit is
