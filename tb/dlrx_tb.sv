@@ -462,6 +462,7 @@ module dlrx_tb;
   int          ring_deadline    = 0;
   bit          ring_got         = 1'b0;
   logic [63:0] ring_reply       = '0;
+  int          ring_reply_cycle = 0;
   logic [63:0] ring_fwd_pkt[$];
   int          ring_fwd_due[$];
   bit          ring_fwd_loose[$];
@@ -2616,6 +2617,7 @@ module dlrx_tb;
       end
 
       ring_access_core_flicker();
+      ring_reset_before_reply();
       traffic(200);
       check_registers();
       check_credits();
@@ -2940,6 +2942,83 @@ module dlrx_tb;
                        write ? "write" : "read", replied, status));
       #20.0 drive_rst_n(1'b1);
       wait_link();
+    endtask
+
+    // Core reset in the ring cycle before the reply is loaded. The core has
+    // done the access by then, so the reply must carry status 0 and its data,
+    // or status 1. In zero-delay simulation a reply register that changes
+    // under the load still gives one of these, so the ring node's reply-hold
+    // assertion is what shows such a fault.
+    task ring_reset_before_reply();
+      logic [31:0] value;
+      logic [31:0] data;
+      logic [1:0]  status;
+      bit          replied;
+      bit          write;
+      int          load_edge[2];
+      int          arrival;
+      int          done_count[2];
+      int          reset_count[2];
+      int          on_edge;
+      realtime     ring_edge;
+      real         offset;
+
+      quiesce();
+
+      // load edge of a clean read and write, counted from the arrival
+      for (int kind = 0; kind < 2; kind++) begin
+        value = 32'h5A3C_0F00 + 32'(kind);
+        if (kind == 0) reg_write(REG_SCRATCH, value);
+        ring_access(1'(kind), REG_SCRATCH, kind == 1 ? value : '0, status, data, replied);
+        load_edge[kind] = ring_reply_cycle - 1 - (ring_deadline - 16);
+        if (!replied || status !== RING_DONE || data !== value)
+          fail($sformatf("clean %s of SCRATCH: replied %b, status %0d, data %h, expected %h",
+                         kind == 1 ? "write" : "read", replied, status, data, value));
+        if (kind == 1) model.reg_write(REG_SCRATCH, value);
+        done_count[kind]  = 0;
+        reset_count[kind] = 0;
+      end
+      on_edge = 0;
+
+      // 24 offsets over the ring cycle, one at each 24th of the clk period
+      for (int n = 0; n < 24; n++) begin
+        write  = n % 3 == 2;
+        value  = {16'hA5C3, 8'(n), 8'(write)};
+        offset = (real'(n) + 0.5) * ring_period / 24.0;
+        if (!write) reg_write(REG_SCRATCH, value);
+
+        fork
+          ring_access(write, REG_SCRATCH, write ? value : '0, status, data, replied);
+          begin
+            wait (ring_await);
+            @(posedge ring_clk);
+            ring_edge = $realtime;
+            arrival   = ring_deadline - 16;
+            #(ring_edge + real'(load_edge[write] - 1) * ring_period + offset - $realtime);
+            pulse_core_reset(n % 2 == 0 ? 4.0 : 16.0);
+          end
+        join
+
+        if (!replied)
+          fail($sformatf("%s of SCRATCH with rst_n falling %0.3f ns before its load edge not answered",
+                         write ? "write" : "read", ring_period - offset));
+        else if (status == RING_DONE && data !== value)
+          fail($sformatf("%s of SCRATCH with rst_n falling %0.3f ns before its load edge: status 0 with %h, expected %h",
+                         write ? "write" : "read", ring_period - offset, data, value));
+        else if (status != RING_DONE && status != RING_IN_RESET)
+          fail($sformatf("%s of SCRATCH with rst_n falling %0.3f ns before its load edge answered with status %0d",
+                         write ? "write" : "read", ring_period - offset, status));
+        if (replied && status == RING_DONE) done_count[write]++;
+        if (replied && status == RING_IN_RESET) reset_count[write]++;
+        if (replied && ring_reply_cycle - 1 - arrival == load_edge[write]) on_edge++;
+
+        wait_link();
+        reg_expect(REG_SCRATCH);
+      end
+
+      info($sformatf("core reset in the ring cycle before the load: load at ring edge %0d (read) and %0d (write) after arrival; reads %0d with status 0, %0d with status 1; writes %0d with status 0, %0d with status 1; %0d of 24 loaded at that edge",
+                     load_edge[0], load_edge[1], done_count[0], reset_count[0], done_count[1],
+                     reset_count[1], on_edge));
     endtask
 
     // -- reset_ring -----------------------------------------------------------
@@ -3503,9 +3582,10 @@ module dlrx_tb;
           void'(ring_fwd_loose.pop_front());
           ring_forwards++;
         end else if (ring_await && steps.reply_matches(ring_out_data, ring_request)) begin
-          ring_got   = 1'b1;
-          ring_reply = ring_out_data;
-          ring_await = 1'b0;
+          ring_got         = 1'b1;
+          ring_reply       = ring_out_data;
+          ring_reply_cycle = ring_cycle;
+          ring_await       = 1'b0;
           ring_replies++;
         end else begin
           fail($sformatf("unexpected packet %h on ring_out", ring_out_data));

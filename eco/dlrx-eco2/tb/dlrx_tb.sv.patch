@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 --- tb/dlrx_tb.sv
 +++ tb/dlrx_tb.sv
-@@ -1184,16 +1184,19 @@
+@@ -1185,16 +1185,19 @@
      task expect_summary(logic [3:0] bits, string when);
        logic [31:0] data;
        logic [31:0] expected;
@@ -26,7 +26,7 @@
      endtask
  
      // A write of 0 and one of bits 31:4, then one bit cleared at a time.
-@@ -1216,6 +1219,62 @@
+@@ -1217,6 +1220,62 @@
        quiesce();
      endtask
  
@@ -89,7 +89,7 @@
      task power_up(bit from_unknown = 1'b0, bit link = 1'b1);
        // Resets fall before the first clock edge, or after 5 ns of clocks on an
        // unknown state for the four-state run.
-@@ -1305,6 +1364,9 @@
+@@ -1306,6 +1365,9 @@
        set_ready(90, 90, 90);
        pt_activity = 50;
  
@@ -99,7 +99,7 @@
        // status polling over the ring while traffic runs
        ring_poll = 1'b1;
        fork
-@@ -1613,6 +1675,7 @@
+@@ -1614,6 +1676,7 @@
        expect_summary(4'b0000, "after power-up");
        error_case(2, 2, FAULT_FLIP);
        expect_summary(4'b0001, "after a run failed by CRC");
@@ -107,7 +107,7 @@
        error_case(1, 1, FAULT_SEQ);
        expect_summary(4'b0011, "after a run failed by a sequence gap");
        write_summary(32'h0000_0001);
-@@ -1625,6 +1688,34 @@
+@@ -1626,6 +1689,34 @@
        expect_summary(4'b0011, "after a second run failed by a sequence gap");
        clear_summary_bits(4'b0011, "after runs failed by CRC and by a gap");
  
@@ -142,7 +142,7 @@
        // CRC errors and losses at every position of runs of each length
        for (int runlen = 0; runlen <= MAX_RUNLEN; runlen++) begin
          for (int position = 0; position <= runlen; position++) begin
-@@ -1756,6 +1847,20 @@
+@@ -1757,6 +1848,20 @@
        error_case(1, 1, FAULT_FLIP);
        if (repeats_seen == prior) fail("replay flit with a wrong number was taken");
  
@@ -163,7 +163,7 @@
        // replay timeout, with the status read while discarding
        set_timeout(100);
        host_ignore = 1000;
-@@ -1850,6 +1955,7 @@
+@@ -1851,6 +1956,7 @@
        // ERROR_SUMMARY bit 2 of a malformed control flit
        malformed_flit();
        expect_summary(4'b0100, "after a malformed control flit");
@@ -171,7 +171,7 @@
        error_case(1, 1, FAULT_FLIP);
        error_case(2, 2, FAULT_SEQ);
        write_summary(32'h0000_0004);
-@@ -1931,6 +2037,28 @@
+@@ -1932,6 +2038,28 @@
          reg_expect(8'(address));
        end
  
@@ -200,7 +200,7 @@
        // ERROR_SUMMARY at 8'h0C answers with status 0, and bits 31:4 read 0
        malformed_flit();
        reg_read(REG_ERROR_SUMMARY, data);
-@@ -1943,7 +2071,7 @@
+@@ -1944,7 +2072,7 @@
  
        for (int n = 0; n < 12; n++) begin
          case (n)
@@ -209,7 +209,7 @@
            1: address = 8'h0F;
            2: address = 8'h10;
            3: address = 8'h80;
-@@ -2234,6 +2362,7 @@
+@@ -2235,6 +2363,7 @@
        quiesce();
        check_credits();
        expect_summary(4'b1000, "after a staging overrun");
@@ -217,7 +217,7 @@
        write_summary(32'h0000_0008);
        expect_summary(4'b0000, "after bit 3 was cleared");
  
-@@ -2332,6 +2461,7 @@
+@@ -2333,6 +2462,7 @@
        // every bit set, then cleared one at a time
        malformed_flit();
        expect_summary(4'b1111, "after a malformed control flit");
@@ -225,7 +225,7 @@
        clear_summary_bits(4'b1111, "after each kind of event");
  
        // long stalls with the host keeping to its credits
-@@ -2449,11 +2579,20 @@
+@@ -2450,11 +2580,20 @@
        error_case(1, 1, FAULT_SEQ);
        malformed_flit();
        expect_summary(4'b1111, "before a core reset");
@@ -246,7 +246,7 @@
        // ring accesses during a core reset, then one in the first ring cycle
        // after the reset ends, at several phases of the release
        reg_write(REG_SCRATCH, 32'hC0DE_0001);
-@@ -2468,6 +2607,8 @@
+@@ -2469,6 +2608,8 @@
            reg_write(REG_REPLAY_TIMEOUT, 32'h0000_0010, RING_IN_RESET);
            reg_read(REG_ERROR_SUMMARY, data, RING_IN_RESET);
            reg_write(REG_ERROR_SUMMARY, 32'h0000_000F, RING_IN_RESET);
@@ -255,7 +255,7 @@
          end
          @(posedge ring_clk);
          ring_post(ring_packet(1'b0, 1'b0, NODE_ID, REG_STATUS, '0));
-@@ -2495,6 +2636,45 @@
+@@ -2496,6 +2637,45 @@
        traffic(100);
        quiesce();
  
@@ -301,7 +301,7 @@
        // Replay flit 0 and a control flit with a read, sent before a core reset
        // and arriving after it, across the reset and then up to 60 cycles
        // before the guard time ends. Neither may be taken, and the restart
-@@ -2575,6 +2755,28 @@
+@@ -2576,6 +2756,28 @@
          wait_link();
        end
  
@@ -330,7 +330,7 @@
        // core reset while a replay is awaited
        host_ignore = 1000;
        prior = requests_seen;
-@@ -2730,6 +2932,37 @@
+@@ -2732,6 +2934,37 @@
        expect_summary(4'b1101, "after a PHY reset while a replay was awaited");
        set_ready(90, 90, 90);
  
@@ -368,7 +368,7 @@
        // PHY resets in mid-traffic
        for (int n = 0; n < 16; n++) begin
          traffic(100000);
-@@ -2962,6 +3195,8 @@
+@@ -3041,6 +3274,8 @@
        error_case(1, 1, FAULT_FLIP);
        malformed_flit();
        expect_summary(4'b1111, "before a ring reset");
@@ -377,7 +377,7 @@
        set_ready(90, 90, 90);
  
        // ring reset with no access
-@@ -2972,6 +3207,50 @@
+@@ -3051,6 +3286,50 @@
          fail("read in the first ring cycle after a ring reset failed");
        expect_summary(4'b1111, "after a ring reset");
  
@@ -428,7 +428,7 @@
        // ring reset aborting an access in flight
        for (int n = 0; n < 6; n++) begin
          fork
-@@ -3208,6 +3487,9 @@
+@@ -3287,6 +3566,9 @@
        wait_cycles(100);
        pulse_core_reset(3.0);
        wait_link();
