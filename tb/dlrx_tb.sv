@@ -3016,6 +3016,11 @@ module dlrx_tb;
         reg_expect(REG_SCRATCH);
       end
 
+      // Every trial must have met its load edge, or the offsets missed the window
+      if (on_edge != 24)
+        fail($sformatf("core reset in the ring cycle before the load: %0d of 24 replies loaded at the clean access's edge",
+                       on_edge));
+
       info($sformatf("core reset in the ring cycle before the load: load at ring edge %0d (read) and %0d (write) after arrival; reads %0d with status 0, %0d with status 1; writes %0d with status 0, %0d with status 1; %0d of 24 loaded at that edge",
                      load_edge[0], load_edge[1], done_count[0], reset_count[0], done_count[1],
                      reset_count[1], on_edge));

@@ -368,7 +368,7 @@
        // PHY resets in mid-traffic
        for (int n = 0; n < 16; n++) begin
          traffic(100000);
-@@ -3041,6 +3274,8 @@
+@@ -3046,6 +3279,8 @@
        error_case(1, 1, FAULT_FLIP);
        malformed_flit();
        expect_summary(4'b1111, "before a ring reset");
@@ -377,7 +377,7 @@
        set_ready(90, 90, 90);
  
        // ring reset with no access
-@@ -3051,6 +3286,50 @@
+@@ -3056,6 +3291,50 @@
          fail("read in the first ring cycle after a ring reset failed");
        expect_summary(4'b1111, "after a ring reset");
  
@@ -428,7 +428,7 @@
        // ring reset aborting an access in flight
        for (int n = 0; n < 6; n++) begin
          fork
-@@ -3287,6 +3566,9 @@
+@@ -3292,6 +3571,9 @@
        wait_cycles(100);
        pulse_core_reset(3.0);
        wait_link();
