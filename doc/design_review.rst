@@ -565,3 +565,53 @@ T1-9   Draw 3: 1 caught by ``proto`` (commit aabfe31, before this row was
 T1-10  Draw 7: 5 caught by ``xcheck``, 18 by ``wrap``, 102 by ``reset_core``;
        0 and 27 proved.
 ====== ==========================================================================
+
+13 Review of release 1.5 (ring reply)
+=====================================
+
+Release 1.5 mends the reply of the register ring node, which a core reset
+could rewrite while the ring side was loading it. The RTL keeps the
+acknowledge up through a core reset until the synchronized request drops,
+and both levels take the change as a metal-only change on their routed
+layouts. The items below were listed after a working sign-off of both
+levels (run 42) and before the recorded runs.
+
+====== ============================================= ============================================== ==============================
+ID     Case                                          Decision                                       Test or run
+====== ============================================= ============================================== ==============================
+R5-1   A core reset clears the acknowledge while     The acknowledge is kept through a core reset   assertion ``a_reply_held`` in
+       ``request_clk`` is up, and the stale branch   while ``request_clk`` is up. The stale branch  the ring node; ring unit bench
+       rewrites ``reply_status`` one cycle later.    cannot fire until the ring side has dropped    (fails on the old node); run
+       The ring side sees the acknowledge and the    its request, and the ring side sends the done  ``reset_core`` with resets in
+       core's state two ring cycles late and can     reply or its own status-1 reply on abort       the ring cycle before the
+       load the reply from registers that changed                                                   reply's load
+R5-2   Other data that one domain's reset alone      The ring reset clears ``busy`` and the         crossing waivers of both
+       changes under the other domain's sampling     request but not the request fields. A take     levels state what the RTL
+                                                     reloads them one ring edge (10 ns) after the   keeps; ring unit bench with
+                                                     request drops at the earliest, and             random ring and core resets
+                                                     ``access_valid`` needs ``request_clk``, which  and the synchronizer model
+                                                     drops within two ``clk`` cycles. No other      that resolves changing inputs
+                                                     register of the node is changed by a reset     at random
+                                                     while the other side can sample it
+R5-3   An acknowledge kept through a reset could     The ring side ends every access by complete    runs ``reset_core`` and
+       hold the handshake                            or abort and drops its request, which drops    ``reset_ring``; ring unit
+                                                     the acknowledge two ``clk`` cycles later. A    bench, 73 to 89 core resets
+                                                     new request waits for the acknowledge to       a seed
+                                                     fall as before
+R5-4   A proof that starts from any state can meet   The ``access_done`` proof assumes at its       ``make proof-access-done``:
+       an armed access with the acknowledge up,      start, and proves at every step, that nothing  proof and reach pass at both
+       which the kept acknowledge then holds         is armed while an access waits or is           levels, twins fail
+                                                     acknowledged; reset and arming preserve it
+R5-5   The change must not move a cell: the taped    Spare cells of the register cluster, next to   ``[frozen]`` with
+       base layers of release 1.3 stay, at both      the node, wired by metal alone. ``dlrx-eco2``  ``base_layers`` at both
+       levels                                        applies its own mapping unchanged on top, so   levels; goals of no cell
+                                                     the two mappings must share no spare           added, removed, moved or
+                                                                                                    resized, 9 and 79 nets
+                                                                                                    rerouted; mask-set report
+R5-6   The new nets add load and wire to the node's  Aims of the stage's timing round: slew 70 ps,  ``make ring-timing``; sign-off
+       own flops                                     setup +50 ps, hold +3 ps on every changed net  slack and electrical checks
+R5-7   The register cluster runs out of spares       Recorded with the pool that is left            integration notes, section
+                                                                                                    12.2
+R5-8   The RTL change moves the mutant draw          The bars must hold at both levels with the     sign-off mutants at both
+                                                     default draw                                   levels
+====== ============================================= ============================================== ==============================
