@@ -1671,3 +1671,88 @@ The load of the machine moves the wall times by more than the new steps
 add. The longest run is ``wrap``, at 73 us of simulated time and 1.5 s of
 wall time at ``dlrx``, within its 120 us watchdog. Every run stays far under
 the check's limit of 40 s for all twelve together.
+
+10 Release 1.5: the ring reply under a core reset
+=================================================
+
+10.1 Assertion
+--------------
+
+The ring node holds the assertion ``a_reply_held``. At every ``clk`` edge at
+which the ring side's request is up and the acknowledge is up or in either
+stage of ``u_acknowledge_sync``, ``reply_status`` and ``reply_data`` must
+keep their values at the next edge. The ring side can load the reply at any
+ring edge in that window. A zero-delay simulation of the old node shows only
+a clean status-1 reply at the ports, so the assertion, and no port check, is
+what shows the fault.
+
+The assertion was committed on the old node first (commit 4b6b97e). The
+results on both nodes are below.
+
+======================================= ============================== ==============================
+Bench                                   Old node (4b6b97e)             Mended node (56caeaa on)
+======================================= ============================== ==============================
+ring unit bench, real synchronizer      fails at seeds 1 and 2         passes at seeds 1 to 5
+ring unit bench, random-resolving       fails at seeds 1 and 2         passes at seeds 1 to 5
+synchronizer model
+top-level run ``reset_core``, bench of  fails at 38.3 us, in the step  passes
+56caeaa and with the new sequence       of an access crossing when a
+                                        core reset begins (38.1 us
+                                        with the sequence)
+new sequence alone, first in the run    fails at the first reset,      passes
+                                        926 ns
+new sequence, assertions off            passes at the ports, 4 replies passes, 24 with status 0
+                                        with status 0 and 20 with
+                                        status 1
+======================================= ============================== ==============================
+
+The formal reader takes no concurrent assertions, so ``make
+proof-access-done`` reads a copy of the node without its checks.
+
+10.2 Core reset before the reply's load
+---------------------------------------
+
+Run ``reset_core`` ends with a directed sequence. A clean read and a clean
+write of SCRATCH give the ring edge at which the reply is loaded, the fourth
+after the request arrives. Then 16 reads and 8 writes follow, each with
+``rst_n`` falling in the ring cycle before that edge, at 24 offsets spread
+over the cycle. The ring cycle holds 11 ``clk`` periods, so the offsets also
+fall at 24 phases of ``clk``, one in each 24th of its period. The reset is
+4 ns or 16 ns wide. Every reply must be status 0 with the register's value
+(the written data for a write) or status 1 with 0 (the written data for a
+write), exactly once within 16 ring cycles, and every trial must be loaded at
+the edge of the clean access, or the run fails.
+
+====================== ========================== ==========================
+Level                  Reads, status 0 and 1      Writes, status 0 and 1
+====================== ========================== ==========================
+``dlrx``               16, 0                      8, 0
+``dlrx-eco2``          16, 0                      8, 0
+====================== ========================== ==========================
+
+Every trial is answered by the done reply, because the core had done the
+access before the reset fell. The status-1 arm of the check is reached by
+the old node, and by a scratch copy with the resets three ring cycles
+earlier, where all 24 replies carry status 1. That copy also fails the
+load-edge check, with 23 of 24 trials at the edge, which shows the check
+working. The sequence lengthens run ``reset_core`` from 68 to 85 us of
+simulated time at ``dlrx`` and from 76 to 93 us at ``dlrx-eco2``, about
+0.1 s of wall time in the check's build.
+
+10.3 Proof, coverage and mutants
+--------------------------------
+
+The proof of ``access_done`` starts from any state. With the acknowledge
+kept, a start with an access armed and the acknowledge up let the mutant's
+stray ``access_done`` reach a reply, and the proof failed at step 1. It now
+assumes at the start, and proves at every step, that nothing is armed while
+an access waits or is acknowledged, which reset and arming preserve. Proof
+and reach pass at both levels, and both twins still fail.
+
+Coverage stays at 100% of lines and 99.66% of branches at both levels (632
+of 632 and 291 of 292 at ``dlrx``, 638 of 638 and 295 of 296 at
+``dlrx-eco2``), with the same uncovered ``else`` of ``if (access_done)`` in
+the ring node. The default mutant draw catches 28 of 30 and 20 of 20 at both
+levels. Its survivors are mutants 1 and 27, proved by ``make
+proof-access-done`` and ``make proof-counter-gate`` as before. The other
+draws were not run again.
