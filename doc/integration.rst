@@ -661,3 +661,38 @@ A further change to the register unit must therefore take its spares from
 the spread clump 17 um south of the cluster (one each of SDFH, NAND2, NOR2,
 INV and XOR2) or from the replay and crc clusters 55 um and more away,
 behind a spare buffer.
+
+
+13 Release 1.5 (ring reply)
+===========================
+
+13.1 What changes for the chip
+------------------------------
+
+Release 1.5 mends the reply of the register ring node at both levels by a
+metal-only change of release 1.3's layout (implementation plan, section
+16). Every cell, its place and the fill stay release 1.3's, and the change
+is made on V1 to M5.
+
+- **Ring.** A core reset that falls after the node has done an access, and
+  before the ring side has sent the reply, keeps the reply as it was. The
+  ring master receives either status 0 with the register's value (the
+  written data for a write) or status 1, never a mix of the two (interface
+  specification, section 6.5). Every other behaviour is release 1.3's, or
+  release 1.4's at ``dlrx-eco2``.
+- **Abstract and views.** The block's pins and outline are unchanged, so the
+  chip's floorplan and pin access need no change. The views are rebuilt from
+  the final database of each level. The paths through the change lie inside
+  the ``clk`` domain of the node.
+- **Scan.** No flop is added, and the chain tables of sections 11.1 and 12.1
+  hold.
+
+13.2 Spare pool that remains
+----------------------------
+
+The change uses three spares of the regs cluster that release 1.4 left, two
+NOR2 and the XNOR2, and the mapping of ``dlrx-eco2`` stays as it was. At
+``dlrx`` 287 of the 290 spares remain. At ``dlrx-eco2`` the pool is that of
+section 12.2 less these three, 241 spares, and the regs cluster keeps one
+XOR2. In each level's ``dlrx_spares.txt`` the spares that its changes use
+read ``used``.

@@ -1353,3 +1353,64 @@ holds every other wire as special wiring, which the router does not move, and
 routes the 79. Their wiring is then spliced into the patched DEF, which must
 read as release 1.3's DEF for every other net. The goal nets_rerouted is
 bounded at 79 from this count.
+
+16 Metal-only change of release 1.5
+===================================
+
+Release 1.5 mends the ring node's reply (design review, section 13) in metal
+alone, on release 1.3's routed layout, so that both levels keep release
+1.3's cells, places and fill. The layout stages rebuild release 1.3 from the
+block's RTL with the ring node patched back (``eco/ring-reply/base``), and
+the change's stage takes that layout as its start. Its result is the final
+layout of ``dlrx`` and the start of ``dlrx-eco2``. The mapping is
+``eco/ring-reply/spare_map.tsv``, in the format of section 15.
+
+16.1 Logic
+----------
+
+The synthesized next state of the acknowledge flop is
+
+::
+
+  acknowledge_next = AOI21(acknowledge_n, waiting_next, clear)
+  clear            = AO21(request_n, waiting_n, reset)
+
+where ``reset`` is the inverted synchronized core reset, ``u_wdata._2606_``
+on the layout. During a core reset ``clear`` is 1, so the flop takes 0. The
+change moves the AO21's B input (``u_ring._424_``) to
+
+::
+
+  clear_in_reset = NOR2(reset_n, NOR2(acknowledge_n, XNOR2(request, 0)))
+
+which is 1 in a core reset unless the acknowledge and ``request_clk`` are
+both up. The acknowledge then holds its value in a core reset while
+``request_clk`` is up, and falls as before once it drops. The change edits
+exactly the next-state function that the mended RTL gives, so the sign-off's
+equivalence and RTL checks judge it register by register.
+
+16.2 Spares and nets
+--------------------
+
+The table below lists the three spares of the register cluster that the
+change uses and the nets that it joins.
+
+===================== ====== ================================ ============================
+Spare                 Master Inputs                           Output
+===================== ====== ================================ ============================
+spare_regs_xnor2_0    XNOR2  ``request_clk`` (net112697), tie ``ring_request_low``
+                             low
+spare_regs_nor2_6     NOR2   ``acknowledge_n`` (net113454),   ``ring_acknowledge_held``
+                             ``ring_request_low``
+spare_regs_nor2_7     NOR2   ``reset_n`` (net102436),         ``ring_acknowledge_clear``,
+                             ``ring_acknowledge_held``        to ``u_ring._424_`` B
+===================== ====== ================================ ============================
+
+The inputs come from inverters and buffers that already stand in the node,
+not from the flops' own outputs. A first mapping took the QN outputs of the
+acknowledge and request synchronizer flops 12 um across to the NOR2, and the
+stage's timing round read 79.2 and 81.8 ps of slew on them, over the aim of
+70 ps. With the mapping above every changed net meets the aims, the worst at
+67.3 ps (``net113454``). The change edits 9 pins, and its 9 changed nets are
+routed with every other wire held, with no marker. After it, the register cluster
+keeps one spare gate, an XOR2 (integration notes, section 12.2).
