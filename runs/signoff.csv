@@ -9,11 +9,11 @@ dlrx,exceptions,26
 dlrx,hold_slack_ns,0.003857
 dlrx,max_delays_ns,12.159
 dlrx,period_ns,0.909
-dlrx,power_mw,51.6367
+dlrx,power_mw,51.6368
 dlrx,setup_slack_ns,0.064366
-dlrx,synth_cells,26458
+dlrx,synth_cells,26279
 dlrx,timed_endpoints,48667
-dlrx,wire_length_um,345089
+dlrx,wire_length_um,345125
 dlrx-eco1,bench_peak_flit_interval_cycles,2
 dlrx-eco1,bench_release_latency_cycles,10
 dlrx-eco1,cell_area_um2,7773.6
@@ -39,8 +39,8 @@ dlrx-eco2,exceptions,26
 dlrx-eco2,hold_slack_ns,0.003857
 dlrx-eco2,max_delays_ns,12.159
 dlrx-eco2,period_ns,0.909
-dlrx-eco2,power_mw,51.6168
+dlrx-eco2,power_mw,51.6171
 dlrx-eco2,setup_slack_ns,0.064366
-dlrx-eco2,synth_cells,26305
+dlrx-eco2,synth_cells,26436
 dlrx-eco2,timed_endpoints,48683
-dlrx-eco2,wire_length_um,345464
+dlrx-eco2,wire_length_um,345495
