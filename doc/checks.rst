@@ -690,8 +690,8 @@ The rule cannot tell apart:
 --------------------------
 
 ``make mask-set ECO_GDS=... ECO_DEF=...`` compares ``START_GDS`` (by default
-the final GDS of this build) with the ECO's GDS, using ``SPARE_MAP`` (by
-default ``eco/dlrx-eco2/spare_map.tsv``), and writes
+release 1.3's final GDS) with the ECO's GDS, using ``SPARE_MAP`` (by
+default ``eco/ring-reply/spare_map.tsv``), and writes
 ``build/mask_set/mask_set.rpt``. Every layer is compared in deep mode, with
 four worker processes of one thread each. The report ends in a ``PASS``
 line, or in one ``FAIL`` line for each broken rule and exit status 1. A
@@ -738,3 +738,27 @@ On the change's own GDS (run 35) against release 1.3's, the report passed
 in 208 s on a shared machine with the mask set V1, M2 to M7 and V2 to V6.
 Every layer below M1, M1 and its pin layer, V7, M8 and M9 read no change,
 so no VIA12 enclosure stood out of its pin.
+
+17 Checks of release 1.5
+========================
+
+Release 1.5 makes the ring reply change on release 1.3's layout, and
+``dlrx-eco2`` makes its own change on the result, so each level's layout is
+now a change made on spares. The checks of sections 15 and 16 run at both
+levels, each against its own start:
+
+============= ======================================== ==========================================
+Level         Spare mapping (``SPARE_MAP``)            Mask set and change report against
+============= ======================================== ==========================================
+``dlrx``      ``eco/ring-reply/spare_map.tsv``         release 1.3 (``make ring-mask-set``,
+                                                       ``make ring-changes``)
+``dlrx-eco2`` both mappings under one header           ``dlrx`` (``make eco2-mask-set``,
+              (``build/dlrx-eco2/spare_maps.tsv``)     ``make eco2-changes``)
+============= ======================================== ==========================================
+
+At ``dlrx`` the spare check's self-test now runs with the mapping given, so
+the cases of section 13 go to unused spares and the mapped cases of section
+15 to the ring reply change's rows (``still_tied`` on the XNOR2's A,
+``keep_untied`` on its B). The change report counts a net as a clock net when
+it reaches a CLK pin, so the tie nets of the spare flops, which hold their
+CLK pins low, read as clock nets. ``spare_regs_low_0`` is one of them.

@@ -2,9 +2,8 @@
 # layout_changes.mk  change report between two layouts
 # ---------------------------------------------------------------------------
 # The report reads both DEFs as they stand and rebuilds nothing. START_DEF
-# is the layout before a change, by default the final one of this build,
-# and CHANGES_FINAL_DEF the layout after it, which must be given.
-START_DEF            ?= $(BUILD_ROOT)/$(DESIGN)/final/final.def
+# is the layout before a change, by default release 1.3's final one, and
+# CHANGES_FINAL_DEF the layout after it, which must be given.
 CHANGES_FINAL_DEF    ?=
 CHANGES_REPORT       ?= $(BUILD_ROOT)/layout_changes/changes.rpt
 CHANGES_CASES         = $(BUILD_ROOT)/layout_changes/cases

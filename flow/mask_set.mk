@@ -1,14 +1,11 @@
 # ---------------------------------------------------------------------------
 # mask_set.mk  mask set of a metal-only ECO from two GDS files
 # ---------------------------------------------------------------------------
-# START_GDS is the layout before the ECO, by default the final GDS of this
-# build. ECO_GDS and ECO_DEF are the ECO's layout and must be given, and
-# SPARE_MAP is its spare mapping.
-START_GDS        ?= $(FINAL_GDS)
-START_DEF        ?= $(FINAL_DEF)
+# START_GDS is the layout before the ECO, by default release 1.3's final
+# GDS, the start of the ring reply change. ECO_GDS and ECO_DEF are the ECO's
+# layout and must be given, and SPARE_MAP is its spare mapping.
 ECO_GDS          ?=
 ECO_DEF          ?=
-SPARE_MAP        ?= eco/dlrx-eco2/spare_map.tsv
 MASK_SET_REPORT  ?= $(BUILD_ROOT)/mask_set/mask_set.rpt
 MASK_SET_CASES    = $(BUILD_ROOT)/mask_set/cases
 MASK_SET_THREADS  = 4
