@@ -574,7 +574,8 @@ could rewrite while the ring side was loading it. The RTL keeps the
 acknowledge up through a core reset until the synchronized request drops,
 and both levels take the change as a metal-only change on their routed
 layouts. The items below were listed after a working sign-off of both
-levels (run 42) and before the recorded runs.
+levels (run 42). They were committed two minutes after the recorded runs
+(run 43) had started, before any of their results.
 
 ====== ============================================= ============================================== ==============================
 ID     Case                                          Decision                                       Test or run
