@@ -25,7 +25,9 @@ standard-cell area without fill; ``--`` marks a figure that was not kept.
 Runs 22 to 29 give the flow's figures of the final database, and runs 27 and
 30 to 33 the sign-off's. Runs 34 to 37 are the metal-only change of release
 1.4 on release 1.3's database; its RTL column names the base RTL, and run 34
-gives the flow's figures of its stage. Records of the runs follow in section 3.
+gives the flow's figures of its stage. Runs 42 to 44 are the metal-only ring
+reply change of release 1.5 on the same database, whose RTL (commit 56caeaa)
+only the equivalence check reads. Records of the runs follow in section 3.
 
 ==== ======= ========== ======= ======= ============ ========== ===== ========== ======== ==========================
 Run  RTL     Stage      WNS ps  TNS ps  Hold SS/FF   Overflow   DRC   Area um2   Cells    Result
@@ -74,6 +76,9 @@ Run  RTL     Stage      WNS ps  TNS ps  Hold SS/FF   Overflow   DRC   Area um2  
 39   acfb059 mutants    --      --      --           --         --    --         --       every draw at both bars
 40   acfb059 sign-off   +64.4   0       +26.6/+3.9   --         0     7719.0     45,984   both levels recorded
 41   acfb059 release    +64.4   0       +26.6/+3.9   --         0     7719.0     45,984   release 1.4.1, clean clone
+42   acfb059 sign-off   +64.4   0       +26.6/+3.9   --         0     7719.0     45,984   ring reply change, both
+43   acfb059 sign-off   +64.4   0       +26.6/+3.9   --         0     7719.0     45,984   both levels recorded
+44   acfb059 release    +64.4   0       +26.6/+3.9   --         0     7719.0     45,984   release 1.5, clean clone
 ==== ======= ========== ======= ======= ============ ========== ===== ========== ======== ==========================
 
 3 Records
@@ -105,18 +110,19 @@ File                           Record
 ``run_release_1_4.rst``        Release 1.4: the metal-only change (runs 34 to 37)
 ``run_release_1_4_1.rst``      Release 1.4.1: the testbench in every mutant draw
                                (runs 38 to 41)
+``run_release_1_5.rst``        Release 1.5: the ring reply change (runs 42 to 44)
 ============================== ==============================================
 
 4 Open
 ======
 
-Runs 16, 18, 20, 33, 37 and 41 left no open item of the sign-off command, of
-its release bars or of the own checks, so ``signoff/pending`` stays removed.
-The known limits of the releases and the targets that stay pending are listed
-in doc/release.rst, sections 2.4, 3.4, 4.3, 4.4, 5.4, 6.3, 6.5 and 7.4: for
-releases 1.3, 1.4 and 1.4.1 the standard-cell power (12.01 and 11.99 mW
-against 11.0 mW), the repair and slew buffers (classified, but only some
-large classes fixed at their causes) and the mean ``clk`` arrival carried
-from release 1.1. The mutants of all modules at the default draw (27 of 30
-against 28 in releases 1.3 and 1.4) read 28 of 30 with the testbench of
-release 1.4.1.
+Runs 16, 18, 20, 33, 37, 41 and 44 left no open item of the sign-off
+command, of its release bars or of the own checks, so ``signoff/pending``
+stays removed. The known limits of the releases and the targets that stay
+pending are listed in doc/release.rst, sections 2.4, 3.4, 4.4, 5.3, 5.4,
+6.4, 7.3, 7.5 and 8.4: for releases 1.3 to 1.5 the standard-cell power
+(12.01 and 11.99 mW against 11.0 mW), the repair and slew buffers
+(classified, but only some large classes fixed at their causes) and the mean
+``clk`` arrival carried from release 1.1. The mutants of all modules at the
+default draw (27 of 30 against 28 in releases 1.3 and 1.4) read 28 of 30
+with the testbench of release 1.4.1 and after.
