@@ -415,7 +415,7 @@ on its final database (``make eco1-own-checks``, files in
 ``build/checks/dlrx-eco1``) and by the hand-off view checks on its views
 (``make eco1-handoff-check``). The checks below were added for the ECO
 itself. All of them run at the release commit df4afef, where the level is
-built (release notes, section 5.5).
+built (release notes, section 6.5).
 
 Main no longer carries the level. ``eco1-sources``, ``eco1-cones-selftest``,
 the start-cell check of the ECO stage and ``eco1-lef-check`` were retired

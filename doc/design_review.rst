@@ -327,7 +327,7 @@ ID    Outcome
 N-1   Landed first (commits 5ae4d48 to 44b099f). ``signoff lock`` passes in the
       work tree, and the lock check of the whole sign-off passes.
 N-2   ``signoff lock`` at df4afef with the current lock reports ``LOCK FAIL`` on
-      the testbench and model, as the release notes, section 5.5, explain.
+      the testbench and model, as the release notes, section 6.5, explain.
 N-3   Confirmed as the check's own instrumentation, on a reset synchronizer's
       clear rather than a clock gate's clock (verification record, section 7);
       no design change.

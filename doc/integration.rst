@@ -680,8 +680,8 @@ is made on V1 to M5.
   written data for a write) or status 1, never a mix of the two (interface
   specification, section 6.5). Every other behaviour is release 1.3's, or
   release 1.4's at ``dlrx-eco2``.
-- **Abstract and views.** The block's pins and outline are unchanged, so the
-  chip's floorplan and pin access need no change. The views are rebuilt from
+- **Abstract and views.** The LEF of both levels is byte for byte release
+  1.3's, so the chip's floorplan and pin access need no change. The views are rebuilt from
   the final database of each level. The paths through the change lie inside
   the ``clk`` domain of the node.
 - **Scan.** No flop is added, and the chain tables of sections 11.1 and 12.1

@@ -5,16 +5,21 @@ Gianfar-DLRX releases
 1 Releases
 ==========
 
-Six releases of ``dlrx`` are signed off. Each is rebuilt from its commit by
-``make release`` in a clean checkout. Releases 1.2 and 1.4 are ECO levels on
-the routed database of the release before: ``dlrx-eco1``, a functional ECO
-on release 1.1, and ``dlrx-eco2``, a metal-only change on release 1.3. The
-same command rebuilds and signs off such a level after ``dlrx`` at its
+Seven releases of ``dlrx`` are signed off. Each is rebuilt from its commit
+by ``make release`` in a clean checkout. Releases 1.2 and 1.4 are ECO levels
+on the routed database of the release before: ``dlrx-eco1``, a functional
+ECO on release 1.1, and ``dlrx-eco2``, a metal-only change on release 1.3.
+The same command rebuilds and signs off such a level after ``dlrx`` at its
 commit. Releases 1.0, 1.1 and 1.3 are base layouts of ``dlrx`` alone.
+Release 1.5 makes a metal-only change on release 1.3's layout at both
+levels, with ``dlrx-eco2`` on top of it.
 
 =========== ========== ======== ===============================================
 Release     Commit     Run      Content
 =========== ========== ======== ===============================================
+1.5         3cdb790    run 44   the ring reply kept through a core reset, by
+                                a metal-only change on spare cells of 1.3, at
+                                both levels
 1.4.1       b7c596e    run 41   release 1.4 with a testbench that runs and
                                 meets both mutant bars in every draw
 1.4         2b156cd    run 37   ERROR_MASK at 8'h0D, by a metal-only change on
@@ -28,10 +33,148 @@ Release     Commit     Run      Content
 1.0         b3f27a4    run 16   first sign-off at the specification's targets
 =========== ========== ======== ===============================================
 
-2 Release 1.4.1
-===============
+2 Release 1.5
+=============
 
 2.1 Release
+-----------
+
+Release 1.5 mends the reply of the register ring node, which a core reset
+could change while the ring side was loading it, at both levels. ``dlrx`` is
+release 1.3's layout with the change made in metal on spare cells, and
+``dlrx-eco2`` is release 1.4's change made on that result. Every cell, its
+place and the fill are release 1.3's at both levels. Its figures come from
+run 44, a rebuild of commit 3cdb790 from a clean checkout by ``make
+release``. The lines that decide are below (runs/signoff_release_1_5.txt).
+
+::
+
+  dlrx layout start              release 1.3's final DEF, md5 74d30ebfc959e531318f1fea602e8494
+  dlrx ring reply stage          def_splice: 9 changed nets routed in, 47800 nets as in the start DEF, 0 new vias
+                                 the database's own DEF reads as the spliced DEF
+  dlrx whole sign-off            SIGNOFF PASS dlrx: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  dlrx own checks                own checks: all passed
+  dlrx spare self-test           selftest: still_tied, keep_untied, unused_changed and bad_map were caught
+  dlrx mask set                  PASS mask set: V1 M2 V2 M3 V3 M4 V4 M5
+  dlrx-eco2 stage                def_splice: 79 changed nets routed in, 47776 nets as in the start DEF, 0 new vias
+                                 the database's own DEF reads as the spliced DEF
+  dlrx-eco2 whole sign-off       SIGNOFF PASS dlrx-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  dlrx-eco2 own checks           own checks: all passed
+  dlrx-eco2 scan self-test       selftest: the listed spliced spare passed, chain 0 with 766 flops
+                                 selftest: the unlisted spliced spare was caught
+  dlrx-eco2 mask set             PASS mask set: V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+                                 selftest: cell_moved exited 1: FAIL 1/0 well drawing below M1 changed
+  dlrx release run               SIGNOFF PASS dlrx: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  dlrx hand-off views            handoff views: 19 passed, 0 failed; selftest: 19 of 19 planted faults caught
+  dlrx-eco2 release run          SIGNOFF PASS dlrx-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  dlrx-eco2 hand-off views       handoff views: 19 passed, 0 failed; selftest: 19 of 19 planted faults caught
+  dlrx-eco2 LEF                  LEF of dlrx-eco2 equals dlrx's (11517 lines)
+  clock reports                  Every clock trunk is on M6 and M7 apart from pin access.
+
+The hand-off LEF of ``dlrx`` equals release 1.3's byte for byte, by a
+comparison after run 44 with the LEF that ``make handoff`` rebuilt at
+commit 9067c4d.
+
+2.2 Changes
+-----------
+
+- RTL (commit 56caeaa): a core reset keeps the ring node's acknowledge up
+  while ``request_clk`` is up, so the reply registers cannot change from the
+  acknowledge until the ring side drops its request. The ring side then
+  sends the done reply, or its own status-1 reply on abort. The assertion
+  ``a_reply_held`` in the node checks that the reply registers hold over
+  that window (commit 4b6b97e, committed on the old node first).
+- Crossing waivers of both levels: the reply's and the request fields'
+  reasons state what the RTL keeps. No other register of the node is
+  changed by one domain's reset while the other side can sample it
+  (design review, section 13).
+- Testbench: run ``reset_core`` ends with 24 accesses with ``rst_n`` falling
+  in the ring cycle before the reply's load, at 24 phases of ``clk``
+  (verification record, section 10.2). The model did not change but for a
+  comment.
+- Proof: ``make proof-access-done`` holds the invariant that nothing is
+  armed while an access waits or is acknowledged, and reads the node without
+  its checks.
+- Layout: the layout stages rebuild release 1.3 from the RTL with the ring
+  node patched back (``eco/ring-reply/base``), and the new stage
+  (``eco/ring-reply.mk``) makes the change on three spares of the register
+  cluster (implementation plan, section 16). The spare-ECO scripts of
+  release 1.4 serve both changes under new names (``flow/spare_eco_*.tcl``).
+  ``signoff/dlrx.toml`` reads the synthesis of the block's RTL, holds the
+  base layers of release 1.3 under ``[frozen]`` and bounds the change by
+  goals.
+- Documents: the interface specification states the ring reset's release
+  edge (section 6.4) and seven points that it left open (sections 2.6, 2.7,
+  5, 6.3 and 6.5), and the integration notes tell the ring master when to
+  send after a ring reset (section 3.1).
+
+2.3 Results against the targets of the job
+------------------------------------------
+
+The job's targets and the figures that meet them are listed below, from run
+44 unless another run is named.
+
+======================================= ========================================= ======
+Target                                  Result                                    Met
+======================================= ========================================= ======
+reply registers unchanged from the      the acknowledge is kept through a core    yes
+acknowledge until the ring side takes   reset; ``a_reply_held`` holds in every
+the reply or gives up                   run at both levels and in the ring unit
+                                        bench
+every other place where one domain's    checked; the request fields change one    yes
+reset alone changes data that the       ring edge after the request drops at the
+other may sample                        earliest, far outside ``access_valid``'s
+                                        two ``clk`` cycles, and nothing else was
+                                        found
+waiver reasons state what the RTL       both levels                               yes
+keeps
+a test that fails before the mend       ``a_reply_held`` fails on the old node    yes
+                                        in the ring unit bench and in run
+                                        ``reset_core``; the new sequence fails
+                                        there at its first reset
+the assertion seen to fail              yes, on the old node (verification        yes
+                                        record, section 10.1)
+ECO or new layout, sign-off at every    metal-only change at both levels;         yes
+level                                   SIGNOFF PASS at both levels, whole and
+                                        release, recorded (runs 43, 44); no cell
+                                        added, removed, moved or resized; 9 and
+                                        79 nets rerouted
+README true of the result               README, release 1.5 column                yes
+no other work under the issue           the documents' changes of the same        yes
+                                        landing are their own job
+======================================= ========================================= ======
+
+2.4 Known limits
+----------------
+
+- Release 1.3's pending targets stay pending, since the change touches no
+  cause of them: standard-cell power (12.01 mW at ``dlrx`` and 11.99 mW at
+  ``dlrx-eco2`` against 11.0 mW), the repair and slew buffers (classified,
+  some large classes fixed at their causes) and the mean ``clk`` arrival at
+  SS (202.4 ps against 200 ps, carried from release 1.1).
+- The register cluster keeps one spare gate, an XOR2. A further change there
+  must take spares from the spread clump or the clusters further away
+  (integration notes, section 13.2).
+- With the mended node every trial of the new sequence gets the done reply.
+  Its status-1 arm is reached only by the old node and by a scratch copy with
+  earlier resets.
+- The twelve alignments of the feed grid and the mutant draws other than the
+  default were not run again (runs/run_release_1_5.rst, section 7).
+
+2.5 Rebuilding
+--------------
+
+In a clean clone of commit 3cdb790, with ``build/`` linked to an empty
+folder and the lock folder beside the clone, ``make release`` rebuilds
+release 1.3's layout from the RTL with the ring node patched back, makes the
+ring reply change on it, makes release 1.4's change on the result, and ends
+with the verdicts of section 2.1. It took 64 min at 8 threads for run 44, beside the CI run of the same
+commit.
+
+3 Release 1.4.1
+===============
+
+3.1 Release
 -----------
 
 Release 1.4.1 is release 1.4 with a stronger testbench, at both levels. The
@@ -62,7 +205,7 @@ decide are below (runs/signoff_release_1_4_1.txt).
   dlrx-eco2 LEF                  LEF of dlrx-eco2 equals release 1.3's (11517 lines)
   clock reports                  Every clock trunk is on M6 and M7 apart from pin access.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 The testbench and model are not locked for this release. The model did not
@@ -96,7 +239,7 @@ with no mutant on print what they printed before at both levels, apart from
 the counter line; ``reset_core`` and ``xcheck`` differ in one count each, as
 the verification record, section 9.1, explains.
 
-2.3 Results against the targets of the job
+3.3 Results against the targets of the job
 ------------------------------------------
 
 The job's targets and the figures that meet them are listed below. Mutant
@@ -149,7 +292,7 @@ SIGNOFF PASS at both levels, recorded   run 41, both levels, whole and release  
 ======================================= ========================================= ======
 
 
-2.4 Known limits
+3.4 Known limits
 ----------------
 
 - Two survivors are left rather than proved. Draw 4's mutant 110 lets a
@@ -171,12 +314,12 @@ SIGNOFF PASS at both levels, recorded   run 41, both levels, whole and release  
   mean ``clk`` arrival against 200 ps. The default draw's 28 of 30 now meets
   release 1.3's mutant target on the same RTL.
 
-2.5 Rebuilding
+3.5 Rebuilding
 --------------
 
 From a clean checkout of commit b7c596e, with ``build/`` linked to an empty
 folder and the lock folder beside the clone, ``make release`` rebuilds
-release 1.3 and release 1.4 and ends with the verdicts of section 2.1. It
+release 1.3 and release 1.4 and ends with the verdicts of section 3.1. It
 took 114 min of wall time at 8 threads for run 41, beside the CI run and
 other work.
 
@@ -188,10 +331,10 @@ threads beside it (load 10.8 on average). The proofs' lane was the longest,
 at 621 s after the 81 s shared build. The commits after 827dc22 change only
 documents and records.
 
-3 Release 1.4
+4 Release 1.4
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.4 adds the register ERROR_MASK at 8'h0D (interface specification,
@@ -223,7 +366,7 @@ decide are below (runs/signoff_release_1_4.txt).
   LEF                            LEF of dlrx-eco2 equals release 1.3's (11517 lines)
                                  LEF outline and 1496 pin shapes equal release 1.2's
 
-3.2 How the change is made
+4.2 How the change is made
 --------------------------
 
 Release 1.3's RTL, testbench, model, constraints and layout scripts are
@@ -259,7 +402,7 @@ and the goal bounds of the sign-off configuration (nothing added, removed,
 moved or resized, at most 79 nets rerouted) were committed before its first
 recorded run.
 
-3.3 Results against the targets of the job
+4.3 Results against the targets of the job
 ------------------------------------------
 
 The table gives each target of release 1.4 against release 1.3 (run 33) and
@@ -308,10 +451,10 @@ differs (it writes the mask); the layout adds no cell. The three surviving
 mutants are release 1.3's (verification record, section 8), and no mutant
 of the default draw falls in the mask logic.
 
-3.4 Known limits
+4.4 Known limits
 ----------------
 
-The limits of release 1.3 (section 4.4) still hold, and its pending targets
+The limits of release 1.3 (section 5.4) still hold, and its pending targets
 stay pending: standard-cell power against 11.0 mW, the repair and slew
 buffers at their causes, the mutants of all modules against 28 of 30, and
 the mean ``clk`` arrival against 200 ps. In addition:
@@ -329,12 +472,12 @@ the mean ``clk`` arrival against 200 ps. In addition:
   only, and cannot say which net a via at a mapped pin joins; LVS and the
   equivalence check judge that (check notes, section 16).
 
-3.5 Rebuilding
+4.5 Rebuilding
 --------------
 
 From a clean checkout of commit 2b156cd, with ``build/`` linked to an
 empty folder and the lock folder beside the clone, ``make release`` rebuilds
-release 1.3 and then release 1.4, and ends with the verdicts of section 3.1.
+release 1.3 and then release 1.4, and ends with the verdicts of section 4.1.
 It took 131 min of wall time at 8 threads for run 37. The commits
 after 2b156cd change the prerequisite of the CI rule ``ci-early-eco2``,
 which on a clean clone had found no synthesized netlist, and documents and
@@ -346,10 +489,10 @@ netlist. It took 896 s for the CI of release 1.3. From a clean clone of
 commit 323c2c0 with an empty home folder, all ten steps passed in 20 min
 8 s, against the 20 min that CI aims at.
 
-4 Release 1.3
+5 Release 1.3
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.3 is the block's next base layout, on every layer. It takes release
@@ -373,7 +516,7 @@ decide are below (runs/signoff_release_1_3.txt).
   LEF                       LEF outline and 1496 pin shapes equal release 1.2's
                             selftest: the LEF with a pin on another layer was told apart
 
-4.2 Changes
+5.2 Changes
 -----------
 
 The design review, section 10, lists the cases of this release with their
@@ -401,7 +544,7 @@ tests. The changes:
 - Scan: a synchronizer's first stage is found through the gates before it, so
   that no chain ends on one.
 
-4.3 Results against the targets of the job
+5.3 Results against the targets of the job
 ------------------------------------------
 
 The table gives each target of release 1.3 against release 1.2 (run 20) and
@@ -465,10 +608,10 @@ seeds 1 to 8 are recorded in section 7 of that record; their no-mutant failures 
 3 and 7 come from the check's own gate on a reset synchronizer's clear, not
 from the design.
 
-4.4 Known limits
+5.4 Known limits
 ----------------
 
-The limits of release 1.1 (section 6.5) still hold, and the standard-cell
+The limits of release 1.1 (section 7.5) still hold, and the standard-cell
 power and mean ``clk`` arrival stay pending. In addition:
 
 - Hold at FF is +3.9 ps in both modes, 1.9 ps above its bar of +2 ps, as
@@ -483,18 +626,18 @@ power and mean ``clk`` arrival stay pending. In addition:
   metal-only change of its clock, reset and scan path as the implementation
   plan, section 13.5, describes, which has not been tried on this database.
 
-4.5 Rebuilding
+5.5 Rebuilding
 --------------
 
 From a clean checkout of commit a5cc844, with ``build/`` linked to an empty
 folder and the lock folder beside the clone, ``make release`` rebuilds
-release 1.3 and ends with the verdicts of section 4.1. It took 63 min of
+release 1.3 and ends with the verdicts of section 5.1. It took 63 min of
 wall time at 8 threads for run 33.
 
-5 Release 1.2
+6 Release 1.2
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.2 adds the register ERROR_SUMMARY at 8'h0C and STATUS bit 2
@@ -528,7 +671,7 @@ that decide are below.
   LEF                       LEF of dlrx-eco1 equals release 1.1's (11517 lines)
                             selftest: the LEF with a changed pin layer was told apart
 
-5.2 How the change is made
+6.2 How the change is made
 --------------------------
 
 The change is a patch of the register unit in ``eco/dlrx-eco1/``, with
@@ -554,7 +697,7 @@ The design review, section 9, lists the ECO's cases with their tests, and the
 derivation of its goal bounds. Run 19 (runs/run_eco1.rst) records the stage's
 attempts.
 
-5.3 Results against the targets of the job
+6.3 Results against the targets of the job
 ------------------------------------------
 
 The table below gives each target of release 1.2 against release 1.1 and run
@@ -595,10 +738,10 @@ with a twin that fails (verification record, section 4). The base layers
 changed on 0.12% of the sites, as the integration notes, section 9.2, give in
 full.
 
-5.4 Known limits
+6.4 Known limits
 ----------------
 
-The limits of release 1.1 (section 6.5) still hold, and its three pending
+The limits of release 1.1 (section 7.5) still hold, and its three pending
 targets stay pending. In addition:
 
 - The ECO's setup repair stops at 45 ps at the flow's own extraction, which
@@ -612,7 +755,7 @@ targets stay pending. In addition:
 - Two bench runs fail with no mutant on under the mutant draw's seeds 3 and 7
   (verification record, section 5), on release 1.1's bench as well.
 
-5.5 Rebuilding
+6.5 Rebuilding
 --------------
 
 From a clean checkout of commit df4afef, with ``build/`` linked to an
@@ -657,10 +800,10 @@ The lock check is the only result that the current lock changes. Because a
 whole sign-off that includes it then fails, ``make release`` at that commit
 stops after the sign-off and own checks of ``dlrx``, before the ECO level.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.1 recovers the cells and hold buffers that repair spent in release
@@ -681,7 +824,7 @@ Lock was not applicable in the clone only because no lock folder stands
 beside it. ``signoff lock`` passes in the work tree, where the lock now also
 holds the testbench and the reference model.
 
-6.2 Changes
+7.2 Changes
 -----------
 
 The changes below were made at the causes measured on run 16. The design
@@ -702,7 +845,7 @@ review, section 8, lists each with its test.
 - The hand-off SDC views are written per mode and corner with the port
   delays' reference registers resolved, and read no file.
 
-6.3 Results against the targets of the job
+7.3 Results against the targets of the job
 ------------------------------------------
 
 The table below gives each target of release 1.1 against release 1.0 and
@@ -761,7 +904,7 @@ the tree builder's binary tree of 8 to 10 levels over the 230 um (Manhattan)
 from the pin to the farthest registers, at 22 to 30 ps a level at SS
 (implementation plan, section 7).
 
-6.4 Power by class
+7.4 Power by class
 ------------------
 
 The table below splits the standard-cell power of the two releases by the
@@ -784,7 +927,7 @@ standard cells                12.942 mW    13.156 mW
 total of the sign-off         52.56 mW     52.77 mW
 ============================= ============ ============
 
-6.5 Known limits
+7.5 Known limits
 ----------------
 
 The limits of release 1.0 below still hold, but for the SS clock transition
@@ -799,18 +942,18 @@ and hold at FF, which now pass with room. In addition:
   80 ps, on the D pin of a pass-through flop of the north stage, at the end
   of its run over the macros (71.3 ps by the project's own check).
 
-6.6 Rebuilding
+7.6 Rebuilding
 --------------
 
 From a clean checkout of commit 0840707, with ``build/`` linked to an empty
 folder, ``make release`` rebuilds release 1.1 and ends with the verdicts of
-section 6.1. It took 34 min of wall time at 8 threads for run 18. Release 1.0
+section 7.1. It took 34 min of wall time at 8 threads for run 18. Release 1.0
 is rebuilt the same way from commit b3f27a4.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
-7.1 Release
+8.1 Release
 -----------
 
 Release 1.0 of ``dlrx`` is the downstream OMI frame receiver closed flat on
@@ -829,7 +972,7 @@ The same verdict came from the release run (``signoff run --release``), with
 the record check passing against runs/signoff.csv. Lock was not applicable
 in the clone only because no lock folder stands beside it.
 
-7.2 Contents
+8.2 Contents
 ------------
 
 The release holds the RTL (frozen at commit 71c4172), the testbench and
@@ -851,7 +994,7 @@ Timing reports  derated setup at SS and hold at SS and FF, both modes
 Clock trunks    trunk wire by layer, transitions at SS, TT and FF
 =============== ====================================================
 
-7.3 Results
+8.3 Results
 -----------
 
 The main figures of run 16 are below. The README gives every target against
@@ -870,7 +1013,7 @@ placed cells                        52,360
 die                                 221.40 x 111.78 um
 =================================== ===================================
 
-7.4 Known limits
+8.4 Known limits
 ----------------
 
 The limits below are known at release.
@@ -894,7 +1037,7 @@ The limits below are known at release.
 - The ECO gave up the doubled-spacing rule on one of the 442 clock trunk
   nets to keep it on M6 and M7. No target asks for that rule.
 
-7.5 Rebuilding
+8.5 Rebuilding
 --------------
 
 From a clean checkout, with ``build/`` linked to an empty folder, the release
