@@ -616,3 +616,37 @@ R5-7   The register cluster runs out of spares       Recorded with the pool that
 R5-8   The RTL change moves the mutant draw          The bars must hold at both levels with the     sign-off mutants at both
                                                      default draw                                   levels
 ====== ============================================= ============================================== ==============================
+
+13.1 Outcome
+------------
+
+The outcome of each item after the release run (run 44, commit 3cdb790) is
+below.
+
+====== ==========================================================================
+ID     Outcome
+====== ==========================================================================
+R5-1   ``a_reply_held`` fails on the old node in the ring unit bench and in run
+       ``reset_core``, and holds on the mended node in every run at both
+       levels. All 24 trials of the new sequence get the done reply
+       (verification record, section 10).
+R5-2   Nothing else found. The waivers of the reply and of the request fields
+       state what the RTL keeps, and the crossings check passes at both
+       levels.
+R5-3   Every access of the bench and of the unit bench ends with one reply,
+       and no run hangs.
+R5-4   The proof and reach pass at both levels, and the twins fail. Without
+       the start assumption the proof failed at step 1.
+R5-5   ``frozen`` passes at both levels; no cell is added, removed, moved or
+       resized, and 9 and 79 nets are rerouted. The mask set of ``dlrx`` is
+       V1 to M5 against release 1.3, and the LEF is release 1.3's byte for
+       byte.
+R5-6   The first mapping missed the slew aim on two flop outputs (81.8 and
+       79.2 ps) and was changed before any sign-off run. Every changed net
+       now meets the aims, the worst at 67.3 ps. Setup and hold read as
+       release 1.4.1's.
+R5-7   One XOR2 is left in the register cluster (integration notes, section
+       13.2).
+R5-8   The default draw catches 28 of 30 and 20 of 20 at both levels, with
+       the same two proved survivors.
+====== ==========================================================================
