@@ -151,8 +151,8 @@ levels keep release 1.3's abstract.
 ``.ci/run`` ran on a clean clone of commit 3cdb790 with an empty home
 folder, beside run 44. All ten steps passed in 452 s (7 min 32 s), against
 12 min 36 s for release 1.4.1 on a busier machine. The later commits change
-documents and the defaults of two reports' make rules, which CI does not
-run.
+documents and the defaults of two reports' make rules. On commit a3088bc,
+which holds them, a second clean clone passed all ten steps again in 395 s.
 
 7 Unchecked
 ===========
